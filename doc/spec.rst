@@ -397,10 +397,14 @@ through a 64-entry by 25-bit register file with row clock gates.
 Floorplan
 ---------
 
-The level is flat. The outline is 2.2:1, long east-west, sized for 52 %
-starting utilization, counted as standard-cell plus macro area over core
-area on the placed scan netlist. The numbers below come from run ``r08``
-of runs/, on the frozen RTL (SMOOTH_PASSES = 2).
+The level is flat. The outline is 2.2:1, long east-west. It was sized
+for 52 % starting utilization, counted as standard-cell plus macro area
+over core area on the placed scan netlist of the frozen RTL
+(SMOOTH_PASSES = 2, run ``r08`` of runs/), and is fixed at that size since
+then. Every later netlist is placed in the same die of 3,705.6 x 1,753.9 um
+(6,499,330 um2), and each run reports the starting utilization that
+results. The floorplan check fails above 56 %. The numbers below come from
+run ``r08``.
 
 ==================================  ============================
 quantity                            value
@@ -413,6 +417,13 @@ die                                 3,705.6 x 1,753.9 um
 starting utilization                51.9 %
 spine between the macro rows        956 um
 ==================================  ============================
+
+The plan puts the engine at about 30,000 placed cells. The floorplan check
+holds the placed design to that figure within 20 % (24,000 to 36,000
+standard cells after detailed placement, run r08: 30,492). The sign-off's
+size bar is set at 60,000 cells, twice the estimate, as a ceiling rather
+than a target, because synthesis settings alone move the cell count by
+about half.
 
 The eight line buffers lie unrotated in two rows along the north and
 south core edges, four a row, bank 0 in the west, 20 um apart, with their

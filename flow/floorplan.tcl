@@ -17,7 +17,7 @@ set row_height [expr {double([$site getHeight]) / $dbu}]
 proc microns {value} { expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]} }
 proc snap {value step} { expr {floor($value / $step + 1e-9) * $step} }
 
-# Size the core from the scan netlist: every flop counts with its scan twin's area
+# Report the starting utilization of the scan netlist on the fixed core: every flop counts with its scan twin's area
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -29,9 +29,6 @@ foreach inst [$block getInsts] {
   if {[dict exists $scan_twins [$master getName]]} { set master [$db findMaster [dict get $scan_twins [$master getName]]] }
   set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [snap [expr {sqrt($core_area * $aspect_ratio)}] $site_width]
-set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.1f %%" \
   $cell_area $macro_area $core_width $core_height [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 

@@ -17,8 +17,9 @@ set cost_master RM_IHPSG13_1P_256x48_c2_bm_bist
 set sram_masters [list $line_buffer_master $label_map_master $candidate_master $cost_master]
 
 # Floorplan
-set utilization 0.52
-set aspect_ratio 2.2
+# The outline is fixed: 52 % starting utilization of the frozen scan netlist and its macros
+set core_width 3584.64
+set core_height 1632.96
 set macro_halo 20.0
 set macro_gap 20.0
 set channel_width 150.0

@@ -7,10 +7,11 @@ import re
 import sys
 
 # Targets of the specification's floorplan, power grid and scan sections
-UTILIZATION = 0.52
-UTILIZATION_TOLERANCE = 0.01
-ASPECT_RATIO = 2.2
-ASPECT_TOLERANCE = 0.02
+CORE_UM = (3584.64, 1632.96)
+DIE_UM = (3705.6, 1753.92)
+MAX_START_UTILIZATION = 0.56
+PLANNED_CELLS = 30000
+PLANNED_CELLS_TOLERANCE = 0.2
 HALO_UM = 20.0
 CHANNEL_UM = 150.0
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
@@ -299,23 +300,30 @@ def main():
     dbu = placed["dbu"]
 
     # Settings of the flow
-    check("settings utilization", abs(float(settings["utilization"]) - UTILIZATION) < 1e-9, settings["utilization"])
-    check("settings aspect ratio", abs(float(settings["aspect_ratio"]) - ASPECT_RATIO) < 1e-9, settings["aspect_ratio"])
+    check("settings core", (float(settings["core_width"]), float(settings["core_height"])) == CORE_UM,
+          f'{settings["core_width"]} x {settings["core_height"]} um')
     check("settings halo", abs(float(settings["macro_halo"]) - HALO_UM) < 1e-9, settings["macro_halo"])
     check("settings channel", abs(float(settings["channel_width"]) - CHANNEL_UM) < 1e-9, settings["channel_width"])
     low, high = settings["signal_layers"].split("-")
     check("settings signal layers", low in SIGNAL_LAYERS and high == SIGNAL_LAYERS[-1], settings["signal_layers"])
 
-    # Outline and starting utilization, on the scan netlist before placement
+    # Fixed outline, and the starting utilization that the scan netlist gives it
     core = core_box(placed)
     core_width = (core[2] - core[0]) / dbu
     core_height = (core[3] - core[1]) / dbu
-    aspect = core_width / core_height
-    check("core aspect ratio", abs(aspect - ASPECT_RATIO) <= ASPECT_TOLERANCE * ASPECT_RATIO,
-          f"{core_width:.1f} x {core_height:.1f} um, {aspect:.3f}")
+    check("core outline", abs(core_width - CORE_UM[0]) < 1e-6 and abs(core_height - CORE_UM[1]) < 1e-6,
+          f"{core_width:.2f} x {core_height:.2f} um")
+    die = placed["die"]
+    die_width = (die[2] - die[0]) / dbu
+    die_height = (die[3] - die[1]) / dbu
+    check("die outline", abs(die_width - DIE_UM[0]) < 1e-6 and abs(die_height - DIE_UM[1]) < 1e-6,
+          f"{die_width:.2f} x {die_height:.2f} um, {die_width * die_height:.0f} um2")
     area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in scan["components"].values())
     start = area / (core_width * core_height)
-    check("starting utilization", abs(start - UTILIZATION) <= UTILIZATION_TOLERANCE, f"{100 * start:.1f} %")
+    check("starting utilization", start <= MAX_START_UTILIZATION, f"{100 * start:.1f} %")
+    cells = sum(1 for c in placed["components"].values() if c["master"] in sizes and not c["master"].startswith("RM_IHPSG13"))
+    check("planned size", abs(cells - PLANNED_CELLS) <= PLANNED_CELLS_TOLERANCE * PLANNED_CELLS,
+          f"{cells} placed cells against about {PLANNED_CELLS}")
     placed_area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in placed["components"].values()
                       if c["master"] in sizes)
     print(f"check: placed utilization {100 * placed_area / (core_width * core_height):.1f} %", flush=True)

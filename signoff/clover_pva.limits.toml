@@ -80,3 +80,10 @@ max = 16
 [[goal]]
 figure = "macro_area_um2"
 min = 2425000
+
+# outline frozen with the RTL: 52 % starting utilization of the frozen scan netlist
+# and macros, a 3,705.6 x 1,753.9 um die (6,499,330 um2 in the frozen design's sign-off)
+[[goal]]
+figure = "die_area_um2"
+min = 6430000
+max = 6500000

@@ -37,7 +37,8 @@ the verdict is SIGNOFF OPEN.
 | DRC, LVS, routing, antennas | no marker | 0 | met |
 | macro area | at least 2,425,000 um2 | 2,425,702 um2 | met |
 | planned size | about 30,000 placed cells | 30,492 after placement, 33,741 after trees and repair | met |
-| starting utilization | 52 % | 51.9 % | met |
+| die outline | 6,430,000 to 6,500,000 um2 | 6,499,330 um2 | met |
+| starting utilization | 52 % at the frozen RTL, fixed die after | 51.9 % | met |
 | idle power, standard cells | at most 16 % of full load | 26.7 % | **missed** |
 | idle power, SRAMs | at most 10 % of full load | 9.1 % (estimate) | met |
 | quarter-load block power | at most 40 % of full load | 42.8 % (estimate) | **missed** |
@@ -57,10 +58,11 @@ standard-cell power and quarter-load power, which three rounds of clock
 gating brought from 59 % and 53 % to 26.7 % and 42.8 % (runs r06 to r08),
 and one mutant short of the bar, whose survivors change no port by reading.
 
-The locked limits set the planned size (`cells`) to 60,000, twice the
-specification's estimate of 30,000, so the sign-off's size check allows
-90,000 synthesized cells. The project holds itself to the specification's
-figure in the table above.
+The sign-off's planned size (`cells` = 60,000) is a ceiling at twice the
+estimate of 30,000 placed cells. The floorplan check holds the placed
+design to that estimate within 20 %. Since the frozen RTL the die is fixed
+at 3,705.6 x 1,753.9 um, and each run reports the utilization that
+results.
 
 ## Building and testing
 
