@@ -51,7 +51,7 @@ HANDOFF := $(HANDOFF_DIR)/clover_pva.gds $(HANDOFF_DIR)/clover_pva.lef $(HANDOFF
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/clover_pva_$(corner).lib $(HANDOFF_DIR)/clover_pva_$(corner).spef) \
   $(HANDOFF_DIR)/clover_pva_func.sdc $(HANDOFF_DIR)/clover_pva_shift.sdc
 
-.PHONY: synth floorplan place cts grt route eco final gds handoff layout layout-png layout-picture FORCE
+.PHONY: synth floorplan place cts grt route eco final gds handoff handoff-views layout layout-png layout-picture FORCE
 .PHONY: equivalence equivalence-synth equivalence-place equivalence-final check-floorplan check-layout
 synth: $(NETLIST)
 floorplan: $(GRID)
@@ -176,6 +176,17 @@ $(HANDOFF_DIR)/clover_pva_%.lib: $(STAMP_DIR)/handoff.md5
 	$(call layout_stage,flow/timing_model.tcl,7_1_model_$*)
 $(HANDOFF_DIR)/clover_pva.lef $(HANDOFF_DIR)/clover_pva_func.sdc $(HANDOFF_DIR)/clover_pva_shift.sdc &: $(STAMP_DIR)/handoff.md5
 	$(call layout_stage,flow/handoff.tcl,7_2_handoff)
+
+# Copy the text views into handoff/ for committing, where sign-off compares them with the ones just built. The
+# netlist, GDS and parasitics stay in the build.
+COMMITTED_VIEWS := clover_pva.lef $(foreach corner,$(HANDOFF_CORNERS),clover_pva_$(corner).lib) \
+  clover_pva_func.sdc clover_pva_shift.sdc
+handoff-views: $(addprefix $(HANDOFF_DIR)/,$(COMMITTED_VIEWS))
+	@mkdir -p handoff
+	@for view in $(COMMITTED_VIEWS); do \
+	  if cmp -s $(HANDOFF_DIR)/$$view handoff/$$view; then echo "handoff-views: handoff/$$view unchanged"; \
+	  else cp $(HANDOFF_DIR)/$$view handoff/$$view && echo "handoff-views: handoff/$$view copied"; fi; \
+	done
 
 # Prove the synthesized, placed and final netlists equal to the RTL; scan flops are compared in functional mode, and
 # the scan outputs, which the stitched chains drive, are left out

@@ -11,12 +11,34 @@ read_constraints {func shift} slow
 read_spef -corner slow $results_dir/6_final.slow.spef
 read_spef -corner shift_slow $results_dir/6_final.slow.spef
 
-# Write the abstract with every used layer blocked over the die, and each mode's constraints as resolved on this
-# layout, the reference pins of the port budgets included
+# Put a title of our own in place of the comment lines that the writer sets above a view's first statement. Those
+# name the tool and its build, so the committed views would change with the tool on an unchanged layout.
+proc retitle_view {path title} {
+  set file [open $path]
+  set lines [split [read $file] \n]
+  close $file
+  set first 0
+  foreach line $lines {
+    if {![regexp {^\s*(#.*|/\*.*\*/\s*)?$} $line]} break
+    incr first
+  }
+  set file [open $path w]
+  puts $file $title
+  puts -nonewline $file [join [lrange $lines $first end] \n]
+  close $file
+}
+
+# Write the abstract with every used layer blocked over the die
 write_abstract_lef -bloat_occupied_layers $handoff_dir/clover_pva.lef
+retitle_view $handoff_dir/clover_pva.lef "# clover_pva abstract, written by flow/handoff.tcl from the final layout"
+
+# Write each mode's constraints as resolved on this layout. The port budgets come out as plain delays from the
+# reference pins that the mean clock arrival picked, so the files source no script.
 foreach mode {func shift} {
   set_mode $mode
-  write_sdc $handoff_dir/clover_pva_$mode.sdc
+  set path $handoff_dir/clover_pva_$mode.sdc
+  write_sdc $path
+  retitle_view $path "# clover_pva $mode mode, written by flow/handoff.tcl from the final layout"
 }
 puts "handoff: abstract and constraints written"
 

@@ -27,6 +27,17 @@ read_spef $results_dir/6_final.$corner.spef
 
 write_timing_model -scene $corner -library_name clover_pva_$corner $handoff_dir/clover_pva_$corner.lib
 
+# Replace the writer's comment above the library group, which names the tool and its build, with a title
+set view $handoff_dir/clover_pva_$corner.lib
+set file [open $view]
+set text [read $file]
+close $file
+regsub {^(\s*/\*[^\n]*\*/\s*\n)*} $text "" text
+set file [open $view w]
+puts $file "/* clover_pva timing view at the $corner corner, written by flow/timing_model.tcl */"
+puts -nonewline $file $text
+close $file
+
 # Report the slowest clock edge at a register, whose limit at the typical corner is 150 ps
 set slowest {0 none}
 foreach pin [all_registers -clock_pins] {

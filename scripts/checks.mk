@@ -3,9 +3,10 @@
 CHECKS_NETLIST ?= build/clover_pva/results/6_final.v
 CHECKS_DEF ?= build/clover_pva/results/6_final.def
 CHECKS_CHAINS ?= build/clover_pva/reports/scan_chains.txt
+CHECKS_HANDOFF ?= build/clover_pva/handoff
 OWN_CHECKS := scan-sim four-state power-ratios ir-drop clock-report
 
-.PHONY: own-checks $(OWN_CHECKS)
+.PHONY: own-checks $(OWN_CHECKS) handoff-timing
 
 # Shift a pattern through every scan chain of the final netlist
 scan-sim:
@@ -26,6 +27,10 @@ ir-drop:
 # Utilization, clock skew and insertion delay at the slow and fast corners
 clock-report:
 	scripts/clock_report $(CHECKS_DEF)
+
+# Setup and hold of the hand-off netlist from the hand-off views alone, beside sign-off's figures
+handoff-timing:
+	scripts/handoff_timing --views $(CHECKS_HANDOFF)
 
 # Every check in turn; power-ratios and ir-drop share the gate-level bench, so they never run side by side
 own-checks:

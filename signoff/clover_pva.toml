@@ -68,6 +68,20 @@ workload = "test=workload"
 [decks]
 extra_rules = false
 
+# Hand-off views in the repository, copied from the build by make handoff-views
+
+[[rebuilt]]
+committed = "handoff/*.lef"
+built = "build/clover_pva/handoff/*.lef"
+
+[[rebuilt]]
+committed = "handoff/*.lib"
+built = "build/clover_pva/handoff/*.lib"
+
+[[rebuilt]]
+committed = "handoff/*.sdc"
+built = "build/clover_pva/handoff/*.sdc"
+
 # Crossings
 
 [[crossing]]
