@@ -300,6 +300,10 @@ module clover_pva_tb;
         line_period = 1300;
         slot_count = 3;
       end
+      "bist_faults": begin
+        line_period = 1300;
+        slot_count = 1;
+      end
       "edges": begin
         line_period = 1400;
         luma_gaps = 1'b1;
@@ -394,6 +398,7 @@ module clover_pva_tb;
 
     // every frame with its blanking and output, the memory tests, and margin
     watchdog_cycles = 100_000 + 4 * BIST_TIMEOUT;
+    if (test_name == "bist_faults") watchdog_cycles += 44 * 20_000;
     for (int s = 0; s < slot_count; s++)
       watchdog_cycles += longint'(frame_height[slot_frame[s]] + slot_blanking[s] + LATENCY_LINES) * line_period;
 
@@ -951,6 +956,92 @@ module clover_pva_tb;
     bist_check_result("the memory test from AHB");
   endtask
 
+  // Fault injection. The injectors in the SRAM models register here and act on each new request.
+  int fault_macro = -1;
+  string fault_kind = "";
+  int unsigned fault_request = 0;
+  logic [10:0] fault_injectors = '0;
+  int fault_injector_count = 0;
+  int faults_forced = 0;
+  string fault_note = "";
+  string fault_macro_name [11];
+
+  task automatic set_fault(int macro, string kind);
+    fault_macro = macro;
+    fault_kind = kind;
+    fault_request++;
+    @(negedge clk);
+  endtask
+
+  // start a memory test and see bist_done fall if the test before left it high
+  task automatic memory_test_start(bit from_pin, string what, output longint start);
+    if (from_pin) begin
+      @(negedge clk);
+      bist_start = 1'b1;
+      note($sformatf("memory test (%s) started from bist_start", what));
+    end else begin
+      ahb_write(REG_CONTROL, 32'h1);
+      note($sformatf("memory test (%s) started from AHB", what));
+    end
+    start = cycle;
+    while (bist_done && cycle < start + OUTPUT_STOP_CYCLES) @(negedge clk);
+    if (bist_done || bist_fail)
+      fail($sformatf("memory test (%s): bist_done %0b, bist_fail %0b %0d cycles after the start",
+                     what, bist_done, bist_fail, OUTPUT_STOP_CYCLES));
+  endtask
+
+  // A stuck read data bit, then a stuck address bit, in each macro in turn. Each is followed by a clean test,
+  // and the two tests of a fault start one from the pin and one from AHB.
+  task automatic memory_fault_sweep();
+    string kinds [2] = '{"read data", "address"};
+    longint start;
+    longint duration;
+    logic [31:0] fail_map;
+
+    if (fault_injector_count != 11 || fault_injectors !== 11'h7ff)
+      abort_run($sformatf("%0d fault injectors in the SRAM models, for the fail bits 0x%03h; one in each of the 11 is needed",
+                          fault_injector_count, fault_injectors));
+    note("fault injectors found in all 11 SRAM models");
+
+    for (int m = 0; m < 11; m++)
+      foreach (kinds[k]) begin
+        bit from_pin = (m + k) % 2;
+        string what = {fault_macro_name[m], " ", kinds[k], " fault"};
+
+        set_fault(m, kinds[k]);
+        if (faults_forced != 1) abort_run($sformatf("%s: %0d bits forced, 1 expected", what, faults_forced));
+        note($sformatf("injected: %s", fault_note));
+
+        // Switch the port checks off only while bist_fail may be high. In Verilator $assertoff acts on every
+        // assertion, whatever the scope.
+        $assertoff(0, port_checks.a_no_bist_fail);
+        memory_test_start(from_pin, what, start);
+        bist_wait_done(start, what, duration);
+        bist_start = 1'b0;
+
+        // exactly this macro's fail bit
+        repeat (8) @(negedge hclk);
+        if (!bist_done || !bist_fail) fail($sformatf("memory test (%s): bist_done %0b, bist_fail %0b", what, bist_done, bist_fail));
+        ahb_expect(REG_STATUS, STATUS_BIST_DONE | STATUS_BIST_FAIL, STATUS_BIST_BUSY | STATUS_BIST_DONE | STATUS_BIST_FAIL,
+                   {"STATUS after the ", what});
+        ahb_read(REG_BIST_FAIL, fail_map);
+        if (fail_map !== 32'h1 << m)
+          fail($sformatf("BIST_FAIL after the %s reads 0x%08h, expected 0x%08h", what, fail_map, 32'h1 << m));
+        else
+          note($sformatf("BIST_FAIL 0x%03h: bit %0d, %s", fail_map, m, fault_macro_name[m]));
+
+        // the same memory test passes once the fault is released
+        set_fault(-1, "");
+        if (faults_forced != 0) abort_run($sformatf("%s: %0d bits still forced after the release", what, faults_forced));
+        memory_test_start(!from_pin, {"clean, after the ", what}, start);
+        $asserton(0, port_checks.a_no_bist_fail);
+        bist_wait_done(start, {"clean, after the ", what}, duration);
+        bist_start = 1'b0;
+        bist_check_result({"the clean memory test after the ", what});
+      end
+    note("memory fault sweep done");
+  endtask
+
   // wait until frame s is outputting the middle of a row, or until limit
   task automatic wait_mid_row(int s, longint limit);
     while (cycle < limit &&
@@ -1335,7 +1426,8 @@ module clover_pva_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("cases=%s", case_dir));
     void'($value$plusargs("seed=%d", seed));
-    load_cases({case_dir, "/", test_name, ".hex"});
+    // the fault run takes its frame from the memory test run's cases
+    load_cases({case_dir, "/", test_name == "bist_faults" ? "bist" : test_name, ".hex"});
     configure_run();
 
     // fabric released first
@@ -1352,6 +1444,7 @@ module clover_pva_tb;
 
     if (test_name == "idle") register_test();
     if (test_name == "core_reset") memory_test_alone();
+    if (test_name == "bist_faults") memory_fault_sweep();
 
     write_settings(slot_frame[0]);
     wait_settings_taken(cycle + 10_000, "frame 0");

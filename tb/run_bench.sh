@@ -5,7 +5,7 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
-runs_all="workload idle quarter min_period core_reset fabric_reset bist edges isolated vector_errors short_frames random_mix"
+runs_all="workload idle quarter min_period core_reset fabric_reset bist bist_faults edges isolated vector_errors short_frames random_mix"
 build=${BENCH_BUILD:-build/bench/verilator}
 logs=${BENCH_LOGS:-build/bench/logs}
 jobs=${BENCH_JOBS:-4}
@@ -37,6 +37,7 @@ file_list() {
   echo "-v $kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
   echo "-v $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
   for file in $rtl; do echo "$file"; done
+  echo "tb/clover_pva_memory_faults.sv"
   echo "tb/clover_pva_port_checks.sv"
   echo "tb/clover_pva_tb.sv"
 }
