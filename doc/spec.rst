@@ -465,6 +465,82 @@ and two on the other: VDD north at W/6, W/2 and 5W/6 and south at W/3 and
 load, which is 1.6 % at the full-load workload that sign-off uses, since
 a static drop scales with the current.
 
+Power measurement
+-----------------
+
+The idle and quarter-load targets are ratios of the engine's power in
+steady operation, on the 1080p frame that it serves: 1,125 line periods of
+1,481 cycles, of which 1,080 carry luma and 45 are vertical blanking. The
+testbench's ``workload``, ``quarter`` and ``idle`` runs measure it. They
+have the same frames and timing (two frames of 48 lines at a line period
+of 1,481 cycles, with 15 blank lines between them) and the same luma and
+vectors, and differ only in the flags: every block, one block in four in
+every row, or none.
+
+A whole run is a poor sample of that frame. It includes the resets, the
+register writes, the pipeline's fill and drain, and far more blanking for
+each line of luma than the 1080p frame has. The power check therefore
+measures two parts of each run apart and weights them as the 1080p frame
+does:
+
+.. code-block:: text
+
+   P = (1,080 x P_active + 45 x P_blanking) / 1,125
+
+The weights follow from the pipeline. Block row R starts about 15 line
+periods after the first pixel of line 8R (see Throughput and latency), so
+in the body of a frame every eight line periods carry eight lines of luma,
+one vector row, one selector row and one block row through the fetch, the
+lanes and the passes. Over a 1080p frame period the engine does 135 such
+block rows of work and rests for the other 45 line periods. The last block
+rows of a frame, which drain into the blanking, make up for the first 15
+lines of the frame, in which no block row has started yet. The next
+frame's first two vector rows and the selector's first row also fall in
+the blanking, and they are counted in the active part, which carries one
+of each per block row. P_active is therefore the mean power over whole
+block rows in steady state, and P_blanking the power of the engine at rest
+between frames.
+
+=========  ==============================================  ===================
+part       window in each run                              length
+=========  ==============================================  ===================
+active     lines 16 to 31 of every frame, from the first   16 line periods a
+           pixel of line 16 to that of line 32             frame, 2 frames
+blanking   the two line periods that end one line period   2 line periods
+           before the second frame's first pixel
+=========  ==============================================  ===================
+
+The active window starts once the frame's first block row has started (its
+first vector leaves 14.83 line periods after the frame's first pixel) and
+ends with the deadline of the last vector row of a 48-line frame, so luma,
+vectors and block rows all run at their steady rates in it. It spans two
+whole block rows and so two whole periods of every stage. A frame needs at
+least 48 lines for this window, and the testbench stops a power run whose
+frames are shorter.
+
+The engine rests only once a frame's last two block rows have drained,
+about 10 line periods after its last line (57.9 line periods after the
+first pixel of a 48-line frame). The power runs therefore have a blanking
+of 16 line periods, from the first pixel of the last line to the next
+frame's first pixel, and the blanking window starts 60 line periods after
+the first frame's first pixel. By then the second frame's settings and
+first two vector rows are in, as they are for most of the 1080p blanking.
+The rest power depends a little on the vectors that the engine holds, so
+it differs slightly between the three runs. A frame of 1,080 lines cannot
+stand in the bench at all, since its case file would need over two million
+words.
+
+The testbench marks the windows on ``power_part`` (1 for active, 2 for
+blanking) in the three power runs only. The power check's SAIF driver
+writes a record of each window, and the check (``scripts/power_ratios``)
+merges each part's windows, computes each part's power at the typical
+corner from the layout's extracted parasitics, and reports both parts and
+the weighted figure of every run. The IR drop check (``scripts/ir_drop``)
+solves each rail with each run's weighted activity, which it takes from
+the power check. To compare with the whole-run averages that the check
+gave before, run ``scripts/power_ratios`` with ``--whole-run``. Sign-off's
+own power figure is still that of the whole workload run.
+
 Clock trees
 -----------
 

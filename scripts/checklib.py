@@ -167,29 +167,59 @@ def gate_bench(check, netlist, build):
     return binary, sums
 
 
-def gate_runs(check, netlist, build, runs, seed):
-    """SAIF records of testbench runs on a netlist, side by side, each from a random start as sign-off runs them.
-    A run whose bench, case file and seed are unchanged keeps its record."""
+# A power window's record as the bench driver reports it
+WINDOW_LINE = re.compile(r"^saif_main: (\w+) window (\d+) from (\d+) to (\d+) ps, record (\S+)$", re.M)
+
+
+def window_records(check, log):
+    """The power windows of a run's log: part, start and stop in ps, the record and the record of its first
+    instant"""
+    windows = []
+    for part, number, start, stop, record in WINDOW_LINE.findall(log.read_text(errors="replace")):
+        record = Path(record)
+        first = record.with_suffix(".start.saif")
+        for path in (record, first):
+            check.need_file(path, f"record of {part} window {number}")
+        windows.append({"part": part, "start_ps": int(start), "stop_ps": int(stop), "record": record,
+                        "first": first})
+    return windows
+
+
+def gate_runs(check, netlist, build, runs, seed, windows=False):
+    """SAIF records of testbench runs on a netlist, side by side, each from a random start as sign-off runs them:
+    one of the whole run, or with windows set, one of each power window that the bench marks. A run whose bench,
+    case file and seed are unchanged keeps its records."""
     binary, sums = gate_bench(check, netlist, build)
     design = json.loads((ROOT / "design.json").read_text())
     period = design["clocks"][0]["period_ns"]
     cases = [ROOT / folder for folder in design["bench"]["data"]]
+    kind = "windows" if windows else "whole"
     jobs = {}
-    saifs = {}
+    outputs = {}
     for run in runs:
-        log = build / f"{run}.log"
+        log = build / (f"{run}.windows.log" if windows else f"{run}.log")
         saif = build / f"{run}.saif"
-        stamp = build / f"{run}.stamp"
+        stamp = build / f"{run}.{kind}.stamp"
         case_files = sorted(path for folder in cases for path in folder.glob(f"{run}.*") if path.is_file())
-        key = f"{sums} {digest(case_files)} seed {seed} period {period}"
-        saifs[run] = saif
-        if saif.is_file() and stamp.is_file() and stamp.read_text() == key:
-            check.say(f"run {run}: record {shown(saif)} is up to date")
+        key = f"{sums} {digest(case_files)} seed {seed} period {period} {kind}"
+
+        # The windows' records are listed in the run's log
+        outputs[run] = log if windows else saif
+        if outputs[run].is_file() and stamp.is_file() and stamp.read_text() == key:
+            check.say(f"run {run}: records listed in {shown(log)} are up to date" if windows
+                      else f"run {run}: record {shown(saif)} is up to date")
             continue
         stamp.unlink(missing_ok=True)
-        saif.unlink(missing_ok=True)
+        if windows:
+            for path in build.glob(f"{run}.*.saif"):
+                if re.fullmatch(rf"{re.escape(run)}\.[a-z]+\d+(\.start)?\.saif", path.name):
+                    path.unlink()
+            record = f"+saif_windows={build / run}"
+        else:
+            saif.unlink(missing_ok=True)
+            record = f"+saif={saif}"
         command = [str(binary), "+verilator+rand+reset+2", f"+verilator+seed+{seed}", f"+test={run}",
-                   f"+seed={seed}", f"+period_ns={period}", f"+saif={saif}"]
+                   f"+seed={seed}", f"+period_ns={period}", record]
         process = subprocess.Popen(command, stdout=open(log, "w"), stderr=subprocess.STDOUT, cwd=ROOT)
         jobs[run] = (process, log, stamp, key)
         check.say(f"run {run} started on the netlist (log {shown(log)})")
@@ -208,13 +238,17 @@ def gate_runs(check, netlist, build, runs, seed):
         check.say(f"run {run}: {'BENCH PASS' if passed else 'failed'}, exit {status}, {time.time() - begin:.0f} s")
         if not passed:
             failed.append(f"{run} failed on the netlist (log {shown(log)})")
-        elif not saifs[run].is_file() or saifs[run].stat().st_size == 0:
+        elif windows and not WINDOW_LINE.search(log.read_text(errors="replace")):
+            failed.append(f"{run} recorded no power window (log {shown(log)})")
+        elif not windows and (not outputs[run].is_file() or outputs[run].stat().st_size == 0):
             failed.append(f"{run} wrote no SAIF")
         else:
             stamp.write_text(key)
     if failed:
         check.fail("; ".join(failed))
-    return saifs
+    if windows:
+        return {run: window_records(check, outputs[run]) for run in runs}
+    return outputs
 
 
 def find_parasitics(check, layout, corner, given=None):

@@ -20,7 +20,7 @@ four-state:
 power-ratios:
 	scripts/power_ratios $(CHECKS_NETLIST) --def $(CHECKS_DEF)
 
-# Static IR drop at 1.25 times the full-load power, fed at the grid's taps
+# Static IR drop at each run's load and at 1.25 times the full load, fed at the grid's taps
 ir-drop:
 	scripts/ir_drop $(CHECKS_DEF) --netlist $(CHECKS_NETLIST)
 

@@ -22,10 +22,6 @@ if {$::env(CHECK_SPEF) ne ""} {
   read_spef $::env(CHECK_SPEF)
 }
 
-# Load the cells with the full-load run's activity
-read_saif -scope $::env(CHECK_SCOPE) $::env(CHECK_SAIF)
-report_activity_annotation > $out_dir/annotation.txt
-
 # Keep only the taps as feeds: single TopMetal1 shapes that run from the die's edge across the margin to the
 # core. The straps' ends at the die's edge form a pin as well, which would feed the grid all along its edge.
 set block [ord::get_db_block]
@@ -61,9 +57,26 @@ foreach net_name {VDD VSS} {
   if {$taps != $::env(CHECK_TAPS)} { error "$net_name has $taps TopMetal1 taps, not $::env(CHECK_TAPS)" }
 }
 
-# Solve each rail at the run's power
-foreach net_name {VDD VSS} {
-  analyze_power_grid -net $net_name -error_file $out_dir/$net_name.errors.rpt \
-    -voltage_file $out_dir/$net_name.voltage.csv
+# List the macros, to place the worst drop
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    puts [format "ir: macro %s at %.1f %.1f %.1f %.1f um" [$inst getName] [expr {[$box xMin] / double($dbu)}] \
+      [expr {[$box yMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+  }
+}
+puts [format "ir: core at %.1f %.1f %.1f %.1f um" [expr {[$core xMin] / double($dbu)}] \
+  [expr {[$core yMin] / double($dbu)}] [expr {[$core xMax] / double($dbu)}] [expr {[$core yMax] / double($dbu)}]]
+
+# Solve each rail with the cells loaded by each run's activity
+foreach {run saif} $::env(CHECK_SAIFS) {
+  read_saif -scope $::env(CHECK_SCOPE) $saif
+  report_activity_annotation > $out_dir/$run.annotation.txt
+  foreach net_name {VDD VSS} {
+    puts "ir: solving $net_name at the $run load"
+    analyze_power_grid -net $net_name -error_file $out_dir/$run.$net_name.errors.rpt \
+      -voltage_file $out_dir/$run.$net_name.voltage.csv
+  }
 }
 puts "ir: done"

@@ -28,12 +28,12 @@ if {$::env(CHECK_SPEF) ne ""} {
   puts "power: wires estimated from placement"
 }
 
-# Write each run's power by group, and how much of the design its activity covers
-foreach {run saif} $::env(CHECK_SAIFS) {
-  puts "power: run $run"
+# Write the power of each run or window part by group, and how much of the design its activity covers
+foreach {label saif} $::env(CHECK_SAIFS) {
+  puts "power: $label"
   read_saif -scope $::env(CHECK_SCOPE) $saif
-  report_activity_annotation > $out_dir/$run.annotation.txt
-  report_power -format json -digits 6 > $out_dir/$run.power.json
-  report_power -digits 4 > $out_dir/$run.power.txt
+  report_activity_annotation > $out_dir/$label.annotation.txt
+  report_power -format json -digits 6 > $out_dir/$label.power.json
+  report_power -digits 4 > $out_dir/$label.power.txt
 }
 puts "power: done"

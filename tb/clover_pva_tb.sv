@@ -264,6 +264,19 @@ module clover_pva_tb;
   longint slot_first_pixel [];
   int settings_writes = 0;
 
+  // power windows, read by the power check's SAIF driver
+  localparam int POWER_NONE = 0;
+  localparam int POWER_ACTIVE = 1;
+  localparam int POWER_BLANKING = 2;
+  localparam int POWER_FIRST_LINE = 16;
+  localparam int POWER_END_LINE = 32;
+  localparam int POWER_BLANKING_LINES = 16;
+  int power_part /*verilator public_flat_rd*/ = POWER_NONE;
+
+  function automatic bit is_power_run();
+    return test_name == "workload" || test_name == "quarter" || test_name == "idle";
+  endfunction
+
   function automatic bit is_setting(logic [11:0] address);
     return address == REG_FRAME_HEIGHT || address == REG_PENALTY;
   endfunction
@@ -335,6 +348,10 @@ module clover_pva_tb;
       end
       default: abort_run($sformatf("unknown test %s", test_name));
     endcase
+
+    // The power runs' blanking outlasts the drain of a frame, so that the
+    // engine rests before the next one.
+    if (is_power_run()) blanking = POWER_BLANKING_LINES;
 
     slot_frame = new[slot_count];
     slot_blanking = new[slot_count];
@@ -1285,6 +1302,37 @@ module clover_pva_tb;
     end
   endtask
 
+  // Lines 16 to 31 of a frame are whole block rows in steady state. The
+  // frame's first block row has started by line 15, and its last vector row
+  // arrives just before line 32, so luma, vector rows and block rows all run
+  // at their steady rates throughout.
+  task automatic mark_power_active(int s, longint first_pixel);
+    longint start = first_pixel + longint'(POWER_FIRST_LINE) * line_period;
+    longint stop = first_pixel + longint'(POWER_END_LINE) * line_period;
+    if (frame_height[slot_frame[s]] < 48)
+      abort_run($sformatf("frame %0d is too short for the power window", s));
+    wait_cycle(start);
+    power_part = POWER_ACTIVE;
+    wait_cycle(stop);
+    power_part = POWER_NONE;
+    note($sformatf("power window active: frame %0d, cycles %0d to %0d", s, start, stop));
+  endtask
+
+  // The two line periods that end one line period before a frame's first
+  // pixel hold the engine at rest: the frame before has drained, and this
+  // frame's first two vector rows and settings are in.
+  task automatic mark_power_blanking(int s, longint first_pixel);
+    longint start = first_pixel - 3 * longint'(line_period);
+    longint stop = first_pixel - longint'(line_period);
+    if (cycle > start) abort_run("the blanking is too short for the power window");
+    wait_cycle(start);
+    if (!slot_done[s - 1]) abort_run($sformatf("frame %0d has not drained by the power window", s - 1));
+    power_part = POWER_BLANKING;
+    wait_cycle(stop);
+    power_part = POWER_NONE;
+    note($sformatf("power window blanking: cycles %0d to %0d", start, stop));
+  endtask
+
   longint last_line_start = -1;
 
   task automatic run_frame(int s);
@@ -1307,6 +1355,8 @@ module clover_pva_tb;
       drive_vectors(s, early, first_pixel);
       drive_luma(s, first_pixel);
       frame_actions(s, first_pixel);
+      if (is_power_run()) mark_power_active(s, first_pixel);
+      if (is_power_run() && s > 0) mark_power_blanking(s, first_pixel);
     join
 
     last_line_start = first_pixel + longint'(h - 1) * line_period;
