@@ -50,6 +50,7 @@
   "bench": {
     "top": "clover_pva_tb",
     "files": [
+      "tb/clover_pva_fault_pkg.sv",
       "tb/clover_pva_port_checks.sv",
       "tb/clover_pva_tb.sv"
     ],

@@ -140,10 +140,12 @@ def shown(path):
 
 def gate_bench(check, netlist, build):
     """Build the testbench around a netlist, with a SAIF record of every run; unchanged sources are not rebuilt"""
-    kit = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref" / "sg13g2_sram" / "verilog"
-    models = [kit / f"{master}.v" for master in SRAM_MASTERS] + [kit / "RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
+    # The bench's own SRAM models, which read the fault package, so the package comes first
+    package = ROOT / "tb" / "clover_pva_fault_pkg.sv"
+    models = [package] + [ROOT / "tb" / "sram" / f"{master}.v" for master in SRAM_MASTERS]
+    models.append(ROOT / "tb" / "sram" / "clover_pva_sram_model.v")
     design = json.loads(check.need_file(ROOT / "design.json", "design description").read_text())
-    bench = [ROOT / name for name in design["bench"]["files"]]
+    bench = [ROOT / name for name in design["bench"]["files"] if ROOT / name != package]
     sources = [*models, cell_models(check), ROOT / "tests" / "gates" / "sg13g2_slgcp_1.v", netlist, *bench]
     for path in sources:
         check.need_file(path, "bench source")

@@ -10,15 +10,19 @@ gds = "build/clover_pva/results/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+model = ["tb/sram/RM_IHPSG13_1P_1024x64_c2_bm_bist.v", "tb/sram/clover_pva_sram_model.v"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v", "tb/sram/clover_pva_sram_model.v"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v", "tb/sram/clover_pva_sram_model.v"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+model = ["tb/sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v", "tb/sram/clover_pva_sram_model.v"]
 
 [[mode]]
 name = "func"

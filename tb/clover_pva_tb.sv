@@ -973,21 +973,30 @@ module clover_pva_tb;
     bist_check_result("the memory test from AHB");
   endtask
 
-  // Fault injection. The injectors in the SRAM models register here and act on each new request.
-  int fault_macro = -1;
-  string fault_kind = "";
-  int unsigned fault_request = 0;
-  logic [10:0] fault_injectors = '0;
-  int fault_injector_count = 0;
-  int faults_forced = 0;
-  string fault_note = "";
-  string fault_macro_name [11];
+  // Memory faults, set through the package that the SRAM models read. The widths are the macros', in the order
+  // of the fail bits.
+  localparam int MACRO_DATA_BITS [11] = '{64, 64, 64, 64, 64, 64, 64, 64, 64, 48, 64};
+  localparam int MACRO_ADDRESS_BITS [11] = '{10, 10, 10, 10, 10, 10, 10, 10, 8, 8, 9};
 
-  task automatic set_fault(int macro, string kind);
-    fault_macro = macro;
-    fault_kind = kind;
-    fault_request++;
+  // The stuck bit and its value change from macro to macro
+  task automatic set_fault(int macro, clover_pva_faults::fault_kind_t kind);
+    if (kind == clover_pva_faults::READ_DATA_FAULT) begin
+      clover_pva_faults::fault_bit = (macro * 23 + 5) % MACRO_DATA_BITS[macro];
+      clover_pva_faults::fault_value = macro[0];
+    end else if (kind == clover_pva_faults::ADDRESS_FAULT) begin
+      clover_pva_faults::fault_bit = (macro * 3 + 1) % MACRO_ADDRESS_BITS[macro];
+      clover_pva_faults::fault_value = !macro[0];
+    end
+    clover_pva_faults::fault_macro = kind == clover_pva_faults::NO_FAULT ? -1 : macro;
+    clover_pva_faults::fault_kind = kind;
     @(negedge clk);
+  endtask
+
+  task automatic check_fault_models();
+    if (clover_pva_faults::model_count != 11 || clover_pva_faults::models_found !== 11'h7ff)
+      abort_run($sformatf("%0d SRAM models with the fault hook, for the fail bits 0x%03h; one in each of the 11 macros is needed",
+                          clover_pva_faults::model_count, clover_pva_faults::models_found));
+    note("SRAM models with the fault hook found in all 11 macros");
   endtask
 
   // start a memory test and see bist_done fall if the test before left it high
@@ -1007,55 +1016,53 @@ module clover_pva_tb;
                      what, bist_done, bist_fail, OUTPUT_STOP_CYCLES));
   endtask
 
-  // A stuck read data bit, then a stuck address bit, in each macro in turn. Each is followed by a clean test,
-  // and the two tests of a fault start one from the pin and one from AHB.
-  task automatic memory_fault_sweep();
-    string kinds [2] = '{"read data", "address"};
+  // A memory test with the fault, then a clean one started from the other source
+  task automatic memory_fault_test(int macro, clover_pva_faults::fault_kind_t kind, bit from_pin);
+    string what;
     longint start;
     longint duration;
     logic [31:0] fail_map;
 
-    if (fault_injector_count != 11 || fault_injectors !== 11'h7ff)
-      abort_run($sformatf("%0d fault injectors in the SRAM models, for the fail bits 0x%03h; one in each of the 11 is needed",
-                          fault_injector_count, fault_injectors));
-    note("fault injectors found in all 11 SRAM models");
+    set_fault(macro, kind);
+    what = clover_pva_faults::fault_text();
+    note($sformatf("fault set: %s", what));
 
+    // Switch the port checks off only while bist_fail may be high. In Verilator $assertoff acts on every
+    // assertion, whatever the scope.
+    $assertoff(0, port_checks.a_no_bist_fail);
+    memory_test_start(from_pin, what, start);
+    bist_wait_done(start, what, duration);
+    bist_start = 1'b0;
+
+    // exactly this macro's fail bit
+    repeat (8) @(negedge hclk);
+    if (!bist_done || !bist_fail) fail($sformatf("memory test (%s): bist_done %0b, bist_fail %0b", what, bist_done, bist_fail));
+    ahb_expect(REG_STATUS, STATUS_BIST_DONE | STATUS_BIST_FAIL, STATUS_BIST_BUSY | STATUS_BIST_DONE | STATUS_BIST_FAIL,
+               {"STATUS after the memory test with ", what});
+    ahb_read(REG_BIST_FAIL, fail_map);
+    if (fail_map !== 32'h1 << macro)
+      fail($sformatf("BIST_FAIL after the memory test with %s reads 0x%08h, expected 0x%08h", what, fail_map, 32'h1 << macro));
+    else
+      note($sformatf("BIST_FAIL 0x%03h: bit %0d, %s", fail_map, macro, clover_pva_faults::wrapper_name(macro)));
+
+    // the same memory test passes once the fault is cleared
+    set_fault(-1, clover_pva_faults::NO_FAULT);
+    note("fault cleared");
+    memory_test_start(!from_pin, {"clean, after ", what}, start);
+    $asserton(0, port_checks.a_no_bist_fail);
+    bist_wait_done(start, {"clean, after ", what}, duration);
+    bist_start = 1'b0;
+    bist_check_result({"the clean memory test after ", what});
+  endtask
+
+  // A stuck read data bit, then a stuck address bit, in each macro in turn. The first test of each fault starts
+  // from the pin and from AHB in turn.
+  task automatic memory_fault_sweep();
+    clover_pva_faults::fault_kind_t kinds [2] = '{clover_pva_faults::READ_DATA_FAULT, clover_pva_faults::ADDRESS_FAULT};
+
+    check_fault_models();
     for (int m = 0; m < 11; m++)
-      foreach (kinds[k]) begin
-        bit from_pin = (m + k) % 2;
-        string what = {fault_macro_name[m], " ", kinds[k], " fault"};
-
-        set_fault(m, kinds[k]);
-        if (faults_forced != 1) abort_run($sformatf("%s: %0d bits forced, 1 expected", what, faults_forced));
-        note($sformatf("injected: %s", fault_note));
-
-        // Switch the port checks off only while bist_fail may be high. In Verilator $assertoff acts on every
-        // assertion, whatever the scope.
-        $assertoff(0, port_checks.a_no_bist_fail);
-        memory_test_start(from_pin, what, start);
-        bist_wait_done(start, what, duration);
-        bist_start = 1'b0;
-
-        // exactly this macro's fail bit
-        repeat (8) @(negedge hclk);
-        if (!bist_done || !bist_fail) fail($sformatf("memory test (%s): bist_done %0b, bist_fail %0b", what, bist_done, bist_fail));
-        ahb_expect(REG_STATUS, STATUS_BIST_DONE | STATUS_BIST_FAIL, STATUS_BIST_BUSY | STATUS_BIST_DONE | STATUS_BIST_FAIL,
-                   {"STATUS after the ", what});
-        ahb_read(REG_BIST_FAIL, fail_map);
-        if (fail_map !== 32'h1 << m)
-          fail($sformatf("BIST_FAIL after the %s reads 0x%08h, expected 0x%08h", what, fail_map, 32'h1 << m));
-        else
-          note($sformatf("BIST_FAIL 0x%03h: bit %0d, %s", fail_map, m, fault_macro_name[m]));
-
-        // the same memory test passes once the fault is released
-        set_fault(-1, "");
-        if (faults_forced != 0) abort_run($sformatf("%s: %0d bits still forced after the release", what, faults_forced));
-        memory_test_start(!from_pin, {"clean, after the ", what}, start);
-        $asserton(0, port_checks.a_no_bist_fail);
-        bist_wait_done(start, {"clean, after the ", what}, duration);
-        bist_start = 1'b0;
-        bist_check_result({"the clean memory test after the ", what});
-      end
+      foreach (kinds[k]) memory_fault_test(m, kinds[k], (m + k) % 2);
     note("memory fault sweep done");
   endtask
 
@@ -1254,6 +1261,10 @@ module clover_pva_tb;
       wait_cycle(cycle + 200);
       if (bist_done || bist_fail) fail("memory test not stopped by rst_n");
       ahb_expect(REG_STATUS, 32'h0, STATUS_BIST_BUSY | STATUS_BIST_DONE | STATUS_BIST_FAIL, "STATUS after rst_n stopped the test");
+
+      // a stuck read data bit in u_cost_mem, then a clean test
+      check_fault_models();
+      memory_fault_test(9, clover_pva_faults::READ_DATA_FAULT, 1'b1);
     end
   endtask
 

@@ -19,8 +19,8 @@ usage() {
   exit 2
 }
 
-# Design, PDK models and bench. The SRAM models need FUNCTIONAL, which
-# leaves out their timing checks and delayed copies of the pins.
+# Design, models and bench. The SRAM models are the bench's own, with the
+# fault hook, and read the fault package, so it comes first.
 file_list() {
   local kit=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
   local rtl
@@ -29,15 +29,14 @@ file_list() {
   else
     rtl="rtl/pva_pkg.sv $(ls rtl/*.sv | grep -v '^rtl/pva_pkg.sv$' | sort)"
   fi
-  echo "+define+FUNCTIONAL"
+  echo "tb/clover_pva_fault_pkg.sv"
   for macro in 1024x64 512x64 256x64 256x48; do
-    echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_${macro}_c2_bm_bist.v"
+    echo "tb/sram/RM_IHPSG13_1P_${macro}_c2_bm_bist.v"
   done
-  echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+  echo "tb/sram/clover_pva_sram_model.v"
   echo "-v $kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
   echo "-v $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
   for file in $rtl; do echo "$file"; done
-  echo "tb/clover_pva_memory_faults.sv"
   echo "tb/clover_pva_port_checks.sv"
   echo "tb/clover_pva_tb.sv"
 }

@@ -45,13 +45,8 @@ if [[ ! -s $cells || $cells -ot $liberty ]]; then
   fi
 fi
 
-# SRAM models, cells, netlist and the bench files of the RTL runs
+# Cells, netlist, and the fault package, SRAM models and bench files of the RTL runs
 {
-  echo "+define+FUNCTIONAL"
-  for macro in 1024x64 512x64 256x64 256x48; do
-    echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_${macro}_c2_bm_bist.v"
-  done
-  echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
   echo "$cells"
   echo "tests/gates/sg13g2_slgcp_1.v"
   echo "$netlist"
