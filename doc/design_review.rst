@@ -4,7 +4,10 @@ Design review
 The plan was reviewed before design work, by reading and arithmetic, for
 ordinary operation, for limits, errors and mode changes, and against the
 budgets. A second review of the plan and the requirements added cases 12
-to 15. Each row gives the failing case, its severity, the fix in the
+to 15. The clocking plan of the root gates (see Clock gating in the
+specification) was reviewed on the requirements, the specification and
+the plan alone before the RTL change, which added cases 16 to 33. Each
+row gives the failing case, its severity, the fix in the
 design, and the testbench run (``+test=NAME``) or check that covers it.
 
 .. list-table::
@@ -149,3 +152,147 @@ design, and the testbench run (``+test=NAME``) or check that covers it.
        false path, so recovery and removal are timed at both corners.
      - functional constraints; the sign-off's timing check (recovery and
        removal)
+   * - 16
+     - A root enable registered one cycle early, as a fallback for setup,
+       opens the root a cycle late, so the fetch misses its edge at the
+       slot start of a decided block that follows an undecided one.
+     - serious
+     - No root request is registered. Each root's enable is the OR of its
+       units' present-cycle requests, and the setup check at every root
+       gate's GATE pin is timed.
+     - sign-off timing (gating checks at the root gates) in run r09; the
+       clock checks of every run
+   * - 17
+     - ``in_vec_valid`` feeds the map root's enable from the west edge,
+       1.8 mm from a gate whose clock is early, and the port registers of
+       one edge end up on different subtrees.
+     - moderate
+     - The request path is timed like any other, and the port budgets
+       count from the mean arrival at the registers.
+     - sign-off timing (slack, clocks and port skew) in run r09
+   * - 18
+     - Registers that stay on the trunk are not balanced against the root
+       subtrees, so paths between them, such as the map phase into the
+       label map, need hold repair.
+     - moderate
+     - The tree builder balances the root subtrees against the trunk
+       sinks, within the 150 ps skew bound.
+     - sign-off clocks and hold at the fast corner in run r09; the clock
+       report of the own checks
+   * - 19
+     - Scan chains stitched by location cross root subtrees, so shift
+       paths between subtrees need hold repair.
+     - moderate
+     - Shift mode is repaired for hold with the functional mode, at both
+       corners.
+     - sign-off shift-mode hold in run r09; the scan shift simulation of
+       the own checks
+   * - 20
+     - A root gate of drive 1 feeding a whole subtree, and two gates in
+       series ahead of each macro clock, may break slew or pulse width.
+     - moderate
+     - The tree builder buffers each root gate's output, so the gate
+       drives one buffer.
+     - sign-off clocks (slew) and slack (pulse width) in run r09
+   * - 21
+     - The specification did not say which register captures a macro's
+       read data, so the read path could carry skew between two subtrees.
+     - minor
+     - The capture register is in each SRAM wrapper and shares its
+       macro's root and gate, which the specification now says under
+       Clock gating.
+     - sign-off timing in run r09
+   * - 22
+     - A smoothing root opened only for decided blocks would never clock
+       the cost memory during the memory test, and its fail bit would
+       never move.
+     - serious
+     - Each SRAM wrapper's request includes its memory-test terms and
+       feeds its own root, and every core root may be open while the
+       memory test holds the core flushed.
+     - ``bist`` (a stuck bit in the cost memory), ``bist_faults`` (every
+       macro)
+   * - 23
+     - A check that each unit gate's enable implies its root's enable
+       misses registers clocked straight from a root.
+     - moderate
+     - The bound clock check fails a run when any gate's enable is high
+       at an edge that its input clock does not pass. Registers clocked
+       straight from a root are checked only at the ports and by the
+       plan's monitor.
+     - the clock checks of every run; the port comparison of every run
+       (the weakness is listed in tb/README.rst)
+   * - 24
+     - The enables were shown to cover their leaves only on the three
+       power runs.
+     - moderate
+     - The clock checks are bound into every run of the project's bench.
+     - all 13 runs of ``tb/run_bench.sh``, with seeds 2 to 8 for
+       ``random_mix``, ``edges`` and ``isolated``
+   * - 25
+     - No test sees a root that opens too often, for example a sticky
+       request term, which loses power but leaves the ports unchanged.
+     - moderate
+     - The specification states when each root may be open, and the clock
+       check fails a run when a root opens in any other cycle, and in
+       ``idle`` when a datapath root opens after the first frame start.
+     - the clock checks of every run; an RTL copy with the window root's
+       enable stuck at 1 failed ``idle`` and ``quarter``
+   * - 26
+     - The fabric root's enable had not been simulated against the
+       handshakes, resets alone and an access in the first cycle after a
+       reset.
+     - serious
+     - The fabric root's request includes every handshake and settings
+       register's change condition.
+     - ``fabric_reset``, ``core_reset``, ``min_period`` with the clock
+       checks
+   * - 27
+     - Label map write data chosen by a pending vector word alone would
+       store the wrong word when a bottom-line write is granted while a
+       vector word waits.
+     - serious
+     - The label map's write strobe, write data and address follow the
+       granted access only.
+     - ``workload``, ``quarter``, ``vector_errors``
+   * - 28
+     - The luma enable's count of pixels differs between plan and
+       specification, and a stale pixel count after a line cut short
+       could drop a line's second pixel.
+     - serious
+     - The luma registers also load on every first pixel of a frame or
+       line.
+     - ``edges`` (luma gaps); no run has a line cut short followed by
+       back-to-back pixels, which is listed as a weakness in
+       tb/README.rst
+   * - 29
+     - Request terms without reset could leave the root clocks unknown
+       after reset in a four-state simulation.
+     - moderate
+     - Every register that feeds a request is reset.
+     - the four-state reset check of the own checks in run r09
+   * - 30
+     - The idle target rests on an assumed standard-cell saving at the
+       label map port.
+     - power
+     - The saving is measured, not assumed.
+     - the power check on the layout of run r09
+   * - 31
+     - The line root's estimated saving exceeds the bound from the plan's
+       own tables.
+     - power
+     - The saving is measured.
+     - the power check on the layout of run r09
+   * - 32
+     - The estimate leaves out trunk buffers that still run, hold cells
+       and request wiring.
+     - power
+     - The figures are measured on the routed and extracted layout.
+     - the power check on the layout of run r09
+   * - 33
+     - The plan's figures are whole-run averages, not the specification's
+       weighted frame.
+     - minor
+     - The power check measures the weighted frame (see Power measurement
+       in the specification).
+     - the power check on the layout of run r09

@@ -546,14 +546,200 @@ Clock trees
 
 The core clock enters in the north channel and is buffered down to a root
 buffer (``sg13g2_buf_16``) at the centre of the spine, between the two rows
-of line buffers, so that the branches to the banks and to the spine's
-logic start out even. The tree builder clusters at most eight sinks a
-leaf, the cells' fanout limit, bounds the skew at 150 ps and balances the
-SRAMs' clock pins, which sit behind their own clock gates, with the
-registers. The fabric clock gets a tree of its own. The scan chains are
-stitched by location after the first placement, seven on ``clk`` and one
-on ``hclk``, so no chain crosses a domain, and ``scan_en`` gets a buffer
-tree within the same fanout limit.
+of line buffers, so that the branches to the banks and to the spine's logic
+start out even. The root buffer drives the six root gates of the core (see
+Clock gating), which stand in a column beside it, and the few gates and
+registers that run on every edge. Each root gate's subtree is built on its
+own from there, with the unit gates and registers of its group below it, so
+a closed root gate stops its whole subtree and no trunk buffer runs for it.
+The tree builder clusters at most eight sinks a leaf, the cells' fanout
+limit, bounds the skew at 150 ps and balances the SRAMs' clock pins, which
+sit behind their own clock gates, with the registers.
+
+Every root gate is a ``pva_clock_gate`` instance of the top level named
+``u_<group>_root`` (``u_window_root`` and so on, see Clock gating), so the
+flow finds its cell as ``u_<group>_root.u_cell``. The flow places the root
+gates before the tree is built and fixes them, because the tree builder
+otherwise moves a gate to the middle of its registers. The subtrees start
+from one point but reach groups of different spread, so their latencies
+differ. If the registers of one root arrive early enough to break the skew
+bound, add the delay on that root gate's output rather than in its leaves.
+
+A root gate's clock arrives near the root buffer, about 1.5 ns before the
+clocks of its leaves, while its enable is an OR of requests from units
+spread along the spine. The setup check at the root gate's GATE pin is
+therefore the one to watch. The requests are not registered. If a root's
+check fails once the tree is built, register its units' requests one cycle
+early.
+
+The fabric clock gets a tree of its own, with its root gate
+(``u_fabric_root``) at the start of that tree. The scan chains are stitched
+by location after the first placement, seven on ``clk`` and one on
+``hclk``, so no chain crosses a domain, and ``scan_en`` gets a buffer tree
+within the same fanout limit.
+
+Clock gating
+------------
+
+Every register that holds its value between uses is clocked through a
+clock gate (``pva_clock_gate``), and the gates form two levels. A unit gate
+is enabled by its unit's own load condition and clocks one register group.
+A root gate at the top level clocks a group of unit gates and registers
+that rest together. Each unit below a root drives a request, the OR of the
+enables of its unit gates in that group and of the conditions under which
+its registers on the root's clock change. A root's enable is the OR of its
+units' requests. A root gate therefore never withholds an edge that a
+register uses, and the function at the ports does not depend on the root
+gates.
+
+Each macro's read data is captured by a register in its SRAM wrapper, at
+the macro's pins, behind the wrapper's own capture gate. The macro's clock
+gate and the capture gate hang under the same root, so the read path from
+the macro to its capture register does not cross between subtrees.
+
+====================  ======  ================================================
+root gate             clock   units and registers below it
+====================  ======  ================================================
+``u_window_root``     clk     the fetch, the cost array and its four lanes
+                              (28 gates)
+``u_smoothing_root``  clk     the smoother's record, port, stream, window and
+                              compare gates, the passes' pixel stages, the
+                              record files and the cost memory's wrapper
+                              (16 gates)
+``u_line_root``       clk     the line buffer control and the eight line
+                              buffer wrappers (29 gates)
+``u_load_root``       clk     the registers loaded once a slot: the
+                              sequencer's five gates, the block registers of
+                              the smoother and the passes, and the bottom-line
+                              registers of the output and the vector store
+                              (13 gates)
+``u_row_root``        clk     the sequencer's row and slot counters and its
+                              label map reads, the smoother's slot, record and
+                              compare counters, the passes' block flags and
+                              pixel counters, and the output stream (4 gates)
+``u_map_root``        clk     the selector, the vector store except its map
+                              phase and bottom line, and the wrappers of the
+                              label map and the candidate memory (16 gates)
+``u_fabric_root``     hclk    the fabric's decode, settings and handshake
+                              registers (3 gates)
+====================  ======  ================================================
+
+When the clocks stop
+~~~~~~~~~~~~~~~~~~~~
+
+A root is open in a cycle when its gate passes the rising edge that ends
+the cycle. The table gives every cycle in which each root may be open. In
+all other cycles the clock of the root's whole group is stopped, its unit
+gates and registers included. S is the cycle in which a block's slot starts
+(``slot_start``), R the cycle in which a row starts (``row_start``), and j
+counts the comparison stage (0) and the passes (1 to SMOOTH_PASSES). With
+two passes D_OUT is 168. While the memory test holds the core flushed,
+every core root may be open.
+
+====================  ========================================================
+root gate             may be open
+====================  ========================================================
+``u_window_root``     from S to S + D_COST + 63 of a decided block
+``u_smoothing_root``  from S + D_COST - 1 to S + D_OUT + 62 of a decided
+                      block
+``u_line_root``       in the cycle in which the input stage completes a
+                      line's first word, from a word that the line buffers
+                      take to 2 cycles after it, from a read request of the
+                      fetch to 3 cycles after it, at a line's end, and while
+                      ``line_stored`` is high
+``u_load_root``       at S - 1, from S + 2 to S + 13, at S + D_COST + 10 +
+                      64 j and S + D_COST + 14 + 64 j, and from S + D_OUT + 55
+                      to S + D_OUT + 62 of every block, at R - 1 and from
+                      R + 2 to R + 13, in the cycle after a luma frame start,
+                      and while ``line_stored`` is high
+``u_row_root``        from R - 1 to R + ROW_LEAD - 2, from S - 1 to S + D_OUT
+                      + 63 of every block, and at a luma frame start and in the
+                      cycle after it
+``u_map_root``        at a block vector's arrival and the 2 cycles after it,
+                      at a label map or candidate memory access and the cycle
+                      after it, at a luma frame or line start and the 2 cycles
+                      after it, at the output's bottom-line hand-over
+                      (``bottom_valid``) and the cycle after it, while
+                      ``vector_error`` is high, from the cycle before the
+                      selector starts a row until it has stepped through the
+                      row, and at a row start
+``u_fabric_root``     in an address phase that selects the block and the
+                      ``hclk`` cycle after it, while a settings write waits
+                      for its transfer, while the fabric asks for a reload
+                      (synchronized loaded flag low and no request), and in
+                      the first cycle after the synchronized settings
+                      acknowledge, loaded flag, memory-test acknowledge or an
+                      error request changes
+====================  ========================================================
+
+The load root's cycles in a slot are those of the descriptor (S - 1), the
+returns of the three label map reads for the next block, the comparison
+stage and each pass taking the block, and the last pass's bottom-line
+labels and their hand-over. The row root's windows join into one, from the
+cycle before a row starts until its last vector has left, because a row's
+slots follow each other 64 cycles apart. Between rows and in the vertical
+blanking the window, smoothing, load and row roots are therefore closed. In
+a row with no decided block the window and smoothing roots stay closed,
+and in a line that no flagged row reads the line root opens for three
+cycles: the first word, the line's end and the report of the stored line
+in the cycle after it.
+
+The testbench checks these rules in every run (Clover-PVA testbench,
+Checks). It also checks that in every cycle in which a gate's enable is
+high, its input clock pulses, so that no gate above it withholds an edge.
+The roots were open for these shares of the three power runs, whole runs
+counted:
+
+====================  ======  =======  ========
+root gate             idle    quarter  workload
+====================  ======  =======  ========
+``u_window_root``     0       16.3 %   51.8 %
+``u_smoothing_root``  0       38.6 %   53.9 %
+``u_line_root``       0.2 %   30.3 %   62.4 %
+``u_load_root``       10.2 %  10.2 %   10.2 %
+``u_row_root``        54.8 %  55.0 %   55.0 %
+``u_map_root``        18.7 %  18.8 %   18.7 %
+``u_fabric_root``     0.2 %   0.1 %    0.1 %
+====================  ======  =======  ========
+
+Gates on the trunk
+~~~~~~~~~~~~~~~~~~
+
+These run on every edge of their clock: the input stage's gates, whose
+enables come from the luma stream at the pixel rate, the label map port
+phase, the settings gate of the core, the memory-test controller's gate,
+the reset synchronizer and every synchronizer of a crossing. A
+synchronizer samples a level from the other domain and has no enable to
+gate with.
+
+Registers that load less often
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Four register groups load less often than their block slots suggest:
+
+* The output vector register loads with a block's first vector and then
+  only with the labels of a decided block, because an undecided block
+  sends its block vector 64 times.
+* The input stage's luma registers load only while the packer may take
+  the pixel: in a line's first nine pixels, with the pixel after a line or
+  frame mark, and in a line whose first word found a flagged ring slot.
+  The marks load with every pixel.
+* The smoother loads a block's slot number and decide bit only for a
+  decided block, or to clear the decide bit of the decided block before
+  it. Each decide bit also clears after its block's last record or read.
+  An undecided block makes no cost memory access, so its slot numbers may
+  go stale.
+* The passes' pixel counters stop with the row clock between rows. A
+  pass's launch resets its counter, and nothing reads it outside a block.
+
+The label map's port is driven from the granted access alone: the write
+strobe is high only in a write, the write data come from the pending
+vector word or else the bottom-line buffer, and the address is that of the
+write or of the granted read, or else the selector's. Between accesses
+these pins hold, because the map phase no longer reaches them, and the
+macro samples them only when it is enabled.
+
+In scan shift ``scan_en`` opens every gate of both levels.
 
 
 Clocking and resets
