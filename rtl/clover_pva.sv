@@ -148,8 +148,85 @@ module clover_pva
   logic [47:0]     cost_wdata;
   logic [47:0]     cost_rdata;
 
+  // Root clocks and the requests of the units below them
+  logic            window_root_clk;
+  logic            smoothing_root_clk;
+  logic            line_root_clk;
+  logic            map_root_clk;
+  logic            load_root_clk;
+  logic            row_root_clk;
+  logic            fabric_root_clk;
+  logic            fetch_request;
+  logic            cost_array_request;
+  logic            smoother_request;
+  logic            cost_mem_request;
+  logic            linebuf_request;
+  logic [7:0]      line_buffer_request;
+  logic            selector_request;
+  logic            vector_store_request;
+  logic            cand_mem_request;
+  logic            label_map_request;
+  logic            sequencer_load_request;
+  logic            sequencer_row_request;
+  logic            smoother_load_request;
+  logic            smoother_row_request;
+  logic            vector_store_load_request;
+  logic            fabric_request;
+
   // The scan chains are stitched in the layout
   assign scan_out = '0;
+
+  // Root clock gates
+  // Each root's enable is the OR of the requests of the units below it, which cover every unit gate's enable and
+  // every change of the registers that the root clocks directly.
+  pva_clock_gate u_window_root (
+    .clk(clk),
+    .enable(fetch_request | cost_array_request),
+    .scan_en(scan_en),
+    .gated_clk(window_root_clk)
+  );
+
+  pva_clock_gate u_smoothing_root (
+    .clk(clk),
+    .enable(smoother_request | cost_mem_request),
+    .scan_en(scan_en),
+    .gated_clk(smoothing_root_clk)
+  );
+
+  pva_clock_gate u_line_root (
+    .clk(clk),
+    .enable(linebuf_request | (|line_buffer_request)),
+    .scan_en(scan_en),
+    .gated_clk(line_root_clk)
+  );
+
+  pva_clock_gate u_map_root (
+    .clk(clk),
+    .enable(selector_request | vector_store_request | cand_mem_request | label_map_request),
+    .scan_en(scan_en),
+    .gated_clk(map_root_clk)
+  );
+
+  pva_clock_gate u_load_root (
+    .clk(clk),
+    .enable(sequencer_load_request | smoother_load_request | vector_store_load_request),
+    .scan_en(scan_en),
+    .gated_clk(load_root_clk)
+  );
+
+  pva_clock_gate u_row_root (
+    .clk(clk),
+    .enable(sequencer_row_request | smoother_row_request),
+    .scan_en(scan_en),
+    .gated_clk(row_root_clk)
+  );
+
+  pva_clock_gate u_fabric_root (
+    .clk(hclk),
+    .enable(fabric_request),
+    .scan_en(scan_en),
+    .gated_clk(fabric_root_clk)
+  );
 
   // Reset and memory test start
   pva_reset_sync u_reset_sync (
@@ -181,6 +258,7 @@ module clover_pva
   // Registers and crossings
   pva_ahb_regs u_ahb_regs (
     .hclk(hclk),
+    .fabric_root_clk(fabric_root_clk),
     .hresetn(hresetn),
     .ahb_hsel(ahb_hsel),
     .ahb_haddr(ahb_haddr),
@@ -202,7 +280,8 @@ module clover_pva
     .bist_done(bist_done),
     .bist_fail(bist_fail),
     .bist_fail_map(bist_fail_map),
-    .bist_request(bist_request)
+    .bist_request(bist_request),
+    .fabric_request(fabric_request)
   );
 
   // Memory test
@@ -258,7 +337,7 @@ module clover_pva
   );
 
   pva_linebuf u_linebuf (
-    .clk(clk),
+    .clk(line_root_clk),
     .rst_n(core_rst_n),
     .flush(flush),
     .scan_en(scan_en),
@@ -279,11 +358,12 @@ module clover_pva
     .lb_addr(lb_addr),
     .lb_wdata(lb_wdata),
     .line_stored(line_stored),
-    .stored_index(stored_index)
+    .stored_index(stored_index),
+    .clock_request(linebuf_request)
   );
 
   pva_fetch u_fetch (
-    .clk(clk),
+    .clk(window_root_clk),
     .rst_n(core_rst_n),
     .flush(flush),
     .scan_en(scan_en),
@@ -297,11 +377,12 @@ module clover_pva
     .window_lane(window_lane),
     .window_line(window_line),
     .window_prev(window_prev),
-    .window_next(window_next)
+    .window_next(window_next),
+    .clock_request(fetch_request)
   );
 
   pva_cost_array u_cost_array (
-    .clk(clk),
+    .clk(window_root_clk),
     .rst_n(core_rst_n),
     .flush(flush),
     .scan_en(scan_en),
@@ -311,12 +392,15 @@ module clover_pva
     .window_prev(window_prev),
     .window_next(window_next),
     .cost_valid(cost_valid),
-    .cost_record(cost_record)
+    .cost_record(cost_record),
+    .clock_request(cost_array_request)
   );
 
   // Vector path and control
   pva_vector_store u_vector_store (
     .clk(clk),
+    .map_root_clk(map_root_clk),
+    .load_root_clk(load_root_clk),
     .rst_n(core_rst_n),
     .flush(flush),
     .scan_en(scan_en),
@@ -347,11 +431,13 @@ module clover_pva
     .label_req(label_req),
     .label_write(label_write),
     .label_addr(label_addr),
-    .label_wdata(label_wdata)
+    .label_wdata(label_wdata),
+    .clock_request(vector_store_request),
+    .load_request(vector_store_load_request)
   );
 
   pva_selector u_selector (
-    .clk(clk),
+    .clk(map_root_clk),
     .rst_n(core_rst_n),
     .flush(flush),
     .scan_en(scan_en),
@@ -373,11 +459,14 @@ module clover_pva
     .cand_req(cand_req),
     .cand_write(cand_write),
     .cand_addr(cand_addr),
-    .cand_wdata(cand_wdata)
+    .cand_wdata(cand_wdata),
+    .clock_request(selector_request)
   );
 
   pva_sequencer u_sequencer (
     .clk(clk),
+    .load_root_clk(load_root_clk),
+    .row_root_clk(row_root_clk),
     .rst_n(core_rst_n),
     .flush(flush),
     .scan_en(scan_en),
@@ -400,12 +489,17 @@ module clover_pva
     .row_start(row_start),
     .row_info(row_info),
     .slot_start(slot_start),
-    .block(block)
+    .block(block),
+    .load_request(sequencer_load_request),
+    .row_request(sequencer_row_request)
   );
 
   // Smoothing passes and output
   pva_smoother #(.SMOOTH_PASSES(SMOOTH_PASSES)) u_smoother (
     .clk(clk),
+    .smoothing_root_clk(smoothing_root_clk),
+    .load_root_clk(load_root_clk),
+    .row_root_clk(row_root_clk),
     .rst_n(core_rst_n),
     .flush(flush),
     .scan_en(scan_en),
@@ -424,12 +518,15 @@ module clover_pva
     .out_sof(out_sof),
     .bottom_valid(bottom_valid),
     .bottom_column(bottom_column),
-    .bottom_vectors(bottom_vectors)
+    .bottom_vectors(bottom_vectors),
+    .smoothing_request(smoother_request),
+    .load_request(smoother_load_request),
+    .row_request(smoother_row_request)
   );
 
   // Line buffers, previous frame
   pva_sram #(.WORDS(1024), .BITS(64)) u_line_prev0 (
-    .clk(clk),
+    .clk(line_root_clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
     .test_mode(test_mode),
@@ -446,11 +543,12 @@ module clover_pva
     .bist_check(bist_check),
     .bist_expect(bist_expect),
     .bist_clear(bist_clear),
-    .bist_fail(wrapper_fail[0])
+    .bist_fail(wrapper_fail[0]),
+    .clock_request(line_buffer_request[0])
   );
 
   pva_sram #(.WORDS(1024), .BITS(64)) u_line_prev1 (
-    .clk(clk),
+    .clk(line_root_clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
     .test_mode(test_mode),
@@ -467,11 +565,12 @@ module clover_pva
     .bist_check(bist_check),
     .bist_expect(bist_expect),
     .bist_clear(bist_clear),
-    .bist_fail(wrapper_fail[1])
+    .bist_fail(wrapper_fail[1]),
+    .clock_request(line_buffer_request[1])
   );
 
   pva_sram #(.WORDS(1024), .BITS(64)) u_line_prev2 (
-    .clk(clk),
+    .clk(line_root_clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
     .test_mode(test_mode),
@@ -488,11 +587,12 @@ module clover_pva
     .bist_check(bist_check),
     .bist_expect(bist_expect),
     .bist_clear(bist_clear),
-    .bist_fail(wrapper_fail[2])
+    .bist_fail(wrapper_fail[2]),
+    .clock_request(line_buffer_request[2])
   );
 
   pva_sram #(.WORDS(1024), .BITS(64)) u_line_prev3 (
-    .clk(clk),
+    .clk(line_root_clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
     .test_mode(test_mode),
@@ -509,12 +609,13 @@ module clover_pva
     .bist_check(bist_check),
     .bist_expect(bist_expect),
     .bist_clear(bist_clear),
-    .bist_fail(wrapper_fail[3])
+    .bist_fail(wrapper_fail[3]),
+    .clock_request(line_buffer_request[3])
   );
 
   // Line buffers, next frame
   pva_sram #(.WORDS(1024), .BITS(64)) u_line_next0 (
-    .clk(clk),
+    .clk(line_root_clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
     .test_mode(test_mode),
@@ -531,11 +632,12 @@ module clover_pva
     .bist_check(bist_check),
     .bist_expect(bist_expect),
     .bist_clear(bist_clear),
-    .bist_fail(wrapper_fail[4])
+    .bist_fail(wrapper_fail[4]),
+    .clock_request(line_buffer_request[4])
   );
 
   pva_sram #(.WORDS(1024), .BITS(64)) u_line_next1 (
-    .clk(clk),
+    .clk(line_root_clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
     .test_mode(test_mode),
@@ -552,11 +654,12 @@ module clover_pva
     .bist_check(bist_check),
     .bist_expect(bist_expect),
     .bist_clear(bist_clear),
-    .bist_fail(wrapper_fail[5])
+    .bist_fail(wrapper_fail[5]),
+    .clock_request(line_buffer_request[5])
   );
 
   pva_sram #(.WORDS(1024), .BITS(64)) u_line_next2 (
-    .clk(clk),
+    .clk(line_root_clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
     .test_mode(test_mode),
@@ -573,11 +676,12 @@ module clover_pva
     .bist_check(bist_check),
     .bist_expect(bist_expect),
     .bist_clear(bist_clear),
-    .bist_fail(wrapper_fail[6])
+    .bist_fail(wrapper_fail[6]),
+    .clock_request(line_buffer_request[6])
   );
 
   pva_sram #(.WORDS(1024), .BITS(64)) u_line_next3 (
-    .clk(clk),
+    .clk(line_root_clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
     .test_mode(test_mode),
@@ -594,12 +698,13 @@ module clover_pva
     .bist_check(bist_check),
     .bist_expect(bist_expect),
     .bist_clear(bist_clear),
-    .bist_fail(wrapper_fail[7])
+    .bist_fail(wrapper_fail[7]),
+    .clock_request(line_buffer_request[7])
   );
 
   // Candidate memory, cost memory and label map
   pva_sram #(.WORDS(256), .BITS(64)) u_cand_mem (
-    .clk(clk),
+    .clk(map_root_clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
     .test_mode(test_mode),
@@ -616,11 +721,12 @@ module clover_pva
     .bist_check(bist_check),
     .bist_expect(bist_expect),
     .bist_clear(bist_clear),
-    .bist_fail(wrapper_fail[8])
+    .bist_fail(wrapper_fail[8]),
+    .clock_request(cand_mem_request)
   );
 
   pva_sram #(.WORDS(256), .BITS(48)) u_cost_mem (
-    .clk(clk),
+    .clk(smoothing_root_clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
     .test_mode(test_mode),
@@ -637,11 +743,12 @@ module clover_pva
     .bist_check(bist_check),
     .bist_expect(bist_expect),
     .bist_clear(bist_clear),
-    .bist_fail(wrapper_fail[9])
+    .bist_fail(wrapper_fail[9]),
+    .clock_request(cost_mem_request)
   );
 
   pva_sram #(.WORDS(512), .BITS(64)) u_label_map (
-    .clk(clk),
+    .clk(map_root_clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
     .test_mode(test_mode),
@@ -658,7 +765,8 @@ module clover_pva
     .bist_check(bist_check),
     .bist_expect(bist_expect),
     .bist_clear(bist_clear),
-    .bist_fail(wrapper_fail[10])
+    .bist_fail(wrapper_fail[10]),
+    .clock_request(label_map_request)
   );
 
 endmodule

@@ -4,6 +4,7 @@ module pva_ahb_regs
   import pva_pkg::*;
 (
   input  logic        hclk,
+  input  logic        fabric_root_clk,
   input  logic        hresetn,
   input  logic        ahb_hsel,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -27,7 +28,8 @@ module pva_ahb_regs
   input  logic        bist_done,
   input  logic        bist_fail,
   input  logic [10:0] bist_fail_map,
-  output logic        bist_request
+  output logic        bist_request,
+  output logic        fabric_request
 );
 
   localparam logic [31:0] ID_VALUE = 32'h5056_4101;
@@ -105,7 +107,7 @@ module pva_ahb_regs
   assign transfer_now = ahb_hsel & ahb_hready & ahb_htrans[1];
   assign address_word = ahb_haddr[11:2];
 
-  always_ff @(posedge hclk or negedge hresetn) begin
+  always_ff @(posedge fabric_root_clk or negedge hresetn) begin
     if (!hresetn) begin
       write_height <= 1'b0;
       write_penalty <= 1'b0;
@@ -153,7 +155,7 @@ module pva_ahb_regs
   assign write_waiting_next = write_height | write_penalty | write_waiting & ~start_transfer;
   assign settings_busy_next = write_waiting_next | request_next & transfer_has_write_next;
 
-  always_ff @(posedge hclk or negedge hresetn) begin
+  always_ff @(posedge fabric_root_clk or negedge hresetn) begin
     if (!hresetn) begin
       error_flags <= '0;
       request <= 1'b0;
@@ -171,7 +173,7 @@ module pva_ahb_regs
   logic transfer_clk;
 
   pva_clock_gate u_transfer_gate (
-    .clk(hclk),
+    .clk(fabric_root_clk),
     .enable(start_transfer),
     .scan_en(scan_en),
     .gated_clk(transfer_clk)
@@ -189,7 +191,7 @@ module pva_ahb_regs
   logic code_clk;
 
   pva_clock_gate u_code_gate (
-    .clk(hclk),
+    .clk(fabric_root_clk),
     .enable(write_height || write_penalty),
     .scan_en(scan_en),
     .gated_clk(code_clk)
@@ -206,7 +208,7 @@ module pva_ahb_regs
   end
 
   // Keep a memory test start raised until the core has seen it
-  always_ff @(posedge hclk or negedge hresetn) begin
+  always_ff @(posedge fabric_root_clk or negedge hresetn) begin
     if (!hresetn) begin
       start_request <= 1'b0;
     end else if (start_acknowledge_sync) begin
@@ -217,13 +219,19 @@ module pva_ahb_regs
   end
 
   // Acknowledge core error requests, taking each rising one as an event
-  always_ff @(posedge hclk or negedge hresetn) begin
+  always_ff @(posedge fabric_root_clk or negedge hresetn) begin
     if (!hresetn) begin
       error_acknowledge <= '0;
     end else begin
       error_acknowledge <= error_request_sync;
     end
   end
+
+  // Ask for the fabric clock in an address phase that selects the block, in the cycle after it, and while a settings
+  // transfer, an error event or a memory test start is pending. The synchronizers stay on hclk.
+  assign fabric_request = transfer_now || write_height || write_penalty || write_control || write_error || start_transfer
+                       || request && acknowledge_sync || write_waiting || start_request && start_acknowledge_sync
+                       || |(error_request_sync ^ error_acknowledge);
 
   // Synchronize the core's answers and status
   pva_sync #(.WIDTH(1)) u_acknowledge_sync (
@@ -280,7 +288,7 @@ module pva_ahb_regs
   logic read_clk;
 
   pva_clock_gate u_read_gate (
-    .clk(hclk),
+    .clk(fabric_root_clk),
     .enable(transfer_now && !ahb_hwrite),
     .scan_en(scan_en),
     .gated_clk(read_clk)

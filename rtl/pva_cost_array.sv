@@ -15,7 +15,9 @@ module pva_cost_array
   input  logic [9:0][7:0] window_next,
 
   output logic cost_valid,
-  output record_t cost_record
+  output record_t cost_record,
+
+  output logic clock_request
 );
 
   // Count the cycles from the slot start to the narrowed record, which D_COST may exceed by padding
@@ -152,6 +154,7 @@ module pva_cost_array
   // Run the four lanes
   logic [3:0][11:0] lane_cost;
   logic [3:0] lane_valid;
+  logic [3:0] lane_request;
 
   for (genvar i = 0; i < 4; i++) begin : g_lane
     pva_cost_lane u_lane (
@@ -168,7 +171,8 @@ module pva_cost_array
       .pair(lane_pair[i]),
       .flush_next(lane_flush_next[i]),
       .cost(lane_cost[i]),
-      .cost_valid(lane_valid[i])
+      .cost_valid(lane_valid[i]),
+      .clock_request(lane_request[i])
     );
   end
 
@@ -185,20 +189,26 @@ module pva_cost_array
   logic compare_valid;
   logic record_valid;
   logic pad_busy;
+  logic control_enable;
+  logic align_enable;
 
   // Clock the valid flags and the adder's lane only while a block's lines pass through; the lane select
   // follows diff_lane, which can change under a flush without a valid flag behind it
+  assign control_enable = window_valid || diff_valid || sums_valid || |lane_flush_next || adding_flush
+                       || adding_lane != diff_lane || lane_valid[3] || compare_valid || record_valid || pad_busy;
+  assign align_enable = |lane_valid || compare_valid || record_valid || pad_busy;
+  assign clock_request = control_enable || align_enable || |lane_request;
+
   pva_clock_gate u_control_gate (
     .clk(clk),
-    .enable(window_valid || diff_valid || sums_valid || |lane_flush_next || adding_flush || adding_lane != diff_lane
-            || lane_valid[3] || compare_valid || record_valid || pad_busy),
+    .enable(control_enable),
     .scan_en(scan_en),
     .gated_clk(control_clk)
   );
 
   pva_clock_gate u_align_gate (
     .clk(clk),
-    .enable(|lane_valid || compare_valid || record_valid || pad_busy),
+    .enable(align_enable),
     .scan_en(scan_en),
     .gated_clk(align_clk)
   );

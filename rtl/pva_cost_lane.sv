@@ -16,7 +16,9 @@ module pva_cost_lane (
   output logic [7:0][10:0] pair,
   output logic flush_next,
   output logic [11:0] cost,
-  output logic cost_valid
+  output logic cost_valid,
+
+  output logic clock_request
 );
 
   // Decode the window line, since lines 1 to 8 form pairs and lines 2 to 8 finish a pixel row
@@ -37,9 +39,11 @@ module pva_cost_lane (
   // Clock the lane's control only while a line arrives or a row is still out
   logic control_clk;
 
+  assign clock_request = flush || line_valid || flush_pending || row_flush || remaining != 3'd0 || cost_valid;
+
   pva_clock_gate u_control_gate (
     .clk(clk),
-    .enable(flush || line_valid || flush_pending || row_flush || remaining != 3'd0 || cost_valid),
+    .enable(clock_request),
     .scan_en(scan_en),
     .gated_clk(control_clk)
   );

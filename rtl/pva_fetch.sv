@@ -22,7 +22,9 @@ module pva_fetch
   output logic [1:0] window_lane,
   output logic [3:0] window_line,
   output logic [9:0][7:0] window_prev,
-  output logic [9:0][7:0] window_next
+  output logic [9:0][7:0] window_next,
+
+  output logic clock_request
 );
 
   // Describe the alignment of one frame's window line
@@ -439,6 +441,9 @@ module pva_fetch
   assign window_line = delay_tag[ALIGN_DELAY-1].line;
   assign window_prev = align_line(lb_rdata[3:0], delay_prev[ALIGN_DELAY-1]);
   assign window_next = align_line(lb_rdata[7:4], delay_next[ALIGN_DELAY-1]);
+
+  // Ask for the clock from a decided block's slot start until its last window line leaves
+  assign clock_request = flush || slot_start && block.decided || slot_active || a_valid || b_valid || |delay_valid;
 
   // Check that a block's reads end before the next block's begin
   assert property (@(posedge clk) !(slot_start && slot_active));

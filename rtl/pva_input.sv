@@ -37,11 +37,15 @@ module pva_input
 
   // Register the stream
   logic pixel_clk;
+  logic luma_clk;
+  logic luma_enable;
   logic pixel_valid;
   logic pixel_sof;
   logic pixel_sol;
   logic [7:0] pixel_prev;
   logic [7:0] pixel_next;
+  logic [9:0] pixel_count;
+  logic line_flagged;
 
   pva_clock_gate u_pixel_gate (
     .clk(clk),
@@ -62,11 +66,30 @@ module pva_input
     if (!rst_n) begin
       pixel_sof <= 1'b0;
       pixel_sol <= 1'b0;
-      pixel_prev <= '0;
-      pixel_next <= '0;
     end else begin
       pixel_sof <= in_luma_sof;
       pixel_sol <= in_luma_sol;
+    end
+  end
+
+  // Load the luma only while the packer may take it: in a line's first nine pixels and in a line whose first word
+  // found a flagged ring slot. The count is still the last line's when the second pixel of a line follows its
+  // first without a gap, so the cycle after a line mark loads too.
+  assign luma_enable = in_luma_valid && (in_luma_sof || in_luma_sol || pixel_valid && (pixel_sof || pixel_sol)
+                                         || pixel_count[9:3] == 7'd0 || line_flagged);
+
+  pva_clock_gate u_luma_gate (
+    .clk(clk),
+    .enable(luma_enable),
+    .scan_en(scan_en),
+    .gated_clk(luma_clk)
+  );
+
+  always_ff @(posedge luma_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pixel_prev <= '0;
+      pixel_next <= '0;
+    end else begin
       pixel_prev <= in_luma_prev;
       pixel_next <= in_luma_next;
     end
@@ -77,7 +100,6 @@ module pva_input
   logic in_frame;
   logic line_open;
   logic [10:0] line_y;
-  logic [9:0] pixel_count;
 
   logic frame_open;
   logic line_mark;
@@ -194,7 +216,6 @@ module pva_input
 
   // Record at each line's first word whether any ring slot is flagged. Without a flag the line buffers take no
   // later word of the line, so packing stops after the first word.
-  logic line_flagged;
   logic pack_needed;
 
   always_ff @(posedge state_clk or negedge rst_n) begin

@@ -30,7 +30,9 @@ module pva_linebuf
   output logic [7:0][63:0] lb_wdata,
 
   output logic line_stored,
-  output logic [10:0] stored_index
+  output logic [10:0] stored_index,
+
+  output logic clock_request
 );
 
   // Write a line only when a flagged row within one row of it may read it
@@ -273,6 +275,10 @@ module pva_linebuf
       end
     end
   end
+
+  // Ask for the clock while a word of a written line is packed or queued, a bank is read or written, or a line ends
+  assign clock_request = flush || word_valid && (word_index == 7'd0 || line_write) || waiting != 2'd0 || write_active
+                      || |read_request || |request || |lb_write || line_end || line_stored || direct_pending;
 
   // Check the queue bound, since a word that finds both entries waiting would overwrite the older one
   assert property (@(posedge clk) !(word_write && waiting == 2'd2));

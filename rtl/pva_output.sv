@@ -3,7 +3,8 @@
 module pva_output
   import pva_pkg::*;
 (
-  input  logic          clk,
+  input  logic          load_root_clk,
+  input  logic          row_root_clk,
   input  logic          rst_n,
   input  logic          flush,
   input  logic          scan_en,
@@ -24,7 +25,10 @@ module pva_output
 
   output logic          bottom_valid,
   output logic [6:0]    bottom_column,
-  output vector_t [7:0] bottom_vectors
+  output vector_t [7:0] bottom_vectors,
+
+  output logic          load_request,
+  output logic          row_request
 );
 
   // Send an undecided block as its block vector, candidate 0
@@ -33,7 +37,7 @@ module pva_output
   assign pick = label_valid ? label : 2'd0;
 
   // Drive the stream
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge row_root_clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
       out_sob <= 1'b0;
@@ -52,12 +56,13 @@ module pva_output
     end
   end
 
-  // Hold the vector between blocks and rows
+  // Hold the vector between blocks and rows. An undecided block sends candidate 0 for all 64 pixels, so the
+  // register loads only with its first vector.
   logic vector_clk;
 
   pva_clock_gate u_vector_gate (
-    .clk(clk),
-    .enable(label_active && !flush),
+    .clk(row_root_clk),
+    .enable(label_active && !flush && (label_valid || label_index == 6'd0)),
     .scan_en(scan_en),
     .gated_clk(vector_clk)
   );
@@ -74,9 +79,11 @@ module pva_output
   logic            bottom_clk;
   logic [6:0][1:0] bottom_labels;
 
+  assign load_request = label_active && label_index[5:3] == 3'd7 && label_index[2:0] != 3'd7;
+
   pva_clock_gate u_bottom_gate (
-    .clk(clk),
-    .enable(label_active && label_index[5:3] == 3'd7 && label_index[2:0] != 3'd7),
+    .clk(load_root_clk),
+    .enable(load_request),
     .scan_en(scan_en),
     .gated_clk(bottom_clk)
   );
@@ -97,5 +104,8 @@ module pva_output
   end
 
   assign bottom_column = column;
+
+  // Ask for the row clock while a block's labels come and until the flags they set have fallen
+  assign row_request = flush || label_active || out_valid || bottom_valid;
 
 endmodule

@@ -16,7 +16,9 @@ module pva_record_file (
   input  logic [5:0]  below_index,
   output logic [22:0] record,
   output logic [1:0]  right_label,
-  output logic [1:0]  below_label
+  output logic [1:0]  below_label,
+
+  output logic        clock_request
 );
 
   // Keep the record of pixel e and the label of pixel e-4 in entry e
@@ -26,9 +28,11 @@ module pva_record_file (
   // Stop the clock of every row gate while nothing is written
   logic file_clk;
 
+  assign clock_request = record_write || label_write;
+
   pva_clock_gate u_file_gate (
     .clk(clk),
-    .enable(record_write || label_write),
+    .enable(clock_request),
     .scan_en(scan_en),
     .gated_clk(file_clk)
   );

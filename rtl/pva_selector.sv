@@ -29,7 +29,9 @@ module pva_selector
   output logic cand_req,
   output logic cand_write,
   output logic [7:0] cand_addr,
-  output logic [63:0] cand_wdata
+  output logic [63:0] cand_wdata,
+
+  output logic clock_request
 );
 
   localparam int VECTOR_BITS = 13;
@@ -372,6 +374,10 @@ module pva_selector
   assign cand_write = !sequence_cand_req;
   assign cand_addr = sequence_cand_req ? sequence_cand_addr : {row_parity, pick_block};
   assign cand_wdata = {11'd0, decided, cand[3], cand[2], cand[1], centre};
+
+  // Ask for the clock from the frame start, and from each row's start until its row is taken
+  assign clock_request = flush || frame_start || frame_begin || row_begin || state == RUN || state == DONE && row_start
+                      || write_pending;
 
   // Check the read phase and that a write never outlives its step
   assert property (@(posedge clk) (state == RUN && step_cycle[1:0] != map_phase) !== 1'b1);

@@ -4,6 +4,8 @@ module pva_sequencer
   import pva_pkg::*;
 (
   input  logic clk,
+  input  logic load_root_clk,
+  input  logic row_root_clk,
   input  logic rst_n,
   input  logic flush,
   input  logic scan_en,
@@ -30,7 +32,10 @@ module pva_sequencer
   output logic row_start,
   output row_t row_info,
   output logic slot_start,
-  output block_t block
+  output block_t block,
+
+  output logic load_request,
+  output logic row_request
 );
 
   localparam int VECTOR_BITS = 13;
@@ -64,7 +69,7 @@ module pva_sequencer
   logic lines_ready;
   logic start;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge row_root_clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_begin <= 1'b0;
     end else begin
@@ -80,7 +85,7 @@ module pva_sequencer
   logic count_clk;
 
   pva_clock_gate u_count_gate (
-    .clk(clk),
+    .clk(load_root_clk),
     .enable(flush || frame_begin || line_stored || start),
     .scan_en(scan_en),
     .gated_clk(count_clk)
@@ -110,7 +115,7 @@ module pva_sequencer
   logic row_clk;
 
   pva_clock_gate u_row_gate (
-    .clk(clk),
+    .clk(load_root_clk),
     .enable(start),
     .scan_en(scan_en),
     .gated_clk(row_clk)
@@ -140,7 +145,7 @@ module pva_sequencer
   assign row_end = row_busy && !lead && cycle == SLOT_LAST && column == LAST_COLUMN;
 
   // Decode the slot load a cycle early, since it enables every descriptor register
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge row_root_clk or negedge rst_n) begin
     if (!rst_n) begin
       row_busy <= 1'b0;
       lead <= 1'b0;
@@ -190,6 +195,10 @@ module pva_sequencer
   assign sequence_cand_req = cand_lead_first || cand_lead_second || cand_slot_read;
   assign sequence_cand_addr = {fetch_parity, cand_block};
 
+  // Ask for the row clock from a frame or row start until the row's last slot and its reads are done
+  assign row_request = flush || frame_start || frame_begin || start || row_busy || row_start || slot_load || slot_start
+                    || read_index != 2'd3 || |return_valid;
+
   // Read the upper block's bottom line and the lower block vector of the next block in phase 3
   logic [1:0] read_index;
   logic read_grant;
@@ -211,7 +220,7 @@ module pva_sequencer
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge row_root_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_index <= 2'd3;
       return_valid <= '0;
@@ -227,7 +236,9 @@ module pva_sequencer
         read_index <= read_index + 2'd1;
       end
       return_valid <= {return_valid[0], read_grant};
-      return_index <= {return_index[0], read_index};
+      if (read_grant || |return_valid) begin
+        return_index <= {return_index[0], read_index};
+      end
     end
   end
 
@@ -250,7 +261,7 @@ module pva_sequencer
   logic stage_clk;
 
   pva_clock_gate u_stage_gate (
-    .clk(clk),
+    .clk(load_root_clk),
     .enable(return_valid[1]),
     .scan_en(scan_en),
     .gated_clk(stage_clk)
@@ -290,7 +301,7 @@ module pva_sequencer
   logic right_load;
 
   pva_clock_gate u_pointer_gate (
-    .clk(clk),
+    .clk(load_root_clk),
     .enable(start || slot_load),
     .scan_en(scan_en),
     .gated_clk(pointer_clk)
@@ -321,7 +332,7 @@ module pva_sequencer
   assign right_load = row_busy && lead && cycle == 6'd3;
 
   pva_clock_gate u_descriptor_gate (
-    .clk(clk),
+    .clk(load_root_clk),
     .enable(slot_load || right_load),
     .scan_en(scan_en),
     .gated_clk(descriptor_clk)
@@ -344,6 +355,9 @@ module pva_sequencer
       right_word <= cand_rdata;
     end
   end
+
+  // Ask for the load clock in the cycles in which one of the five gates above opens
+  assign load_request = flush || frame_begin || line_stored || start || return_valid[1] || slot_load || right_load;
 
   // Present the block descriptor
   logic left_present;

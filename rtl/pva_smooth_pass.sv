@@ -3,7 +3,9 @@
 module pva_smooth_pass
   import pva_pkg::*;
 (
-  input  logic          clk,
+  input  logic          smoothing_root_clk,
+  input  logic          load_root_clk,
+  input  logic          row_root_clk,
   input  logic          rst_n,
   input  logic          flush,
   input  logic          scan_en,
@@ -57,7 +59,11 @@ module pva_smooth_pass
   output logic          file_label_write,
   output logic [5:0]    file_index,
   output logic [22:0]   file_record,
-  output logic [1:0]    file_label
+  output logic [1:0]    file_label,
+
+  output logic          smoothing_request,
+  output logic          load_request,
+  output logic          row_request
 );
 
   // Widen a narrowed record into each candidate's relative cost
@@ -100,11 +106,11 @@ module pva_smooth_pass
   endfunction
 
   // Time the block: the read stage takes pixel count in the 64 cycles after launch. The count runs on between
-  // blocks, because the last labels take their index from it.
+  // blocks, because the last labels take their index from it, and stops only with the row clock.
   logic       active;
   logic [5:0] count;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge row_root_clk or negedge rst_n) begin
     if (!rst_n) begin
       count <= '0;
     end else if (flush || launch) begin
@@ -144,7 +150,7 @@ module pva_smooth_pass
 
   // Clock the block flags only when one of them changes, since between blocks they hold for a whole slot
   pva_clock_gate u_follow_gate (
-    .clk(clk),
+    .clk(row_root_clk),
     .enable(flush || launch || next_launch
             || reading || source_valid || neighbour_valid || total_valid || choice_valid || label_valid
             || active != source_active || source_active != neighbour_active || neighbour_active != total_active
@@ -219,7 +225,7 @@ module pva_smooth_pass
   logic vector_clk;
 
   pva_clock_gate u_info_gate (
-    .clk(clk),
+    .clk(load_root_clk),
     .enable(active && count == 6'd0),
     .scan_en(scan_en),
     .gated_clk(info_clk)
@@ -243,7 +249,7 @@ module pva_smooth_pass
 
   // Load the vectors later, so that they last until the block's last label
   pva_clock_gate u_vector_gate (
-    .clk(clk),
+    .clk(load_root_clk),
     .enable(active && count == 6'd4),
     .scan_en(scan_en),
     .gated_clk(vector_clk)
@@ -266,7 +272,7 @@ module pva_smooth_pass
   logic       right_clk;
 
   pva_clock_gate u_right_gate (
-    .clk(clk),
+    .clk(smoothing_root_clk),
     .enable(next_valid),
     .scan_en(scan_en),
     .gated_clk(right_clk)
@@ -299,7 +305,7 @@ module pva_smooth_pass
   logic [6:0][1:0] left_history;
 
   pva_clock_gate u_push_gate (
-    .clk(clk),
+    .clk(smoothing_root_clk),
     .enable(label_valid && label_index[2:0] == 3'd7),
     .scan_en(scan_en),
     .gated_clk(push_clk)
@@ -317,7 +323,7 @@ module pva_smooth_pass
   logic pipe_clk;
 
   pva_clock_gate u_pipe_gate (
-    .clk(clk),
+    .clk(smoothing_root_clk),
     .enable(pipe_enable),
     .scan_en(scan_en),
     .gated_clk(pipe_clk)
@@ -469,6 +475,16 @@ module pva_smooth_pass
       label <= choice_label[label];
     end
   end
+
+  // Ask for the pixel stages' clock while a decided block or the next block's labels pass
+  assign smoothing_request = pipe_enable || next_valid || label_valid;
+
+  // Ask for the row clock while the pass holds a block or drains its labels
+  assign row_request = flush || launch || active || source_active || neighbour_active || total_active || choice_active
+                    || label_active;
+
+  // Ask for the load clock when the block's registers load
+  assign load_request = active && (count == 6'd0 || count == 6'd4);
 
   // Write the pass after's file: the source record and the label of four pixels before
   assign file_record_write = source_valid;

@@ -6,6 +6,9 @@ module pva_smoother
   parameter int SMOOTH_PASSES = 2
 ) (
   input  logic          clk,
+  input  logic          smoothing_root_clk,
+  input  logic          load_root_clk,
+  input  logic          row_root_clk,
   input  logic          rst_n,
   input  logic          flush,
   input  logic          scan_en,
@@ -29,7 +32,11 @@ module pva_smoother
 
   output logic          bottom_valid,
   output logic [6:0]    bottom_column,
-  output vector_t [7:0] bottom_vectors
+  output vector_t [7:0] bottom_vectors,
+
+  output logic          smoothing_request,
+  output logic          load_request,
+  output logic          row_request
 );
 
   localparam int PASSES = SMOOTH_PASSES;
@@ -41,7 +48,7 @@ module pva_smoother
   logic       slot_clk;
 
   pva_clock_gate u_slot_gate (
-    .clk(clk),
+    .clk(row_root_clk),
     .enable(flush || slot_start || slot_busy),
     .scan_en(scan_en),
     .gated_clk(slot_clk)
@@ -73,7 +80,7 @@ module pva_smoother
   logic [2:0] record_slot;
   logic       record_decided;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge row_root_clk or negedge rst_n) begin
     if (!rst_n) begin
       record_active <= 1'b0;
       record_count <= '0;
@@ -103,7 +110,7 @@ module pva_smoother
   assign pair_done = cost_valid && record_count[0];
 
   pva_clock_gate u_even_gate (
-    .clk(clk),
+    .clk(smoothing_root_clk),
     .enable(cost_valid && !record_count[0]),
     .scan_en(scan_en),
     .gated_clk(even_clk)
@@ -119,7 +126,7 @@ module pva_smoother
 
   // Hold a pair for two cycles, so that its write can wait one cycle behind a read
   pva_clock_gate u_pair_gate (
-    .clk(clk),
+    .clk(smoothing_root_clk),
     .enable(pair_done),
     .scan_en(scan_en),
     .gated_clk(pair_clk)
@@ -146,16 +153,21 @@ module pva_smoother
   logic       read_now;
   logic       write_pending;
   logic [2:0] read_delay;
+  logic       port_enable;
   logic       port_clk;
 
   assign read_launch = record_active && record_count == 6'd62;
 
-  // Clock the block's slot number, the reads and the port only where they move. An undecided block's read counter
-  // stops at its launch, which is harmless because no read is made for it.
+  // Clock the block's slot number, the reads and the port only where they move. An undecided block loads its slot
+  // number and read counter only to clear a decide bit, so both may go stale, since only a decided block uses the
+  // cost memory. Each decide bit also clears after its block's last record or read.
+  assign port_enable = flush || record_launch && (block.decided || record_decided)
+                    || read_launch && (record_decided || read_decided) || read_active && read_decided || pair_done
+                    || write_pending || |read_delay;
+
   pva_clock_gate u_port_gate (
-    .clk(clk),
-    .enable(flush || record_launch || read_launch || read_active && read_decided || pair_done || write_pending
-            || |read_delay),
+    .clk(smoothing_root_clk),
+    .enable(port_enable),
     .scan_en(scan_en),
     .gated_clk(port_clk)
   );
@@ -170,6 +182,8 @@ module pva_smoother
     end else if (record_launch) begin
       record_slot <= block.column[2:0];
       record_decided <= block.decided;
+    end else if (record_active && record_count == 6'd63) begin
+      record_decided <= 1'b0;
     end
   end
 
@@ -192,6 +206,7 @@ module pva_smoother
     end else if (read_active) begin
       if (read_count == 6'd63) begin
         read_active <= 1'b0;
+        read_decided <= 1'b0;
       end
       read_count <= read_count + 6'd1;
     end
@@ -237,7 +252,7 @@ module pva_smoother
   logic             first_pass_reading;
 
   pva_clock_gate u_stream_gate (
-    .clk(clk),
+    .clk(smoothing_root_clk),
     .enable(read_delay[1] || read_delay[2]),
     .scan_en(scan_en),
     .gated_clk(stream_clk)
@@ -254,7 +269,7 @@ module pva_smoother
   end
 
   pva_clock_gate u_window_gate (
-    .clk(clk),
+    .clk(smoothing_root_clk),
     .enable(read_delay[1] || read_delay[2] || first_pass_reading),
     .scan_en(scan_en),
     .gated_clk(window_clk)
@@ -276,7 +291,7 @@ module pva_smoother
 
   assign compare_launch = record_active && record_count == 6'd9;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge row_root_clk or negedge rst_n) begin
     if (!rst_n) begin
       compare_active <= 1'b0;
       compare_count <= '0;
@@ -331,7 +346,7 @@ module pva_smoother
 
   // Skip the comparisons of an undecided block, whose differences no pass reads
   pva_clock_gate u_compare_gate (
-    .clk(clk),
+    .clk(smoothing_root_clk),
     .enable(compare_active && compare_count <= 6'd16 && block.decided),
     .scan_en(scan_en),
     .gated_clk(compare_clk)
@@ -346,7 +361,7 @@ module pva_smoother
   end
 
   pva_clock_gate u_block_gate (
-    .clk(clk),
+    .clk(load_root_clk),
     .enable(compare_active && compare_count == 6'd0),
     .scan_en(scan_en),
     .gated_clk(block_clk)
@@ -364,7 +379,7 @@ module pva_smoother
 
   // Take the vectors late, to hold them until pass 1 takes them in its fifth cycle
   pva_clock_gate u_vector_gate (
-    .clk(clk),
+    .clk(load_root_clk),
     .enable(compare_active && compare_count == 6'd4),
     .scan_en(scan_en),
     .gated_clk(vector_clk)
@@ -421,6 +436,12 @@ module pva_smoother
   logic [5:0]    file_index [PASSES+1];
   logic [22:0]   file_record [PASSES+1];
   logic [1:0]    file_label [PASSES+1];
+  logic [PASSES:1] pass_request;
+  logic [PASSES:1] pass_load_request;
+  logic [PASSES:1] pass_row_request;
+  logic [PASSES:1] file_request;
+  logic            output_load_request;
+  logic            output_row_request;
 
   // Give pass 1 the next block's stage-0 labels straight from the cost array
   assign label_valid[0] = cost_valid;
@@ -436,7 +457,7 @@ module pva_smoother
   for (genvar j = 1; j <= PASSES; j++) begin : passes
     if (j > 1) begin : file
       pva_record_file u_file (
-        .clk(clk),
+        .clk(smoothing_root_clk),
         .rst_n(rst_n),
         .scan_en(scan_en),
         .record_write(file_record_write[j-1]),
@@ -449,12 +470,17 @@ module pva_smoother
         .below_index(below_index[j]),
         .record(source_record[j]),
         .right_label(source_right[j]),
-        .below_label(source_below[j])
+        .below_label(source_below[j]),
+        .clock_request(file_request[j])
       );
+    end else begin : no_file
+      assign file_request[j] = 1'b0;
     end
 
     pva_smooth_pass u_pass (
-      .clk(clk),
+      .smoothing_root_clk(smoothing_root_clk),
+      .load_root_clk(load_root_clk),
+      .row_root_clk(row_root_clk),
       .rst_n(rst_n),
       .flush(flush),
       .scan_en(scan_en),
@@ -496,12 +522,16 @@ module pva_smoother
       .file_label_write(file_label_write[j]),
       .file_index(file_index[j]),
       .file_record(file_record[j]),
-      .file_label(file_label[j])
+      .file_label(file_label[j]),
+      .smoothing_request(pass_request[j]),
+      .load_request(pass_load_request[j]),
+      .row_request(pass_row_request[j])
     );
   end
 
   pva_output u_output (
-    .clk(clk),
+    .load_root_clk(load_root_clk),
+    .row_root_clk(row_root_clk),
     .rst_n(rst_n),
     .flush(flush),
     .scan_en(scan_en),
@@ -518,8 +548,22 @@ module pva_smoother
     .out_sof(out_sof),
     .bottom_valid(bottom_valid),
     .bottom_column(bottom_column),
-    .bottom_vectors(bottom_vectors)
+    .bottom_vectors(bottom_vectors),
+    .load_request(output_load_request),
+    .row_request(output_row_request)
   );
+
+  // Ask for the smoothing clock while a decided block's records, reads, comparisons, passes or files move
+  assign smoothing_request = cost_valid || port_enable || read_delay[1] || read_delay[2] || first_pass_reading
+                          || compare_active && compare_count <= 6'd16 && block.decided || |pass_request || |file_request;
+
+  // Ask for the row clock from a slot start until the block's comparisons and every pass are done
+  assign row_request = flush || slot_start || slot_busy || record_active || compare_active || |pass_row_request
+                    || output_row_request;
+
+  // Ask for the load clock when a stage takes the block
+  assign load_request = compare_active && (compare_count == 6'd0 || compare_count == 6'd4) || |pass_load_request
+                     || output_load_request;
 
   // Mark the last pass's file port and pass 1's file reads as unused
   logic unused_ports;

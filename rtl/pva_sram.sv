@@ -21,7 +21,8 @@ module pva_sram #(
   input  logic                     bist_check,
   input  logic                     bist_expect,
   input  logic                     bist_clear,
-  output logic                     bist_fail
+  output logic                     bist_fail,
+  output logic                     clock_request
 );
 
   localparam int ADDR_BITS = $clog2(WORDS);
@@ -36,6 +37,7 @@ module pva_sram #(
   logic            expect_pending;
   logic            check_ready;
   logic            expect_ready;
+  logic            track_enable;
   logic            track_clk;
   logic            capture_clk;
   logic            macro_clk;
@@ -58,9 +60,11 @@ module pva_sram #(
 
   // Clock the trackers and the fail flag only around accesses and tests. The expected values may then go stale,
   // but only while no check is on its way to read them.
+  assign track_enable = read_now | read_pending | macro_bist_en | check_pending | check_ready | bist_clear;
+
   pva_clock_gate u_track_gate (
     .clk(clk),
-    .enable(read_now | read_pending | macro_bist_en | check_pending | check_ready | bist_clear),
+    .enable(track_enable),
     .scan_en(scan_en),
     .gated_clk(track_clk)
   );
@@ -115,6 +119,9 @@ module pva_sram #(
     .scan_en(scan_en),
     .gated_clk(macro_clk)
   );
+
+  // Ask the root gate above for the clock of all three gates
+  assign clock_request = track_enable | macro_enable | macro_bist_enable;
 
   // Pick the macro of this size
   if (WORDS == 1024 && BITS == 64) begin : macro

@@ -4,6 +4,8 @@ module pva_vector_store
   import pva_pkg::*;
 (
   input  logic clk,
+  input  logic map_root_clk,
+  input  logic load_root_clk,
   input  logic rst_n,
   input  logic flush,
   input  logic scan_en,
@@ -40,7 +42,10 @@ module pva_vector_store
   output logic label_req,
   output logic label_write,
   output logic [8:0] label_addr,
-  output logic [63:0] label_wdata
+  output logic [63:0] label_wdata,
+
+  output logic clock_request,
+  output logic load_request
 );
 
   // A stored vector is its low 13 bits (x in 7:0, y in 12:8) with the flag above
@@ -66,7 +71,7 @@ module pva_vector_store
 
   logic vector_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge map_root_clk or negedge rst_n) begin
     if (!rst_n) begin
       vector_valid <= 1'b0;
     end else begin
@@ -77,7 +82,7 @@ module pva_vector_store
   // Hold the fields between vectors. A partial word can then carry a held field in slots past the row's count,
   // which no reader takes.
   pva_clock_gate u_vector_gate (
-    .clk(clk),
+    .clk(map_root_clk),
     .enable(in_vec_valid),
     .scan_en(scan_en),
     .gated_clk(vector_clk)
@@ -130,7 +135,7 @@ module pva_vector_store
   // Follow the luma frame one cycle late, when its base and settings are settled
   logic frame_begin;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge map_root_clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_begin <= 1'b0;
     end else begin
@@ -154,7 +159,7 @@ module pva_vector_store
 
   assign deadline_slot = frame_base + line_row[1:0] + 2'd1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge map_root_clk or negedge rst_n) begin
     if (!rst_n) begin
       close_valid <= 1'b0;
       close_frame <= 1'b0;
@@ -168,7 +173,7 @@ module pva_vector_store
   logic close_clk;
 
   pva_clock_gate u_close_gate (
-    .clk(clk),
+    .clk(map_root_clk),
     .enable(frame_begin || row_deadline),
     .scan_en(scan_en),
     .gated_clk(close_clk)
@@ -245,7 +250,7 @@ module pva_vector_store
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge map_root_clk or negedge rst_n) begin
     if (!rst_n) begin
       vec_armed <= 1'b0;
       vector_row <= '0;
@@ -283,7 +288,7 @@ module pva_vector_store
   logic slot_clk;
 
   pva_clock_gate u_slot_gate (
-    .clk(clk),
+    .clk(map_root_clk),
     .enable(flush || close_valid || row_open || vector_accept),
     .scan_en(scan_en),
     .gated_clk(slot_clk)
@@ -327,7 +332,7 @@ module pva_vector_store
   logic mark_clk;
 
   pva_clock_gate u_mark_gate (
-    .clk(clk),
+    .clk(map_root_clk),
     .enable(flush || frame_begin || close_valid || row_mark || vector_accept),
     .scan_en(scan_en),
     .gated_clk(mark_clk)
@@ -385,7 +390,7 @@ module pva_vector_store
   logic field_clk;
 
   pva_clock_gate u_field_gate (
-    .clk(clk),
+    .clk(map_root_clk),
     .enable(vector_accept),
     .scan_en(scan_en),
     .gated_clk(field_clk)
@@ -409,7 +414,7 @@ module pva_vector_store
   logic [3*FIELD_BITS-1:0] pending_data;
   logic vector_write;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge map_root_clk or negedge rst_n) begin
     if (!rst_n) begin
       pending_valid <= 1'b0;
     end else if (flush) begin
@@ -424,7 +429,7 @@ module pva_vector_store
   logic pending_clk;
 
   pva_clock_gate u_pending_gate (
-    .clk(clk),
+    .clk(map_root_clk),
     .enable(word_send),
     .scan_en(scan_en),
     .gated_clk(pending_clk)
@@ -449,7 +454,7 @@ module pva_vector_store
 
   assign bottom_half = !bottom_pending[0];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge map_root_clk or negedge rst_n) begin
     if (!rst_n) begin
       bottom_pending <= '0;
     end else if (flush) begin
@@ -463,8 +468,10 @@ module pva_vector_store
 
   logic bottom_clk;
 
+  assign load_request = bottom_valid;
+
   pva_clock_gate u_bottom_gate (
-    .clk(clk),
+    .clk(load_root_clk),
     .enable(bottom_valid),
     .scan_en(scan_en),
     .gated_clk(bottom_clk)
@@ -484,6 +491,8 @@ module pva_vector_store
 
   // Share the label map: writes in even cycles, selector reads in phase 1, sequencer reads in phase 3
   logic write_phase;
+  logic sequence_grant;
+  logic select_grant;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -498,28 +507,38 @@ module pva_vector_store
   assign write_phase = !map_phase[0];
   assign vector_write = write_phase && pending_valid;
   assign bottom_write = write_phase && !pending_valid && |bottom_pending;
+  assign sequence_grant = map_phase == 2'd3 && sequence_map_req;
+  assign select_grant = map_phase == 2'd1 && select_map_req;
+
+  // Drive the port from the granted access alone and hold it between accesses, since the macro samples these pins
+  // only when enabled and the idle toggling of the phase would otherwise reach its inputs
+  assign label_req = !flush && (vector_write || bottom_write || sequence_grant || select_grant);
+  assign label_write = vector_write || bottom_write;
 
   always_comb begin
-    label_write = write_phase;
     label_wdata = '0;
-    if (write_phase) begin
-      if (pending_valid) begin
-        label_req = !flush;
-        label_addr = {1'b0, pending_addr};
-        label_wdata[3*FIELD_BITS-1:0] = pending_data;
-      end else begin
-        label_req = !flush && |bottom_pending;
-        label_addr = {1'b1, bottom_block, bottom_half};
-        label_wdata[4*VECTOR_BITS-1:0] = bottom_buffer[bottom_half];
-      end
-    end else if (map_phase[1]) begin
-      label_req = !flush && sequence_map_req;
+    if (pending_valid) begin
+      label_wdata[3*FIELD_BITS-1:0] = pending_data;
+    end else begin
+      label_wdata[4*VECTOR_BITS-1:0] = bottom_buffer[bottom_half];
+    end
+  end
+
+  always_comb begin
+    if (vector_write) begin
+      label_addr = {1'b0, pending_addr};
+    end else if (bottom_write) begin
+      label_addr = {1'b1, bottom_block, bottom_half};
+    end else if (sequence_grant) begin
       label_addr = sequence_map_addr;
     end else begin
-      label_req = !flush && select_map_req;
       label_addr = select_map_addr;
     end
   end
+
+  // Ask for the clock while a vector or a frame or line mark arrives, a deadline closes or a word waits
+  assign clock_request = flush || in_vec_valid || vector_valid || frame_start || frame_begin || line_begin || close_valid
+                      || close_frame || pending_valid || |bottom_pending || bottom_valid || vector_error;
 
   // Check the write queue bounds
   assert property (@(posedge clk) (word_send && pending_valid && !vector_write) !== 1'b1);

@@ -37,6 +37,7 @@ file_list() {
   echo "-v $kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
   echo "-v $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
   for file in $rtl; do echo "$file"; done
+  echo "tb/clover_pva_clock_checks.sv"
   echo "tb/clover_pva_port_checks.sv"
   echo "tb/clover_pva_tb.sv"
 }
