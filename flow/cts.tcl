@@ -15,8 +15,37 @@ set core [$block getCoreArea]
 set root_place [list [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}] [expr {($spine_bottom + $spine_top) / 2.0 / $dbu}]]
 set root [insert_buffer -buffer_cell $clock_root_cell -net clk -location $root_place -buffer_name clk_root -net_name clk_spine]
 set_dont_touch $root
-detailed_placement
 puts [format "cts: clk root [$root getName] at %.1f, %.1f um" {*}$root_place]
+
+# Stand the core's root clock gates in a column beside the root buffer, so that each one's subtree starts at the
+# root and a closed gate stops its trunk too. The fabric's root gate stands where hclk enters. Fixed, they keep
+# the tree builder from moving them to the middle of their registers.
+set site_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set column_x [expr {round([lindex $root_place 0] * $dbu) + 20 * $dbu}]
+set column_y [expr {round([lindex $root_place 1] * $dbu) - 3 * $site_height}]
+set root_gates {}
+foreach inst [$block getInsts] {
+  if {![string match "*_root.u_cell" [$inst getName]]} continue
+  set clock_net [[$inst findITerm CLK] getNet]
+  if {[$clock_net getName] eq "hclk"} {
+    set hclk_pin [lindex [[$block findBTerm hclk] getBPins] 0]
+    set pin_box [$hclk_pin getBBox]
+    $inst setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {[$core yMax] - 12 * $site_height}]
+  } else {
+    $inst setLocation $column_x $column_y
+    set column_y [expr {$column_y + $site_height}]
+  }
+  lappend root_gates $inst
+}
+detailed_placement
+foreach inst $root_gates {
+  $inst setPlacementStatus FIRM
+  set_dont_touch [$inst getName]
+  lassign [$inst getLocation] x y
+  dict set root_places [$inst getName] [list $x $y]
+  puts [format "cts: root gate %s on %s at %.1f, %.1f um" [$inst getName] [[[$inst findITerm CLK] getNet] getName] \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
 
 # Build both trees with compact leaf clusters and every branch within the cells' fanout limit of 8, and bound the
 # skew so that the builder spends none of it on timing. The registers of a gated branch can lie far apart, and a
@@ -25,6 +54,13 @@ estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
   {*}[dict get $tool_options clock_tree_synthesis]
 report_cts -out_file $reports_dir/cts.txt
+
+# Fail if the tree builder moved a root gate
+foreach inst $root_gates {
+  if {[$inst getLocation] ne [dict get $root_places [$inst getName]]} {
+    error "cts: root gate [$inst getName] moved from [dict get $root_places [$inst getName]] to [$inst getLocation]"
+  }
+}
 
 # Time the ports from the tree's mean arrival, which the constraints find once the tree is built
 set ::clock_tree_built 1
