@@ -51,7 +51,7 @@ HANDOFF := $(HANDOFF_DIR)/clover_pva.gds $(HANDOFF_DIR)/clover_pva.lef $(HANDOFF
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/clover_pva_$(corner).lib $(HANDOFF_DIR)/clover_pva_$(corner).spef) \
   $(HANDOFF_DIR)/clover_pva_func.sdc $(HANDOFF_DIR)/clover_pva_shift.sdc
 
-.PHONY: synth floorplan place cts grt route eco final gds handoff handoff-views layout layout-png layout-picture FORCE
+.PHONY: synth floorplan place cts grt route eco final gds handoff handoff-views layout layout-png layout-picture layout-units FORCE
 .PHONY: equivalence equivalence-synth equivalence-place equivalence-final check-floorplan check-layout
 synth: $(NETLIST)
 floorplan: $(GRID)
@@ -223,3 +223,10 @@ layout-picture: $(PLACED)
 	PICTURE_DEF=$(RESULTS_DIR)/3_3_detail.def PICTURE_PNG=$$(readlink -f $(REPORTS_DIR))/place.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -gui -exit flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1
 	@echo "flow: picture in $(REPORTS_DIR)/place.png"
+
+# The README's picture: no wiring, the cells coloured by unit and the macros named
+layout-units: $(FINAL)
+	PICTURE_DEF=$(RESULTS_DIR)/6_final.def PICTURE_PNG=$$(readlink -f runs)/layout.png PICTURE_UNITS=1 PICTURE_WIDTH=1000 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit flow/picture.tcl > $(LOG_DIR)/layout_units.log 2>&1 || \
+	  { tail -n 30 $(LOG_DIR)/layout_units.log; exit 1; }
+	@echo "flow: picture in runs/layout.png"
