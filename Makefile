@@ -3,6 +3,7 @@
 SHELL := /bin/bash
 THREADS ?= 4
 SIGNOFF_CORES ?= 6
+SIGNOFF_FLAGS ?=
 CONFIG := signoff/clover_pva.toml
 
 include flow/flow.mk
@@ -44,8 +45,9 @@ test:
 	  "floorplan=$(MAKE) --no-print-directory check-floorplan"
 
 # Every level from the sources to GDS, the whole sign-off and the project's own checks
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run
 signoff: layout
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/clover_pva; \
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/clover_pva; \
 	  status=$$?; $(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
 clean:

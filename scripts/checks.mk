@@ -4,13 +4,17 @@ CHECKS_NETLIST ?= build/clover_pva/results/6_final.v
 CHECKS_DEF ?= build/clover_pva/results/6_final.def
 CHECKS_CHAINS ?= build/clover_pva/reports/scan_chains.txt
 CHECKS_HANDOFF ?= build/clover_pva/handoff
-OWN_CHECKS := scan-sim four-state power-ratios ir-drop clock-report
+OWN_CHECKS := scan-sim four-state netlist-faults power-ratios ir-drop clock-report handoff-timing
 
 .PHONY: own-checks $(OWN_CHECKS) handoff-timing
 
 # Shift a pattern through every scan chain of the final netlist
 scan-sim:
 	scripts/scan_shift_sim $(CHECKS_NETLIST) --chains $(CHECKS_CHAINS)
+
+# Memory tests with a stuck bit in each macro in turn, on the final netlist from four start states
+netlist-faults:
+	tb/run_netlist_bench.sh $(CHECKS_NETLIST) bist_faults
 
 # Run the RTL from an all-X start through both resets
 four-state:

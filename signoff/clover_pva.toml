@@ -68,7 +68,7 @@ reason = "the layout flow swaps in scan flops and stitches the chains after synt
 workload = "test=workload"
 
 # The kit's extra DRC rules take over an hour on this die; a release of over 10,000 cells leaves them out too.
-# They passed on the routed layout of run r05 (runs/).
+# signoff/clover_pva_drc_extra.toml runs them apart, once on a release layout (runs/).
 [decks]
 extra_rules = false
 
