@@ -27,6 +27,7 @@ if {$::env(CHECK_SPEF) ne ""} {
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   if {$net eq "NULL"} { error "no supply net $net_name" }
@@ -44,9 +45,11 @@ foreach net_name {VDD VSS} {
       }
       if {$tap} {
         incr taps
-        puts [format "ir: %s tap at x = %.1f um, %s edge" $net_name \
-          [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}] \
-          [expr {[$box yMin] <= [$die yMin] ? "south" : "north"}]]
+        puts [format "ir: %s tap at x = %.2f um, %s edge, box %.3f %.3f %.3f %.3f um" $net_name \
+          [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+          [expr {[$box yMin] <= [$die yMin] ? "south" : "north"}] \
+          [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+          [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
       } else {
         incr dropped [llength $boxes]
         odb::dbBPin_destroy $bpin
@@ -58,7 +61,6 @@ foreach net_name {VDD VSS} {
 }
 
 # List the macros, to place the worst drop
-set dbu [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
@@ -69,14 +71,19 @@ foreach inst [$block getInsts] {
 puts [format "ir: core at %.1f %.1f %.1f %.1f um" [expr {[$core xMin] / double($dbu)}] \
   [expr {[$core yMin] / double($dbu)}] [expr {[$core xMax] / double($dbu)}] [expr {[$core yMax] / double($dbu)}]]
 
-# Solve each rail with the cells loaded by each run's activity
+# Solve each rail with the cells loaded by each run's activity. At full load the current of every grid segment
+# is written too, from which the taps' currents are summed.
 foreach {run saif} $::env(CHECK_SAIFS) {
   read_saif -scope $::env(CHECK_SCOPE) $saif
   report_activity_annotation > $out_dir/$run.annotation.txt
   foreach net_name {VDD VSS} {
     puts "ir: solving $net_name at the $run load"
+    set segments {}
+    if {$run eq $::env(CHECK_FULL_RUN)} {
+      set segments [list -enable_em -em_outfile $out_dir/$run.$net_name.segments.csv]
+    }
     analyze_power_grid -net $net_name -error_file $out_dir/$run.$net_name.errors.rpt \
-      -voltage_file $out_dir/$run.$net_name.voltage.csv
+      -voltage_file $out_dir/$run.$net_name.voltage.csv {*}$segments
   }
 }
 puts "ir: done"
