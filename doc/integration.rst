@@ -10,8 +10,8 @@ which half it serves. These notes give what you need to place, supply,
 time and test the two engines. The function, ports and registers are in
 the Clover-PVA specification and the Clover-PVA interface.
 
-Every figure below comes from the layout of run r08 and the views built
-from it, unless a row says otherwise.
+Every figure below comes from the release layout, run r10, and the views
+built from it.
 
 Placing the engines
 -------------------
@@ -40,24 +40,24 @@ Pins
 Positions are pin centres in um from the die's lower-left corner, along
 the edge (x on the north and south edges, y on the west and east edges).
 Signal pins are 0.2 um wide and reach 0.72 um into the die. The LEF and
-the DEF of r08 agree on all 169 signal pins.
+the DEF of r10 agree on all 169 signal pins.
 
 ======  =========  ====================================  ==================
 edge    layer      ports                                 span (um)
 ======  =========  ====================================  ==================
-west    Metal3     ``in_luma_next[7:0]``                 425.46 to 464.94
-west    Metal3     ``in_vec_flag``, ``in_vec_sol``,      1,091.58 to
-                   ``in_vec_sof``, ``in_vec_valid``,     1,131.06
-                   ``in_luma_valid``, ``in_luma_sof``,
-                   ``in_luma_sol``
-west    Metal3     ``in_vec_data[15:0]``                 1,154.58 to
-                                                         1,189.86
-west    Metal3     ``in_luma_prev[7:0]``                 1,273.86 to
-                                                         1,300.74
-east    Metal3     ``out_sof``, ``out_sob``,             1,019.34 to
-                   ``out_valid``                         1,060.50
-east    Metal3     ``out_vector[15:0]``                  1,133.58 to
-                                                         1,162.14
+west    Metal3     ``in_luma_next[7:0]``                 427.98 to 467.46
+west    Metal3     ``in_vec_data[15:0]``                 881.58 to 904.26
+west    Metal3     ``in_vec_flag``, ``in_vec_valid``,    1,010.10 to
+                   ``in_vec_sol``, ``in_vec_sof``        1,105.02
+west    Metal3     ``in_luma_valid``, ``in_luma_sof``,   1,173.06 to
+                   ``in_luma_sol``                       1,179.78
+west    Metal3     ``in_luma_prev[7:0]``                 1,276.38 to
+                                                         1,309.98
+east    Metal3     ``out_vector[12:0]``                  848.82 to 880.74
+east    Metal3     ``out_sof``, ``out_sob``,             977.34 to
+                   ``out_valid``                         1,003.38
+east    Metal3     ``out_vector[15:13]``                 1,062.18 to
+                                                         1,065.54
 north   Metal2     ``rst_n``, ``hclk``, ``hresetn``,     1,788.00 to
                    ``clk``, all ``ahb_*``                1,916.64
 south   Metal2     ``bist_done``, ``bist_fail``,         1,788.00 to
@@ -79,20 +79,22 @@ no path between the two clocks. In scan shift both clock ports take the
 25 MHz tester clock.
 
 The timing views give the clock tree's insertion delay from each clock
-port to the registers. Balance your tree to each engine's clock pins with
-these delays:
+port to the registers, as the ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs of the clock pin, and the shortest ``clk``
+period as its ``minimum_period`` constraint. Balance your tree to each
+engine's clock pins with these delays:
 
 ======  ======================  =======================  ================
 corner  ``clk`` insertion (ns)  ``hclk`` insertion (ns)  ``clk`` minimum
                                                          period (ns)
 ======  ======================  =======================  ================
-slow    1.74 to 2.07            0.95 to 1.01             8.80
-typ     1.11 to 1.38            0.61 to 0.65             5.41
-fast    0.75 to 0.97            0.42 to 0.45             3.56
+slow    1.96 to 2.32            0.96 to 1.07             9.12
+typ     1.26 to 1.53            0.63 to 0.68             5.38
+fast    0.84 to 1.07            0.41 to 0.45             3.51
 ======  ======================  =======================  ================
 
 The delays are for a rising edge with a 0.17 ns transition at the port.
-The clock ports load your tree with 58 fF (``clk``) and 70 fF (``hclk``)
+The clock ports load your tree with 65 fF (``clk``) and 64 fF (``hclk``)
 at the slow corner.
 
 ``rst_n`` resets the core. You may assert it at any time, without regard
@@ -142,42 +144,101 @@ each engine.
 =====  =====  ===============  ==================================
 rail   edge   centre x (um)    current at full load (mA)
 =====  =====  ===============  ==================================
-VDD    north  649.92           to fill from the final layout
-VSS    north  1,263.40         to fill from the final layout
-VDD    north  1,844.88         to fill from the final layout
-VSS    north  2,458.36         to fill from the final layout
-VDD    north  3,039.84         to fill from the final layout
-VSS    south  665.92           to fill from the final layout
-VDD    south  1,247.40         to fill from the final layout
-VSS    south  1,860.88         to fill from the final layout
-VDD    south  2,442.36         to fill from the final layout
-VSS    south  3,055.84         to fill from the final layout
+VDD    north  649.92           3.09
+VSS    north  1,263.40         4.14
+VDD    north  1,844.88         3.04
+VSS    north  2,458.36         5.05
+VDD    north  3,039.84         3.55
+VSS    south  665.92           2.65
+VDD    south  1,247.40         3.51
+VSS    south  1,860.88         2.69
+VDD    south  2,442.36         4.42
+VSS    south  3,055.84         3.07
 =====  =====  ===============  ==================================
 
-The tap currents need a per-tap report of the IR drop check on the final
-layout. Until then use the rail totals below. They are estimates, since
-the kit's SRAM model gives one energy per access.
+The tap currents come from the IR drop check on r10 at full load (the
+testbench's ``workload`` run). The five taps of each rail add up to
+17.60 mA, within 0.1 % of the rail's current (its power over the
+supply). At 1.25 times full load each tap carries 1.25 times its figure.
+The taps do not share the load evenly. The busiest carries 25 % of VDD
+and 29 % of VSS, so size each landing for its own tap's current.
+
+The rail totals of r10 are below. They are the power that the IR drop
+check places on the grid, 1.2 % less than the block power under Power and
+IR results, and like it they are estimates.
 
 ====================================  ===========  =============
 load (typical corner, 1.20 V)         power (mW)   per rail (mA)
 ====================================  ===========  =============
-full load (the testbench's workload)  19.2         16.0
-1.25 times full load                  24.0         20.0
+full load (the testbench's workload)  21.1         17.6
+1.25 times full load                  26.4         22.0
 ====================================  ===========  =============
+
+Power and IR results
+--------------------
+
+The power check and the IR drop check measure the r10 layout with
+extracted parasitics at the typical corner (1.20 V, 25 C). The testbench's
+three power runs carry the same frames and vectors and differ only in the
+flags, which mark every block (``workload``, full load), one block in four
+of each row (``quarter``) or none (``idle``). Every figure is taken over
+the weighted 1080p frame of 1,080 active and 45 blanking line periods (see
+Power measurement in the specification). SRAM and block figures are
+estimates, because the kit's SRAM model gives one energy per access.
+
+=========  ===============  ==========  ========  =========
+run (r10)  standard cells   clock tree  SRAM      block
+           (mW)             (mW)        (mW)      (mW)
+=========  ===============  ==========  ========  =========
+workload   14.46            3.45        6.89      21.35
+quarter    6.07             1.73        0.93      7.00
+idle       1.75             0.77        0.08      1.83
+=========  ===============  ==========  ========  =========
+
+The standard-cell figure includes the clock tree's buffers and gates, and
+the block figure is the sum of the standard cells and the SRAMs. The
+specification's targets are ratios to the ``workload`` run:
+
+========================  ===============  =============  ======
+ratio (r10)               of ``workload``  target         result
+========================  ===============  =============  ======
+idle standard-cell power  12.1 %           at most 16 %   met
+idle SRAM power           1.2 %            at most 10 %   met
+quarter-load block power  32.8 %           at most 40 %   met
+========================  ===============  =============  ======
+
+The IR drop check solves the static drop of each rail from ideal supplies
+at the block's ten taps, with each run's power placed on its cells. A
+static drop grows in proportion to the load, so the drop at 1.25 times
+full load is the full-load solution scaled and lies at the same place.
+Places are in um from the die's lower-left corner.
+
+===============  ====  =========  ========  ==================  ==============
+load (r10)       rail  drop (mV)  of the    worst place (x, y)  near
+                                  supply
+===============  ====  =========  ========  ==================  ==============
+workload         VDD   0.913      0.076 %   2,343.6, 1,077.3    21 um north
+                                                                of u_cost_mem
+workload         VSS   0.918      0.076 %   2,748.0, 1,073.2    29 um east of
+                                                                u_cost_mem
+quarter          VDD   0.348      0.029 %   536.1, 911.4        26 um south
+                                                                of u_label_map
+quarter          VSS   0.377      0.031 %   1,239.4, 1,239.8    111 um north
+                                                                of u_label_map
+idle             VDD   0.173      0.014 %   1,229.2, 1,236.5    108 um north
+                                                                of u_label_map
+idle             VSS   0.215      0.018 %   1,244.6, 1,239.8    111 um north
+                                                                of u_label_map
+1.25 times       VDD   1.141      0.095 %   2,343.6, 1,077.3    21 um north
+full load                                                       of u_cost_mem
+1.25 times       VSS   1.148      0.096 %   2,748.0, 1,073.2    29 um east of
+full load                                                       u_cost_mem
+===============  ====  =========  ========  ==================  ==============
 
 The chip's static IR drop limit is 2 % per rail at 1.25 times full load,
 which is 24 mV at 1.20 V. The drops of the levels add, so the block's own
-drop comes out of that limit. The block's drop is measured from ideal
-supplies at its ten taps:
-
-=====  =============  ===============  ======================
-rail   drop (mV)      of the supply    share of the 24 mV limit
-=====  =============  ===============  ======================
-VDD    1.00           0.08 %           4.2 %
-VSS    1.10           0.09 %           4.6 %
-=====  =============  ===============  ======================
-
-Your grid, from the pads to the taps, may therefore drop up to 22.9 mV on
+drop comes out of that limit. At 1.25 times full load the block takes
+4.8 % of it on either rail. Your grid, from the pads to the taps, may therefore drop up to 22.8 mV on
 either rail at 1.25 times the full load of both engines and the rest of
 the chip.
 
@@ -190,7 +251,7 @@ no lockup latch is needed. Shift with ``test_mode`` and ``scan_en`` high.
 During shift the block holds every memory enable low.
 
 ======  =====  ===========
-chain   clock  flops (r08)
+chain   clock  flops (r10)
 ======  =====  ===========
 0 to 5  clk    997 each
 6       clk    996
@@ -249,21 +310,23 @@ no script of their own and read in a plain OpenROAD session.
 
 ``make handoff-timing`` times the netlist with only the hand-off
 parasitics and constraints and the kit's Liberty, in a fresh session for
-each corner, and fails on negative slack or a missing view. On r08 it
+each corner, and fails on negative slack or a missing view. On r10 it
 gave these worst slacks, beside sign-off's on the same layout:
 
 =====  ======  ==========  =========  ===============  ==============
 mode   corner  setup (ns)  hold (ns)  sign-off setup   sign-off hold
 =====  ======  ==========  =========  ===============  ==============
-func   slow    1.204       0.310      1.335            0.294
-func   typ     4.302       0.168      4.352            0.139
-func   fast    4.823       0.073      4.779            0.047
-shift  slow    1.177       0.310      1.284            0.294
-shift  typ     4.430       0.168      4.507            0.139
-shift  fast    6.184       0.073      6.245            0.047
+func   slow    0.883       0.267      0.926            0.278
+func   typ     3.405       0.195      3.469            0.184
+func   fast    4.231       0.110      4.275            0.105
+shift  slow    1.780       0.267      1.903            0.278
+shift  typ     4.913       0.195      4.988            0.184
+shift  fast    6.676       0.110      6.727            0.105
 =====  ======  ==========  =========  ===============  ==============
 
-Sign-off extracts the layout again, and its extraction differs from the
-flow's by up to 0.13 ns of setup slack. Note that the hand-off parasitics
-give 26 ps more hold slack at the fast corner than sign-off's extraction,
-so take sign-off's 47 ps as the block's hold margin.
+In scan shift the worst setup check is the recovery of ``rst_n`` at the
+core's registers. Sign-off extracts the layout again, and its extraction
+differs from the flow's by up to 0.12 ns of setup slack. Note that the
+hand-off parasitics give 5 ps more hold slack at the fast corner than
+sign-off's extraction, so take sign-off's 105 ps as the block's hold
+margin.
