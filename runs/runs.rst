@@ -98,6 +98,26 @@ standard-cell area of the scan netlist.
      - 0 (router, DRC, LVS)
      - 33,741 placed, 23,942 synthesized
      - 0.701 (with repair and tree)
+   * - r09
+     - 569e133 (root clock gates), flow 71991f8
+     - GDS, whole sign-off, own checks
+     - +0.926
+     - 0
+     - +0.105
+     - 21 edges by one track, none short
+     - 0 (router, DRC, LVS; extra DRC rules run apart)
+     - 34,458 placed, 24,000 synthesized
+     - 0.699 (with repair and tree)
+   * - r10
+     - fa2f7ad (release run, clean checkout)
+     - GDS, whole sign-off, own checks, release run
+     - as r09 (same layout)
+     - as r09
+     - as r09
+     - as r09
+     - as r09
+     - as r09
+     - as r09
 
 Records
 -------
@@ -107,6 +127,7 @@ Records
 - r04-r05-routing.rst: scan chains, clock trees, routing and the first whole sign-off.
 - r06-r07-power.rst: power against the idle and quarter-load targets.
 - r08-frozen.rst: the frozen RTL to GDS, the whole sign-off and the own checks.
+- r09-r10-root-gates.rst: the power measurement window, the root clock gates, and the release run.
 
-runs/signoff.csv holds the figures of r08's sign-off, written by its
-``--record`` run.
+runs/signoff.csv holds the figures of r10's sign-off, written by its
+``--record`` run, and r10-signoff.txt the lines of its report.

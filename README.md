@@ -10,7 +10,7 @@ block order, one block every 64 cycles. It is one flat block, `clover_pva`,
 on IHP SG13G2 at 100 MHz, with 11 SRAM macros and an AHB-Lite register
 file.
 
-![Routed layout](runs/layout.png)
+![Layout of run r10, cells coloured by unit](runs/layout.png)
 
 The specification is doc/spec.rst, the ports and registers are in
 doc/interface.rst, the review of the plan is doc/design_review.rst and the
@@ -18,45 +18,57 @@ notes for chip integration are doc/integration.rst.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit `c44933f`.
-The figures below come from run r08 (runs/r08-frozen.rst): the frozen RTL
-built with the flow of commit `35cc173` from a clean checkout to GDS, the
-whole sign-off (`signoff run`, with `--record`, figures in
-runs/signoff.csv) and the project's own checks. Its verdict was SIGNOFF
-FAIL on the mutant check alone; with that item listed in signoff/pending
-the verdict is SIGNOFF OPEN.
+The design is **not signed off**: the sign-off's verdict is SIGNOFF OPEN,
+with one item on the pending list. The figures below come from the
+release run r10 (runs/r09-r10-root-gates.rst): commit `fa2f7ad` built
+from a clean checkout with an empty build folder by `make signoff
+SIGNOFF_FLAGS=--record`, which ran the flow to GDS and the hand-off
+views, the whole sign-off (figures in runs/signoff.csv) and the project's
+own checks, followed by `signoff run signoff/clover_pva.toml --release` on
+that layout. The picture above is of the same layout.
 
-| target | limit | measured (r08) | verdict |
+| target | limit | measured (r10) | verdict |
 |---|---|---|---|
 | throughput, mean cycles a block | 64 | 64.00 | met |
 | latency, first vector of a block row | 16 line periods | 14.83 (workload, T = 1,481); checked in every run | met |
-| setup slack, slow corner, both modes | 0 ns | +1.284 ns | met |
-| hold slack, fast corner, both modes | 0 ns | +0.047 ns | met |
-| clock slew at typical | 150 ps | 122 ps | met |
-| static IR drop, full load | 1.6 % (2 % at 1.25 x) | 0.073 % (sign-off); 0.09 % at 1.25 x (own check) | met |
-| DRC, LVS, routing, antennas | no marker | 0 | met |
+| setup slack, slow corner, both modes | 0 ns | +0.926 ns | met |
+| hold slack, fast corner, both modes | 0 ns | +0.105 ns | met |
+| clock slew at typical | 150 ps | 116 ps | met |
+| static IR drop, full load | 1.6 % (2 % at 1.25 x) | 0.060 % (sign-off); 0.096 % at 1.25 x (own check) | met |
+| DRC, LVS, routing, antennas | no marker | 0 (the kit's extra DRC rules: see runs/r09-r10-root-gates.rst) | met |
 | macro area | at least 2,425,000 um2 | 2,425,702 um2 | met |
-| planned size | about 30,000 placed cells | 30,492 after placement, 33,741 after trees and repair | met |
-| die outline | 6,430,000 to 6,500,000 um2 | 6,499,330 um2 | met |
-| starting utilization | 52 % at the frozen RTL, fixed die after | 51.9 % | met |
-| idle power, standard cells | at most 16 % of full load | 26.7 % | **missed** |
-| idle power, SRAMs | at most 10 % of full load | 9.1 % (estimate) | met |
-| quarter-load block power | at most 40 % of full load | 42.8 % (estimate) | **missed** |
+| die outline | 6,430,000 to 6,500,000 um2 | 6,499,326 um2 | met |
+| planned size | about 30,000 placed cells | 30,428 after placement, 34,458 after trees and repair | met |
+| utilization | 52 % at the start on the frozen outline | 51.9 % at the start, 53.4 % routed | met |
+| idle power, standard cells | at most 16 % of full load | 12.1 % | met |
+| idle power, SRAMs | at most 10 % of full load | 1.2 % (estimate) | met |
+| quarter-load block power | at most 40 % of full load | 32.8 % (estimate) | met |
 | mutants caught, all modules | 26 of 30 | 25 of 30 | **missed** |
-| coverage | 90 % of lines and branches | 99.3 % and 97.4 % | met |
+| mutants caught, control | 14 of 20 | 17 of 20 | met |
+| coverage | 90 % of lines and branches | 99.4 % and 97.5 % | met |
 
-Power at the workload is 19.0 mW at the typical corner. SRAM power figures
+Power ratios are measured on the weighted 1080p frame that the
+specification derives (Power measurement), with extracted wires at the
+typical corner. The full load is 21.35 mW there. SRAM and block figures
 are estimates, because the kit's SRAM model gives one energy per access.
+The sign-off's own power figure, from the whole workload run, is
+16.20 mW.
 
-Closed: the specification and review table, the reference model, the RTL
-and its freeze, the testbench (12 runs, all passing), constraints of both
-modes, the flow to GDS and hand-off views, scan (eight chains, shift
-simulation passing), and every sign-off check but mutants.
+Closed: the specification, interface and review table (33 cases), the
+reference model, the RTL with two levels of clock gating, the testbench
+(12 sign-off runs, plus a memory fault sweep and bound clock-gate checks
+in the project's own bench), constraints of both modes, the flow to GDS on
+the fixed outline, the hand-off views (committed in handoff/ and compared
+by the sign-off), scan (eight chains, shift simulation passing), the
+three power targets, and every sign-off check but mutants.
 
-Open, each in signoff/pending with its figure and cause: idle
-standard-cell power and quarter-load power, which three rounds of clock
-gating brought from 59 % and 53 % to 26.7 % and 42.8 % (runs r06 to r08),
-and one mutant short of the bar, whose survivors change no port by reading.
+Open: the mutant check over all modules catches 25 of 30, one short of
+the bar, and stands in signoff/pending with its cause. Every survivor is a
+power-only enable term or a register without reset whose stale value no
+port shows, and the sign-off proved none of them equivalent on this
+design. Because of that row, `signoff run --release`, which allows nothing
+open, gives SIGNOFF FAIL. The cases that no run reaches are listed in
+tb/README.rst.
 
 The sign-off's planned size (`cells` = 60,000) is a ceiling at twice the
 estimate of 30,000 placed cells. The floorplan check holds the placed
@@ -80,13 +92,16 @@ CI runs it through .ci/run.
 | `make layout` | GDS and the hand-off views (GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode) in build/clover_pva/handoff/ |
 | `make equivalence` | proves the synthesized, placed and final netlists equal to the RTL |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
-| `make own-checks` | scan shift, four-state reset, power ratios, IR drop and clock report on the final layout |
+| `make own-checks` | scan shift, four-state reset, the memory fault sweep on the final netlist, power ratios, IR drop, clock report and hand-off timing on the final layout |
+| `make handoff-views` | copies the hand-off LEF, Liberty and SDC into handoff/ |
+| `make layout-units` | draws runs/layout.png, the cells coloured by unit |
 | `make signoff` | everything from the sources to GDS, the whole sign-off and the own checks |
 | `python3 model/gen_cases.py` | writes tests/cases/ from the reference model |
 
 Stages rerun when the content of their inputs changes. build/ may be a
 link to a folder elsewhere. The whole flow takes about seven minutes and
-the whole sign-off about 25 minutes on eight threads.
+the whole sign-off about 30 minutes on eight threads. The kit's extra DRC
+rules run apart (signoff/clover_pva_drc_extra.toml) and take over an hour.
 
 ## Tools
 
