@@ -161,7 +161,21 @@ lines, without the lock line.
 checkout of fa2f7ad, passed 29 checks and failed two: mutants, which a
 release allows no pending row for, and record, because that checkout
 still held r08's runs/signoff.csv. The renewed file is committed with this
-record.
+record, and the release run was repeated from a checkout of that commit
+(e7951d5) on the same build. It failed on mutants alone:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed
+   SIGNOFF FAIL clover_pva (not signed off): 30 passed; failed: mutants;
+   not applicable: frozen, levels, faults
+
+On the final routed netlist the sign-off's gatesim passed the ``bist`` run
+from three random starts and from all ones: the March test of all 11
+macros started from AHB and from ``bist_start``, then a test with a stuck
+bit in the cost memory, which must fail with exactly that macro's bit, and
+a clean test after it. The own check ran the full fault sweep on the same
+netlist.
 
 .. code-block:: text
 
@@ -177,7 +191,11 @@ memory tests from each of four start states), power ratios (12.12 %,
 
 The kit's extra DRC rules run once, apart from the main sign-off
 (``signoff run signoff/clover_pva_drc_extra.toml --only drc``), on r09's
-GDS, whose layout is r10's.
+GDS, whose layout is r10's. The main rules passed in that run (front end,
+back end and wells). The extra deck alone had run for over 80 minutes of
+one core, on a machine shared with the release runs, and had not ended
+when this record was written, so the extra rules are unchecked on this
+layout. They last passed on r05.
 
 GDS and SPEF of the release layout, md5:
 
@@ -194,7 +212,7 @@ What failed or went unchecked
 -----------------------------
 
 - Mutants, 25 of 30 over all modules, listed in signoff/pending.
-- The kit's extra DRC rules were run once, apart from the main sign-off,
-  on r09's GDS (see the release section).
+- The kit's extra DRC rules did not finish on this layout (see the
+  release section).
 - The GDS is not reproducible to the byte, because the writer stamps the
   time into its header.

@@ -24,8 +24,10 @@ release run r10 (runs/r09-r10-root-gates.rst): commit `fa2f7ad` built
 from a clean checkout with an empty build folder by `make signoff
 SIGNOFF_FLAGS=--record`, which ran the flow to GDS and the hand-off
 views, the whole sign-off (figures in runs/signoff.csv) and the project's
-own checks, followed by `signoff run signoff/clover_pva.toml --release` on
-that layout. The picture above is of the same layout.
+own checks. `signoff run signoff/clover_pva.toml --release` on that
+layout, from commit `e7951d5`, which adds the run's records and
+runs/signoff.csv to it, passed 30 checks and failed on mutants alone. The
+picture above is of the same layout.
 
 | target | limit | measured (r10) | verdict |
 |---|---|---|---|
@@ -35,7 +37,7 @@ that layout. The picture above is of the same layout.
 | hold slack, fast corner, both modes | 0 ns | +0.105 ns | met |
 | clock slew at typical | 150 ps | 116 ps | met |
 | static IR drop, full load | 1.6 % (2 % at 1.25 x) | 0.060 % (sign-off); 0.096 % at 1.25 x (own check) | met |
-| DRC, LVS, routing, antennas | no marker | 0 (the kit's extra DRC rules: see runs/r09-r10-root-gates.rst) | met |
+| DRC, LVS, routing, antennas | no marker | 0 (main rules; the kit's extra rules did not finish on this layout, see runs/r09-r10-root-gates.rst) | met |
 | macro area | at least 2,425,000 um2 | 2,425,702 um2 | met |
 | die outline | 6,430,000 to 6,500,000 um2 | 6,499,326 um2 | met |
 | planned size | about 30,000 placed cells | 30,428 after placement, 34,458 after trees and repair | met |
