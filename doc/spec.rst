@@ -759,7 +759,9 @@ stream inputs are ignored, ``out_valid`` is low and the memory test is
 idle. After release the core waits for a frame start (see Frame starts
 and errors).
 
-``hresetn`` resets the fabric domain. AHB-Lite releases it synchronously
+``hresetn`` resets the fabric domain. It asserts asynchronously and acts
+without an ``hclk`` edge, so a pulse between two rising edges resets the
+fabric in full. AHB-Lite releases it synchronously
 to ``hclk``, so the fabric logic uses it with no synchronizer, and it is
 timed against ``hclk`` like the AHB inputs. The fabric accepts a transfer
 in the first cycle after the release. While the fabric is in reset,
@@ -784,7 +786,11 @@ stable while sampled. Error events, and the memory-test start written over
 AHB, cross as four-phase request and acknowledge handshakes rather than
 toggles, because a toggle is flipped back by its sender's reset, so a core
 reset alone would set an error bit and a fabric reset alone would start
-the memory test. ``bist_start`` is an asynchronous pin with its own
+the memory test. A fabric reset drops the error events that the fabric
+has already acknowledged: one whose bit was set before the reset, and
+whose request the core has withdrawn by the reset's release, does not set
+its bit again. An event that the core still requests at the release is
+reported again. ``bist_start`` is an asynchronous pin with its own
 synchronizer.
 
 Memory test

@@ -1154,9 +1154,12 @@ module clover_pva_tb;
     int next = slot_frame[s + 1];
     int changed_penalty = (frame_penalty[f] + 3) % 32;
 
-    // the extra vector after row 2 sets VECTOR_ERROR
+    // the extra vector after row 2 sets VECTOR_ERROR; an hresetn pulse between two hclk edges, once the fabric
+    // has taken that event, clears it for good
+    fabric_pulse_after_error(ERROR_VECTOR, first_pixel + longint'(frame_height[f] / 2) * line_period);
     wait_cycle(first_pixel + longint'(frame_height[f] / 2) * line_period);
-    ahb_expect(REG_ERROR, ERROR_VECTOR, 32'hffff_ffff, "ERROR after an extra vector");
+    ahb_expect(REG_ERROR, 32'h0, 32'hffff_ffff, "ERROR in mid-frame, after the short hresetn");
+    ahb_expect(REG_PENALTY, DEFAULT_PENALTY, 32'hffff_ffff, "PENALTY after the short hresetn");
 
     // a settings write that this frame must not see
     ahb_write(REG_PENALTY, changed_penalty);
@@ -1178,6 +1181,46 @@ module clover_pva_tb;
     if (frame_penalty[next] != DEFAULT_PENALTY) ahb_write(REG_PENALTY, frame_penalty[next]);
     else note($sformatf("frame %0d runs on the default penalty", s + 1));
     slot_settings_ready[s + 1] = 1'b1;
+  endtask
+
+  // Read ERROR back to back until the event's bit is set, then pulse hresetn between two hclk edges (Clocking and
+  // resets). The read that first shows the bit has its address at the edge where the fabric set it and raised its
+  // acknowledge. The core drops its request at the third clk edge after that, before the second hclk edge, so the
+  // fabric's request synchronizer holds the old request from the third edge to the fourth, and the pulse comes in
+  // between. After it the fabric must not see the event again: ERROR stays clear.
+  task automatic fabric_pulse_after_error(logic [31:0] bit_mask, longint deadline);
+    logic [31:0] data;
+    int reads = 0;
+
+    ahb_acquire();
+    @(negedge hclk);
+    ahb_address_phase(1'b0, REG_ERROR);
+    do begin
+      @(negedge hclk);
+      data = ahb_hrdata;
+      reads++;
+      if ($isunknown(data)) fail("read of ERROR returned X");
+    end while ((data & bit_mask) != bit_mask && cycle < deadline);
+    ahb_idle_phase();
+    if ((data & bit_mask) != bit_mask) begin
+      fail($sformatf("ERROR reads 0x%08h at cycle %0d, its bit 0x%08h never set", data, cycle, bit_mask));
+      ahb_owned = 1'b0;
+      return;
+    end
+    note($sformatf("ERROR bit 0x%08h set, seen after %0d back-to-back reads", bit_mask, reads));
+
+    repeat (2) @(posedge hclk);
+    #2.0;
+    hresetn = 1'b0;
+    settings_writes = 0;
+    @(negedge hclk);
+    hresetn = 1'b1;
+    note("hresetn pulsed between two hclk edges, after the fabric took the event");
+    ahb_owned = 1'b0;
+
+    ahb_expect(REG_ERROR, 32'h0, 32'hffff_ffff, "ERROR in the first read after the short hresetn");
+    repeat (8) @(negedge hclk);
+    ahb_expect(REG_ERROR, 32'h0, 32'hffff_ffff, "ERROR ten cycles after the short hresetn");
   endtask
 
   // hresetn cuts a write in its data phase, a write while in reset is
