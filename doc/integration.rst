@@ -11,7 +11,9 @@ time and test the two engines. The function, ports and registers are in
 the Clover-PVA specification and the Clover-PVA interface.
 
 Every figure below comes from the release layout, run r10, and the views
-built from it.
+built from it. Run r11, release 1.0, rebuilt that layout from a clean
+checkout with the same DEF, netlist, parasitics and views, and its own
+checks gave the same figures.
 
 Placing the engines
 -------------------
@@ -101,7 +103,9 @@ at the slow corner.
 to ``clk``, and you must hold it low for at least two ``clk`` cycles. The
 block releases it through its own two-stage synchronizer. ``hresetn``
 resets the fabric and must be released synchronously to ``hclk``, as
-AHB-Lite requires. Either reset may be asserted alone, and the interface
+AHB-Lite requires. It acts without an ``hclk`` edge: a pulse between two
+rising edges resets the fabric in full (the testbench applies one of
+8 ns). Either reset may be asserted alone, and the interface
 document gives the outcome of each. In test mode the core's synchronizer
 is bypassed, so ``rst_n`` then reaches the core's registers directly and
 must stay steady through shift.

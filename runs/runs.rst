@@ -118,6 +118,16 @@ standard-cell area of the scan netlist.
      - as r09
      - as r09
      - as r09
+   * - r11
+     - a37aebb (release 1.0, clean checkout; RTL as r09)
+     - GDS, whole sign-off, own checks, release run: SIGNOFF PASS
+     - as r09 (same layout)
+     - as r09
+     - as r09
+     - as r09
+     - as r09; the extra DRC rules 0 markers
+     - as r09
+     - as r09
 
 Records
 -------
@@ -128,6 +138,8 @@ Records
 - r06-r07-power.rst: power against the idle and quarter-load targets.
 - r08-frozen.rst: the frozen RTL to GDS, the whole sign-off and the own checks.
 - r09-r10-root-gates.rst: the power measurement window, the root clock gates, and the release run.
+- r11-release.rst: the short fabric reset that brought the mutants to their bar, and release 1.0.
 
-runs/signoff.csv holds the figures of r10's sign-off, written by its
-``--record`` run, and r10-signoff.txt the lines of its report.
+runs/signoff.csv holds the figures of r11's sign-off, written by its
+``--record`` run; they are equal to r10's. r11-signoff.txt and
+r10-signoff.txt hold the lines of their reports.

@@ -10,7 +10,7 @@ block order, one block every 64 cycles. It is one flat block, `clover_pva`,
 on IHP SG13G2 at 100 MHz, with 11 SRAM macros and an AHB-Lite register
 file.
 
-![Layout of run r10, cells coloured by unit](runs/layout.png)
+![Layout of release 1.0 (runs r10 and r11, one layout), cells coloured by unit](runs/layout.png)
 
 The specification is doc/spec.rst, the ports and registers are in
 doc/interface.rst, the review of the plan is doc/design_review.rst and the
@@ -18,18 +18,20 @@ notes for chip integration are doc/integration.rst.
 
 ## Status
 
-The design is **not signed off**: the sign-off's verdict is SIGNOFF OPEN,
-with one item on the pending list. The figures below come from the
-release run r10 (runs/r09-r10-root-gates.rst): commit `fa2f7ad` built
-from a clean checkout with an empty build folder by `make signoff
-SIGNOFF_FLAGS=--record`, which ran the flow to GDS and the hand-off
-views, the whole sign-off (figures in runs/signoff.csv) and the project's
-own checks. `signoff run signoff/clover_pva.toml --release` on that
-layout, from commit `e7951d5`, which adds the run's records and
-runs/signoff.csv to it, passed 30 checks and failed on mutants alone. The
-picture above is of the same layout.
+Release 1.0 is **signed off**: `signoff run signoff/clover_pva.toml
+--release` gives SIGNOFF PASS (31 checks passed, nothing pending). The
+figures below come from the release run r11 (runs/r11-release.rst):
+commit `a37aebb` built from a clean checkout with an empty build folder
+by `make signoff SIGNOFF_FLAGS=--record`, which ran the flow to GDS and
+the hand-off views, the whole sign-off (SIGNOFF PASS, 30 checks passed;
+figures in runs/signoff.csv) and the project's own checks (7 of 7
+passed). The `--release` run followed from the same checkout on that
+layout. r11 rebuilt the layout of r10 to the byte (DEF, netlist and
+parasitics), and the picture above is of that layout. Release 1.0 is
+commit `a37aebb` (tag `v1.0`); the commits after it add r11's records and
+documents, and change no design, bench, constraint or flow file.
 
-| target | limit | measured (r10) | verdict |
+| target | limit | measured (r11) | verdict |
 |---|---|---|---|
 | throughput, mean cycles a block | 64 | 64.00 | met |
 | latency, first vector of a block row | 16 line periods | 14.83 (workload, T = 1,481); checked in every run | met |
@@ -37,7 +39,7 @@ picture above is of the same layout.
 | hold slack, fast corner, both modes | 0 ns | +0.105 ns | met |
 | clock slew at typical | 150 ps | 116 ps | met |
 | static IR drop, full load | 1.6 % (2 % at 1.25 x) | 0.060 % (sign-off); 0.096 % at 1.25 x (own check) | met |
-| DRC, LVS, routing, antennas | no marker | 0 (main rules; the kit's extra rules did not finish on this layout, see runs/r09-r10-root-gates.rst) | met |
+| DRC, LVS, routing, antennas | no marker | 0; the kit's extra rules, run apart on the same geometry, 0 (runs/r11-release.rst) | met |
 | macro area | at least 2,425,000 um2 | 2,425,702 um2 | met |
 | die outline | 6,430,000 to 6,500,000 um2 | 6,499,326 um2 | met |
 | planned size | about 30,000 placed cells | 30,428 after placement, 34,458 after trees and repair | met |
@@ -45,7 +47,7 @@ picture above is of the same layout.
 | idle power, standard cells | at most 16 % of full load | 12.1 % | met |
 | idle power, SRAMs | at most 10 % of full load | 1.2 % (estimate) | met |
 | quarter-load block power | at most 40 % of full load | 32.8 % (estimate) | met |
-| mutants caught, all modules | 26 of 30 | 25 of 30 | **missed** |
+| mutants caught, all modules | 26 of 30 | 26 of 30 | met |
 | mutants caught, control | 14 of 20 | 17 of 20 | met |
 | coverage | 90 % of lines and branches | 99.4 % and 97.5 % | met |
 
@@ -62,15 +64,19 @@ reference model, the RTL with two levels of clock gating, the testbench
 in the project's own bench), constraints of both modes, the flow to GDS on
 the fixed outline, the hand-off views (committed in handoff/ and compared
 by the sign-off), scan (eight chains, shift simulation passing), the
-three power targets, and every sign-off check but mutants.
+three power targets, every sign-off check including the release bars,
+and the kit's extra DRC rules on the release geometry.
 
-Open: the mutant check over all modules catches 25 of 30, one short of
-the bar, and stands in signoff/pending with its cause. Every survivor is a
-power-only enable term or a register without reset whose stale value no
-port shows, and the sign-off proved none of them equivalent on this
-design. Because of that row, `signoff run --release`, which allows nothing
-open, gives SIGNOFF FAIL. The cases that no run reaches are listed in
-tb/README.rst.
+Open: nothing on the sign-off's pending list. What stays weak is listed
+in tb/README.rst: seven mutants survive within both bars (four of 30 over
+all modules, three of 20 in control logic), each a power-only enable term
+or a register without reset whose stale value no port shows, and a few
+cases that no run reaches. The release record (runs/r11-release.rst)
+lists the minor items left as they are: the GDS carries its write time,
+the sign-off's bench runs take 40 to 43 s against its advice of 40 s, a
+four-state simulator warning on two sequencer signals declared after
+their first use, and timing views whose clock insertion delays read
+lower than the clock report's arrivals.
 
 The sign-off's planned size (`cells` = 60,000) is a ceiling at twice the
 estimate of 30,000 placed cells. The floorplan check holds the placed
@@ -101,9 +107,11 @@ CI runs it through .ci/run.
 | `python3 model/gen_cases.py` | writes tests/cases/ from the reference model |
 
 Stages rerun when the content of their inputs changes. build/ may be a
-link to a folder elsewhere. The whole flow takes about seven minutes and
-the whole sign-off about 30 minutes on eight threads. The kit's extra DRC
-rules run apart (signoff/clover_pva_drc_extra.toml) and take over an hour.
+link to a folder elsewhere. In r11, `make signoff` on an empty build took
+39 minutes: the flow to GDS and views 3 minutes on four threads, the
+whole sign-off 25 minutes with six jobs, and the own checks 12 minutes.
+The kit's extra DRC rules run apart (signoff/clover_pva_drc_extra.toml)
+and took 55 minutes on r09's GDS.
 
 ## Tools
 
@@ -124,7 +132,7 @@ tools/ holds every command line of the four tools that the team uses.
 | constraints/ | SDC by mode: func.sdc, shift.sdc |
 | flow/ | floorplan, grid, scan, placement, clock trees, routing, repair and hand-off, in OpenROAD commands |
 | tools/ | tool command lines, the synthesis script and hooks |
-| signoff/ | the sign-off configuration, the locked limits and the pending list |
+| signoff/ | the sign-off configuration, the locked limits and the extra DRC configuration (no pending list: nothing is open) |
 | scripts/ | the project's own checks |
 | doc/ | specification, interface, design review, integration notes |
 | runs/ | the table of runs, their records and the sign-off figures |
