@@ -86,6 +86,20 @@ Release 1.0 is signed off: the release bars allow nothing open, and every
 check passed. The record check compared the run's figures with the
 committed runs/signoff.csv.
 
+The ``--release`` run was repeated on the same build from a checkout of
+df6229d, the commit that adds these records and changes no design, bench,
+constraint or flow file. It gave the same verdict:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  mutants      2 of 2 items passed, 1498 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS clover_pva: 31 passed; not applicable: frozen, levels, faults
+
+CI's test command, ``make test``, passed on a clean clone of df6229d with
+an empty home folder: 7 passed, 0 failed, in 7 minutes 19 seconds.
+
 Figures of r11
 --------------
 
