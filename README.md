@@ -28,7 +28,7 @@ figures in runs/signoff.csv) and the project's own checks (7 of 7
 passed). The `--release` run followed from the same checkout on that
 layout. r11 rebuilt the layout of r10 to the byte (DEF, netlist and
 parasitics), and the picture above is of that layout. Release 1.0 is
-commit `a37aebb` (tag `v1.0`); the commits after it add r11's records and
+commit `a37aebb`; the commits after it add r11's records and
 documents, and change no design, bench, constraint or flow file.
 
 | target | limit | measured (r11) | verdict |
