@@ -81,7 +81,9 @@ nothing.
 ========  ============  ======  ============  ===================================
 offset    name          access  reset         fields
 ========  ============  ======  ============  ===================================
-0x000     ID            RO      0x50564101    identification
+0x000     ID            RO      0x50564102    31:8 0x505641, the block's
+                                              code; 7:0 REVISION, 2 in
+                                              release 1.1
 0x004     FRAME_HEIGHT  RW      1080          10:3 block rows times 8; bits 2:0
                                               read as 0; a value below 24 is
                                               stored as 24, above 1080 as 1080
@@ -92,20 +94,33 @@ offset    name          access  reset         fields
                                               2 BIST_DONE, 3 BIST_FAIL
 0x014     BIST_FAIL     RO      0             10:0 a fail bit per macro
 0x018     ERROR         W1C     0             0 LUMA_ERROR, 1 VECTOR_ERROR
+0x01C     MODE          RW      0             0 PASS_THROUGH: every block of a
+                                              frame is treated as unflagged
 ========  ============  ======  ============  ===================================
 
 The fail bits of BIST_FAIL are, from bit 0: u_line_prev0 to u_line_prev3,
 u_line_next0 to u_line_next3, u_cand_mem, u_cost_mem, u_label_map.
 
-SETTINGS_BUSY is high from a settings write until the core has taken that
-write's values into its held set. BIST_BUSY, BIST_DONE and BIST_FAIL follow
+FRAME_HEIGHT, PENALTY and MODE are the settings. SETTINGS_BUSY is high
+from a settings write until the core has taken that write's values into
+its held set. BIST_BUSY, BIST_DONE and BIST_FAIL follow
 the core's state through a two-stage synchronizer, so they lag it by up to
 three ``hclk`` cycles. BIST_DONE and BIST_FAIL read 0 while the core is in
 reset. A bit of ERROR is set by an error event in the core and cleared by
 writing 1 to it; a set and a clear in the same cycle leave it set.
 
-Settings take effect at the next luma frame start after the core has taken
-them (see the specification, under Clocking and resets).
+FRAME_HEIGHT and PENALTY take effect at the next luma frame start after
+the core has taken them. PASS_THROUGH takes effect at the next
+``in_vec_sof`` that the core accepts after it has taken the bit, because
+a frame's first vector rows, which carry its flags, arrive before its
+luma (see the specification, under Settings and Clocking and resets).
+A frame keeps the mode it started with to its last vector. In a frame
+with PASS_THROUGH set, the output is that of a frame whose flags are all
+low: every pixel carries its block vector, with unchanged timing.
+
+REVISION is set by the metal connection of eight tie cells, one pair a
+bit (see the integration notes), so that a metal-only change can give a
+new value. It is 1 in release 1.0 and 2 in release 1.1.
 
 Resets
 ------
@@ -116,7 +131,9 @@ event                           outcome
 ``rst_n`` low (core alone)      Core logic resets at once, ``out_valid`` falls,
                                 the memory test stops, ``bist_done`` and
                                 ``bist_fail`` fall. Stream inputs are ignored.
-                                The fabric keeps its registers.
+                                The core's held settings return to the
+                                defaults, PASS_THROUGH clear. The fabric keeps
+                                its registers, MODE included.
 ``rst_n`` released              The reset synchronizer ends the core's reset
                                 at the second rising ``clk`` edge after
                                 ``rst_n`` rises. Stream inputs sampled at
@@ -124,14 +141,25 @@ event                           outcome
                                 sampled at the third edge, the core's first
                                 cycle out of reset, is accepted. The core asks
                                 the fabric for its settings and waits for
-                                ``in_vec_sof``, then ``in_luma_sof``.
-``hresetn`` low (fabric alone)  Registers return to their reset values,
-                                ERROR clears, ``ahb_hreadyout`` is high and no
-                                transfer is accepted. The core keeps running
-                                on its held settings.
+                                ``in_vec_sof``, then ``in_luma_sof``. The
+                                fabric's settings, MODE included, arrive
+                                within about 20 ``clk`` cycles. A frame whose
+                                ``in_vec_sof`` is accepted before then runs on
+                                the defaults, without pass-through, and every
+                                later frame on the fabric's settings.
+``hresetn`` low (fabric alone)  Registers return to their reset values (MODE
+                                to 0), ERROR clears, ``ahb_hreadyout`` is high
+                                and no transfer is accepted. The core keeps
+                                running on its held settings, pass-through
+                                mode included.
 ``hresetn`` released            A transfer in the first cycle is accepted. The
                                 fabric sends the default settings to the core,
-                                which takes them at its next frame start.
+                                which takes them into its held set within
+                                about 20 ``clk`` cycles. Frames that have
+                                started keep their settings. The next frame
+                                start after that uses the defaults, so the
+                                next frame whose ``in_vec_sof`` is accepted
+                                runs without pass-through.
 ==============================  ===============================================
 
 Requests that meet
@@ -147,8 +175,21 @@ flight                                       stops at a cycle boundary (possibly
                                              mid-block), and the core waits for the
                                              next frame start after the test.
 Settings write while a frame is in flight    The frame finishes on its own settings.
-                                             The new set applies from the next luma
-                                             frame start after the transfer.
+                                             A new FRAME_HEIGHT or PENALTY applies
+                                             from the next luma frame start after
+                                             the transfer, a new MODE from the next
+                                             accepted ``in_vec_sof`` after it.
+MODE write together with a FRAME_HEIGHT or   One transfer can carry all three. If the
+PENALTY write, taken by the core between a   core takes it between a frame's
+frame's ``in_vec_sof`` and ``in_luma_sof``   ``in_vec_sof`` and ``in_luma_sof``, the
+                                             frame runs on the new height and
+                                             penalty and the old mode, and the new
+                                             mode applies from the next frame.
+MODE write and a memory test                 The test abandons the frame in flight.
+                                             The core keeps its held mode, and the
+                                             next frame start after the test uses
+                                             the latest mode that the core has
+                                             taken.
 Two settings writes during one transfer      The second write starts a second
                                              transfer after the first ends. The core
                                              sees the old set, then possibly the set

@@ -197,9 +197,24 @@ undecided block.
 Settings
 ~~~~~~~~
 
-The settings are the frame height H and the penalty. They are taken at the
-luma frame start (see Clocking and resets) and hold for the whole frame,
-even while the next frame has begun.
+The settings are the frame height H, the penalty and the pass-through
+mode. Each holds for a whole frame, even while the next frame has begun.
+H and the penalty are taken at the luma frame start. The pass-through
+mode is taken at the vector frame start, when the core accepts
+``in_vec_sof``, because a frame's first two vector rows, which carry its
+flags, arrive in the blanking before its first pixel. See Clocking and
+resets for when the core takes a written setting.
+
+In a frame with the pass-through mode set, every block is treated as
+unflagged, whatever ``in_vec_flag`` says. No block is decided, so every
+pixel takes its block vector, in the same order and with the same output
+timing as in any other frame. No luma is written, the window and
+smoothing roots stay closed, and the line root opens only as in a line
+that no flagged row reads (see When the clocks stop), exactly as in a
+frame with nothing flagged. Vector rows are still checked, and a short,
+long or late row still sets ``vector_error``. The mode lets the
+converter's firmware turn per-pixel assignment off for a run of frames
+without a reset.
 
 Throughput and latency
 ----------------------
@@ -343,6 +358,7 @@ module                    job
 ``pva_clock_gate``        sg13g2_slgcp_1 behind a wrapper
 ``pva_sync``              two-stage synchronizer
 ``pva_reset_sync``        two-stage reset synchronizer with a test bypass
+``pva_tie``               one constant bit from a tie-high and a tie-low cell
 ========================  ====================================================
 
 Only the wrappers instantiate kit cells or macros. The shared types and
@@ -530,8 +546,18 @@ it differs slightly between the three runs. A frame of 1,080 lines cannot
 stand in the bench at all, since its case file would need over two million
 words.
 
+The pass-through mode must bring a frame of full-load traffic down to the
+idle power. The testbench's ``pass_through`` run therefore starts with
+the workload run's two frames, every block flagged, with the pass-through
+mode written before the first frame start, and measures the same two
+windows. Its weighted power must meet the idle targets, standard cells at
+most 16 % and SRAMs at most 10 % of the workload run's, and the bound
+clock-gate checks must see the window and smoothing roots closed
+throughout it. The rest of that run sets and clears the mode in
+mid-traffic and is not measured.
+
 The testbench marks the windows on ``power_part`` (1 for active, 2 for
-blanking) in the three power runs only. The power check's SAIF driver
+blanking) in the four power runs only. The power check's SAIF driver
 writes a record of each window, and the check (``scripts/power_ratios``)
 merges each part's windows, computes each part's power at the typical
 corner from the layout's extracted parasitics, and reports both parts and
@@ -779,7 +805,13 @@ to the defaults and sets a reload flag, which asks the fabric for a
 transfer of its current settings. So after a core reset the core uses the
 fabric's settings (a frame that starts within about 20 cycles of the
 release uses the defaults), and after a fabric reset both sides use the
-defaults. The input stage copies the held set at each luma frame start.
+defaults. The input stage copies H and the penalty from the held set at
+each luma frame start, and the vector store copies the pass-through mode
+at each vector frame start that it accepts. A frame therefore runs in the
+pass-through mode that the core held when its ``in_vec_sof`` was
+accepted. A mode write that the core takes between a frame's
+``in_vec_sof`` and its ``in_luma_sof`` applies from the next frame, while
+H and the penalty of the same transfer apply to this frame already.
 
 Status crosses back through two-stage synchronizers, as levels that are
 stable while sampled. Error events, and the memory-test start written over
