@@ -75,7 +75,8 @@ The registers sit on AHB-Lite in the fabric domain. Every transfer takes
 one cycle with no wait state and an OKAY response. The address decodes
 ``ahb_haddr[11:2]``. A write writes the whole register, whatever
 ``ahb_hsize`` says, so software must use word transfers. Addresses with no
-register read as zero and ignore writes. IDLE and BUSY transfers do
+register read as zero and ignore writes, and so do the bits of a register
+that the table lists in no field. IDLE and BUSY transfers do
 nothing.
 
 ========  ============  ======  ============  ===================================
@@ -114,13 +115,18 @@ the core has taken them. PASS_THROUGH takes effect at the next
 ``in_vec_sof`` that the core accepts after it has taken the bit, because
 a frame's first vector rows, which carry its flags, arrive before its
 luma (see the specification, under Settings and Clocking and resets).
-A frame keeps the mode it started with to its last vector. In a frame
+A frame keeps that mode to its last vector. A frame whose ``in_vec_sof``
+is accepted before the data phase of a MODE write ends runs on the old
+mode, and one whose ``in_vec_sof`` comes after SETTINGS_BUSY has read 0
+following the write runs on the new mode. For one in between, the order
+is free. In a frame
 with PASS_THROUGH set, the output is that of a frame whose flags are all
 low: every pixel carries its block vector, with unchanged timing.
 
-REVISION is set by the metal connection of eight tie cells, one pair a
-bit (see the integration notes), so that a metal-only change can give a
-new value. It is 1 in release 1.0 and 2 in release 1.1.
+REVISION is set by the metal connection of sixteen tie cells, a
+tie-high and a tie-low cell for each bit (see the integration notes), so
+that a metal-only change can give a new value. It is 1 in release 1.0 and
+2 in release 1.1.
 
 Resets
 ------
@@ -144,22 +150,33 @@ event                           outcome
                                 ``in_vec_sof``, then ``in_luma_sof``. The
                                 fabric's settings, MODE included, arrive
                                 within about 20 ``clk`` cycles. A frame whose
-                                ``in_vec_sof`` is accepted before then runs on
-                                the defaults, without pass-through, and every
-                                later frame on the fabric's settings.
+                                ``in_vec_sof`` is accepted before then runs
+                                without pass-through, but on the fabric's
+                                FRAME_HEIGHT and PENALTY, which it takes at
+                                its ``in_luma_sof``. Every later frame runs on
+                                the fabric's settings.
 ``hresetn`` low (fabric alone)  Registers return to their reset values (MODE
                                 to 0), ERROR clears, ``ahb_hreadyout`` is high
                                 and no transfer is accepted. The core keeps
                                 running on its held settings, pass-through
                                 mode included.
 ``hresetn`` released            A transfer in the first cycle is accepted. The
-                                fabric sends the default settings to the core,
-                                which takes them into its held set within
-                                about 20 ``clk`` cycles. Frames that have
-                                started keep their settings. The next frame
-                                start after that uses the defaults, so the
-                                next frame whose ``in_vec_sof`` is accepted
-                                runs without pass-through.
+                                fabric sends its settings to the core once it
+                                has seen the core's acknowledge low, so a
+                                reset that cuts a handshake never leaves the
+                                core with a mixed or stale set. The transfer
+                                carries the registers as they are when it
+                                starts: the defaults, or a value written in
+                                the first cycles after the release. The core
+                                takes it within about 30 ``clk`` cycles. A
+                                frame keeps the mode held at its
+                                ``in_vec_sof`` and the height and penalty held
+                                at its ``in_luma_sof``, so a frame whose
+                                ``in_vec_sof`` came before the transfer was
+                                taken keeps its old mode, and the first frame
+                                whose ``in_vec_sof`` comes after it runs
+                                without pass-through unless MODE was written
+                                after the release.
 ==============================  ===============================================
 
 Requests that meet
@@ -179,9 +196,11 @@ Settings write while a frame is in flight    The frame finishes on its own setti
                                              from the next luma frame start after
                                              the transfer, a new MODE from the next
                                              accepted ``in_vec_sof`` after it.
-MODE write together with a FRAME_HEIGHT or   One transfer can carry all three. If the
-PENALTY write, taken by the core between a   core takes it between a frame's
-frame's ``in_vec_sof`` and ``in_luma_sof``   ``in_vec_sof`` and ``in_luma_sof``, the
+MODE write and a FRAME_HEIGHT or PENALTY     Each write starts a transfer, or joins
+write, taken by the core between a frame's   one that waits behind a transfer in
+``in_vec_sof`` and ``in_luma_sof``           flight. Whatever transfer carries them,
+                                             if the core takes it between a frame's
+                                             ``in_vec_sof`` and ``in_luma_sof``, the
                                              frame runs on the new height and
                                              penalty and the old mode, and the new
                                              mode applies from the next frame.

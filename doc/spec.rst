@@ -105,6 +105,12 @@ whole. Until the first accepted frame start on each stream, its pixels,
 vectors and marks are ignored without an error, because the source goes on
 sending the tail of the frame that the reset or test abandoned.
 
+A frame has two starts. Its vector frame start is the ``in_vec_sof``
+that the vector store accepts as the first vector of the frame's row 0,
+and its luma frame start the ``in_luma_sof`` that the input stage accepts.
+An ``in_vec_sof`` that comes after the luma side has begun its frame is a
+late row (see Block vector stream), so it is dropped and starts nothing.
+
 Once the luma side has accepted a frame start, it checks its marks. A line
 that ends with other than 1,024 pixels, a frame that ends with other than
 H lines, and a pixel outside a line all set the sticky bit
@@ -200,21 +206,27 @@ Settings
 The settings are the frame height H, the penalty and the pass-through
 mode. Each holds for a whole frame, even while the next frame has begun.
 H and the penalty are taken at the luma frame start. The pass-through
-mode is taken at the vector frame start, when the core accepts
-``in_vec_sof``, because a frame's first two vector rows, which carry its
-flags, arrive in the blanking before its first pixel. See Clocking and
-resets for when the core takes a written setting.
+mode is taken at the vector frame start, because a frame's first two
+vector rows, which carry its flags, arrive in the blanking before its
+first pixel. See Clocking and resets for when the core takes a written
+setting.
 
-In a frame with the pass-through mode set, every block is treated as
-unflagged, whatever ``in_vec_flag`` says. No block is decided, so every
-pixel takes its block vector, in the same order and with the same output
-timing as in any other frame. No luma is written, the window and
-smoothing roots stay closed, and the line root opens only as in a line
-that no flagged row reads (see When the clocks stop), exactly as in a
-frame with nothing flagged. Vector rows are still checked, and a short,
-long or late row still sets ``vector_error``. The mode lets the
-converter's firmware turn per-pixel assignment off for a run of frames
-without a reset.
+The mode acts where the flags enter. While a frame's mode is set, the
+vector store stores every flag of that frame as 0, from the vector that
+carries ``in_vec_sof`` to the frame's last vector. The selector, the
+line buffers' write rule and the input stage's loads see only the stored
+flags, so each row keeps the mode of its own frame while the pipeline
+drains it into the next frame's time. No block of a pass-through frame is
+decided, so every pixel takes its block vector, in the same order and
+with the same output timing as in any other frame, and no line of the
+frame is written. The fetch, the lanes and the passes run only for the
+decided blocks of the frame before, under their own rules (see When the
+clocks stop), and once those have left, the window and smoothing roots
+stay closed and the line root opens only as in a line that no flagged row
+reads, exactly as in a frame with nothing flagged. Vector rows are still
+checked, and a short, long or late row still sets ``vector_error``. The
+mode lets the converter's firmware turn per-pixel assignment off for a
+run of frames without a reset.
 
 Throughput and latency
 ----------------------
@@ -255,11 +267,14 @@ number that follows the previous frame's last row, and its line 0 the
 running line count 8 times that. At a line period of 1,200, 29 of the 32
 line slots of a frame are in use at once.
 
-The selector works one block row ahead of the fetch. It starts row R only
-when the fetch has started row R-1 (or R is the frame's first row) and the
-vector rows R and R+1 are complete or past their deadline. The candidate
-memory holds exactly two block rows: the row in the fetch and the passes,
-and the next one.
+The selector works one block row ahead of the fetch. It starts a frame's
+first row in the cycle after the luma frame start, and every later row R
+once the fetch has started row R-1. In both cases it waits until the
+vector rows R and R+1 are complete or past their deadline, and until the
+fetch has left the row two before R in the running count, whose half of
+the candidate memory row R takes. The candidate memory therefore holds
+exactly two block rows, the row in the fetch and the next one, also where
+the next frame's first row meets the last rows of the frame before.
 
 Memories
 --------
@@ -300,7 +315,8 @@ between, because the macros' clock-to-output time at the slow corner is
 5.2 to 7.7 ns of the 10 ns period. The bit masks of every macro are tied
 high and A_DLY is tied high, as the kit's datasheet requires.
 
-A line is written only when a flagged block of rows R-1 to R+1 may read
+A line is written only when a flagged block of rows R-1 to R+1 of its own
+frame (rows outside the frame do not count) may read
 it (R being the row that the line belongs to), so a frame with nothing
 flagged writes no luma. Only decided blocks read the line buffers, the
 cost memory and the passes' register files.
@@ -551,10 +567,10 @@ idle power. The testbench's ``pass_through`` run therefore starts with
 the workload run's two frames, every block flagged, with the pass-through
 mode written before the first frame start, and measures the same two
 windows. Its weighted power must meet the idle targets, standard cells at
-most 16 % and SRAMs at most 10 % of the workload run's, and the bound
-clock-gate checks must see the window and smoothing roots closed
-throughout it. The rest of that run sets and clears the mode in
-mid-traffic and is not measured.
+most 16 % and SRAMs at most 10 % of the workload run's. No flagged frame
+comes before those two frames, so the bound clock-gate checks must see
+the window and smoothing roots closed throughout both. The rest of that
+run sets and clears the mode in mid-traffic and is not measured.
 
 The testbench marks the windows on ``power_part`` (1 for active, 2 for
 blanking) in the four power runs only. The power check's SAIF driver
@@ -807,11 +823,31 @@ fabric's settings (a frame that starts within about 20 cycles of the
 release uses the defaults), and after a fabric reset both sides use the
 defaults. The input stage copies H and the penalty from the held set at
 each luma frame start, and the vector store copies the pass-through mode
-at each vector frame start that it accepts. A frame therefore runs in the
-pass-through mode that the core held when its ``in_vec_sof`` was
-accepted. A mode write that the core takes between a frame's
-``in_vec_sof`` and its ``in_luma_sof`` applies from the next frame, while
-H and the penalty of the same transfer apply to this frame already.
+at each vector frame start. A frame therefore runs in the pass-through
+mode that the core held when its vector frame start was accepted, and on
+the H and penalty that it held at its luma frame start. A mode that the
+core takes between the two starts applies from the next frame, while H
+and the penalty of the same transfer apply to this frame already. The
+first frame after a core reset whose ``in_vec_sof`` comes before the
+reload has been taken therefore runs without pass-through but on the
+fabric's H and penalty, because its luma frame start comes at least 256
+cycles later, after its first two vector rows.
+
+The core takes a settings write within about 10 ``clk`` cycles of the
+end of the write's data phase when no transfer is in flight, and within
+about 30 when the write waits for one. SETTINGS_BUSY reads 0 only after
+the core has taken it. So a frame whose vector frame start is accepted
+before the data phase of a MODE write ends runs on the old mode, one
+whose vector frame start comes after SETTINGS_BUSY has read 0 runs on the
+new mode, and for one in between either outcome is allowed.
+
+A fabric reset can cut a handshake at any point, including a pulse too
+short for the core's synchronizer to see. The transfer register therefore
+has no reset and holds its set while the core may copy it, and the
+fabric's acknowledge synchronizer resets to 1. After the reset the
+fabric raises its request for the defaults only once it has seen the
+core's acknowledge low, so the core always sees the request fall and
+rise again and copies a complete set.
 
 Status crosses back through two-stage synchronizers, as levels that are
 stable while sampled. Error events, and the memory-test start written over
