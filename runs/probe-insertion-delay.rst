@@ -34,8 +34,8 @@ to r11's, so they were read as they stand.
 Cause
 -----
 
-The views hold the underated arrivals. At every corner and for both
-clocks, the views' max arc equals the latest register's underated
+The views hold the non-derated arrivals. At every corner and for both
+clocks, the views' max arc equals the latest register's non-derated
 arrival, and the min arc the earliest clock pin's, to within 1 ps at the
 port's edge. The late derate adds exactly 5.00 % to every register and
 SRAM clock pin, and that is the share which had been left unexplained.
@@ -51,7 +51,7 @@ share (slow corner, ``clk``, latest register)            ns
 =======================================================  ==========
 driver, at the same port edge                            0.146
 driver's slower rising edge (214 against 174 ps)         0.017
-late derate, 5 % of the underated 2.322 ns               0.117
+late derate, 5 % of the non-derated 2.322 ns               0.117
 left over                                                0.000
 =======================================================  ==========
 
@@ -65,7 +65,7 @@ A view written on the same layout with the derates removed from the
 constraints has the same clock tree path and clock-to-output arcs as the
 committed one, to the digit, and differs only in its setup, hold, minimum
 period and minimum pulse width arcs. The writer therefore keeps the
-derates inside the checks and leaves every delay arc underated, so the
+derates inside the checks and leaves every delay arc non-derated, so the
 chip's own derates apply to them as to any cell. CRPR enters no arrival,
 and the corners are not mixed: each view matches its own corner's
 session.
@@ -97,8 +97,8 @@ The third session reproduced every one of its register arrivals to
 later.
 
 ======  =====  ===============  =============  ==========  ==============
-corner  clock  view, underated  report, late   sign-off    sign-off
-               (ns)             (ns)           mean (ns)   reference (ns)
+corner  clock  view (ns)        report, late   sign-off    sign-off
+                                (ns)           mean (ns)   reference (ns)
 ======  =====  ===============  =============  ==========  ==============
 slow    clk    2.220            2.476          2.335       2.335
 slow    hclk   1.021            1.219          1.154       1.154
@@ -112,7 +112,7 @@ Fix
 ---
 
 None is needed in the views, the view writer's script or its constraints.
-They are the underated, driverless figures that a Liberty cell should
+They are the non-derated, driverless figures that a Liberty cell should
 carry, consistent with the views' own clock-to-output arcs. A chip reads
 them at the edge of its own tree at the engine's clock pin and applies its
 own derates, so derates written into the delay arcs would be counted
@@ -125,7 +125,7 @@ What the chip balances to
 
 These are the views of release 1.0, from the layout of r10 and r11 (one
 layout), read at the rising edge that an ``sg13g2_buf_2`` gives at the
-port. All are underated. The chip's own derates apply on top.
+port. All are non-derated. The chip's own derates apply on top.
 
 ======  =====  ===================  ======================
 corner  clock  view, min to max     register mean from the
@@ -144,7 +144,7 @@ What failed or went unchecked
 
 - The check fails on a bad view: with the slow view's max arc raised by
   5 %, it stopped with ``clk at slow: the view's max clock tree path is
-  -116.9 ps off the underated arrival``.
+  -116.9 ps off the non-derated arrival``.
 - The falling edge's insertion delay and the ``A_BIST_CLK`` pins in test
   mode were not compared. The views' fall arcs were left unread.
 - The writer's experiment with the derates removed was made on the slow

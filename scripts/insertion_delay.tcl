@@ -75,7 +75,7 @@ if {$step eq "view"} {
   }
   write_arrivals $table derated
   unset_timing_derate
-  write_arrivals $table underated
+  write_arrivals $table nominal
 }
 close $table
 puts "insertion: done"
