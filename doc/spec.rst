@@ -708,7 +708,9 @@ root gate             may be open
 ``u_fabric_root``     in an address phase that selects the block and the
                       ``hclk`` cycle after it, while a settings write waits
                       for its transfer, while the fabric asks for a reload
-                      (synchronized loaded flag low and no request), and in
+                      (synchronized loaded flag low and no request), in the
+                      cycle in which the transfer that a fabric reset asks
+                      for starts, and in
                       the first cycle after the synchronized settings
                       acknowledge, loaded flag, memory-test acknowledge or an
                       error request changes
@@ -750,7 +752,9 @@ Gates on the trunk
 These run on every edge of their clock: the input stage's gates, whose
 enables come from the luma stream at the pixel rate, the label map port
 phase, the settings gate of the core, the memory-test controller's gate,
-the reset synchronizer and every synchronizer of a crossing. A
+the reset synchronizer, the fabric's reset hold (four flops that shift
+out a fabric reset and then stay at 0) and every synchronizer of a
+crossing. A
 synchronizer samples a level from the other domain and has no enable to
 gate with.
 
@@ -842,12 +846,17 @@ whose vector frame start comes after SETTINGS_BUSY has read 0 runs on the
 new mode, and for one in between either outcome is allowed.
 
 A fabric reset can cut a handshake at any point, including a pulse too
-short for the core's synchronizer to see. The transfer register therefore
+short for the core's synchronizer to see. A request that the reset cuts
+can still reach the core and draw a copy and an acknowledge up to three
+``clk`` cycles after the reset begins. The transfer register therefore
 has no reset and holds its set while the core may copy it, and the
-fabric's acknowledge synchronizer resets to 1. After the reset the
-fabric raises its request for the defaults only once it has seen the
-core's acknowledge low, so the core always sees the request fall and
-rise again and copies a complete set.
+fabric's acknowledge synchronizer resets to 1. After the release the
+fabric holds every transfer for four ``hclk`` edges, by which time the
+acknowledge synchronizer carries a sample taken after any such
+acknowledge, and then raises its request only once it reads the core's
+acknowledge low. The core therefore always sees the request fall and
+rise again, and copies a complete set. This relies on ``clk`` being at
+least as fast as ``hclk``.
 
 Status crosses back through two-stage synchronizers, as levels that are
 stable while sampled. Error events, and the memory-test start written over
