@@ -213,7 +213,9 @@ setting.
 
 The mode acts where the flags enter. While a frame's mode is set, the
 vector store stores every flag of that frame as 0, from the vector that
-carries ``in_vec_sof`` to the frame's last vector. The selector, the
+carries ``in_vec_sof`` to the frame's last vector. A frame whose
+``in_vec_sof`` is dropped as late keeps, for the rows that it still
+accepts, the mode of the last vector frame start that was accepted. The selector, the
 line buffers' write rule and the input stage's loads see only the stored
 flags, so each row keeps the mode of its own frame while the pipeline
 drains it into the next frame's time. No block of a pass-through frame is
@@ -661,7 +663,7 @@ root gate             clock   units and registers below it
                               pixel counters, and the output stream (4 gates)
 ``u_map_root``        clk     the selector, the vector store except its map
                               phase and bottom line, and the wrappers of the
-                              label map and the candidate memory (16 gates)
+                              label map and the candidate memory (17 gates)
 ``u_fabric_root``     hclk    the fabric's decode, settings and handshake
                               registers (3 gates)
 ====================  ======  ================================================
