@@ -71,6 +71,7 @@ module pva_ahb_regs
   logic                     write_waiting_next;
   logic                     transfer_has_write;
   logic                     transfer_has_write_next;
+  logic                     reset_reload;
   logic                     start_transfer;
   logic                     settings_busy_next;
   logic                     acknowledge_sync;
@@ -139,7 +140,7 @@ module pva_ahb_regs
   assign error_flags_next = error_flags & ~(write_error ? ahb_hwdata[1:0] : 2'b00) | error_set;
 
   // Send a settings transfer after a write, a fabric reset or a core reset
-  assign start_transfer = ~request & ~acknowledge_sync & (write_waiting | ~loaded_sync);
+  assign start_transfer = ~request & ~acknowledge_sync & (write_waiting | ~loaded_sync | reset_reload);
 
   always_comb begin
     request_next = request;
@@ -169,7 +170,18 @@ module pva_ahb_regs
     end
   end
 
-  // Clock the transfer register only when a transfer starts
+  // Remember the transfer that a fabric reset asks for until it starts. The loaded synchronizer alone would lose it,
+  // since it reads the core's 1 again by the time the acknowledge synchronizer, which resets to 1, reads the core's 0.
+  always_ff @(posedge fabric_root_clk or negedge hresetn) begin
+    if (!hresetn) begin
+      reset_reload <= 1'b1;
+    end else if (start_transfer) begin
+      reset_reload <= 1'b0;
+    end
+  end
+
+  // Clock the transfer register only when a transfer starts. It has no reset, so that a fabric reset in mid-handshake
+  // leaves the core a whole set to copy.
   logic transfer_clk;
 
   pva_clock_gate u_transfer_gate (
@@ -179,12 +191,8 @@ module pva_ahb_regs
     .gated_clk(transfer_clk)
   );
 
-  always_ff @(posedge transfer_clk or negedge hresetn) begin
-    if (!hresetn) begin
-      transfer_code <= '0;
-    end else begin
-      transfer_code <= {height_code, penalty_code};
-    end
+  always_ff @(posedge transfer_clk) begin
+    transfer_code <= {height_code, penalty_code};
   end
 
   // Clock the settings only on their writes
@@ -233,15 +241,15 @@ module pva_ahb_regs
                        || request && acknowledge_sync || write_waiting || start_request && start_acknowledge_sync
                        || |(error_request_sync ^ error_acknowledge);
 
-  // Synchronize the core's answers and status
-  pva_sync #(.WIDTH(1)) u_acknowledge_sync (
+  // Synchronize the core's answers and status. The acknowledge reads 1 from a fabric reset until the core's own 0
+  // arrives, so that no transfer starts while the core may still copy the last one.
+  pva_sync #(.WIDTH(1), .RESET_VALUE(1'b1)) u_acknowledge_sync (
     .clk(hclk),
     .rst_n(hresetn),
     .d(acknowledge),
     .q(acknowledge_sync)
   );
 
-  // The reset of this synchronizer also starts the transfer of the defaults after a fabric reset
   pva_sync #(.WIDTH(1)) u_loaded_sync (
     .clk(hclk),
     .rst_n(hresetn),
@@ -398,5 +406,14 @@ module pva_ahb_regs
   transfer_held: assert property (@(posedge hclk) !(request && acknowledge_sync && loaded) || held_code == transfer_code);
 
   copy_held: assert property (@(posedge clk) !(request && acknowledge) || held_code == transfer_code);
+
+  // Check that a transfer starts only once the core has neither a request nor an acknowledge left, so that it copies
+  // no set while the transfer register loads and sees the new request rise
+  start_clear: assert property (@(posedge hclk) !start_transfer || !(request_sync || acknowledge));
+
+  copy_steady: assert property (@(posedge clk) !(request_sync && !acknowledge) || $stable(transfer_code));
+
+  // Check that the reload after a fabric reset waits for no request of its own
+  reload_waiting: assert property (@(posedge hclk) !reset_reload || !request);
 
 endmodule
