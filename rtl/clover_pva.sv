@@ -53,6 +53,7 @@ module clover_pva
   logic            core_rst_n;
   logic            flush;
   settings_t       held_settings;
+  logic            held_pass_through;
   logic            luma_error;
   logic            vector_error;
   logic            bist_request;
@@ -274,6 +275,7 @@ module clover_pva
     .rst_n(core_rst_n),
     .scan_en(scan_en),
     .held_settings(held_settings),
+    .held_pass_through(held_pass_through),
     .luma_error(luma_error),
     .vector_error(vector_error),
     .bist_busy(bist_busy),
@@ -409,6 +411,7 @@ module clover_pva
     .in_vec_flag(in_vec_flag),
     .in_vec_sof(in_vec_sof),
     .in_vec_sol(in_vec_sol),
+    .held_pass_through(held_pass_through),
     .frame_start(frame_start),
     .frame_rows(frame_settings.height[10:3]),
     .frame_base(frame_base),

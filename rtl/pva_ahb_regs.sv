@@ -22,6 +22,7 @@ module pva_ahb_regs
   input  logic        rst_n,
   input  logic        scan_en,
   output settings_t   held_settings,
+  output logic        held_pass_through,
   input  logic        luma_error,
   input  logic        vector_error,
   input  logic        bist_busy,
@@ -42,12 +43,13 @@ module pva_ahb_regs
   localparam logic [9:0] STATUS_WORD = 10'd4;
   localparam logic [9:0] BIST_FAIL_WORD = 10'd5;
   localparam logic [9:0] ERROR_WORD = 10'd6;
+  localparam logic [9:0] MODE_WORD = 10'd7;
 
   // Settings are kept as their difference from the defaults, so every register resets to zero
   localparam logic [7:0] DEFAULT_ROWS = DEFAULT_HEIGHT[10:3];
   localparam logic [7:0] MIN_ROWS = 8'(MIN_HEIGHT / 8);
   localparam logic [7:0] MAX_ROWS = 8'(MAX_HEIGHT / 8);
-  localparam int SETTINGS_BITS = 13;
+  localparam int SETTINGS_BITS = 14;
 
   // Fabric domain
   logic                     transfer_now;
@@ -56,11 +58,14 @@ module pva_ahb_regs
   logic                     write_penalty;
   logic                     write_control;
   logic                     write_error;
+  logic                     write_mode;
   logic [7:0]               rows_written;
   logic [7:0]               height_code;
   logic [7:0]               height_code_next;
   logic [4:0]               penalty_code;
   logic [4:0]               penalty_code_next;
+  logic                     mode_code;
+  logic                     mode_code_next;
   logic [1:0]               error_flags;
   logic [1:0]               error_flags_next;
   logic [1:0]               error_set;
@@ -114,11 +119,13 @@ module pva_ahb_regs
       write_penalty <= 1'b0;
       write_control <= 1'b0;
       write_error <= 1'b0;
+      write_mode <= 1'b0;
     end else begin
       write_height <= transfer_now & ahb_hwrite & (address_word == FRAME_HEIGHT_WORD);
       write_penalty <= transfer_now & ahb_hwrite & (address_word == PENALTY_WORD);
       write_control <= transfer_now & ahb_hwrite & (address_word == CONTROL_WORD);
       write_error <= transfer_now & ahb_hwrite & (address_word == ERROR_WORD);
+      write_mode <= transfer_now & ahb_hwrite & (address_word == MODE_WORD);
     end
   end
 
@@ -136,6 +143,7 @@ module pva_ahb_regs
   // Compute the registers after this edge, which reads also return
   assign height_code_next = write_height ? rows_written ^ DEFAULT_ROWS : height_code;
   assign penalty_code_next = write_penalty ? ahb_hwdata[4:0] ^ DEFAULT_PENALTY : penalty_code;
+  assign mode_code_next = write_mode ? ahb_hwdata[0] : mode_code;
   assign error_set = error_request_sync & ~error_acknowledge;
   assign error_flags_next = error_flags & ~(write_error ? ahb_hwdata[1:0] : 2'b00) | error_set;
 
@@ -153,7 +161,7 @@ module pva_ahb_regs
     end
   end
 
-  assign write_waiting_next = write_height | write_penalty | write_waiting & ~start_transfer;
+  assign write_waiting_next = write_height | write_penalty | write_mode | write_waiting & ~start_transfer;
   assign settings_busy_next = write_waiting_next | request_next & transfer_has_write_next;
 
   always_ff @(posedge fabric_root_clk or negedge hresetn) begin
@@ -192,7 +200,7 @@ module pva_ahb_regs
   );
 
   always_ff @(posedge transfer_clk) begin
-    transfer_code <= {height_code, penalty_code};
+    transfer_code <= {mode_code, height_code, penalty_code};
   end
 
   // Clock the settings only on their writes
@@ -200,7 +208,7 @@ module pva_ahb_regs
 
   pva_clock_gate u_code_gate (
     .clk(fabric_root_clk),
-    .enable(write_height || write_penalty),
+    .enable(write_height || write_penalty || write_mode),
     .scan_en(scan_en),
     .gated_clk(code_clk)
   );
@@ -209,9 +217,11 @@ module pva_ahb_regs
     if (!hresetn) begin
       height_code <= '0;
       penalty_code <= '0;
+      mode_code <= 1'b0;
     end else begin
       height_code <= height_code_next;
       penalty_code <= penalty_code_next;
+      mode_code <= mode_code_next;
     end
   end
 
@@ -237,9 +247,9 @@ module pva_ahb_regs
 
   // Ask for the fabric clock in an address phase that selects the block, in the cycle after it, and while a settings
   // transfer, an error event or a memory test start is pending. The synchronizers stay on hclk.
-  assign fabric_request = transfer_now || write_height || write_penalty || write_control || write_error || start_transfer
-                       || request && acknowledge_sync || write_waiting || start_request && start_acknowledge_sync
-                       || |(error_request_sync ^ error_acknowledge);
+  assign fabric_request = transfer_now || write_height || write_penalty || write_mode || write_control || write_error
+                       || start_transfer || request && acknowledge_sync || write_waiting
+                       || start_request && start_acknowledge_sync || |(error_request_sync ^ error_acknowledge);
 
   // Synchronize the core's answers and status. The acknowledge reads 1 from a fabric reset until the core's own 0
   // arrives, so that no transfer starts while the core may still copy the last one.
@@ -288,6 +298,7 @@ module pva_ahb_regs
       STATUS_WORD: read_value[3:0] = {fail_sync, done_sync, busy_sync, settings_busy_next};
       BIST_FAIL_WORD: read_value[10:0] = fail_map_sync;
       ERROR_WORD: read_value[1:0] = error_flags_next;
+      MODE_WORD: read_value[0] = mode_code_next;
       default: read_value = '0;
     endcase
   end
@@ -354,6 +365,7 @@ module pva_ahb_regs
 
   assign held_settings.height = {held_code[12:5] ^ DEFAULT_ROWS, 3'b000};
   assign held_settings.penalty = held_code[4:0] ^ DEFAULT_PENALTY;
+  assign held_pass_through = held_code[13];
 
   // Raise an error request per event, and remember events that arrive while one is out
   assign error_event = {vector_error, luma_error};

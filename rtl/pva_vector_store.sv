@@ -15,6 +15,7 @@ module pva_vector_store
   input  logic in_vec_flag,
   input  logic in_vec_sof,
   input  logic in_vec_sol,
+  input  logic held_pass_through,
 
   input  logic frame_start,
   input  logic [7:0] frame_rows,
@@ -128,9 +129,14 @@ module pva_vector_store
     end
   end
 
+  // Store every flag of a pass-through frame as 0, its first vector included, which takes the held mode before the
+  // frame's copy of it loads
+  logic frame_pass_through;
+  logic pass_through;
   logic [FIELD_BITS-1:0] vector_field;
 
-  assign vector_field = {vector_flag, clamped_y, clamped_x};
+  assign pass_through = vector_sof ? held_pass_through : frame_pass_through;
+  assign vector_field = {vector_flag && !pass_through, clamped_y, clamped_x};
 
   // Follow the luma frame one cycle late, when its base and settings are settled
   logic frame_begin;
@@ -327,6 +333,24 @@ module pva_vector_store
 
   assign ring_flagged = slot_flagged;
   assign slot_count = count;
+
+  // Copy the pass-through mode at each accepted vector frame start
+  logic pass_clk;
+
+  pva_clock_gate u_pass_gate (
+    .clk(map_root_clk),
+    .enable(frame_open),
+    .scan_en(scan_en),
+    .gated_clk(pass_clk)
+  );
+
+  always_ff @(posedge pass_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_pass_through <= 1'b0;
+    end else begin
+      frame_pass_through <= held_pass_through;
+    end
+  end
 
   // Clock the deadline count and the word position only at deadlines and accepted vectors
   logic mark_clk;
