@@ -20,6 +20,7 @@
     "rtl/pva_smoother.sv",
     "rtl/pva_sram.sv",
     "rtl/pva_sync.sv",
+    "rtl/pva_tie.sv",
     "rtl/pva_vector_store.sv"
   ],
   "inc": [],

@@ -33,7 +33,7 @@ module pva_ahb_regs
   output logic        fabric_request
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h5056_4101;
+  localparam logic [31:0] ID_VALUE = 32'h5056_4102;
   localparam logic [31:0] LOW_FIELDS = 32'h0000_07ff;
 
   localparam logic [9:0] ID_WORD = 10'd0;
@@ -92,6 +92,7 @@ module pva_ahb_regs
   logic [10:0]              read_value;
   logic [10:0]              read_low;
   logic                     read_id;
+  logic [7:0]               revision;
 
   // Core domain
   logic                     request_sync;
@@ -288,11 +289,18 @@ module pva_ahb_regs
     .q({fail_map_sync, fail_sync, done_sync, busy_sync})
   );
 
+  // Take each revision bit from a tie cell pair of its own
+  for (genvar i = 0; i < 8; i++) begin : revision_bit
+    pva_tie #(.VALUE(ID_VALUE[i])) u_tie (
+      .value(revision[i])
+    );
+  end
+
   // Select the low read data in the address phase
   always_comb begin
     read_value = '0;
     case (address_word)
-      ID_WORD: read_value = ID_VALUE[10:0];
+      ID_WORD: read_value = {ID_VALUE[10:8], revision};
       FRAME_HEIGHT_WORD: read_value[10:3] = height_code_next ^ DEFAULT_ROWS;
       PENALTY_WORD: read_value[4:0] = penalty_code_next ^ DEFAULT_PENALTY;
       STATUS_WORD: read_value[3:0] = {fail_sync, done_sync, busy_sync, settings_busy_next};
