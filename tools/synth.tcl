@@ -45,6 +45,11 @@ set_keep_hierarchy -all -across
 read_rtl -top $top {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
+# Keep both tie cells of every revision bit, and the bit's net as it leaves them, so that a change of metal alone
+# sets another revision and the read register takes the bit from that net rather than from a folded constant
+set_dont_touch [get_cells u_ahb_regs/revision_bit*/u_*]
+set_dont_touch [get_nets u_ahb_regs/revision[*]]
+
 synthesize -stages $out_dir/stages
 
 write_netlist -flat -paths $out_dir/$top.v
