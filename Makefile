@@ -40,6 +40,7 @@ test:
 	  "cases=$(MAKE) --no-print-directory cases-check" \
 	  "function=$(MAKE) --no-print-directory bench-signoff" \
 	  "place=$(MAKE) --no-print-directory place THREADS=8" \
+	  "revision=$(MAKE) --no-print-directory revision-ties CHECKS_NETLIST=$(NETLIST)" \
 	  "equivalence=$(MAKE) --no-print-directory equivalence-place THREADS=8" \
 	  "early=$(MAKE) --no-print-directory early" \
 	  "floorplan=$(MAKE) --no-print-directory check-floorplan"

@@ -4,7 +4,7 @@ CHECKS_NETLIST ?= build/clover_pva/results/6_final.v
 CHECKS_DEF ?= build/clover_pva/results/6_final.def
 CHECKS_CHAINS ?= build/clover_pva/reports/scan_chains.txt
 CHECKS_HANDOFF ?= build/clover_pva/handoff
-OWN_CHECKS := scan-sim four-state netlist-faults power-ratios ir-drop clock-report handoff-timing
+OWN_CHECKS := scan-sim four-state netlist-faults power-ratios ir-drop clock-report handoff-timing revision-ties
 
 .PHONY: own-checks $(OWN_CHECKS) handoff-timing
 
@@ -35,6 +35,10 @@ clock-report:
 # Setup and hold of the hand-off netlist from the hand-off views alone, beside sign-off's figures
 handoff-timing:
 	scripts/handoff_timing --views $(CHECKS_HANDOFF)
+
+# Both tie cells of every revision bit, and the loaded one read through gates into the ID read register
+revision-ties:
+	scripts/revision_ties $(CHECKS_NETLIST)
 
 # Every check in turn; power-ratios and ir-drop share the gate-level bench, so they never run side by side
 own-checks:
