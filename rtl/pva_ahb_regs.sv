@@ -77,6 +77,7 @@ module pva_ahb_regs
   logic                     transfer_has_write;
   logic                     transfer_has_write_next;
   logic                     reset_reload;
+  logic [3:0]               reset_hold;
   logic                     start_transfer;
   logic                     settings_busy_next;
   logic                     acknowledge_sync;
@@ -149,7 +150,7 @@ module pva_ahb_regs
   assign error_flags_next = error_flags & ~(write_error ? ahb_hwdata[1:0] : 2'b00) | error_set;
 
   // Send a settings transfer after a write, a fabric reset or a core reset
-  assign start_transfer = ~request & ~acknowledge_sync & (write_waiting | ~loaded_sync | reset_reload);
+  assign start_transfer = ~request & ~acknowledge_sync & ~reset_hold[3] & (write_waiting | ~loaded_sync | reset_reload);
 
   always_comb begin
     request_next = request;
@@ -186,6 +187,17 @@ module pva_ahb_regs
       reset_reload <= 1'b1;
     end else if (start_transfer) begin
       reset_reload <= 1'b0;
+    end
+  end
+
+  // Hold every transfer for four hclk edges after a fabric reset. A request that the reset cut may still reach the
+  // core's synchronizer and draw an acknowledge pulse up to three clk cycles after the reset began; only the third
+  // acknowledge sample after a release at any point of the hclk cycle is sure to come after that pulse.
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      reset_hold <= '1;
+    end else begin
+      reset_hold <= {reset_hold[2:0], 1'b0};
     end
   end
 
