@@ -217,8 +217,9 @@ def smooth(costs, candidates, decided, vectors, penalty, passes=SMOOTH_PASSES):
 
 # whole frame
 
-def run_frame(prev_luma, next_luma, rows, penalty, passes=SMOOTH_PASSES):
-    """Output of one frame from its luma (H, W) and vector rows as sent."""
+def run_frame(prev_luma, next_luma, rows, penalty, passes=SMOOTH_PASSES, pass_through=False):
+    """Output of one frame from its luma (H, W) and vector rows as sent, in the
+    pass-through mode or not."""
     height, width = prev_luma.shape
     if height % BLOCK or width % BLOCK or next_luma.shape != prev_luma.shape:
         raise ValueError(f"bad picture size {prev_luma.shape}")
@@ -228,7 +229,9 @@ def run_frame(prev_luma, next_luma, rows, penalty, passes=SMOOTH_PASSES):
 
     vectors, flags, vector_error = receive_rows(rows, row_count, blocks)
     candidates, distinct = select_candidates(vectors)
-    decided = flags & (distinct >= 2)
+
+    # the pass-through mode treats every block as unflagged, but still checks the rows
+    decided = flags & (distinct >= 2) & (not pass_through)
 
     # skip the costs when no block needs them
     if decided.any():

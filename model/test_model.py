@@ -101,6 +101,38 @@ def test_decide_needs_flag_and_two_vectors():
     assert (result.output == B).all()
 
 
+# pass-through mode
+
+def test_pass_through_sends_block_vectors():
+    rng = np.random.RandomState(8)
+    vectors = np.array([[A, B, A], [B, A, B], [A, A, B]])
+    vectors[1, 2] = join_vector(100, -50)
+    rows = rows_from(vectors, np.ones((3, 3), bool))
+    luma = rng.randint(0, 256, (24, 24)).astype(np.uint8)
+    other = rng.randint(0, 256, (24, 24)).astype(np.uint8)
+    assert model.run_frame(luma, other, rows, 8).decided.any()
+
+    result = model.run_frame(luma, other, rows, 8, pass_through=True)
+    assert not result.decided.any() and result.flags.all()
+    clamped = np.vectorize(model.clamp_vector)(vectors)
+    assert (result.output == clamped[:, :, None]).all()
+    assert result.output[1, 2, 0] == join_vector(64, -12)
+
+    # the same output as a frame with every flag low
+    plain = model.run_frame(luma, other, rows_from(vectors, np.zeros((3, 3), bool)), 31)
+    assert model.first_mismatch(plain.output, result.output) is None
+
+
+def test_pass_through_still_checks_rows():
+    full = [(1 << 16) | join_vector(3, 1)] * 128
+    rows = [(False, full), (False, full[:100]), (True, full)]
+    luma = np.zeros((24, 1024), dtype=np.uint8)
+    result = model.run_frame(luma, luma, rows, 8, pass_through=True)
+    assert result.vector_error
+    assert (result.output[1, 100:] == 0).all() and (result.output[2] == 0).all()
+    assert (result.output[0] == join_vector(3, 1)).all()
+
+
 # costs
 
 def test_sad_by_hand_at_corners():
