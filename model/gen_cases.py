@@ -4,7 +4,7 @@ import argparse
 import sys
 import tempfile
 import time
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 from pathlib import Path
 
 import numpy as np
@@ -38,6 +38,7 @@ class Frame:
     sent: np.ndarray            # (rows, blocks) vector words as sent
     flags: np.ndarray           # (rows, blocks)
     late_start: bool = False
+    pass_through: bool = False
     lengths: dict = field(default_factory=dict)
     late_rows: set = field(default_factory=set)
 
@@ -50,6 +51,14 @@ class Frame:
             words = words[:count] + [(1 << 16) | model.join_vector(5, -3)] * (count - BLOCKS)
             rows.append((row in self.late_rows, words))
         return rows
+
+    def crop(self, height, **changes):
+        """The frame's first lines and their vector rows as a frame of its own"""
+        rows = height // BLOCK
+        return replace(self, height=height, prev=self.prev[:height], next=self.next[:height],
+                       sent=self.sent[:rows], flags=self.flags[:rows],
+                       lengths={row: count for row, count in self.lengths.items() if row < rows},
+                       late_rows={row for row in self.late_rows if row < rows}, **changes)
 
 
 # picture content
@@ -194,7 +203,17 @@ def make_decided(frame, row, block):
 # runs
 
 def workload(rng):
-    return [scene(rng, 48, 8, "all", jitter=0.3), scene(rng, 48, 12, "all", jitter=0.3)]
+    frames = [scene(rng, 48, 8, "all", jitter=0.3), scene(rng, 48, 12, "all", jitter=0.3)]
+    return frames + pass_through(frames)
+
+
+# The pass_through run takes its frames from the workload's file: the workload's two frames in the pass-through
+# mode, then 24-line crops of them in either mode. Every one shares its luma and vector rows with its source.
+def pass_through(frames):
+    first, second = frames
+    return [replace(first, pass_through=True), replace(second, pass_through=True),
+            first.crop(24, penalty=8), second.crop(24, penalty=20, pass_through=True),
+            first.crop(24, penalty=20, pass_through=True), second.crop(24, penalty=8)]
 
 
 # The power runs share the workload's frame sizes and timing, so their power compares like for like
@@ -303,28 +322,27 @@ def random_mix(rng):
     return frames
 
 
+# Each run is one or more sequences of frames, each drawn from its own seed
 RUNS = {
-    "workload": (1001, workload),
-    "idle": (1002, idle),
-    "quarter": (1003, quarter),
-    "min_period": (1004, min_period),
-    "core_reset": (1005, core_reset),
-    "fabric_reset": (1006, fabric_reset),
-    "bist": (1007, bist),
-    "edges": (1008, edges),
-    "isolated": (1009, isolated),
-    "vector_errors": (1010, vector_errors),
-    "short_frames": (1011, short_frames),
-    "random_mix": (1012, random_mix),
+    "workload": [(1001, workload)],
+    "idle": [(1002, idle)],
+    "quarter": [(1003, quarter)],
+    "min_period": [(1004, min_period)],
+    "core_reset": [(1005, core_reset)],
+    "errors": [(1006, fabric_reset), (1010, vector_errors)],
+    "bist": [(1007, bist)],
+    "edges": [(1008, edges)],
+    "isolated": [(1009, isolated)],
+    "short_frames": [(1011, short_frames)],
+    "random_mix": [(1012, random_mix)],
 }
 
 
 # case files
 
 def build_frames(name):
-    seed, builder = RUNS[name]
     # keep the legacy generator: its streams are frozen across numpy releases
-    frames = builder(np.random.RandomState(seed))
+    frames = [frame for seed, builder in RUNS[name] for frame in builder(np.random.RandomState(seed))]
     for frame in frames:
         if not (24 <= frame.height <= 1080 and frame.height % BLOCK == 0):
             raise ValueError(f"{name}: bad height {frame.height}")
@@ -332,14 +350,24 @@ def build_frames(name):
 
 
 def case_words(frames, passes):
-    header = [MAGIC, len(frames)] + [0] * len(frames)
-    parts = [np.array(header, dtype=np.int64)]
-    index = len(header)
+    header = np.array([MAGIC, len(frames)] + [0] * len(frames), dtype=np.int64)
+    parts = [header]
+    written = {"luma": [], "rows": [], "expected": []}
     decided_total = 0
+
+    # Point to a section already written where the new one matches its start
+    def place(kind, data):
+        for start, earlier in written[kind]:
+            if len(earlier) >= len(data) and np.array_equal(earlier[:len(data)], data):
+                return start
+        start = sum(len(part) for part in parts)
+        written[kind].append((start, data))
+        parts.append(data)
+        return start
 
     for number, frame in enumerate(frames):
         rows = frame.rows()
-        result = model.run_frame(frame.prev, frame.next, rows, frame.penalty, passes)
+        result = model.run_frame(frame.prev, frame.next, rows, frame.penalty, passes, frame.pass_through)
         decided = int(result.decided.sum())
         decided_total += decided
 
@@ -347,17 +375,21 @@ def case_words(frames, passes):
         row_words = []
         for late, words in rows:
             row_words += [(int(late) << 8) | len(words)] + words
-        expected = result.output.ravel()
 
-        parts[0][2 + number] = index
-        luma_index = index + RECORD_WORDS
-        rows_index = luma_index + len(luma)
-        expected_index = rows_index + len(row_words)
-        record = [frame.height, frame.penalty, int(frame.late_start),
-                  luma_index, rows_index, expected_index, decided]
-        parts += [np.array(record, dtype=np.int64), luma,
-                  np.array(row_words, dtype=np.int64), expected]
-        index = expected_index + len(expected)
+        # A pass-through frame's blocks carry one vector each, so it is listed once a block
+        if frame.pass_through:
+            if not (result.output == result.output[:, :, :1]).all():
+                raise ValueError(f"frame {number}: a pass-through block with more than one vector")
+            expected = result.output[:, :, 0].ravel()
+        else:
+            expected = result.output.ravel()
+
+        header[2 + number] = sum(len(part) for part in parts)
+        record = np.zeros(RECORD_WORDS, dtype=np.int64)
+        parts.append(record)
+        record[:] = [frame.height, frame.penalty, int(frame.late_start) | int(frame.pass_through) << 1,
+                     place("luma", luma), place("rows", np.array(row_words, dtype=np.int64)),
+                     place("expected", expected), decided]
 
     return np.concatenate(parts), decided_total
 
@@ -386,8 +418,12 @@ def read_case(path):
             count = words[rows_at] & 0xFF
             rows.append((bool(words[rows_at] >> 8 & 1), words[rows_at + 1:rows_at + 1 + count]))
             rows_at += 1 + count
-        expected = np.array(words[expected_at:expected_at + height * WIDTH])
-        frames.append(dict(height=height, penalty=penalty, flags=flags,
+        pass_through = bool(flags >> 1 & 1)
+        if pass_through:
+            expected = np.repeat(words[expected_at:expected_at + height // BLOCK * BLOCKS], BLOCK * BLOCK)
+        else:
+            expected = np.array(words[expected_at:expected_at + height * WIDTH])
+        frames.append(dict(height=height, penalty=penalty, flags=flags, pass_through=pass_through,
                            prev=(luma >> 8).astype(np.uint8), next=(luma & 0xFF).astype(np.uint8),
                            rows=rows, decided=decided,
                            expected=expected.reshape(height // BLOCK, BLOCKS, BLOCK * BLOCK)))

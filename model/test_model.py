@@ -389,6 +389,31 @@ def test_case_file_round_trip():
         assert int(result.decided.sum()) == frame["decided"]
 
 
+def test_pass_through_frames_share_their_sources():
+    path = gen_cases.CASE_DIR / "workload.hex"
+    frames = gen_cases.read_case(path)
+    assert [frame["pass_through"] for frame in frames] == [False, False, True, True, False, True, True, False]
+    for frame in frames:
+        result = model.run_frame(frame["prev"], frame["next"], frame["rows"], frame["penalty"],
+                                 pass_through=frame["pass_through"])
+        assert model.first_mismatch(frame["expected"], result.output) is None
+        assert int(result.decided.sum()) == frame["decided"]
+
+    # crops point into their source's luma and vector rows, and a pass-through crop into its expected output
+    words = [int(line, 16) for line in path.read_text().splitlines()[1:]]
+    records = [words[words[2 + number]:words[2 + number] + 7] for number in range(words[1])]
+    assert records[2][3:5] == records[0][3:5] == records[4][3:5] == records[6][3:5]
+    assert records[3][3:5] == records[1][3:5] == records[5][3:5] == records[7][3:5]
+    assert records[5][5] == records[3][5] and records[6][5] == records[2][5]
+    assert records[4][5] not in (records[0][5], records[2][5])
+
+    # the pass-through mode and each crop's penalty change the output
+    first = frames[4]
+    for penalty, pass_through in ((12, False), (8, True)):
+        other = model.run_frame(first["prev"], first["next"], first["rows"], penalty, pass_through=pass_through)
+        assert model.first_mismatch(first["expected"], other.output) is not None
+
+
 def test_check_fails_on_a_changed_case(tmp_path):
     script = Path(gen_cases.__file__)
     command = [sys.executable, str(script), "--runs", "idle", "--dir", str(tmp_path)]
