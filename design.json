@@ -64,13 +64,13 @@
       "+test=workload",
       "+test=idle",
       "+test=quarter",
+      "+test=pass_through",
       "+test=min_period",
       "+test=core_reset",
-      "+test=fabric_reset",
+      "+test=errors",
       "+test=bist",
       "+test=edges",
       "+test=isolated",
-      "+test=vector_errors",
       "+test=short_frames",
       "+test=random_mix"
     ]

@@ -33,7 +33,8 @@ module clover_pva_tb;
   localparam logic [11:0] REG_STATUS = 12'h010;
   localparam logic [11:0] REG_BIST_FAIL = 12'h014;
   localparam logic [11:0] REG_ERROR = 12'h018;
-  localparam logic [31:0] ID_VALUE = 32'h5056_4101;
+  localparam logic [11:0] REG_MODE = 12'h01C;
+  localparam logic [31:0] ID_VALUE = 32'h5056_4102;
   localparam int DEFAULT_HEIGHT = 1080;
   localparam int DEFAULT_PENALTY = 8;
   localparam logic [31:0] STATUS_SETTINGS_BUSY = 32'h1;
@@ -42,6 +43,7 @@ module clover_pva_tb;
   localparam logic [31:0] STATUS_BIST_FAIL = 32'h8;
   localparam logic [31:0] ERROR_LUMA = 32'h1;
   localparam logic [31:0] ERROR_VECTOR = 32'h2;
+  localparam logic [31:0] MODE_PASS_THROUGH = 32'h1;
 
   localparam logic [1:0] HTRANS_IDLE = 2'b00;
   localparam logic [1:0] HTRANS_BUSY = 2'b01;
@@ -105,9 +107,11 @@ module clover_pva_tb;
   end
 
   // start hclk on a phase unrelated to clk
+  localparam real HCLK_HALF_NS = 10.0;
+
   initial begin
     #7.3;
-    while (running) #10.0 hclk = ~hclk;
+    while (running) #HCLK_HALF_NS hclk = ~hclk;
   end
 
   // Stimulus is driven at falling edges and outputs are sampled there, so
@@ -178,6 +182,7 @@ module clover_pva_tb;
   int frame_expected [];
   int frame_decided [];
   bit frame_vector_error [];
+  bit frame_pass_through [];
 
   function automatic bit in_case(longint first, longint words);
     return first >= 0 && first + words <= CASE_WORDS;
@@ -199,6 +204,7 @@ module clover_pva_tb;
     frame_expected = new[frame_count];
     frame_decided = new[frame_count];
     frame_vector_error = new[frame_count];
+    frame_pass_through = new[frame_count];
 
     for (int f = 0; f < frame_count; f++) begin
       int record = case_mem[2 + f];
@@ -212,13 +218,14 @@ module clover_pva_tb;
       frame_vectors[f] = case_mem[record + 4];
       frame_expected[f] = case_mem[record + 5];
       frame_decided[f] = case_mem[record + 6];
+      frame_pass_through[f] = frame_flags[f][1];
       rows = frame_height[f] / 8;
       if (frame_height[f] < 24 || frame_height[f] > 1080 || frame_height[f] % 8 != 0)
         abort_run($sformatf("frame %0d has height %0d", f, frame_height[f]));
       if (frame_penalty[f] < 0 || frame_penalty[f] > 31)
         abort_run($sformatf("frame %0d has penalty %0d", f, frame_penalty[f]));
       if (!in_case(frame_luma[f], longint'(frame_height[f]) * LINE_PIXELS) ||
-          !in_case(frame_expected[f], longint'(rows) * ROW_OUTPUTS))
+          !in_case(frame_expected[f], longint'(rows) * (frame_pass_through[f] ? ROW_VECTORS : ROW_OUTPUTS)))
         abort_run($sformatf("frame %0d data out of range", f));
 
       // walk the vector rows
@@ -236,9 +243,9 @@ module clover_pva_tb;
         pointer += 1 + header[7:0];
       end
       if (!in_case(pointer, 0)) abort_run($sformatf("frame %0d vectors out of range", f));
-      note($sformatf("case frame %0d: H %0d, penalty %0d, flags %0d, %0d decided blocks%s",
+      note($sformatf("case frame %0d: H %0d, penalty %0d, flags %0d, %0d decided blocks%s%s",
                      f, frame_height[f], frame_penalty[f], frame_flags[f], frame_decided[f],
-                     text_if(frame_vector_error[f], ", vector errors")));
+                     text_if(frame_vector_error[f], ", vector errors"), text_if(frame_pass_through[f], ", pass-through")));
     end
   endtask
 
@@ -252,6 +259,7 @@ module clover_pva_tb;
   bit settings_mid_frame = 1'b0;
   int slot_count;
   int slot_frame [];
+  int slot_period [];
   int slot_blanking [];
   int slot_extra_vector_row [];
   int slot_short_line [];
@@ -262,7 +270,13 @@ module clover_pva_tb;
   bit slot_luma_done [];
   int slot_rows_sent [];
   longint slot_first_pixel [];
+  longint slot_vector_start [];
   int settings_writes = 0;
+
+  // The clock checks hold the window and smoothing roots closed from the
+  // pass_through run's first frame start until this cycle, the first pixel
+  // of its first frame without the pass-through mode.
+  longint pass_through_end = 64'h7fff_ffff_ffff_ffff;
 
   // power windows, read by the power check's SAIF driver
   localparam int POWER_NONE = 0;
@@ -271,22 +285,48 @@ module clover_pva_tb;
   localparam int POWER_FIRST_LINE = 16;
   localparam int POWER_END_LINE = 32;
   localparam int POWER_BLANKING_LINES = 16;
+  localparam int POWER_SLOTS = 2;
   int power_part /*verilator public_flat_rd*/ = POWER_NONE;
 
   function automatic bit is_power_run();
-    return test_name == "workload" || test_name == "quarter" || test_name == "idle";
+    return test_name == "workload" || test_name == "quarter" || test_name == "idle" || test_name == "pass_through";
+  endfunction
+
+  function automatic bit is_power_slot(int s);
+    return is_power_run() && s < POWER_SLOTS;
   endfunction
 
   function automatic bit is_setting(logic [11:0] address);
-    return address == REG_FRAME_HEIGHT || address == REG_PENALTY;
+    return address == REG_FRAME_HEIGHT || address == REG_PENALTY || address == REG_MODE;
   endfunction
+
+  // the case file of a run; the fault run and the pass_through run take
+  // their frames from the files of the memory test and the workload
+  function automatic string case_name();
+    if (test_name == "bist_faults") return "bist";
+    if (test_name == "pass_through") return "workload";
+    return test_name;
+  endfunction
+
+  // the pass_through run's slots in the workload's case file
+  localparam int PASS_THROUGH_FIRST_FRAME = 2;
+  localparam int PASS_THROUGH_SLOTS = 6;
+  localparam int PASS_THROUGH_PERIOD = 1200;
 
   task automatic configure_run();
     slot_count = frame_count;
     case (test_name)
       "workload": begin
         line_period = 1481;
+        slot_count = 2;
         if (frame_count < 2) abort_run("the workload needs at least two frames");
+      end
+      "pass_through": begin
+        line_period = 1481;
+        slot_count = PASS_THROUGH_SLOTS;
+        if (frame_count != PASS_THROUGH_FIRST_FRAME + PASS_THROUGH_SLOTS)
+          abort_run($sformatf("the pass_through run needs the workload's case file with %0d frames",
+                              PASS_THROUGH_FIRST_FRAME + PASS_THROUGH_SLOTS));
       end
       "idle": begin
         line_period = 1481;
@@ -304,10 +344,10 @@ module clover_pva_tb;
         line_period = 1300;
         slot_count = 5;
       end
-      "fabric_reset": begin
+      "errors": begin
         line_period = 1300;
-        slot_count = 3;
         vector_gaps = 1'b1;
+        slot_count = frame_count + 1;
       end
       "bist": begin
         line_period = 1300;
@@ -327,11 +367,6 @@ module clover_pva_tb;
         luma_gaps = 1'b1;
         vector_gaps = 1'b1;
         settings_mid_frame = 1'b1;
-      end
-      "vector_errors": begin
-        line_period = 1300;
-        vector_gaps = 1'b1;
-        slot_count = frame_count + 1;
       end
       "short_frames": begin
         line_period = 1300;
@@ -354,6 +389,7 @@ module clover_pva_tb;
     if (is_power_run()) blanking = POWER_BLANKING_LINES;
 
     slot_frame = new[slot_count];
+    slot_period = new[slot_count];
     slot_blanking = new[slot_count];
     slot_extra_vector_row = new[slot_count];
     slot_short_line = new[slot_count];
@@ -364,8 +400,10 @@ module clover_pva_tb;
     slot_luma_done = new[slot_count];
     slot_rows_sent = new[slot_count];
     slot_first_pixel = new[slot_count];
+    slot_vector_start = new[slot_count];
     for (int s = 0; s < slot_count; s++) begin
       slot_frame[s] = s % frame_count;
+      slot_period[s] = line_period;
       slot_blanking[s] = blanking;
       slot_extra_vector_row[s] = -1;
       slot_short_line[s] = -1;
@@ -376,6 +414,7 @@ module clover_pva_tb;
       slot_luma_done[s] = 1'b0;
       slot_rows_sent[s] = 0;
       slot_first_pixel[s] = 0;
+      slot_vector_start[s] = -1;
     end
 
     // frames cut short or skipped on purpose
@@ -391,10 +430,29 @@ module clover_pva_tb;
         slot_frame[3] = 3;
         slot_frame[4] = 3;
       end
-      "fabric_reset": begin
+      // The first three frames meet fabric resets, the next two carry vector
+      // errors, and the last is sent again with a line short of pixels, which
+      // damages the frame's vectors but not its timing.
+      "errors": begin
         slot_extra_vector_row[0] = 2;
         slot_extra_vector_row[1] = 2;
+        slot_frame[slot_count - 1] = frame_count - 1;
+        slot_late_first[slot_count - 1] = frame_flags[frame_count - 1][0];
+        slot_short_line[slot_count - 1] = 9;
       end
+
+      // The two power frames run at the workload's line period, the frames
+      // that set and clear the mode at the minimum. The core reset cuts frame 3.
+      "pass_through":
+        for (int s = 0; s < slot_count; s++) begin
+          slot_frame[s] = PASS_THROUGH_FIRST_FRAME + s;
+          slot_late_first[s] = frame_flags[slot_frame[s]][0];
+          if (s >= POWER_SLOTS) begin
+            slot_period[s] = PASS_THROUGH_PERIOD;
+            slot_blanking[s] = 9;
+          end
+          slot_expect_output[s] = s != 3;
+        end
       "random_mix":
         for (int s = 0; s < slot_count; s++) begin
           int unsigned draw = next_random(seed * 32'h85eb_ca6b + s);
@@ -403,13 +461,6 @@ module clover_pva_tb;
         end
       "bist":
         slot_expect_output[1] = 1'b0;
-
-      // a line short of pixels damages the frame's vectors but not its timing
-      "vector_errors": begin
-        slot_frame[slot_count - 1] = frame_count - 1;
-        slot_late_first[slot_count - 1] = frame_flags[frame_count - 1][0];
-        slot_short_line[slot_count - 1] = 9;
-      end
       default: ;
     endcase
 
@@ -417,7 +468,7 @@ module clover_pva_tb;
     watchdog_cycles = 100_000 + 4 * BIST_TIMEOUT;
     if (test_name == "bist_faults") watchdog_cycles += 44 * 20_000;
     for (int s = 0; s < slot_count; s++)
-      watchdog_cycles += longint'(frame_height[slot_frame[s]] + slot_blanking[s] + LATENCY_LINES) * line_period;
+      watchdog_cycles += longint'(frame_height[slot_frame[s]] + slot_blanking[s] + LATENCY_LINES) * slot_period[s];
 
     note($sformatf("test %s, seed %0d: %0d frames, line period %0d, blanking %0d lines%s%s",
                    test_name, seed, slot_count, line_period, blanking,
@@ -608,6 +659,7 @@ module clover_pva_tb;
     longint first_pixel;
     int period;
     bit compare;
+    bit per_block;
   } expect_t;
 
   expect_t expect_queue [$];
@@ -678,7 +730,8 @@ module clover_pva_tb;
       out_cut = 1'b0;
       out_pos = 0;
       row_mismatches = 0;
-      note($sformatf("frame %0d output started%s", out_frame.slot, text_if(!out_frame.compare, ", timing only")));
+      note($sformatf("frame %0d output started%s%s", out_frame.slot, text_if(!out_frame.compare, ", timing only"),
+                     text_if(out_frame.per_block, ", pass-through")));
     end
 
     if (!out_active) begin
@@ -726,7 +779,7 @@ module clover_pva_tb;
       last_sob_cycle = cycle;
     end
 
-    expected = case_mem[out_frame.base + out_pos][15:0];
+    expected = case_mem[out_frame.base + (out_frame.per_block ? out_pos / BLOCK_OUTPUTS : out_pos)][15:0];
     if (!out_frame.compare) begin
       if ($isunknown(out_vector)) fail($sformatf("frame %0d row %0d block %0d pixel %0d: X on out_vector", out_frame.slot, row, block, pixel));
     end else if (out_vector !== expected) begin
@@ -893,10 +946,11 @@ module clover_pva_tb;
         in_vec_sof = r == 0 && i == 0;
         in_vec_sol = i == 0;
         if (r == 0 && i == 0) begin
+          slot_vector_start[s] = cycle;
           if (rst_n && !sof_in_reset)
             expect_queue.push_back('{slot: s, frame: f, base: frame_expected[f], rows: rows,
                                      first_pixel: first_pixel, period: line_period,
-                                     compare: slot_short_line[s] < 0});
+                                     compare: slot_short_line[s] < 0, per_block: frame_pass_through[f]});
         end
       end
       if (count > 0 && !late && cycle >= deadline)
@@ -1126,8 +1180,17 @@ module clover_pva_tb;
           if (cycle > first_pixel - 100) fail("bench: second core reset ended too close to the first pixel");
         end
 
-      "fabric_reset":
+      "errors":
         if (s < 2) fabric_reset_mid_frame(s, first_pixel, s == 0);
+
+      "pass_through":
+        case (s)
+          1: pass_through_clear_mid_frame(s, first_pixel);
+          2: pass_through_set_before_luma(s, first_pixel);
+          3: pass_through_core_reset(s, first_pixel);
+          4: pass_through_fabric_reset(s, first_pixel);
+          default: ;
+        endcase
 
       "bist":
         if (s == 1) begin
@@ -1171,6 +1234,7 @@ module clover_pva_tb;
     // registers back at their reset values, but for the first write
     ahb_expect(REG_FRAME_HEIGHT, frame_height[next], 32'hffff_ffff, "FRAME_HEIGHT written in the first cycle after hresetn");
     ahb_expect(REG_PENALTY, DEFAULT_PENALTY, 32'hffff_ffff, "PENALTY after hresetn");
+    ahb_expect(REG_MODE, 32'h0, 32'hffff_ffff, "MODE after hresetn");
     ahb_expect(REG_ERROR, 32'h0, 32'hffff_ffff, "ERROR after hresetn");
     ahb_expect(REG_ID, ID_VALUE, 32'hffff_ffff, "ID after hresetn");
     ahb_expect(REG_CONTROL, 32'h0, 32'hffff_ffff, "CONTROL after hresetn");
@@ -1250,6 +1314,92 @@ module clover_pva_tb;
     @(negedge hclk);
     ahb_owned = 1'b0;
     settings_writes++;
+  endtask
+
+  // Release rst_n so that a read's address phase is sampled at the first
+  // hclk edge after the core leaves reset, the second clk edge after the release
+  task automatic core_reset_release_with_read(logic [11:0] address, logic [31:0] expected, string what);
+    realtime released;
+    realtime core_out;
+    logic [31:0] data;
+
+    ahb_acquire();
+    @(negedge clk);
+    rst_n = 1'b1;
+    released = $realtime;
+    core_out = released + 1.5 * period_ns;
+    do @(negedge hclk); while ($realtime + HCLK_HALF_NS <= core_out);
+    ahb_address_phase(1'b0, address);
+    @(negedge hclk);
+    ahb_idle_phase();
+    data = ahb_hrdata;
+    @(negedge hclk);
+    ahb_owned = 1'b0;
+    note($sformatf("rst_n released; the core left reset at %0.1f ns and a read of 0x%03h was sampled at %0.1f ns",
+                   core_out, address, $realtime - 3 * HCLK_HALF_NS));
+    if (data !== expected)
+      fail($sformatf("%s: 0x%03h reads 0x%08h, expected 0x%08h", what, address, data, expected));
+  endtask
+
+  // Clear the mode in frame s after its power window: frame s keeps the mode
+  // and the next frame runs without it. The next frame's penalty is written
+  // in its own blanking.
+  task automatic pass_through_clear_mid_frame(int s, longint first_pixel);
+    wait_cycle(first_pixel + longint'(POWER_END_LINE + 4) * line_period);
+    ahb_write(REG_MODE, 32'h0);
+    ahb_write(REG_FRAME_HEIGHT, frame_height[slot_frame[s + 1]]);
+    ahb_expect(REG_MODE, 32'h0, 32'hffff_ffff, "MODE after clearing PASS_THROUGH");
+    slot_settings_ready[s + 1] = 1'b1;
+    note($sformatf("PASS_THROUGH cleared in mid-frame: frame %0d keeps the mode, frame %0d runs without it", s, s + 1));
+  endtask
+
+  // Set the mode between the frame's in_vec_sof and in_luma_sof. A FRAME_HEIGHT
+  // write starts a transfer, and MODE and PENALTY, written while it runs, go
+  // in the next one together. The frame runs on the new penalty without the
+  // mode, and the next frame with it.
+  task automatic pass_through_set_before_luma(int s, longint first_pixel);
+    int f = slot_frame[s];
+    while (slot_vector_start[s] < 0) @(negedge clk);
+    wait_cycle(slot_vector_start[s] + 1);
+    ahb_write(REG_FRAME_HEIGHT, frame_height[f]);
+    ahb_write(REG_MODE, MODE_PASS_THROUGH);
+    ahb_write(REG_PENALTY, frame_penalty[f]);
+    wait_settings_taken(first_pixel - 8, $sformatf("the mode and penalty written in the blanking of frame %0d", s));
+    note($sformatf("PASS_THROUGH and penalty %0d taken between the in_vec_sof and in_luma_sof of frame %0d",
+                   frame_penalty[f], s));
+  endtask
+
+  // A core reset in mid-row of a pass-through frame. The fabric keeps MODE,
+  // and the reload brings it to the core long before the next in_vec_sof, so
+  // the next frame runs in the mode.
+  task automatic pass_through_core_reset(int s, longint first_pixel);
+    int h = frame_height[slot_frame[s]];
+    wait_mid_row(s, first_pixel + longint'(h - 3) * line_period);
+    write_settings(slot_frame[s + 1]);
+    wait_settings_taken(cycle + 10_000, $sformatf("frame %0d", s + 1));
+    slot_settings_ready[s + 1] = 1'b1;
+    core_reset_assert("in mid-row of a pass-through frame");
+    repeat (64) @(negedge clk);
+    core_reset_release_with_read(REG_MODE, MODE_PASS_THROUGH, "MODE in the first cycle after rst_n");
+    ahb_expect(REG_FRAME_HEIGHT, frame_height[slot_frame[s + 1]], 32'hffff_ffff, "FRAME_HEIGHT after rst_n");
+  endtask
+
+  // hresetn in mid-row of a pass-through frame, released with a FRAME_HEIGHT
+  // write in the first cycle. MODE returns to 0 and the core takes the
+  // defaults, so this frame keeps the mode and the next runs without it, on
+  // the default penalty.
+  task automatic pass_through_fabric_reset(int s, longint first_pixel);
+    int h = frame_height[slot_frame[s]];
+    int next = slot_frame[s + 1];
+    wait_mid_row(s, first_pixel + longint'(h - 3) * line_period);
+    ahb_expect(REG_MODE, MODE_PASS_THROUGH, 32'hffff_ffff, "MODE before hresetn");
+    fabric_reset_in_transfer(frame_height[next]);
+    ahb_expect(REG_MODE, 32'h0, 32'hffff_ffff, "MODE after hresetn");
+    ahb_expect(REG_FRAME_HEIGHT, frame_height[next], 32'hffff_ffff, "FRAME_HEIGHT written in the first cycle after hresetn");
+    ahb_expect(REG_PENALTY, DEFAULT_PENALTY, 32'hffff_ffff, "PENALTY after hresetn");
+    ahb_expect(REG_ERROR, 32'h0, 32'hffff_ffff, "ERROR after hresetn");
+    if (frame_penalty[next] != DEFAULT_PENALTY) ahb_write(REG_PENALTY, frame_penalty[next]);
+    slot_settings_ready[s + 1] = 1'b1;
   endtask
 
   // waits between frames, by test
@@ -1388,32 +1538,43 @@ module clover_pva_tb;
   endtask
 
   longint last_line_start = -1;
+  int last_line_period = 0;
 
+  // A frame's drivers all end before the next frame starts, so the line
+  // period is set for the whole bench frame by frame. The blanking counts
+  // the longer of the two line periods where the period changes.
   task automatic run_frame(int s);
     int f = slot_frame[s];
     int h = frame_height[f];
     longint early;
     longint first_pixel;
+    longint blanking_cycles;
 
     before_frame(s);
 
+    line_period = slot_period[s];
     early = cycle + 4;
     first_pixel = early + 2 * ROW_VECTORS + VECTOR_GAP_BUDGET + 128;
-    if (last_line_start >= 0 && first_pixel < last_line_start + longint'(slot_blanking[s]) * line_period)
-      first_pixel = last_line_start + longint'(slot_blanking[s]) * line_period;
+    blanking_cycles = longint'(slot_blanking[s]) * (line_period > last_line_period ? line_period : last_line_period);
+    if (last_line_start >= 0 && first_pixel < last_line_start + blanking_cycles)
+      first_pixel = last_line_start + blanking_cycles;
     slot_first_pixel[s] = first_pixel;
-    note($sformatf("frame %0d (case frame %0d) starts: H %0d, penalty %0d, first pixel at cycle %0d%s",
-                   s, f, h, frame_penalty[f], first_pixel, text_if(slot_late_first[s], ", rows 0 and 1 late")));
+    if (test_name == "pass_through" && !frame_pass_through[f] && first_pixel < pass_through_end)
+      pass_through_end = first_pixel;
+    note($sformatf("frame %0d (case frame %0d) starts: H %0d, penalty %0d, line period %0d, first pixel at cycle %0d%s%s",
+                   s, f, h, frame_penalty[f], line_period, first_pixel, text_if(slot_late_first[s], ", rows 0 and 1 late"),
+                   text_if(frame_pass_through[f], ", pass-through")));
 
     fork
       drive_vectors(s, early, first_pixel);
       drive_luma(s, first_pixel);
       frame_actions(s, first_pixel);
-      if (is_power_run()) mark_power_active(s, first_pixel);
-      if (is_power_run() && s > 0) mark_power_blanking(s, first_pixel);
+      if (is_power_slot(s)) mark_power_active(s, first_pixel);
+      if (is_power_slot(s) && s > 0) mark_power_blanking(s, first_pixel);
     join
 
     last_line_start = first_pixel + longint'(h - 1) * line_period;
+    last_line_period = line_period;
   endtask
 
   // registers
@@ -1425,6 +1586,7 @@ module clover_pva_tb;
     ahb_expect(REG_STATUS, 32'h0, ~STATUS_SETTINGS_BUSY, {"STATUS ", when});
     ahb_expect(REG_BIST_FAIL, 32'h0, 32'hffff_ffff, {"BIST_FAIL ", when});
     ahb_expect(REG_ERROR, 32'h0, 32'hffff_ffff, {"ERROR ", when});
+    ahb_expect(REG_MODE, 32'h0, 32'hffff_ffff, {"MODE ", when});
   endtask
 
   task automatic register_test();
@@ -1432,7 +1594,8 @@ module clover_pva_tb;
                             '{336, 336}, '{1024, 1024}, '{1080, 1080}, '{1088, 1080}, '{2047, 1080}};
     logic [31:0] penalties [6][2] = '{'{0, 0}, '{31, 31}, '{21, 21}, '{10, 10},
                                       '{32'hffff_ffe0, 0}, '{32'hffff_ffff, 31}};
-    logic [11:0] unmapped [6] = '{12'h01C, 12'h020, 12'h100, 12'h804, 12'h808, 12'hFFC};
+    logic [31:0] modes [4][2] = '{'{1, 1}, '{0, 0}, '{32'hffff_ffff, 1}, '{32'hffff_fffe, 0}};
+    logic [11:0] unmapped [7] = '{12'h020, 12'h024, 12'h100, 12'h804, 12'h808, 12'h81C, 12'hFFC};
     logic [31:0] data;
 
     note("register test");
@@ -1445,6 +1608,12 @@ module clover_pva_tb;
     foreach (penalties[i]) begin
       ahb_write(REG_PENALTY, penalties[i][0]);
       ahb_expect(REG_PENALTY, penalties[i][1], 32'hffff_ffff, $sformatf("PENALTY after writing 0x%08h", penalties[i][0]));
+    end
+
+    // MODE keeps bit 0 alone, and its other bits read 0
+    foreach (modes[i]) begin
+      ahb_write(REG_MODE, modes[i][0]);
+      ahb_expect(REG_MODE, modes[i][1], 32'hffff_ffff, $sformatf("MODE after writing 0x%08h", modes[i][0]));
     end
 
     // unmapped addresses and transfers that must change nothing
@@ -1460,6 +1629,7 @@ module clover_pva_tb;
     ahb_ignored_write(REG_PENALTY, 3, 1'b1, HTRANS_NONSEQ, 1'b0);
     ahb_expect(REG_PENALTY, 10, 32'hffff_ffff, "PENALTY after ignored transfers");
     ahb_expect(REG_FRAME_HEIGHT, 336, 32'hffff_ffff, "FRAME_HEIGHT after writes to unmapped addresses");
+    ahb_expect(REG_MODE, 32'h0, 32'hffff_ffff, "MODE after writes to unmapped addresses");
 
     // a byte-sized write still writes the whole register
     ahb_transfer(1'b1, REG_PENALTY, 32'd19, data, HSIZE_BYTE);
@@ -1468,11 +1638,16 @@ module clover_pva_tb;
     // read straight after a write
     ahb_write_read(REG_PENALTY, 32'd12, data);
     if (data !== 32'd12) fail($sformatf("PENALTY read right after writing 12 returns 0x%08h", data));
+    ahb_write_read(REG_MODE, MODE_PASS_THROUGH, data);
+    if (data !== MODE_PASS_THROUGH) fail($sformatf("MODE read right after writing 1 returns 0x%08h", data));
 
     // SETTINGS_BUSY follows the transfer
     ahb_write(REG_PENALTY, 32'd7);
     ahb_expect(REG_STATUS, STATUS_SETTINGS_BUSY, STATUS_SETTINGS_BUSY, "STATUS right after a settings write");
     wait_settings_taken(cycle + 1000, "the register test");
+    ahb_write(REG_MODE, 32'h0);
+    ahb_expect(REG_STATUS, STATUS_SETTINGS_BUSY, STATUS_SETTINGS_BUSY, "STATUS right after a MODE write");
+    wait_settings_taken(cycle + 1000, "the register test's MODE write");
 
     // CONTROL reads 0, writing 0 starts nothing, ERROR clears nothing unset
     ahb_write(REG_CONTROL, 32'h0);
@@ -1530,8 +1705,7 @@ module clover_pva_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("cases=%s", case_dir));
     void'($value$plusargs("seed=%d", seed));
-    // the fault run takes its frame from the memory test run's cases
-    load_cases({case_dir, "/", test_name == "bist_faults" ? "bist" : test_name, ".hex"});
+    load_cases({case_dir, "/", case_name(), ".hex"});
     configure_run();
 
     // fabric released first
@@ -1550,6 +1724,11 @@ module clover_pva_tb;
     if (test_name == "core_reset") memory_test_alone();
     if (test_name == "bist_faults") memory_fault_sweep();
 
+    // the pass-through mode from the first frame on
+    if (test_name == "pass_through") begin
+      ahb_write(REG_MODE, MODE_PASS_THROUGH);
+      ahb_expect(REG_MODE, MODE_PASS_THROUGH, 32'hffff_ffff, "MODE before the first frame");
+    end
     write_settings(slot_frame[0]);
     wait_settings_taken(cycle + 10_000, "frame 0");
     slot_settings_ready[0] = 1'b1;

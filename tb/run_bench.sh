@@ -5,7 +5,7 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
-runs_all="workload idle quarter min_period core_reset fabric_reset bist bist_faults edges isolated vector_errors short_frames random_mix"
+runs_all="workload idle quarter pass_through min_period core_reset errors bist bist_faults edges isolated short_frames random_mix"
 build=${BENCH_BUILD:-build/bench/verilator}
 logs=${BENCH_LOGS:-build/bench/logs}
 jobs=${BENCH_JOBS:-4}
