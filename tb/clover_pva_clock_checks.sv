@@ -197,6 +197,9 @@ module clover_pva_clock_check (
       end
       if (clover_pva_tb.test_name == "idle" && frame_seen && (role == WINDOW || role == SMOOTHING))
         report($sformatf("open in cycle %0d of the idle run after the first frame start", now - 1));
+      if (clover_pva_tb.test_name == "pass_through" && frame_seen && now - 1 < clover_pva_tb.pass_through_end
+          && (role == WINDOW || role == SMOOTHING))
+        report($sformatf("open in cycle %0d of the pass_through run, before its first frame without the mode", now - 1));
     end
     note_events();
     open_now = enable === 1'b1 && scan_en === 1'b0;
