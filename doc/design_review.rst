@@ -58,7 +58,7 @@ design, and the testbench run (``+test=NAME``) or check that covers it.
        end of a fabric reset. A core reset sets a reload flag that asks for
        a fresh transfer.
      - ``core_reset`` (after an even and an odd number of writes),
-       ``fabric_reset``
+       ``errors``
    * - 5
      - An AHB transfer in the first cycles after ``hresetn`` is released
        completes with OKAY and is lost, because a reset synchronizer keeps
@@ -66,7 +66,7 @@ design, and the testbench run (``+test=NAME``) or check that covers it.
      - serious
      - The fabric releases directly on ``hresetn``, which AHB-Lite
        deasserts synchronously to ``hclk``.
-     - ``fabric_reset`` (a write in the first cycle, read back)
+     - ``errors`` (a write in the first cycle, read back)
    * - 6
      - One working copy of the settings serves two frames at the minimum
        blanking. At T = 1,200 the next frame starts while the last row is
@@ -90,7 +90,7 @@ design, and the testbench run (``+test=NAME``) or check that covers it.
      - moderate
      - ``in_vec_sol`` marks each row's first vector, and the vector store
        realigns at each row.
-     - ``vector_errors``
+     - ``errors``
    * - 9
      - The register file between passes is one bit too narrow: a record
        is 23 bits and the previous pass's label adds 2.
@@ -133,7 +133,7 @@ design, and the testbench run (``+test=NAME``) or check that covers it.
        under the handshake. The frame start copies the held set, which
        changes only under the core's own clock.
      - assertions in the register file (transfer register stable while
-       the request is pending), ``fabric_reset``, ``min_period``
+       the request is pending), ``errors``, ``min_period``
    * - 14
      - The selector can select the next frame's row 0 before its vectors
        arrive, when rows 0 and 1 come late in a long blanking, and then
@@ -142,7 +142,7 @@ design, and the testbench run (``+test=NAME``) or check that covers it.
      - Selection of row R waits until the fetch has started row R-1 (or R
        is the first row) and vector rows R and R+1 are complete or past
        their deadline.
-     - ``vector_errors`` (rows 0 and 1 sent late in the blanking)
+     - ``errors`` (rows 0 and 1 sent late in the blanking)
    * - 15
      - ``hresetn`` is used as a synchronous release but has no clock or
        delay budget, so recovery and removal at the fabric's flops are not
@@ -245,7 +245,7 @@ design, and the testbench run (``+test=NAME``) or check that covers it.
      - serious
      - The fabric root's request includes every handshake and settings
        register's change condition.
-     - ``fabric_reset``, ``core_reset``, ``min_period`` with the clock
+     - ``errors``, ``core_reset``, ``min_period`` with the clock
        checks
    * - 27
      - Label map write data chosen by a pending vector word alone would
@@ -254,7 +254,7 @@ design, and the testbench run (``+test=NAME``) or check that covers it.
      - serious
      - The label map's write strobe, write data and address follow the
        granted access only.
-     - ``workload``, ``quarter``, ``vector_errors``
+     - ``workload``, ``quarter``, ``errors``
    * - 28
      - The luma enable's count of pixels differs between plan and
        specification, and a stale pixel count after a line cut short
