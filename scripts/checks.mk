@@ -20,7 +20,7 @@ netlist-faults:
 four-state:
 	scripts/four_state_reset
 
-# Power of the idle, quarter-load and full-load runs on the final netlist, against their targets
+# Power of the idle, quarter-load, pass-through and full-load runs on the final netlist, against their targets
 power-ratios:
 	scripts/power_ratios $(CHECKS_NETLIST) --def $(CHECKS_DEF)
 
