@@ -101,6 +101,38 @@ def test_decide_needs_flag_and_two_vectors():
     assert (result.output == B).all()
 
 
+# pass-through mode
+
+def test_pass_through_sends_block_vectors():
+    rng = np.random.RandomState(8)
+    vectors = np.array([[A, B, A], [B, A, B], [A, A, B]])
+    vectors[1, 2] = join_vector(100, -50)
+    rows = rows_from(vectors, np.ones((3, 3), bool))
+    luma = rng.randint(0, 256, (24, 24)).astype(np.uint8)
+    other = rng.randint(0, 256, (24, 24)).astype(np.uint8)
+    assert model.run_frame(luma, other, rows, 8).decided.any()
+
+    result = model.run_frame(luma, other, rows, 8, pass_through=True)
+    assert not result.decided.any() and result.flags.all()
+    clamped = np.vectorize(model.clamp_vector)(vectors)
+    assert (result.output == clamped[:, :, None]).all()
+    assert result.output[1, 2, 0] == join_vector(64, -12)
+
+    # the same output as a frame with every flag low
+    plain = model.run_frame(luma, other, rows_from(vectors, np.zeros((3, 3), bool)), 31)
+    assert model.first_mismatch(plain.output, result.output) is None
+
+
+def test_pass_through_still_checks_rows():
+    full = [(1 << 16) | join_vector(3, 1)] * 128
+    rows = [(False, full), (False, full[:100]), (True, full)]
+    luma = np.zeros((24, 1024), dtype=np.uint8)
+    result = model.run_frame(luma, luma, rows, 8, pass_through=True)
+    assert result.vector_error
+    assert (result.output[1, 100:] == 0).all() and (result.output[2] == 0).all()
+    assert (result.output[0] == join_vector(3, 1)).all()
+
+
 # costs
 
 def test_sad_by_hand_at_corners():
@@ -355,6 +387,31 @@ def test_case_file_round_trip():
         result = model.run_frame(frame["prev"], frame["next"], frame["rows"], frame["penalty"])
         assert model.first_mismatch(frame["expected"], result.output) is None
         assert int(result.decided.sum()) == frame["decided"]
+
+
+def test_pass_through_frames_share_their_sources():
+    path = gen_cases.CASE_DIR / "workload.hex"
+    frames = gen_cases.read_case(path)
+    assert [frame["pass_through"] for frame in frames] == [False, False, True, True, False, True, True, False]
+    for frame in frames:
+        result = model.run_frame(frame["prev"], frame["next"], frame["rows"], frame["penalty"],
+                                 pass_through=frame["pass_through"])
+        assert model.first_mismatch(frame["expected"], result.output) is None
+        assert int(result.decided.sum()) == frame["decided"]
+
+    # crops point into their source's luma and vector rows, and a pass-through crop into its expected output
+    words = [int(line, 16) for line in path.read_text().splitlines()[1:]]
+    records = [words[words[2 + number]:words[2 + number] + 7] for number in range(words[1])]
+    assert records[2][3:5] == records[0][3:5] == records[4][3:5] == records[6][3:5]
+    assert records[3][3:5] == records[1][3:5] == records[5][3:5] == records[7][3:5]
+    assert records[5][5] == records[3][5] and records[6][5] == records[2][5]
+    assert records[4][5] not in (records[0][5], records[2][5])
+
+    # the pass-through mode and each crop's penalty change the output
+    first = frames[4]
+    for penalty, pass_through in ((12, False), (8, True)):
+        other = model.run_frame(first["prev"], first["next"], first["rows"], penalty, pass_through=pass_through)
+        assert model.first_mismatch(first["expected"], other.output) is not None
 
 
 def test_check_fails_on_a_changed_case(tmp_path):
