@@ -684,9 +684,38 @@ and in a line that no flagged row reads the line root opens for three
 cycles: the first word, the line's end and the report of the stored line
 in the cycle after it.
 
-The testbench checks these rules in every run (Clover-PVA testbench,
-Checks). It also checks that in every cycle in which a gate's enable is
-high, its input clock pulses, so that no gate above it withholds an edge.
+Four kinds of unit gate have rules of their own, because their roots
+are open for other units in most of the cycles in which these gates must
+stay closed. A wrapper reads its macro in a cycle in which the macro is
+enabled for a read, at the functional port or, while the memory test holds
+the macro (``bist_en`` high and ``test_mode`` low), at the test port.
+
+==========================  ==================================================
+unit gate                   may be open
+==========================  ==================================================
+a wrapper's capture gate    in the cycle after a read
+(``u_capture_gate``)
+a wrapper's tracker gate    in a read and the cycle after it, while the memory
+(``u_track_gate``)          test holds the macro and the 2 cycles after, and
+                            while the test clears the fail flags
+                            (``bist_clear``)
+a pass's pipeline gate      while the pass reads a decided block
+(``u_pipe_gate``)           (``reading``) and the 4 cycles after it, in which
+                            the last pixel passes the four stages
+a cost lane's control gate  at a flush, and from a window line of the lane's
+(``u_control_gate``)        candidate to 16 cycles after it
+==========================  ==================================================
+
+The lane's 16 cycles start at line 8 of a window, which loads a pixel row
+that reads out over 8 cycles. The row that line 9 completes loads as that
+read-out ends and reads out over 8 more. The fetch sends window lines only
+for a decided block, so a lane's gate stays closed through undecided
+blocks.
+
+The testbench checks these rules, and the line buffer's write rule below,
+in every run (Clover-PVA testbench, Checks). It also checks that in every
+cycle in which a gate's enable is high, its input clock pulses, so that no
+gate above it withholds an edge.
 The roots were open for these shares of the three power runs, whole runs
 counted:
 
@@ -715,7 +744,7 @@ gate with.
 Registers that load less often
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Four register groups load less often than their block slots suggest:
+Five register groups load less often than their block slots suggest:
 
 * The output vector register loads with a block's first vector and then
   only with the labels of a decided block, because an undecided block
@@ -731,6 +760,12 @@ Four register groups load less often than their block slots suggest:
   go stale.
 * The passes' pixel counters stop with the row clock between rows. A
   pass's launch resets its counter, and nothing reads it outside a block.
+* The line buffers take a luma line only when a flagged block row may read
+  it. A line of block row R is written when the ring slot of row R, of row
+  R - 1 (for R above 0) or of row R + 1 (for R below the frame's last
+  block row) is flagged. The choice is made at the line's first word and
+  holds for the whole line. No word of any other line is queued or
+  written.
 
 The label map's port is driven from the granted access alone: the write
 strobe is high only in a write, the write data come from the pending

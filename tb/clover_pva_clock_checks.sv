@@ -263,5 +263,182 @@ module clover_pva_clock_check (
 
 endmodule
 
-// one check in every clock gate
+// Unit gate checks: each judges one gate's enable at every rising edge of the core clock, out of reset and scan
+module clover_pva_unit_check #(
+  parameter string KIND = "gate open"
+) (
+  input logic rst_n,
+  input logic scan_en,
+  input logic enable,
+  input logic allowed
+);
+
+  string name;
+  int failures = 0;
+  longint open_cycles = 0;
+  longint outside = 0;
+
+  initial begin
+    name = $sformatf("%m");
+    if (name.len() > 18 && name.substr(0, 17) == "clover_pva_tb.dut.") name = name.substr(18, name.len() - 1);
+  end
+
+  always @(posedge clover_pva_tb.clk) begin
+    if (rst_n === 1'b1 && scan_en === 1'b0 && enable === 1'b1) begin
+      open_cycles++;
+      if (allowed !== 1'b1) begin
+        outside++;
+        failures++;
+        if (failures <= 3)
+          clover_pva_tb.fail($sformatf("clock check %s: %s in cycle %0d, outside its rule", name, KIND,
+                                       clover_pva_tb.cycle - 1));
+      end
+    end
+  end
+
+  always @(negedge clover_pva_tb.running)
+    if (failures > 3) clover_pva_tb.fail($sformatf("clock check %s: %0d failures in all", name, failures));
+
+endmodule
+
+// Memory wrapper: the capture gate opens only in the cycle after a read, the tracker gate also in a read's own
+// cycle, while the memory test holds the macro and two cycles after, and when the test clears the fail flag
+module clover_pva_sram_check (
+  input logic rst_n,
+  input logic scan_en,
+  input logic test_mode,
+  input logic req,
+  input logic write,
+  input logic bist_en,
+  input logic bist_req,
+  input logic bist_write,
+  input logic bist_clear,
+  input logic track_enable,
+  input logic capture_enable
+);
+
+  logic test_held;
+  logic read_now;
+  logic read_before = 1'b0;
+  logic [1:0] test_before = '0;
+
+  assign test_held = bist_en === 1'b1 && test_mode === 1'b0;
+  assign read_now = scan_en === 1'b0 && (test_held ? bist_req === 1'b1 && bist_write === 1'b0
+                                                    : req === 1'b1 && write === 1'b0);
+
+  always @(posedge clover_pva_tb.clk) begin
+    read_before <= rst_n === 1'b1 && read_now;
+    test_before <= rst_n === 1'b1 ? {test_before[0], test_held} : 2'b00;
+  end
+
+  clover_pva_unit_check #(.KIND("tracker gate open")) u_track (
+    .rst_n, .scan_en, .enable(track_enable),
+    .allowed(read_now || read_before || test_held || |test_before || bist_clear === 1'b1)
+  );
+
+  clover_pva_unit_check #(.KIND("capture gate open")) u_capture (
+    .rst_n, .scan_en, .enable(capture_enable), .allowed(read_before)
+  );
+
+endmodule
+
+// Smoothing pass: the pipeline gate opens only while a decided block is read and for the four stages behind it
+module clover_pva_pass_check (
+  input logic rst_n,
+  input logic scan_en,
+  input logic reading,
+  input logic pipe_enable
+);
+
+  logic [3:0] reading_before = '0;
+
+  always @(posedge clover_pva_tb.clk)
+    reading_before <= rst_n === 1'b1 ? {reading_before[2:0], reading === 1'b1} : 4'b0000;
+
+  clover_pva_unit_check #(.KIND("pipeline gate open")) u_pipe (
+    .rst_n, .scan_en, .enable(pipe_enable), .allowed(reading === 1'b1 || |reading_before)
+  );
+
+endmodule
+
+// Cost lane: the control gate opens only under a flush and from a window line of the lane to LANE_CYCLES after it
+module clover_pva_lane_check (
+  input logic rst_n,
+  input logic scan_en,
+  input logic flush,
+  input logic line_valid,
+  input logic control_enable
+);
+
+  // Line 8 loads the last pixel row but one, the flush of line 9's row waits for its last pixel, and each row reads
+  // out for eight cycles
+  localparam int LANE_CYCLES = 16;
+
+  longint line_at = -1_000_000;
+
+  always @(posedge clover_pva_tb.clk)
+    if (rst_n !== 1'b1) line_at <= -1_000_000;
+    else if (line_valid === 1'b1) line_at <= clover_pva_tb.cycle;
+
+  clover_pva_unit_check #(.KIND("control gate open")) u_control (
+    .rst_n, .scan_en, .enable(control_enable),
+    .allowed(flush === 1'b1 || line_valid === 1'b1 || clover_pva_tb.cycle - line_at <= LANE_CYCLES)
+  );
+
+endmodule
+
+// Line buffer: a line is written only when a flagged row within one row of its own may read it. The decision is
+// taken at the line's first word and holds for the line.
+module clover_pva_linebuf_check (
+  input logic rst_n,
+  input logic scan_en,
+  input logic flush,
+  input logic word_valid,
+  input logic [6:0] word_index,
+  input logic [10:0] word_line,
+  input logic [1:0] frame_base,
+  input logic [10:0] frame_height,
+  input logic [3:0] ring_flagged,
+  input logic word_write
+);
+
+  logic [7:0] row;
+  logic [1:0] slot;
+  logic first_word;
+  logic row_read;
+  logic line_taken = 1'b0;
+
+  assign row = word_line[10:3];
+  assign slot = frame_base + row[1:0];
+  assign first_word = word_valid === 1'b1 && word_index === 7'd0;
+  assign row_read = ring_flagged[slot] === 1'b1 || row != 8'd0 && ring_flagged[slot - 2'd1] === 1'b1
+                    || row + 8'd1 != frame_height[10:3] && ring_flagged[slot + 2'd1] === 1'b1;
+
+  always @(posedge clover_pva_tb.clk)
+    if (rst_n !== 1'b1 || flush === 1'b1) line_taken <= 1'b0;
+    else if (first_word) line_taken <= row_read;
+
+  clover_pva_unit_check #(.KIND("line word written")) u_write (
+    .rst_n, .scan_en(1'b0), .enable(word_write), .allowed(first_word ? row_read : line_taken)
+  );
+
+endmodule
+
+// one check in every clock gate, and the unit checks
 bind pva_clock_gate clover_pva_clock_check u_clock_check (.clk, .enable, .scan_en);
+
+bind pva_sram clover_pva_sram_check u_sram_check (
+  .rst_n, .scan_en, .test_mode, .req, .write, .bist_en, .bist_req, .bist_write, .bist_clear, .track_enable,
+  .capture_enable(read_pending)
+);
+
+bind pva_smooth_pass clover_pva_pass_check u_pass_check (.rst_n, .scan_en, .reading, .pipe_enable);
+
+bind pva_cost_lane clover_pva_lane_check u_lane_check (
+  .rst_n, .scan_en, .flush, .line_valid, .control_enable(clock_request)
+);
+
+bind pva_linebuf clover_pva_linebuf_check u_linebuf_check (
+  .rst_n, .scan_en, .flush, .word_valid, .word_index, .word_line, .frame_base,
+  .frame_height(frame_settings.height), .ring_flagged, .word_write
+);

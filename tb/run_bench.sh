@@ -98,7 +98,10 @@ failed=0
 echo "run            verdict"
 for run in $runs; do
   cat "$logs/$run.log.verdict"
-  grep -q ' PASS ' "$logs/$run.log.verdict" || failed=$((failed + 1))
+  if ! grep -q ' PASS ' "$logs/$run.log.verdict"; then
+    failed=$((failed + 1))
+    grep -m 10 'ERROR' "$logs/$run.log" | sed 's/^/  /' || true
+  fi
   grep '^FIGURE' "$logs/$run.log" || true
 done
 if (( failed > 0 )); then
