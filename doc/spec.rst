@@ -696,21 +696,22 @@ unit gate                   may be open
 a wrapper's capture gate    in the cycle after a read
 (``u_capture_gate``)
 a wrapper's tracker gate    in a read and the cycle after it, while the memory
-(``u_track_gate``)          test holds the macro and the 2 cycles after, and
-                            while the test clears the fail flags
-                            (``bist_clear``)
+(``u_track_gate``)          test holds the macro, and while the test clears
+                            the fail flags (``bist_clear``)
 a pass's pipeline gate      while the pass reads a decided block
 (``u_pipe_gate``)           (``reading``) and the 4 cycles after it, in which
                             the last pixel passes the four stages
 a cost lane's control gate  at a flush, and from a window line of the lane's
-(``u_control_gate``)        candidate to 16 cycles after it
+(``u_control_gate``)        candidate to 15 cycles after it
 ==========================  ==================================================
 
-The lane's 16 cycles start at line 8 of a window, which loads a pixel row
-that reads out over 8 cycles. The row that line 9 completes loads as that
-read-out ends and reads out over 8 more. The fetch sends window lines only
-for a decided block, so a lane's gate stays closed through undecided
-blocks.
+The memory test holds the macros until its last check has landed, so the
+tracker gate needs no cycles after the test. Line 8 of a window loads a
+pixel row that reads out over 8 cycles, and line 9 follows in the next
+cycle. The row that line 9 completes loads as the first read-out ends and
+reads out over 8 more, up to 15 cycles after line 9. The fetch sends
+window lines only for a decided block, so a lane's gate stays closed
+through undecided blocks.
 
 The testbench checks these rules, and the line buffer's write rule below,
 in every run (Clover-PVA testbench, Checks). It also checks that in every

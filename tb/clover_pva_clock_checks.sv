@@ -302,7 +302,7 @@ module clover_pva_unit_check #(
 endmodule
 
 // Memory wrapper: the capture gate opens only in the cycle after a read, the tracker gate also in a read's own
-// cycle, while the memory test holds the macro and two cycles after, and when the test clears the fail flag
+// cycle, while the memory test holds the macro and when the test clears the fail flag
 module clover_pva_sram_check (
   input logic rst_n,
   input logic scan_en,
@@ -320,20 +320,16 @@ module clover_pva_sram_check (
   logic test_held;
   logic read_now;
   logic read_before = 1'b0;
-  logic [1:0] test_before = '0;
 
   assign test_held = bist_en === 1'b1 && test_mode === 1'b0;
   assign read_now = scan_en === 1'b0 && (test_held ? bist_req === 1'b1 && bist_write === 1'b0
                                                     : req === 1'b1 && write === 1'b0);
 
-  always @(posedge clover_pva_tb.clk) begin
-    read_before <= rst_n === 1'b1 && read_now;
-    test_before <= rst_n === 1'b1 ? {test_before[0], test_held} : 2'b00;
-  end
+  always @(posedge clover_pva_tb.clk) read_before <= rst_n === 1'b1 && read_now;
 
   clover_pva_unit_check #(.KIND("tracker gate open")) u_track (
     .rst_n, .scan_en, .enable(track_enable),
-    .allowed(read_now || read_before || test_held || |test_before || bist_clear === 1'b1)
+    .allowed(read_now || read_before || test_held || bist_clear === 1'b1)
   );
 
   clover_pva_unit_check #(.KIND("capture gate open")) u_capture (
@@ -370,9 +366,9 @@ module clover_pva_lane_check (
   input logic control_enable
 );
 
-  // Line 8 loads the last pixel row but one, the flush of line 9's row waits for its last pixel, and each row reads
-  // out for eight cycles
-  localparam int LANE_CYCLES = 16;
+  // Line 8 loads a pixel row that reads out over eight cycles, and line 9 follows it in the next cycle. The row that
+  // line 9 completes loads as the first read-out ends and reads out over eight more, up to 15 cycles after line 9.
+  localparam int LANE_CYCLES = 15;
 
   longint line_at = -1_000_000;
 
