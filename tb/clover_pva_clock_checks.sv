@@ -424,14 +424,14 @@ endmodule
 bind pva_clock_gate clover_pva_clock_check u_clock_check (.clk, .enable, .scan_en);
 
 bind pva_sram clover_pva_sram_check u_sram_check (
-  .rst_n, .scan_en, .test_mode, .req, .write, .bist_en, .bist_req, .bist_write, .bist_clear, .track_enable,
-  .capture_enable(read_pending)
+  .rst_n, .scan_en, .test_mode, .req, .write, .bist_en, .bist_req, .bist_write, .bist_clear,
+  .track_enable(u_track_gate.enable), .capture_enable(u_capture_gate.enable)
 );
 
-bind pva_smooth_pass clover_pva_pass_check u_pass_check (.rst_n, .scan_en, .reading, .pipe_enable);
+bind pva_smooth_pass clover_pva_pass_check u_pass_check (.rst_n, .scan_en, .reading, .pipe_enable(u_pipe_gate.enable));
 
 bind pva_cost_lane clover_pva_lane_check u_lane_check (
-  .rst_n, .scan_en, .flush, .line_valid, .control_enable(clock_request)
+  .rst_n, .scan_en, .flush, .line_valid, .control_enable(u_control_gate.enable)
 );
 
 bind pva_linebuf clover_pva_linebuf_check u_linebuf_check (
