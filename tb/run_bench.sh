@@ -61,7 +61,7 @@ mkdir -p "$build" "$logs"
 file_list > "$build/files.f"
 echo "building the testbench in $build"
 start=$(date +%s)
-if ! verilator --binary --timing -j 4 --top-module clover_pva_tb \
+if ! verilator --binary --timing -j "$jobs" --top-module clover_pva_tb \
     -Wno-fatal -Wno-SPECIFYIGN -Wno-lint -Wno-style \
     -Mdir "$build/obj" -o clover_pva_tb -f "$build/files.f" > "$logs/build.log" 2>&1; then
   tail -30 "$logs/build.log"
