@@ -275,8 +275,6 @@ module clover_pva_unit_check #(
 
   string name;
   int failures = 0;
-  longint open_cycles = 0;
-  longint outside = 0;
 
   initial begin
     name = $sformatf("%m");
@@ -284,15 +282,11 @@ module clover_pva_unit_check #(
   end
 
   always @(posedge clover_pva_tb.clk) begin
-    if (rst_n === 1'b1 && scan_en === 1'b0 && enable === 1'b1) begin
-      open_cycles++;
-      if (allowed !== 1'b1) begin
-        outside++;
-        failures++;
-        if (failures <= 3)
-          clover_pva_tb.fail($sformatf("clock check %s: %s in cycle %0d, outside its rule", name, KIND,
-                                       clover_pva_tb.cycle - 1));
-      end
+    if (rst_n === 1'b1 && scan_en === 1'b0 && enable === 1'b1 && allowed !== 1'b1) begin
+      failures++;
+      if (failures <= 3)
+        clover_pva_tb.fail($sformatf("clock check %s: %s in cycle %0d, outside its rule", name, KIND,
+                                     clover_pva_tb.cycle - 1));
     end
   end
 
@@ -325,6 +319,7 @@ module clover_pva_sram_check (
   assign read_now = scan_en === 1'b0 && (test_held ? bist_req === 1'b1 && bist_write === 1'b0
                                                     : req === 1'b1 && write === 1'b0);
 
+  // Keep the read of the cycle before
   always @(posedge clover_pva_tb.clk) read_before <= rst_n === 1'b1 && read_now;
 
   clover_pva_unit_check #(.KIND("tracker gate open")) u_track (
@@ -348,6 +343,7 @@ module clover_pva_pass_check (
 
   logic [3:0] reading_before = '0;
 
+  // Keep the last four cycles' reads
   always @(posedge clover_pva_tb.clk)
     reading_before <= rst_n === 1'b1 ? {reading_before[2:0], reading === 1'b1} : 4'b0000;
 
@@ -372,6 +368,7 @@ module clover_pva_lane_check (
 
   longint line_at = -1_000_000;
 
+  // Note the cycle of the lane's last window line
   always @(posedge clover_pva_tb.clk)
     if (rst_n !== 1'b1) line_at <= -1_000_000;
     else if (line_valid === 1'b1) line_at <= clover_pva_tb.cycle;
@@ -387,7 +384,6 @@ endmodule
 // taken at the line's first word and holds for the line.
 module clover_pva_linebuf_check (
   input logic rst_n,
-  input logic scan_en,
   input logic flush,
   input logic word_valid,
   input logic [6:0] word_index,
@@ -410,6 +406,7 @@ module clover_pva_linebuf_check (
   assign row_read = ring_flagged[slot] === 1'b1 || row != 8'd0 && ring_flagged[slot - 2'd1] === 1'b1
                     || row + 8'd1 != frame_height[10:3] && ring_flagged[slot + 2'd1] === 1'b1;
 
+  // Take the line's decision at its first word
   always @(posedge clover_pva_tb.clk)
     if (rst_n !== 1'b1 || flush === 1'b1) line_taken <= 1'b0;
     else if (first_word) line_taken <= row_read;
@@ -435,6 +432,6 @@ bind pva_cost_lane clover_pva_lane_check u_lane_check (
 );
 
 bind pva_linebuf clover_pva_linebuf_check u_linebuf_check (
-  .rst_n, .scan_en, .flush, .word_valid, .word_index, .word_line, .frame_base,
-  .frame_height(frame_settings.height), .ring_flagged, .word_write
+  .rst_n, .flush, .word_valid, .word_index, .word_line, .frame_base, .frame_height(frame_settings.height),
+  .ring_flagged, .word_write
 );
