@@ -61,7 +61,7 @@ mkdir -p "$build" "$logs"
 file_list > "$build/files.f"
 echo "building the testbench in $build"
 start=$(date +%s)
-if ! verilator --binary --timing -j 4 --top-module clover_pva_tb \
+if ! verilator --binary --timing -j "$jobs" --top-module clover_pva_tb \
     -Wno-fatal -Wno-SPECIFYIGN -Wno-lint -Wno-style \
     -Mdir "$build/obj" -o clover_pva_tb -f "$build/files.f" > "$logs/build.log" 2>&1; then
   tail -30 "$logs/build.log"
@@ -98,7 +98,10 @@ failed=0
 echo "run            verdict"
 for run in $runs; do
   cat "$logs/$run.log.verdict"
-  grep -q ' PASS ' "$logs/$run.log.verdict" || failed=$((failed + 1))
+  if ! grep -q ' PASS ' "$logs/$run.log.verdict"; then
+    failed=$((failed + 1))
+    grep -m 10 'ERROR' "$logs/$run.log" | sed 's/^/  /' || true
+  fi
   grep '^FIGURE' "$logs/$run.log" || true
 done
 if (( failed > 0 )); then
