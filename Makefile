@@ -7,6 +7,7 @@ SIGNOFF_FLAGS ?=
 CONFIG := signoff/clover_pva.toml
 
 include flow/flow.mk
+include flow/eco.mk
 include tools/simulation.mk
 include scripts/checks.mk
 
