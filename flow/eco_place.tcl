@@ -1,0 +1,124 @@
+# Clover-PVA ECO placement of the new cells
+
+source [file dirname [info script]]/settings.tcl
+set ::clock_tree_built 1
+open_stage 8_2_eco_spares {func shift} {slow fast}
+set block [ord::get_db_block]
+
+set base_cells {}
+set file [open $results_dir/8_1_eco_patch.base_cells]
+foreach name [split [string trim [read $file]] \n] { dict set base_cells $name 1 }
+close $file
+
+# Remove the fill, so that the new cells find room between the base's cells
+remove_fillers
+
+# Lock every placed cell of the base, and note where it stands
+set locked {}
+set new_cells {}
+foreach inst [$block getInsts] {
+  if {[dict exists $base_cells [$inst getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+    dict set places [$inst getName] [$inst getLocation]
+  } else {
+    lappend new_cells $inst
+  }
+}
+puts "eco: [llength $locked] cells of the base locked, [llength $new_cells] new cells to place"
+
+# Start each new cell at the middle of the placed cells that it connects to, over nets of up to 20 pins. Cells
+# that reach only other new cells follow in later rounds; a cell with no connection, such as a spare tie cell,
+# starts beside the cell of its own group (the same name up to the last dot).
+proc centre_of {inst} {
+  set xs {}
+  set ys {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] > 20} continue
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if {$cell eq $inst || [$cell getPlacementStatus] in {NONE UNPLACED}} continue
+      lassign [$cell getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {![llength $xs]} { return {} }
+  list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+}
+set waiting $new_cells
+for {set round 0} {$round < 10 && [llength $waiting]} {incr round} {
+  set left {}
+  set seeds {}
+  foreach inst $waiting {
+    set centre [centre_of $inst]
+    if {$centre eq ""} { lappend left $inst } else { lappend seeds $inst $centre }
+  }
+  foreach {inst centre} $seeds {
+    $inst setLocation {*}$centre
+    $inst setPlacementStatus PLACED
+  }
+  if {![llength $seeds]} break
+  set waiting $left
+}
+foreach inst $waiting {
+  set group [string range [$inst getName] 0 [string last . [$inst getName]]]
+  set partner ""
+  foreach other $new_cells {
+    if {$other ne $inst && [string first $group [$other getName]] == 0 && [$other getPlacementStatus] eq "PLACED"} {
+      set partner $other
+      break
+    }
+  }
+  if {$partner eq ""} { error "new cell [$inst getName] connects to nothing placed and has no placed partner" }
+  $inst setLocation {*}[$partner getLocation]
+  $inst setPlacementStatus PLACED
+}
+# Draw the new cells together: each moves to the middle of all the cells it connects to, new ones included, so
+# that a chain of new gates does not stretch between its ends
+for {set round 0} {$round < 30} {incr round} {
+  foreach inst $new_cells {
+    set centre [centre_of $inst]
+    if {$centre ne ""} { $inst setLocation {*}$centre }
+  }
+}
+foreach inst $new_cells { dict set seed_places [$inst getName] [$inst getLocation] }
+
+# Legalize the new cells alone, then free the base's cells again
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+# Fail if a base cell moved, and report how far the new cells went from their starts
+foreach inst $locked {
+  if {[$inst getLocation] ne [dict get $places [$inst getName]]} { error "base cell [$inst getName] moved" }
+}
+set dbu [$block getDbUnitsPerMicron]
+set farthest 0
+set report [open $reports_dir/eco_place.txt w]
+puts $report [format "%-60s %-18s %10s %10s %8s" cell master x_um y_um moved_um]
+foreach inst $new_cells {
+  lassign [$inst getLocation] x y
+  lassign [dict get $seed_places [$inst getName]] seed_x seed_y
+  set moved [expr {(abs($x - $seed_x) + abs($y - $seed_y)) / double($dbu)}]
+  set farthest [expr {max($farthest, $moved)}]
+  puts $report [format "%-60s %-18s %10.2f %10.2f %8.2f" [$inst getName] [[$inst getMaster] getName] \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $moved]
+}
+close $report
+puts [format "eco: %d new cells placed, the farthest %.1f um from its start" [llength $new_cells] $farthest]
+
+# Report timing on placement estimates
+estimate_parasitics -placement
+report_slacks eco_place
+
+global_connect
+check_supply_pins
+check_constraints eco_place
+stage_checks {placement power_grid clocked}
+save_stage 8_3_eco_place
+write_verilog $results_dir/8_3_eco_place.v
