@@ -1,12 +1,20 @@
 # Clover-PVA sign-off configuration
-include = "signoff/clover_pva.limits.toml"
+include = ["signoff/clover_pva.limits.toml", "flow/eco/frozen.toml"]
 design = "design.json"
 patience = 3
 
 [files]
 synth = "build/clover_pva/synth/clover_pva.v"
-def = "build/clover_pva/results/6_final.def"
-gds = "build/clover_pva/results/6_final.gds"
+def = "build/clover_pva/results/9_final.def"
+gds = "build/clover_pva/results/9_final.gds"
+
+# Release 1.1 is an ECO on the routed layout of release 1.0, which make base rebuilds. The cells that the ECO
+# removes and the registers that it adds are listed, each with its reason, in flow/eco/frozen.toml, which
+# scripts/eco_patch.py writes with the netlist edits.
+[frozen]
+start = "build/base/tree/build/clover_pva/results/6_final.def"
+keep = ["pins", "outline", "placement", "clock_tree"]
+reason = "release 1.1 changes the netlist of release 1.0 by an ECO on its routed layout; the removed cells fed only cones that the new RTL replaces"
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
