@@ -34,16 +34,18 @@ bench-signoff:
 early: place
 	signoff run $(CONFIG) --early $(PLACED:.odb=.def) -j $(SIGNOFF_CORES) --out build/signoff/early
 
-# Everything that continuous integration runs
+# Everything that continuous integration runs: the function checks, and the ECO of the current RTL on release
+# 1.0's layout through placement
 test:
 	scripts/run_steps.sh \
 	  "model=$(MAKE) --no-print-directory model-test" \
 	  "cases=$(MAKE) --no-print-directory cases-check" \
 	  "function=$(MAKE) --no-print-directory bench-signoff" \
-	  "place=$(MAKE) --no-print-directory place THREADS=8" \
-	  "equivalence=$(MAKE) --no-print-directory equivalence-place THREADS=8" \
-	  "early=$(MAKE) --no-print-directory early" \
-	  "floorplan=$(MAKE) --no-print-directory check-floorplan"
+	  "base=$(MAKE) --no-print-directory base" \
+	  "place=$(MAKE) --no-print-directory eco-place THREADS=8" \
+	  "equivalence=$(MAKE) --no-print-directory equivalence-eco-place THREADS=8" \
+	  "early=$(MAKE) --no-print-directory eco-early" \
+	  "floorplan=$(MAKE) --no-print-directory check-floorplan-eco"
 
 # Every level from the sources to GDS, the whole sign-off and the project's own checks
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run
