@@ -47,7 +47,7 @@ ECO_EDITS := $(FLOW_DIR)/eco_edits/endpoints.txt
 eco-edits: $(BASE_NETLIST) $(BASE_FINAL_NETLIST) $(NETLIST) $(BASE_CHAINS)
 	@$(ECO_GENERATE) --out flow/eco
 
-$(ECO_EDITS): $(BASE_NETLIST) $(BASE_FINAL_NETLIST) $(NETLIST) $(BASE_CHAINS) scripts/eco_patch.py
+$(ECO_EDITS): $(BASE_NETLIST) $(BASE_FINAL_NETLIST) $(NETLIST) $(BASE_CHAINS) scripts/eco_patch.py $(wildcard flow/eco/*)
 	@mkdir -p $(LOG_DIR)
 	@rm -rf $(@D)
 	@echo "flow: ECO edits"
