@@ -43,6 +43,7 @@ test:
 	  "function=$(MAKE) --no-print-directory bench-signoff" \
 	  "base=$(MAKE) --no-print-directory base" \
 	  "place=$(MAKE) --no-print-directory eco-place THREADS=8" \
+	  "revision=$(MAKE) --no-print-directory revision-ties CHECKS_NETLIST=$(RESULTS_DIR)/8_3_eco_place.v" \
 	  "equivalence=$(MAKE) --no-print-directory equivalence-eco-place THREADS=8" \
 	  "early=$(MAKE) --no-print-directory eco-early" \
 	  "floorplan=$(MAKE) --no-print-directory check-floorplan-eco"

@@ -105,6 +105,12 @@ whole. Until the first accepted frame start on each stream, its pixels,
 vectors and marks are ignored without an error, because the source goes on
 sending the tail of the frame that the reset or test abandoned.
 
+A frame has two starts. Its vector frame start is the ``in_vec_sof``
+that the vector store accepts as the first vector of the frame's row 0,
+and its luma frame start the ``in_luma_sof`` that the input stage accepts.
+An ``in_vec_sof`` that comes after the luma side has begun its frame is a
+late row (see Block vector stream), so it is dropped and starts nothing.
+
 Once the luma side has accepted a frame start, it checks its marks. A line
 that ends with other than 1,024 pixels, a frame that ends with other than
 H lines, and a pixel outside a line all set the sticky bit
@@ -197,9 +203,32 @@ undecided block.
 Settings
 ~~~~~~~~
 
-The settings are the frame height H and the penalty. They are taken at the
-luma frame start (see Clocking and resets) and hold for the whole frame,
-even while the next frame has begun.
+The settings are the frame height H, the penalty and the pass-through
+mode. Each holds for a whole frame, even while the next frame has begun.
+H and the penalty are taken at the luma frame start. The pass-through
+mode is taken at the vector frame start, because a frame's first two
+vector rows, which carry its flags, arrive in the blanking before its
+first pixel. See Clocking and resets for when the core takes a written
+setting.
+
+The mode acts where the flags enter. While a frame's mode is set, the
+vector store stores every flag of that frame as 0, from the vector that
+carries ``in_vec_sof`` to the frame's last vector. A frame whose
+``in_vec_sof`` is dropped as late keeps, for the rows that it still
+accepts, the mode of the last vector frame start that was accepted. The selector, the
+line buffers' write rule and the input stage's loads see only the stored
+flags, so each row keeps the mode of its own frame while the pipeline
+drains it into the next frame's time. No block of a pass-through frame is
+decided, so every pixel takes its block vector, in the same order and
+with the same output timing as in any other frame, and no line of the
+frame is written. The fetch, the lanes and the passes run only for the
+decided blocks of the frame before, under their own rules (see When the
+clocks stop), and once those have left, the window and smoothing roots
+stay closed and the line root opens only as in a line that no flagged row
+reads, exactly as in a frame with nothing flagged. Vector rows are still
+checked, and a short, long or late row still sets ``vector_error``. The
+mode lets the converter's firmware turn per-pixel assignment off for a
+run of frames without a reset.
 
 Throughput and latency
 ----------------------
@@ -240,11 +269,14 @@ number that follows the previous frame's last row, and its line 0 the
 running line count 8 times that. At a line period of 1,200, 29 of the 32
 line slots of a frame are in use at once.
 
-The selector works one block row ahead of the fetch. It starts row R only
-when the fetch has started row R-1 (or R is the frame's first row) and the
-vector rows R and R+1 are complete or past their deadline. The candidate
-memory holds exactly two block rows: the row in the fetch and the passes,
-and the next one.
+The selector works one block row ahead of the fetch. It starts a frame's
+first row in the cycle after the luma frame start, and every later row R
+once the fetch has started row R-1. In both cases it waits until the
+vector rows R and R+1 are complete or past their deadline, and until the
+fetch has left the row two before R in the running count, whose half of
+the candidate memory row R takes. The candidate memory therefore holds
+exactly two block rows, the row in the fetch and the next one, also where
+the next frame's first row meets the last rows of the frame before.
 
 Memories
 --------
@@ -285,7 +317,8 @@ between, because the macros' clock-to-output time at the slow corner is
 5.2 to 7.7 ns of the 10 ns period. The bit masks of every macro are tied
 high and A_DLY is tied high, as the kit's datasheet requires.
 
-A line is written only when a flagged block of rows R-1 to R+1 may read
+A line is written only when a flagged block of rows R-1 to R+1 of its own
+frame (rows outside the frame do not count) may read
 it (R being the row that the line belongs to), so a frame with nothing
 flagged writes no luma. Only decided blocks read the line buffers, the
 cost memory and the passes' register files.
@@ -343,6 +376,7 @@ module                    job
 ``pva_clock_gate``        sg13g2_slgcp_1 behind a wrapper
 ``pva_sync``              two-stage synchronizer
 ``pva_reset_sync``        two-stage reset synchronizer with a test bypass
+``pva_tie``               one constant bit from a tie-high and a tie-low cell
 ========================  ====================================================
 
 Only the wrappers instantiate kit cells or macros. The shared types and
@@ -530,8 +564,18 @@ it differs slightly between the three runs. A frame of 1,080 lines cannot
 stand in the bench at all, since its case file would need over two million
 words.
 
+The pass-through mode must bring a frame of full-load traffic down to the
+idle power. The testbench's ``pass_through`` run therefore starts with
+the workload run's two frames, every block flagged, with the pass-through
+mode written before the first frame start, and measures the same two
+windows. Its weighted power must meet the idle targets, standard cells at
+most 16 % and SRAMs at most 10 % of the workload run's. No flagged frame
+comes before those two frames, so the bound clock-gate checks must see
+the window and smoothing roots closed throughout both. The rest of that
+run sets and clears the mode in mid-traffic and is not measured.
+
 The testbench marks the windows on ``power_part`` (1 for active, 2 for
-blanking) in the three power runs only. The power check's SAIF driver
+blanking) in the four power runs only. The power check's SAIF driver
 writes a record of each window, and the check (``scripts/power_ratios``)
 merges each part's windows, computes each part's power at the typical
 corner from the layout's extracted parasitics, and reports both parts and
@@ -619,7 +663,7 @@ root gate             clock   units and registers below it
                               pixel counters, and the output stream (4 gates)
 ``u_map_root``        clk     the selector, the vector store except its map
                               phase and bottom line, and the wrappers of the
-                              label map and the candidate memory (16 gates)
+                              label map and the candidate memory (17 gates)
 ``u_fabric_root``     hclk    the fabric's decode, settings and handshake
                               registers (3 gates)
 ====================  ======  ================================================
@@ -666,7 +710,9 @@ root gate             may be open
 ``u_fabric_root``     in an address phase that selects the block and the
                       ``hclk`` cycle after it, while a settings write waits
                       for its transfer, while the fabric asks for a reload
-                      (synchronized loaded flag low and no request), and in
+                      (synchronized loaded flag low and no request), in the
+                      cycle in which the transfer that a fabric reset asks
+                      for starts, and in
                       the first cycle after the synchronized settings
                       acknowledge, loaded flag, memory-test acknowledge or an
                       error request changes
@@ -708,7 +754,9 @@ Gates on the trunk
 These run on every edge of their clock: the input stage's gates, whose
 enables come from the luma stream at the pixel rate, the label map port
 phase, the settings gate of the core, the memory-test controller's gate,
-the reset synchronizer and every synchronizer of a crossing. A
+the reset synchronizer, the fabric's reset hold (four flops that shift
+out a fabric reset and then stay at 0) and every synchronizer of a
+crossing. A
 synchronizer samples a level from the other domain and has no enable to
 gate with.
 
@@ -779,7 +827,38 @@ to the defaults and sets a reload flag, which asks the fabric for a
 transfer of its current settings. So after a core reset the core uses the
 fabric's settings (a frame that starts within about 20 cycles of the
 release uses the defaults), and after a fabric reset both sides use the
-defaults. The input stage copies the held set at each luma frame start.
+defaults. The input stage copies H and the penalty from the held set at
+each luma frame start, and the vector store copies the pass-through mode
+at each vector frame start. A frame therefore runs in the pass-through
+mode that the core held when its vector frame start was accepted, and on
+the H and penalty that it held at its luma frame start. A mode that the
+core takes between the two starts applies from the next frame, while H
+and the penalty of the same transfer apply to this frame already. The
+first frame after a core reset whose ``in_vec_sof`` comes before the
+reload has been taken therefore runs without pass-through but on the
+fabric's H and penalty, because its luma frame start comes at least 256
+cycles later, after its first two vector rows.
+
+The core takes a settings write within about 10 ``clk`` cycles of the
+end of the write's data phase when no transfer is in flight, and within
+about 30 when the write waits for one. SETTINGS_BUSY reads 0 only after
+the core has taken it. So a frame whose vector frame start is accepted
+before the data phase of a MODE write ends runs on the old mode, one
+whose vector frame start comes after SETTINGS_BUSY has read 0 runs on the
+new mode, and for one in between either outcome is allowed.
+
+A fabric reset can cut a handshake at any point, including a pulse too
+short for the core's synchronizer to see. A request that the reset cuts
+can still reach the core and draw a copy and an acknowledge up to three
+``clk`` cycles after the reset begins. The transfer register therefore
+has no reset and holds its set while the core may copy it, and the
+fabric's acknowledge synchronizer resets to 1. After the release the
+fabric holds every transfer for four ``hclk`` edges, by which time the
+acknowledge synchronizer carries a sample taken after any such
+acknowledge, and then raises its request only once it reads the core's
+acknowledge low. The core therefore always sees the request fall and
+rise again, and copies a complete set. This relies on ``clk`` being at
+least as fast as ``hclk``.
 
 Status crosses back through two-stage synchronizers, as levels that are
 stable while sampled. Error events, and the memory-test start written over

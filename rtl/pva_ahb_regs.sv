@@ -22,6 +22,7 @@ module pva_ahb_regs
   input  logic        rst_n,
   input  logic        scan_en,
   output settings_t   held_settings,
+  output logic        held_pass_through,
   input  logic        luma_error,
   input  logic        vector_error,
   input  logic        bist_busy,
@@ -32,7 +33,7 @@ module pva_ahb_regs
   output logic        fabric_request
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h5056_4101;
+  localparam logic [31:0] ID_VALUE = 32'h5056_4102;
   localparam logic [31:0] LOW_FIELDS = 32'h0000_07ff;
 
   localparam logic [9:0] ID_WORD = 10'd0;
@@ -42,12 +43,13 @@ module pva_ahb_regs
   localparam logic [9:0] STATUS_WORD = 10'd4;
   localparam logic [9:0] BIST_FAIL_WORD = 10'd5;
   localparam logic [9:0] ERROR_WORD = 10'd6;
+  localparam logic [9:0] MODE_WORD = 10'd7;
 
   // Settings are kept as their difference from the defaults, so every register resets to zero
   localparam logic [7:0] DEFAULT_ROWS = DEFAULT_HEIGHT[10:3];
   localparam logic [7:0] MIN_ROWS = 8'(MIN_HEIGHT / 8);
   localparam logic [7:0] MAX_ROWS = 8'(MAX_HEIGHT / 8);
-  localparam int SETTINGS_BITS = 13;
+  localparam int SETTINGS_BITS = 14;
 
   // Fabric domain
   logic                     transfer_now;
@@ -56,11 +58,14 @@ module pva_ahb_regs
   logic                     write_penalty;
   logic                     write_control;
   logic                     write_error;
+  logic                     write_mode;
   logic [7:0]               rows_written;
   logic [7:0]               height_code;
   logic [7:0]               height_code_next;
   logic [4:0]               penalty_code;
   logic [4:0]               penalty_code_next;
+  logic                     mode_code;
+  logic                     mode_code_next;
   logic [1:0]               error_flags;
   logic [1:0]               error_flags_next;
   logic [1:0]               error_set;
@@ -71,6 +76,8 @@ module pva_ahb_regs
   logic                     write_waiting_next;
   logic                     transfer_has_write;
   logic                     transfer_has_write_next;
+  logic                     reset_reload;
+  logic [3:0]               reset_hold;
   logic                     start_transfer;
   logic                     settings_busy_next;
   logic                     acknowledge_sync;
@@ -86,6 +93,7 @@ module pva_ahb_regs
   logic [10:0]              read_value;
   logic [10:0]              read_low;
   logic                     read_id;
+  logic [7:0]               revision;
 
   // Core domain
   logic                     request_sync;
@@ -113,11 +121,13 @@ module pva_ahb_regs
       write_penalty <= 1'b0;
       write_control <= 1'b0;
       write_error <= 1'b0;
+      write_mode <= 1'b0;
     end else begin
       write_height <= transfer_now & ahb_hwrite & (address_word == FRAME_HEIGHT_WORD);
       write_penalty <= transfer_now & ahb_hwrite & (address_word == PENALTY_WORD);
       write_control <= transfer_now & ahb_hwrite & (address_word == CONTROL_WORD);
       write_error <= transfer_now & ahb_hwrite & (address_word == ERROR_WORD);
+      write_mode <= transfer_now & ahb_hwrite & (address_word == MODE_WORD);
     end
   end
 
@@ -135,11 +145,12 @@ module pva_ahb_regs
   // Compute the registers after this edge, which reads also return
   assign height_code_next = write_height ? rows_written ^ DEFAULT_ROWS : height_code;
   assign penalty_code_next = write_penalty ? ahb_hwdata[4:0] ^ DEFAULT_PENALTY : penalty_code;
+  assign mode_code_next = write_mode ? ahb_hwdata[0] : mode_code;
   assign error_set = error_request_sync & ~error_acknowledge;
   assign error_flags_next = error_flags & ~(write_error ? ahb_hwdata[1:0] : 2'b00) | error_set;
 
   // Send a settings transfer after a write, a fabric reset or a core reset
-  assign start_transfer = ~request & ~acknowledge_sync & (write_waiting | ~loaded_sync);
+  assign start_transfer = ~request & ~acknowledge_sync & ~reset_hold[3] & (write_waiting | ~loaded_sync | reset_reload);
 
   always_comb begin
     request_next = request;
@@ -152,7 +163,7 @@ module pva_ahb_regs
     end
   end
 
-  assign write_waiting_next = write_height | write_penalty | write_waiting & ~start_transfer;
+  assign write_waiting_next = write_height | write_penalty | write_mode | write_waiting & ~start_transfer;
   assign settings_busy_next = write_waiting_next | request_next & transfer_has_write_next;
 
   always_ff @(posedge fabric_root_clk or negedge hresetn) begin
@@ -169,7 +180,29 @@ module pva_ahb_regs
     end
   end
 
-  // Clock the transfer register only when a transfer starts
+  // Remember the transfer that a fabric reset asks for until it starts. The loaded synchronizer alone would lose it,
+  // since it reads the core's 1 again by the time the acknowledge synchronizer, which resets to 1, reads the core's 0.
+  always_ff @(posedge fabric_root_clk or negedge hresetn) begin
+    if (!hresetn) begin
+      reset_reload <= 1'b1;
+    end else if (start_transfer) begin
+      reset_reload <= 1'b0;
+    end
+  end
+
+  // Hold every transfer for four hclk edges after a fabric reset. A request that the reset cut may still reach the
+  // core's synchronizer and draw an acknowledge pulse up to three clk cycles after the reset began; only the third
+  // acknowledge sample after a release at any point of the hclk cycle is sure to come after that pulse.
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      reset_hold <= '1;
+    end else begin
+      reset_hold <= {reset_hold[2:0], 1'b0};
+    end
+  end
+
+  // Clock the transfer register only when a transfer starts. It has no reset, so that a fabric reset in mid-handshake
+  // leaves the core a whole set to copy.
   logic transfer_clk;
 
   pva_clock_gate u_transfer_gate (
@@ -179,12 +212,8 @@ module pva_ahb_regs
     .gated_clk(transfer_clk)
   );
 
-  always_ff @(posedge transfer_clk or negedge hresetn) begin
-    if (!hresetn) begin
-      transfer_code <= '0;
-    end else begin
-      transfer_code <= {height_code, penalty_code};
-    end
+  always_ff @(posedge transfer_clk) begin
+    transfer_code <= {mode_code, height_code, penalty_code};
   end
 
   // Clock the settings only on their writes
@@ -192,7 +221,7 @@ module pva_ahb_regs
 
   pva_clock_gate u_code_gate (
     .clk(fabric_root_clk),
-    .enable(write_height || write_penalty),
+    .enable(write_height || write_penalty || write_mode),
     .scan_en(scan_en),
     .gated_clk(code_clk)
   );
@@ -201,9 +230,11 @@ module pva_ahb_regs
     if (!hresetn) begin
       height_code <= '0;
       penalty_code <= '0;
+      mode_code <= 1'b0;
     end else begin
       height_code <= height_code_next;
       penalty_code <= penalty_code_next;
+      mode_code <= mode_code_next;
     end
   end
 
@@ -229,19 +260,19 @@ module pva_ahb_regs
 
   // Ask for the fabric clock in an address phase that selects the block, in the cycle after it, and while a settings
   // transfer, an error event or a memory test start is pending. The synchronizers stay on hclk.
-  assign fabric_request = transfer_now || write_height || write_penalty || write_control || write_error || start_transfer
-                       || request && acknowledge_sync || write_waiting || start_request && start_acknowledge_sync
-                       || |(error_request_sync ^ error_acknowledge);
+  assign fabric_request = transfer_now || write_height || write_penalty || write_mode || write_control || write_error
+                       || start_transfer || request && acknowledge_sync || write_waiting
+                       || start_request && start_acknowledge_sync || |(error_request_sync ^ error_acknowledge);
 
-  // Synchronize the core's answers and status
-  pva_sync #(.WIDTH(1)) u_acknowledge_sync (
+  // Synchronize the core's answers and status. The acknowledge reads 1 from a fabric reset until the core's own 0
+  // arrives, so that no transfer starts while the core may still copy the last one.
+  pva_sync #(.WIDTH(1), .RESET_VALUE(1'b1)) u_acknowledge_sync (
     .clk(hclk),
     .rst_n(hresetn),
     .d(acknowledge),
     .q(acknowledge_sync)
   );
 
-  // The reset of this synchronizer also starts the transfer of the defaults after a fabric reset
   pva_sync #(.WIDTH(1)) u_loaded_sync (
     .clk(hclk),
     .rst_n(hresetn),
@@ -270,16 +301,24 @@ module pva_ahb_regs
     .q({fail_map_sync, fail_sync, done_sync, busy_sync})
   );
 
+  // Take each revision bit from a tie cell pair of its own
+  for (genvar i = 0; i < 8; i++) begin : revision_bit
+    pva_tie #(.VALUE(ID_VALUE[i])) u_tie (
+      .value(revision[i])
+    );
+  end
+
   // Select the low read data in the address phase
   always_comb begin
     read_value = '0;
     case (address_word)
-      ID_WORD: read_value = ID_VALUE[10:0];
+      ID_WORD: read_value = {ID_VALUE[10:8], revision};
       FRAME_HEIGHT_WORD: read_value[10:3] = height_code_next ^ DEFAULT_ROWS;
       PENALTY_WORD: read_value[4:0] = penalty_code_next ^ DEFAULT_PENALTY;
       STATUS_WORD: read_value[3:0] = {fail_sync, done_sync, busy_sync, settings_busy_next};
       BIST_FAIL_WORD: read_value[10:0] = fail_map_sync;
       ERROR_WORD: read_value[1:0] = error_flags_next;
+      MODE_WORD: read_value[0] = mode_code_next;
       default: read_value = '0;
     endcase
   end
@@ -346,6 +385,7 @@ module pva_ahb_regs
 
   assign held_settings.height = {held_code[12:5] ^ DEFAULT_ROWS, 3'b000};
   assign held_settings.penalty = held_code[4:0] ^ DEFAULT_PENALTY;
+  assign held_pass_through = held_code[13];
 
   // Raise an error request per event, and remember events that arrive while one is out
   assign error_event = {vector_error, luma_error};
@@ -398,5 +438,14 @@ module pva_ahb_regs
   transfer_held: assert property (@(posedge hclk) !(request && acknowledge_sync && loaded) || held_code == transfer_code);
 
   copy_held: assert property (@(posedge clk) !(request && acknowledge) || held_code == transfer_code);
+
+  // Check that a transfer starts only once the core has neither a request nor an acknowledge left, so that it copies
+  // no set while the transfer register loads and sees the new request rise
+  start_clear: assert property (@(posedge hclk) !start_transfer || !(request_sync || acknowledge));
+
+  copy_steady: assert property (@(posedge clk) !(request_sync && !acknowledge) || $stable(transfer_code));
+
+  // Check that the reload after a fabric reset waits for no request of its own
+  reload_waiting: assert property (@(posedge hclk) !reset_reload || !request);
 
 endmodule
