@@ -191,6 +191,7 @@ proc find_macro {master pattern} {
 
 # Fail on constraints that leave a port, clock or endpoint untimed. Once port delays count from a register's
 # clock pin, an input port that drives nothing is listed as an unconstrained endpoint; such ports are noted alone.
+# So are the clock pins of spare flops, which a tie cell holds at a constant and the check lists as unclocked.
 proc check_constraints {stage} {
   global reports_dir
   set report $reports_dir/$stage.check_setup.txt
@@ -199,21 +200,27 @@ proc check_constraints {stage} {
   set lines [split [string trim [read $file]] \n]
   close $file
   set unread {}
+  set tied {}
   set faults {}
   set listing ""
   foreach line $lines {
     if {[regexp {There are \d+ unconstrained endpoints} $line]} { set listing endpoints; continue }
+    if {[regexp {There are \d+ unclocked register/latch pins} $line]} { set listing clock_pins; continue }
     if {[regexp {^\[(INFO|WARNING)} $line]} continue
     if {[regexp {^Warning} $line]} { set listing "" }
     set name [string trim $line]
     if {$listing eq "endpoints" && [llength [get_ports -quiet $name]] == 1 &&
         [get_property [get_ports $name] direction] eq "input" && [llength [get_pins -quiet -of_objects [get_nets $name]]] == 0} {
       lappend unread $name
+    } elseif {$listing eq "clock_pins" && [llength [get_pins -quiet $name]] == 1 &&
+        [sta::pin_sim_logic_value [get_pins $name]] in {0 1}} {
+      lappend tied $name
     } elseif {$name ne ""} {
       lappend faults $line
     }
   }
   if {[llength $unread]} { puts "constraints: [llength $unread] input ports drive nothing: $unread" }
+  if {[llength $tied]} { puts "constraints: [llength $tied] register clock pins tied to a constant, such as [lrange $tied 0 2]" }
   if {[llength $faults]} { error "constraints leave paths untimed, see $report" }
 }
 
