@@ -83,6 +83,7 @@ if {$by_unit} {
   set row [expr {22 * $pixel_size}]
   set column [expr {([lindex $area 2] - [lindex $area 0]) / 6}]
   set entries [dict merge $units {"other cells" {- #808080}}]
+  if {[info exists ::env(PICTURE_SPARES)] && $::env(PICTURE_SPARES)} { dict set entries "spare clusters" {- #ffffff} }
   set entry 0
   dict for {unit style} $entries {
     set x [expr {[lindex $area 0] + ($entry % 6 + 0.1) * $column}]
@@ -92,6 +93,22 @@ if {$by_unit} {
     incr entry
   }
   lset area 1 [expr {[lindex $area 1] - 3 * $row}]
+}
+
+# Ring each cluster of spare cells and name it
+if {[info exists ::env(PICTURE_SPARES)] && $::env(PICTURE_SPARES)} {
+  set spare_cells {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^spare_(c[0-9]+)_} [$inst getName] -> cluster]} continue
+    set box [$inst getBBox]
+    dict lappend spare_cells $cluster [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  }
+  dict for {cluster places} $spare_cells {
+    set x [expr {[tcl::mathop::+ {*}[lmap {x y} $places { set x }]] / ([llength $places] / 2)}]
+    set y [expr {[tcl::mathop::+ {*}[lmap {x y} $places { set y }]] / ([llength $places] / 2)}]
+    add_label -position [list $x $y] -color white -size 18 "\u25cb"
+    add_label -position [list [expr {$x + 25}] $y] -anchor "left center" -color white -size 10 $cluster
+  }
 }
 
 save_image -area $area -width $width $::env(PICTURE_PNG)
