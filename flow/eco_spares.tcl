@@ -245,7 +245,10 @@ dict for {name place} $before {
 if {[llength $moved]} { error "spares: [llength $moved] cells moved, such as [lrange $moved 0 4]" }
 puts "spares: none of [dict size $before] cells moved"
 
-# Keep the spares and their ties from the repairs
+# Lock the spares where they stand, and keep them and their ties from the repairs
+foreach cells [dict values $clusters] {
+  foreach name $cells { [$block findInst $name] setPlacementStatus LOCKED }
+}
 set_dont_touch [get_cells spare_*]
 set_dont_touch [get_nets spare_*]
 
