@@ -2,6 +2,8 @@
 
 source [file dirname [info script]]/settings.tcl
 set ::clock_tree_built 1
+
+# Open the patched database, or the stage that ECO_SOURCE names for a trial
 set source_stage [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "8_1_patch"}]
 open_stage $source_stage {func shift} {slow fast}
 
@@ -178,7 +180,8 @@ dict for {key count} $unit_cells {
 set regions [lrepeat $cluster_count {}]
 foreach {key count} [lsort -stride 2 -index 1 -integer $region_cells] { lset regions [lindex $key 0] [lindex $key 1] }
 
-# Take out the fill, which the fill stage puts back; the decap cells stay
+# Take out the fill, which the fill stage puts back. The decap cells stay, and are the fill that the legalizer
+# then warns of.
 set fill_count 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $fill_cells} continue
@@ -257,7 +260,9 @@ check_supply_pins
 
 # Report each cluster's centre, unit region, spread and cells
 set report [open $reports_dir/eco_spares.txt w]
-puts $report "spare clusters of $source_stage: $cluster_count, each of [join [lsort [concat $cluster_masters [lrepeat $tie_count $tie_master]]] {, }]"
+set cluster_cells {}
+foreach master [concat $cluster_masters [lrepeat $tie_count $tie_master]] { dict incr cluster_cells $master }
+puts $report "spare clusters of $source_stage: $cluster_count, each of [join [lmap {master count} $cluster_cells { list $count $master }] {, }]"
 puts $report "[expr {$cluster_count * $cluster_size}] spare cells for $cell_count cells ([format %.2f [expr {100.0 * $cluster_count * $cluster_size / $cell_count}]] %)"
 puts $report [format "%-8s %9s %9s %-16s %10s %10s %6s" cluster x_um y_um unit width_um height_um cells]
 set index 0
