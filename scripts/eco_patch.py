@@ -18,6 +18,7 @@ SCAN_TWINS = {
     "sg13g2_dfrbp_2": "sg13g2_sdfrbp_2",
 }
 SYNCHRONIZER_FIRST_STAGE = re.compile(r".*_sync\.first_stage.*")
+TIE_FANOUT = 8
 GENERATED_NAME = re.compile(r"_\d+_$")
 SYMMETRIC_GATE = re.compile(r"sg13g2_(n?and|n?or|xn?or)\d_\d+$")
 
@@ -156,7 +157,7 @@ def tokens_of(text):
 class Netlist:
     """A flat gate-level netlist: instances, their pin connections by bit, and the ports"""
 
-    def __init__(self, path, lef):
+    def __init__(self, path, lef, rename=None):
         self.path = path
         self.instances = {}
         self.ports = {}
@@ -247,6 +248,8 @@ class Netlist:
                 elif bits:
                     fail(f"{path}: {name}/{pin} is one bit but gets {len(bits)}")
             take()
+            if rename:
+                name = rename(name, master)
             self.instances[name] = {"master": master, "pins": connections}
         for name, instance in self.instances.items():
             directions = lef[instance["master"]]
@@ -616,6 +619,9 @@ class Patch:
         self.reused = set()
         self.added_gates = []
         self.added_registers = []
+        self.added_gates_clock = []
+        self.proved = []
+        self.tie_loads = {}
         self.added_named = []
         self.groups = defaultdict(list)
         self.new_outputs = {}
@@ -629,6 +635,66 @@ class Patch:
             known = self.base_by_signature.get(signature)
             if known is None or (known[0] != "port" and reference[0] == "port"):
                 self.base_by_signature[signature] = reference
+
+    def forward(self, start, limit=3000):
+        """Nets that gates of the base drive from a net forward, or None past the limit"""
+        seen = set()
+        stack = [start]
+        while stack:
+            net = stack.pop()
+            for name, _ in self.base.loads.get(net, []):
+                if name == "port" or kind_of(self.base.instances[name]["master"]) not in ("gate", "buffer"):
+                    continue
+                for pin, other in self.base.instances[name]["pins"].items():
+                    if self.lef[self.base.instances[name]["master"]].get(pin) == "OUTPUT" and other not in seen:
+                        seen.add(other)
+                        stack.append(other)
+                        if len(seen) > limit:
+                            return None
+        return seen
+
+    def leaf_nets(self, leaves):
+        nets = []
+        for leaf in leaves:
+            if leaf in self.base.instances:
+                instance = self.base.instances[leaf]
+                nets += [n for p, n in instance["pins"].items() if self.lef[instance["master"]].get(p) == "OUTPUT"]
+            elif leaf in self.base.ports:
+                nets.append(leaf)
+            else:
+                return None
+        return nets
+
+    def proved_base_net(self, net):
+        """A gate's output in the base that the prover finds equal to a net of the new netlist, over the same
+        leaves. Synthesis of the changed text builds many nets anew in another form, and each one found saves
+        its whole cone of new gates."""
+        leaves = self.new_signatures.leaves(net)
+        starts = self.leaf_nets(leaves) if leaves else None
+        if not starts:
+            return None
+        reach = None
+        for start in starts:
+            found = self.forward(start)
+            if found is not None:
+                reach = found if reach is None else reach & found
+        if not reach:
+            return None
+        candidates = []
+        for other in sorted(reach):
+            driver = self.base.driver.get(other)
+            if driver is None or driver[0] == "port" or kind_of(self.base.instances[driver[0]]["master"]) != "gate":
+                continue
+            if self.base_signatures.leaves(other) == leaves:
+                candidates.append(other)
+        if not candidates:
+            return None
+        differing, _ = same_functions([(other, net) for other in candidates[:20]], self.base, self.new,
+                                      self.base_signatures, self.new_signatures, self.lef, self.functions)
+        for other in candidates[:20]:
+            if (other, net) not in differing:
+                return self.base.driver[other]
+        return None
 
     def fresh(self, unit, kind):
         self.counter[(unit, kind)] += 1
@@ -644,7 +710,13 @@ class Patch:
     def net_for(self, net, lines, unit, counts):
         """The net of the base, or one that the patch builds, that carries a net of the new netlist"""
         signature = self.new_signatures.of(net)
-        if signature in self.built:
+        if signature in self.tie_loads:
+            if self.tie_loads[signature] < TIE_FANOUT:
+                self.tie_loads[signature] += 1
+                counts["shared"] += 1
+                return self.built[signature]
+            del self.built[signature]
+        elif signature in self.built:
             counts["shared"] += 1
             return self.built[signature]
         leaf = self.new_signatures.leaf(net)
@@ -670,6 +742,14 @@ class Patch:
             if (name, pin) not in self.new_outputs:
                 fail(f"{name}/{pin} is read but is in neither netlist's shared cells nor the new cells")
             return self.new_outputs[(name, pin)]
+        if kind == "gate":
+            found = self.proved_base_net(net)
+            if found is not None:
+                self.reused.add(found[0])
+                self.proved.append(found[0])
+                counts["reused"] += 1
+                self.built[signature] = self.reference(found)
+                return self.built[signature]
         if kind == "tie":
             tie = self.fresh(unit, "tie")
             output = self.fresh(unit, "net")
@@ -679,6 +759,7 @@ class Patch:
             lines.append(f"connect_pin {tcl_name(output)} {tcl_name(tie + '/' + out_pin)}")
             self.added_gates.append((tie, instance["master"]))
             counts["added"] += 1
+            self.tie_loads[signature] = 1
             self.built[signature] = tcl_name(output)
             return self.built[signature]
         gate = self.fresh(unit, "gate")
@@ -738,7 +819,23 @@ def main():
     say(f"reading {args.base}")
     base = Netlist(args.base, lef)
     say(f"reading {args.new}")
-    new = Netlist(args.new, lef)
+    # Synthesis names a register after its reset as well, so a register whose reset value or reset changed is
+    # renamed; it keeps the base's name, and its cell, where the rest of the name and the cell are the same
+    registers = {re.sub(r"\$.*", "", name): (name, instance["master"]) for name, instance in base.instances.items()
+                 if kind_of(instance["master"]) == "register"}
+    renamed = []
+
+    def base_name(name, master):
+        if kind_of(master) != "register" or name in base.instances:
+            return name
+        known = registers.get(re.sub(r"\$.*", "", name))
+        if known is None or known[1] != master:
+            return name
+        renamed.append(name)
+        return known[0]
+    new = Netlist(args.new, lef, base_name)
+    if renamed:
+        say(f"{len(renamed)} registers renamed by their reset keep the base's names, such as {renamed[0]}")
     if set(base.ports) != set(new.ports):
         fail("the ports differ: " + ", ".join(sorted(set(base.ports) ^ set(new.ports))))
     say(f"reading {args.base_layout}")
@@ -795,14 +892,15 @@ def main():
                                                     or is_named(name))]
     for name in new_cells + gone_cells:
         kind = kind_of((new.instances.get(name) or base.instances[name])["master"])
-        if kind in ("clock_gate", "macro"):
-            fail(f"{kind} {name} is new or gone, which these edits do not cover")
+        if kind == "macro" or (kind == "clock_gate" and name in gone_cells):
+            fail(f"{kind} {name} is {'new' if name in new_cells else 'gone'}, which these edits do not cover")
     say(f"{len(base_endpoints)} endpoints in the base, {len(new_endpoints)} in the new netlist, "
         f"{sum(1 for s in status.values() if s == 'changed')} changed, "
         f"{sum(1 for s in status.values() if s == 'new')} new, {sum(1 for s in status.values() if s == 'gone')} gone")
 
     patch = Patch(layout, new, layout_signatures, new_signatures, lef, chains, chain_places)
     patch.synth_signatures = base_signatures
+    patch.functions = functions
     patch.base_endpoints = base_endpoints
     patch.new_endpoints = new_endpoints
 
@@ -815,7 +913,26 @@ def main():
                                                           else f"{name}.{pin.lower()}")
 
     summary = []
-    blocks = []
+
+    def closeness(other, name):
+        shared = 0
+        for a, b in zip(other, name):
+            if a != b:
+                break
+            shared += 1
+        return (-shared, other)
+
+    # Clock leaves, scan enable and reset nets of the base drive up to the cells' fanout limit of 8: join nets
+    # with room left, of registers as close in name as can be
+    def room(other, pin):
+        net = layout.instances[other]["pins"].get(pin) if other in layout.instances else None
+        return net is not None and len(layout.loads.get(net, [])) + patch.extra_loads[net] < 8
+
+    def take(other, pin):
+        patch.extra_loads[layout.instances[other]["pins"][pin]] += 1
+        return other
+
+    new_gates = {name for name in new_cells if kind_of(new.instances[name]["master"]) == "clock_gate"}
 
     # New registers and named cells: instance, output net, clock, reset and scan enable from a register of the same
     # clock gate, and a place in that register's scan chain
@@ -838,45 +955,73 @@ def main():
             patch.groups[unit].append("\n".join(lines))
             summary.append((name, "new", "cell", "tie cell" + ("" if readers else ", unconnected")))
             continue
+        if kind == "clock_gate":
+            # A new clock gate takes its clock from the net of a gate of the base on the same clock, and its scan
+            # enable from such a gate too; its enable is built with the other cones
+            clock_signature = new_signatures.of(instance["pins"]["CLK"])
+            gates = sorted((other for other, base_instance in base.instances.items()
+                            if kind_of(base_instance["master"]) == "clock_gate" and other in layout.instances
+                            and base_signatures.of(base_instance["pins"]["CLK"]) == clock_signature),
+                           key=lambda other: closeness(other, name))
+            clocked = [other for other in gates if room(other, "CLK")]
+            enabled = [other for other in gates if room(other, "SCE")]
+            if not clocked or not enabled:
+                fail(f"new clock gate {name}: no gate of the base on its clock has room on its clock or scan enable")
+            sibling = take(clocked[0], "CLK")
+            take(enabled[0], "SCE")
+            output = patch.new_outputs[(name, "GCLK")]
+            lines.append(f"# new clock gate {name}: {instance['master']}, clocked as {sibling}")
+            lines.append(f"make_instance {tcl_name(name)} {instance['master']}")
+            lines.append(f"make_net {output}")
+            lines.append(f"connect_pin {output} {tcl_name(name + '/GCLK')}")
+            lines.append(f"connect_pin {pin_net(sibling, 'CLK')} {tcl_name(name + '/CLK')}")
+            lines.append(f"connect_pin {pin_net(enabled[0], 'SCE')} {tcl_name(name + '/SCE')}")
+            patch.added_gates_clock.append((name, instance["master"], sibling))
+            patch.groups[unit].append("\n".join(lines))
+            continue
         master = SCAN_TWINS.get(instance["master"])
         if master is None:
             fail(f"new register {name} is a {instance['master']}, which has no scan twin")
         if SYNCHRONIZER_FIRST_STAGE.match(name):
             fail(f"new register {name} is a synchronizer's first stage, whose chain place needs a hand-made edit")
-        clock_signature = new_signatures.of(instance["pins"]["CLK"])
+        # A register behind a new clock gate takes its chain place beside a register behind a gate of the base
+        # that shares the new gate's clock
+        clock_net = instance["pins"]["CLK"]
+        new_gate = new.driver.get(clock_net, ("", ""))[0]
+        if new_gate in new_gates:
+            clock_signature = new_signatures.of(new.instances[new_gate]["pins"]["CLK"])
+        else:
+            new_gate = None
+            clock_signature = new_signatures.of(clock_net)
+
+        def clocked_alike(base_instance):
+            net = base_instance["pins"].get("CLK")
+            if net is None:
+                return False
+            if new_gate is None:
+                return base_signatures.of(net) == clock_signature
+            driver = base.driver.get(net, ("port", ""))[0]
+            return (driver != "port" and kind_of(base.instances[driver]["master"]) == "clock_gate"
+                    and base_signatures.of(base.instances[driver]["pins"]["CLK"]) == clock_signature)
         siblings = [other for other, base_instance in base.instances.items()
-                    if kind_of(base_instance["master"]) == "register" and base_instance["pins"].get("CLK")
-                    and base_signatures.of(base_instance["pins"]["CLK"]) == clock_signature
+                    if kind_of(base_instance["master"]) == "register" and clocked_alike(base_instance)
                     and other in new.instances and other in chain_places
                     and not SYNCHRONIZER_FIRST_STAGE.match(other)]
         if not siblings:
             fail(f"new register {name}: no register of the base shares its clock")
 
-        def closeness(other):
-            shared = 0
-            for a, b in zip(other, name):
-                if a != b:
-                    break
-                shared += 1
-            return (-shared, other)
-        # Clock leaves, scan enable and reset nets of the base drive up to the cells' fanout limit of 8: join nets
-        # with room left, of registers as close in name as can be
-        def room(other, pin):
-            net = layout.instances[other]["pins"].get(pin) if other in layout.instances else None
-            return net is not None and len(layout.loads.get(net, [])) + patch.extra_loads[net] < 8
-
-        def take(other, pin):
-            patch.extra_loads[layout.instances[other]["pins"][pin]] += 1
-            return other
-        siblings.sort(key=closeness)
+        siblings.sort(key=lambda other: closeness(other, name))
         reset_signature = new_signatures.of(instance["pins"]["RESET_B"])
-        clocked = [other for other in siblings if room(other, "CLK")]
+        clocked = [other for other in siblings if new_gate or room(other, "CLK")]
         if not clocked:
             fail(f"new register {name}: every clock leaf of its clock gate is full")
         same_reset = [other for other in clocked
                       if base_signatures.of(base.instances[other]["pins"]["RESET_B"]) == reset_signature]
-        sibling = take((same_reset or clocked)[0], "CLK")
-        registers = sorted((other for other in chain_places if other in layout.instances), key=closeness)
+        sibling = (same_reset or clocked)[0]
+        if not new_gate:
+            take(sibling, "CLK")
+        registers = sorted((other for other in chain_places if other in layout.instances),
+                           key=lambda other: closeness(other, name))
         enabled = next((other for other in siblings + registers if room(other, "SCE")), None)
         if enabled is None:
             fail(f"new register {name}: every scan enable net is full")
@@ -893,14 +1038,18 @@ def main():
             follower = flops[position + 1]
         gate = new.driver.get(instance["pins"]["CLK"], ("", ""))[0]
         output = patch.new_outputs[(name, "Q")]
-        lines.append(f"# new register {name}: {master}, clocked as {sibling}"
-                     + (f" behind {gate}" if gate and gate != "port" else "")
+        lines.append(f"# new register {name}: {master}, "
+                     + (f"clocked by {new_gate}" if new_gate else f"clocked as {sibling}")
+                     + (f" behind {gate}" if gate and gate != "port" and not new_gate else "")
                      + f", scan chain {chain} ({chains[chain]['clock']}) "
                      + (f"between {sibling} and {follower}" if follower else f"after {sibling}, at its end"))
         lines.append(f"make_instance {tcl_name(name)} {master}")
         lines.append(f"make_net {output}")
         lines.append(f"connect_pin {output} {tcl_name(name + '/Q')}")
-        lines.append(f"connect_pin {pin_net(sibling, 'CLK')} {tcl_name(name + '/CLK')}")
+        if new_gate:
+            lines.append(f"connect_pin {patch.new_outputs[(new_gate, 'GCLK')]} {tcl_name(name + '/CLK')}")
+        else:
+            lines.append(f"connect_pin {pin_net(sibling, 'CLK')} {tcl_name(name + '/CLK')}")
         lines.append(f"connect_pin {pin_net(enabled, 'SCE')} {tcl_name(name + '/SCE')}")
         if reset_from is not None:
             lines.append(f"connect_pin {pin_net(reset_from, 'RESET_B')} {tcl_name(name + '/RESET_B')}")
@@ -925,6 +1074,9 @@ def main():
         name, pin = endpoint
         if status[endpoint] == "new" and pin in ("CLK", "RESET_B"):
             summary.append((name, "new", pin, "from a register of the same clock gate"))
+            continue
+        if status[endpoint] == "new" and name in new_gates and pin == "SCE":
+            summary.append((name, "new", pin, "from a clock gate of the base on the same clock"))
             continue
         unit = unit_of(name) if name != "port" else ""
         lines = []
@@ -1031,11 +1183,15 @@ def main():
     table.append(f"# endpoints: base {len(base_endpoints)}, new {len(new_endpoints)}, changed "
                  f"{sum(1 for s in status.values() if s == 'changed')}, new {sum(1 for s in status.values() if s == 'new')}, "
                  f"gone {sum(1 for s in status.values() if s == 'gone')}")
-    table.append(f"# cells: {len(patch.added_registers)} registers added, {len(patch.added_named)} named cells added, "
-                 f"{len(patch.added_gates)} gates added, {len(patch.reused)} gates of the base reused, "
+    table.append(f"# cells: {len(patch.added_registers)} registers added, {len(patch.added_gates_clock)} clock gates added, "
+                 f"{len(patch.added_named)} named cells added, "
+                 f"{len(patch.added_gates)} gates added, {len(patch.reused)} gates of the base reused "
+                 f"({len(patch.proved)} of them found by the prover), "
                  f"{len(dead)} gates deleted, {len(gone_cells)} registers or named cells deleted")
     for name, master, chain, sibling in patch.added_registers:
         table.append(f"register\t{name}\t{master}\tchain {chain}\tafter {sibling}")
+    for name, master, sibling in patch.added_gates_clock:
+        table.append(f"clock_gate\t{name}\t{master}\tclocked as {sibling}")
     for name, master in patch.added_named:
         table.append(f"cell\t{name}\t{master}")
     for row in summary:
@@ -1050,12 +1206,14 @@ def main():
         frozen.append(f"  \"{name}\",  # removed: it fed only the old cone of {dead[name]}")
     for name in sorted(gone_cells):
         frozen.append(f"  \"{name}\",  # removed: gone from the new netlist")
+    for name, master, sibling in patch.added_gates_clock:
+        frozen.append(f"  \"{name}\",  # added clock gate, clocked as {sibling}")
     for name, master, chain, sibling in patch.added_registers:
-        frozen.append(f"  \"{name}\",  # added register, clocked as {sibling}")
+        frozen.append(f"  \"{name}\",  # added register, chain {chain} after {sibling}")
     frozen.append("]")
     (out / "frozen.toml").write_text("\n".join(frozen) + "\n")
     say(f"{len(changed)} changed and {len(new_rows)} new endpoints patched, {len(patch.added_gates)} gates added, "
-        f"{len(patch.reused)} reused, {len(dead)} deleted, {len(patch.added_registers)} registers added")
+        f"{len(patch.reused)} reused ({len(patch.proved)} found by the prover), {len(dead)} deleted, {len(patch.added_registers)} registers added")
 
 
 if __name__ == "__main__":
