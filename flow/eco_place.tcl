@@ -13,9 +13,10 @@ close $file
 # Remove the fill, so that the new cells find room between the base's cells
 remove_fillers
 
-# Lock every placed cell of the base, and note where it stands
+# Lock every placed cell of the base, and note where it and every spare cell stands
 set locked {}
 set new_cells {}
+set spare_count 0
 foreach inst [$block getInsts] {
   if {[dict exists $base_cells [$inst getName]]} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -23,11 +24,28 @@ foreach inst [$block getInsts] {
       lappend locked $inst
     }
     dict set places [$inst getName] [$inst getLocation]
+  } elseif {[string match spare_* [$inst getName]]} {
+    dict set places [$inst getName] [$inst getLocation]
+    incr spare_count
   } else {
     lappend new_cells $inst
   }
 }
-puts "eco: [llength $locked] cells of the base locked, [llength $new_cells] new cells to place"
+puts "eco: [llength $locked] cells of the base and $spare_count spare cells locked, [llength $new_cells] new cells to place"
+
+# Start both tie cells of each revision bit on the register that reads the bit, and keep them from the repairs
+set revision_cells {}
+foreach inst $new_cells {
+  if {![regexp $revision_tie_cells [$inst getName] -> bit]} continue
+  set pattern [format $revision_reader $bit]
+  set readers [lmap other [$block getInsts] { if {![string match $pattern [$other getName]]} continue; set other }]
+  if {[llength $readers] != 1} { error "revision bit $bit has [llength $readers] read registers" }
+  $inst setLocation {*}[[lindex $readers 0] getLocation]
+  $inst setPlacementStatus PLACED
+  $inst setDoNotTouch 1
+  lappend revision_cells $inst
+}
+puts "eco: [llength $revision_cells] revision tie cells started on their read registers"
 
 # Start each new cell at the middle of the placed cells that it connects to, over nets of up to 20 pins. Cells
 # that reach only other new cells follow in later rounds; a cell with no connection, such as a spare tie cell,
@@ -50,7 +68,7 @@ proc centre_of {inst} {
   if {![llength $xs]} { return {} }
   list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
 }
-set waiting $new_cells
+set waiting [lmap inst $new_cells { if {$inst in $revision_cells} continue; set inst }]
 for {set round 0} {$round < 10 && [llength $waiting]} {incr round} {
   set left {}
   set seeds {}
@@ -82,6 +100,7 @@ foreach inst $waiting {
 # that a chain of new gates does not stretch between its ends
 for {set round 0} {$round < 30} {incr round} {
   foreach inst $new_cells {
+    if {$inst in $revision_cells} continue
     set centre [centre_of $inst]
     if {$centre ne ""} { $inst setLocation {*}$centre }
   }
@@ -93,9 +112,9 @@ detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
-# Fail if a base cell moved, and report how far the new cells went from their starts
-foreach inst $locked {
-  if {[$inst getLocation] ne [dict get $places [$inst getName]]} { error "base cell [$inst getName] moved" }
+# Fail if a base or spare cell moved, and report how far the new cells went from their starts
+dict for {name place} $places {
+  if {[[$block findInst $name] getLocation] ne $place} { error "cell $name of the base or the spares moved" }
 }
 set dbu [$block getDbUnitsPerMicron]
 set farthest 0
@@ -111,6 +130,17 @@ foreach inst $new_cells {
 }
 close $report
 puts [format "eco: %d new cells placed, the farthest %.1f um from its start" [llength $new_cells] $farthest]
+
+# Fail if a revision tie cell went far from its read register, which it must stand beside
+set revision_reach 20.0
+set farthest 0
+foreach inst $revision_cells {
+  lassign [$inst getLocation] x y
+  lassign [dict get $seed_places [$inst getName]] seed_x seed_y
+  set farthest [expr {max($farthest, (abs($x - $seed_x) + abs($y - $seed_y)) / double($dbu))}]
+}
+puts [format "eco: revision tie cells at most %.1f um from their read registers" $farthest]
+if {$farthest > $revision_reach} { error "a revision tie cell stands over $revision_reach um from its read register" }
 
 # Report timing on placement estimates
 estimate_parasitics -placement
