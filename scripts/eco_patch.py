@@ -935,8 +935,9 @@ def main():
     new_gates = {name for name in new_cells if kind_of(new.instances[name]["master"]) == "clock_gate"}
 
     # New registers and named cells: instance, output net, clock, reset and scan enable from a register of the same
-    # clock gate, and a place in that register's scan chain
-    for name in sorted(new_cells):
+    # clock gate, and a place in that register's scan chain. New clock gates come first, since the registers
+    # behind them connect to their output nets.
+    for name in sorted(new_cells, key=lambda name: (name not in new_gates, name)):
         instance = new.instances[name]
         kind = kind_of(instance["master"])
         unit = unit_of(name)
