@@ -6,6 +6,9 @@ SIGNOFF_CORES ?= 6
 SIGNOFF_FLAGS ?=
 CONFIG := signoff/clover_pva.toml
 
+# Release 1.1 is an ECO on the routed layout of release 1.0: its final stage is handed off and signed off
+RELEASE_STAGE := 9_final
+
 include flow/flow.mk
 include flow/eco.mk
 include tools/simulation.mk

@@ -44,6 +44,13 @@ ROUTED := $(RESULTS_DIR)/5_2_route.odb
 REPAIRED := $(RESULTS_DIR)/5_3_eco.odb
 FINAL := $(RESULTS_DIR)/6_final.odb
 FINAL_GDS := $(RESULTS_DIR)/6_final.gds
+
+# The stage whose layout is handed off, drawn and signed off: this flow's 6_final, unless the Makefile names the
+# final stage of an ECO
+RELEASE_STAGE ?= 6_final
+RELEASE := $(RESULTS_DIR)/$(RELEASE_STAGE).odb
+RELEASE_GDS := $(RESULTS_DIR)/$(RELEASE_STAGE).gds
+export FLOW_RELEASE_STAGE := $(RELEASE_STAGE)
 HANDOFF_DIR := $(FLOW_DIR)/handoff
 export FLOW_HANDOFF := $(HANDOFF_DIR)
 HANDOFF_CORNERS := slow typ fast
@@ -61,7 +68,7 @@ grt: $(GLOBAL_ROUTED)
 route: $(ROUTED)
 eco: $(REPAIRED)
 final: $(FINAL)
-layout: $(FINAL_GDS) $(HANDOFF)
+layout: $(RELEASE_GDS) $(HANDOFF)
 gds: $(FINAL_GDS)
 handoff: $(HANDOFF)
 
@@ -86,7 +93,7 @@ $(eval $(call stamp_rule,route,$(GLOBAL_ROUTED) flow/detail_route.tcl $(SHIFT_SD
 $(eval $(call stamp_rule,eco,$(ROUTED) flow/eco.tcl $(SHIFT_SDC) $(LAYOUT_SETTINGS)))
 $(eval $(call stamp_rule,final,$(REPAIRED) flow/final.tcl $(SHIFT_SDC) $(LAYOUT_SETTINGS)))
 $(eval $(call stamp_rule,gds,$(FINAL) $(RESULTS_DIR)/6_final.def flow/stream_gds.py))
-$(eval $(call stamp_rule,handoff,$(FINAL) $(RESULTS_DIR)/6_final.def flow/timing_model.tcl flow/handoff.tcl $(SHIFT_SDC) $(LAYOUT_SETTINGS)))
+$(eval $(call stamp_rule,handoff,$(RELEASE) $(RESULTS_DIR)/$(RELEASE_STAGE).def flow/timing_model.tcl flow/handoff.tcl $(SHIFT_SDC) $(LAYOUT_SETTINGS)))
 $(eval $(call stamp_rule,shift,$(PLACED) flow/check_shift.tcl $(SHIFT_SDC) $(LAYOUT_SETTINGS)))
 
 # $(call layout_stage,SCRIPT,STAGE): run one stage, and show the end of its log if it fails
@@ -162,15 +169,15 @@ $(FINAL_GDS): $(STAMP_DIR)/gds.md5
 
 # Views for the parent: the layout, its abstract and netlist, a timing view and parasitics for each corner, each
 # made in a session of its own, and the constraints of each mode
-$(HANDOFF_DIR)/clover_pva.gds: $(FINAL_GDS)
+$(HANDOFF_DIR)/clover_pva.gds: $(RELEASE_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
-$(HANDOFF_DIR)/clover_pva.v: $(FINAL)
+$(HANDOFF_DIR)/clover_pva.v: $(RELEASE)
 	@mkdir -p $(@D)
-	cp $(RESULTS_DIR)/6_final.v $@
-$(HANDOFF_DIR)/clover_pva_%.spef: $(FINAL)
+	cp $(RESULTS_DIR)/$(RELEASE_STAGE).v $@
+$(HANDOFF_DIR)/clover_pva_%.spef: $(RELEASE)
 	@mkdir -p $(@D)
-	cp $(RESULTS_DIR)/6_final.$*.spef $@
+	cp $(RESULTS_DIR)/$(RELEASE_STAGE).$*.spef $@
 $(HANDOFF_DIR)/clover_pva_%.lib: export FLOW_CORNER = $*
 $(HANDOFF_DIR)/clover_pva_%.lib: $(STAMP_DIR)/handoff.md5
 	$(call layout_stage,flow/timing_model.tcl,7_1_model_$*)
@@ -214,8 +221,8 @@ check-layout: $(FINAL)
 
 # Pictures of the placed and the routed layout
 layout-png: runs/layout.png
-runs/layout.png: $(FINAL)
-	PICTURE_DEF=$(RESULTS_DIR)/6_final.def PICTURE_PNG=$$(readlink -f $(@D))/$(@F) PICTURE_ROUTING=1 PICTURE_WIDTH=1200 \
+runs/layout.png: $(RELEASE)
+	PICTURE_DEF=$(RESULTS_DIR)/$(RELEASE_STAGE).def PICTURE_PNG=$$(readlink -f $(@D))/$(@F) PICTURE_ROUTING=1 PICTURE_WIDTH=1200 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit flow/picture.tcl > $(LOG_DIR)/layout_picture.log 2>&1
 	@echo "flow: picture in $@"
 
@@ -224,9 +231,10 @@ layout-picture: $(PLACED)
 	  openroad -no_init -gui -exit flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1
 	@echo "flow: picture in $(REPORTS_DIR)/place.png"
 
-# The README's picture: no wiring, the cells coloured by unit and the macros named
-layout-units: $(FINAL)
-	PICTURE_DEF=$(RESULTS_DIR)/6_final.def PICTURE_PNG=$$(readlink -f runs)/layout.png PICTURE_UNITS=1 PICTURE_WIDTH=1000 \
+# The README's picture: no wiring, the cells coloured by unit, the macros named and the spare clusters ringed
+layout-units: $(RELEASE)
+	PICTURE_DEF=$(RESULTS_DIR)/$(RELEASE_STAGE).def PICTURE_PNG=$$(readlink -f runs)/layout.png PICTURE_UNITS=1 \
+	  PICTURE_SPARES=1 PICTURE_WIDTH=1000 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit flow/picture.tcl > $(LOG_DIR)/layout_units.log 2>&1 || \
 	  { tail -n 30 $(LOG_DIR)/layout_units.log; exit 1; }
 	@echo "flow: picture in runs/layout.png"

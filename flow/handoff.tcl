@@ -6,10 +6,11 @@ set handoff_dir $::env(FLOW_HANDOFF)
 file mkdir $handoff_dir
 
 read_libraries slow
-read_db $results_dir/6_final.odb
+set release $::env(FLOW_RELEASE_STAGE)
+read_db $results_dir/$release.odb
 read_constraints {func shift} slow
-read_spef -corner slow $results_dir/6_final.slow.spef
-read_spef -corner shift_slow $results_dir/6_final.slow.spef
+read_spef -corner slow $results_dir/$release.slow.spef
+read_spef -corner shift_slow $results_dir/$release.slow.spef
 
 # Put a title of our own in place of the comment lines that the writer sets above a view's first statement. Those
 # name the tool and its build, so the committed views would change with the tool on an unchanged layout.

@@ -8,7 +8,8 @@ file mkdir $handoff_dir
 
 # Load this corner alone: with several, the fast view takes the slow clock-to-output
 read_libraries $corner
-read_db $results_dir/6_final.odb
+set release $::env(FLOW_RELEASE_STAGE)
+read_db $results_dir/$release.odb
 
 # Leave out the port drivers, which name the slow library and would add their delay to every arc of the view
 set source [open $constraints_dir/func.sdc]
@@ -23,7 +24,7 @@ foreach line $lines {
 }
 close $file
 read_sdc $model_sdc
-read_spef $results_dir/6_final.$corner.spef
+read_spef $results_dir/$release.$corner.spef
 
 write_timing_model -scene $corner -library_name clover_pva_$corner $handoff_dir/clover_pva_$corner.lib
 
