@@ -38,7 +38,7 @@ set revision_cells {}
 foreach inst $new_cells {
   if {![regexp $revision_tie_cells [$inst getName] -> bit]} continue
   set pattern [format $revision_reader $bit]
-  set readers [lmap other [$block getInsts] { if {![string match $pattern [$other getName]]} continue; set other }]
+  set readers [lmap other [$block getInsts] { if {![regexp $pattern [$other getName]]} continue; set other }]
   if {[llength $readers] != 1} { error "revision bit $bit has [llength $readers] read registers" }
   $inst setLocation {*}[[lindex $readers 0] getLocation]
   $inst setPlacementStatus PLACED
@@ -46,6 +46,36 @@ foreach inst $new_cells {
   lappend revision_cells $inst
 }
 puts "eco: [llength $revision_cells] revision tie cells started on their read registers"
+
+# Start each new clock gate among the cells that share its clock, and the registers behind it on the gate, so that
+# both clock wires stay short; the data wires of those registers take buffers in the repair instead
+set clock_cells {}
+foreach inst $new_cells {
+  if {![string match *lgcp* [[$inst getMaster] getName]]} continue
+  set xs {}
+  set ys {}
+  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+    set other [$iterm getInst]
+    if {$other eq $inst || ![$other isPlaced]} continue
+    lassign [$other getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {![llength $xs]} { error "new clock gate [$inst getName] shares its clock with no placed cell" }
+  $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+    [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  $inst setPlacementStatus PLACED
+  lappend clock_cells $inst
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    set register [$iterm getInst]
+    if {$register eq $inst || $register ni $new_cells} continue
+    $register setLocation {*}[$inst getLocation]
+    $register setPlacementStatus PLACED
+    lappend clock_cells $register
+  }
+}
+puts "eco: [llength $clock_cells] new clock gates and registers behind them started at their clocks"
+set seeded [concat $revision_cells $clock_cells]
 
 # Start each new cell at the middle of the placed cells that it connects to, over nets of up to 20 pins. Cells
 # that reach only other new cells follow in later rounds; a cell with no connection, such as a spare tie cell,
@@ -68,7 +98,7 @@ proc centre_of {inst} {
   if {![llength $xs]} { return {} }
   list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
 }
-set waiting [lmap inst $new_cells { if {$inst in $revision_cells} continue; set inst }]
+set waiting [lmap inst $new_cells { if {$inst in $seeded} continue; set inst }]
 for {set round 0} {$round < 10 && [llength $waiting]} {incr round} {
   set left {}
   set seeds {}
@@ -100,15 +130,22 @@ foreach inst $waiting {
 # that a chain of new gates does not stretch between its ends
 for {set round 0} {$round < 30} {incr round} {
   foreach inst $new_cells {
-    if {$inst in $revision_cells} continue
+    if {$inst in $seeded} continue
     set centre [centre_of $inst]
     if {$centre ne ""} { $inst setLocation {*}$centre }
   }
 }
 foreach inst $new_cells { dict set seed_places [$inst getName] [$inst getLocation] }
 
-# Legalize the new cells alone, then free the base's cells again
+# Legalize the revision tie cells first, the other new cells held at their starts, so that the ties take the free
+# sites nearest their read registers; then legalize the other new cells, and free the base's cells again
+set others [lmap inst $new_cells { if {$inst in $revision_cells} continue; set inst }]
+foreach inst $others { $inst setPlacementStatus LOCKED }
 detailed_placement
+foreach inst $others { $inst setPlacementStatus PLACED }
+foreach inst $revision_cells { $inst setPlacementStatus LOCKED }
+detailed_placement
+foreach inst $revision_cells { $inst setPlacementStatus PLACED }
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
@@ -131,8 +168,9 @@ foreach inst $new_cells {
 close $report
 puts [format "eco: %d new cells placed, the farthest %.1f um from its start" [llength $new_cells] $farthest]
 
-# Fail if a revision tie cell went far from its read register, which it must stand beside
-set revision_reach 20.0
+# Fail if a revision tie cell went far from its read register. The rows around the ID read registers are about
+# three quarters full, with the base's cells fixed, so the nearest free sites lie up to about 60 um away.
+set revision_reach 100.0
 set farthest 0
 foreach inst $revision_cells {
   lassign [$inst getLocation] x y

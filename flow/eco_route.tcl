@@ -27,12 +27,19 @@ foreach name [lsort -unique $names] {
   if {$net ne "NULL"} { lappend nets $net }
 }
 
-# The incremental router takes the nets whose pins change in its own session, so reconnect one pin of each
+# The incremental router takes the nets whose pins change in its own session, so reconnect one pin of each. The
+# spare cells and their nets are dont_touch, which forbids the reconnection, so the mark is lifted for it.
 proc touch_net {net} {
   set iterm [lindex [$net getITerms] 0]
   if {$iterm eq ""} return
+  set inst [$iterm getInst]
+  set marks [list [$inst isDoNotTouch] [$net isDoNotTouch]]
+  $inst setDoNotTouch 0
+  $net setDoNotTouch 0
   $iterm disconnect
   $iterm connect $net
+  $inst setDoNotTouch [lindex $marks 0]
+  $net setDoNotTouch [lindex $marks 1]
 }
 
 # Route the touched nets globally anew, with the full flow's layer adjustments, and drop their old wires

@@ -103,9 +103,10 @@ set extraction_rules $platform/IHP_rcx_patterns.rules
 set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
 
 # Both tie cells of every revision bit stay beside the ID read register of the bit and are never removed, so
-# that a change of metal alone can set another revision
-set revision_tie_cells {^u_ahb_regs\.revision_bit\[([0-9]+)\]\.u_tie\.u_(high|low)$}
-set revision_reader {u_ahb_regs.read_low\[%d\]$*}
+# that a change of metal alone can set another revision. The patterns take names with escaped brackets too, as
+# the database may hold them.
+set revision_tie_cells {^u_ahb_regs\.revision_bit\\?\[([0-9]+)\\?\]\.u_tie\.u_(high|low)$}
+set revision_reader {^u_ahb_regs\.read_low\\?\[%d\\?\]\$}
 
 # The routed database that the final stage saves: the one after the repair on extracted wires
 set final_source 5_3_eco
