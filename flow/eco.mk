@@ -41,7 +41,8 @@ $(BASE_NETLIST) $(BASE_CHAINS) $(BASE_FINAL) $(BASE_FINAL_DEF) $(BASE_FINAL_NETL
 ECO_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach size,$(MACRO_SIZES),$(PLATFORM_DIR)/lef/RM_IHPSG13_1P_$(size)_c2_bm_bist.lef)
 ECO_GENERATE = python3 scripts/eco_patch.py --base $(BASE_NETLIST) --base-layout $(BASE_FINAL_NETLIST) \
   --new $(NETLIST) --chains $(BASE_CHAINS) \
-  --lef $(ECO_LEFS) --liberty $(SLOW_CELL_LIB) --source "release 1.0 ($(BASE_COMMIT))" "make synth"
+  --lef $(ECO_LEFS) --liberty $(SLOW_CELL_LIB) --source "release 1.0 ($(BASE_COMMIT))" "make synth" \
+  --frozen-also "spare_c*_sdfrbpq_*" "spare flops of the spares stage: the frozen check counts every cell with a clock pin in the clock tree, though a tie cell holds theirs"
 ECO_EDITS := $(FLOW_DIR)/eco_edits/endpoints.txt
 
 eco-edits: $(BASE_NETLIST) $(BASE_FINAL_NETLIST) $(NETLIST) $(BASE_CHAINS)

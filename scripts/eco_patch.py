@@ -704,6 +704,11 @@ class Patch:
     def reference(self, driver):
         name, pin = driver
         if name == "port":
+            # Take an input from the buffer that the layout put on its port, since logic on the port's own net
+            # fails the sign-off's check of port buffers
+            for load, _ in self.base.loads.get(pin, []):
+                if load != "port" and kind_of(self.base.instances[load]["master"]) == "buffer":
+                    return pin_net(load, "X")
             return f"[get_nets -of_objects [get_ports {tcl_name(pin)}]]"
         return pin_net(name, pin)
 
@@ -813,6 +818,8 @@ def main():
     parser.add_argument("--out", required=True, help="folder of the edit files")
     parser.add_argument("--source", nargs=2, metavar=("BASE", "NEW"), default=None,
                         help="names of the two netlists for the files' head lines")
+    parser.add_argument("--frozen-also", nargs=2, action="append", default=[], metavar=("PATTERN", "REASON"),
+                        help="cells that a later stage adds and the frozen check finds changed, with the reason")
     args = parser.parse_args()
 
     lef = read_lef(args.lef)
@@ -1211,6 +1218,8 @@ def main():
         frozen.append(f"  \"{name}\",  # added clock gate, clocked as {sibling}")
     for name, master, chain, sibling in patch.added_registers:
         frozen.append(f"  \"{name}\",  # added register, chain {chain} after {sibling}")
+    for pattern, reason in args.frozen_also:
+        frozen.append(f"  \"{pattern}\",  # {reason}")
     frozen.append("]")
     (out / "frozen.toml").write_text("\n".join(frozen) + "\n")
     say(f"{len(changed)} changed and {len(new_rows)} new endpoints patched, {len(patch.added_gates)} gates added, "
