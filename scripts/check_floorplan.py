@@ -24,6 +24,7 @@ SMALL_MACROS = {
 }
 PLAIN_FLOPS = re.compile(r"^sg13g2_dfrbpq?_\d$")
 SCAN_FLOPS = re.compile(r"^sg13g2_sdfrbpq?_\d$")
+SPARE_CELLS = re.compile(r"^spare_c\d+_")
 PIN_SIDES = [
     (re.compile(r"^in_"), "west", False),
     (re.compile(r"^out_"), "east", False),
@@ -220,7 +221,7 @@ def check_chains(design, chains):
                 return None
         return None
 
-    scan_flops = {name for name, c in components.items() if SCAN_FLOPS.match(c["master"])}
+    scan_flops = {name for name, c in components.items() if SCAN_FLOPS.match(c["master"]) and not SPARE_CELLS.match(name)}
     listed = [flop for _, flops, _ in chains.values() for flop in flops]
     check("scan chains: eight, numbered 0 to 7", sorted(chains) == list(range(CORE_CHAINS + 1)),
           ", ".join(str(index) for index in sorted(chains)))
@@ -444,9 +445,22 @@ def main():
     for net, pins in placed["nets"].items():
         for instance, pin in pins:
             net_of[(instance, pin)] = net
-            if instance == "PIN" or pin in ("X", "Y", "Q", "Q_N"):
+            if instance == "PIN" or pin in ("X", "Y", "Q", "Q_N", "L_LO", "L_HI"):
                 driver[net] = (instance, pin)
     components = placed["components"]
+
+    # Spare flops stay out of the chains, every input held by a tie cell of their own cluster
+    spares = [name for name in scan_flops if SPARE_CELLS.match(name)]
+    scan_flops = [name for name in scan_flops if not SPARE_CELLS.match(name)]
+    loose = []
+    for flop in spares:
+        for pin in ("CLK", "D", "SCD", "SCE", "RESET_B"):
+            source = driver.get(net_of.get((flop, pin)))
+            cluster = SPARE_CELLS.match(flop).group(0)
+            if source is None or not source[0].startswith(cluster) or not components[source[0]]["master"].startswith("sg13g2_tie"):
+                loose.append(f"{flop}/{pin}")
+    if spares:
+        check("spare flops tied", not loose, f"{len(spares)} spare flops" + (", loose: " + ", ".join(loose[:3]) if loose else ""))
     unreached = 0
     for flop in scan_flops:
         net = net_of.get((flop, "SCE"))
