@@ -70,7 +70,7 @@ $(eval $(call stamp_rule,eco_gds,$(ECO_FINAL) $(RESULTS_DIR)/9_final.def flow/st
 $(ECO_PATCHED): $(STAMP_DIR)/eco_patch.md5
 	$(call layout_stage,flow/eco_patch.tcl,8_1_eco_patch)
 
-# Spare cells
+# Tied clusters of spare cells among the base's cells, locked for the later stages
 $(ECO_SPARES): $(STAMP_DIR)/eco_spares.md5
 	$(call layout_stage,flow/eco_spares.tcl,8_2_eco_spares)
 
