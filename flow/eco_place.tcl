@@ -78,8 +78,8 @@ puts "eco: [llength $clock_cells] new clock gates and registers behind them star
 set seeded [concat $revision_cells $clock_cells]
 
 # Start each new cell at the middle of the placed cells that it connects to, over nets of up to 20 pins. Cells
-# that reach only other new cells follow in later rounds; a cell with no connection, such as a spare tie cell,
-# starts beside the cell of its own group (the same name up to the last dot).
+# that reach only other new cells follow in later rounds; a cell with no connection starts beside the cell of its
+# own group (the same name up to the last dot).
 proc centre_of {inst} {
   set xs {}
   set ys {}
