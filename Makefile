@@ -6,7 +6,11 @@ SIGNOFF_CORES ?= 6
 SIGNOFF_FLAGS ?=
 CONFIG := signoff/clover_pva.toml
 
+# Release 1.1 is an ECO on the routed layout of release 1.0: its final stage is handed off and signed off
+RELEASE_STAGE := 9_final
+
 include flow/flow.mk
+include flow/eco.mk
 include tools/simulation.mk
 include scripts/checks.mk
 
@@ -33,17 +37,19 @@ bench-signoff:
 early: place
 	signoff run $(CONFIG) --early $(PLACED:.odb=.def) -j $(SIGNOFF_CORES) --out build/signoff/early
 
-# Everything that continuous integration runs
+# Everything that continuous integration runs: the function checks, and the ECO of the current RTL on release
+# 1.0's layout through placement
 test:
 	scripts/run_steps.sh \
 	  "model=$(MAKE) --no-print-directory model-test" \
 	  "cases=$(MAKE) --no-print-directory cases-check" \
 	  "function=$(MAKE) --no-print-directory bench-signoff" \
-	  "place=$(MAKE) --no-print-directory place THREADS=8" \
-	  "revision=$(MAKE) --no-print-directory revision-ties CHECKS_NETLIST=$(NETLIST)" \
-	  "equivalence=$(MAKE) --no-print-directory equivalence-place THREADS=8" \
-	  "early=$(MAKE) --no-print-directory early" \
-	  "floorplan=$(MAKE) --no-print-directory check-floorplan"
+	  "base=$(MAKE) --no-print-directory base" \
+	  "place=$(MAKE) --no-print-directory eco-place THREADS=8" \
+	  "revision=$(MAKE) --no-print-directory revision-ties CHECKS_NETLIST=$(RESULTS_DIR)/8_3_eco_place.v" \
+	  "equivalence=$(MAKE) --no-print-directory equivalence-eco-place THREADS=8" \
+	  "early=$(MAKE) --no-print-directory eco-early" \
+	  "floorplan=$(MAKE) --no-print-directory check-floorplan-eco"
 
 # Every level from the sources to GDS, the whole sign-off and the project's own checks
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run
