@@ -33,19 +33,94 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [llength $locked] cells of the base and $spare_count spare cells locked, [llength $new_cells] new cells to place"
 
-# Start both tie cells of each revision bit on the register that reads the bit, and keep them from the repairs
+# Collect both tie cells of each revision bit and the register that reads the bit
 set revision_cells {}
+set revision_pairs {}
 foreach inst $new_cells {
-  if {![regexp $revision_tie_cells [$inst getName] -> bit]} continue
+  if {![regexp $revision_tie_cells [$inst getName] -> bit side]} continue
   set pattern [format $revision_reader $bit]
   set readers [lmap other [$block getInsts] { if {![regexp $pattern [$other getName]]} continue; set other }]
   if {[llength $readers] != 1} { error "revision bit $bit has [llength $readers] read registers" }
-  $inst setLocation {*}[[lindex $readers 0] getLocation]
-  $inst setPlacementStatus PLACED
+  dict set revision_pairs $bit reader [lindex $readers 0]
+  dict set revision_pairs $bit $side $inst
   $inst setDoNotTouch 1
   lappend revision_cells $inst
 }
-puts "eco: [llength $revision_cells] revision tie cells started on their read registers"
+
+# Note the occupied stretches of every row, from the cells that stand now
+set rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set y [$box yMin]
+  if {![dict exists $rows $y]} {
+    dict set rows $y [list site [[$row getSite] getWidth] orient [$row getOrient] segments {} taken {}]
+  }
+  dict set rows $y segments [linsert [dict get $rows $y segments] end [list [$box xMin] [$box xMax]]]
+}
+set row_height [[[lindex [$block getRows] 0] getBBox] dy]
+set row_base [tcl::mathfunc::min {*}[dict keys $rows]]
+proc mark_taken {rows_name box} {
+  upvar $rows_name rows
+  upvar row_height row_height row_base row_base
+  set first [expr {$row_base + max(0, ([$box yMin] - $row_base) / $row_height) * $row_height}]
+  for {set y $first} {$y < [$box yMax]} {incr y $row_height} {
+    if {![dict exists $rows $y]} continue
+    dict set rows $y taken [linsert [dict get $rows $y taken] end [list [$box xMin] [$box xMax]]]
+  }
+}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] in {NONE UNPLACED}} continue
+  mark_taken rows [$inst getBBox]
+}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} { mark_taken rows [$blockage getBBox] }
+}
+
+# Place each tie cell in the free row stretch nearest the register that reads its bit. The rows around the read
+# registers are about three quarters full, with the base's cells fixed and the macro halos blocked, so a general
+# legalization of all new cells at once pushes the ties tens of microns away.
+proc nearest_stretch {rows_name width reader_x reader_y reach} {
+  upvar $rows_name rows
+  set best {}
+  dict for {y row} $rows {
+    set row_distance [expr {abs($y - $reader_y)}]
+    if {$row_distance > $reach} continue
+    set site [dict get $row site]
+    set edges [lsort -integer -index 0 [dict get $row taken]]
+    foreach segment [dict get $row segments] {
+      lassign $segment x_min x_max
+      set free_from $x_min
+      foreach stretch [concat $edges [list [list $x_max $x_max]]] {
+        lassign $stretch taken_from taken_to
+        set taken_from [expr {min(max($taken_from, $x_min), $x_max)}]
+        set gap_from [expr {$x_min + (($free_from - $x_min + $site - 1) / $site) * $site}]
+        if {$taken_from - $gap_from >= $width} {
+          set x [expr {min(max($reader_x, $gap_from), $taken_from - $width)}]
+          set x [expr {$x_min + (($x - $x_min) / $site) * $site}]
+          set distance [expr {abs($x - $reader_x) + $row_distance}]
+          if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $x $y [dict get $row orient]] }
+        }
+        set free_from [expr {min($x_max, max($free_from, $taken_to))}]
+      }
+    }
+  }
+  return $best
+}
+set dbu [$block getDbUnitsPerMicron]
+dict for {bit pair} $revision_pairs {
+  lassign [[dict get $pair reader] getLocation] reader_x reader_y
+  foreach side {high low} {
+    set inst [dict get $pair $side]
+    set best [nearest_stretch rows [[$inst getMaster] getWidth] $reader_x $reader_y [expr {100 * $dbu}]]
+    if {$best eq ""} { error "the $side tie cell of revision bit $bit finds no free row stretch" }
+    lassign $best distance x y orient
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus LOCKED
+    mark_taken rows [$inst getBBox]
+  }
+}
+puts "eco: [llength $revision_cells] revision tie cells placed beside their read registers"
 
 # Start each new clock gate among the cells that share its clock, and the registers behind it on the gate, so that
 # both clock wires stay short; the data wires of those registers take buffers in the repair instead
@@ -137,13 +212,7 @@ for {set round 0} {$round < 30} {incr round} {
 }
 foreach inst $new_cells { dict set seed_places [$inst getName] [$inst getLocation] }
 
-# Legalize the revision tie cells first, the other new cells held at their starts, so that the ties take the free
-# sites nearest their read registers; then legalize the other new cells, and free the base's cells again
-set others [lmap inst $new_cells { if {$inst in $revision_cells} continue; set inst }]
-foreach inst $others { $inst setPlacementStatus LOCKED }
-detailed_placement
-foreach inst $others { $inst setPlacementStatus PLACED }
-foreach inst $revision_cells { $inst setPlacementStatus LOCKED }
+# Legalize the other new cells around the placed tie pairs, then free the base's cells again
 detailed_placement
 foreach inst $revision_cells { $inst setPlacementStatus PLACED }
 foreach inst $locked { $inst setPlacementStatus PLACED }
@@ -168,16 +237,21 @@ foreach inst $new_cells {
 close $report
 puts [format "eco: %d new cells placed, the farthest %.1f um from its start" [llength $new_cells] $farthest]
 
-# Fail if a revision tie cell went far from its read register. The rows around the ID read registers are about
-# three quarters full, with the base's cells fixed, so the nearest free sites lie up to about 60 um away.
-set revision_reach 100.0
+# Report how far each revision tie cell and its partner stand from the read register, and fail beyond reach
+set revision_reach 60.0
 set farthest 0
-foreach inst $revision_cells {
-  lassign [$inst getLocation] x y
-  lassign [dict get $seed_places [$inst getName]] seed_x seed_y
-  set farthest [expr {max($farthest, (abs($x - $seed_x) + abs($y - $seed_y)) / double($dbu))}]
+set apart 0
+dict for {bit pair} $revision_pairs {
+  lassign [[dict get $pair reader] getLocation] reader_x reader_y
+  lassign [[dict get $pair high] getLocation] high_x high_y
+  lassign [[dict get $pair low] getLocation] low_x low_y
+  foreach {x y} [list $high_x $high_y $low_x $low_y] {
+    set farthest [expr {max($farthest, (abs($x - $reader_x) + abs($y - $reader_y)) / double($dbu))}]
+  }
+  set apart [expr {max($apart, (abs($high_x - $low_x) + abs($high_y - $low_y)) / double($dbu))}]
 }
-puts [format "eco: revision tie cells at most %.1f um from their read registers" $farthest]
+puts [format "eco: revision tie cells at most %.1f um from their read registers, and at most %.1f um apart" \
+  $farthest $apart]
 if {$farthest > $revision_reach} { error "a revision tie cell stands over $revision_reach um from its read register" }
 
 # Report timing on placement estimates
