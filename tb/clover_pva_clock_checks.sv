@@ -209,20 +209,42 @@ module clover_pva_clock_check (
   endtask
 
   // Fabric root: the address phase that selects the block and the cycle after it, a settings write that waits for
-  // a transfer, a reload after a reset, and the first cycle after a synchronized handshake signal moves
+  // a transfer, a reload after a reset, the start of the transfer that a fabric reset asks for, and the first cycle
+  // after a synchronized handshake signal moves
+  localparam int RESET_HOLD_EDGES = 4;
+
   bit address_before = 1'b0;
   bit address_now;
   logic [4:0] crossing_before = '0;
   logic [4:0] crossing_now;
+  bit fabric_reset_seen = 1'b0;
+  bit reset_transfer_due = 1'b0;
+  int release_edges = 0;
+  bit reset_start;
+
+  // Catch every fabric reset, also a pulse that no hclk edge samples
+  always @(negedge clover_pva_tb.hresetn) fabric_reset_seen = 1'b1;
 
   task automatic check_fabric();
     address_now = clover_pva_tb.dut.ahb_hsel === 1'b1 && clover_pva_tb.dut.ahb_hready === 1'b1
                   && clover_pva_tb.dut.ahb_htrans[1] === 1'b1;
     crossing_now = {clover_pva_tb.dut.u_ahb_regs.acknowledge_sync, clover_pva_tb.dut.u_ahb_regs.loaded_sync,
                     clover_pva_tb.dut.u_ahb_regs.start_acknowledge_sync, clover_pva_tb.dut.u_ahb_regs.error_request_sync};
+
+    // Restart the hold at a reset. Its transfer may start only in the first cycle that follows the hold's four
+    // edges in which the acknowledge reads low, and that cycle alone is allowed.
+    if (fabric_reset_seen || clover_pva_tb.hresetn !== 1'b1) begin
+      release_edges = 0;
+      reset_transfer_due = 1'b1;
+    end
+    fabric_reset_seen = clover_pva_tb.hresetn !== 1'b1;
+    reset_start = reset_transfer_due && release_edges >= RESET_HOLD_EDGES
+                  && clover_pva_tb.dut.u_ahb_regs.acknowledge_sync === 1'b0;
+    if (reset_start) reset_transfer_due = 1'b0;
+
     open_now = enable === 1'b1 && scan_en === 1'b0;
     if (open_now && clover_pva_tb.dut.hresetn === 1'b1 && !address_now && !address_before
-        && clover_pva_tb.dut.u_ahb_regs.write_waiting !== 1'b1 && crossing_now === crossing_before
+        && clover_pva_tb.dut.u_ahb_regs.write_waiting !== 1'b1 && crossing_now === crossing_before && !reset_start
         && !(clover_pva_tb.dut.u_ahb_regs.loaded_sync === 1'b0 && clover_pva_tb.dut.u_ahb_regs.request === 1'b0)) begin
       outside++;
       report($sformatf("open near cycle %0d, outside the fabric's accesses and handshakes", clover_pva_tb.cycle));
@@ -231,6 +253,7 @@ module clover_pva_clock_check (
     if (open_now) open_cycles++;
     address_before = address_now;
     crossing_before = crossing_now;
+    if (clover_pva_tb.hresetn === 1'b1) release_edges++;
   endtask
 
   // Sample at each rising edge of the gate's own domain, and check the input clock at the falling edge. One process
