@@ -265,6 +265,8 @@ module clover_pva_tb;
   int slot_short_line [];
   bit slot_late_first [];
   bit slot_settings_ready [];
+  bit slot_settings_at_start [];
+  int slot_cut_group [];
   bit slot_expect_output [];
   bit slot_done [];
   bit slot_luma_done [];
@@ -395,6 +397,8 @@ module clover_pva_tb;
     slot_short_line = new[slot_count];
     slot_late_first = new[slot_count];
     slot_settings_ready = new[slot_count];
+    slot_settings_at_start = new[slot_count];
+    slot_cut_group = new[slot_count];
     slot_expect_output = new[slot_count];
     slot_done = new[slot_count];
     slot_luma_done = new[slot_count];
@@ -410,6 +414,8 @@ module clover_pva_tb;
       slot_late_first[s] = frame_flags[slot_frame[s]][0];
       slot_expect_output[s] = 1'b1;
       slot_settings_ready[s] = 1'b0;
+      slot_settings_at_start[s] = 1'b0;
+      slot_cut_group[s] = -1;
       slot_done[s] = 1'b0;
       slot_luma_done[s] = 1'b0;
       slot_rows_sent[s] = 0;
@@ -432,13 +438,17 @@ module clover_pva_tb;
       end
       // The first three frames meet fabric resets, the next two carry vector
       // errors, and the last is sent again with a line short of pixels, which
-      // damages the frame's vectors but not its timing.
+      // damages the frame's vectors but not its timing. Frames 0, 3 and 4
+      // follow settings handshakes cut by short fabric resets.
       "errors": begin
         slot_extra_vector_row[0] = 2;
         slot_extra_vector_row[1] = 2;
         slot_frame[slot_count - 1] = frame_count - 1;
         slot_late_first[slot_count - 1] = frame_flags[frame_count - 1][0];
         slot_short_line[slot_count - 1] = 9;
+        slot_cut_group[0] = 0;
+        slot_cut_group[3] = 1;
+        slot_cut_group[4] = 2;
       end
 
       // The two power frames run at the workload's line period, the frames
@@ -1316,6 +1326,63 @@ module clover_pva_tb;
     settings_writes++;
   endtask
 
+  // settings handshakes cut by short fabric resets
+  localparam int CUT_GROUP_CYCLES = 5;
+  localparam real CUT_PHASES_NS [4] = '{3.0, 8.5, 13.0, 18.5};
+  localparam real CUT_PULSE_NS = 1.0;
+  localparam int CUT_HEIGHT = 40;
+  localparam int CUT_SETTLE_CYCLES = 100;
+  localparam real CUT_CHECKED_NS [3] = '{23.0, 58.5, 183.0};
+
+  // Write MODE and FRAME_HEIGHT back to back, then pulse hresetn for 1 ns the given time after the hclk edge that
+  // ends the FRAME_HEIGHT data phase. The registers must be back at their reset values, with SETTINGS_BUSY clear.
+  task automatic settings_cut(realtime delay);
+    string what = $sformatf("hresetn %0.1f ns after a MODE and FRAME_HEIGHT write", delay);
+
+    ahb_acquire();
+    @(negedge hclk);
+    ahb_address_phase(1'b1, REG_MODE);
+    @(negedge hclk);
+    ahb_address_phase(1'b1, REG_FRAME_HEIGHT);
+    ahb_hwdata = MODE_PASS_THROUGH;
+    @(negedge hclk);
+    ahb_idle_phase();
+    ahb_hwdata = CUT_HEIGHT;
+    @(posedge hclk);
+    #(delay);
+    hresetn = 1'b0;
+    settings_writes = 0;
+    #(CUT_PULSE_NS);
+    hresetn = 1'b1;
+    ahb_owned = 1'b0;
+
+    ahb_expect(REG_STATUS, 32'h0, STATUS_SETTINGS_BUSY, {"SETTINGS_BUSY after ", what});
+    ahb_expect(REG_MODE, 32'h0, 32'hffff_ffff, {"MODE after ", what});
+    ahb_expect(REG_FRAME_HEIGHT, DEFAULT_HEIGHT, 32'hffff_ffff, {"FRAME_HEIGHT after ", what});
+    ahb_expect(REG_PENALTY, DEFAULT_PENALTY, 32'hffff_ffff, {"PENALTY after ", what});
+  endtask
+
+  // Sweep a third of the 300 ns in which the core takes both transfers, four pulses an hclk cycle: before and
+  // after each clk edge, the last one between the second clk edge and the next hclk edge, where a request that
+  // rises again at that hclk edge has been low for no clk edge. Then cut once more at a delay whose outcome the
+  // next frame shows: 23 ns is just before the core copies the first transfer, with MODE set, 58.5 ns while it
+  // acknowledges that transfer, and 183 ns just before it copies the second. The frame's in_vec_sof comes well
+  // after the core has taken the reset's transfer, so the frame runs without pass-through and on the default
+  // penalty. Its FRAME_HEIGHT is written only after the in_vec_sof.
+  task automatic settings_cut_sweep(int s);
+    int group = slot_cut_group[s];
+    realtime first = 2.0 * HCLK_HALF_NS * CUT_GROUP_CYCLES * group;
+
+    for (int c = 0; c < CUT_GROUP_CYCLES; c++)
+      for (int p = 0; p < 4; p++) settings_cut(first + 2.0 * HCLK_HALF_NS * c + CUT_PHASES_NS[p]);
+    settings_cut(CUT_CHECKED_NS[group]);
+    note($sformatf("%0d hresetn pulses cut MODE and FRAME_HEIGHT writes from %0.1f to %0.1f ns, and frame %0d follows the one at %0.1f ns",
+                   CUT_GROUP_CYCLES * 4 + 1, first, first + 2.0 * HCLK_HALF_NS * CUT_GROUP_CYCLES, s, CUT_CHECKED_NS[group]));
+    repeat (CUT_SETTLE_CYCLES) @(negedge clk);
+    slot_settings_ready[s] = 1'b0;
+    slot_settings_at_start[s] = 1'b1;
+  endtask
+
   // Release rst_n so that a read's address phase is sampled at the first
   // hclk edge after the core leaves reset, the second clk edge after the release
   task automatic core_reset_release_with_read(logic [11:0] address, logic [31:0] expected, string what);
@@ -1404,6 +1471,8 @@ module clover_pva_tb;
 
   // waits between frames, by test
   task automatic before_frame(int s);
+    if (slot_cut_group[s] >= 0) settings_cut_sweep(s);
+
     // The third core reset ends one edge before frame 3's in_vec_sof, so the
     // core skips that frame whole. Frame 4 then runs on the settings reload.
     if (test_name == "core_reset" && s == 3) begin
@@ -1466,7 +1535,15 @@ module clover_pva_tb;
     int f = slot_frame[s];
     int h = frame_height[f];
 
-    if (!slot_settings_ready[s]) begin
+    // The mode is taken at in_vec_sof and the height and penalty at in_luma_sof, so a frame that must take its mode
+    // from the held set gets its other settings in between.
+    if (slot_settings_at_start[s]) begin
+      while (slot_vector_start[s] < 0) @(negedge clk);
+      ahb_write(REG_FRAME_HEIGHT, frame_height[f]);
+      if (frame_penalty[f] != DEFAULT_PENALTY) ahb_write(REG_PENALTY, frame_penalty[f]);
+      else note($sformatf("frame %0d runs on the default penalty", s));
+      slot_settings_ready[s] = 1'b1;
+    end else if (!slot_settings_ready[s]) begin
       write_settings(f);
       slot_settings_ready[s] = 1'b1;
     end
