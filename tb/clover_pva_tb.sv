@@ -273,6 +273,7 @@ module clover_pva_tb;
   int slot_rows_sent [];
   longint slot_first_pixel [];
   longint slot_vector_start [];
+  longint slot_vector_plan [];
   int settings_writes = 0;
 
   // The clock checks hold the window and smoothing roots closed from the
@@ -405,6 +406,7 @@ module clover_pva_tb;
     slot_rows_sent = new[slot_count];
     slot_first_pixel = new[slot_count];
     slot_vector_start = new[slot_count];
+    slot_vector_plan = new[slot_count];
     for (int s = 0; s < slot_count; s++) begin
       slot_frame[s] = s % frame_count;
       slot_period[s] = line_period;
@@ -1409,28 +1411,52 @@ module clover_pva_tb;
   endtask
 
   // Clear the mode in frame s after its power window: frame s keeps the mode
-  // and the next frame runs without it. The next frame's penalty is written
-  // in its own blanking.
+  // and the next frame, whose in_vec_sof comes after SETTINGS_BUSY has read
+  // 0, runs without it. The next frame's penalty is written in its own
+  // blanking.
   task automatic pass_through_clear_mid_frame(int s, longint first_pixel);
     wait_cycle(first_pixel + longint'(POWER_END_LINE + 4) * line_period);
     ahb_write(REG_MODE, 32'h0);
     ahb_write(REG_FRAME_HEIGHT, frame_height[slot_frame[s + 1]]);
     ahb_expect(REG_MODE, 32'h0, 32'hffff_ffff, "MODE after clearing PASS_THROUGH");
+    wait_settings_taken(first_pixel + longint'(frame_height[slot_frame[s]]) * line_period, "the cleared mode");
     slot_settings_ready[s + 1] = 1'b1;
     note($sformatf("PASS_THROUGH cleared in mid-frame: frame %0d keeps the mode, frame %0d runs without it", s, s + 1));
   endtask
 
-  // Set the mode between the frame's in_vec_sof and in_luma_sof. A FRAME_HEIGHT
-  // write starts a transfer, and MODE and PENALTY, written while it runs, go
-  // in the next one together. The frame runs on the new penalty without the
-  // mode, and the next frame with it.
+  // Set the mode at the frame's in_vec_sof. FRAME_HEIGHT, MODE and PENALTY
+  // are written back to back, so that the data phase of the MODE write ends at
+  // the first hclk edge after the clk edge that samples in_vec_sof. The
+  // FRAME_HEIGHT write starts a transfer, and MODE and PENALTY, written while
+  // it runs, go in the next one together. The frame runs on the new penalty
+  // without the mode, and the next frame with it.
   task automatic pass_through_set_before_luma(int s, longint first_pixel);
     int f = slot_frame[s];
-    while (slot_vector_start[s] < 0) @(negedge clk);
-    wait_cycle(slot_vector_start[s] + 1);
-    ahb_write(REG_FRAME_HEIGHT, frame_height[f]);
-    ahb_write(REG_MODE, MODE_PASS_THROUGH);
-    ahb_write(REG_PENALTY, frame_penalty[f]);
+    realtime sample_time;
+    realtime mode_end;
+
+    wait_cycle(slot_vector_plan[s] - 10);
+    sample_time = $realtime + 10.5 * period_ns;
+    ahb_acquire();
+    do @(negedge hclk); while ($realtime + 5 * HCLK_HALF_NS <= sample_time);
+    ahb_address_phase(1'b1, REG_FRAME_HEIGHT);
+    @(negedge hclk);
+    ahb_address_phase(1'b1, REG_MODE);
+    ahb_hwdata = frame_height[f];
+    @(negedge hclk);
+    ahb_address_phase(1'b1, REG_PENALTY);
+    ahb_hwdata = MODE_PASS_THROUGH;
+    mode_end = $realtime + HCLK_HALF_NS;
+    @(negedge hclk);
+    ahb_idle_phase();
+    ahb_hwdata = frame_penalty[f];
+    @(negedge hclk);
+    ahb_owned = 1'b0;
+    settings_writes += 3;
+    if (slot_vector_start[s] != slot_vector_plan[s])
+      fail($sformatf("bench: in_vec_sof of frame %0d at cycle %0d, planned for %0d", s, slot_vector_start[s], slot_vector_plan[s]));
+    note($sformatf("in_vec_sof of frame %0d sampled at %0.1f ns, the data phase of the MODE write ended at %0.1f ns",
+                   s, sample_time, mode_end));
     wait_settings_taken(first_pixel - 8, $sformatf("the mode and penalty written in the blanking of frame %0d", s));
     note($sformatf("PASS_THROUGH and penalty %0d taken between the in_vec_sof and in_luma_sof of frame %0d",
                    frame_penalty[f], s));
@@ -1466,12 +1492,33 @@ module clover_pva_tb;
     ahb_expect(REG_PENALTY, DEFAULT_PENALTY, 32'hffff_ffff, "PENALTY after hresetn");
     ahb_expect(REG_ERROR, 32'h0, 32'hffff_ffff, "ERROR after hresetn");
     if (frame_penalty[next] != DEFAULT_PENALTY) ahb_write(REG_PENALTY, frame_penalty[next]);
+    wait_settings_taken(cycle + 1000, "the settings after hresetn");
     slot_settings_ready[s + 1] = 1'b1;
+  endtask
+
+  // Clear PASS_THROUGH in the blanking before frame s and set it again, and
+  // let in_vec_sof follow the first STATUS read that shows SETTINGS_BUSY
+  // clear. The frame must run in the mode. The mode stays clear for a while
+  // first, so that a core that takes the last write late shows the cleared
+  // mode rather than an older copy of the set one.
+  localparam int MODE_CLEAR_CYCLES = 1000;
+
+  task automatic pass_through_set_before_start(int s);
+    longint written;
+    ahb_write(REG_MODE, 32'h0);
+    wait_settings_taken(cycle + 1000, $sformatf("MODE cleared before frame %0d", s));
+    wait_cycle(cycle + MODE_CLEAR_CYCLES);
+    ahb_write(REG_MODE, MODE_PASS_THROUGH);
+    written = cycle;
+    wait_settings_taken(cycle + 1000, $sformatf("MODE set before frame %0d", s));
+    note($sformatf("PASS_THROUGH set again at cycle %0d, and in_vec_sof of frame %0d follows the STATUS read that shows it taken",
+                   written, s));
   endtask
 
   // waits between frames, by test
   task automatic before_frame(int s);
     if (slot_cut_group[s] >= 0) settings_cut_sweep(s);
+    if (test_name == "pass_through" && s == 3) pass_through_set_before_start(s);
 
     // The third core reset ends one edge before frame 3's in_vec_sof, so the
     // core skips that frame whole. Frame 4 then runs on the settings reload.
@@ -1617,6 +1664,10 @@ module clover_pva_tb;
   longint last_line_start = -1;
   int last_line_period = 0;
 
+  // The pass_through run's frame 2 sends its first vector later, so that the
+  // settings writes placed around its in_vec_sof find the bus free
+  localparam int MODE_WRITE_LEAD = 64;
+
   // A frame's drivers all end before the next frame starts, so the line
   // period is set for the whole bench frame by frame. The blanking counts
   // the longer of the two line periods where the period changes.
@@ -1631,6 +1682,8 @@ module clover_pva_tb;
 
     line_period = slot_period[s];
     early = cycle + 4;
+    if (test_name == "pass_through" && s == 2) early += MODE_WRITE_LEAD;
+    slot_vector_plan[s] = early;
     first_pixel = early + 2 * ROW_VECTORS + VECTOR_GAP_BUDGET + 128;
     blanking_cycles = longint'(slot_blanking[s]) * (line_period > last_line_period ? line_period : last_line_period);
     if (last_line_start >= 0 && first_pixel < last_line_start + blanking_cycles)
