@@ -1151,6 +1151,10 @@ module clover_pva_tb;
           int next = slot_frame[1];
           logic [31:0] data;
 
+          // PASS_THROUGH held by the core before the reset, which must clear it
+          ahb_write(REG_MODE, MODE_PASS_THROUGH);
+          wait_settings_taken(cycle + 1000, "MODE before the first core reset");
+
           // reset after an even number of settings writes, the last in flight
           wait_mid_row(s, first_pixel + longint'(h - 4) * line_period);
           ahb_write(REG_FRAME_HEIGHT, frame_height[next]);
@@ -1173,6 +1177,13 @@ module clover_pva_tb;
             repeat (20) @(negedge hclk);
           end
           release_reset_with_sof = 1'b1;
+        end else if (s == 1) begin
+          // The frame whose in_vec_sof came in the first cycle after the release runs without the mode that the
+          // reload brought. Clear MODE once its luma has started, for the frames after it.
+          wait_cycle(first_pixel + 1);
+          ahb_expect(REG_MODE, MODE_PASS_THROUGH, 32'hffff_ffff, "MODE after the first core reset");
+          ahb_write(REG_MODE, 32'h0);
+          wait_settings_taken(cycle + 1000, "MODE cleared after the first core reset");
         end else if (s == 2) begin
           int next = slot_frame[3];
 
