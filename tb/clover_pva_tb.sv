@@ -265,12 +265,15 @@ module clover_pva_tb;
   int slot_short_line [];
   bit slot_late_first [];
   bit slot_settings_ready [];
+  bit slot_settings_at_start [];
+  int slot_cut_group [];
   bit slot_expect_output [];
   bit slot_done [];
   bit slot_luma_done [];
   int slot_rows_sent [];
   longint slot_first_pixel [];
   longint slot_vector_start [];
+  longint slot_vector_plan [];
   int settings_writes = 0;
 
   // The clock checks hold the window and smoothing roots closed from the
@@ -395,12 +398,15 @@ module clover_pva_tb;
     slot_short_line = new[slot_count];
     slot_late_first = new[slot_count];
     slot_settings_ready = new[slot_count];
+    slot_settings_at_start = new[slot_count];
+    slot_cut_group = new[slot_count];
     slot_expect_output = new[slot_count];
     slot_done = new[slot_count];
     slot_luma_done = new[slot_count];
     slot_rows_sent = new[slot_count];
     slot_first_pixel = new[slot_count];
     slot_vector_start = new[slot_count];
+    slot_vector_plan = new[slot_count];
     for (int s = 0; s < slot_count; s++) begin
       slot_frame[s] = s % frame_count;
       slot_period[s] = line_period;
@@ -410,6 +416,8 @@ module clover_pva_tb;
       slot_late_first[s] = frame_flags[slot_frame[s]][0];
       slot_expect_output[s] = 1'b1;
       slot_settings_ready[s] = 1'b0;
+      slot_settings_at_start[s] = 1'b0;
+      slot_cut_group[s] = -1;
       slot_done[s] = 1'b0;
       slot_luma_done[s] = 1'b0;
       slot_rows_sent[s] = 0;
@@ -432,13 +440,17 @@ module clover_pva_tb;
       end
       // The first three frames meet fabric resets, the next two carry vector
       // errors, and the last is sent again with a line short of pixels, which
-      // damages the frame's vectors but not its timing.
+      // damages the frame's vectors but not its timing. Frames 0, 3 and 4
+      // follow settings handshakes cut by short fabric resets.
       "errors": begin
         slot_extra_vector_row[0] = 2;
         slot_extra_vector_row[1] = 2;
         slot_frame[slot_count - 1] = frame_count - 1;
         slot_late_first[slot_count - 1] = frame_flags[frame_count - 1][0];
         slot_short_line[slot_count - 1] = 9;
+        slot_cut_group[0] = 0;
+        slot_cut_group[3] = 1;
+        slot_cut_group[4] = 2;
       end
 
       // The two power frames run at the workload's line period, the frames
@@ -1139,6 +1151,10 @@ module clover_pva_tb;
           int next = slot_frame[1];
           logic [31:0] data;
 
+          // PASS_THROUGH held by the core before the reset, which must clear it
+          ahb_write(REG_MODE, MODE_PASS_THROUGH);
+          wait_settings_taken(cycle + 1000, "MODE before the first core reset");
+
           // reset after an even number of settings writes, the last in flight
           wait_mid_row(s, first_pixel + longint'(h - 4) * line_period);
           ahb_write(REG_FRAME_HEIGHT, frame_height[next]);
@@ -1161,6 +1177,13 @@ module clover_pva_tb;
             repeat (20) @(negedge hclk);
           end
           release_reset_with_sof = 1'b1;
+        end else if (s == 1) begin
+          // The frame whose in_vec_sof came in the first cycle after the release runs without the mode that the
+          // reload brought. Clear MODE once its luma has started, for the frames after it.
+          wait_cycle(first_pixel + 1);
+          ahb_expect(REG_MODE, MODE_PASS_THROUGH, 32'hffff_ffff, "MODE after the first core reset");
+          ahb_write(REG_MODE, 32'h0);
+          wait_settings_taken(cycle + 1000, "MODE cleared after the first core reset");
         end else if (s == 2) begin
           int next = slot_frame[3];
 
@@ -1316,6 +1339,63 @@ module clover_pva_tb;
     settings_writes++;
   endtask
 
+  // settings handshakes cut by short fabric resets
+  localparam int CUT_GROUP_CYCLES = 5;
+  localparam real CUT_PHASES_NS [4] = '{3.0, 8.5, 13.0, 18.5};
+  localparam real CUT_PULSE_NS = 1.0;
+  localparam int CUT_HEIGHT = 40;
+  localparam int CUT_SETTLE_CYCLES = 100;
+  localparam real CUT_CHECKED_NS [3] = '{23.0, 58.5, 183.0};
+
+  // Write MODE and FRAME_HEIGHT back to back, then pulse hresetn for 1 ns the given time after the hclk edge that
+  // ends the FRAME_HEIGHT data phase. The registers must be back at their reset values, with SETTINGS_BUSY clear.
+  task automatic settings_cut(realtime delay);
+    string what = $sformatf("hresetn %0.1f ns after a MODE and FRAME_HEIGHT write", delay);
+
+    ahb_acquire();
+    @(negedge hclk);
+    ahb_address_phase(1'b1, REG_MODE);
+    @(negedge hclk);
+    ahb_address_phase(1'b1, REG_FRAME_HEIGHT);
+    ahb_hwdata = MODE_PASS_THROUGH;
+    @(negedge hclk);
+    ahb_idle_phase();
+    ahb_hwdata = CUT_HEIGHT;
+    @(posedge hclk);
+    #(delay);
+    hresetn = 1'b0;
+    settings_writes = 0;
+    #(CUT_PULSE_NS);
+    hresetn = 1'b1;
+    ahb_owned = 1'b0;
+
+    ahb_expect(REG_STATUS, 32'h0, STATUS_SETTINGS_BUSY, {"SETTINGS_BUSY after ", what});
+    ahb_expect(REG_MODE, 32'h0, 32'hffff_ffff, {"MODE after ", what});
+    ahb_expect(REG_FRAME_HEIGHT, DEFAULT_HEIGHT, 32'hffff_ffff, {"FRAME_HEIGHT after ", what});
+    ahb_expect(REG_PENALTY, DEFAULT_PENALTY, 32'hffff_ffff, {"PENALTY after ", what});
+  endtask
+
+  // Sweep a third of the 300 ns in which the core takes both transfers, four pulses an hclk cycle: before and
+  // after each clk edge, the last one between the second clk edge and the next hclk edge, where a request that
+  // rises again at that hclk edge has been low for no clk edge. Then cut once more at a delay whose outcome the
+  // next frame shows: 23 ns is just before the core copies the first transfer, with MODE set, 58.5 ns while it
+  // acknowledges that transfer, and 183 ns just before it copies the second. The frame's in_vec_sof comes well
+  // after the core has taken the reset's transfer, so the frame runs without pass-through and on the default
+  // penalty. Its FRAME_HEIGHT is written only after the in_vec_sof.
+  task automatic settings_cut_sweep(int s);
+    int group = slot_cut_group[s];
+    realtime first = 2.0 * HCLK_HALF_NS * CUT_GROUP_CYCLES * group;
+
+    for (int c = 0; c < CUT_GROUP_CYCLES; c++)
+      for (int p = 0; p < 4; p++) settings_cut(first + 2.0 * HCLK_HALF_NS * c + CUT_PHASES_NS[p]);
+    settings_cut(CUT_CHECKED_NS[group]);
+    note($sformatf("%0d hresetn pulses cut MODE and FRAME_HEIGHT writes from %0.1f to %0.1f ns, and frame %0d follows the one at %0.1f ns",
+                   CUT_GROUP_CYCLES * 4 + 1, first, first + 2.0 * HCLK_HALF_NS * CUT_GROUP_CYCLES, s, CUT_CHECKED_NS[group]));
+    repeat (CUT_SETTLE_CYCLES) @(negedge clk);
+    slot_settings_ready[s] = 1'b0;
+    slot_settings_at_start[s] = 1'b1;
+  endtask
+
   // Release rst_n so that a read's address phase is sampled at the first
   // hclk edge after the core leaves reset, the second clk edge after the release
   task automatic core_reset_release_with_read(logic [11:0] address, logic [31:0] expected, string what);
@@ -1342,28 +1422,52 @@ module clover_pva_tb;
   endtask
 
   // Clear the mode in frame s after its power window: frame s keeps the mode
-  // and the next frame runs without it. The next frame's penalty is written
-  // in its own blanking.
+  // and the next frame, whose in_vec_sof comes after SETTINGS_BUSY has read
+  // 0, runs without it. The next frame's penalty is written in its own
+  // blanking.
   task automatic pass_through_clear_mid_frame(int s, longint first_pixel);
     wait_cycle(first_pixel + longint'(POWER_END_LINE + 4) * line_period);
     ahb_write(REG_MODE, 32'h0);
     ahb_write(REG_FRAME_HEIGHT, frame_height[slot_frame[s + 1]]);
     ahb_expect(REG_MODE, 32'h0, 32'hffff_ffff, "MODE after clearing PASS_THROUGH");
+    wait_settings_taken(first_pixel + longint'(frame_height[slot_frame[s]]) * line_period, "the cleared mode");
     slot_settings_ready[s + 1] = 1'b1;
     note($sformatf("PASS_THROUGH cleared in mid-frame: frame %0d keeps the mode, frame %0d runs without it", s, s + 1));
   endtask
 
-  // Set the mode between the frame's in_vec_sof and in_luma_sof. A FRAME_HEIGHT
-  // write starts a transfer, and MODE and PENALTY, written while it runs, go
-  // in the next one together. The frame runs on the new penalty without the
-  // mode, and the next frame with it.
+  // Set the mode at the frame's in_vec_sof. FRAME_HEIGHT, MODE and PENALTY
+  // are written back to back, so that the data phase of the MODE write ends at
+  // the first hclk edge after the clk edge that samples in_vec_sof. The
+  // FRAME_HEIGHT write starts a transfer, and MODE and PENALTY, written while
+  // it runs, go in the next one together. The frame runs on the new penalty
+  // without the mode, and the next frame with it.
   task automatic pass_through_set_before_luma(int s, longint first_pixel);
     int f = slot_frame[s];
-    while (slot_vector_start[s] < 0) @(negedge clk);
-    wait_cycle(slot_vector_start[s] + 1);
-    ahb_write(REG_FRAME_HEIGHT, frame_height[f]);
-    ahb_write(REG_MODE, MODE_PASS_THROUGH);
-    ahb_write(REG_PENALTY, frame_penalty[f]);
+    realtime sample_time;
+    realtime mode_end;
+
+    wait_cycle(slot_vector_plan[s] - 10);
+    sample_time = $realtime + 10.5 * period_ns;
+    ahb_acquire();
+    do @(negedge hclk); while ($realtime + 5 * HCLK_HALF_NS <= sample_time);
+    ahb_address_phase(1'b1, REG_FRAME_HEIGHT);
+    @(negedge hclk);
+    ahb_address_phase(1'b1, REG_MODE);
+    ahb_hwdata = frame_height[f];
+    @(negedge hclk);
+    ahb_address_phase(1'b1, REG_PENALTY);
+    ahb_hwdata = MODE_PASS_THROUGH;
+    mode_end = $realtime + HCLK_HALF_NS;
+    @(negedge hclk);
+    ahb_idle_phase();
+    ahb_hwdata = frame_penalty[f];
+    @(negedge hclk);
+    ahb_owned = 1'b0;
+    settings_writes += 3;
+    if (slot_vector_start[s] != slot_vector_plan[s])
+      fail($sformatf("bench: in_vec_sof of frame %0d at cycle %0d, planned for %0d", s, slot_vector_start[s], slot_vector_plan[s]));
+    note($sformatf("in_vec_sof of frame %0d sampled at %0.1f ns, the data phase of the MODE write ended at %0.1f ns",
+                   s, sample_time, mode_end));
     wait_settings_taken(first_pixel - 8, $sformatf("the mode and penalty written in the blanking of frame %0d", s));
     note($sformatf("PASS_THROUGH and penalty %0d taken between the in_vec_sof and in_luma_sof of frame %0d",
                    frame_penalty[f], s));
@@ -1399,11 +1503,34 @@ module clover_pva_tb;
     ahb_expect(REG_PENALTY, DEFAULT_PENALTY, 32'hffff_ffff, "PENALTY after hresetn");
     ahb_expect(REG_ERROR, 32'h0, 32'hffff_ffff, "ERROR after hresetn");
     if (frame_penalty[next] != DEFAULT_PENALTY) ahb_write(REG_PENALTY, frame_penalty[next]);
+    wait_settings_taken(cycle + 1000, "the settings after hresetn");
     slot_settings_ready[s + 1] = 1'b1;
+  endtask
+
+  // Clear PASS_THROUGH in the blanking before frame s and set it again, and
+  // let in_vec_sof follow the first STATUS read that shows SETTINGS_BUSY
+  // clear. The frame must run in the mode. The mode stays clear for a while
+  // first, so that a core that takes the last write late shows the cleared
+  // mode rather than an older copy of the set one.
+  localparam int MODE_CLEAR_CYCLES = 1000;
+
+  task automatic pass_through_set_before_start(int s);
+    longint written;
+    ahb_write(REG_MODE, 32'h0);
+    wait_settings_taken(cycle + 1000, $sformatf("MODE cleared before frame %0d", s));
+    wait_cycle(cycle + MODE_CLEAR_CYCLES);
+    ahb_write(REG_MODE, MODE_PASS_THROUGH);
+    written = cycle;
+    wait_settings_taken(cycle + 1000, $sformatf("MODE set before frame %0d", s));
+    note($sformatf("PASS_THROUGH set again at cycle %0d, and in_vec_sof of frame %0d follows the STATUS read that shows it taken",
+                   written, s));
   endtask
 
   // waits between frames, by test
   task automatic before_frame(int s);
+    if (slot_cut_group[s] >= 0) settings_cut_sweep(s);
+    if (test_name == "pass_through" && s == 3) pass_through_set_before_start(s);
+
     // The third core reset ends one edge before frame 3's in_vec_sof, so the
     // core skips that frame whole. Frame 4 then runs on the settings reload.
     if (test_name == "core_reset" && s == 3) begin
@@ -1466,7 +1593,15 @@ module clover_pva_tb;
     int f = slot_frame[s];
     int h = frame_height[f];
 
-    if (!slot_settings_ready[s]) begin
+    // The mode is taken at in_vec_sof and the height and penalty at in_luma_sof, so a frame that must take its mode
+    // from the held set gets its other settings in between.
+    if (slot_settings_at_start[s]) begin
+      while (slot_vector_start[s] < 0) @(negedge clk);
+      ahb_write(REG_FRAME_HEIGHT, frame_height[f]);
+      if (frame_penalty[f] != DEFAULT_PENALTY) ahb_write(REG_PENALTY, frame_penalty[f]);
+      else note($sformatf("frame %0d runs on the default penalty", s));
+      slot_settings_ready[s] = 1'b1;
+    end else if (!slot_settings_ready[s]) begin
       write_settings(f);
       slot_settings_ready[s] = 1'b1;
     end
@@ -1540,6 +1675,10 @@ module clover_pva_tb;
   longint last_line_start = -1;
   int last_line_period = 0;
 
+  // The pass_through run's frame 2 sends its first vector later, so that the
+  // settings writes placed around its in_vec_sof find the bus free
+  localparam int MODE_WRITE_LEAD = 64;
+
   // A frame's drivers all end before the next frame starts, so the line
   // period is set for the whole bench frame by frame. The blanking counts
   // the longer of the two line periods where the period changes.
@@ -1554,6 +1693,8 @@ module clover_pva_tb;
 
     line_period = slot_period[s];
     early = cycle + 4;
+    if (test_name == "pass_through" && s == 2) early += MODE_WRITE_LEAD;
+    slot_vector_plan[s] = early;
     first_pixel = early + 2 * ROW_VECTORS + VECTOR_GAP_BUDGET + 128;
     blanking_cycles = longint'(slot_blanking[s]) * (line_period > last_line_period ? line_period : last_line_period);
     if (last_line_start >= 0 && first_pixel < last_line_start + blanking_cycles)
