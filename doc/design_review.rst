@@ -6,7 +6,12 @@ ordinary operation, for limits, errors and mode changes, and against the
 budgets. A second review of the plan and the requirements added cases 12
 to 15. The clocking plan of the root gates (see Clock gating in the
 specification) was reviewed on the requirements, the specification and
-the plan alone before the RTL change, which added cases 16 to 33. Each
+the plan alone before the RTL change, which added cases 16 to 33. The
+change of release 1.1 (the MODE register's pass-through setting and the
+revision field of ID) was reviewed on the requirements, the
+specification and the change alone before its RTL was written, which
+added cases 34 to 45. Cases 34, 36 and 44 lie in text or logic of
+release 1.0 that the change's cases expose. Each
 row gives the failing case, its severity, the fix in the
 design, and the testbench run (``+test=NAME``) or check that covers it.
 
@@ -296,3 +301,106 @@ design, and the testbench run (``+test=NAME``) or check that covers it.
      - The power check measures the weighted frame (see Power measurement
        in the specification).
      - the power check on the layout of run r09
+   * - 34
+     - The specification let the selector start a frame's first row as
+       soon as its vector rows were in. At T = 1,481 the next frame's row
+       0 would then be written into the half of the candidate memory that
+       the fetch still reads for row N-2, and with a change of mode the
+       last rows would take the next frame's decide bits.
+     - serious (text)
+     - The selector already starts a frame's first row only after the
+       luma frame start, and every row only once the fetch has left the
+       row two before it, which uses the same half. The specification
+       (Throughput and latency) now says so.
+     - ``pass_through``, ``min_period`` (frames back to back at the
+       minimum blanking)
+   * - 35
+     - After a core reset the interface said that a frame whose
+       ``in_vec_sof`` comes before the settings reload runs on the
+       defaults, while the specification takes H and the penalty at the
+       luma frame start, at least 256 cycles later.
+     - serious
+     - Such a frame runs without pass-through but on the fabric's H and
+       penalty, and both documents say so.
+     - ``core_reset`` (MODE set, ``in_vec_sof`` in the first cycle after
+       the release), ``pass_through``
+   * - 36
+     - A fabric reset pulse shorter than a ``clk`` period during an
+       acknowledged settings handshake can pass unseen by the core's
+       request synchronizer, so the core never copies the defaults and
+       keeps pass-through while MODE reads 0. A reset in the cycle in which
+       the core copies the transfer register can give a mixed set.
+     - serious
+     - The transfer register has no reset, the fabric's acknowledge
+       synchronizer resets to 1, and after a reset the fabric requests
+       only once it has seen the acknowledge low, with a flag that keeps
+       the reset-end transfer until it starts.
+     - ``errors`` (1 ns fabric resets swept over a MODE and a FRAME_HEIGHT
+       handshake)
+   * - 37
+     - The text did not say where the mode acts, and one copy of it is
+       replaced while the previous frame's last row may still be selected.
+     - moderate
+     - The vector store stores every flag of a pass-through frame as 0,
+       from the ``in_vec_sof`` vector on, and every reader sees the
+       stored flags only.
+     - ``pass_through``
+   * - 38
+     - The window and smoothing roots cannot stay closed through a whole
+       pass-through frame that follows a flagged one, because the last
+       rows of the frame before drain into its time.
+     - moderate
+     - The rule is stated per block. The clock-gate check of the
+       ``pass_through`` run holds the roots closed in the two measured
+       frames, which follow the reset.
+     - ``pass_through`` with the bound clock-gate checks
+   * - 39
+     - No port-level window tied a MODE write to the frames that it
+       reaches, so a testbench could not tell a correct design from a
+       wrong one.
+     - moderate
+     - Old mode for a frame started before the write's data phase ends,
+       new mode once SETTINGS_BUSY has read 0 after it, either in
+       between.
+     - ``pass_through``
+   * - 40
+     - The ``hresetn`` release row ignored a MODE write in the first
+       cycles after the release.
+     - moderate
+     - The reset-end transfer carries the registers as they are when it
+       starts, and the row says so.
+     - ``pass_through``, ``errors``
+   * - 41
+     - "Frame start" was ambiguous once the mode and H are taken at
+       different marks.
+     - moderate
+     - The specification names the vector frame start and the luma frame
+       start, and each outcome names its mark.
+     - ``pass_through``
+   * - 42
+     - Which ``in_vec_sof`` counts was defined only after a reset.
+     - moderate
+     - An ``in_vec_sof`` that the vector store drops as a late row starts
+       nothing and copies no mode.
+     - ``errors`` (late rows)
+   * - 43
+     - The revision's tie cells were miscounted, and nothing kept the
+       unused cell of each pair or the read path's use of each bit.
+     - moderate
+     - Sixteen cells, both kept through synthesis and layout, with a check
+       on the netlist that each bit reaches its read register.
+     - the revision check on the synthesized and final netlists
+   * - 44
+     - The line-write rule could count a neighbouring frame's flagged row
+       at a frame's first or last line.
+     - minor (text)
+     - The line buffers already count only rows of the line's own frame,
+       and the specification now says so.
+     - ``pass_through``, ``short_frames``
+   * - 45
+     - MODE's unlisted bits and the case of two settings writes in
+       separate transfers were not stated.
+     - minor
+     - Unlisted bits read 0 and ignore writes, and the row on MODE with
+       another setting covers any transfer that carries them.
+     - ``pass_through`` (register test)
