@@ -10,10 +10,13 @@ which half it serves. These notes give what you need to place, supply,
 time and test the two engines. The function, ports and registers are in
 the Clover-PVA specification and the Clover-PVA interface.
 
-Every figure below comes from the release layout, run r10, and the views
-built from it. Run r11, release 1.0, rebuilt that layout from a clean
-checkout with the same DEF, netlist, parasitics and views, and its own
-checks gave the same figures.
+Every figure below comes from the layout of release 1.1, run r12 (commit
+``4720901``), and the views built from it. Release 1.1 is an ECO on the
+routed layout of release 1.0 (runs r10 and r11): it adds the MODE
+register's pass-through setting, a revision field in ID that a metal-only
+change can set, and spare cells, and it leaves every cell of release 1.0
+in its place. The pins, the outline, the grid and the clock trees are
+those of release 1.0.
 
 Placing the engines
 -------------------
@@ -42,7 +45,7 @@ Pins
 Positions are pin centres in um from the die's lower-left corner, along
 the edge (x on the north and south edges, y on the west and east edges).
 Signal pins are 0.2 um wide and reach 0.72 um into the die. The LEF and
-the DEF of r10 agree on all 169 signal pins.
+the DEF of r12 agree on all 169 signal pins.
 
 ======  =========  ====================================  ==================
 edge    layer      ports                                 span (um)
@@ -81,21 +84,39 @@ no path between the two clocks. In scan shift both clock ports take the
 25 MHz tester clock.
 
 The timing views give the clock tree's insertion delay from each clock
-port to the registers, as the ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs of the clock pin, and the shortest ``clk``
-period as its ``minimum_period`` constraint. Balance your tree to each
-engine's clock pins with these delays:
+port as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the
+clock pin, and the shortest ``clk`` period as its ``minimum_period``
+constraint. The max arc is the latest register and the min arc the
+earliest clock pin. Like every delay arc of the views, they are not
+derated and leave out the port's driver: your timer adds your tree's
+arrival at the engine's pin and applies your on-chip variation derates to
+them as to any cell. Read them at the edge that your tree gives at the
+pin. With an ``sg13g2_buf_2`` at the port, whose rising edge is 214 ps at
+the slow corner, 126 ps at the typical and 73 ps at the fast, they read
+as below on the layout of r12. The port budgets count from the mean
+register arrival, so balance the registers that exchange data with an
+engine to its clock pin's arrival plus that mean.
 
-======  ======================  =======================  ================
-corner  ``clk`` insertion (ns)  ``hclk`` insertion (ns)  ``clk`` minimum
-                                                         period (ns)
-======  ======================  =======================  ================
-slow    1.96 to 2.32            0.96 to 1.07             9.12
-typ     1.26 to 1.53            0.63 to 0.68             5.38
-fast    0.84 to 1.07            0.41 to 0.45             3.51
-======  ======================  =======================  ================
+======  ==============  ==========  ===============  ================
+corner  ``clk``         ``clk``     ``hclk``         ``clk`` minimum
+        insertion (ns)  mean (ns)   insertion (ns)   period (ns)
+======  ==============  ==========  ===============  ================
+slow    1.82 to 2.34    2.22        0.98 to 1.11     9.16
+typ     1.15 to 1.52    1.40        0.62 to 0.68     5.41
+fast    0.75 to 1.04    0.92        0.39 to 0.44     3.51
+======  ==============  ==========  ===============  ================
 
-The delays are for a rising edge with a 0.17 ns transition at the port.
+The earliest ``clk`` pin is the register that the ECO of release 1.1 added
+behind a clock gate of its own (``u_vector_store.frame_pass_through``),
+0.16 ns before the earliest pin of release 1.0 at the slow corner. The
+block's clock report gives other figures on the same layout, because it
+reads the latest register's late arrival with the driver and the 5 %
+derate (2.60 ns for ``clk`` at the slow corner). Sign-off's clock latency
+is the register mean midway between early and late, with the driver
+(2.34 ns). Neither is an insertion delay to balance to. The probe that
+splits the figures is recorded in runs/probe-insertion-delay.rst, and
+``scripts/insertion_delay`` repeats it on any layout.
+
 The clock ports load your tree with 65 fF (``clk``) and 64 fF (``hclk``)
 at the slow corner.
 
@@ -109,6 +130,36 @@ rising edges resets the fabric in full (the testbench applies one of
 document gives the outcome of each. In test mode the core's synchronizer
 is bypassed, so ``rst_n`` then reaches the core's registers directly and
 must stay steady through shift.
+
+Pass-through mode
+-----------------
+
+Set MODE bit 0 (PASS_THROUGH, register 0x01C) to turn per-pixel
+assignment off for a run of frames without a reset. Every block of a
+pass-through frame is treated as unflagged, so each pixel carries its
+block vector, with the same order and output timing as any other frame,
+and the engine draws about the power of a frame with nothing flagged
+(see Power and IR results). The mode changes only between frames. It
+applies from the first frame whose ``in_vec_sof`` the engine accepts
+after it has taken the write, and a frame keeps its mode until its last
+vector has left.
+
+To change both engines on the same frame, write MODE in both in the
+vertical blanking, before the vectors of the next frame's first rows
+start, and poll SETTINGS_BUSY (STATUS bit 0) of each until it reads 0. A
+frame whose ``in_vec_sof`` comes after that runs in the new mode. A frame
+that started before the write ends runs in the old one, and for a frame
+that starts in between either outcome is allowed. FRAME_HEIGHT and
+PENALTY still take effect at the next ``in_luma_sof``, so a height or
+penalty written together with MODE between a frame's ``in_vec_sof`` and
+``in_luma_sof`` applies one frame earlier than the mode.
+
+After ``hresetn`` MODE reads 0 and the engine returns to per-pixel
+assignment from the first frame that starts after the fabric's reset
+transfer. After ``rst_n`` the engine reloads MODE from the fabric, but a
+frame whose ``in_vec_sof`` comes within about 20 ``clk`` cycles of the
+release runs without pass-through. The interface document gives every
+outcome.
 
 Port budgets
 ------------
@@ -148,10 +199,10 @@ each engine.
 =====  =====  ===============  ==================================
 rail   edge   centre x (um)    current at full load (mA)
 =====  =====  ===============  ==================================
-VDD    north  649.92           3.09
-VSS    north  1,263.40         4.14
-VDD    north  1,844.88         3.04
-VSS    north  2,458.36         5.05
+VDD    north  649.92           3.10
+VSS    north  1,263.40         4.15
+VDD    north  1,844.88         3.05
+VSS    north  2,458.36         5.06
 VDD    north  3,039.84         3.55
 VSS    south  665.92           2.65
 VDD    south  1,247.40         3.51
@@ -160,14 +211,14 @@ VDD    south  2,442.36         4.42
 VSS    south  3,055.84         3.07
 =====  =====  ===============  ==================================
 
-The tap currents come from the IR drop check on r10 at full load (the
+The tap currents come from the IR drop check on r12 at full load (the
 testbench's ``workload`` run). The five taps of each rail add up to
-17.60 mA, within 0.1 % of the rail's current (its power over the
+17.62 mA, within 0.1 % of the rail's current (its power over the
 supply). At 1.25 times full load each tap carries 1.25 times its figure.
 The taps do not share the load evenly. The busiest carries 25 % of VDD
 and 29 % of VSS, so size each landing for its own tap's current.
 
-The rail totals of r10 are below. They are the power that the IR drop
+The rail totals of r12 are below. They are the power that the IR drop
 check places on the grid, 1.2 % less than the block power under Power and
 IR results, and like it they are estimates.
 
@@ -181,35 +232,40 @@ full load (the testbench's workload)  21.1         17.6
 Power and IR results
 --------------------
 
-The power check and the IR drop check measure the r10 layout with
+The power check and the IR drop check measure the r12 layout with
 extracted parasitics at the typical corner (1.20 V, 25 C). The testbench's
-three power runs carry the same frames and vectors and differ only in the
-flags, which mark every block (``workload``, full load), one block in four
-of each row (``quarter``) or none (``idle``). Every figure is taken over
+four power runs carry the same frames and vectors. The flags mark every
+block (``workload``, full load), one block in four of each row
+(``quarter``) or none (``idle``), and the ``pass_through`` run flags every
+block but sets the pass-through mode. Every figure is taken over
 the weighted 1080p frame of 1,080 active and 45 blanking line periods (see
 Power measurement in the specification). SRAM and block figures are
 estimates, because the kit's SRAM model gives one energy per access.
 
-=========  ===============  ==========  ========  =========
-run (r10)  standard cells   clock tree  SRAM      block
-           (mW)             (mW)        (mW)      (mW)
-=========  ===============  ==========  ========  =========
-workload   14.46            3.45        6.89      21.35
-quarter    6.07             1.73        0.93      7.00
-idle       1.75             0.77        0.08      1.83
-=========  ===============  ==========  ========  =========
+============  ===============  ==========  ========  =========
+run (r12)     standard cells   clock tree  SRAM      block
+              (mW)             (mW)        (mW)      (mW)
+============  ===============  ==========  ========  =========
+workload      14.48            3.46        6.89      21.37
+quarter       6.09             1.74        0.93      7.02
+idle          1.77             0.78        0.08      1.85
+pass_through  1.79             0.78        0.08      1.87
+============  ===============  ==========  ========  =========
 
 The standard-cell figure includes the clock tree's buffers and gates, and
 the block figure is the sum of the standard cells and the SRAMs. The
 specification's targets are ratios to the ``workload`` run:
 
-========================  ===============  =============  ======
-ratio (r10)               of ``workload``  target         result
-========================  ===============  =============  ======
-idle standard-cell power  12.1 %           at most 16 %   met
-idle SRAM power           1.2 %            at most 10 %   met
-quarter-load block power  32.8 %           at most 40 %   met
-========================  ===============  =============  ======
+=============================  ===============  =============  ======
+ratio (r12)                    of ``workload``  target         result
+=============================  ===============  =============  ======
+idle standard-cell power       12.2 %           at most 16 %   met
+idle SRAM power                1.2 %            at most 10 %   met
+quarter-load block power       32.8 %           at most 40 %   met
+pass-through standard-cell     12.4 %           at most 16 %   met
+power
+pass-through SRAM power        1.2 %            at most 10 %   met
+=============================  ===============  =============  ======
 
 The IR drop check solves the static drop of each rail from ideal supplies
 at the block's ten taps, with each run's power placed on its cells. A
@@ -218,24 +274,28 @@ full load is the full-load solution scaled and lies at the same place.
 Places are in um from the die's lower-left corner.
 
 ===============  ====  =========  ========  ==================  ==============
-load (r10)       rail  drop (mV)  of the    worst place (x, y)  near
+load (r12)       rail  drop (mV)  of the    worst place (x, y)  near
                                   supply
 ===============  ====  =========  ========  ==================  ==============
-workload         VDD   0.913      0.076 %   2,343.6, 1,077.3    21 um north
+workload         VDD   0.914      0.076 %   2,343.6, 1,077.3    21 um north
                                                                 of u_cost_mem
-workload         VSS   0.918      0.076 %   2,748.0, 1,073.2    29 um east of
+workload         VSS   0.918      0.076 %   2,783.3, 945.0      59 um east of
                                                                 u_cost_mem
-quarter          VDD   0.348      0.029 %   536.1, 911.4        26 um south
+quarter          VDD   0.351      0.029 %   536.1, 911.4        26 um south
                                                                 of u_label_map
-quarter          VSS   0.377      0.031 %   1,239.4, 1,239.8    111 um north
+quarter          VSS   0.378      0.032 %   1,236.5, 1,239.8    111 um north
                                                                 of u_label_map
-idle             VDD   0.173      0.014 %   1,229.2, 1,236.5    108 um north
+idle             VDD   0.174      0.014 %   1,368.5, 1,213.4    140 um south
+                                                                of u_line_prev1
+idle             VSS   0.216      0.018 %   1,244.6, 1,239.8    111 um north
                                                                 of u_label_map
-idle             VSS   0.215      0.018 %   1,244.6, 1,239.8    111 um north
+pass_through     VDD   0.175      0.015 %   1,368.5, 1,213.4    140 um south
+                                                                of u_line_prev1
+pass_through     VSS   0.217      0.018 %   1,244.6, 1,239.8    111 um north
                                                                 of u_label_map
-1.25 times       VDD   1.141      0.095 %   2,343.6, 1,077.3    21 um north
+1.25 times       VDD   1.142      0.095 %   2,343.6, 1,077.3    21 um north
 full load                                                       of u_cost_mem
-1.25 times       VSS   1.148      0.096 %   2,748.0, 1,073.2    29 um east of
+1.25 times       VSS   1.148      0.096 %   2,783.3, 945.0      59 um east of
 full load                                                       u_cost_mem
 ===============  ====  =========  ========  ==================  ==============
 
@@ -255,12 +315,17 @@ no lockup latch is needed. Shift with ``test_mode`` and ``scan_en`` high.
 During shift the block holds every memory enable low.
 
 ======  =====  ===========
-chain   clock  flops (r10)
+chain   clock  flops (r12)
 ======  =====  ===========
-0 to 5  clk    997 each
+0       clk    997
+1, 2    clk    998 each
+3 to 5  clk    997 each
 6       clk    996
-7       hclk   88
+7       hclk   96
 ======  =====  ===========
+
+The ECO stitched its eight new fabric registers into chain 7 and its two
+new core registers into chains 1 and 2. The spare flops are on no chain.
 
 The order of every chain is written with each layout, and you need it
 with the netlist for pattern generation. The hand-off constraints time
@@ -277,6 +342,63 @@ cycle it takes ten operations for each of 1,024 addresses, about 0.1 ms at
 BIST_FAIL register names each failing macro. You can wire both engines'
 ``bist_start`` pins together and read each engine's result pins
 separately.
+
+Revision and metal-only changes
+-------------------------------
+
+ID bits 7:0 hold the revision: 1 in release 1.0, 2 in release 1.1. Each
+bit comes from a ``pva_tie`` wrapper, ``u_ahb_regs.revision_bit[i].u_tie``,
+which holds a tie-high cell ``u_high`` and a tie-low cell ``u_low``. The
+bit's net ``u_ahb_regs.revision[i]`` is wired to one of them, and the
+other's output stays open. To give a new revision by a metal-only change,
+move the net of each bit that changes from one cell's output to the
+other's. Both cells of every bit are kept through synthesis, placement,
+repair and fill, and each bit reaches the read register
+``u_ahb_regs.read_low[i]`` through live gates (``make revision-ties``
+checks both on a netlist). In the release 1.1 layout each tie cell stands
+at most 53 um from its read register and 21 um from its partner, all
+within a box of 60 x 60 um whose lower-left corner is at (1,830, 1,292) um.
+
+The layout also carries 29 clusters of spare cells for metal-only fixes,
+348 cells or 1 % of the design. Each cluster holds two ``sg13g2_nand2_1``,
+two ``sg13g2_nor2_1``, an ``sg13g2_inv_1``, an ``sg13g2_inv_2``, an
+``sg13g2_mux2_1``, an ``sg13g2_xor2_1``, an ``sg13g2_sdfrbpq_1`` scan flop
+and three ``sg13g2_tielo`` cells, which hold every input of the cluster,
+the flop's clock, reset and scan pins included, at 0. The cells are named
+``spare_cNN_MASTER_K`` (for example ``spare_c07_nand2_1_1``) and are marked
+do-not-touch. To use a spare, cut its inputs from the tie net and wire them
+and its output in metal. The flop is on no clock tree and no scan chain,
+so a fix that uses it must also connect its clock from a nearby leaf of
+the tree.
+
+The clusters sit where the logic is densest. Places are cluster centres
+in um from the die's lower-left corner, and the unit is the one with most
+cells around the cluster:
+
+=======  ================  ====================  =======  ================  ====================
+cluster  centre (x, y)     unit                  cluster  centre (x, y)     unit
+=======  ================  ====================  =======  ================  ====================
+c01        282.5,   476.3  ``u_line_next0``      c16      1,884.5,   625.6  ``u_cost_array``
+c02        579.6, 1,279.5  ``u_vector_store``    c17      1,886.9,   877.0  ``u_cost_array``
+c03        674.9,   825.9  ``u_vector_store``    c18      1,880.6, 1,275.8  ``u_ahb_regs``
+c04        727.7,   478.2  ``u_line_next0``      c19      2,081.8,   527.3  ``u_cost_array``
+c05        832.1, 1,226.6  ``u_vector_store``    c20      2,128.3,   824.0  ``u_cost_array``
+c06        886.6,   625.6  ``u_sequencer``       c21      2,336.2,   576.5  ``u_cost_array``
+c07        925.0,   825.9  ``u_sequencer``       c22      2,425.9, 1,226.6  ``u_smoother``
+c08      1,082.4, 1,277.6  ``u_smoother``        c23      2,482.1,   827.8  ``u_smoother``
+c09      1,177.9,   576.5  ``u_selector``        c24      2,623.9, 1,177.5  ``u_smoother``
+c10      1,332.7,   928.0  ``u_sequencer``       c25      2,879.8,   877.0  ``u_smoother``
+c11      1,383.8, 1,177.5  ``u_vector_store``    c26      2,874.0, 1,179.4  ``u_smoother``
+c12      1,581.8,   474.4  ``u_cost_array``      c27      2,974.3,   576.5  ``u_smoother``
+c13      1,633.0,   627.5  ``u_cost_array``      c28      3,185.5,   924.2  ``u_smoother``
+c14      1,632.5,   977.1  ``u_cost_array``      c29      3,182.9, 1,226.6  ``u_smoother``
+c15      1,681.0, 1,228.5  ``u_cost_array``
+=======  ================  ====================  =======  ================  ====================
+
+Nine clusters serve the cost array and nine the smoother, the two largest
+units, four the vector store, three the sequencer, two the west end of the
+spine and one each the selector and the AHB-Lite register file. The stage report ``reports/eco_spares.txt`` of each layout
+build lists them with their extent.
 
 Views
 -----
@@ -314,23 +436,21 @@ no script of their own and read in a plain OpenROAD session.
 
 ``make handoff-timing`` times the netlist with only the hand-off
 parasitics and constraints and the kit's Liberty, in a fresh session for
-each corner, and fails on negative slack or a missing view. On r10 it
+each corner, and fails on negative slack or a missing view. On r12 it
 gave these worst slacks, beside sign-off's on the same layout:
 
 =====  ======  ==========  =========  ===============  ==============
 mode   corner  setup (ns)  hold (ns)  sign-off setup   sign-off hold
 =====  ======  ==========  =========  ===============  ==============
-func   slow    0.883       0.267      0.926            0.278
-func   typ     3.405       0.195      3.469            0.184
-func   fast    4.231       0.110      4.275            0.105
-shift  slow    1.780       0.267      1.903            0.278
-shift  typ     4.913       0.195      4.988            0.184
-shift  fast    6.676       0.110      6.727            0.105
+func   slow    0.836       0.268      0.879            0.278
+func   typ     3.391       0.190      3.463            0.184
+func   fast    4.222       0.105      4.270            0.105
+shift  slow    1.764       0.268      1.891            0.278
+shift  typ     4.900       0.190      4.982            0.184
+shift  fast    6.668       0.105      6.723            0.105
 =====  ======  ==========  =========  ===============  ==============
 
 In scan shift the worst setup check is the recovery of ``rst_n`` at the
 core's registers. Sign-off extracts the layout again, and its extraction
-differs from the flow's by up to 0.12 ns of setup slack. Note that the
-hand-off parasitics give 5 ps more hold slack at the fast corner than
-sign-off's extraction, so take sign-off's 105 ps as the block's hold
-margin.
+differs from the flow's by up to 0.13 ns of setup slack. At the fast
+corner both give 105 ps of hold slack, which is the block's hold margin.

@@ -139,6 +139,27 @@ fast    clk    0.803 to 1.032       0.917
 fast    hclk   0.392 to 0.428       0.415
 ======  =====  ===================  ======================
 
+The same probe on the layout of release 1.1 (run r12) split the gap in
+the same way, with nothing left over (0.263 ns at the slow corner for
+``clk``: 0.146 ns of driver and 0.117 ns of derate). Its views read:
+
+======  =====  ===================  ======================
+corner  clock  view, min to max     register mean from the
+               (ns)                 port (ns)
+======  =====  ===================  ======================
+slow    clk    1.818 to 2.341       2.222
+slow    hclk   0.978 to 1.108       1.032
+typ     clk    1.145 to 1.517       1.397
+typ     hclk   0.615 to 0.683       0.642
+fast    clk    0.752 to 1.036       0.918
+fast    hclk   0.392 to 0.436       0.418
+======  =====  ===================  ======================
+
+The earliest ``clk`` pin is now ``u_vector_store.frame_pass_through``,
+the register that the ECO added behind its own clock gate, where release
+1.0's earliest pin was an SRAM clock. The integration notes give these
+figures.
+
 What failed or went unchecked
 -----------------------------
 

@@ -128,6 +128,18 @@ standard-cell area of the scan netlist.
      - as r09; the extra DRC rules 0 markers
      - as r09
      - as r09
+   * - r12
+     - 4720901 (release 1.1, clean checkout), an ECO on r11's layout
+     - ECO to GDS, whole sign-off with the frozen check, own checks,
+       release run: SIGNOFF PASS
+     - +0.879
+     - 0
+     - +0.105
+     - none (incremental routes of the ECO)
+     - 0 (router, DRC, LVS)
+     - 34,883 placed (477 added, 348 of them spares, 60 removed), 24,175
+       synthesized
+     - 0.705 (with repair and tree)
 
 Records
 -------
@@ -139,7 +151,9 @@ Records
 - r08-frozen.rst: the frozen RTL to GDS, the whole sign-off and the own checks.
 - r09-r10-root-gates.rst: the power measurement window, the root clock gates, and the release run.
 - r11-release.rst: the short fabric reset that brought the mutants to their bar, and release 1.0.
+- probe-insertion-delay.rst: the clock insertion delay of the hand-off timing views against the clock report's arrivals.
+- r12-release.rst: release 1.1 as an ECO on the layout of release 1.0, and its release run.
 
-runs/signoff.csv holds the figures of r11's sign-off, written by its
-``--record`` run; they are equal to r10's. r11-signoff.txt and
-r10-signoff.txt hold the lines of their reports.
+runs/signoff.csv holds the figures of r12's sign-off, written by its
+``--record`` run. r12-signoff.txt, r11-signoff.txt and r10-signoff.txt
+hold the lines of their reports.
