@@ -182,12 +182,18 @@ an empty home folder: 9 passed, 0 failed, in 624 s.
 The kit's extra DRC rules
 -------------------------
 
-``signoff run signoff/clover_pva_drc_extra.toml --only drc -j 2`` runs
-the main and the extra rules on a GDS of the same DEF (md5 ``d2893502``)
-from a second build of 4720901. It started beside r12 and had not ended
-after 125 minutes of its deck's time, against 55 minutes for release
-1.0's geometry in r11, when this record was written. Until it ends, the
-extra rules are unchecked on the release 1.1 geometry.
+``signoff run signoff/clover_pva_drc_extra.toml --only drc -j 2`` ran the
+main and the extra rules on the GDS of a second build of 4720901, whose
+DEF, netlist and parasitics are r12's to the byte (DEF md5 ``d2893502``)
+and whose GDS differs from r12's only in the time stamps of its library
+and structure headers (634 BGNLIB and BGNSTR records of 6,850,467): 862
+rules, 0 markers, in 8,365 s beside the other runs (the main configuration runs
+1,447).
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 8365 s
+   SIGNOFF PARTIAL clover_pva (not signed off): 1 passed; not run: (every other check)
 
 Checksums of the release layout, md5 (the hand-off folder's copies are
 equal):
@@ -202,8 +208,8 @@ equal):
    4459d3099b8c3b5863a228d51395899a  9_final.fast.spef
 
 A second build of the same commit in the working folder gave the same
-DEF, netlist and parasitics. Its GDS differs in the time stamps of its
-headers.
+DEF, netlist and parasitics. Its GDS differs only in the time stamps of
+the BGNLIB and BGNSTR records.
 
 What failed or went unchecked
 -----------------------------
@@ -218,8 +224,8 @@ What failed or went unchecked
   up to 21 um from their partners, not side by side: the rows around the
   read registers are about three quarters full and the macro halos are
   blocked, and the ECO moves no cell of release 1.0.
-- The kit's extra DRC rules had not finished on the release 1.1 geometry
-  (see above).
+- The extra DRC rules ran on the GDS of the second build, not on r12's
+  file, whose DEF is equal to the byte.
 - The GDS is not reproducible to the byte, because the writer stamps the
   time into its headers.
 - The minor items of r11 stand: the four-state simulator's warning on two

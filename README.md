@@ -49,7 +49,7 @@ ECO of release 1.1 starts from it.
 | hold slack, fast corner, both modes | 0 ns | +0.105 ns (1.0: +0.105) | met |
 | clock slew at typical | 150 ps | 116 ps | met |
 | static IR drop, full load | 1.6 % (2 % at 1.25 x) | 0.060 % (sign-off); 0.096 % at 1.25 x (own check) | met |
-| DRC, LVS, routing, antennas | no marker | 0 | met |
+| DRC, LVS, routing, antennas | no marker | 0; the kit's extra rules, run apart on the same geometry, 0 (runs/r12-release.rst) | met |
 | macro area | at least 2,425,000 um2 | 2,425,702 um2 | met |
 | die outline | 6,430,000 to 6,500,000 um2 | 6,499,326 um2 | met |
 | planned size | about 30,000 placed cells | 34,883 after the ECO (1.0: 34,458) | met |
@@ -90,9 +90,8 @@ sign-off's bench runs took 42 s together in r12 (54 s in its release run,
 on a shared machine) against its advice of 40 s. The revision tie cells
 stand up to 53 um from their read registers, because the ECO moves no
 cell of release 1.0 in the full rows around them. The kit's
-extra DRC rules, which run apart from the main configuration, had not
-finished on the release 1.1 geometry when these figures were written
-(runs/r12-release.rst).
+extra DRC rules, which run apart from the main configuration, found no
+marker on the release 1.1 geometry (862 rules, runs/r12-release.rst).
 
 ## Building and testing
 
