@@ -147,6 +147,17 @@ check passed, the frozen check against release 1.0 among them. The record
 check compared the run's figures with the runs/signoff.csv that the first
 run wrote. The release run took 2,511 s.
 
+The ``--release`` run was repeated on the same build from a checkout of
+5b35017, the commit that adds these records and changes no design, bench,
+constraint or flow file. It gave the same verdict in 2,391 s:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  faults       4 of 4 items passed, 934 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS clover_pva: 33 passed; not applicable: levels
+
 Figures of r12
 --------------
 
