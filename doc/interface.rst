@@ -82,9 +82,9 @@ nothing.
 ========  ============  ======  ============  ===================================
 offset    name          access  reset         fields
 ========  ============  ======  ============  ===================================
-0x000     ID            RO      0x50564102    31:8 0x505641, the block's
-                                              code; 7:0 REVISION, 2 in
-                                              release 1.1
+0x000     ID            RO      0x50564103    31:8 0x505641, the block's
+                                              code; 7:0 REVISION, 3 in
+                                              release 1.2
 0x004     FRAME_HEIGHT  RW      1080          10:3 block rows times 8; bits 2:0
                                               read as 0; a value below 24 is
                                               stored as 24, above 1080 as 1080
@@ -92,7 +92,8 @@ offset    name          access  reset         fields
 0x00C     CONTROL       WO      0             0 BIST_START: writing 1 starts the
                                               memory test; reads as 0
 0x010     STATUS        RO      0             0 SETTINGS_BUSY, 1 BIST_BUSY,
-                                              2 BIST_DONE, 3 BIST_FAIL
+                                              2 BIST_DONE, 3 BIST_FAIL,
+                                              4 PASS_THROUGH_ACTIVE
 0x014     BIST_FAIL     RO      0             10:0 a fail bit per macro
 0x018     ERROR         W1C     0             0 LUMA_ERROR, 1 VECTOR_ERROR
 0x01C     MODE          RW      0             0 PASS_THROUGH: every block of a
@@ -104,11 +105,19 @@ u_line_next0 to u_line_next3, u_cand_mem, u_cost_mem, u_label_map.
 
 FRAME_HEIGHT, PENALTY and MODE are the settings. SETTINGS_BUSY is high
 from a settings write until the core has taken that write's values into
-its held set. BIST_BUSY, BIST_DONE and BIST_FAIL follow
-the core's state through a two-stage synchronizer, so they lag it by up to
-three ``hclk`` cycles. BIST_DONE and BIST_FAIL read 0 while the core is in
-reset. A bit of ERROR is set by an error event in the core and cleared by
-writing 1 to it; a set and a clear in the same cycle leave it set.
+its held set. BIST_BUSY, BIST_DONE, BIST_FAIL and PASS_THROUGH_ACTIVE
+follow the core's state through a two-stage synchronizer, and a read takes
+them in its address phase, so they lag the core by up to three ``hclk``
+cycles. Counted in rising ``hclk`` edges after the core's change, the
+first stage takes it at the first edge and the second stage at the
+second, so a read whose address phase ends at the first or second edge
+returns the old value and one whose address phase ends at the third edge
+or later returns the new value. A first stage that samples the change
+inside its setup window can settle to the old value and take the new one
+an edge later, so on silicon a read at the third edge may still return
+the old value. The simulator has no such case. BIST_DONE and BIST_FAIL read 0 while the core is in reset. A
+bit of ERROR is set by an error event in the core and cleared by writing
+1 to it; a set and a clear in the same cycle leave it set.
 
 FRAME_HEIGHT and PENALTY take effect at the next luma frame start after
 the core has taken them. PASS_THROUGH takes effect at the next
@@ -123,10 +132,61 @@ is free. In a frame
 with PASS_THROUGH set, the output is that of a frame whose flags are all
 low: every pixel carries its block vector, with unchanged timing.
 
+PASS_THROUGH_ACTIVE gives the mode of the frame that the core started
+last, that is, the PASS_THROUGH value that the core held when it accepted
+that frame's ``in_vec_sof``. The core's copy changes at the ``clk`` edge
+after the one that samples ``in_vec_sof``, and the bit follows it with
+the lag given above. It therefore changes only at an accepted frame
+start, never at a MODE write or when SETTINGS_BUSY falls. Around a MODE
+write it follows the rule for frames given above. A frame whose
+``in_vec_sof`` is accepted before the data phase of the write ends shows
+the old mode, and one whose ``in_vec_sof`` comes after SETTINGS_BUSY has
+read 0 shows the new mode. For a frame in between, the bit shows
+whichever mode the frame runs on, because the vector store's flags and
+the bit come from the same register. A frame start that is dropped as
+late leaves the bit unchanged, and so does a memory test, which keeps
+the mode of the abandoned frame until the next accepted frame start.
+
+The bit around the resets, with each read counted by the ``hclk`` edge
+that ends its address phase:
+
+==============================  ===============================================
+event                           PASS_THROUGH_ACTIVE
+==============================  ===============================================
+``rst_n`` low (core alone)      The core's copy clears at once. Reads whose
+                                address phase ends at the third ``hclk`` edge
+                                after ``rst_n`` falls or later return 0 while
+                                the core is in reset.
+``rst_n`` released              Reads 0, in the first cycle after the release
+                                too, when ``rst_n`` was low for at least three
+                                ``hclk`` edges. After a shorter pulse a read
+                                can still return the old value, with the lag
+                                given above from the fall of ``rst_n``. The
+                                core holds the mode clear until the settings
+                                reload, so the first frame that can set the
+                                bit is the first whose ``in_vec_sof`` is
+                                accepted after the reload with PASS_THROUGH
+                                set.
+``hresetn`` low (fabric alone)  No read is accepted. The synchronizer resets
+                                to 0, and the core's copy keeps the mode of
+                                the frame in flight.
+``hresetn`` released            Reads in the first and second cycles after
+                                the release return 0, whatever the core's
+                                mode, because the synchronizer starts from
+                                its reset value. From the third cycle the bit
+                                shows the core's copy again, which still
+                                holds the mode of the frame in flight. It
+                                clears at the first frame start that the core
+                                accepts after it has taken the reset's
+                                transfer, unless MODE was written after the
+                                release.
+==============================  ===============================================
+
 REVISION is set by the metal connection of sixteen tie cells, a
 tie-high and a tie-low cell for each bit (see the integration notes), so
-that a metal-only change can give a new value. It is 1 in release 1.0 and
-2 in release 1.1.
+that a metal-only change can give a new value. It is 1 in release 1.0, 2
+in release 1.1 and 3 in release 1.2, in which bit 0 moves from its
+tie-low to its tie-high cell.
 
 Resets
 ------

@@ -230,6 +230,13 @@ checked, and a short, long or late row still sets ``vector_error``. The
 mode lets the converter's firmware turn per-pixel assignment off for a
 run of frames without a reset.
 
+The vector store's copy of the mode, which it loads at each accepted
+vector frame start, is also reported in STATUS as PASS_THROUGH_ACTIVE. It
+shows the mode of the frame that the core started last, so firmware can
+see from which frame a MODE write took effect. A core reset clears the
+copy, and a memory test and a frame start dropped as late leave it as it
+is.
+
 Throughput and latency
 ----------------------
 
@@ -897,7 +904,11 @@ rise again, and copies a complete set. This relies on ``clk`` being at
 least as fast as ``hclk``.
 
 Status crosses back through two-stage synchronizers, as levels that are
-stable while sampled. Error events, and the memory-test start written over
+stable while sampled: the memory test's busy, done and fail bits, its
+fail map, and the vector store's copy of the pass-through mode. Each
+synchronizer resets with the fabric, so after a fabric reset these
+status bits read 0 until the synchronizer has taken the core's level
+again. Error events, and the memory-test start written over
 AHB, cross as four-phase request and acknowledge handshakes rather than
 toggles, because a toggle is flipped back by its sender's reset, so a core
 reset alone would set an error bit and a fabric reset alone would start
