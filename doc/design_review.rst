@@ -11,7 +11,10 @@ change of release 1.1 (the MODE register's pass-through setting and the
 revision field of ID) was reviewed on the requirements, the
 specification and the change alone before its RTL was written, which
 added cases 34 to 45. Cases 34, 36 and 44 lie in text or logic of
-release 1.0 that the change's cases expose. Each
+release 1.0 that the change's cases expose. The change of release 1.2
+(STATUS bit 4, revision 3 and the move of one clock gate, made in metal
+alone) was reviewed in the same way before its RTL was written, which
+added cases 46 to 55. Each
 row gives the failing case, its severity, the fix in the
 design, and the testbench run (``+test=NAME``) or check that covers it.
 
@@ -404,3 +407,88 @@ design, and the testbench run (``+test=NAME``) or check that covers it.
      - Unlisted bits read 0 and ignore writes, and the row on MODE with
        another setting covers any transfer that carries them.
      - ``pass_through`` (register test)
+   * - 46
+     - A core reset's fall is asynchronous to ``hclk``, so a first stage
+       can settle to the old value and the first read of 0 come one
+       edge later than the ``rst_n`` row promised. For a two-edge pulse
+       the two ``rst_n`` rows gave different answers for the same read,
+       and the edge count ignored the wire delay from the core.
+     - moderate (text)
+     - The interface gives one rule for the simulator (third edge) and
+       one for silicon (third or fourth edge, counted from the change's
+       arrival at the first stage, within the crossing's 10 ns bound),
+       and the reset rows follow it.
+     - ``pass_through``, ``core_reset``
+   * - 47
+     - With the synchronizer's two flops off the scan chains, scan was no
+       longer full: their faults and those of the read multiplexer's new
+       input were untestable, and read data bit 4 captured an unknown.
+     - moderate
+     - Both flops join the ``hclk`` chain in metal, the second stage
+       straight after the first (chain 7, 98 flops).
+     - the scan shift check on the final netlist
+   * - 48
+     - The first two STATUS reads after a fabric reset return 0 whatever
+       the core's mode, as the memory-test bits do.
+     - moderate
+     - None in the design: the synchronizer resets with the fabric like
+       every status synchronizer, so that no bit reads an unknown after
+       power-up. The interface tells firmware to discard STATUS bits 1
+       to 4 read in the first two cycles after a fabric reset.
+     - ``errors`` (fabric reset)
+   * - 49
+     - The ``hresetn`` release row said that a MODE write after the
+       release keeps the bit set, which fails when the write misses the
+       transfer that the release starts.
+     - moderate (text)
+     - The row, and the Resets table's row of release 1.1, name the
+       transfer that carries the write.
+     - ``pass_through``
+   * - 50
+     - The change named neither the ``hclk`` net of the synchronizer nor
+       any timing figure of its hold paths, its load on the tree or its
+       wire from the core.
+     - moderate
+     - The synchronizer hangs on an ungated leaf of ``hclk``; the
+       integration notes and the run record of r13 give the leaf, the
+       slacks, the skew and the transitions.
+     - sign-off ``slack``, ``clocks`` and ``electrical``
+   * - 51
+     - The clock gate's move had no timing figures, though it cuts the
+       hold margin of the path from the held set into the frame's mode.
+     - moderate
+     - The run record of r13 gives the leaf's loads, the register's
+       arrival and the setup and hold slack of its paths.
+     - sign-off ``slack`` and ``clocks``
+   * - 52
+     - A partial address decode as the multiplexer's select would let
+       unmapped addresses read bit 4 set.
+     - minor
+     - The select is the full decode of ``ahb_haddr[11:2]`` equal to 4,
+       proved equal to the RTL's by the equivalence checks, and the
+       bench reads unmapped addresses with the bit at 1.
+     - ``pass_through`` (register test)
+   * - 53
+     - The new text said the bit changes only at a frame start, ignoring
+       the resets, said the core keeps the mode of a frame in flight
+       through any fabric reset, and mixed cycles with edge counts.
+     - minor (text)
+     - Reworded.
+     - none (text)
+   * - 54
+     - The specification said every synchronizer is the wrapper, while
+       the layout's two stages are spare flops.
+     - minor (text)
+     - The RTL keeps the wrapper; the specification names the spare flops
+       that carry it in the layout of release 1.2, and the crossing list
+       names the source register.
+     - sign-off ``crossings``
+   * - 55
+     - Firmware could take more from the bit than it gives: it reads 1
+       while the last frame's vectors still leave, stays 1 through a
+       memory test, and firmware of release 1.1 that waits for STATUS
+       equal to 0x4 no longer sees it during a pass-through frame.
+     - minor (text)
+     - The interface states each, and tells firmware to mask the bits it
+       polls.
+     - none (text)
