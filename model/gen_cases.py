@@ -365,6 +365,9 @@ def case_words(frames, passes):
         parts.append(data)
         return start
 
+    # Flag bit 1 gives the frame's mode, which is also STATUS bit 4 once the frame has started
+    active = model.pass_through_active([("start", frame.pass_through) for frame in frames])
+
     for number, frame in enumerate(frames):
         rows = frame.rows()
         result = model.run_frame(frame.prev, frame.next, rows, frame.penalty, passes, frame.pass_through)
@@ -387,7 +390,7 @@ def case_words(frames, passes):
         header[2 + number] = sum(len(part) for part in parts)
         record = np.zeros(RECORD_WORDS, dtype=np.int64)
         parts.append(record)
-        record[:] = [frame.height, frame.penalty, int(frame.late_start) | int(frame.pass_through) << 1,
+        record[:] = [frame.height, frame.penalty, int(frame.late_start) | int(active[number]) << 1,
                      place("luma", luma), place("rows", np.array(row_words, dtype=np.int64)),
                      place("expected", expected), decided]
 

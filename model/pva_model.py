@@ -245,6 +245,51 @@ def run_frame(prev_luma, next_luma, rows, penalty, passes=SMOOTH_PASSES, pass_th
     return FrameResult(output, vectors, flags, candidates, decided, vector_error)
 
 
+# STATUS bit 4, PASS_THROUGH_ACTIVE
+
+STATUS_PASS_THROUGH_ACTIVE = 1 << 4
+
+# A read whose address phase ends at this hclk edge after the core's change, or later, returns the new value
+STATUS_LAG_EDGES = 3
+
+FRAME_EVENTS = ("start", "dropped", "core_reset", "fabric_reset", "memory_test")
+
+
+def pass_through_active(events):
+    """Settled STATUS bit 4 after each event. An event is ("start", mode) for an accepted in_vec_sof, with
+    the mode that its frame runs in, ("dropped", mode) for one dropped as late, or ("core_reset", None),
+    ("fabric_reset", None) or ("memory_test", None)."""
+    active = False
+    values = []
+    for kind, mode in events:
+        if kind not in FRAME_EVENTS:
+            raise ValueError(f"unknown event {kind}")
+        if kind == "start":
+            active = bool(mode)
+        elif kind == "core_reset":
+            active = False
+        values.append(active)
+    return values
+
+
+def status_read(before, after, edges):
+    """Values of bit 4 that a read may return when its address phase ends at the given hclk edge after
+    the core's copy changed from before to after. Inside the lag either value passes."""
+    if edges <= 0:
+        return {bool(before)}
+    if edges < STATUS_LAG_EDGES:
+        return {bool(before), bool(after)}
+    return {bool(after)}
+
+
+def status_read_after_fabric_reset(active, edges):
+    """Bit 4 in a read whose address phase ends at the given hclk edge after hresetn is released. The
+    synchronizer restarts from 0, so the first two reads return 0 whatever the core's mode."""
+    if edges < 1:
+        raise ValueError("no read is accepted during the fabric reset")
+    return bool(active) if edges >= STATUS_LAG_EDGES else False
+
+
 def first_mismatch(expected, actual):
     """Index of the first differing output vector, or None."""
     expected = np.asarray(expected)

@@ -133,6 +133,49 @@ def test_pass_through_still_checks_rows():
     assert (result.output[0] == join_vector(3, 1)).all()
 
 
+# STATUS bit 4
+
+def test_active_bit_follows_accepted_frame_starts():
+    events = [("start", True), ("start", True), ("start", False), ("start", True), ("start", False)]
+    assert model.pass_through_active(events) == [True, True, False, True, False]
+
+    # before the first frame start the bit is clear, whatever MODE holds
+    assert model.pass_through_active([]) == []
+    assert model.pass_through_active([("memory_test", None)]) == [False]
+
+
+def test_active_bit_around_resets_and_memory_tests():
+    events = [("start", True), ("memory_test", None), ("fabric_reset", None), ("dropped", False),
+              ("core_reset", None), ("start", False), ("start", True), ("dropped", False)]
+    assert model.pass_through_active(events) == [True, True, True, True, False, False, True, True]
+    with pytest.raises(ValueError):
+        model.pass_through_active([("mode_write", True)])
+
+
+def test_active_bit_read_lag():
+    assert model.status_read(False, True, 0) == {False}
+    assert model.status_read(False, True, 1) == {False, True}
+    assert model.status_read(True, False, 2) == {False, True}
+    assert model.status_read(True, False, 3) == {False}
+    assert model.status_read(False, True, 40) == {True}
+
+
+def test_active_bit_after_fabric_reset():
+    assert [model.status_read_after_fabric_reset(True, edge) for edge in (1, 2, 3, 4)] == [False, False, True, True]
+    assert not model.status_read_after_fabric_reset(False, 3)
+    with pytest.raises(ValueError):
+        model.status_read_after_fabric_reset(True, 0)
+
+
+def test_active_bit_in_the_pass_through_run():
+    # frames 2 to 7 of the workload's file, with the run's core reset in frame 3 and fabric reset in frame 4
+    frames = gen_cases.read_case(gen_cases.CASE_DIR / "workload.hex")[2:]
+    modes = [frame["pass_through"] for frame in frames]
+    events = [("start", modes[0]), ("start", modes[1]), ("start", modes[2]), ("start", modes[3]),
+              ("core_reset", None), ("start", modes[4]), ("fabric_reset", None), ("start", modes[5])]
+    assert model.pass_through_active(events) == [True, True, False, True, False, True, True, False]
+
+
 # costs
 
 def test_sad_by_hand_at_corners():
