@@ -110,12 +110,15 @@ follow the core's state through a two-stage synchronizer, and a read takes
 them in its address phase, so they lag the core by up to three ``hclk``
 cycles. Counted in rising ``hclk`` edges after the core's change, the
 first stage takes it at the first edge and the second stage at the
-second, so a read whose address phase ends at the first or second edge
-returns the old value and one whose address phase ends at the third edge
-or later returns the new value. A first stage that samples the change
-inside its setup window can settle to the old value and take the new one
-an edge later, so on silicon a read at the third edge may still return
-the old value. The simulator has no such case. BIST_DONE and BIST_FAIL read 0 while the core is in reset. A
+second. A read whose address phase ends at the first edge returns the old
+value, and one whose address phase ends at the third edge or later
+returns the new value. A read at the second edge can return either. On
+silicon it returns the old value, but in RTL simulation the read
+register, whose clock passes through a clock gate, takes that edge after
+the second stage has. A first stage that samples the change inside its
+setup window can also settle to the old value and take the new one an
+edge later, so on silicon a read at the third edge may still return the
+old value. BIST_DONE and BIST_FAIL read 0 while the core is in reset. A
 bit of ERROR is set by an error event in the core and cleared by writing
 1 to it; a set and a clear in the same cycle leave it set.
 
@@ -170,16 +173,17 @@ event                           PASS_THROUGH_ACTIVE
 ``hresetn`` low (fabric alone)  No read is accepted. The synchronizer resets
                                 to 0, and the core's copy keeps the mode of
                                 the frame in flight.
-``hresetn`` released            Reads in the first and second cycles after
-                                the release return 0, whatever the core's
-                                mode, because the synchronizer starts from
-                                its reset value. From the third cycle the bit
-                                shows the core's copy again, which still
-                                holds the mode of the frame in flight. It
-                                clears at the first frame start that the core
-                                accepts after it has taken the reset's
-                                transfer, unless MODE was written after the
-                                release.
+``hresetn`` released            The synchronizer starts from its reset value,
+                                so a read in the first cycle after the
+                                release returns 0, whatever the core's mode.
+                                A read in the second cycle lies inside the
+                                lag and can return 0 or the core's copy.
+                                From the third cycle the bit shows the core's
+                                copy again, which still holds the mode of
+                                the frame in flight. It clears at the first
+                                frame start that the core accepts after it
+                                has taken the reset's transfer, unless MODE
+                                was written after the release.
 ==============================  ===============================================
 
 REVISION is set by the metal connection of sixteen tie cells, a
