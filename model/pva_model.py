@@ -274,8 +274,9 @@ def pass_through_active(events):
 
 def status_read(before, after, edges):
     """Values of bit 4 that a read may return when its address phase ends at the given hclk edge after
-    the core's copy changed from before to after. Inside the lag either value passes."""
-    if edges <= 0:
+    the core's copy changed from before to after. The first edge still reads the old value, and the second,
+    at which the read register and the synchronizer's second stage take the same edge, may read either."""
+    if edges < STATUS_LAG_EDGES - 1:
         return {bool(before)}
     if edges < STATUS_LAG_EDGES:
         return {bool(before), bool(after)}
@@ -283,11 +284,12 @@ def status_read(before, after, edges):
 
 
 def status_read_after_fabric_reset(active, edges):
-    """Bit 4 in a read whose address phase ends at the given hclk edge after hresetn is released. The
-    synchronizer restarts from 0, so the first two reads return 0 whatever the core's mode."""
+    """Values of bit 4 that a read may return when its address phase ends at the given hclk edge after
+    hresetn is released. The synchronizer restarts from 0, so the first read returns 0 whatever the core's
+    mode, and the second falls inside the lag."""
     if edges < 1:
         raise ValueError("no read is accepted during the fabric reset")
-    return bool(active) if edges >= STATUS_LAG_EDGES else False
+    return status_read(False, active, edges)
 
 
 def first_mismatch(expected, actual):

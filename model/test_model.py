@@ -154,15 +154,16 @@ def test_active_bit_around_resets_and_memory_tests():
 
 def test_active_bit_read_lag():
     assert model.status_read(False, True, 0) == {False}
-    assert model.status_read(False, True, 1) == {False, True}
+    assert model.status_read(False, True, 1) == {False}
     assert model.status_read(True, False, 2) == {False, True}
     assert model.status_read(True, False, 3) == {False}
     assert model.status_read(False, True, 40) == {True}
 
 
 def test_active_bit_after_fabric_reset():
-    assert [model.status_read_after_fabric_reset(True, edge) for edge in (1, 2, 3, 4)] == [False, False, True, True]
-    assert not model.status_read_after_fabric_reset(False, 3)
+    reads = [model.status_read_after_fabric_reset(True, edge) for edge in (1, 2, 3, 4)]
+    assert reads == [{False}, {False, True}, {True}, {True}]
+    assert model.status_read_after_fabric_reset(False, 2) == {False}
     with pytest.raises(ValueError):
         model.status_read_after_fabric_reset(True, 0)
 
