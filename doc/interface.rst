@@ -110,15 +110,11 @@ follow the core's state through a two-stage synchronizer, and a read takes
 them in its address phase, so they lag the core by up to three ``hclk``
 cycles. Counted in rising ``hclk`` edges after the core's change, the
 first stage takes it at the first edge and the second stage at the
-second. A read whose address phase ends at the first edge returns the old
-value, and one whose address phase ends at the third edge or later
-returns the new value. A read at the second edge can return either. On
-silicon it returns the old value, but in RTL simulation the read
-register, whose clock passes through a clock gate, takes that edge after
-the second stage has. A first stage that samples the change inside its
-setup window can also settle to the old value and take the new one an
-edge later, so on silicon a read at the third edge may still return the
-old value. BIST_DONE and BIST_FAIL read 0 while the core is in reset. A
+second, so a read whose address phase ends at the third edge or later
+returns the new value. An earlier read can return the old or the new
+value. On silicon a first stage that samples the change inside its setup
+window can settle to the old value and take the new one an edge later,
+so a read at the third edge may still return the old value. BIST_DONE and BIST_FAIL read 0 while the core is in reset. A
 bit of ERROR is set by an error event in the core and cleared by writing
 1 to it; a set and a clear in the same cycle leave it set.
 
