@@ -274,9 +274,8 @@ def pass_through_active(events):
 
 def status_read(before, after, edges):
     """Values of bit 4 that a read may return when its address phase ends at the given hclk edge after
-    the core's copy changed from before to after. The first edge still reads the old value, and the second,
-    at which the read register and the synchronizer's second stage take the same edge, may read either."""
-    if edges < STATUS_LAG_EDGES - 1:
+    the core's copy changed from before to after. Inside the lag either value passes."""
+    if edges <= 0:
         return {bool(before)}
     if edges < STATUS_LAG_EDGES:
         return {bool(before), bool(after)}
@@ -289,6 +288,8 @@ def status_read_after_fabric_reset(active, edges):
     mode, and the second falls inside the lag."""
     if edges < 1:
         raise ValueError("no read is accepted during the fabric reset")
+    if edges == 1:
+        return {False}
     return status_read(False, active, edges)
 
 

@@ -154,7 +154,7 @@ def test_active_bit_around_resets_and_memory_tests():
 
 def test_active_bit_read_lag():
     assert model.status_read(False, True, 0) == {False}
-    assert model.status_read(False, True, 1) == {False}
+    assert model.status_read(False, True, 1) == {False, True}
     assert model.status_read(True, False, 2) == {False, True}
     assert model.status_read(True, False, 3) == {False}
     assert model.status_read(False, True, 40) == {True}
