@@ -34,13 +34,15 @@ module clover_pva_tb;
   localparam logic [11:0] REG_BIST_FAIL = 12'h014;
   localparam logic [11:0] REG_ERROR = 12'h018;
   localparam logic [11:0] REG_MODE = 12'h01C;
-  localparam logic [31:0] ID_VALUE = 32'h5056_4102;
+  localparam logic [31:0] ID_VALUE = 32'h5056_4103;
   localparam int DEFAULT_HEIGHT = 1080;
   localparam int DEFAULT_PENALTY = 8;
   localparam logic [31:0] STATUS_SETTINGS_BUSY = 32'h1;
   localparam logic [31:0] STATUS_BIST_BUSY = 32'h2;
   localparam logic [31:0] STATUS_BIST_DONE = 32'h4;
   localparam logic [31:0] STATUS_BIST_FAIL = 32'h8;
+  localparam logic [31:0] STATUS_PASS_THROUGH_ACTIVE = 32'h10;
+  localparam int STATUS_LAG_EDGES = 3;
   localparam logic [31:0] ERROR_LUMA = 32'h1;
   localparam logic [31:0] ERROR_VECTOR = 32'h2;
   localparam logic [31:0] MODE_PASS_THROUGH = 32'h1;
@@ -407,6 +409,7 @@ module clover_pva_tb;
     slot_first_pixel = new[slot_count];
     slot_vector_start = new[slot_count];
     slot_vector_plan = new[slot_count];
+    slot_mode_loaded = new[slot_count];
     for (int s = 0; s < slot_count; s++) begin
       slot_frame[s] = s % frame_count;
       slot_period[s] = line_period;
@@ -423,6 +426,7 @@ module clover_pva_tb;
       slot_rows_sent[s] = 0;
       slot_first_pixel[s] = 0;
       slot_vector_start[s] = -1;
+      slot_mode_loaded[s] = -1.0;
     end
 
     // frames cut short or skipped on purpose
@@ -661,6 +665,135 @@ module clover_pva_tb;
   // second is ignored.
   bit release_reset_with_sof = 1'b0;
   int release_sof_edge = 3;
+
+  // STATUS bit 4 against the frame modes
+  //
+  // The core's copy of the mode loads one clk edge after the edge that samples an accepted in_vec_sof and clears
+  // when rst_n falls. Every STATUS read is checked against it by the hclk edge that ends its address phase: from
+  // the third edge after a change it must show the new mode, and before that either. A fabric reset restarts
+  // the synchronizer from 0, so the read at the first edge after the release must show 0. Edges are counted
+  // from the clock's first rise; the clk and hclk edges never meet at the bench's periods.
+  realtime hclk_first_rise = -1.0;
+  bit active_mode = 1'b0;
+  realtime active_changed = -1.0;
+  realtime fabric_released = -1.0;
+  realtime fabric_asserted = -1.0;
+  bit active_due = 1'b0;
+  bit active_due_mode;
+  longint active_due_cycle;
+  int active_due_slot;
+  realtime slot_mode_loaded [];
+  bit status_read_due = 1'b0;
+  realtime status_read_edge;
+  int active_reads = 0;
+  int active_lag_reads = 0;
+  int active_fabric_reads = 0;
+
+  always @(posedge hclk) if (hclk_first_rise < 0) hclk_first_rise = $realtime;
+
+  function automatic longint hclk_rises(realtime at);
+    if (hclk_first_rise < 0 || at < hclk_first_rise - 1e-3) return 0;
+    return longint'($floor((at - hclk_first_rise) / (2.0 * HCLK_HALF_NS) + 1e-6)) + 1;
+  endfunction
+
+  function automatic void active_change(bit mode);
+    active_mode = mode;
+    active_changed = $realtime;
+  endfunction
+
+  function automatic void frame_mode_due(int s, bit mode);
+    active_due = 1'b1;
+    active_due_mode = mode;
+    active_due_cycle = cycle + 1;
+    active_due_slot = s;
+  endfunction
+
+  always @(posedge clk)
+    if (active_due && cycle == active_due_cycle) begin
+      active_due = 1'b0;
+      slot_mode_loaded[active_due_slot] = $realtime;
+      if (active_due_mode != active_mode) active_change(active_due_mode);
+    end
+
+  always @(negedge rst_n) begin
+    active_due = 1'b0;
+    if (active_mode) active_change(1'b0);
+  end
+
+  always @(negedge hresetn) fabric_asserted = $realtime;
+  always @(posedge hresetn) fabric_released = $realtime;
+
+  always @(posedge hclk) begin
+    status_read_due = hresetn && ahb_hsel && ahb_hready && ahb_htrans[1] && !ahb_hwrite &&
+                      ahb_haddr[11:2] == REG_STATUS[11:2];
+    status_read_edge = $realtime;
+  end
+
+  always @(negedge hclk)
+    if (status_read_due) begin
+      status_read_due = 1'b0;
+      if (fabric_asserted < status_read_edge) check_active_read(ahb_hrdata[4], status_read_edge);
+    end
+
+  function automatic void check_active_read(logic value, realtime edge_time);
+    longint edge_index = hclk_rises(edge_time);
+    longint since_release = fabric_released < 0 ? STATUS_LAG_EDGES : edge_index - hclk_rises(fabric_released);
+    longint since_change = active_changed < 0 ? STATUS_LAG_EDGES : edge_index - hclk_rises(active_changed);
+    bit expected = active_mode;
+    string rule = "the mode of the frame started last";
+
+    active_reads++;
+    if (since_release == 1) begin
+      expected = 1'b0;
+      rule = "the first read after hresetn";
+      active_fabric_reads++;
+    end else if (since_release < STATUS_LAG_EDGES || since_change < STATUS_LAG_EDGES) begin
+      active_lag_reads++;
+      return;
+    end
+    if (value !== expected)
+      fail($sformatf("STATUS read sampled at %0.1f ns: PASS_THROUGH_ACTIVE %0b, expected %0b (%s)",
+                     edge_time, value, expected, rule));
+  endfunction
+
+  task automatic expect_active(bit expected, string what);
+    ahb_expect(REG_STATUS, expected ? STATUS_PASS_THROUGH_ACTIVE : 32'h0, STATUS_PASS_THROUGH_ACTIVE, what);
+  endtask
+
+  // Read STATUS back to back after the load of frame s's mode: at the first, second and third hclk edges after
+  // it, or from the first of them that the bus reaches. The third is the first read that must show the mode. The
+  // bus is held from the call, so that no other transfer delays the reads.
+  task automatic active_after_start(int s);
+    bit expected = frame_pass_through[slot_frame[s]];
+    longint loaded_edge;
+    longint next_edge;
+    logic [31:0] data;
+    string seen = "";
+
+    ahb_acquire();
+    while (slot_mode_loaded[s] < 0) @(negedge clk);
+    loaded_edge = hclk_rises(slot_mode_loaded[s]);
+    if (hclk) @(negedge hclk);
+    while (hclk_rises($realtime) < loaded_edge) @(negedge hclk);
+    next_edge = hclk_rises($realtime) + 1;
+    if (next_edge > loaded_edge + STATUS_LAG_EDGES)
+      fail($sformatf("bench: the STATUS reads after frame %0d's start missed the third hclk edge", s));
+
+    for (longint edge_number = next_edge; edge_number <= loaded_edge + STATUS_LAG_EDGES; edge_number++) begin
+      ahb_address_phase(1'b0, REG_STATUS);
+      @(negedge hclk);
+      data = ahb_hrdata;
+      seen = {seen, $sformatf(" %0b", data[4])};
+    end
+    ahb_idle_phase();
+    @(negedge hclk);
+    ahb_owned = 1'b0;
+    note($sformatf("frame %0d: PASS_THROUGH_ACTIVE%s at hclk edges %0d to 3 after its start",
+                   s, seen, next_edge - loaded_edge));
+    if (data[4] !== expected)
+      fail($sformatf("frame %0d: STATUS at the third hclk edge after its start reads 0x%08h, PASS_THROUGH_ACTIVE expected %0b",
+                     s, data, expected));
+  endtask
 
   // output checker
   typedef struct {
@@ -959,10 +1092,12 @@ module clover_pva_tb;
         in_vec_sol = i == 0;
         if (r == 0 && i == 0) begin
           slot_vector_start[s] = cycle;
-          if (rst_n && !sof_in_reset)
+          if (rst_n && !sof_in_reset) begin
             expect_queue.push_back('{slot: s, frame: f, base: frame_expected[f], rows: rows,
                                      first_pixel: first_pixel, period: line_period,
                                      compare: slot_short_line[s] < 0, per_block: frame_pass_through[f]});
+            frame_mode_due(s, frame_pass_through[f]);
+          end
         end
       end
       if (count > 0 && !late && cycle >= deadline)
@@ -1311,8 +1446,11 @@ module clover_pva_tb;
   endtask
 
   // hresetn cuts a write in its data phase, a write while in reset is
-  // ignored, and a write in the first cycle after the release is taken
-  task automatic fabric_reset_in_transfer(int first_height);
+  // ignored, and a write in the first cycle after the release is taken.
+  // Given the core's mode, STATUS is read in the first three cycles instead
+  // and the write follows in the fourth.
+  task automatic fabric_reset_in_transfer(int first_height, int core_mode = -1);
+    logic [31:0] status [3];
     ahb_acquire();
     @(negedge hclk);
     ahb_address_phase(1'b1, REG_FRAME_HEIGHT);
@@ -1329,14 +1467,37 @@ module clover_pva_tb;
     ahb_hwdata = 32'd5;
     repeat (3) @(negedge hclk);
     hresetn = 1'b1;
+
+    // read STATUS back to back from the first cycle
+    if (core_mode >= 0) begin
+      note("hresetn released with STATUS reads in the first three cycles");
+      for (int r = 0; r < 3; r++) begin
+        ahb_address_phase(1'b0, REG_STATUS);
+        @(negedge hclk);
+        status[r] = ahb_hrdata;
+      end
+    end else begin
+      note("hresetn released with a write in the same cycle");
+    end
+
     ahb_address_phase(1'b1, REG_FRAME_HEIGHT);
-    note("hresetn released with a write in the same cycle");
     @(negedge hclk);
     ahb_idle_phase();
     ahb_hwdata = first_height;
     @(negedge hclk);
     ahb_owned = 1'b0;
     settings_writes++;
+
+    // The synchronizer restarts from 0, so the first read shows 0 and the third the core's mode. The second
+    // falls inside the lag.
+    if (core_mode >= 0) begin
+      note($sformatf("STATUS after hresetn: PASS_THROUGH_ACTIVE %0b, %0b, %0b in the first three cycles, the core's mode %0d",
+                     status[0][4], status[1][4], status[2][4], core_mode));
+      if (status[0][4] !== 1'b0)
+        fail($sformatf("STATUS in the first cycle after hresetn reads 0x%08h, PASS_THROUGH_ACTIVE expected 0", status[0]));
+      if (status[2][4] !== core_mode[0])
+        fail($sformatf("STATUS in the third cycle after hresetn reads 0x%08h, PASS_THROUGH_ACTIVE expected %0d", status[2], core_mode));
+    end
   endtask
 
   // settings handshakes cut by short fabric resets
@@ -1396,27 +1557,40 @@ module clover_pva_tb;
     slot_settings_at_start[s] = 1'b1;
   endtask
 
-  // Release rst_n so that a read's address phase is sampled at the first
-  // hclk edge after the core leaves reset, the second clk edge after the release
-  task automatic core_reset_release_with_read(logic [11:0] address, logic [31:0] expected, string what);
+  // Release rst_n between the address phase of a STATUS read and the hclk
+  // edge that samples it, the first after the release. A read of the given
+  // register follows at the next edge, the first after the core leaves
+  // reset at the second clk edge after the release.
+  task automatic core_reset_release_with_reads(logic [11:0] address, logic [31:0] expected, string what);
     realtime released;
     realtime core_out;
+    realtime status_edge;
+    logic [31:0] status;
     logic [31:0] data;
 
     ahb_acquire();
+    @(negedge hclk);
+    ahb_address_phase(1'b0, REG_STATUS);
+    status_edge = $realtime + HCLK_HALF_NS;
     @(negedge clk);
     rst_n = 1'b1;
     released = $realtime;
     core_out = released + 1.5 * period_ns;
-    do @(negedge hclk); while ($realtime + HCLK_HALF_NS <= core_out);
+    if (status_edge <= released || status_edge >= core_out || status_edge + 2.0 * HCLK_HALF_NS <= core_out)
+      fail($sformatf("bench: rst_n released at %0.1f ns does not fit the reads at %0.1f and %0.1f ns",
+                     released, status_edge, status_edge + 2.0 * HCLK_HALF_NS));
+    @(negedge hclk);
     ahb_address_phase(1'b0, address);
+    status = ahb_hrdata;
     @(negedge hclk);
     ahb_idle_phase();
     data = ahb_hrdata;
     @(negedge hclk);
     ahb_owned = 1'b0;
-    note($sformatf("rst_n released; the core left reset at %0.1f ns and a read of 0x%03h was sampled at %0.1f ns",
-                   core_out, address, $realtime - 3 * HCLK_HALF_NS));
+    note($sformatf("rst_n released at %0.1f ns, STATUS sampled at %0.1f ns, the core left reset at %0.1f ns and a read of 0x%03h was sampled at %0.1f ns",
+                   released, status_edge, core_out, address, status_edge + 2.0 * HCLK_HALF_NS));
+    if (status[4] !== 1'b0)
+      fail($sformatf("STATUS in the first cycle after rst_n reads 0x%08h, PASS_THROUGH_ACTIVE expected 0", status));
     if (data !== expected)
       fail($sformatf("%s: 0x%03h reads 0x%08h, expected 0x%08h", what, address, data, expected));
   endtask
@@ -1431,6 +1605,7 @@ module clover_pva_tb;
     ahb_write(REG_FRAME_HEIGHT, frame_height[slot_frame[s + 1]]);
     ahb_expect(REG_MODE, 32'h0, 32'hffff_ffff, "MODE after clearing PASS_THROUGH");
     wait_settings_taken(first_pixel + longint'(frame_height[slot_frame[s]]) * line_period, "the cleared mode");
+    expect_active(frame_pass_through[slot_frame[s]], "STATUS with the cleared mode taken");
     slot_settings_ready[s + 1] = 1'b1;
     note($sformatf("PASS_THROUGH cleared in mid-frame: frame %0d keeps the mode, frame %0d runs without it", s, s + 1));
   endtask
@@ -1468,7 +1643,9 @@ module clover_pva_tb;
       fail($sformatf("bench: in_vec_sof of frame %0d at cycle %0d, planned for %0d", s, slot_vector_start[s], slot_vector_plan[s]));
     note($sformatf("in_vec_sof of frame %0d sampled at %0.1f ns, the data phase of the MODE write ended at %0.1f ns",
                    s, sample_time, mode_end));
+    active_after_start(s);
     wait_settings_taken(first_pixel - 8, $sformatf("the mode and penalty written in the blanking of frame %0d", s));
+    expect_active(frame_pass_through[f], "STATUS with the set mode taken after the frame start");
     note($sformatf("PASS_THROUGH and penalty %0d taken between the in_vec_sof and in_luma_sof of frame %0d",
                    frame_penalty[f], s));
   endtask
@@ -1483,8 +1660,10 @@ module clover_pva_tb;
     wait_settings_taken(cycle + 10_000, $sformatf("frame %0d", s + 1));
     slot_settings_ready[s + 1] = 1'b1;
     core_reset_assert("in mid-row of a pass-through frame");
-    repeat (64) @(negedge clk);
-    core_reset_release_with_read(REG_MODE, MODE_PASS_THROUGH, "MODE in the first cycle after rst_n");
+    repeat (16) @(negedge clk);
+    expect_active(1'b0, "STATUS during rst_n");
+    repeat (40) @(negedge clk);
+    core_reset_release_with_reads(REG_MODE, MODE_PASS_THROUGH, "MODE in the first cycle after the core leaves reset");
     ahb_expect(REG_FRAME_HEIGHT, frame_height[slot_frame[s + 1]], 32'hffff_ffff, "FRAME_HEIGHT after rst_n");
   endtask
 
@@ -1497,13 +1676,15 @@ module clover_pva_tb;
     int next = slot_frame[s + 1];
     wait_mid_row(s, first_pixel + longint'(h - 3) * line_period);
     ahb_expect(REG_MODE, MODE_PASS_THROUGH, 32'hffff_ffff, "MODE before hresetn");
-    fabric_reset_in_transfer(frame_height[next]);
+    expect_active(frame_pass_through[slot_frame[s]], "STATUS before hresetn");
+    fabric_reset_in_transfer(frame_height[next], frame_pass_through[slot_frame[s]]);
     ahb_expect(REG_MODE, 32'h0, 32'hffff_ffff, "MODE after hresetn");
-    ahb_expect(REG_FRAME_HEIGHT, frame_height[next], 32'hffff_ffff, "FRAME_HEIGHT written in the first cycle after hresetn");
+    ahb_expect(REG_FRAME_HEIGHT, frame_height[next], 32'hffff_ffff, "FRAME_HEIGHT written in the fourth cycle after hresetn");
     ahb_expect(REG_PENALTY, DEFAULT_PENALTY, 32'hffff_ffff, "PENALTY after hresetn");
     ahb_expect(REG_ERROR, 32'h0, 32'hffff_ffff, "ERROR after hresetn");
     if (frame_penalty[next] != DEFAULT_PENALTY) ahb_write(REG_PENALTY, frame_penalty[next]);
     wait_settings_taken(cycle + 1000, "the settings after hresetn");
+    expect_active(frame_pass_through[slot_frame[s]], "STATUS with the defaults taken after hresetn");
     slot_settings_ready[s + 1] = 1'b1;
   endtask
 
@@ -1518,6 +1699,7 @@ module clover_pva_tb;
     longint written;
     ahb_write(REG_MODE, 32'h0);
     wait_settings_taken(cycle + 1000, $sformatf("MODE cleared before frame %0d", s));
+    expect_active(frame_pass_through[slot_frame[s - 1]], "STATUS with the mode cleared in the blanking");
     wait_cycle(cycle + MODE_CLEAR_CYCLES);
     ahb_write(REG_MODE, MODE_PASS_THROUGH);
     written = cycle;
@@ -1592,6 +1774,9 @@ module clover_pva_tb;
   task automatic frame_actions(int s, longint first_pixel);
     int f = slot_frame[s];
     int h = frame_height[f];
+
+    // show the frame's mode as soon as the lag allows
+    if (test_name == "pass_through" && s != 2) active_after_start(s);
 
     // The mode is taken at in_vec_sof and the height and penalty at in_luma_sof, so a frame that must take its mode
     // from the held set gets its other settings in between.
@@ -1819,6 +2004,8 @@ module clover_pva_tb;
 
     note($sformatf("%0d frames and %0d block rows checked, %0d mismatches, %0d other errors",
                    frames_checked, rows_checked, mismatches, errors));
+    note($sformatf("PASS_THROUGH_ACTIVE: %0d STATUS reads checked, %0d of them inside the lag and free, %0d first reads after hresetn",
+                   active_reads, active_lag_reads, active_fabric_reads));
     note($sformatf("worst latency %0.3f line periods, mean block period %0.2f cycles",
                    worst_latency_lines, sob_interval_count > 0 ? real'(sob_interval_sum) / real'(sob_interval_count) : 0.0));
     if (frames_checked == 0) fail("no frame was checked");
@@ -1872,6 +2059,7 @@ module clover_pva_tb;
     end
     write_settings(slot_frame[0]);
     wait_settings_taken(cycle + 10_000, "frame 0");
+    if (test_name == "pass_through") expect_active(1'b0, "STATUS with PASS_THROUGH taken before the first frame start");
     slot_settings_ready[0] = 1'b1;
 
     for (int s = 0; s < slot_count; s++) run_frame(s);
