@@ -114,9 +114,10 @@ second, so a read whose address phase ends at the third edge or later
 returns the new value. An earlier read can return the old or the new
 value. On silicon a first stage that samples the change inside its setup
 window can settle to the old value and take the new one an edge later,
-so a read at the third edge may still return the old value. BIST_DONE and BIST_FAIL read 0 while the core is in reset. A
-bit of ERROR is set by an error event in the core and cleared by writing
-1 to it; a set and a clear in the same cycle leave it set.
+so a read at the third edge may still return the old value. BIST_DONE
+and BIST_FAIL read 0 while the core is in reset. A bit of ERROR is set
+by an error event in the core and cleared by writing 1 to it; a set and
+a clear in the same cycle leave it set.
 
 FRAME_HEIGHT and PENALTY take effect at the next luma frame start after
 the core has taken them. PASS_THROUGH takes effect at the next
