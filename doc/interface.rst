@@ -105,19 +105,9 @@ u_line_next0 to u_line_next3, u_cand_mem, u_cost_mem, u_label_map.
 
 FRAME_HEIGHT, PENALTY and MODE are the settings. SETTINGS_BUSY is high
 from a settings write until the core has taken that write's values into
-its held set. BIST_BUSY, BIST_DONE, BIST_FAIL and PASS_THROUGH_ACTIVE
-follow the core's state through a two-stage synchronizer, and a read takes
-them in its address phase, so they lag the core by up to three ``hclk``
-cycles. Counted in rising ``hclk`` edges after the core's change, the
-first stage takes it at the first edge and the second stage at the
-second, so a read whose address phase ends at the third edge or later
-returns the new value. An earlier read can return the old or the new
-value. On silicon a first stage that samples the change inside its setup
-window can settle to the old value and take the new one an edge later,
-so a read at the third edge may still return the old value. BIST_DONE
-and BIST_FAIL read 0 while the core is in reset. A bit of ERROR is set
-by an error event in the core and cleared by writing 1 to it; a set and
-a clear in the same cycle leave it set.
+its held set. A bit of ERROR is set by an error event in the core and
+cleared by writing 1 to it. A set and a clear in the same cycle leave it
+set.
 
 FRAME_HEIGHT and PENALTY take effect at the next luma frame start after
 the core has taken them. PASS_THROUGH takes effect at the next
@@ -131,6 +121,49 @@ following the write runs on the new mode. For one in between, the order
 is free. In a frame
 with PASS_THROUGH set, the output is that of a frame whose flags are all
 low: every pixel carries its block vector, with unchanged timing.
+
+REVISION is set by the metal connection of sixteen tie cells, a
+tie-high and a tie-low cell for each bit (see the integration notes), so
+that a metal-only change can give a new value. It is 1 in release 1.0, 2
+in release 1.1 and 3 in release 1.2, in which bit 0 moves from its
+tie-low to its tie-high cell.
+
+Status synchronizers
+~~~~~~~~~~~~~~~~~~~~
+
+STATUS bits 1 to 4 (BIST_BUSY, BIST_DONE, BIST_FAIL and
+PASS_THROUGH_ACTIVE) and the fail bits of the BIST_FAIL register follow
+levels in the core through two-stage synchronizers on ``hclk``. A read
+takes them at the ``hclk`` edge that ends its address phase, and this
+document counts such a read by that edge, in rising ``hclk`` edges after
+an event. A read at edge 3 is one whose address phase ends at the third
+rising edge after the event. After the core changes one of these levels,
+a read returns:
+
+==========  ============================  ==================================
+read at     simulation (zero delay),      silicon, edges counted from the
+edge        edges counted from the        change's arrival at the first
+            change                        stage
+==========  ============================  ==================================
+1 or 2      the old or the new value      the old value
+3           the new value                 the old or the new value
+4 or later  the new value                 the new value
+==========  ============================  ==================================
+
+On silicon the first stage can sample the change inside its setup window
+and settle to the old value, and it then takes the new one an edge later.
+The constraints bound the path from the core's register to the first
+stage at 10 ns, half an ``hclk`` period. The change therefore reaches the
+first stage before the second edge after the core's change, and a read at
+edge 5 after the core's change returns the new value.
+
+A core reset clears BIST_DONE, BIST_FAIL (STATUS bits 2 and 3) and
+PASS_THROUGH_ACTIVE when ``rst_n`` falls, and they stay clear while the
+core is in reset. The fall is the change, so reads follow the table from
+it, for a pulse of any length.
+
+PASS_THROUGH_ACTIVE
+~~~~~~~~~~~~~~~~~~~
 
 PASS_THROUGH_ACTIVE gives the mode of the frame that the core started
 last, that is, the PASS_THROUGH value that the core held when it accepted
@@ -147,26 +180,28 @@ the bit come from the same register. A frame start that is dropped as
 late leaves the bit unchanged, and so does a memory test, which keeps
 the mode of the abandoned frame until the next accepted frame start.
 
-The bit around the resets, with each read counted by the ``hclk`` edge
-that ends its address phase:
+The bit around the resets, with reads counted as under Status
+synchronizers:
 
 ==============================  ===============================================
 event                           PASS_THROUGH_ACTIVE
 ==============================  ===============================================
-``rst_n`` low (core alone)      The core's copy clears at once. Reads whose
-                                address phase ends at the third ``hclk`` edge
-                                after ``rst_n`` falls or later return 0 while
-                                the core is in reset.
-``rst_n`` released              Reads 0, in the first cycle after the release
-                                too, when ``rst_n`` was low for at least three
-                                ``hclk`` edges. After a shorter pulse a read
-                                can still return the old value, with the lag
-                                given above from the fall of ``rst_n``. The
-                                core holds the mode clear until the settings
-                                reload, so the first frame that can set the
-                                bit is the first whose ``in_vec_sof`` is
-                                accepted after the reload with PASS_THROUGH
-                                set.
+``rst_n`` low (core alone)      The core's copy clears when ``rst_n`` falls.
+                                In simulation a read at edge 3 after the fall
+                                or later returns 0, and on silicon a read at
+                                edge 4 after the clear reaches the first
+                                stage.
+``rst_n`` released              The release does not change the copy, so
+                                reads keep to the table counted from the fall
+                                of ``rst_n``, whatever the pulse's length. A
+                                read at edge 1 or 2 after the fall can return
+                                the old mode, also when it comes after the
+                                release, and later reads return 0 until the
+                                copy changes at a frame start. The core holds
+                                the mode clear until the settings reload, so
+                                the first frame that can set the bit is the
+                                first whose ``in_vec_sof`` is accepted after
+                                the reload with PASS_THROUGH set.
 ``hresetn`` low (fabric alone)  No read is accepted. The synchronizer resets
                                 to 0, and the core's copy keeps the mode of
                                 the frame in flight.
@@ -182,12 +217,6 @@ event                           PASS_THROUGH_ACTIVE
                                 has taken the reset's transfer, unless MODE
                                 was written after the release.
 ==============================  ===============================================
-
-REVISION is set by the metal connection of sixteen tie cells, a
-tie-high and a tie-low cell for each bit (see the integration notes), so
-that a metal-only change can give a new value. It is 1 in release 1.0, 2
-in release 1.1 and 3 in release 1.2, in which bit 0 moves from its
-tie-low to its tie-high cell.
 
 Resets
 ------
