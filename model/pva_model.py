@@ -249,8 +249,11 @@ def run_frame(prev_luma, next_luma, rows, penalty, passes=SMOOTH_PASSES, pass_th
 
 STATUS_PASS_THROUGH_ACTIVE = 1 << 4
 
-# A read whose address phase ends at this hclk edge after the core's change, or later, returns the new value
+# A read whose address phase ends at this hclk edge after the core's change, or later, returns the new value in
+# simulation. On silicon the edges count from the change's arrival at the first stage, which can settle to the
+# old value and take the new one an edge later.
 STATUS_LAG_EDGES = 3
+SILICON_LAG_EDGES = 4
 
 FRAME_EVENTS = ("start", "dropped", "core_reset", "fabric_reset", "memory_test")
 
@@ -272,11 +275,19 @@ def pass_through_active(events):
     return values
 
 
-def status_read(before, after, edges):
+def status_read(before, after, edges, silicon=False):
     """Values of bit 4 that a read may return when its address phase ends at the given hclk edge after
-    the core's copy changed from before to after. Inside the lag either value passes."""
+    the core's copy changed from before to after. In simulation either value passes inside the lag. On
+    silicon, with the edges counted from the change's arrival at the first stage, the first and second
+    edges still read the old value and the third either."""
     if edges <= 0:
         return {bool(before)}
+    if silicon:
+        if edges < STATUS_LAG_EDGES:
+            return {bool(before)}
+        if edges < SILICON_LAG_EDGES:
+            return {bool(before), bool(after)}
+        return {bool(after)}
     if edges < STATUS_LAG_EDGES:
         return {bool(before), bool(after)}
     return {bool(after)}

@@ -160,6 +160,11 @@ def test_active_bit_read_lag():
     assert model.status_read(False, True, 40) == {True}
 
 
+def test_active_bit_read_lag_on_silicon():
+    reads = [model.status_read(False, True, edge, silicon=True) for edge in (1, 2, 3, 4, 5)]
+    assert reads == [{False}, {False}, {False, True}, {True}, {True}]
+
+
 def test_active_bit_after_fabric_reset():
     reads = [model.status_read_after_fabric_reset(True, edge) for edge in (1, 2, 3, 4)]
     assert reads == [{False}, {False, True}, {True}, {True}]
