@@ -162,6 +162,14 @@ PASS_THROUGH_ACTIVE when ``rst_n`` falls, and they stay clear while the
 core is in reset. The fall is the change, so reads follow the table from
 it, for a pulse of any length.
 
+Every status synchronizer resets with the fabric, so that no bit reads an
+unknown value after power-up. A read at edge 1 or 2 after ``hresetn``
+rises therefore returns 0 in STATUS bits 1 to 4 and in the BIST_FAIL
+register, whatever the core's state. Firmware must discard STATUS bits 1
+to 4 and the BIST_FAIL register from any read at those two edges. From
+edge 3 they follow the table above, with a change that the core made
+during the fabric reset counted as made at the release.
+
 PASS_THROUGH_ACTIVE
 ~~~~~~~~~~~~~~~~~~~
 
@@ -205,12 +213,10 @@ event                           PASS_THROUGH_ACTIVE
 ``hresetn`` low (fabric alone)  No read is accepted. The synchronizer resets
                                 to 0, and the core's copy keeps the mode of
                                 the frame in flight.
-``hresetn`` released            The synchronizer starts from its reset value,
-                                so a read in the first cycle after the
-                                release returns 0, whatever the core's mode.
-                                A read in the second cycle lies inside the
-                                lag and can return 0 or the core's copy.
-                                From the third cycle the bit shows the core's
+``hresetn`` released            A read at edge 1 or 2 after the release
+                                returns 0, whatever the core's copy holds,
+                                because the synchronizer starts from its
+                                reset value. From edge 3 the bit shows the
                                 copy again, which still holds the mode of
                                 the frame in flight. It clears at the first
                                 frame start that the core accepts after it
