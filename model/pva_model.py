@@ -295,13 +295,13 @@ def status_read(before, after, edges, silicon=False):
 
 def status_read_after_fabric_reset(active, edges):
     """Values of bit 4 that a read may return when its address phase ends at the given hclk edge after
-    hresetn is released. The synchronizer restarts from 0, so the first read returns 0 whatever the core's
-    mode, and the second falls inside the lag."""
+    hresetn is released. The synchronizer restarts from 0, so the reads at the first and second edges
+    return 0 whatever the core's mode."""
     if edges < 1:
         raise ValueError("no read is accepted during the fabric reset")
-    if edges == 1:
+    if edges < STATUS_LAG_EDGES:
         return {False}
-    return status_read(False, active, edges)
+    return {bool(active)}
 
 
 def first_mismatch(expected, actual):

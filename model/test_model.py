@@ -167,7 +167,7 @@ def test_active_bit_read_lag_on_silicon():
 
 def test_active_bit_after_fabric_reset():
     reads = [model.status_read_after_fabric_reset(True, edge) for edge in (1, 2, 3, 4)]
-    assert reads == [{False}, {False, True}, {True}, {True}]
+    assert reads == [{False}, {False}, {True}, {True}]
     assert model.status_read_after_fabric_reset(False, 2) == {False}
     with pytest.raises(ValueError):
         model.status_read_after_fabric_reset(True, 0)
