@@ -73,11 +73,12 @@ Registers
 
 The registers sit on AHB-Lite in the fabric domain. Every transfer takes
 one cycle with no wait state and an OKAY response. The address decodes
-``ahb_haddr[11:2]``. A write writes the whole register, whatever
-``ahb_hsize`` says, so software must use word transfers. Addresses with no
-register read as zero and ignore writes, and so do the bits of a register
-that the table lists in no field. IDLE and BUSY transfers do
-nothing.
+``ahb_haddr[11:2]`` in full, so no register has an alias. The read
+multiplexer selects STATUS, bit 4 included, only when ``ahb_haddr[11:2]``
+equals 4. A write writes the whole register, whatever ``ahb_hsize`` says,
+so software must use word transfers. Addresses with no register read as
+zero and ignore writes, and so do the bits of a register that the table
+lists in no field. IDLE and BUSY transfers do nothing.
 
 ========  ============  ======  ============  ===================================
 offset    name          access  reset         fields
