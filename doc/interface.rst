@@ -218,11 +218,18 @@ event                           PASS_THROUGH_ACTIVE
                                 returns 0, whatever the core's copy holds,
                                 because the synchronizer starts from its
                                 reset value. From edge 3 the bit shows the
-                                copy again, which still holds the mode of
-                                the frame in flight. It clears at the first
-                                frame start that the core accepts after it
-                                has taken the reset's transfer, unless MODE
-                                was written after the release.
+                                copy again. The copy changes at frame starts
+                                alone, to the mode that the core holds then,
+                                and that mode follows the settings transfers
+                                in the order that the core takes them (see
+                                Resets, ``hresetn`` released). The first is
+                                the transfer that the release starts, which
+                                carries MODE as it is when that transfer
+                                starts. A MODE write whose data phase ends
+                                after then goes in a later one, and the
+                                bit shows the written mode only from the
+                                first frame start accepted after the core
+                                has taken that later transfer.
 ==============================  ===============================================
 
 Resets
@@ -257,23 +264,36 @@ event                           outcome
                                 and no transfer is accepted. The core keeps
                                 running on its held settings, pass-through
                                 mode included.
-``hresetn`` released            A transfer in the first cycle is accepted. The
-                                fabric sends its settings to the core once it
-                                has seen the core's acknowledge low, so a
-                                reset that cuts a handshake never leaves the
-                                core with a mixed or stale set. The transfer
-                                carries the registers as they are when it
-                                starts: the defaults, or a value written in
-                                the first cycles after the release. The core
-                                takes it within about 30 ``clk`` cycles. A
-                                frame keeps the mode held at its
-                                ``in_vec_sof`` and the height and penalty held
-                                at its ``in_luma_sof``, so a frame whose
-                                ``in_vec_sof`` came before the transfer was
-                                taken keeps its old mode, and the first frame
-                                whose ``in_vec_sof`` comes after it runs
-                                without pass-through unless MODE was written
-                                after the release.
+``hresetn`` released            An AHB transfer whose address phase ends at
+                                the first ``hclk`` edge after the release is
+                                accepted. The fabric sends its settings to
+                                the core in a settings transfer once it has
+                                seen the core's acknowledge low, so a reset
+                                that cuts a handshake never leaves the core
+                                with a mixed or stale set. This settings
+                                transfer carries the registers as they are
+                                when it starts: the defaults, or a value
+                                whose write's data phase ended before then.
+                                The core takes it within about 30 ``clk``
+                                cycles. A settings write whose data phase
+                                ends after it has started goes in a later
+                                settings transfer, and the core takes the
+                                transfers in order. A frame runs on the mode
+                                that the core holds at its ``in_vec_sof`` and
+                                on the height and penalty that it holds at
+                                its ``in_luma_sof``. A frame whose
+                                ``in_vec_sof`` comes before the reset's
+                                settings transfer is taken keeps its old
+                                mode. A frame whose ``in_vec_sof`` comes
+                                after it runs on the MODE that this transfer
+                                carried, which is 0 unless a MODE write's
+                                data phase ended before it started, until
+                                the core has taken the transfer that
+                                carries a later MODE write. A write of
+                                PASS_THROUGH that misses the reset's
+                                transfer therefore leaves the frames
+                                accepted between the two transfers without
+                                pass-through.
 ==============================  ===============================================
 
 Requests that meet
