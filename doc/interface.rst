@@ -132,12 +132,12 @@ tie-low to its tie-high cell.
 Status synchronizers
 ~~~~~~~~~~~~~~~~~~~~
 
-STATUS bits 1 to 4 (BIST_BUSY, BIST_DONE, BIST_FAIL and
-PASS_THROUGH_ACTIVE) and the fail bits of the BIST_FAIL register follow
-levels in the core through two-stage synchronizers on ``hclk``. A read
-takes them at the ``hclk`` edge that ends its address phase, and this
-document counts such a read by that edge, in rising ``hclk`` edges after
-an event. A read at edge 3 is one whose address phase ends at the third
+STATUS bits 1 to 4 (BIST_BUSY, BIST_DONE, the BIST_FAIL bit and
+PASS_THROUGH_ACTIVE) and the fail bits of the BIST_FAIL register (0x014)
+follow levels in the core through two-stage synchronizers on ``hclk``. A
+read takes them at the ``hclk`` edge that ends its address phase, and
+this document counts such a read by that edge, in rising ``hclk`` edges
+after an event. A read at edge 3 is one whose address phase ends at the third
 rising edge after the event. After the core changes one of these levels,
 a read returns:
 
@@ -158,8 +158,8 @@ stage at 10 ns, half an ``hclk`` period. The change therefore reaches the
 first stage before the second edge after the core's change, and a read at
 edge 5 after the core's change returns the new value.
 
-A core reset clears BIST_DONE, BIST_FAIL (STATUS bits 2 and 3) and
-PASS_THROUGH_ACTIVE when ``rst_n`` falls, and they stay clear while the
+A core reset clears STATUS bits 2 to 4 (BIST_DONE, the BIST_FAIL bit and
+PASS_THROUGH_ACTIVE) when ``rst_n`` falls, and they stay clear while the
 core is in reset. The fall is the change, so reads follow the table from
 it, for a pulse of any length.
 
@@ -174,20 +174,22 @@ during the fabric reset counted as made at the release.
 PASS_THROUGH_ACTIVE
 ~~~~~~~~~~~~~~~~~~~
 
-PASS_THROUGH_ACTIVE gives the mode of the frame that the core started
-last, that is, the PASS_THROUGH value that the core held when it accepted
-that frame's ``in_vec_sof``. The core's copy changes at the ``clk`` edge
-after the one that samples ``in_vec_sof``, and the bit follows it with
-the lag given above. It therefore changes only at an accepted frame
-start, never at a MODE write or when SETTINGS_BUSY falls. Around a MODE
-write it follows the rule for frames given above. A frame whose
-``in_vec_sof`` is accepted before the data phase of the write ends shows
-the old mode, and one whose ``in_vec_sof`` comes after SETTINGS_BUSY has
-read 0 shows the new mode. For a frame in between, the bit shows
-whichever mode the frame runs on, because the vector store's flags and
-the bit come from the same register. A frame start that is dropped as
-late leaves the bit unchanged, and so does a memory test, which keeps
-the mode of the abandoned frame until the next accepted frame start.
+PASS_THROUGH_ACTIVE (STATUS bit 4) gives the mode of the frame that the
+core started last, that is, the PASS_THROUGH value that the core held when
+it accepted that frame's ``in_vec_sof``. The vector store keeps this mode
+in a register, the core's copy, which loads at the ``clk`` edge after the
+one that samples an accepted ``in_vec_sof`` and clears when ``rst_n``
+falls. Nothing else changes the copy. A MODE write, the fall of
+SETTINGS_BUSY, a frame start dropped as late, a memory test and a fabric
+reset leave it as it is. The bit follows the copy as given under Status
+synchronizers, and it also reads 0 at edges 1 and 2 after a fabric reset.
+
+Around a MODE write the bit follows the rule for frames given above. A
+frame whose ``in_vec_sof`` is accepted before the data phase of the write
+ends shows the old mode, and one whose ``in_vec_sof`` comes after
+SETTINGS_BUSY has read 0 shows the new mode. For a frame in between, the
+bit shows whichever mode the frame runs on, because the vector store's
+flags and the bit come from the same register.
 
 The bit around the resets, with reads counted as under Status
 synchronizers:
@@ -211,16 +213,19 @@ event                           PASS_THROUGH_ACTIVE
                                 the first frame that can set the bit is the
                                 first whose ``in_vec_sof`` is accepted after
                                 the reload with PASS_THROUGH set.
-``hresetn`` low (fabric alone)  No read is accepted. The synchronizer resets
-                                to 0, and the core's copy keeps the mode of
-                                the frame in flight.
+``hresetn`` low (fabric alone)  No read is accepted, and the synchronizer is
+                                held at 0. The core is not reset. It keeps
+                                running on its held settings, so a frame that
+                                it accepts during the reset loads the held
+                                mode into the copy, as at any frame start.
 ``hresetn`` released            A read at edge 1 or 2 after the release
                                 returns 0, whatever the core's copy holds,
                                 because the synchronizer starts from its
                                 reset value. From edge 3 the bit shows the
-                                copy again. The copy changes at frame starts
-                                alone, to the mode that the core holds then,
-                                and that mode follows the settings transfers
+                                copy again, which the fabric reset left as it
+                                was. At each later frame start the copy takes
+                                the mode that the core holds then, and that
+                                mode follows the settings transfers
                                 in the order that the core takes them (see
                                 Resets, ``hresetn`` released). The first is
                                 the transfer that the release starts, which
