@@ -191,6 +191,26 @@ SETTINGS_BUSY has read 0 shows the new mode. For a frame in between, the
 bit shows whichever mode the frame runs on, because the vector store's
 flags and the bit come from the same register.
 
+A read of the bit past the lag tells you the mode in which the core takes
+the vectors of the frame that it started last, and so from which frame a
+MODE write took effect. It does not tell you:
+
+- that the output is in that mode. The bit changes at the frame start,
+  not when the last vector of the previous frame leaves, so it can read 1
+  while the previous frame's per-pixel vectors are still leaving, and 0
+  while those of a pass-through frame are.
+- that a frame is running. A memory test abandons the frame in flight but
+  does not load the copy, so the bit keeps that frame's mode through the
+  test and until the next accepted frame start.
+- which mode the next frame runs on. That follows MODE and SETTINGS_BUSY
+  by the rule for frames given above.
+
+In release 1.1 bit 4 always read 0. Firmware written for it that polls
+STATUS for an exact value, for example waiting for STATUS to equal 0x4
+(BIST_DONE alone), must mask the bits that it polls, because bit 4 can
+now read 1. To wait for a passed memory test, compare STATUS AND 0xE with
+0x4.
+
 The bit around the resets, with reads counted as under Status
 synchronizers:
 
