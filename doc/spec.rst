@@ -951,11 +951,27 @@ func     test_mode 0, scan_en 0    normal operation
 shift    test_mode 1, scan_en 1    scan shift at 25 MHz
 =======  ========================  ==============================
 
-Scan is full. Each clock domain has its own chains, so no chain crosses
-domains and no lockup latch is needed: chains 0 to 6 in the core with
-about 1,100 flops each, and chain 7 in the fabric with about 200. Every
-clock gate is ``sg13g2_slgcp_1`` with its test enable on ``scan_en``. In
-test mode the reset synchronizers are bypassed, so ``rst_n`` resets the
-core directly. During scan shift ``scan_en`` holds the functional and BIST
-memory enables low, and ``test_mode`` holds A_BIST_EN low, so the kit's
-rule on A_BIST_EN changes is kept.
+Scan is full: every flop is on a chain except the spare flops that no
+metal fix uses (27 of 29 in release 1.2). Each clock domain has its own
+chains, so no chain crosses domains and no lockup latch is needed. In
+release 1.2 the chains hold 7,078 flops:
+
+=======  =====  ==========
+chain    clock  flops
+=======  =====  ==========
+0        clk    997
+1, 2     clk    998 each
+3 to 5   clk    997 each
+6        clk    996
+7        hclk   98
+=======  =====  ==========
+
+Chain 7 grew from 96 flops in release 1.1 by the two stages of the
+PASS_THROUGH_ACTIVE synchronizer, which the metal change stitched into it
+with the second stage straight after the first.
+
+Every clock gate is ``sg13g2_slgcp_1`` with its test enable on
+``scan_en``. In test mode the reset synchronizers are bypassed, so
+``rst_n`` resets the core directly. During scan shift ``scan_en`` holds
+the functional and BIST memory enables low, and ``test_mode`` holds
+A_BIST_EN low, so the kit's rule on A_BIST_EN changes is kept.
