@@ -389,6 +389,14 @@ module                    job
 Only the wrappers instantiate kit cells or macros. The shared types and
 constants are in the package ``pva_pkg``.
 
+Every synchronizer of the RTL is a ``pva_sync`` or ``pva_reset_sync``
+instance. Release 1.2 is a metal-only change, so in its layout the
+PASS_THROUGH_ACTIVE synchronizer (``u_ahb_regs.u_pass_through_sync``) is
+made of spare flops instead: ``spare_c15_sdfrbpq_1_0`` is its first stage
+and ``spare_c18_sdfrbpq_1_0`` its second. STATUS bit 4's read multiplexer
+is the spare ``spare_c18_mux2_1_0``. The RTL keeps the wrapper, and the
+integration notes give the layout's detail.
+
 Block slots
 ~~~~~~~~~~~
 
@@ -905,7 +913,8 @@ least as fast as ``hclk``.
 
 Status crosses back through two-stage synchronizers, as levels that are
 stable while sampled: the memory test's busy, done and fail bits, its
-fail map, and the vector store's copy of the pass-through mode. Each
+fail map, and the vector store's copy of the pass-through mode (built from
+spare flops in the release 1.2 layout, see Microarchitecture). Each
 synchronizer resets with the fabric, so after a fabric reset these
 status bits read 0 until the synchronizer has taken the core's level
 again. Error events, and the memory-test start written over
