@@ -671,8 +671,8 @@ module clover_pva_tb;
   // The core's copy of the mode loads one clk edge after the edge that samples an accepted in_vec_sof and clears
   // when rst_n falls. Every STATUS read is checked against it by the hclk edge that ends its address phase: from
   // the third edge after a change it must show the new mode, and before that either. A fabric reset restarts
-  // the synchronizer from 0, so the read at the first edge after the release must show 0. Edges are counted
-  // from the clock's first rise; the clk and hclk edges never meet at the bench's periods.
+  // the synchronizer from 0, so the reads at the first and second edges after the release must show 0. Edges
+  // are counted from the clock's first rise; the clk and hclk edges never meet at the bench's periods.
   realtime hclk_first_rise = -1.0;
   bit active_mode = 1'b0;
   realtime active_changed = -1.0;
@@ -743,9 +743,9 @@ module clover_pva_tb;
     string rule = "the mode of the frame started last";
 
     active_reads++;
-    if (since_release == 1) begin
+    if (since_release >= 1 && since_release < STATUS_LAG_EDGES) begin
       expected = 1'b0;
-      rule = "the first read after hresetn";
+      rule = "a read at the first or second edge after hresetn";
       active_fabric_reads++;
     end else if (since_release < STATUS_LAG_EDGES || since_change < STATUS_LAG_EDGES) begin
       active_lag_reads++;
@@ -1488,13 +1488,14 @@ module clover_pva_tb;
     ahb_owned = 1'b0;
     settings_writes++;
 
-    // The synchronizer restarts from 0, so the first read shows 0 and the third the core's mode. The second
-    // falls inside the lag.
+    // The status synchronizers restart from 0, so bits 1 to 4 read 0 at the first two edges and bit 4 shows the
+    // core's mode at the third
     if (core_mode >= 0) begin
       note($sformatf("STATUS after hresetn: PASS_THROUGH_ACTIVE %0b, %0b, %0b in the first three cycles, the core's mode %0d",
                      status[0][4], status[1][4], status[2][4], core_mode));
-      if (status[0][4] !== 1'b0)
-        fail($sformatf("STATUS in the first cycle after hresetn reads 0x%08h, PASS_THROUGH_ACTIVE expected 0", status[0]));
+      for (int r = 0; r < 2; r++)
+        if (status[r][4:1] !== 4'b0)
+          fail($sformatf("STATUS at hclk edge %0d after hresetn reads 0x%08h, bits 4 to 1 expected 0", r + 1, status[r]));
       if (status[2][4] !== core_mode[0])
         fail($sformatf("STATUS in the third cycle after hresetn reads 0x%08h, PASS_THROUGH_ACTIVE expected %0d", status[2], core_mode));
     end
@@ -2004,7 +2005,7 @@ module clover_pva_tb;
 
     note($sformatf("%0d frames and %0d block rows checked, %0d mismatches, %0d other errors",
                    frames_checked, rows_checked, mismatches, errors));
-    note($sformatf("PASS_THROUGH_ACTIVE: %0d STATUS reads checked, %0d of them inside the lag and free, %0d first reads after hresetn",
+    note($sformatf("PASS_THROUGH_ACTIVE: %0d STATUS reads checked, %0d of them inside the lag and free, %0d at the first two edges after hresetn",
                    active_reads, active_lag_reads, active_fabric_reads));
     note($sformatf("worst latency %0.3f line periods, mean block period %0.2f cycles",
                    worst_latency_lines, sob_interval_count > 0 ? real'(sob_interval_sum) / real'(sob_interval_count) : 0.0));
