@@ -305,6 +305,11 @@ module clover_pva_tb;
     return address == REG_FRAME_HEIGHT || address == REG_PENALTY || address == REG_MODE;
   endfunction
 
+  function automatic bit is_register(logic [11:0] address);
+    return address inside {REG_ID, REG_FRAME_HEIGHT, REG_PENALTY, REG_CONTROL, REG_STATUS, REG_BIST_FAIL, REG_ERROR,
+                           REG_MODE};
+  endfunction
+
   // the case file of a run; the fault run and the pass_through run take
   // their frames from the files of the memory test and the workload
   function automatic string case_name();
@@ -793,6 +798,43 @@ module clover_pva_tb;
     if (data[4] !== expected)
       fail($sformatf("frame %0d: STATUS at the third hclk edge after its start reads 0x%08h, PASS_THROUGH_ACTIVE expected %0b",
                      s, data, expected));
+  endtask
+
+  // Read every word address but those of STATUS, FRAME_HEIGHT and PENALTY back to back while PASS_THROUGH_ACTIVE
+  // reads 1, so that any address that also selects STATUS shows its bit 4. ID must read its value, the other
+  // registers have no bit 4, and unmapped addresses read 0.
+  task automatic status_alias_sweep();
+    logic [11:0] addresses [$];
+    logic [31:0] data;
+    logic [31:0] expected;
+    logic [31:0] mask;
+    int wrong = 0;
+
+    for (int word = 0; word < 1024; word++)
+      if (!(word inside {REG_STATUS[11:2], REG_FRAME_HEIGHT[11:2], REG_PENALTY[11:2]}))
+        addresses.push_back(12'(word * 4));
+
+    expect_active(1'b1, "STATUS before the reads of unmapped addresses");
+    note($sformatf("reading %0d word addresses back to back with PASS_THROUGH_ACTIVE 1", addresses.size()));
+    ahb_acquire();
+    @(negedge hclk);
+    foreach (addresses[i]) begin
+      ahb_address_phase(1'b0, addresses[i]);
+      @(negedge hclk);
+      data = ahb_hrdata;
+      expected = addresses[i] == REG_ID ? ID_VALUE : 32'h0;
+      mask = is_register(addresses[i]) && addresses[i] != REG_ID ? STATUS_PASS_THROUGH_ACTIVE : 32'hffff_ffff;
+      if ((data & mask) !== (expected & mask)) begin
+        wrong++;
+        fail($sformatf("read of 0x%03h with PASS_THROUGH_ACTIVE 1 returns 0x%08h, expected 0x%08h (mask 0x%08h)",
+                       addresses[i], data, expected, mask));
+      end
+    end
+    ahb_idle_phase();
+    @(negedge hclk);
+    ahb_owned = 1'b0;
+    note($sformatf("%0d word addresses read, %0d of them wrong", addresses.size(), wrong));
+    expect_active(1'b1, "STATUS after the reads of unmapped addresses");
   endtask
 
   // output checker
@@ -1346,7 +1388,10 @@ module clover_pva_tb;
           1: pass_through_clear_mid_frame(s, first_pixel);
           2: pass_through_set_before_luma(s, first_pixel);
           3: pass_through_core_reset(s, first_pixel);
-          4: pass_through_fabric_reset(s, first_pixel);
+          4: begin
+            status_alias_sweep();
+            pass_through_fabric_reset(s, first_pixel);
+          end
           default: ;
         endcase
 
