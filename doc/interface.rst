@@ -101,7 +101,7 @@ offset    name          access  reset         fields
                                               frame is treated as unflagged
 ========  ============  ======  ============  ===================================
 
-The fail bits of BIST_FAIL are, from bit 0: u_line_prev0 to u_line_prev3,
+The fail bits of the BIST_FAIL register are, from bit 0: u_line_prev0 to u_line_prev3,
 u_line_next0 to u_line_next3, u_cand_mem, u_cost_mem, u_label_map.
 
 FRAME_HEIGHT, PENALTY and MODE are the settings. SETTINGS_BUSY is high

@@ -234,8 +234,8 @@ The vector store's copy of the mode, which it loads at each accepted
 vector frame start, is also reported in STATUS as PASS_THROUGH_ACTIVE. It
 shows the mode of the frame that the core started last, so firmware can
 see from which frame a MODE write took effect. A core reset clears the
-copy, and a memory test and a frame start dropped as late leave it as it
-is.
+copy, and a memory test, a fabric reset and a frame start dropped as
+late leave it as it is.
 
 Throughput and latency
 ----------------------
