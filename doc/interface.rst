@@ -242,19 +242,19 @@ event                           PASS_THROUGH_ACTIVE
                                 returns 0, whatever the core's copy holds,
                                 because the synchronizer starts from its
                                 reset value. From edge 3 the bit shows the
-                                copy again, which the fabric reset left as it
-                                was. At each later frame start the copy takes
-                                the mode that the core holds then, and that
-                                mode follows the settings transfers
-                                in the order that the core takes them (see
-                                Resets, ``hresetn`` released). The first is
-                                the transfer that the release starts, which
-                                carries MODE as it is when that transfer
-                                starts. A MODE write whose data phase ends
-                                after then goes in a later one, and the
-                                bit shows the written mode only from the
-                                first frame start accepted after the core
-                                has taken that later transfer.
+                                copy again, which the fabric reset itself
+                                does not change. At each later frame start
+                                the copy takes the mode that the core holds
+                                then, and that mode follows the settings
+                                transfers in the order that the core takes
+                                them (see Resets, ``hresetn`` released). The
+                                first is the transfer that the release
+                                starts, which carries MODE as it is when
+                                that transfer starts. A MODE write whose
+                                data phase ends after then goes in a later
+                                one, and the bit shows the written mode only
+                                from the first frame start accepted after
+                                the core has taken that later transfer.
 ==============================  ===============================================
 
 Resets
