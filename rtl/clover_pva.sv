@@ -54,6 +54,7 @@ module clover_pva
   logic            flush;
   settings_t       held_settings;
   logic            held_pass_through;
+  logic            frame_pass_through;
   logic            luma_error;
   logic            vector_error;
   logic            bist_request;
@@ -282,6 +283,7 @@ module clover_pva
     .bist_done(bist_done),
     .bist_fail(bist_fail),
     .bist_fail_map(bist_fail_map),
+    .frame_pass_through(frame_pass_through),
     .bist_request(bist_request),
     .fabric_request(fabric_request)
   );
@@ -412,6 +414,7 @@ module clover_pva
     .in_vec_sof(in_vec_sof),
     .in_vec_sol(in_vec_sol),
     .held_pass_through(held_pass_through),
+    .frame_pass_through(frame_pass_through),
     .frame_start(frame_start),
     .frame_rows(frame_settings.height[10:3]),
     .frame_base(frame_base),

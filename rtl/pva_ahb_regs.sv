@@ -29,11 +29,12 @@ module pva_ahb_regs
   input  logic        bist_done,
   input  logic        bist_fail,
   input  logic [10:0] bist_fail_map,
+  input  logic        frame_pass_through,
   output logic        bist_request,
   output logic        fabric_request
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h5056_4102;
+  localparam logic [31:0] ID_VALUE = 32'h5056_4103;
   localparam logic [31:0] LOW_FIELDS = 32'h0000_07ff;
 
   localparam logic [9:0] ID_WORD = 10'd0;
@@ -90,6 +91,7 @@ module pva_ahb_regs
   logic                     done_sync;
   logic                     fail_sync;
   logic [10:0]              fail_map_sync;
+  logic                     pass_through_sync;
   logic [10:0]              read_value;
   logic [10:0]              read_low;
   logic                     read_id;
@@ -301,6 +303,13 @@ module pva_ahb_regs
     .q({fail_map_sync, fail_sync, done_sync, busy_sync})
   );
 
+  pva_sync #(.WIDTH(1)) u_pass_through_sync (
+    .clk(hclk),
+    .rst_n(hresetn),
+    .d(frame_pass_through),
+    .q(pass_through_sync)
+  );
+
   // Take each revision bit from a tie cell pair of its own
   for (genvar i = 0; i < 8; i++) begin : revision_bit
     pva_tie #(.VALUE(ID_VALUE[i])) u_tie (
@@ -315,7 +324,7 @@ module pva_ahb_regs
       ID_WORD: read_value = {ID_VALUE[10:8], revision};
       FRAME_HEIGHT_WORD: read_value[10:3] = height_code_next ^ DEFAULT_ROWS;
       PENALTY_WORD: read_value[4:0] = penalty_code_next ^ DEFAULT_PENALTY;
-      STATUS_WORD: read_value[3:0] = {fail_sync, done_sync, busy_sync, settings_busy_next};
+      STATUS_WORD: read_value[4:0] = {pass_through_sync, fail_sync, done_sync, busy_sync, settings_busy_next};
       BIST_FAIL_WORD: read_value[10:0] = fail_map_sync;
       ERROR_WORD: read_value[1:0] = error_flags_next;
       MODE_WORD: read_value[0] = mode_code_next;

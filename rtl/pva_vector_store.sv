@@ -16,6 +16,7 @@ module pva_vector_store
   input  logic in_vec_sof,
   input  logic in_vec_sol,
   input  logic held_pass_through,
+  output logic frame_pass_through,
 
   input  logic frame_start,
   input  logic [7:0] frame_rows,
@@ -131,7 +132,6 @@ module pva_vector_store
 
   // Store every flag of a pass-through frame as 0, its first vector included, which takes the held mode before the
   // frame's copy of it loads
-  logic frame_pass_through;
   logic pass_through;
   logic [FIELD_BITS-1:0] vector_field;
 
