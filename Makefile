@@ -6,11 +6,11 @@ SIGNOFF_CORES ?= 6
 SIGNOFF_FLAGS ?=
 CONFIG := signoff/clover_pva.toml
 
-# Release 1.1 is an ECO on the routed layout of release 1.0: its final stage is handed off and signed off
-RELEASE_STAGE := 9_final
+# Release 1.2 is a metal-only ECO on the routed layout of release 1.1: its final stage is handed off and signed off
+RELEASE_STAGE := 11_final
 
 include flow/flow.mk
-include flow/eco.mk
+include flow/metal.mk
 include tools/simulation.mk
 include scripts/checks.mk
 
@@ -37,19 +37,18 @@ bench-signoff:
 early: place
 	signoff run $(CONFIG) --early $(PLACED:.odb=.def) -j $(SIGNOFF_CORES) --out build/signoff/early
 
-# Everything that continuous integration runs: the function checks, and the ECO of the current RTL on release
-# 1.0's layout through placement
+# Everything that continuous integration runs: the function checks, and the metal-only ECO of the current RTL on
+# release 1.1's layout to its final netlist
 test:
 	scripts/run_steps.sh \
 	  "model=$(MAKE) --no-print-directory model-test" \
 	  "cases=$(MAKE) --no-print-directory cases-check" \
 	  "function=$(MAKE) --no-print-directory bench-signoff" \
 	  "base=$(MAKE) --no-print-directory base" \
-	  "place=$(MAKE) --no-print-directory eco-place THREADS=8" \
-	  "revision=$(MAKE) --no-print-directory revision-ties CHECKS_NETLIST=$(RESULTS_DIR)/8_3_eco_place.v" \
-	  "equivalence=$(MAKE) --no-print-directory equivalence-eco-place THREADS=8" \
-	  "early=$(MAKE) --no-print-directory eco-early" \
-	  "floorplan=$(MAKE) --no-print-directory check-floorplan-eco"
+	  "metal=$(MAKE) --no-print-directory metal-final" \
+	  "revision=$(MAKE) --no-print-directory revision-ties CHECKS_NETLIST=$(RESULTS_DIR)/11_final.v" \
+	  "equivalence=$(MAKE) --no-print-directory equivalence-metal-final THREADS=8" \
+	  "early=$(MAKE) --no-print-directory metal-early"
 
 # Every level from the sources to GDS, the whole sign-off and the project's own checks
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run

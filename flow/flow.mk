@@ -92,7 +92,7 @@ $(eval $(call stamp_rule,grt,$(CLOCKED) flow/global_route.tcl $(SHIFT_SDC) $(LAY
 $(eval $(call stamp_rule,route,$(GLOBAL_ROUTED) flow/detail_route.tcl $(SHIFT_SDC) $(LAYOUT_SETTINGS)))
 $(eval $(call stamp_rule,eco,$(ROUTED) flow/eco.tcl $(SHIFT_SDC) $(LAYOUT_SETTINGS)))
 $(eval $(call stamp_rule,final,$(REPAIRED) flow/final.tcl $(SHIFT_SDC) $(LAYOUT_SETTINGS)))
-$(eval $(call stamp_rule,gds,$(FINAL) $(RESULTS_DIR)/6_final.def flow/stream_gds.py))
+$(foreach stage,$(sort 6_final $(RELEASE_STAGE)),$(eval $(call stamp_rule,gds_$(stage),$(RESULTS_DIR)/$(stage).odb $(RESULTS_DIR)/$(stage).def flow/stream_gds.py)))
 $(eval $(call stamp_rule,handoff,$(RELEASE) $(RESULTS_DIR)/$(RELEASE_STAGE).def flow/timing_model.tcl flow/handoff.tcl $(SHIFT_SDC) $(LAYOUT_SETTINGS)))
 $(eval $(call stamp_rule,shift,$(PLACED) flow/check_shift.tcl $(SHIFT_SDC) $(LAYOUT_SETTINGS)))
 
@@ -150,6 +150,8 @@ $(REPAIRED): $(STAMP_DIR)/eco.md5
 	$(call layout_stage,flow/eco.tcl,5_3_eco)
 
 # Save the final database, netlist and parasitics, and time the routed layout
+$(FINAL): export FLOW_FINAL_SOURCE = 5_3_eco
+$(FINAL): export FLOW_FINAL_STAGE = 6_final
 $(FINAL): $(STAMP_DIR)/final.md5
 	$(call layout_stage,flow/final.tcl,6_final)
 
@@ -160,12 +162,12 @@ STREAM_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_st
   $(foreach size,$(MACRO_SIZES),$(PLATFORM_DIR)/lef/RM_IHPSG13_1P_$(size)_c2_bm_bist.lef)
 STREAM_CELLS := $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
   $(foreach size,$(MACRO_SIZES),$(KIT_DIR)/sg13g2_sram/gds/RM_IHPSG13_1P_$(size)_c2_bm_bist.gds)
-$(FINAL_GDS): $(STAMP_DIR)/gds.md5
-	@echo "flow: 6_final.gds"
-	@klayout -zz -r flow/stream_gds.py -rd def=$(RESULTS_DIR)/6_final.def -rd gds=$@ -rd map=$(PLATFORM_DIR)/sg13g2.map \
-	  -rd lefs="$(STREAM_LEFS)" -rd cells="$(STREAM_CELLS)" > $(LOG_DIR)/6_final_gds.log 2>&1 || \
-	  { tail -n 30 $(LOG_DIR)/6_final_gds.log; exit 1; }
-	@grep -h "^gds:" $(LOG_DIR)/6_final_gds.log
+$(RESULTS_DIR)/%.gds: $(STAMP_DIR)/gds_%.md5
+	@echo "flow: $*.gds"
+	@klayout -zz -r flow/stream_gds.py -rd def=$(RESULTS_DIR)/$*.def -rd gds=$@ -rd map=$(PLATFORM_DIR)/sg13g2.map \
+	  -rd lefs="$(STREAM_LEFS)" -rd cells="$(STREAM_CELLS)" > $(LOG_DIR)/$*_gds.log 2>&1 || \
+	  { tail -n 30 $(LOG_DIR)/$*_gds.log; exit 1; }
+	@grep -h "^gds:" $(LOG_DIR)/$*_gds.log
 
 # Views for the parent: the layout, its abstract and netlist, a timing view and parasitics for each corner, each
 # made in a session of its own, and the constraints of each mode

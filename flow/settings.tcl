@@ -108,8 +108,6 @@ set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
 set revision_tie_cells {^u_ahb_regs\.revision_bit\\?\[([0-9]+)\\?\]\.u_tie\.u_(high|low)$}
 set revision_reader {^u_ahb_regs\.read_low\\?\[%d\\?\]\$}
 
-# The routed database that the final stage saves: the one after the repair on extracted wires
-set final_source 5_3_eco
 
 # Tool hooks: the make include may name a file of the tool's own checks, options and steps. Without it the checks
 # and options are left out, estimates keep the platform's wire values, and the routed layout is kept unrepaired.

@@ -73,5 +73,9 @@ for info in layout.layer_infos():
     copied += missing_metal.count()
 print(f"gds: {copied} pin shapes copied to drawing layers", flush=True)
 
-layout.write(gds)
+# Write fixed time stamps, so that two builds of one layout give the same file
+save_options = db.SaveLayoutOptions()
+save_options.set_format_from_filename(gds)
+save_options.gds2_write_timestamps = False
+layout.write(gds, save_options)
 print(f"gds: wrote {gds} with top cell {top.name}", flush=True)
