@@ -1,20 +1,24 @@
 # Clover-PVA sign-off configuration
-include = ["signoff/clover_pva.limits.toml", "flow/eco/frozen.toml"]
+include = "signoff/clover_pva.limits.toml"
 design = "design.json"
 patience = 3
 
 [files]
 synth = "build/clover_pva/synth/clover_pva.v"
-def = "build/clover_pva/results/9_final.def"
-gds = "build/clover_pva/results/9_final.gds"
+def = "build/clover_pva/results/11_final.def"
+gds = "build/clover_pva/results/11_final.gds"
 
-# Release 1.1 is an ECO on the routed layout of release 1.0, which make base rebuilds. The cells that the ECO
-# removes and the registers that it adds are listed, each with its reason, in flow/eco/frozen.toml, which
-# scripts/eco_patch.py writes with the netlist edits.
+# Release 1.2 is a metal-only ECO on the routed layout of release 1.1, which make base rebuilds: spare and tie
+# cells are connected anew, and one clock gate's clock pin moves to another leaf
 [frozen]
-start = "build/base/tree/build/clover_pva/results/6_final.def"
-keep = ["pins", "outline", "placement", "clock_tree"]
-reason = "release 1.1 changes the netlist of release 1.0 by an ECO on its routed layout; the removed cells fed only cones that the new RTL replaces"
+start = "build/base/tree/build/clover_pva/results/9_final.def"
+keep = ["base_layers", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+  "spare_c15_sdfrbpq_1_0",  # clock pin moves from its spare tie cell to an hclk leaf: first stage of STATUS bit 4's synchronizer
+  "spare_c18_sdfrbpq_1_0",  # clock pin moves from its spare tie cell to an hclk leaf: second stage of that synchronizer
+  "u_vector_store.u_pass_gate.u_cell",  # clock pin moves to a later leaf of the map root, so that its register is no longer clocked 0.24 ns early
+]
+reason = "release 1.2 changes only wires and vias of release 1.1: every cell keeps its master and place, fill and taps included"
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
@@ -111,6 +115,11 @@ reason = "four-phase request and acknowledge of the settings transfer, the error
 scheme = "synchroniser"
 from = ["u_bist.busy", "u_bist.done", "u_bist.fail", "u_bist.fail_map"]
 reason = "memory-test status read over AHB; the fail map is stable from six core cycles before done rises until the next start"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_vector_store.frame_pass_through"]
+reason = "the mode of the frame that the core last started, read in STATUS; the spare flops of the metal-only change form its two stages"
 
 [[crossing]]
 scheme = "reset"
