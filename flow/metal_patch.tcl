@@ -131,6 +131,51 @@ proc nearest_tree_net {port cell {leaves 0}} {
   return $best
 }
 
+# Flops of a scan chain from its scan_in port to its scan_out port, through the buffers, delay cells and
+# inverter pairs of the repairs
+proc scan_followers {net} {
+  set found {}
+  set nets [list $net 0]
+  set seen {}
+  while {[llength $nets]} {
+    set nets [lassign $nets current inverted]
+    if {[dict exists $seen [$current getName]]} continue
+    dict set seen [$current getName] 1
+    foreach bterm [$current getBTerms] {
+      if {[string match scan_out* [$bterm getName]] && !$inverted} { lappend found port:[$bterm getName] }
+    }
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_sdf* $master] && [[$iterm getMTerm] getName] eq "SCD"} {
+        if {$inverted} { error "scan input of [$inst getName] is inverted" }
+        lappend found $inst
+      } elseif {[regexp {^sg13g2_(buf_|dlygate|inv_)} $master]} {
+        set flip [expr {$inverted ^ [string match sg13g2_inv_* $master]}]
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] $flip }
+        }
+      }
+    }
+  }
+  return $found
+}
+proc scan_chain {index} {
+  set net [[[ord::get_db_block] findBTerm "scan_in\[$index\]"] getNet]
+  set flops {}
+  while 1 {
+    set next [scan_followers $net]
+    if {$next eq [list "port:scan_out\[$index\]"]} break
+    if {[llength $next] != 1 || [string match port:* $next]} {
+      error "scan chain $index forks or breaks after [llength $flops] flops: $next"
+    }
+    lappend flops $next
+    set net [[$next findITerm Q] getNet]
+  }
+  return $flops
+}
+
 foreach file [lsort [glob $flow_dir/metal/*.tcl]] {
   puts "eco: edits of [file rootname [file tail $file]]"
   source $file
@@ -156,6 +201,33 @@ foreach name [lsort -unique [concat [dict keys $places_before] [dict keys $place
 }
 if {[llength $changed]} { error "eco: [llength $changed] cells changed, such as [lrange $changed 0 4]" }
 puts "eco: [dict size $places_after] cells, each with its master, place and orientation of the base"
+
+# Write the order of every scan chain, and stop unless the chains hold every scan flop but the spare flops that
+# are still tied
+set report [open $reports_dir/metal_scan_chains.txt w]
+puts $report "# Scan chains of clover_pva after the metal-only ECO, traced by flow/metal_patch.tcl"
+puts $report "# chain CHAIN CLOCK FLOPS, then one flop a line from scan_in\[CHAIN\] to scan_out\[CHAIN\]"
+set traced 0
+dict for {clock indices} $scan_chains {
+  foreach index $indices {
+    set flops [scan_chain $index]
+    puts $report "chain $index $clock [llength $flops]"
+    foreach flop $flops { puts $report [$flop getName] }
+    incr traced [llength $flops]
+  }
+}
+close $report
+set scan_flops 0
+set tied_spares 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+  incr scan_flops
+  if {[string match spare_* [$inst getName]] && [string match spare_*_low_* [[[$inst findITerm SCE] getNet] getName]]} {
+    incr tied_spares
+  }
+}
+if {$traced + $tied_spares != $scan_flops} { error "the chains hold $traced of $scan_flops scan flops, $tied_spares spares aside" }
+puts "scan: $traced flops in the chains, $tied_spares spare flops tied off them"
 
 # Hold every net that the edits touched to the cells' fanout limit, and list them for the router
 set touched {}

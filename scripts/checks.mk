@@ -2,7 +2,7 @@
 
 CHECKS_NETLIST ?= build/clover_pva/results/11_final.v
 CHECKS_DEF ?= build/clover_pva/results/11_final.def
-CHECKS_CHAINS ?= build/base/tree/build/clover_pva/reports/eco_scan_chains.txt
+CHECKS_CHAINS ?= build/clover_pva/reports/metal_scan_chains.txt
 CHECKS_HANDOFF ?= build/clover_pva/handoff
 OWN_CHECKS := scan-sim four-state netlist-faults power-ratios ir-drop clock-report handoff-timing revision-ties
 
