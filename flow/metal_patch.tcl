@@ -26,9 +26,9 @@ set places_before [cell_places]
 set pins_before {}
 foreach net [$block getNets] { dict set pins_before [$net getName] [net_pins $net] }
 
-# Edits of the files in flow/metal/. A pin is moved from its net to another, and a net that has lost its last
-# load is deleted with its driver's pin left open. Spare cells, clock gates and their nets are dont_touch, which forbids the edits, so the mark is
-# lifted for each edit and set again after it.
+# Edits of the files in flow/metal/. A pin is moved from its net to another, and a net that loses its last load
+# keeps its driver, so that no cell is left without a net. Spare cells, clock gates and their nets are
+# dont_touch, which forbids the edits, so the mark is lifted for each edit and set again after it.
 proc move_pin {cell pin name} {
   set block [ord::get_db_block]
   set inst [$block findInst $cell]
@@ -52,22 +52,6 @@ proc move_pin {cell pin name} {
   $inst setDoNotTouch [lindex $marks 0]
   $net setDoNotTouch [lindex $marks 1]
   puts "eco: $cell/$pin moved from $old_name to $name"
-  if {$old ne "NULL"} { drop_unloaded_net $old }
-}
-proc drop_unloaded_net {net} {
-  foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} return }
-  if {[llength [$net getBTerms]]} return
-  set name [$net getName]
-  $net setDoNotTouch 0
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    set mark [$inst isDoNotTouch]
-    $inst setDoNotTouch 0
-    $iterm disconnect
-    $inst setDoNotTouch $mark
-  }
-  odb::dbNet_destroy $net
-  puts "eco: net $name drives nothing now and is deleted"
 }
 
 # Nets that a port reaches through buffers and inverters alone, each with its count of inversions

@@ -39,15 +39,22 @@ proc touch_net {net} {
 }
 
 # Route the touched nets globally anew between Metal2 and Metal5, as the base's signals are, and drop their old
-# wires
+# wires. A net left with its driver alone only loses its wire and its guides, since the router would give a net
+# of one pin a guide and no wire.
 foreach {layer adjustment} $route_adjustments { set_global_routing_layer_adjustment $layer $adjustment }
 global_route -start_incremental
+set routed 0
 foreach net $nets {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    $net clearGuides
+    continue
+  }
   touch_net $net
+  incr routed
 }
 global_route -end_incremental
-puts "eco: [llength $nets] nets routed again"
+puts "eco: $routed nets routed again, [expr {[llength $nets] - $routed}] left with their driver alone and no wire"
 
 # Route in detail. Antennas are cured by bridges of metal alone, since a diode would be a new cell.
 detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 -bridge_antennas \
