@@ -50,9 +50,10 @@ test:
 	  "equivalence=$(MAKE) --no-print-directory equivalence-metal-final THREADS=8" \
 	  "early=$(MAKE) --no-print-directory metal-early"
 
-# Every level from the sources to GDS, the whole sign-off and the project's own checks
+# Every level from the sources to GDS, the whole sign-off and the project's own checks. The metal-only layout does
+# not read the synthesized netlist, which sign-off compares with the final one, so it is built here.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run
-signoff: layout
+signoff: layout $(NETLIST)
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/clover_pva; \
 	  status=$$?; $(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
