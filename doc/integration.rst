@@ -10,13 +10,19 @@ which half it serves. These notes give what you need to place, supply,
 time and test the two engines. The function, ports and registers are in
 the Clover-PVA specification and the Clover-PVA interface.
 
-Every figure below comes from the layout of release 1.1, run r12 (commit
-``4720901``), and the views built from it. Release 1.1 is an ECO on the
-routed layout of release 1.0 (runs r10 and r11): it adds the MODE
-register's pass-through setting, a revision field in ID that a metal-only
-change can set, and spare cells, and it leaves every cell of release 1.0
-in its place. The pins, the outline, the grid and the clock trees are
-those of release 1.0.
+Every figure below comes from the layout of release 1.2, run r13 (commit
+``9a84da3``), and the views built from it, except the tap currents, rail
+totals and power and IR results, which are r12's on the same cells (see
+Power and IR results). Release 1.2 is a metal-only
+change on the routed layout of release 1.1 (run r12), which was itself an
+ECO on the layout of release 1.0 (runs r10 and r11). Release 1.1 added the
+MODE register's pass-through setting, a revision field in ID that a
+metal-only change can set, and spare cells. Release 1.2 adds STATUS bit 4,
+which shows the mode of the frame that the engine started last, sets the
+revision to 3, and moves one clock gate to a later leaf of its tree, with
+every cell of release 1.1 in its place and only wires and vias changed.
+The pins, the outline and the grid are those of release 1.0, and so are
+the clock trees but for the sinks that releases 1.1 and 1.2 hung on them.
 
 Placing the engines
 -------------------
@@ -45,7 +51,7 @@ Pins
 Positions are pin centres in um from the die's lower-left corner, along
 the edge (x on the north and south edges, y on the west and east edges).
 Signal pins are 0.2 um wide and reach 0.72 um into the die. The LEF and
-the DEF of r12 agree on all 169 signal pins.
+the DEF of r13 agree on all 169 signal pins.
 
 ======  =========  ====================================  ==================
 edge    layer      ports                                 span (um)
@@ -93,7 +99,7 @@ arrival at the engine's pin and applies your on-chip variation derates to
 them as to any cell. Read them at the edge that your tree gives at the
 pin. With an ``sg13g2_buf_2`` at the port, whose rising edge is 214 ps at
 the slow corner, 126 ps at the typical and 73 ps at the fast, they read
-as below on the layout of r12. The port budgets count from the mean
+as below on the layout of r13. The port budgets count from the mean
 register arrival, so balance the registers that exchange data with an
 engine to its clock pin's arrival plus that mean.
 
@@ -101,21 +107,26 @@ engine to its clock pin's arrival plus that mean.
 corner  ``clk``         ``clk``     ``hclk``         ``clk`` minimum
         insertion (ns)  mean (ns)   insertion (ns)   period (ns)
 ======  ==============  ==========  ===============  ================
-slow    1.82 to 2.34    2.22        0.98 to 1.11     9.16
-typ     1.15 to 1.52    1.40        0.62 to 0.68     5.41
-fast    0.75 to 1.04    0.92        0.39 to 0.44     3.51
+slow    1.98 to 2.34    2.22        0.98 to 1.11     9.16
+typ     1.24 to 1.52    1.40        0.62 to 0.68     5.41
+fast    0.80 to 1.04    0.92        0.39 to 0.44     3.51
 ======  ==============  ==========  ===============  ================
 
-The earliest ``clk`` pin is the register that the ECO of release 1.1 added
-behind a clock gate of its own (``u_vector_store.frame_pass_through``),
-0.16 ns before the earliest pin of release 1.0 at the slow corner. The
+The earliest ``clk`` pin is a clock pin of an SRAM (``u_line_next2``) at
+the slow and typical corners and a fabric synchronizer's register at the
+fast corner. Release 1.0's views, read at the same port edges, give
+``clk`` arcs of 1.98 to 2.34 ns at the slow corner too. In release 1.1 the register that its ECO added behind a
+clock gate of its own (``u_vector_store.frame_pass_through``) was 0.16 ns
+earlier than any of them. Release 1.2 hangs that gate on a later leaf, and
+the register now arrives with the earliest register of release 1.0. The
 block's clock report gives other figures on the same layout, because it
 reads the latest register's late arrival with the driver and the 5 %
 derate (2.60 ns for ``clk`` at the slow corner). Sign-off's clock latency
 is the register mean midway between early and late, with the driver
 (2.34 ns). Neither is an insertion delay to balance to. The probe that
 splits the figures is recorded in runs/probe-insertion-delay.rst, and
-``scripts/insertion_delay`` repeats it on any layout.
+``scripts/insertion_delay`` repeats it on any layout and compares the
+arcs of earlier releases' views.
 
 The clock ports load your tree with 65 fF (``clk``) and 64 fF (``hclk``)
 at the slow corner.
@@ -149,7 +160,15 @@ vertical blanking, before the vectors of the next frame's first rows
 start, and poll SETTINGS_BUSY (STATUS bit 0) of each until it reads 0. A
 frame whose ``in_vec_sof`` comes after that runs in the new mode. A frame
 that started before the write ends runs in the old one, and for a frame
-that starts in between either outcome is allowed. FRAME_HEIGHT and
+that starts in between either outcome is allowed. From release 1.2,
+STATUS bit 4 (PASS_THROUGH_ACTIVE) tells you which: it gives the mode of
+the frame that the engine started last, so read it after the next frame
+start to see whether the write reached that frame. It crosses to
+``hclk`` through a two-stage synchronizer, so it lags the frame start by
+up to three ``hclk`` cycles in simulation and one more on silicon. The
+interface document gives the exact edges and the bit's value around
+both resets. Firmware that polls STATUS for an exact value must mask the
+bits that it polls, since bit 4 may now be set. FRAME_HEIGHT and
 PENALTY still take effect at the next ``in_luma_sof``, so a height or
 penalty written together with MODE between a frame's ``in_vec_sof`` and
 ``in_luma_sof`` applies one frame earlier than the mode.
@@ -232,7 +251,14 @@ full load (the testbench's workload)  21.1         17.6
 Power and IR results
 --------------------
 
-The power check and the IR drop check measure the r12 layout with
+The project's power check failed on r13 before it gave figures, because
+its gate-level runs from random register values read STATUS bit 4 as 1
+after reset in its traced build (runs/r13-release.rst), and the IR drop
+check takes its figures. The tables below are therefore r12's. Release
+1.2 keeps every cell of release 1.1 and connects two spare flops and a
+spare multiplexer, and the sign-off's own power figure on the whole
+workload run moved from 16.22 to 16.23 mW. The power check and the IR
+drop check measured the r12 layout with
 extracted parasitics at the typical corner (1.20 V, 25 C). The testbench's
 four power runs carry the same frames and vectors. The flags mark every
 block (``workload``, full load), one block in four of each row
@@ -315,17 +341,20 @@ no lockup latch is needed. Shift with ``test_mode`` and ``scan_en`` high.
 During shift the block holds every memory enable low.
 
 ======  =====  ===========
-chain   clock  flops (r12)
+chain   clock  flops (r13)
 ======  =====  ===========
 0       clk    997
 1, 2    clk    998 each
 3 to 5  clk    997 each
 6       clk    996
-7       hclk   96
+7       hclk   98
 ======  =====  ===========
 
-The ECO stitched its eight new fabric registers into chain 7 and its two
-new core registers into chains 1 and 2. The spare flops are on no chain.
+The ECO of release 1.1 stitched its eight new fabric registers into chain
+7 and its two new core registers into chains 1 and 2. Release 1.2
+stitched the two spare flops of its synchronizer into chain 7, the
+second stage straight after the first. The other 27 spare flops are on
+no chain.
 
 The order of every chain is written with each layout, and you need it
 with the netlist for pattern generation. The hand-off constraints time
@@ -346,7 +375,9 @@ separately.
 Revision and metal-only changes
 -------------------------------
 
-ID bits 7:0 hold the revision: 1 in release 1.0, 2 in release 1.1. Each
+ID bits 7:0 hold the revision: 1 in release 1.0, 2 in release 1.1 and 3
+in release 1.2, whose metal moved the reader of bit 0 from its tie-low
+to its tie-high cell. Each
 bit comes from a ``pva_tie`` wrapper, ``u_ahb_regs.revision_bit[i].u_tie``,
 which holds a tie-high cell ``u_high`` and a tie-low cell ``u_low``. The
 bit's net ``u_ahb_regs.revision[i]`` is wired to one of them, and the
@@ -355,7 +386,7 @@ move the net of each bit that changes from one cell's output to the
 other's. Both cells of every bit are kept through synthesis, placement,
 repair and fill, and each bit reaches the read register
 ``u_ahb_regs.read_low[i]`` through live gates (``make revision-ties``
-checks both on a netlist). In the release 1.1 layout each tie cell stands
+checks both on a netlist). In the layout of releases 1.1 and 1.2 each tie cell stands
 at most 53 um from its read register and 21 um from its partner, all
 within a box of 60 x 60 um whose lower-left corner is at (1,830, 1,292) um.
 
@@ -369,7 +400,20 @@ the flop's clock, reset and scan pins included, at 0. The cells are named
 do-not-touch. To use a spare, cut its inputs from the tie net and wire them
 and its output in metal. The flop is on no clock tree and no scan chain,
 so a fix that uses it must also connect its clock from a nearby leaf of
-the tree.
+the tree, and stitch it into the scan chain of that clock to keep scan
+full.
+
+Release 1.2 uses three spares. The flops of clusters c15 and c18 are the
+first and second stage of the STATUS bit 4 synchronizer, both clocked
+from the ungated ``hclk`` leaf ``clknet_leaf_4_hclk``, reset from the
+nearest ``hresetn`` nets and stitched into chain 7 ahead of
+``u_ahb_regs.u_status_sync.first_stage[6]``. The multiplexer of c18
+selects the synchronized bit into the next state of
+``u_ahb_regs.read_low[4]`` when the address phase selects STATUS. The
+tie-low cells that held the two flops' pins (``spare_c15_tielo_2`` and
+``spare_c18_tielo_2``) now drive nothing and stay in place. 345 spares
+remain: 27 flops, 28 multiplexers, 29 exclusive-OR gates, 58 each of the
+NAND, NOR and inverter cells, and 87 tie-low cells.
 
 The clusters sit where the logic is densest. Places are cluster centres
 in um from the die's lower-left corner, and the unit is the one with most
@@ -436,18 +480,18 @@ no script of their own and read in a plain OpenROAD session.
 
 ``make handoff-timing`` times the netlist with only the hand-off
 parasitics and constraints and the kit's Liberty, in a fresh session for
-each corner, and fails on negative slack or a missing view. On r12 it
+each corner, and fails on negative slack or a missing view. On r13 it
 gave these worst slacks, beside sign-off's on the same layout:
 
 =====  ======  ==========  =========  ===============  ==============
 mode   corner  setup (ns)  hold (ns)  sign-off setup   sign-off hold
 =====  ======  ==========  =========  ===============  ==============
 func   slow    0.836       0.268      0.879            0.278
-func   typ     3.391       0.190      3.463            0.184
-func   fast    4.222       0.105      4.270            0.105
-shift  slow    1.764       0.268      1.891            0.278
-shift  typ     4.900       0.190      4.982            0.184
-shift  fast    6.668       0.105      6.723            0.105
+func   typ     3.392       0.195      3.463            0.183
+func   fast    4.222       0.108      4.271            0.105
+shift  slow    1.764       0.268      1.892            0.278
+shift  typ     4.900       0.195      4.982            0.183
+shift  fast    6.668       0.108      6.723            0.105
 =====  ======  ==========  =========  ===============  ==============
 
 In scan shift the worst setup check is the recovery of ``rst_n`` at the

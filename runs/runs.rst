@@ -140,6 +140,19 @@ standard-cell area of the scan netlist.
      - 34,883 placed (477 added, 348 of them spares, 60 removed), 24,175
        synthesized
      - 0.705 (with repair and tree)
+   * - r13
+     - 9a84da3 (release 1.2, clean checkout), a metal-only change on
+       r12's layout
+     - metal-only ECO to GDS, whole sign-off with the frozen check, own
+       checks (6 of 8; power ratios and IR drop failed in their harness),
+       release run: SIGNOFF PASS
+     - +0.879
+     - 0
+     - +0.105
+     - none (incremental routes of 17 nets)
+     - 0 (router, DRC with the extra rules, LVS)
+     - 34,883 placed (none added, removed or moved), 24,154 synthesized
+     - 0.705 (with repair and tree)
 
 Records
 -------
@@ -153,7 +166,9 @@ Records
 - r11-release.rst: the short fabric reset that brought the mutants to their bar, and release 1.0.
 - probe-insertion-delay.rst: the clock insertion delay of the hand-off timing views against the clock report's arrivals.
 - r12-release.rst: release 1.1 as an ECO on the layout of release 1.0, and its release run.
+- r13-release.rst: release 1.2 as a metal-only change on the layout of release 1.1, and its release run.
 
-runs/signoff.csv holds the figures of r12's sign-off, written by its
-``--record`` run. r12-signoff.txt, r11-signoff.txt and r10-signoff.txt
-hold the lines of their reports.
+runs/signoff.csv holds the figures of r13's sign-off, written by its
+``--record`` run. r13-signoff.txt (with r13-release-signoff.txt, its
+release run), r12-signoff.txt, r11-signoff.txt and r10-signoff.txt hold
+the lines of their reports.
