@@ -96,12 +96,24 @@ def cell_models(check):
     """Functional models of the standard cells, read from the typical Liberty; the clock gate is modelled apart"""
     source = PLATFORM / "lib" / f"sg13g2_stdcell_{CORNERS['typ'][0]}.lib"
     check.need_file(source, "cell Liberty")
-    target = BUILD / "cells" / "sg13g2_cells.v"
+    target = BUILD / "cells" / "sg13g2_cells_started.v"
     if target.is_file() and target.stat().st_mtime > source.stat().st_mtime:
         return target
     target.parent.mkdir(parents=True, exist_ok=True)
-    check.run(["yosys", "-q", "-p", f"read_liberty -ignore_miss_func {source}; write_verilog -noattr {target}"],
+    plain = target.with_name("sg13g2_cells_plain.v")
+    check.run(["yosys", "-q", "-p", f"read_liberty -ignore_miss_func {source}; write_verilog -noattr {plain}"],
               BUILD / "cells" / "yosys.log", 300, what="cell models from Liberty")
+
+    # Wake every register with an asynchronous clear or preset once, 1 ps into the run. A run that starts from
+    # random values holds the resets low from time zero, so the clear has no edge, and in a build with activity
+    # tracing a register whose clock is gated off (the frame's pass-through copy) keeps its random start.
+    text, count = re.subn(r"^(\s*always @\((?:pos|neg)edge \w+, (?:pos|neg)edge \w+)\)$", r"\1, posedge _start_)",
+                          plain.read_text(), flags=re.M)
+    if not count:
+        check.fail(f"no register with an asynchronous clear or preset in {shown(plain)}")
+    text = re.sub(r"(module \w+\(.*?\);\n)(?=(?:(?!endmodule).)*_start_)",
+                  r"\1  reg _start_ = 1'b0;\n  initial #0.001 _start_ = 1'b1;\n", text, flags=re.S)
+    target.write_text(text)
     return target
 
 
