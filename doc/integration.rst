@@ -11,9 +11,8 @@ time and test the two engines. The function, ports and registers are in
 the Clover-PVA specification and the Clover-PVA interface.
 
 Every figure below comes from the layout of release 1.2, run r13 (commit
-``9a84da3``), and the views built from it, except the tap currents, rail
-totals and power and IR results, which are r12's on the same cells (see
-Power and IR results). Release 1.2 is a metal-only
+``9a84da3``), and the views built from it, except the tap currents,
+which are r12's on the same cells and grid. Release 1.2 is a metal-only
 change on the routed layout of release 1.1 (run r12), which was itself an
 ECO on the layout of release 1.0 (runs r10 and r11). Release 1.1 added the
 MODE register's pass-through setting, a revision field in ID that a
@@ -237,28 +236,21 @@ supply). At 1.25 times full load each tap carries 1.25 times its figure.
 The taps do not share the load evenly. The busiest carries 25 % of VDD
 and 29 % of VSS, so size each landing for its own tap's current.
 
-The rail totals of r12 are below. They are the power that the IR drop
-check places on the grid, 1.2 % less than the block power under Power and
+The rail totals of r13 are below. They are the power that the IR drop
+check places on the grid, 0.9 % less than the block power under Power and
 IR results, and like it they are estimates.
 
 ====================================  ===========  =============
 load (typical corner, 1.20 V)         power (mW)   per rail (mA)
 ====================================  ===========  =============
-full load (the testbench's workload)  21.1         17.6
-1.25 times full load                  26.4         22.0
+full load (the testbench's workload)  21.2         17.7
+1.25 times full load                  26.5         22.1
 ====================================  ===========  =============
 
 Power and IR results
 --------------------
 
-The project's power check failed on r13 before it gave figures, because
-its gate-level runs from random register values read STATUS bit 4 as 1
-after reset in its traced build (runs/r13-release.rst), and the IR drop
-check takes its figures. The tables below are therefore r12's. Release
-1.2 keeps every cell of release 1.1 and connects two spare flops and a
-spare multiplexer, and the sign-off's own power figure on the whole
-workload run moved from 16.22 to 16.23 mW. The power check and the IR
-drop check measured the r12 layout with
+The power check and the IR drop check measure the r13 layout with
 extracted parasitics at the typical corner (1.20 V, 25 C). The testbench's
 four power runs carry the same frames and vectors. The flags mark every
 block (``workload``, full load), one block in four of each row
@@ -269,13 +261,13 @@ Power measurement in the specification). SRAM and block figures are
 estimates, because the kit's SRAM model gives one energy per access.
 
 ============  ===============  ==========  ========  =========
-run (r12)     standard cells   clock tree  SRAM      block
+run (r13)     standard cells   clock tree  SRAM      block
               (mW)             (mW)        (mW)      (mW)
 ============  ===============  ==========  ========  =========
-workload      14.48            3.46        6.89      21.37
-quarter       6.09             1.74        0.93      7.02
-idle          1.77             0.78        0.08      1.85
-pass_through  1.79             0.78        0.08      1.87
+workload      14.491           3.462       6.890     21.381
+quarter       6.098            1.746       0.927     7.025
+idle          1.775            0.779       0.080     1.855
+pass_through  1.793            0.780       0.083     1.875
 ============  ===============  ==========  ========  =========
 
 The standard-cell figure includes the clock tree's buffers and gates, and
@@ -283,14 +275,14 @@ the block figure is the sum of the standard cells and the SRAMs. The
 specification's targets are ratios to the ``workload`` run:
 
 =============================  ===============  =============  ======
-ratio (r12)                    of ``workload``  target         result
+ratio (r13)                    of ``workload``  target         result
 =============================  ===============  =============  ======
-idle standard-cell power       12.2 %           at most 16 %   met
-idle SRAM power                1.2 %            at most 10 %   met
-quarter-load block power       32.8 %           at most 40 %   met
-pass-through standard-cell     12.4 %           at most 16 %   met
+idle standard-cell power       12.25 %          at most 16 %   met
+idle SRAM power                1.17 %           at most 10 %   met
+quarter-load block power       32.86 %          at most 40 %   met
+pass-through standard-cell     12.37 %          at most 16 %   met
 power
-pass-through SRAM power        1.2 %            at most 10 %   met
+pass-through SRAM power        1.20 %           at most 10 %   met
 =============================  ===============  =============  ======
 
 The IR drop check solves the static drop of each rail from ideal supplies
@@ -300,23 +292,23 @@ full load is the full-load solution scaled and lies at the same place.
 Places are in um from the die's lower-left corner.
 
 ===============  ====  =========  ========  ==================  ==============
-load (r12)       rail  drop (mV)  of the    worst place (x, y)  near
+load (r13)       rail  drop (mV)  of the    worst place (x, y)  near
                                   supply
 ===============  ====  =========  ========  ==================  ==============
 workload         VDD   0.914      0.076 %   2,343.6, 1,077.3    21 um north
                                                                 of u_cost_mem
 workload         VSS   0.918      0.076 %   2,783.3, 945.0      59 um east of
                                                                 u_cost_mem
-quarter          VDD   0.351      0.029 %   536.1, 911.4        26 um south
+quarter          VDD   0.352      0.029 %   536.1, 911.4        26 um south
                                                                 of u_label_map
-quarter          VSS   0.378      0.032 %   1,236.5, 1,239.8    111 um north
+quarter          VSS   0.379      0.032 %   1,244.6, 1,239.8    111 um north
                                                                 of u_label_map
 idle             VDD   0.174      0.014 %   1,368.5, 1,213.4    140 um south
                                                                 of u_line_prev1
 idle             VSS   0.216      0.018 %   1,244.6, 1,239.8    111 um north
                                                                 of u_label_map
-pass_through     VDD   0.175      0.015 %   1,368.5, 1,213.4    140 um south
-                                                                of u_line_prev1
+pass_through     VDD   0.176      0.015 %   1,231.7, 1,235.9    107 um north
+                                                                of u_label_map
 pass_through     VSS   0.217      0.018 %   1,244.6, 1,239.8    111 um north
                                                                 of u_label_map
 1.25 times       VDD   1.142      0.095 %   2,343.6, 1,077.3    21 um north

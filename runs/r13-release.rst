@@ -212,10 +212,11 @@ whole build took 3,240 s):
    6 passed, 2 failed
 
 runs/r13-signoff.txt holds the report's lines. The last line is the own
-checks' count: scan shift (chain 7 with 98 flops), four-state reset, the
-memory fault sweep on the final netlist, the clock report, hand-off
-timing and the revision tie check passed; the power ratios and the IR
-drop failed, as given below. CI's ``make test`` passed on a clean clone of
+checks' count in that pass: scan shift (chain 7 with 98 flops),
+four-state reset, the memory fault sweep on the final netlist, the clock
+report, hand-off timing and the revision tie check passed; the power
+ratios and the IR drop failed in their harness, and passed once it was
+fixed, as given under Figures. CI's ``make test`` passed on a clean clone of
 9a84da3 with an empty home folder: 8 passed, 0 failed, in 823 s.
 
 ``signoff run signoff/clover_pva.toml -j 6 --release`` on the same build,
@@ -245,24 +246,40 @@ cells (the same), 24,154 synthesized cells (24,175), mutants 26 of 30 and
 17 of 20 with one more proved equivalent (28 and 17), coverage 99.45 % of lines and 97.59 % of branches.
 The sign-off's power and IR checks passed.
 
-The project's own power check did not give its ratios on r13. Its
-gate-level runs start from random register values in a build with
-activity tracing, and all four runs read STATUS bit 4 as 1 in their first
-reads after the resets. In that build a register whose asynchronous clear
-is held low from time zero sees no edge, so the frame-mode copy, whose
-clock gate stays closed until the first frame start, keeps its random
-start value; silicon clears it by level. The same netlist and bench pass
-the ``pass_through`` run from three random starts and all ones in the
-netlist bench, which has no tracing, and every run in the sign-off's
-gatesim. From a zero start the ``idle`` and ``pass_through`` runs pass in
-the power check's build (the other two were not run that way).
-Letting the simulator treat the start values as edges (its
-initial-edge option) made three runs pass, but it also fires the bench's
-first ``hclk`` rise at time zero, so the bench's count of edges after a
-fabric reset runs one edge ahead and the ``pass_through`` run fails a
-STATUS check there. The IR drop check takes the power check's figures and
-failed for want of them. The power and IR tables of the integration notes
-therefore keep r12's figures, on the same cells.
+The project's own power check failed in the first pass of the own
+checks, and the IR drop check, which takes its figures, with it. The
+check's gate-level runs start from random register values in a build
+with activity tracing, and all four read STATUS bit 4 as 1 in their first
+reads after the resets. The cell models, read from Liberty, clear a
+register on the edge of its clear, and a clear held low from time zero
+has none. The frame-mode copy, whose clock gate stays closed until the
+first frame start, therefore kept its random start; silicon clears it by
+level. The same netlist and bench passed every run in the sign-off's
+gatesim, and the ``pass_through`` run from three random starts and all
+ones in the netlist bench, which has no tracing. The simulator's
+initial-edge option made three runs pass but fired the bench's first
+``hclk`` rise at time zero, so its edge count after a fabric reset ran one
+edge ahead. Commit 3b89e1c instead wakes every register with an
+asynchronous clear or preset once, 1 ps into a run, where a held clear
+takes effect. ``make power-ratios ir-drop`` and then ``make own-checks``
+ran again on r13's build from that commit: 8 of 8 passed.
+
+Power ratios of r13, typical corner, extracted wires, on the weighted
+1080p frame of the specification (Power measurement):
+
+.. code-block:: text
+
+   target                            of workload   limit  verdict
+   idle standard-cell power               12.25%      16%  PASS
+   idle SRAM power                         1.17%*     10%  PASS
+   quarter-load block power               32.86%*     40%  PASS
+   pass-through standard-cell power       12.37%      16%  PASS
+   pass-through SRAM power                 1.20%*     10%  PASS
+   1.25 x workload  VDD  1.142 mV  0.095 %  21 um north of u_cost_mem
+   1.25 x workload  VSS  1.148 mV  0.096 %  59 um east of u_cost_mem
+
+The starred figures rest on the kit's SRAM timing model, which gives one
+energy per access. The full load is 21.38 mW (r12: 21.37).
 
 Checksums of the release layout
 -------------------------------
@@ -295,10 +312,9 @@ What failed or went unchecked
   is the run of that commit. An earlier run was stopped when the frozen
   check's count of removed cells led to keeping the emptied nets.
 
-- The project's own power-ratio and IR drop checks failed on r13, for the
-  reason given under Figures. The power targets stand on r12's figures and
-  the sign-off's power check; they were not measured on r13's netlist by
-  the project's own check.
+- The project's own power-ratio and IR drop checks failed in the first
+  pass of the own checks, in their harness, and passed on the same build
+  after the fix of 3b89e1c (see Figures).
 - The frozen check counts one cell as added (the tie-high cell of
   revision bit 0, newly connected), although no cell was added.
 - The pass-through register still arrives 0.14 to 0.21 ns before the

@@ -144,8 +144,8 @@ standard-cell area of the scan netlist.
      - 9a84da3 (release 1.2, clean checkout), a metal-only change on
        r12's layout
      - metal-only ECO to GDS, whole sign-off with the frozen check, own
-       checks (6 of 8; power ratios and IR drop failed in their harness),
-       release run: SIGNOFF PASS
+       checks (8 of 8 after the fix of the power harness), release run:
+       SIGNOFF PASS
      - +0.879
      - 0
      - +0.105

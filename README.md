@@ -37,12 +37,14 @@ SIGNOFF_FLAGS=--record`, which rebuilt release 1.1's layout from its
 commit (and release 1.0's under it), ran the metal-only ECO to GDS and the
 hand-off views, the whole sign-off (SIGNOFF PASS, 32 checks passed, the
 frozen check among them; figures in runs/signoff.csv) and the project's
-own checks (6 of 8 passed; the power ratios and the IR drop failed, see
-Open). `signoff run signoff/clover_pva.toml --release` then gave SIGNOFF
+own checks. Six of these passed at once; the power ratios and the IR drop
+failed in their gate-level harness, which was fixed in `3b89e1c` (see
+runs/r13-release.rst), and both then passed on the same build, so all 8
+pass on r13. `signoff run signoff/clover_pva.toml --release` then gave SIGNOFF
 PASS on that layout (33 checks passed, nothing pending) from commit
 `7e5e403`, which adds only the renewed runs/signoff.csv. The commits after
-it add the records and documents of r13 and change no design, bench,
-constraint or flow file.
+it add the records and documents of r13, a path report script and the
+power harness fix, and change no design, bench, constraint or flow file.
 
 Release 1.1 is commit `4720901` (run r12) and release 1.0 is commit
 `a37aebb` (run r11). `make base` unpacks `4720901` into build/base/tree/
@@ -59,17 +61,17 @@ r12's and r11's to the byte). The metal-only stages start from release
 | hold slack, fast corner, both modes | 0 ns | +0.105 ns (1.1: +0.105) | met |
 | clock slew at typical | 150 ps | 116 ps | met |
 | clock skew, `clk` | not bound | 0.281 ns (1.0: 0.270, 1.1: 0.522) | back to 1.0 within 11 ps |
-| static IR drop, full load | 1.6 % (2 % at 1.25 x) | 0.060 % (sign-off); the own check at 1.25 x failed on r13 for want of power figures (r12: 0.096 %) | met by sign-off; own check open |
+| static IR drop, full load | 1.6 % (2 % at 1.25 x) | 0.060 % (sign-off); 0.096 % at 1.25 x (own check) | met |
 | DRC, LVS, routing, antennas | no marker | 0; the kit's extra rules, run apart on the same geometry, 0 (runs/r13-release.rst) | met |
 | macro area | at least 2,425,000 um2 | 2,425,702 um2 | met |
 | die outline | 6,430,000 to 6,500,000 um2 | 6,499,326 um2 | met |
 | planned size | about 30,000 placed cells | 34,883, as in release 1.1 | met |
 | utilization | 52 % at the start on the frozen outline | 53.5 % routed | met |
-| idle power, standard cells | at most 16 % of full load | 12.2 % on r12's cells; the own check failed on r13 | open on r13 |
-| idle power, SRAMs | at most 10 % of full load | 1.2 % (estimate, r12) | open on r13 |
-| quarter-load block power | at most 40 % of full load | 32.8 % (estimate, r12) | open on r13 |
-| pass-through frame, standard cells | at most 16 % of full load | 12.4 % (r12) | open on r13 |
-| pass-through frame, SRAMs | at most 10 % of full load | 1.2 % (estimate, r12) | open on r13 |
+| idle power, standard cells | at most 16 % of full load | 12.25 % | met |
+| idle power, SRAMs | at most 10 % of full load | 1.17 % (estimate) | met |
+| quarter-load block power | at most 40 % of full load | 32.86 % (estimate) | met |
+| pass-through frame, standard cells | at most 16 % of full load | 12.37 % | met |
+| pass-through frame, SRAMs | at most 10 % of full load | 1.20 % (estimate) | met |
 | mutants caught, all modules | 26 of 30 | 26 of 30 | met |
 | mutants caught, control | 14 of 20 | 17 of 20 | met |
 | coverage | 90 % of lines and branches | 99.5 % and 97.6 % | met |
@@ -77,13 +79,10 @@ r12's and r11's to the byte). The metal-only stages start from release
 
 Power ratios are measured by the project's own check on the weighted
 1080p frame that the specification derives (Power measurement), with
-extracted wires at the typical corner. On r13 that check failed before it
-gave figures (see Open), so the ratios above are r12's, on the same cells
-with the wires of release 1.1; the full load was 21.37 mW there. SRAM and
-block figures are estimates, because the kit's SRAM model gives one
-energy per access. The sign-off's own power figure on r13, from the
-whole workload run, is 16.23 mW (r12: 16.22 mW), and its power and IR
-checks passed.
+extracted wires at the typical corner. The full load is 21.38 mW there.
+SRAM and block figures are estimates, because the kit's SRAM model gives
+one energy per access. The sign-off's own power figure, from the whole
+workload run, is 16.23 mW (r12: 16.22 mW).
 
 Closed: the 1.2 change through specification, interface, review (cases
 46 to 55), model, testbench and RTL (STATUS bit 4 and revision 3); the metal-only ECO stages from
@@ -93,19 +92,12 @@ script flow/final.tcl shared with the full flow); the synchronizer's two
 spare flops stitched into the `hclk` scan chain; the clock gate moved to a
 later leaf (clock skew and views' insertion range back to release 1.0's,
 within 3 ps); the GDS written with fixed time stamps, so that two builds
-give the same file; and every sign-off check including the release bars.
+give the same file; the power check's gate-level harness, whose runs
+from random values left a register with a clear held from time zero at
+its start value; and every sign-off check including the release bars.
 
-Open: nothing on the sign-off's pending list, but two of the project's
-own checks failed on r13. The power-ratio check's gate-level runs start
-from random register values in a build with activity tracing, where a
-register whose asynchronous clear is held from time zero sees no edge
-and keeps its start value; the frame-mode copy then reads 1 in STATUS bit
-4 after reset, and every run fails the bench's STATUS checks. The same
-runs pass in the netlist bench without tracing and in the sign-off's
-gatesim, and the sign-off's power and IR checks pass, but the project's
-ratios and its IR drop at 1.25 times full load (which takes the ratios'
-figures) were not measured on r13 (runs/r13-release.rst). What stays weak
-is listed in tb/README.rst and runs/r13-release.rst: four mutants survive
+Open: nothing on the sign-off's pending list, and every own check
+passes. What stays weak is listed in tb/README.rst and runs/r13-release.rst: four mutants survive
 over all modules (26 of 30, exactly the bar) and three in control logic,
 none of them visible at the ports. The sign-off's bench runs took 42 s
 (48 s in its release run) against its advice of 40 s. The
