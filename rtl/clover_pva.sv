@@ -531,7 +531,7 @@ module clover_pva
   );
 
   // Line buffers, previous frame
-  pva_sram #(.WORDS(1024), .BITS(64)) u_line_prev0 (
+  pva_sram #(.WORDS(1024), .BITS(64), .REUSE(1'b1)) u_line_prev0 (
     .clk(line_root_clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
@@ -553,7 +553,7 @@ module clover_pva
     .clock_request(line_buffer_request[0])
   );
 
-  pva_sram #(.WORDS(1024), .BITS(64)) u_line_prev1 (
+  pva_sram #(.WORDS(1024), .BITS(64), .REUSE(1'b1)) u_line_prev1 (
     .clk(line_root_clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
@@ -575,7 +575,7 @@ module clover_pva
     .clock_request(line_buffer_request[1])
   );
 
-  pva_sram #(.WORDS(1024), .BITS(64)) u_line_prev2 (
+  pva_sram #(.WORDS(1024), .BITS(64), .REUSE(1'b1)) u_line_prev2 (
     .clk(line_root_clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
@@ -597,7 +597,7 @@ module clover_pva
     .clock_request(line_buffer_request[2])
   );
 
-  pva_sram #(.WORDS(1024), .BITS(64)) u_line_prev3 (
+  pva_sram #(.WORDS(1024), .BITS(64), .REUSE(1'b1)) u_line_prev3 (
     .clk(line_root_clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
@@ -620,7 +620,7 @@ module clover_pva
   );
 
   // Line buffers, next frame
-  pva_sram #(.WORDS(1024), .BITS(64)) u_line_next0 (
+  pva_sram #(.WORDS(1024), .BITS(64), .REUSE(1'b1)) u_line_next0 (
     .clk(line_root_clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
@@ -642,7 +642,7 @@ module clover_pva
     .clock_request(line_buffer_request[4])
   );
 
-  pva_sram #(.WORDS(1024), .BITS(64)) u_line_next1 (
+  pva_sram #(.WORDS(1024), .BITS(64), .REUSE(1'b1)) u_line_next1 (
     .clk(line_root_clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
@@ -664,7 +664,7 @@ module clover_pva
     .clock_request(line_buffer_request[5])
   );
 
-  pva_sram #(.WORDS(1024), .BITS(64)) u_line_next2 (
+  pva_sram #(.WORDS(1024), .BITS(64), .REUSE(1'b1)) u_line_next2 (
     .clk(line_root_clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
@@ -686,7 +686,7 @@ module clover_pva
     .clock_request(line_buffer_request[6])
   );
 
-  pva_sram #(.WORDS(1024), .BITS(64)) u_line_next3 (
+  pva_sram #(.WORDS(1024), .BITS(64), .REUSE(1'b1)) u_line_next3 (
     .clk(line_root_clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),

@@ -2,7 +2,8 @@
 
 module pva_sram #(
   parameter int WORDS = 1024,
-  parameter int BITS = 64
+  parameter int BITS = 64,
+  parameter bit REUSE = 1'b0
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
@@ -42,6 +43,7 @@ module pva_sram #(
   logic            capture_clk;
   logic            macro_clk;
   logic [BITS-1:0] macro_rdata;
+  logic            reuse_hit;
 
   // Skip test addresses beyond the macro's depth
   if (ADDR_BITS < 10) begin : address_range
@@ -50,9 +52,10 @@ module pva_sram #(
     assign in_range = 1'b1;
   end
 
-  // Hold both ports idle in scan shift and the test port off in test mode
+  // Hold both ports idle in scan shift and the test port off in test mode, and skip a read whose word the capture
+  // register already holds
   assign macro_bist_en = bist_en & ~test_mode;
-  assign macro_enable = req & ~scan_en;
+  assign macro_enable = req & ~scan_en & ~reuse_hit;
   assign macro_bist_enable = bist_req & in_range & ~scan_en;
 
   // Track reads and checks through the macro and the capture register
@@ -119,6 +122,39 @@ module pva_sram #(
     .scan_en(scan_en),
     .gated_clk(macro_clk)
   );
+
+  // Keep the address of the last read until a write to it or the memory test. A read at that address finds its
+  // word in the capture register, because the register loads only after a read.
+  if (REUSE) begin : reuse
+    logic                 held_match;
+    logic                 held_enable;
+    logic                 held_clk;
+    logic                 held_valid;
+    logic [ADDR_BITS-1:0] held_addr;
+
+    assign held_match = addr == held_addr;
+    assign reuse_hit = held_valid & held_match & ~write & ~macro_bist_en;
+    assign held_enable = macro_enable & (~write | held_match) | macro_bist_en & held_valid;
+
+    pva_clock_gate u_held_gate (
+      .clk(clk),
+      .enable(held_enable),
+      .scan_en(scan_en),
+      .gated_clk(held_clk)
+    );
+
+    always_ff @(posedge held_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        held_valid <= 1'b0;
+        held_addr <= '0;
+      end else begin
+        held_valid <= ~write & ~macro_bist_en;
+        held_addr <= addr;
+      end
+    end
+  end else begin : reuse
+    assign reuse_hit = 1'b0;
+  end
 
   // Ask the root gate above for the clock of all three gates
   assign clock_request = track_enable | macro_enable | macro_bist_enable;
