@@ -85,7 +85,7 @@ offset    name          access  reset         fields
 ========  ============  ======  ============  ===================================
 0x000     ID            RO      0x50564103    31:8 0x505641, the block's
                                               code; 7:0 REVISION, 3 in
-                                              release 1.2
+                                              releases 1.2 and 1.3
 0x004     FRAME_HEIGHT  RW      1080          10:3 block rows times 8; bits 2:0
                                               read as 0; a value below 24 is
                                               stored as 24, above 1080 as 1080
@@ -128,6 +128,12 @@ tie-high and a tie-low cell for each bit (see the integration notes), so
 that a metal-only change can give a new value. It is 1 in release 1.0, 2
 in release 1.1 and 3 in release 1.2, in which bit 0 moves from its
 tie-low to its tie-high cell.
+
+REVISION identifies the function and the register map that firmware
+sees, not the layout. Release 1.3 is a new layout of release 1.2's
+function at lower power, with the same registers and ID, so it reads 3
+as well. Firmware treats the two alike. The integration notes say how the
+chip team tells the two layouts apart.
 
 Status synchronizers
 ~~~~~~~~~~~~~~~~~~~~

@@ -314,10 +314,24 @@ different banks. A decided block reads its own ten window lines per lane
 in cycles S+3 to S+66 of its slot. In each 8-cycle pixel row, lane i reads
 its window line in cycle 2i from both frames at once, and the two extra
 lines that each lane needs per block take the odd cycles of pixel rows 0,
-1 and 7. A write goes in any cycle in which neither frame reads that
-word's bank. Reads fill at most 11 cycles in a row, and a word is
-completed at most every 8 cycles, so a two-word write queue never
+1 and 7. A write goes in any cycle in which neither frame requests a
+read of that word's bank. Requests fill at most 11 cycles in a row, and a
+word is completed at most every 8 cycles, so a two-word write queue never
 overflows and the input never stalls.
+
+The four candidates of a block lie close together, so the lanes often ask
+a bank for the word that it read last. Each line buffer wrapper keeps the
+address of its last functional read (``held_addr``) and a valid flag. A
+read request at that address, with the flag set, does not enable the
+macro, and the capture register, which loads only after a read that was
+made, still holds the word. The address and the flag load at the edge at
+which the macro samples a read. The flag clears at the edge at which the
+macro samples a write to the held address, and while the memory test
+holds the macro, and the core reset clears it. A write elsewhere leaves
+the held word valid. The write schedule follows the fetch's requests, not
+the reads that are made, so it is the same as without reuse. In the
+workload run 47 % of the line buffers' read requests are served this way.
+The other macros read every request.
 
 Each SRAM read lands in a register at the macro's pin edge, with no logic
 between, because the macros' clock-to-output time at the slow corner is
@@ -666,7 +680,7 @@ root gate             clock   units and registers below it
                               record files and the cost memory's wrapper
                               (16 gates)
 ``u_line_root``       clk     the line buffer control and the eight line
-                              buffer wrappers (29 gates)
+                              buffer wrappers (37 gates)
 ``u_load_root``       clk     the registers loaded once a slot: the
                               sequencer's five gates, the block registers of
                               the smoother and the passes, and the bottom-line
@@ -745,11 +759,12 @@ and in a line that no flagged row reads the line root opens for three
 cycles: the first word, the line's end and the report of the stored line
 in the cycle after it.
 
-Four kinds of unit gate have rules of their own, because their roots
+Five kinds of unit gate have rules of their own, because their roots
 are open for other units in most of the cycles in which these gates must
 stay closed. A wrapper reads its macro in a cycle in which the macro is
 enabled for a read, at the functional port or, while the memory test holds
-the macro (``bist_en`` high and ``test_mode`` low), at the test port.
+the macro (``bist_en`` high and ``test_mode`` low), at the test port. A
+read request that the held word serves is not a read.
 
 ==========================  ==================================================
 unit gate                   may be open
@@ -764,6 +779,9 @@ a pass's pipeline gate      while the pass reads a decided block
                             the last pixel passes the four stages
 a cost lane's control gate  at a flush, and from a window line of the lane's
 (``u_control_gate``)        candidate to 15 cycles after it
+a line buffer wrapper's     in a functional read, in a write to the held
+held-address gate           address, and while the memory test holds the
+(``u_held_gate``)           macro with the flag set
 ==========================  ==================================================
 
 The memory test holds the macros until its last check has landed, so the
@@ -775,9 +793,11 @@ window lines only for a decided block, so a lane's gate stays closed
 through undecided blocks.
 
 The testbench checks these rules, and the line buffer's write rule below,
-in every run (Clover-PVA testbench, Checks). It also checks that in every
-cycle in which a gate's enable is high, its input clock pulses, so that no
-gate above it withholds an edge.
+in every run (Clover-PVA testbench, Checks), except the held-address
+gate's, which came after the testbench was locked for release 1.3. It
+also checks that in every cycle in which a gate's enable is high, its
+input clock pulses, so that no gate above it withholds an edge, and that
+check covers the held-address gates too.
 The roots were open for these shares of the three power runs, whole runs
 counted:
 
