@@ -230,25 +230,35 @@ module pva_input
 
   assign pack_needed = frame_open || next_line || pixel_count[9:3] == 7'd0 || line_flagged;
 
-  // Pack eight pixels of each frame into a word, pixel 8w in bits 7:0
-  logic pack_clk;
-  logic [55:0] pack_prev;
-  logic [55:0] pack_next;
+  // Pack eight pixels of each frame into a word, pixel 8w in bits 7:0. Each pixel is written into its own byte
+  // rather than shifted in, so only one byte of each frame is clocked a pixel.
+  logic [2:0]       pack_slot;
+  logic [6:0]       pack_enable;
+  logic [6:0][7:0]  pack_prev;
+  logic [6:0][7:0]  pack_next;
 
-  pva_clock_gate u_pack_gate (
-    .clk(clk),
-    .enable(pixel_accept && pack_needed),
-    .scan_en(scan_en),
-    .gated_clk(pack_clk)
-  );
+  assign pack_slot = frame_open || next_line ? 3'd0 : pixel_count[2:0];
 
-  always_ff @(posedge pack_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pack_prev <= '0;
-      pack_next <= '0;
-    end else begin
-      pack_prev <= {pixel_prev, pack_prev[55:8]};
-      pack_next <= {pixel_next, pack_next[55:8]};
+  for (genvar slot = 0; slot < 7; slot++) begin : g_pack
+    logic pack_clk;
+
+    assign pack_enable[slot] = pixel_accept && pack_needed && pack_slot == 3'(slot);
+
+    pva_clock_gate u_pack_gate (
+      .clk(clk),
+      .enable(pack_enable[slot]),
+      .scan_en(scan_en),
+      .gated_clk(pack_clk)
+    );
+
+    always_ff @(posedge pack_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        pack_prev[slot] <= '0;
+        pack_next[slot] <= '0;
+      end else begin
+        pack_prev[slot] <= pixel_prev;
+        pack_next[slot] <= pixel_next;
+      end
     end
   end
 
