@@ -836,7 +836,9 @@ Five register groups load less often than their block slots suggest:
 * The input stage's luma registers load only while the packer may take
   the pixel: in a line's first nine pixels, with the pixel after a line or
   frame mark, and in a line whose first word found a flagged ring slot.
-  The marks load with every pixel.
+  The marks load with every pixel. The packer writes each pixel into its
+  byte of the word (one byte of each frame behind each of seven gates)
+  instead of shifting the word, so a pixel clocks 16 of its 112 flops.
 * The smoother loads a block's slot number and decide bit only for a
   decided block, or to clear the decide bit of the decided block before
   it. Each decide bit also clears after its block's last record or read.
