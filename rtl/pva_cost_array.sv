@@ -180,12 +180,14 @@ module pva_cost_array
   assert property (@(posedge clk) !(adding_flush && sums_valid && sums_lane != adding_lane));
   assert property (@(posedge clk) (lane_flush_next & (lane_flush_next - 4'd1)) == 4'd0);
 
-  // Line lane i up with lane 3, which reads six cycles after lane 0
+  // Line lane i up with lane 3, which reads six cycles after lane 0. Lane 0's valid bit, delayed by six cycles,
+  // marks the aligned costs.
   logic align_clk;
   logic [5:0][11:0] skew0;
   logic [3:0][11:0] skew1;
   logic [1:0][11:0] skew2;
   logic [3:0][11:0] aligned;
+  logic [5:0] skew_valid;
   logic compare_valid;
   logic record_valid;
   logic pad_busy;
@@ -195,8 +197,9 @@ module pva_cost_array
   // Clock the valid flags and the adder's lane only while a block's lines pass through; the lane select
   // follows diff_lane, which can change under a flush without a valid flag behind it
   assign control_enable = window_valid || diff_valid || sums_valid || |lane_flush_next || adding_flush
-                       || adding_lane != diff_lane || lane_valid[3] || compare_valid || record_valid || pad_busy;
-  assign align_enable = |lane_valid || compare_valid || record_valid || pad_busy;
+                       || adding_lane != diff_lane || lane_valid[0] || |skew_valid || compare_valid || record_valid
+                       || pad_busy;
+  assign align_enable = |lane_valid || |skew_valid || compare_valid || record_valid || pad_busy;
   assign clock_request = control_enable || align_enable || |lane_request;
 
   pva_clock_gate u_control_gate (
@@ -227,6 +230,16 @@ module pva_cost_array
 
   assign aligned = {lane_cost[3], skew2[1], skew1[3], skew0[5]};
 
+  always_ff @(posedge control_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skew_valid <= '0;
+    end else if (flush) begin
+      skew_valid <= '0;
+    end else begin
+      skew_valid <= {skew_valid[4:0], lane_valid[0]};
+    end
+  end
+
   // Compare every pair
   logic [3:0][11:0] compare_cost;
   logic [5:0] lower;
@@ -235,7 +248,7 @@ module pva_cost_array
     if (!rst_n) begin
       compare_valid <= 1'b0;
     end else begin
-      compare_valid <= lane_valid[3] && !flush;
+      compare_valid <= skew_valid[5] && !flush;
     end
   end
 
