@@ -98,6 +98,8 @@ module clover_pva
   logic [3:0]      window_line;
   logic [9:0][7:0] window_prev;
   logic [9:0][7:0] window_next;
+  logic [3:1]      repeated;
+  logic            repeated_load;
   logic            cost_valid;
   record_t         cost_record;
   logic [7:0]      lb_req;
@@ -377,6 +379,8 @@ module clover_pva
     .read_request(read_request),
     .read_address(read_address),
     .lb_rdata(lb_rdata),
+    .repeated(repeated),
+    .repeated_load(repeated_load),
     .window_valid(window_valid),
     .window_lane(window_lane),
     .window_line(window_line),
@@ -395,6 +399,8 @@ module clover_pva
     .window_line(window_line),
     .window_prev(window_prev),
     .window_next(window_next),
+    .repeated(repeated),
+    .repeated_load(repeated_load),
     .cost_valid(cost_valid),
     .cost_record(cost_record),
     .clock_request(cost_array_request)

@@ -14,6 +14,9 @@ module pva_cost_array
   input  logic [9:0][7:0] window_prev,
   input  logic [9:0][7:0] window_next,
 
+  input  logic [3:1] repeated,
+  input  logic repeated_load,
+
   output logic cost_valid,
   output record_t cost_record,
 
@@ -176,12 +179,16 @@ module pva_cost_array
     );
   end
 
+  // Check that the repeats load in the cycle before lane 0's pixel 0 of the block leaves the skew, so six cycles
+  // after lane 0's line 2 loaded its pixel row 0
+  assert property (@(posedge clk) repeated_load |-> $past(sums_valid && sums_lane == 2'd0 && sums_line == 4'd2, 6));
+
   // Check that the shared adders serve one lane a cycle
   assert property (@(posedge clk) !(adding_flush && sums_valid && sums_lane != adding_lane));
   assert property (@(posedge clk) (lane_flush_next & (lane_flush_next - 4'd1)) == 4'd0);
 
-  // Line lane i up with lane 3, which reads six cycles after lane 0. Lane 0's valid bit, delayed by six cycles,
-  // marks the aligned costs.
+  // Line lane i up with lane 3, which reads six cycles after lane 0. Lane 0 runs in every decided block, so its valid
+  // bit, delayed by six cycles, marks the aligned costs also when lane 3 repeats c0 and does not run.
   logic align_clk;
   logic [5:0][11:0] skew0;
   logic [3:0][11:0] skew1;
@@ -200,7 +207,7 @@ module pva_cost_array
                        || adding_lane != diff_lane || lane_valid[0] || |skew_valid || compare_valid || record_valid
                        || pad_busy;
   assign align_enable = |lane_valid || |skew_valid || compare_valid || record_valid || pad_busy;
-  assign clock_request = control_enable || align_enable || |lane_request;
+  assign clock_request = control_enable || align_enable || |lane_request || repeated_load;
 
   pva_clock_gate u_control_gate (
     .clk(clk),
@@ -240,6 +247,34 @@ module pva_cost_array
     end
   end
 
+  // Take lane 0's cost for a lane whose candidate repeats c0, since that lane got no window lines. The fetch hands
+  // over the block's repeats in the cycle before its pixel 0 is aligned, and they hold for the block's 64 pixels.
+  logic repeat_clk;
+  logic [3:1] block_repeated;
+  logic [3:0][11:0] chosen;
+
+  pva_clock_gate u_repeat_gate (
+    .clk(clk),
+    .enable(repeated_load),
+    .scan_en(scan_en),
+    .gated_clk(repeat_clk)
+  );
+
+  always_ff @(posedge repeat_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      block_repeated <= '0;
+    end else begin
+      block_repeated <= repeated;
+    end
+  end
+
+  always_comb begin
+    chosen[0] = aligned[0];
+    for (int k = 1; k < 4; k++) begin
+      chosen[k] = block_repeated[k] ? aligned[0] : aligned[k];
+    end
+  end
+
   // Compare every pair
   logic [3:0][11:0] compare_cost;
   logic [5:0] lower;
@@ -257,13 +292,13 @@ module pva_cost_array
       compare_cost <= '0;
       lower <= '0;
     end else begin
-      compare_cost <= aligned;
-      lower[0] <= (aligned[0] <= aligned[1]);
-      lower[1] <= (aligned[0] <= aligned[2]);
-      lower[2] <= (aligned[0] <= aligned[3]);
-      lower[3] <= (aligned[1] <= aligned[2]);
-      lower[4] <= (aligned[1] <= aligned[3]);
-      lower[5] <= (aligned[2] <= aligned[3]);
+      compare_cost <= chosen;
+      lower[0] <= (chosen[0] <= chosen[1]);
+      lower[1] <= (chosen[0] <= chosen[2]);
+      lower[2] <= (chosen[0] <= chosen[3]);
+      lower[3] <= (chosen[1] <= chosen[2]);
+      lower[4] <= (chosen[1] <= chosen[3]);
+      lower[5] <= (chosen[2] <= chosen[3]);
     end
   end
 

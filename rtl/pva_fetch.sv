@@ -18,6 +18,9 @@ module pva_fetch
   output logic [7:0][9:0] read_address,
   input  logic [7:0][63:0] lb_rdata,
 
+  output logic [3:1] repeated,
+  output logic repeated_load,
+
   output logic window_valid,
   output logic [1:0] window_lane,
   output logic [3:0] window_line,
@@ -92,6 +95,24 @@ module pva_fetch
 
   assign read_cycle = slot_start ? 6'd0 : slot_cycle;
 
+  // Find the lanes whose candidate repeats c0. The selector fills the candidates that it does not take with c0 and
+  // takes only vectors unlike c0 and each other, so a candidate equals an earlier one only when it equals c0. Such a
+  // lane gets no window lines, and the cost array takes lane 0's cost in its place.
+  always_comb begin
+    for (int k = 1; k < 4; k++) begin
+      repeated[k] = block.cand[k] == block.cand[0];
+    end
+  end
+
+  function automatic plan_t skip_repeated(input plan_t plan, input logic [3:1] lanes);
+    logic [3:0] skip;
+    plan_t result;
+    skip = {lanes, 1'b0};
+    result = plan;
+    result.read = plan.read && !skip[plan.tag.lane];
+    return result;
+  endfunction
+
   // Clock the read counter only for a decided block's slot
   logic count_clk;
 
@@ -114,11 +135,17 @@ module pva_fetch
     end else if (slot_start ? block.decided : slot_active) begin
       slot_active <= read_cycle != 6'd63;
       slot_cycle <= read_cycle + 6'd1;
-      planned <= schedule(read_cycle + 6'd1);
+      planned <= skip_repeated(schedule(read_cycle + 6'd1), repeated);
     end
   end
 
-  // Cycle 0 reads line 0 of lane 0, which is the all-zero tag
+  // Hand the block's repeats to the cost array in the cycle before its compare stage takes pixel 0 (S + D_COST - 2),
+  // while the block is still presented
+  localparam logic [5:0] REPEAT_CYCLE = 6'(D_COST - 3);
+
+  assign repeated_load = slot_active && slot_cycle == REPEAT_CYCLE;
+
+  // Cycle 0 reads line 0 of lane 0, which is the all-zero tag and never a repeat
   assign read_tag = slot_start ? '0 : planned.tag;
   assign read_now = slot_start ? block.decided : slot_active && planned.read;
 
