@@ -314,10 +314,11 @@ different banks. A decided block reads its own ten window lines per lane
 in cycles S+3 to S+66 of its slot. In each 8-cycle pixel row, lane i reads
 its window line in cycle 2i from both frames at once, and the two extra
 lines that each lane needs per block take the odd cycles of pixel rows 0,
-1 and 7. A write goes in any cycle in which neither frame reads that
-word's bank. Reads fill at most 11 cycles in a row, and a word is
-completed at most every 8 cycles, so a two-word write queue never
-overflows and the input never stalls.
+1 and 7. A lane whose candidate repeats c0 reads nothing, and its cycles
+stay free (see Repeated candidates). A write goes in any cycle in which
+neither frame reads that word's bank. Reads fill at most 11 cycles in a
+row, and a word is completed at most every 8 cycles, so a two-word write
+queue never overflows and the input never stalls.
 
 Each SRAM read lands in a register at the macro's pin edge, with no logic
 between, because the macros' clock-to-output time at the slow corner is
@@ -363,10 +364,12 @@ module                    job
 ``pva_linebuf``           the eight line buffers, write gating and write
                           scheduling into the fetch's free cycles
 ``pva_fetch``             window line addresses, bank schedule, read capture,
-                          alignment of 10-pixel window lines into the lanes
+                          alignment of 10-pixel window lines into the lanes,
+                          repeated candidates
 ``pva_cost_lane``         3x3 bidirectional SAD of one candidate, one pixel a
                           cycle
-``pva_cost_array``        four lanes, argmin and record narrowing
+``pva_cost_array``        four lanes, costs of repeated candidates, argmin and
+                          record narrowing
 ``pva_vector_store``      vector input, clamping, the label map (vector ring
                           and bottom-line vectors)
 ``pva_selector``          candidates and decide bits, one row ahead of the
@@ -415,7 +418,26 @@ output               vector of pixel t at S + D_OUT + t
 The pass offset above is a guide for the pass's author; only ROW_LEAD,
 D_COST and D_OUT are fixed. The decide bit travels with its block, and
 each stage's clock gate is enabled by the bit at its own position, so
-the fetch and the lanes run only for a decided block.
+the fetch and the lanes run only for a decided block, and a lane only for
+a candidate that does not repeat c0.
+
+Repeated candidates
+~~~~~~~~~~~~~~~~~~~
+
+A candidate equal to an earlier one has the same cost at every pixel. The
+selector fills the candidates that it does not take with c0 and takes only
+vectors unlike c0 and each other, so a candidate equals an earlier one
+exactly when it equals c0, and in a decided block only c2 and c3 can (the
+workload run's frames repeat c0 in 21 % of the decided blocks' lanes). The
+fetch compares c1 to c3 with c0, as the 16-bit vectors that the cost uses,
+and plans no window line for a lane whose candidate repeats c0, so that
+lane reads no line buffer word and does not run. At S + D_COST - 3 it
+hands the block's repeats to the cost array, which holds them for the
+block's 64 pixels and, before the argmin, takes lane 0's aligned cost in
+place of each repeated lane's. Every cost record is therefore the one that
+four running lanes give. Lane 0 runs in every decided block, so the array
+times its comparisons from lane 0's valid bit, six cycles late, rather than
+from lane 3's.
 
 Block descriptor
 ~~~~~~~~~~~~~~~~
@@ -660,7 +682,7 @@ the macro to its capture register does not cross between subtrees.
 root gate             clock   units and registers below it
 ====================  ======  ================================================
 ``u_window_root``     clk     the fetch, the cost array and its four lanes
-                              (28 gates)
+                              (29 gates)
 ``u_smoothing_root``  clk     the smoother's record, port, stream, window and
                               compare gates, the passes' pixel stages, the
                               record files and the cost memory's wrapper
@@ -771,8 +793,11 @@ tracker gate needs no cycles after the test. Line 8 of a window loads a
 pixel row that reads out over 8 cycles, and line 9 follows in the next
 cycle. The row that line 9 completes loads as the first read-out ends and
 reads out over 8 more, up to 15 cycles after line 9. The fetch sends
-window lines only for a decided block, so a lane's gate stays closed
-through undecided blocks.
+window lines only for a decided block, and only to a lane whose candidate
+does not repeat c0, so a lane's gate stays closed through undecided blocks
+and through the blocks in which its candidate repeats c0. A lane that
+skips a block has finished the block before it on its own lines, so it
+meets its next block idle, as after an undecided block.
 
 The testbench checks these rules, and the line buffer's write rule below,
 in every run (Clover-PVA testbench, Checks). It also checks that in every
