@@ -662,9 +662,9 @@ root gate             clock   units and registers below it
 ``u_window_root``     clk     the fetch, the cost array and its four lanes
                               (28 gates)
 ``u_smoothing_root``  clk     the smoother's record, port, stream, window and
-                              compare gates, the passes' pixel stages, the
-                              record files and the cost memory's wrapper
-                              (16 gates)
+                              compare gates, the passes' pixel counters and
+                              pixel stages, the record files and the cost
+                              memory's wrapper (18 gates)
 ``u_line_root``       clk     the line buffer control and the eight line
                               buffer wrappers (29 gates)
 ``u_load_root``       clk     the registers loaded once a slot: the
@@ -673,9 +673,10 @@ root gate             clock   units and registers below it
                               registers of the output and the vector store
                               (13 gates)
 ``u_row_root``        clk     the sequencer's row and slot counters and its
-                              label map reads, the smoother's slot, record and
-                              compare counters, the passes' block flags and
-                              pixel counters, and the output stream (4 gates)
+                              label map reads, the smoother's slot counter,
+                              phase counter and record and compare flags, the
+                              stage origins, the passes' block flags, and the
+                              output stream (5 gates)
 ``u_map_root``        clk     the selector, the vector store except its map
                               phase and bottom line, and the wrappers of the
                               label map and the candidate memory (17 gates)
@@ -739,7 +740,10 @@ stage and each pass taking the block, and the last pass's bottom-line
 labels and their hand-over. The row root's windows join into one, from the
 cycle before a row starts until its last vector has left, because a row's
 slots follow each other 64 cycles apart. Between rows and in the vertical
-blanking the window, smoothing, load and row roots are therefore closed. In
+blanking the window, smoothing, load and row roots are therefore closed.
+The stage origins hang under the row root on a gate of their own
+(``u_origin_gate``), which opens only where an origin moves, so through a
+row the row root clocks one counter for all the stages. In
 a row with no decided block the window and smoothing roots stay closed,
 and in a line that no flagged row reads the line root opens for three
 cycles: the first word, the line's end and the report of the stored line
@@ -808,7 +812,7 @@ gate with.
 Registers that load less often
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Five register groups load less often than their block slots suggest:
+Six register groups load less often than their block slots suggest:
 
 * The output vector register loads with a block's first vector and then
   only with the labels of a decided block, because an undecided block
@@ -822,8 +826,19 @@ Five register groups load less often than their block slots suggest:
   it. Each decide bit also clears after its block's last record or read.
   An undecided block makes no cost memory access, so its slot numbers may
   go stale.
-* The passes' pixel counters stop with the row clock between rows. A
-  pass's launch resets its counter, and nothing reads it outside a block.
+* The record stage, the comparison stage and the passes time their
+  blocks from one phase counter on the row clock. Each stage holds the
+  phase at which its position is 0 (its origin, ``record_origin``,
+  ``compare_origin`` and each pass's ``origin``), and the position is the
+  phase less the origin. An origin moves only at a launch that does not
+  come exactly 64 cycles after the stage's launch before, that is at a
+  row's first block and after a gap, a flush or a reset. Within a row the
+  origins hold, so a block, decided or not, clocks only the phase counter.
+* Each pass counts the pixels of a decided block (``count``, which gives
+  the pixel stages their positions) behind a gate of its own under the
+  smoothing root. The count restarts at a decided block's launch and runs
+  while that block's pixels or labels are in the pass, so an undecided
+  block never clocks it.
 * The line buffers take a luma line only when a flagged block row may read
   it. A line of block row R is written when the ring slot of row R, of row
   R - 1 (for R above 0) or of row R + 1 (for R below the frame's last

@@ -10,6 +10,11 @@ module pva_smooth_pass
   input  logic          flush,
   input  logic          scan_en,
 
+  // shared phase of the row clock, and the clock of the stages' origins
+  input  logic [5:0]    phase,
+  input  logic          origin_clk,
+  output logic          origin_reload,
+
   // block from the stage before, taken in the first cycles of its window
   input  logic          launch,
   input  logic          prior_decided,
@@ -105,22 +110,24 @@ module pva_smooth_pass
     end
   endfunction
 
-  // Time the block: the read stage takes pixel count in the 64 cycles after launch. The count runs on between
-  // blocks, because the last labels take their index from it, and stops only with the row clock.
+  // Time the block: the stage holds it in the 64 cycles after launch. Its position is the shared phase less the
+  // origin, which moves only at a launch that the position would not meet at 0 by itself.
   logic       active;
-  logic [5:0] count;
+  logic [5:0] origin;
+  logic [5:0] position;
 
-  always_ff @(posedge row_root_clk or negedge rst_n) begin
+  assign position = phase - origin;
+  assign origin_reload = launch && position != 6'd63;
+
+  always_ff @(posedge origin_clk or negedge rst_n) begin
     if (!rst_n) begin
-      count <= '0;
-    end else if (flush || launch) begin
-      count <= '0;
-    end else begin
-      count <= count + 6'd1;
+      origin <= '0;
+    end else if (origin_reload) begin
+      origin <= phase + 6'd1;
     end
   end
 
-  assign next_launch = active && count == 6'd63;
+  assign next_launch = active && position == 6'd63;
   assign reading = active && block_decided;
 
   // Follow the block down the stages
@@ -134,19 +141,41 @@ module pva_smooth_pass
   logic choice_active;
   logic follow_clk;
   logic pipe_enable;
-  logic [5:0] pipe_count;
 
   assign pipe_enable = reading || source_valid || neighbour_valid || total_valid || choice_valid;
 
-  // Hold the file's addresses while the pixel stages stand, so that the file's read multiplexers and the
-  // stages' inputs stop toggling with the free-running count. The last label is written a cycle after the
-  // stages drain, so its write keeps the count.
-  assign pipe_count = pipe_enable || label_valid ? count : 6'd0;
-  assign record_index = pipe_count;
+  // Count the pixels of a decided block behind a gate of its own, so that the file's addresses start at a flop and
+  // hold while the pixel stages stand. A decided block's launch opens the gate and restarts the count, and any
+  // launch that finds the gate open restarts it too. The last label is written a cycle after the stages drain, so
+  // the count runs on for its write.
+  logic       count_enable;
+  logic       count_clk;
+  logic [5:0] count;
+
+  assign count_enable = launch && prior_decided || pipe_enable || label_valid;
+
+  pva_clock_gate u_count_gate (
+    .clk(smoothing_root_clk),
+    .enable(count_enable),
+    .scan_en(scan_en),
+    .gated_clk(count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count <= '0;
+    end else if (launch) begin
+      count <= '0;
+    end else begin
+      count <= count + 6'd1;
+    end
+  end
+
+  assign record_index = count;
 
   // Read the labels of pixels t+1 and t+8, which the file holds in entries t+5 and t+12
-  assign right_index = pipe_count + 6'd5;
-  assign below_index = pipe_count + 6'd12;
+  assign right_index = count + 6'd5;
+  assign below_index = count + 6'd12;
 
   // Clock the block flags only when one of them changes, since between blocks they hold for a whole slot
   pva_clock_gate u_follow_gate (
@@ -169,7 +198,7 @@ module pva_smooth_pass
     end else if (launch) begin
       active <= 1'b1;
       block_decided <= prior_decided;
-    end else if (count == 6'd63) begin
+    end else if (position == 6'd63) begin
       active <= 1'b0;
     end
   end
@@ -215,10 +244,10 @@ module pva_smooth_pass
   logic [2:0] source_row;
   logic [2:0] source_column;
 
-  assign source_index = pipe_count - 6'd1;
+  assign source_index = count - 6'd1;
   assign source_row = source_index[5:3];
   assign source_column = source_index[2:0];
-  assign label_index = count - 6'd5;
+  assign label_index = position - 6'd5;
 
   // Take the block's neighbour information and its vectors
   logic info_clk;
@@ -226,7 +255,7 @@ module pva_smooth_pass
 
   pva_clock_gate u_info_gate (
     .clk(load_root_clk),
-    .enable(active && count == 6'd0),
+    .enable(active && position == 6'd0),
     .scan_en(scan_en),
     .gated_clk(info_clk)
   );
@@ -250,7 +279,7 @@ module pva_smooth_pass
   // Load the vectors later, so that they last until the block's last label
   pva_clock_gate u_vector_gate (
     .clk(load_root_clk),
-    .enable(active && count == 6'd4),
+    .enable(active && position == 6'd4),
     .scan_en(scan_en),
     .gated_clk(vector_clk)
   );
@@ -477,14 +506,14 @@ module pva_smooth_pass
   end
 
   // Ask for the pixel stages' clock while a decided block or the next block's labels pass
-  assign smoothing_request = pipe_enable || next_valid || label_valid;
+  assign smoothing_request = count_enable || next_valid;
 
   // Ask for the row clock while the pass holds a block or drains its labels
   assign row_request = flush || launch || active || source_active || neighbour_active || total_active || choice_active
                     || label_active;
 
   // Ask for the load clock when the block's registers load
-  assign load_request = active && (count == 6'd0 || count == 6'd4);
+  assign load_request = active && (position == 6'd0 || position == 6'd4);
 
   // Write the pass after's file: the source record and the label of four pixels before
   assign file_record_write = source_valid;

@@ -74,27 +74,38 @@ module pva_smoother
 
   assign record_launch = slot_busy && slot_cycle == 5'(D_COST - 1);
 
+  // Count the row clock's cycles once for the record, compare and pass stages. Each stage keeps the phase at which
+  // its own count is 0, so that the counts cost no flops clocked every cycle.
+  logic [5:0] phase;
+  logic       origin_clk;
+
+  always_ff @(posedge row_root_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase <= '0;
+    end else begin
+      phase <= phase + 6'd1;
+    end
+  end
+
   // Follow the block's 64 cost records
   logic       record_active;
+  logic [5:0] record_origin;
   logic [5:0] record_count;
+  logic       record_reload;
   logic [2:0] record_slot;
   logic       record_decided;
+
+  assign record_count = phase - record_origin;
 
   always_ff @(posedge row_root_clk or negedge rst_n) begin
     if (!rst_n) begin
       record_active <= 1'b0;
-      record_count <= '0;
     end else if (flush) begin
       record_active <= 1'b0;
-      record_count <= '0;
     end else if (record_launch) begin
       record_active <= 1'b1;
-      record_count <= '0;
-    end else if (record_active) begin
-      if (record_count == 6'd63) begin
-        record_active <= 1'b0;
-      end
-      record_count <= record_count + 6'd1;
+    end else if (record_active && record_count == 6'd63) begin
+      record_active <= 1'b0;
     end
   end
 
@@ -286,26 +297,23 @@ module pva_smoother
   // Compare one neighbour vector a cycle with the four candidates
   logic       compare_launch;
   logic       compare_active;
+  logic [5:0] compare_origin;
   logic [5:0] compare_count;
+  logic       compare_reload;
   logic       pass_launch;
 
   assign compare_launch = record_active && record_count == 6'd9;
+  assign compare_count = phase - compare_origin;
 
   always_ff @(posedge row_root_clk or negedge rst_n) begin
     if (!rst_n) begin
       compare_active <= 1'b0;
-      compare_count <= '0;
     end else if (flush) begin
       compare_active <= 1'b0;
-      compare_count <= '0;
     end else if (compare_launch) begin
       compare_active <= 1'b1;
-      compare_count <= '0;
-    end else if (compare_active) begin
-      if (compare_count == 6'd63) begin
-        compare_active <= 1'b0;
-      end
-      compare_count <= compare_count + 6'd1;
+    end else if (compare_active && compare_count == 6'd63) begin
+      compare_active <= 1'b0;
     end
   end
 
@@ -439,6 +447,7 @@ module pva_smoother
   logic [PASSES:1] pass_request;
   logic [PASSES:1] pass_load_request;
   logic [PASSES:1] pass_row_request;
+  logic [PASSES:1] pass_reload;
   logic [PASSES:1] file_request;
   logic            output_load_request;
   logic            output_row_request;
@@ -484,6 +493,9 @@ module pva_smoother
       .rst_n(rst_n),
       .flush(flush),
       .scan_en(scan_en),
+      .phase(phase),
+      .origin_clk(origin_clk),
+      .origin_reload(pass_reload[j]),
       .launch(launch[j-1]),
       .prior_decided(stage_decided[j-1]),
       .prior_penalty(stage_penalty[j-1]),
@@ -527,6 +539,32 @@ module pva_smoother
       .load_request(pass_load_request[j]),
       .row_request(pass_row_request[j])
     );
+  end
+
+  // Move a stage's origin only at a launch that does not come exactly 64 cycles after the one before, that is at a
+  // row's first block and after a gap, a flush or a reset
+  assign record_reload = record_launch && record_count != 6'd63;
+  assign compare_reload = compare_launch && compare_count != 6'd63;
+
+  pva_clock_gate u_origin_gate (
+    .clk(row_root_clk),
+    .enable(record_reload || compare_reload || |pass_reload),
+    .scan_en(scan_en),
+    .gated_clk(origin_clk)
+  );
+
+  always_ff @(posedge origin_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_origin <= '0;
+      compare_origin <= '0;
+    end else begin
+      if (record_reload) begin
+        record_origin <= phase + 6'd1;
+      end
+      if (compare_reload) begin
+        compare_origin <= phase + 6'd1;
+      end
+    end
   end
 
   pva_output u_output (
