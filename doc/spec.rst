@@ -812,7 +812,7 @@ gate with.
 Registers that load less often
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Six register groups load less often than their block slots suggest:
+Seven register groups load less often than their block slots suggest:
 
 * The output vector register loads with a block's first vector and then
   only with the labels of a decided block, because an undecided block
@@ -839,6 +839,11 @@ Six register groups load less often than their block slots suggest:
   smoothing root. The count restarts at a decided block's launch and runs
   while that block's pixels or labels are in the pass, so an undecided
   block never clocks it.
+* The smoother holds the records that pass 1 reads in a ring of eight
+  entries, written at a rotating pointer, each behind its own gate. Pass
+  1 reads the record of eight steps before at the pointer and its right
+  neighbour's label in the entry after it, with the same timing as a
+  shift register, but a record clocks one entry instead of all eight.
 * The line buffers take a luma line only when a flagged block row may read
   it. A line of block row R is written when the ring slot of row R, of row
   R - 1 (for R above 0) or of row R + 1 (for R below the frame's last

@@ -255,12 +255,16 @@ module pva_smoother
     end
   end
 
-  // Stream the records through a window of nine pixels, for the labels eight pixels ahead
-  logic             stream_clk;
-  logic             window_clk;
-  logic [22:0]      fetched;
-  logic [8:1][22:0] window;
-  logic             first_pass_reading;
+  // Stream the records through a window of nine pixels, for the labels eight pixels ahead. The window keeps the last
+  // eight records in a ring of entries, each behind its own gate, so that a record clocks one entry instead of
+  // shifting all eight.
+  logic        stream_clk;
+  logic        window_clk;
+  logic        window_enable;
+  logic [22:0] fetched;
+  logic [22:0] window [8];
+  logic [2:0]  window_pointer;
+  logic        first_pass_reading;
 
   pva_clock_gate u_stream_gate (
     .clk(smoothing_root_clk),
@@ -279,19 +283,44 @@ module pva_smoother
     end
   end
 
+  assign window_enable = read_delay[1] || read_delay[2] || first_pass_reading;
+
   pva_clock_gate u_window_gate (
     .clk(smoothing_root_clk),
-    .enable(read_delay[1] || read_delay[2] || first_pass_reading),
+    .enable(window_enable),
     .scan_en(scan_en),
     .gated_clk(window_clk)
   );
 
   always_ff @(posedge window_clk or negedge rst_n) begin
     if (!rst_n) begin
-      window <= '0;
+      window_pointer <= '0;
     end else begin
-      window <= {window[7:1], fetched};
+      window_pointer <= window_pointer + 3'd1;
     end
+  end
+
+  // Write the entry at the pointer, which holds the record of eight steps before
+  for (genvar i = 0; i < 8; i++) begin : window_entries
+    logic        entry_clk;
+    logic [22:0] value;
+
+    pva_clock_gate u_gate (
+      .clk(window_clk),
+      .enable(window_enable && window_pointer == 3'(i)),
+      .scan_en(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        value <= '0;
+      end else begin
+        value <= fetched;
+      end
+    end
+
+    assign window[i] = value;
   end
 
   // Compare one neighbour vector a cycle with the four candidates
@@ -457,10 +486,11 @@ module pva_smoother
   assign label_index[0] = record_count;
   assign label[0] = cost_record.best;
 
-  // Feed pass 1 from the record window; each later pass reads its file
+  // Feed pass 1 from the record window, eight steps back at the pointer and seven in the entry after it; each later
+  // pass reads its file
   assign first_pass_reading = reading[1];
-  assign source_record[1] = window[8];
-  assign source_right[1] = window[7][22:21];
+  assign source_record[1] = window[window_pointer];
+  assign source_right[1] = window[window_pointer + 3'd1][22:21];
   assign source_below[1] = fetched[22:21];
 
   for (genvar j = 1; j <= PASSES; j++) begin : passes
