@@ -252,10 +252,15 @@ module pva_smooth_pass
   // Take the block's neighbour information and its vectors
   logic info_clk;
   logic vector_clk;
+  logic info_load;
+  logic vector_load;
+
+  assign info_load = active && position == 6'd0;
+  assign vector_load = active && position == 6'd4;
 
   pva_clock_gate u_info_gate (
     .clk(load_root_clk),
-    .enable(active && position == 6'd0),
+    .enable(info_load),
     .scan_en(scan_en),
     .gated_clk(info_clk)
   );
@@ -279,7 +284,7 @@ module pva_smooth_pass
   // Load the vectors later, so that they last until the block's last label
   pva_clock_gate u_vector_gate (
     .clk(load_root_clk),
-    .enable(active && position == 6'd4),
+    .enable(vector_load),
     .scan_en(scan_en),
     .gated_clk(vector_clk)
   );
@@ -513,7 +518,7 @@ module pva_smooth_pass
                     || label_active;
 
   // Ask for the load clock when the block's registers load
-  assign load_request = active && (position == 6'd0 || position == 6'd4);
+  assign load_request = info_load || vector_load;
 
   // Write the pass after's file: the source record and the label of four pixels before
   assign file_record_write = source_valid;

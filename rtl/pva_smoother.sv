@@ -371,6 +371,9 @@ module pva_smoother
     end
   end
 
+  logic            compare_enable;
+  logic            block_load;
+  logic            vector_load;
   logic            compare_clk;
   logic            block_clk;
   logic            vector_clk;
@@ -381,10 +384,14 @@ module pva_smoother
   logic            compare_first;
   logic [6:0]      compare_column;
 
+  assign compare_enable = compare_active && compare_count <= 6'd16 && block.decided;
+  assign block_load = compare_active && compare_count == 6'd0;
+  assign vector_load = compare_active && compare_count == 6'd4;
+
   // Skip the comparisons of an undecided block, whose differences no pass reads
   pva_clock_gate u_compare_gate (
     .clk(smoothing_root_clk),
-    .enable(compare_active && compare_count <= 6'd16 && block.decided),
+    .enable(compare_enable),
     .scan_en(scan_en),
     .gated_clk(compare_clk)
   );
@@ -399,7 +406,7 @@ module pva_smoother
 
   pva_clock_gate u_block_gate (
     .clk(load_root_clk),
-    .enable(compare_active && compare_count == 6'd0),
+    .enable(block_load),
     .scan_en(scan_en),
     .gated_clk(block_clk)
   );
@@ -417,7 +424,7 @@ module pva_smoother
   // Take the vectors late, to hold them until pass 1 takes them in its fifth cycle
   pva_clock_gate u_vector_gate (
     .clk(load_root_clk),
-    .enable(compare_active && compare_count == 6'd4),
+    .enable(vector_load),
     .scan_en(scan_en),
     .gated_clk(vector_clk)
   );
@@ -623,14 +630,14 @@ module pva_smoother
 
   // Ask for the smoothing clock while a decided block's records, reads, comparisons, passes or files move
   assign smoothing_request = cost_valid || port_enable || read_delay[1] || read_delay[2] || first_pass_reading
-                          || compare_active && compare_count <= 6'd16 && block.decided || |pass_request || |file_request;
+                          || compare_enable || |pass_request || |file_request;
 
   // Ask for the row clock from a slot start until the block's comparisons and every pass are done
   assign row_request = flush || slot_start || slot_busy || record_active || compare_active || |pass_row_request
                     || output_row_request;
 
   // Ask for the load clock when a stage takes the block
-  assign load_request = compare_active && (compare_count == 6'd0 || compare_count == 6'd4) || |pass_load_request
+  assign load_request = block_load || vector_load || |pass_load_request
                      || output_load_request;
 
   // Mark the last pass's file port and pass 1's file reads as unused
