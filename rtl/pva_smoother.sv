@@ -74,27 +74,38 @@ module pva_smoother
 
   assign record_launch = slot_busy && slot_cycle == 5'(D_COST - 1);
 
+  // Count the row clock's cycles once for the record, compare and pass stages. Each stage keeps the phase at which
+  // its own count is 0, so that the counts cost no flops clocked every cycle.
+  logic [5:0] phase;
+  logic       origin_clk;
+
+  always_ff @(posedge row_root_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase <= '0;
+    end else begin
+      phase <= phase + 6'd1;
+    end
+  end
+
   // Follow the block's 64 cost records
   logic       record_active;
+  logic [5:0] record_origin;
   logic [5:0] record_count;
+  logic       record_reload;
   logic [2:0] record_slot;
   logic       record_decided;
+
+  assign record_count = phase - record_origin;
 
   always_ff @(posedge row_root_clk or negedge rst_n) begin
     if (!rst_n) begin
       record_active <= 1'b0;
-      record_count <= '0;
     end else if (flush) begin
       record_active <= 1'b0;
-      record_count <= '0;
     end else if (record_launch) begin
       record_active <= 1'b1;
-      record_count <= '0;
-    end else if (record_active) begin
-      if (record_count == 6'd63) begin
-        record_active <= 1'b0;
-      end
-      record_count <= record_count + 6'd1;
+    end else if (record_active && record_count == 6'd63) begin
+      record_active <= 1'b0;
     end
   end
 
@@ -244,12 +255,16 @@ module pva_smoother
     end
   end
 
-  // Stream the records through a window of nine pixels, for the labels eight pixels ahead
-  logic             stream_clk;
-  logic             window_clk;
-  logic [22:0]      fetched;
-  logic [8:1][22:0] window;
-  logic             first_pass_reading;
+  // Stream the records through a window of nine pixels, for the labels eight pixels ahead. The window keeps the last
+  // eight records in a ring of entries, each behind its own gate, so that a record clocks one entry instead of
+  // shifting all eight.
+  logic        stream_clk;
+  logic        window_clk;
+  logic        window_enable;
+  logic [22:0] fetched;
+  logic [22:0] window [8];
+  logic [2:0]  window_pointer;
+  logic        first_pass_reading;
 
   pva_clock_gate u_stream_gate (
     .clk(smoothing_root_clk),
@@ -268,44 +283,66 @@ module pva_smoother
     end
   end
 
+  assign window_enable = read_delay[1] || read_delay[2] || first_pass_reading;
+
   pva_clock_gate u_window_gate (
     .clk(smoothing_root_clk),
-    .enable(read_delay[1] || read_delay[2] || first_pass_reading),
+    .enable(window_enable),
     .scan_en(scan_en),
     .gated_clk(window_clk)
   );
 
   always_ff @(posedge window_clk or negedge rst_n) begin
     if (!rst_n) begin
-      window <= '0;
+      window_pointer <= '0;
     end else begin
-      window <= {window[7:1], fetched};
+      window_pointer <= window_pointer + 3'd1;
     end
+  end
+
+  // Write the entry at the pointer, which holds the record of eight steps before
+  for (genvar i = 0; i < 8; i++) begin : window_entries
+    logic        entry_clk;
+    logic [22:0] value;
+
+    pva_clock_gate u_gate (
+      .clk(window_clk),
+      .enable(window_enable && window_pointer == 3'(i)),
+      .scan_en(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        value <= '0;
+      end else begin
+        value <= fetched;
+      end
+    end
+
+    assign window[i] = value;
   end
 
   // Compare one neighbour vector a cycle with the four candidates
   logic       compare_launch;
   logic       compare_active;
+  logic [5:0] compare_origin;
   logic [5:0] compare_count;
+  logic       compare_reload;
   logic       pass_launch;
 
   assign compare_launch = record_active && record_count == 6'd9;
+  assign compare_count = phase - compare_origin;
 
   always_ff @(posedge row_root_clk or negedge rst_n) begin
     if (!rst_n) begin
       compare_active <= 1'b0;
-      compare_count <= '0;
     end else if (flush) begin
       compare_active <= 1'b0;
-      compare_count <= '0;
     end else if (compare_launch) begin
       compare_active <= 1'b1;
-      compare_count <= '0;
-    end else if (compare_active) begin
-      if (compare_count == 6'd63) begin
-        compare_active <= 1'b0;
-      end
-      compare_count <= compare_count + 6'd1;
+    end else if (compare_active && compare_count == 6'd63) begin
+      compare_active <= 1'b0;
     end
   end
 
@@ -334,6 +371,9 @@ module pva_smoother
     end
   end
 
+  logic            compare_enable;
+  logic            block_load;
+  logic            vector_load;
   logic            compare_clk;
   logic            block_clk;
   logic            vector_clk;
@@ -344,10 +384,14 @@ module pva_smoother
   logic            compare_first;
   logic [6:0]      compare_column;
 
+  assign compare_enable = compare_active && compare_count <= 6'd16 && block.decided;
+  assign block_load = compare_active && compare_count == 6'd0;
+  assign vector_load = compare_active && compare_count == 6'd4;
+
   // Skip the comparisons of an undecided block, whose differences no pass reads
   pva_clock_gate u_compare_gate (
     .clk(smoothing_root_clk),
-    .enable(compare_active && compare_count <= 6'd16 && block.decided),
+    .enable(compare_enable),
     .scan_en(scan_en),
     .gated_clk(compare_clk)
   );
@@ -362,7 +406,7 @@ module pva_smoother
 
   pva_clock_gate u_block_gate (
     .clk(load_root_clk),
-    .enable(compare_active && compare_count == 6'd0),
+    .enable(block_load),
     .scan_en(scan_en),
     .gated_clk(block_clk)
   );
@@ -380,7 +424,7 @@ module pva_smoother
   // Take the vectors late, to hold them until pass 1 takes them in its fifth cycle
   pva_clock_gate u_vector_gate (
     .clk(load_root_clk),
-    .enable(compare_active && compare_count == 6'd4),
+    .enable(vector_load),
     .scan_en(scan_en),
     .gated_clk(vector_clk)
   );
@@ -439,6 +483,7 @@ module pva_smoother
   logic [PASSES:1] pass_request;
   logic [PASSES:1] pass_load_request;
   logic [PASSES:1] pass_row_request;
+  logic [PASSES:1] pass_reload;
   logic [PASSES:1] file_request;
   logic            output_load_request;
   logic            output_row_request;
@@ -448,10 +493,11 @@ module pva_smoother
   assign label_index[0] = record_count;
   assign label[0] = cost_record.best;
 
-  // Feed pass 1 from the record window; each later pass reads its file
+  // Feed pass 1 from the record window, eight steps back at the pointer and seven in the entry after it; each later
+  // pass reads its file
   assign first_pass_reading = reading[1];
-  assign source_record[1] = window[8];
-  assign source_right[1] = window[7][22:21];
+  assign source_record[1] = window[window_pointer];
+  assign source_right[1] = window[window_pointer + 3'd1][22:21];
   assign source_below[1] = fetched[22:21];
 
   for (genvar j = 1; j <= PASSES; j++) begin : passes
@@ -484,6 +530,9 @@ module pva_smoother
       .rst_n(rst_n),
       .flush(flush),
       .scan_en(scan_en),
+      .phase(phase),
+      .origin_clk(origin_clk),
+      .origin_reload(pass_reload[j]),
       .launch(launch[j-1]),
       .prior_decided(stage_decided[j-1]),
       .prior_penalty(stage_penalty[j-1]),
@@ -529,6 +578,32 @@ module pva_smoother
     );
   end
 
+  // Move a stage's origin only at a launch that does not come exactly 64 cycles after the one before, that is at a
+  // row's first block and after a gap, a flush or a reset
+  assign record_reload = record_launch && record_count != 6'd63;
+  assign compare_reload = compare_launch && compare_count != 6'd63;
+
+  pva_clock_gate u_origin_gate (
+    .clk(row_root_clk),
+    .enable(record_reload || compare_reload || |pass_reload),
+    .scan_en(scan_en),
+    .gated_clk(origin_clk)
+  );
+
+  always_ff @(posedge origin_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_origin <= '0;
+      compare_origin <= '0;
+    end else begin
+      if (record_reload) begin
+        record_origin <= phase + 6'd1;
+      end
+      if (compare_reload) begin
+        compare_origin <= phase + 6'd1;
+      end
+    end
+  end
+
   pva_output u_output (
     .load_root_clk(load_root_clk),
     .row_root_clk(row_root_clk),
@@ -555,14 +630,14 @@ module pva_smoother
 
   // Ask for the smoothing clock while a decided block's records, reads, comparisons, passes or files move
   assign smoothing_request = cost_valid || port_enable || read_delay[1] || read_delay[2] || first_pass_reading
-                          || compare_active && compare_count <= 6'd16 && block.decided || |pass_request || |file_request;
+                          || compare_enable || |pass_request || |file_request;
 
   // Ask for the row clock from a slot start until the block's comparisons and every pass are done
   assign row_request = flush || slot_start || slot_busy || record_active || compare_active || |pass_row_request
                     || output_row_request;
 
   // Ask for the load clock when a stage takes the block
-  assign load_request = compare_active && (compare_count == 6'd0 || compare_count == 6'd4) || |pass_load_request
+  assign load_request = block_load || vector_load || |pass_load_request
                      || output_load_request;
 
   // Mark the last pass's file port and pass 1's file reads as unused
