@@ -14,7 +14,9 @@ added cases 34 to 45. Cases 34, 36 and 44 lie in text or logic of
 release 1.0 that the change's cases expose. The change of release 1.2
 (STATUS bit 4, revision 3 and the move of one clock gate, made in metal
 alone) was reviewed in the same way before its RTL was written, which
-added cases 46 to 55. Each
+added cases 46 to 55. The power plan of release 1.3 (run r14) was
+reviewed on the requirements, the specification and the plan alone
+before its RTL changes landed, which added cases 56 to 63. Each
 row gives the failing case, its severity, the fix in the
 design, and the testbench run (``+test=NAME``) or check that covers it.
 
@@ -492,3 +494,95 @@ design, and the testbench run (``+test=NAME``) or check that covers it.
      - The interface states each, and tells firmware to mask the bits it
        polls.
      - none (text)
+   * - 56
+     - A line buffer wrapper that keeps the last read's address behind the
+       capture gate loads it a cycle late and never sees a write. A bank
+       read at X, then at A, then at X again serves the third read from
+       A's word, and a ring slot rewritten 32 lines later, read at the
+       address held since, returns the old line.
+     - serious
+     - The held address and its flag have a gate of their own
+       (``u_held_gate``), open in every functional read, in a write to the
+       held address and while the memory test holds the macro. They load
+       at the edge at which the macro samples the read, the flag clears
+       at a write to the held address, in the memory test and at the core
+       reset.
+     - workload, edges, isolated, short_frames (every vector compared);
+       bist, bist_faults, core_reset
+   * - 57
+     - The reuse compare sits between the fetch's requests and the macro
+       enable, and the repeated lanes' cost select in front of the argmin.
+       A power recovery step in the layout would spend the slack that
+       these new paths need, and a register added to close them would
+       move D_COST.
+     - moderate
+     - No register is added and D_COST stays 24. The power recovery step
+       was tried on the layout and taken out: it resized no cell and cost
+       setup slack at global route. The paths are timed at sign-off in
+       every mode and corner.
+     - sign-off timing; min_period and workload (latency and rate)
+   * - 58
+     - Gating the smoother's record and compare counters and the passes'
+       pixel counters by the decide bit alone freezes them through
+       undecided blocks, so the next decided block starts at the wrong
+       count. Undecided blocks also need the compare stage's and the
+       passes' counts, which time the hand-over between stages, the block
+       loads and the output's indices.
+     - moderate
+     - One phase counter on the row root times every stage. Each stage
+       keeps an origin that moves only at a launch that does not follow
+       the one before by 64 cycles (a row's first block, a gap, a flush or
+       a reset). The passes' pixel counter restarts at a decided block's
+       launch under the smoothing root. In the idle run the origins'
+       gate opens 48 times.
+     - idle, quarter, isolated, random_mix, pass_through, core_reset;
+       the root checks of every run
+   * - 59
+     - A lane that skips block b+1 because its candidate repeats c0 may
+       still be reading out block b, up to 17 cycles into the next slot,
+       and lane 0's cost must be taken after the skew registers, or it is
+       that of pixel t+6.
+     - moderate
+     - Only the fetch withholds the repeated lane's window lines, so the
+       lane finishes block b from its own lines. The cost array takes
+       lane 0's cost after the skew registers, with the block's repeat
+       marks handed over at S + D_COST - 3 and held for its 64 pixels.
+     - workload, random_mix, quarter, edges, isolated
+   * - 60
+     - The smoother's record window read by pointer puts a select and the
+       pointer's fan-out in front of pass 1's look-ahead, the stage that
+       sets the smoothing loop's cycle.
+     - moderate
+     - The window is a ring of eight gated entries written at a rotating
+       pointer, and pass 1 reads the entry at the pointer and the one
+       after it in the cycles in which it read the old taps. The
+       smoother's worst path after synthesis has +0.75 ns before repair.
+     - sign-off timing; workload, isolated
+   * - 61
+     - The read reuse estimate counts no writes and models no odd-cycle
+       extra lines, and the plan's margin over the target is smaller than
+       that gap.
+     - moderate
+     - The flag clears only at a write to the held address. The RTL serves
+       47 % of the workload run's line buffer read requests from the
+       capture register (58 to 62 % in the estimate). The packer's byte
+       writes were added to the plan to widen the margin.
+     - the power check and sign-off's power figure on the release layout
+   * - 62
+     - The quarter-load ratio rises, because most of the saving is in the
+       decided blocks' work, which the quarter run does a quarter of.
+     - minor
+     - The plan states the rise, and the release record gives the ratio
+       before and after.
+     - power check (quarter, idle, pass_through)
+   * - 63
+     - After scan, a memory test or a core reset, the held address and the
+       flag hold arbitrary values, and the documents that give chain
+       lengths and gate counts go stale.
+     - minor
+     - The core reset clears the flag, and the first write of every line
+       that a decided row reads comes before its first read. The capture
+       gate's enable stays the registered read. The specification's gate
+       counts, the unit gate table and the chain figures are renewed for
+       release 1.3.
+     - core_reset, bist, the four-state reset check, the scan shift check
