@@ -60,9 +60,18 @@ clock gate                      ``u_vector_store.u_pass_gate.u_cell/CLK``
 
 Each clock leaf and reset net is the nearest of its tree with room under
 the cells' fanout limit of eight, found by query; the leaf now carries
-seven loads. The select net was found by proving each net of the read
-registers' cones against the decode of ``ahb_haddr[11:2]`` equal to 4, and
-the equivalence checks prove the whole final netlist equal to the 1.2 RTL.
+seven loads. The select net ``u_ahb_regs._043_`` was picked by hand in
+the synthesized netlist of release 1.1 as the decode of address word 4
+that feeds the read register. An earlier version of this record said it
+was found by proving each net of the read registers' cones against the
+decode of ``ahb_haddr[11:2]`` equal to 4. No committed script makes such
+a proof, and no file of the run keeps one, so that sentence is withdrawn.
+What shows the choice right is the equivalence of the final netlist with
+the 1.2 RTL (``make equivalence-metal-final`` and sign-off's ``equiv``),
+which passed, and the testbench's reads of every word address with the
+bit set, which ran on the RTL and through sign-off's gate-level
+simulation on the netlist. From release 1.3 the integration notes find a
+spare's nets by a committed query instead of by synthesized names.
 Of the 20 nets that the edits touch, 17 are routed again, globally and in
 detail between Metal1 and Metal5, with antennas cured by metal bridges
 alone. Three nets keep only their driver and lose their wires: the
