@@ -60,8 +60,8 @@ clock gate                      ``u_vector_store.u_pass_gate.u_cell/CLK``
 
 Each clock leaf and reset net is the nearest of its tree with room under
 the cells' fanout limit of eight, found by query; the leaf now carries
-seven loads. The select net ``u_ahb_regs._043_`` was picked by hand in
-the synthesized netlist of release 1.1 as the decode of address word 4
+seven loads. The select net ``u_ahb_regs._043_`` is named in the edit
+file as it stands in release 1.1's netlist, the decode of address word 4
 that feeds the read register. An earlier version of this record said it
 was found by proving each net of the read registers' cones against the
 decode of ``ahb_haddr[11:2]`` equal to 4. No committed script makes such
