@@ -1,7 +1,7 @@
 # Clover-PVA clock trees
 
 source [file dirname [info script]]/settings.tcl
-open_stage 3_3_detail {func shift} {slow fast}
+open_stage 3_4_detail {func shift} {slow fast}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

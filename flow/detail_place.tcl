@@ -1,7 +1,7 @@
 # Clover-PVA detailed placement
 
 source [file dirname [info script]]/settings.tcl
-open_stage 3_2_stitch
+open_stage 3_3_stitch
 
 detailed_placement
 optimize_mirroring
@@ -43,5 +43,5 @@ close $report
 global_connect
 check_supply_pins
 stage_checks {placement power_grid clocked timed}
-save_stage 3_3_detail
-write_verilog $results_dir/3_3_detail.v
+save_stage 3_4_detail
+write_verilog $results_dir/3_4_detail.v

@@ -35,8 +35,9 @@ FLOORPLAN := $(RESULTS_DIR)/2_1_floorplan.odb
 SCAN := $(RESULTS_DIR)/2_2_scan.odb
 GRID := $(RESULTS_DIR)/2_3_pdn.odb
 GLOBAL := $(RESULTS_DIR)/3_1_global.odb
-STITCHED := $(RESULTS_DIR)/3_2_stitch.odb
-PLACED := $(RESULTS_DIR)/3_3_detail.odb
+SPARES := $(RESULTS_DIR)/3_2_spares.odb
+STITCHED := $(RESULTS_DIR)/3_3_stitch.odb
+PLACED := $(RESULTS_DIR)/3_4_detail.odb
 SHIFT_CHECK := $(REPORTS_DIR)/shift.check_setup.txt
 CLOCKED := $(RESULTS_DIR)/4_1_cts.odb
 GLOBAL_ROUTED := $(RESULTS_DIR)/5_1_grt.odb
@@ -45,8 +46,7 @@ REPAIRED := $(RESULTS_DIR)/5_3_eco.odb
 FINAL := $(RESULTS_DIR)/6_final.odb
 FINAL_GDS := $(RESULTS_DIR)/6_final.gds
 
-# The stage whose layout is handed off, drawn and signed off: this flow's 6_final, unless the Makefile names the
-# final stage of an ECO
+# The stage whose layout is handed off, drawn and signed off
 RELEASE_STAGE ?= 6_final
 RELEASE := $(RESULTS_DIR)/$(RELEASE_STAGE).odb
 RELEASE_GDS := $(RESULTS_DIR)/$(RELEASE_STAGE).gds
@@ -58,10 +58,12 @@ HANDOFF := $(HANDOFF_DIR)/clover_pva.gds $(HANDOFF_DIR)/clover_pva.lef $(HANDOFF
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/clover_pva_$(corner).lib $(HANDOFF_DIR)/clover_pva_$(corner).spef) \
   $(HANDOFF_DIR)/clover_pva_func.sdc $(HANDOFF_DIR)/clover_pva_shift.sdc
 
-.PHONY: synth floorplan place cts grt route eco final gds handoff handoff-views layout layout-png layout-picture layout-units FORCE
+.PHONY: synth floorplan global spares place cts grt route eco final gds handoff handoff-views layout layout-png layout-picture layout-units FORCE
 .PHONY: equivalence equivalence-synth equivalence-place equivalence-final check-floorplan check-layout
 synth: $(NETLIST)
 floorplan: $(GRID)
+global: $(GLOBAL)
+spares: $(SPARES)
 place: $(PLACED) $(SHIFT_CHECK)
 cts: $(CLOCKED)
 grt: $(GLOBAL_ROUTED)
@@ -85,14 +87,15 @@ $(eval $(call stamp_rule,floorplan,$(NETLIST) flow/floorplan.tcl $(LAYOUT_SETTIN
 $(eval $(call stamp_rule,scan,$(FLOORPLAN) flow/scan_replace.tcl $(LAYOUT_SETTINGS)))
 $(eval $(call stamp_rule,grid,$(SCAN) flow/pdn.tcl $(LAYOUT_SETTINGS)))
 $(eval $(call stamp_rule,global,$(GRID) flow/global_place.tcl $(LAYOUT_SETTINGS)))
-$(eval $(call stamp_rule,stitch,$(GLOBAL) flow/scan_stitch.tcl $(LAYOUT_SETTINGS)))
+$(eval $(call stamp_rule,spares,$(GLOBAL) flow/spares.tcl $(LAYOUT_SETTINGS)))
+$(eval $(call stamp_rule,stitch,$(SPARES) flow/scan_stitch.tcl $(LAYOUT_SETTINGS)))
 $(eval $(call stamp_rule,detail,$(STITCHED) flow/detail_place.tcl $(LAYOUT_SETTINGS)))
 $(eval $(call stamp_rule,cts,$(PLACED) flow/cts.tcl $(SHIFT_SDC) $(LAYOUT_SETTINGS)))
 $(eval $(call stamp_rule,grt,$(CLOCKED) flow/global_route.tcl $(SHIFT_SDC) $(LAYOUT_SETTINGS)))
 $(eval $(call stamp_rule,route,$(GLOBAL_ROUTED) flow/detail_route.tcl $(SHIFT_SDC) $(LAYOUT_SETTINGS)))
 $(eval $(call stamp_rule,eco,$(ROUTED) flow/eco.tcl $(SHIFT_SDC) $(LAYOUT_SETTINGS)))
 $(eval $(call stamp_rule,final,$(REPAIRED) flow/final.tcl $(SHIFT_SDC) $(LAYOUT_SETTINGS)))
-$(foreach stage,$(sort 6_final $(RELEASE_STAGE)),$(eval $(call stamp_rule,gds_$(stage),$(RESULTS_DIR)/$(stage).odb $(RESULTS_DIR)/$(stage).def flow/stream_gds.py)))
+$(eval $(call stamp_rule,gds_6_final,$(FINAL) $(RESULTS_DIR)/6_final.def flow/stream_gds.py))
 $(eval $(call stamp_rule,handoff,$(RELEASE) $(RESULTS_DIR)/$(RELEASE_STAGE).def flow/timing_model.tcl flow/handoff.tcl $(SHIFT_SDC) $(LAYOUT_SETTINGS)))
 $(eval $(call stamp_rule,shift,$(PLACED) flow/check_shift.tcl $(SHIFT_SDC) $(LAYOUT_SETTINGS)))
 
@@ -122,17 +125,21 @@ $(GRID): $(STAMP_DIR)/grid.md5
 $(GLOBAL): $(STAMP_DIR)/global.md5
 	$(call layout_stage,flow/global_place.tcl,3_1_global)
 
+# Put tied clusters of spare cells among the placed logic, locked for the later stages
+$(SPARES): $(STAMP_DIR)/spares.md5
+	$(call layout_stage,flow/spares.tcl,3_2_spares)
+
 # Stitch the scan chains by location on the first placement, which then goes on
 $(STITCHED): $(STAMP_DIR)/stitch.md5
-	$(call layout_stage,flow/scan_stitch.tcl,3_2_stitch)
+	$(call layout_stage,flow/scan_stitch.tcl,3_3_stitch)
 
 $(PLACED): $(STAMP_DIR)/detail.md5
-	$(call layout_stage,flow/detail_place.tcl,3_3_detail)
+	$(call layout_stage,flow/detail_place.tcl,3_4_detail)
 	@cat $(REPORTS_DIR)/place_wns.txt $(REPORTS_DIR)/place_tns.txt
 
 # Read the shift mode's constraints on the placed design, which must match and time everything too
 $(SHIFT_CHECK): $(STAMP_DIR)/shift.md5
-	$(call layout_stage,flow/check_shift.tcl,3_4_shift)
+	$(call layout_stage,flow/check_shift.tcl,3_5_shift)
 
 # Build the clock trees, then repair setup and hold in both modes at the slow and fast corners
 $(CLOCKED): $(STAMP_DIR)/cts.md5
@@ -207,7 +214,7 @@ equivalence-synth: $(NETLIST)
 
 equivalence-place: $(PLACED)
 	@echo "flow: equivalence of the placed netlist"
-	@$(call run_equivalence,$(EQUIVALENCE_DIR)/place,$(SYNTH_DIR),$(RESULTS_DIR)/3_3_detail.v,{scan_en: 0},scan_out)
+	@$(call run_equivalence,$(EQUIVALENCE_DIR)/place,$(SYNTH_DIR),$(RESULTS_DIR)/3_4_detail.v,{scan_en: 0},scan_out)
 
 equivalence-final: $(FINAL)
 	@echo "flow: equivalence of the final netlist"
@@ -229,7 +236,7 @@ runs/layout.png: $(RELEASE)
 	@echo "flow: picture in $@"
 
 layout-picture: $(PLACED)
-	PICTURE_DEF=$(RESULTS_DIR)/3_3_detail.def PICTURE_PNG=$$(readlink -f $(REPORTS_DIR))/place.png QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$(RESULTS_DIR)/3_4_detail.def PICTURE_PNG=$$(readlink -f $(REPORTS_DIR))/place.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -gui -exit flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1
 	@echo "flow: picture in $(REPORTS_DIR)/place.png"
 

@@ -1,23 +1,24 @@
 # Clover-PVA scan chain stitching
 
 source [file dirname [info script]]/settings.tcl
-open_stage 3_1_global
+open_stage 3_2_spares
 
 set block [ord::get_db_block]
 
-# Scan flops by clock domain; every scan flop must be in exactly one
+# Scan flops by clock domain; every scan flop but the spares must be in exactly one. The spare flops stay out of
+# the chains, their pins held by their clusters' tie cells.
 set domain_of {}
 foreach clock [dict keys $scan_chains] {
   foreach cell [all_registers -clock $clock -edge_triggered -cells] {
     set inst [$block findInst [get_full_name $cell]]
-    if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]] || [string match $spare_cells [$inst getName]]} continue
     if {[dict exists $domain_of $inst]} { error "scan flop [$inst getName] is clocked by both domains" }
     dict set domain_of $inst $clock
   }
 }
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]] || [string match $spare_cells [$inst getName]]} continue
   incr scan_flops
   if {![dict exists $domain_of $inst]} { error "scan flop [$inst getName] is on neither [dict keys $scan_chains]" }
 }
@@ -219,4 +220,4 @@ global_connect
 check_supply_pins 0
 check_constraints stitch
 stage_checks {clocked timed}
-save_stage 3_2_stitch
+save_stage 3_3_stitch

@@ -67,6 +67,26 @@ set corners {
 set place_density 0.40
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfbbp_1}
 
+# Spare cells for metal-only fixes, as release 1.1 planned them: clusters of the cells that such fixes need, at
+# the drives the routed design uses most, with every input tied low. They make up 1 % of the final cells. The
+# clock trees and repairs after global placement add about a fifth: release 1.0 ended with 34,458 cells, 1.2
+# times what global placement gives on the same RTL. Every unit with 1 % of the cells or more gets a cluster at
+# its densest spot, and the rest go where the logic is densest.
+set spare_cluster {
+  sg13g2_nand2_1 2
+  sg13g2_nor2_1 2
+  sg13g2_inv_1 1
+  sg13g2_inv_2 1
+  sg13g2_mux2_1 1
+  sg13g2_xor2_1 1
+  sg13g2_sdfrbpq_1 1
+}
+set spare_tie sg13g2_tielo
+set spare_share 0.01
+set spare_growth 1.2
+set spare_unit_share 0.01
+set spare_cells spare_c*
+
 # Clock trees. Eight is the cells' fanout limit. The slew aim is at the slow corner, where edges are about 1.4
 # times as slow as at the typical one, whose limit is 150 ps; at 0.20 ns the worst register read 144 ps there.
 set clock_root_cell sg13g2_buf_16

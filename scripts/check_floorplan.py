@@ -283,7 +283,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--results", default="build/clover_pva/results")
     parser.add_argument("--settings", default="flow/settings.tcl")
-    parser.add_argument("--placed", default="3_3_detail.def")
+    parser.add_argument("--placed", default="3_4_detail.def")
     parser.add_argument("--scan", default="2_2_scan.def")
     parser.add_argument("--chains", help="stitching report; default reports/scan_chains.txt beside the results")
     args = parser.parse_args()
