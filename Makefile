@@ -6,11 +6,11 @@ SIGNOFF_CORES ?= 6
 SIGNOFF_FLAGS ?=
 CONFIG := signoff/clover_pva.toml
 
-# Release 1.2 is a metal-only ECO on the routed layout of release 1.1: its final stage is handed off and signed off
-RELEASE_STAGE := 11_final
+# Release 1.3 is a new layout of every layer from the full flow, whose final stage is handed off and signed off
+RELEASE_STAGE := 6_final
 
 include flow/flow.mk
-include flow/metal.mk
+include flow/base.mk
 include tools/simulation.mk
 include scripts/checks.mk
 
@@ -37,23 +37,20 @@ bench-signoff:
 early: place
 	signoff run $(CONFIG) --early $(PLACED:.odb=.def) -j $(SIGNOFF_CORES) --out build/signoff/early
 
-# Everything that continuous integration runs: the function checks, and the metal-only ECO of the current RTL on
-# release 1.1's layout to its final netlist
+# Everything that continuous integration runs: the function checks, the rebuild of release 1.2 for the frozen
+# check, and the flow of the current RTL through global placement and the spare cells
 test:
 	scripts/run_steps.sh \
 	  "model=$(MAKE) --no-print-directory model-test" \
 	  "cases=$(MAKE) --no-print-directory cases-check" \
 	  "function=$(MAKE) --no-print-directory bench-signoff" \
 	  "base=$(MAKE) --no-print-directory base" \
-	  "metal=$(MAKE) --no-print-directory metal-final" \
-	  "revision=$(MAKE) --no-print-directory revision-ties CHECKS_NETLIST=$(RESULTS_DIR)/11_final.v" \
-	  "equivalence=$(MAKE) --no-print-directory equivalence-metal-final THREADS=8" \
-	  "early=$(MAKE) --no-print-directory metal-early"
+	  "spares=$(MAKE) --no-print-directory spares THREADS=8" \
+	  "equivalence=$(MAKE) --no-print-directory equivalence-synth THREADS=8"
 
-# Every level from the sources to GDS, the whole sign-off and the project's own checks. The metal-only layout does
-# not read the synthesized netlist, which sign-off compares with the final one, so it is built here.
+# Every level from the sources to GDS, the whole sign-off and the project's own checks
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run
-signoff: layout $(NETLIST)
+signoff: layout $(BASE_FINAL_DEF)
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/clover_pva; \
 	  status=$$?; $(MAKE) --no-print-directory own-checks || status=1; exit $$status
 

@@ -1,8 +1,8 @@
 # Clover-PVA checks of the project's own, beside sign-off
 
-CHECKS_NETLIST ?= build/clover_pva/results/11_final.v
-CHECKS_DEF ?= build/clover_pva/results/11_final.def
-CHECKS_CHAINS ?= build/clover_pva/reports/metal_scan_chains.txt
+CHECKS_NETLIST ?= build/clover_pva/results/6_final.v
+CHECKS_DEF ?= build/clover_pva/results/6_final.def
+CHECKS_CHAINS ?= build/clover_pva/reports/scan_chains.txt
 CHECKS_HANDOFF ?= build/clover_pva/handoff
 OWN_CHECKS := scan-sim four-state netlist-faults power-ratios ir-drop clock-report handoff-timing revision-ties
 

@@ -5,20 +5,15 @@ patience = 3
 
 [files]
 synth = "build/clover_pva/synth/clover_pva.v"
-def = "build/clover_pva/results/11_final.def"
-gds = "build/clover_pva/results/11_final.gds"
+def = "build/clover_pva/results/6_final.def"
+gds = "build/clover_pva/results/6_final.gds"
 
-# Release 1.2 is a metal-only ECO on the routed layout of release 1.1, which make base rebuilds: spare and tie
-# cells are connected anew, and one clock gate's clock pin moves to another leaf
+# Release 1.3 replaces release 1.2 in place, so its pins and outline are held to 1.2's final layout, which make
+# base rebuilds
 [frozen]
-start = "build/base/tree/build/clover_pva/results/9_final.def"
-keep = ["base_layers", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = [
-  "spare_c15_sdfrbpq_1_0",  # clock pin moves from its spare tie cell to an hclk leaf: first stage of STATUS bit 4's synchronizer
-  "spare_c18_sdfrbpq_1_0",  # clock pin moves from its spare tie cell to an hclk leaf: second stage of that synchronizer
-  "u_vector_store.u_pass_gate.u_cell",  # clock pin moves to a later leaf of the map root, so that its register is no longer clocked 0.24 ns early
-]
-reason = "release 1.2 changes only wires and vias of release 1.1: every cell keeps its master and place, fill and taps included"
+start = "build/base/tree/build/clover_pva/results/11_final.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "release 1.3 is a new layout of every layer, a drop-in for release 1.2: the same pins, pin order and outline"
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
@@ -119,7 +114,7 @@ reason = "memory-test status read over AHB; the fail map is stable from six core
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_vector_store.frame_pass_through"]
-reason = "the mode of the frame that the core last started, read in STATUS; the spare flops of the metal-only change form its two stages"
+reason = "the mode of the frame that the core last started, read in STATUS bit 4 through the two stages of the synchronizer u_ahb_regs.u_pass_through_sync"
 
 [[crossing]]
 scheme = "reset"

@@ -8,8 +8,8 @@ patience = 3
 
 [files]
 synth = "build/clover_pva/synth/clover_pva.v"
-def = "build/clover_pva/results/11_final.def"
-gds = "build/clover_pva/results/11_final.gds"
+def = "build/clover_pva/results/6_final.def"
+gds = "build/clover_pva/results/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
