@@ -13,3 +13,8 @@ base:
 # Build the base only when its DEF is missing: the release does not change
 $(BASE_FINAL_DEF):
 	@scripts/build_base $(BASE_COMMIT) $(BASE_TREE)
+
+# Write the signal pins' places of the base into flow/pins.tcl, which the floorplan reads: release 1.3 keeps them
+.PHONY: pin-places
+pin-places: $(BASE_FINAL_DEF)
+	python3 scripts/pin_places $(BASE_FINAL_DEF) --title "Clover-PVA signal pins of release 1.2" -o flow/pins.tcl

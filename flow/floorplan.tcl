@@ -153,19 +153,15 @@ foreach inst [$block getInsts] {
 blockage $channel_x0 $north_y $channel_x1 $y1 $channel_density
 blockage $channel_x0 $y0 $channel_x1 $south_top $channel_density
 
-# Pins by side: streams west and east across the spine, bus, clocks and resets in the north channel, test in the south
-proc port_names {patterns} {
-  set names {}
-  foreach pattern $patterns { foreach port [get_ports $pattern] { lappend names [get_full_name $port] } }
-  return $names
-}
-set spine_pins [format "%.2f-%.2f" [expr {$spine_y0 + $macro_halo}] [expr {$spine_y1 - $macro_halo}]]
-set channel_pins [format "%.2f-%.2f" [expr {$channel_x0 + 10}] [expr {$channel_x1 - 10}]]
-set_io_pin_constraint -pin_names [port_names {in_*}] -region left:$spine_pins
-set_io_pin_constraint -pin_names [port_names {out_*}] -region right:$spine_pins
-set_io_pin_constraint -pin_names [port_names {ahb_* clk rst_n hclk hresetn}] -region top:$channel_pins
-set_io_pin_constraint -pin_names [port_names {test_mode scan_en scan_in* scan_out* bist_*}] -region bottom:$channel_pins
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+# Put the signal pins where release 1.2 has them, since release 1.3 replaces it in place. They lie by side:
+# streams west and east across the spine, bus, clocks and resets in the north channel, test in the south.
+source $flow_dir/pins.tcl
+set loose [lmap port [get_ports *] {
+  set bterm [$block findBTerm [get_full_name $port]]
+  if {[$bterm getSigType] ne "SIGNAL" || [llength [$bterm getBPins]]} continue
+  get_full_name $port
+}]
+if {[llength $loose]} { error "floorplan: [llength $loose] signal ports have no pin place, such as [lrange $loose 0 4]" }
 
 # Record the sizes
 set report [open $reports_dir/floorplan.txt w]

@@ -83,7 +83,7 @@ $(STAMP_DIR)/$(1).md5: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "flow: inputs of $(1) changed"; fi
 endef
 $(eval $(call stamp_rule,synth,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl $(SRAM_LIBS)))
-$(eval $(call stamp_rule,floorplan,$(NETLIST) flow/floorplan.tcl $(LAYOUT_SETTINGS)))
+$(eval $(call stamp_rule,floorplan,$(NETLIST) flow/floorplan.tcl flow/pins.tcl $(LAYOUT_SETTINGS)))
 $(eval $(call stamp_rule,scan,$(FLOORPLAN) flow/scan_replace.tcl $(LAYOUT_SETTINGS)))
 $(eval $(call stamp_rule,grid,$(SCAN) flow/pdn.tcl $(LAYOUT_SETTINGS)))
 $(eval $(call stamp_rule,global,$(GRID) flow/global_place.tcl $(LAYOUT_SETTINGS)))

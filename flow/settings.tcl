@@ -23,8 +23,6 @@ set core_height 1632.96
 set macro_halo 20.0
 set macro_gap 20.0
 set channel_width 150.0
-set pin_layer_horizontal Metal3
-set pin_layer_vertical Metal2
 set signal_layers Metal2-Metal5
 
 # The margin holds the supply ring (two 25 um wires) and is whole on both track pitches (0.48 and 0.42 um)
