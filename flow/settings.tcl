@@ -67,9 +67,9 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 s
 
 # Spare cells for metal-only fixes, as release 1.1 planned them: clusters of the cells that such fixes need, at
 # the drives the routed design uses most, with every input tied low. They make up 1 % of the final cells. The
-# clock trees and repairs after global placement add about a fifth: release 1.0 ended with 34,458 cells, 1.2
-# times what global placement gives on the same RTL. Every unit with 1 % of the cells or more gets a cluster at
-# its densest spot, and the rest go where the logic is densest.
+# clock trees and repairs after global placement add about a fifth: release 1.0's flow went from 28,540 cells
+# there to 34,793 in its final layout. Every unit with 1 % of the cells or more gets a cluster at its densest
+# spot, and the rest go where the logic is densest.
 set spare_cluster {
   sg13g2_nand2_1 2
   sg13g2_nor2_1 2
