@@ -74,11 +74,11 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 report_clock_latency -digits 3 > $reports_dir/cts_latency.txt
 report_clock_skew -digits 3 >> $reports_dir/cts_latency.txt
 
-# Repair setup in both modes at both corners, give the slack left over to smaller cells, then repair hold with
-# the larger hold margin into the SRAMs
+# Repair setup and hold in both modes at both corners, with the larger hold margin into the SRAMs. The setup
+# repair already sizes down the cells of paths that meet. A separate power recovery after it resized no cell
+# here, and its rebuilt cones led hold repair to delay a shared net ahead of a root gate's enable.
 add_sram_hold_margin {func shift}
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -recover_power $power_recovery -setup_margin $power_recovery_margin
 repair_timing -hold -hold_margin $hold_margin
 remove_sram_hold_margin {func shift}
 detailed_placement

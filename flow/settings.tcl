@@ -100,11 +100,6 @@ set setup_margin 0.05
 set hold_margin 0.05
 set sram_hold_uncertainty 0.15
 
-# Power recovery after the clock tree downsizes cells on every path with setup slack, down to a margin that
-# covers what global routing takes back: 0.55 ns at the slow corner from the tree's estimates to the routes'
-set power_recovery 100
-set power_recovery_margin 0.6
-
 # Shares of the slew and capacitance limits, in percent, that the repairs keep in hand for the extracted wires,
 # which the slow corner reads with 12 % more capacitance. The SRAMs' read data outputs have the tightest limit
 # (0.064 pF), and at a 15 % margin one still came out 3 % over.
