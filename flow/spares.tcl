@@ -142,8 +142,18 @@ for {set round 0} {$round < 100} {incr round} {
 }
 puts "spares: centres settled after $round rounds"
 
-# Aim each cluster at the nearest bin with room for three clusters, since a mean can fall on a macro or in a full
-# spot, and name the clusters from south to north and west to east
+# Leave out the bins that touch a blockage: the gaps between macros, their halos and the pin channels, which are
+# kept thin for routing and leave the legalizer no room near a cluster's aim
+set blocked {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  for {set column [expr {[$box xMin] / $bin}]} {$column * $bin < [$box xMax]} {incr column} {
+    for {set row [expr {[$box yMin] / $bin}]} {$row * $bin < [$box yMax]} {incr row} { dict set blocked [list $column $row] 1 }
+  }
+}
+
+# Aim each cluster at the nearest open bin with room for three clusters, since a mean can fall on a macro or in a
+# full spot, and name the clusters from south to north and west to east
 set cluster_sites [tcl::mathop::+ {*}[lmap master [concat $cluster_masters [lrepeat $tie_count $spare_tie]] {
   expr {[[$db findMaster $master] getWidth] / $site_width}
 }]]
@@ -152,6 +162,7 @@ foreach centre $centres {
   set best ""
   set best_distance Inf
   foreach point $points {
+    if {[dict exists $blocked [lindex $point 3]]} continue
     if {![dict exists $free_sites [lindex $point 3]] || [dict get $free_sites [lindex $point 3]] < 3 * $cluster_sites} continue
     if {[lrange $point 0 1] in $targets} continue
     set distance [expr {([lindex $point 0] - [lindex $centre 0]) ** 2 + ([lindex $point 1] - [lindex $centre 1]) ** 2}]
