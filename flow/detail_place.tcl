@@ -2,10 +2,33 @@
 
 source [file dirname [info script]]/settings.tcl
 open_stage 3_3_stitch
+set block [ord::get_db_block]
+
+# Move both tie cells of every revision bit onto the register that reads the bit, so that legalization puts them
+# beside it. The unused cell of a bit has no net, and global placement leaves it hundreds of microns away.
+set revision_ties {}
+foreach inst [$block getInsts] {
+  if {![regexp $revision_tie_cells [$inst getName] -> bit side]} continue
+  set pattern [format $revision_reader $bit]
+  set readers [lmap other [$block getInsts] { if {![regexp $pattern [$other getName]]} continue; set other }]
+  if {[llength $readers] != 1} { error "place: revision bit $bit has [llength $readers] read registers" }
+  $inst setLocation {*}[[lindex $readers 0] getLocation]
+  lappend revision_ties $inst [lindex $readers 0]
+}
+if {[llength $revision_ties] != 4 * $revision_bits} { error "place: [expr {[llength $revision_ties] / 2}] revision tie cells" }
 
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# Report how far the revision tie cells stand from their read registers
+set farthest 0
+foreach {inst reader} $revision_ties {
+  lassign [$inst getLocation] x y
+  lassign [$reader getLocation] reader_x reader_y
+  set farthest [expr {max($farthest, abs($x - $reader_x) + abs($y - $reader_y))}]
+}
+puts [format "place: revision tie cells within %.1f um of their read registers" [expr {double($farthest) / [$block getDbUnitsPerMicron]}]]
 
 # Report timing at the slow corner
 estimate_parasitics -placement

@@ -10,6 +10,15 @@ check_constraints floorplan
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# Keep both tie cells of every revision bit and the bit's net. Port buffering otherwise merges a bit's tie cell
+# into a neighbouring tie of the same value, and the bit can no longer be set in metal alone.
+set revision_ties [lmap inst [$block getInsts] { if {![regexp $revision_tie_cells [$inst getName]]} continue; set inst }]
+set revision_wires [lmap net [$block getNets] { if {![regexp $revision_nets [$net getName]]} continue; set net }]
+if {[llength $revision_ties] != 2 * $revision_bits || [llength $revision_wires] != $revision_bits} {
+  error "floorplan: [llength $revision_ties] revision tie cells and [llength $revision_wires] revision nets, not [expr {2 * $revision_bits}] and $revision_bits"
+}
+foreach object [concat $revision_ties $revision_wires] { $object setDoNotTouch 1 }
 set site [[lindex [$db getLibs] 0] findSite CoreSite]
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]

@@ -124,7 +124,9 @@ set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
 # that a change of metal alone can set another revision. The patterns take names with escaped brackets too, as
 # the database may hold them.
 set revision_tie_cells {^u_ahb_regs\.revision_bit\\?\[([0-9]+)\\?\]\.u_tie\.u_(high|low)$}
+set revision_nets {^u_ahb_regs\.revision\\?\[[0-9]+\\?\]$}
 set revision_reader {^u_ahb_regs\.read_low\\?\[%d\\?\]\$}
+set revision_bits 8
 
 
 # Tool hooks: the make include may name a file of the tool's own checks, options and steps. Without it the checks
