@@ -38,7 +38,8 @@ early: place
 	signoff run $(CONFIG) --early $(PLACED:.odb=.def) -j $(SIGNOFF_CORES) --out build/signoff/early
 
 # Everything that continuous integration runs: the function checks, the rebuild of release 1.2 for the frozen
-# check, and the flow of the current RTL through global placement and the spare cells
+# check, and the flow of the current RTL through the spare cells and detailed placement, with the equivalence of
+# the synthesized netlist, the floorplan and revision tie checks and the early sign-off of the placed design
 test:
 	scripts/run_steps.sh \
 	  "model=$(MAKE) --no-print-directory model-test" \
@@ -46,7 +47,11 @@ test:
 	  "function=$(MAKE) --no-print-directory bench-signoff" \
 	  "base=$(MAKE) --no-print-directory base" \
 	  "spares=$(MAKE) --no-print-directory spares THREADS=8" \
-	  "equivalence=$(MAKE) --no-print-directory equivalence-synth THREADS=8"
+	  "equivalence=$(MAKE) --no-print-directory equivalence-synth THREADS=8" \
+	  "place=$(MAKE) --no-print-directory place THREADS=8" \
+	  "floorplan=$(MAKE) --no-print-directory check-floorplan" \
+	  "revision=$(MAKE) --no-print-directory revision-ties CHECKS_NETLIST=$(RESULTS_DIR)/3_4_detail.v" \
+	  "early=$(MAKE) --no-print-directory early"
 
 # Every level from the sources to GDS, the whole sign-off and the project's own checks
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run
