@@ -19,6 +19,7 @@ if {[llength $revision_ties] != 2 * $revision_bits || [llength $revision_wires] 
   error "floorplan: [llength $revision_ties] revision tie cells and [llength $revision_wires] revision nets, not [expr {2 * $revision_bits}] and $revision_bits"
 }
 foreach object [concat $revision_ties $revision_wires] { $object setDoNotTouch 1 }
+
 set site [[lindex [$db getLibs] 0] findSite CoreSite]
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
