@@ -1,7 +1,7 @@
 # Clover-PVA clock trees
 
 source [file dirname [info script]]/settings.tcl
-open_stage 3_3_detail {func shift} {slow fast}
+open_stage 3_4_detail {func shift} {slow fast}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -74,7 +74,9 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 report_clock_latency -digits 3 > $reports_dir/cts_latency.txt
 report_clock_skew -digits 3 >> $reports_dir/cts_latency.txt
 
-# Repair setup and hold in both modes at both corners, with the larger hold margin into the SRAMs
+# Repair setup and hold in both modes at both corners, with the larger hold margin into the SRAMs. The setup
+# repair already sizes down the cells of paths that meet. A separate power recovery after it resized no cell
+# here, and its rebuilt cones led hold repair to delay a shared net ahead of a root gate's enable.
 add_sram_hold_margin {func shift}
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

@@ -10,6 +10,16 @@ check_constraints floorplan
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# Keep both tie cells of every revision bit and the bit's net. Port buffering otherwise merges a bit's tie cell
+# into a neighbouring tie of the same value, and the bit can no longer be set in metal alone.
+set revision_ties [lmap inst [$block getInsts] { if {![regexp $revision_tie_cells [$inst getName]]} continue; set inst }]
+set revision_wires [lmap net [$block getNets] { if {![regexp $revision_nets [$net getName]]} continue; set net }]
+if {[llength $revision_ties] != 2 * $revision_bits || [llength $revision_wires] != $revision_bits} {
+  error "floorplan: [llength $revision_ties] revision tie cells and [llength $revision_wires] revision nets, not [expr {2 * $revision_bits}] and $revision_bits"
+}
+foreach object [concat $revision_ties $revision_wires] { $object setDoNotTouch 1 }
+
 set site [[lindex [$db getLibs] 0] findSite CoreSite]
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
@@ -153,19 +163,15 @@ foreach inst [$block getInsts] {
 blockage $channel_x0 $north_y $channel_x1 $y1 $channel_density
 blockage $channel_x0 $y0 $channel_x1 $south_top $channel_density
 
-# Pins by side: streams west and east across the spine, bus, clocks and resets in the north channel, test in the south
-proc port_names {patterns} {
-  set names {}
-  foreach pattern $patterns { foreach port [get_ports $pattern] { lappend names [get_full_name $port] } }
-  return $names
-}
-set spine_pins [format "%.2f-%.2f" [expr {$spine_y0 + $macro_halo}] [expr {$spine_y1 - $macro_halo}]]
-set channel_pins [format "%.2f-%.2f" [expr {$channel_x0 + 10}] [expr {$channel_x1 - 10}]]
-set_io_pin_constraint -pin_names [port_names {in_*}] -region left:$spine_pins
-set_io_pin_constraint -pin_names [port_names {out_*}] -region right:$spine_pins
-set_io_pin_constraint -pin_names [port_names {ahb_* clk rst_n hclk hresetn}] -region top:$channel_pins
-set_io_pin_constraint -pin_names [port_names {test_mode scan_en scan_in* scan_out* bist_*}] -region bottom:$channel_pins
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+# Put the signal pins where release 1.2 has them, since release 1.3 replaces it in place. They lie by side:
+# streams west and east across the spine, bus, clocks and resets in the north channel, test in the south.
+source $flow_dir/pins.tcl
+set loose [lmap port [get_ports *] {
+  set bterm [$block findBTerm [get_full_name $port]]
+  if {[$bterm getSigType] ne "SIGNAL" || [llength [$bterm getBPins]]} continue
+  get_full_name $port
+}]
+if {[llength $loose]} { error "floorplan: [llength $loose] signal ports have no pin place, such as [lrange $loose 0 4]" }
 
 # Record the sizes
 set report [open $reports_dir/floorplan.txt w]
