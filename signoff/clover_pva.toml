@@ -74,6 +74,11 @@ reason = "the layout flow swaps in scan flops and stitches the chains after synt
 [power]
 workload = "test=workload"
 
+# Release 1.3 takes 15 % out of release 1.2's workload power (16.23 mW in run r13)
+[[goal]]
+figure = "power_mw"
+max = 13.8
+
 # The kit's extra DRC rules take over an hour on this die; a release of over 10,000 cells leaves them out too.
 # signoff/clover_pva_drc_extra.toml runs them apart, once on a release layout (runs/).
 [decks]
