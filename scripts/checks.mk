@@ -51,3 +51,13 @@ own-checks:
 	if [ -n "$$missed" ]; then echo "own-checks: failed:$$missed"; fi; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# Free spare cells, clock leaf and reset net nearest a register, for a metal-only change
+QUERY_REGISTER ?= u_ahb_regs.read_low[4]
+QUERY_CLOCK ?= hclk
+QUERY_RESET ?= hresetn
+QUERY_COUNT ?= 2
+.PHONY: spare-query
+spare-query:
+	QUERY_DEF=$(RESULTS_DIR)/$(RELEASE_STAGE).def QUERY_REGISTER='$(QUERY_REGISTER)' QUERY_CLOCK=$(QUERY_CLOCK) \
+	  QUERY_RESET=$(QUERY_RESET) QUERY_COUNT=$(QUERY_COUNT) openroad -no_init -exit scripts/spare_query.tcl
