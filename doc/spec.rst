@@ -407,12 +407,9 @@ Only the wrappers instantiate kit cells or macros. The shared types and
 constants are in the package ``pva_pkg``.
 
 Every synchronizer of the RTL is a ``pva_sync`` or ``pva_reset_sync``
-instance. Release 1.2 is a metal-only change, so in its layout the
-PASS_THROUGH_ACTIVE synchronizer (``u_ahb_regs.u_pass_through_sync``) is
-made of spare flops instead: ``spare_c15_sdfrbpq_1_0`` is its first stage
-and ``spare_c18_sdfrbpq_1_0`` its second. STATUS bit 4's read multiplexer
-is the spare ``spare_c18_mux2_1_0``. The RTL keeps the wrapper, and the
-integration notes give the layout's detail.
+instance. In release 1.2, a metal-only change, the PASS_THROUGH_ACTIVE
+synchronizer (``u_ahb_regs.u_pass_through_sync``) was made of spare flops.
+Release 1.3 is synthesized again, so its layout holds the RTL's wrapper.
 
 Block slots
 ~~~~~~~~~~~
@@ -634,7 +631,11 @@ the weighted figure of every run. The IR drop check (``scripts/ir_drop``)
 solves each rail with each run's weighted activity, which it takes from
 the power check. To compare with the whole-run averages that the check
 gave before, run ``scripts/power_ratios`` with ``--whole-run``. Sign-off's
-own power figure is still that of the whole workload run.
+own power figure is still that of the whole workload run. Release 1.3
+bounds it at 13.8 mW, 15 % below release 1.2's 16.23 mW, as a goal of the
+sign-off configuration. ``scripts/power_breakdown`` splits a layout's
+power by unit, kind (flops, clock network, logic, SRAM) and register group
+from the power check's activity of the four runs.
 
 Clock trees
 -----------
@@ -980,8 +981,7 @@ least as fast as ``hclk``.
 
 Status crosses back through two-stage synchronizers, as levels that are
 stable while sampled: the memory test's busy, done and fail bits, its
-fail map, and the vector store's copy of the pass-through mode (built from
-spare flops in the release 1.2 layout, see Microarchitecture). Each
+fail map, and the vector store's copy of the pass-through mode. Each
 synchronizer resets with the fabric, so after a fabric reset these
 status bits read 0 until the synchronizer has taken the core's level
 again. Error events, and the memory-test start written over
@@ -1027,24 +1027,17 @@ func     test_mode 0, scan_en 0    normal operation
 shift    test_mode 1, scan_en 1    scan shift at 25 MHz
 =======  ========================  ==============================
 
-Scan is full: every flop is on a chain except the spare flops that no
-metal fix uses (27 of 29 in release 1.2). Each clock domain has its own
+Scan is full: every flop is on a chain except the 29 spare flops, which
+a metal fix stitches in when it uses one. Each clock domain has its own
 chains, so no chain crosses domains and no lockup latch is needed. In
-release 1.2 the chains hold 7,078 flops:
+release 1.3 the chains hold 7,196 flops:
 
 =======  =====  ==========
 chain    clock  flops
 =======  =====  ==========
-0        clk    997
-1, 2     clk    998 each
-3 to 5   clk    997 each
-6        clk    996
+0 to 6   clk    1,014 each
 7        hclk   98
 =======  =====  ==========
-
-Chain 7 grew from 96 flops in release 1.1 by the two stages of the
-PASS_THROUGH_ACTIVE synchronizer, which the metal change stitched into it
-with the second stage straight after the first.
 
 Every clock gate is ``sg13g2_slgcp_1`` with its test enable on
 ``scan_en``. In test mode the reset synchronizers are bypassed, so
