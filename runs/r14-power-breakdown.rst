@@ -130,6 +130,35 @@ and the stages carry the smoothing loop's one-cycle path); a coarser clock
 tree (the cells' fanout limit of 8 fixes the leaf clusters, and the
 saving could not be estimated from the breakdown).
 
+After the review
+----------------
+
+The review of the plan (Design review, cases 56 to 63) changed it before
+the RTL landed:
+
+* P1 keeps the held address behind a gate of its own, loads it at the
+  read's edge and clears the flag only at a write to the held address.
+  In the workload run the RTL serves 47 % of the line buffers' read
+  requests from the capture register, against 58 to 62 % in the
+  estimate, which leaves the odd-cycle extra lines and the writes out.
+* P2 withholds the repeated lanes' window lines in the fetch alone, and
+  the cost array takes lane 0's cost after the skew registers. In the
+  workload run 1,240 of 5,836 lane-blocks of decided blocks (21 %) are
+  skipped.
+* P3 keeps the row root's counters for undecided blocks, which need them
+  to time the stages and the output, and times the stages from one phase
+  counter. Only the passes' pixel counter moves under the smoothing root.
+* P4 was tried in the layout and taken out: after the setup repair it
+  resized no cell, and it cost setup slack at global route.
+* P5 was taken to widen the margin, and P6 was added: the input stage's
+  packer writes each pixel into its byte instead of shifting the word
+  (``u_input`` pack registers, 0.46 mW at full load).
+* The quarter-load ratio rises, because most of the saving lies in the
+  decided blocks' work, of which the quarter run does a quarter. The
+  review put it at about 36 %.
+
+Release 1.3's record (run r15) gives each measure's measured saving.
+
 The breakdown
 -------------
 
