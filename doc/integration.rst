@@ -10,18 +10,21 @@ which half it serves. These notes give what you need to place, supply,
 time and test the two engines. The function, ports and registers are in
 the Clover-PVA specification and the Clover-PVA interface.
 
-Every figure below comes from the layout of release 1.2, run r13 (commit
-``9a84da3``), and the views built from it, except the tap currents,
-which are r12's on the same cells and grid. Release 1.2 is a metal-only
-change on the routed layout of release 1.1 (run r12), which was itself an
-ECO on the layout of release 1.0 (runs r10 and r11). Release 1.1 added the
-MODE register's pass-through setting, a revision field in ID that a
-metal-only change can set, and spare cells. Release 1.2 adds STATUS bit 4,
-which shows the mode of the frame that the engine started last, sets the
-revision to 3, and moves one clock gate to a later leaf of its tree, with
-every cell of release 1.1 in its place and only wires and vias changed.
-The pins, the outline and the grid are those of release 1.0, and so are
-the clock trees but for the sinks that releases 1.1 and 1.2 hung on them.
+Every figure below comes from the layout of release 1.3, run r15 (commit
+``@COMMIT@``), and the views built from it. Release 1.3 is a new layout of
+every layer, made by the full flow from RTL that draws less power. The
+line buffers serve a read from the word that they read last, a lane skips
+a candidate that repeats an earlier one, the row root clocks fewer
+counters, the smoother keeps its record window in a ring, and the input
+stage writes each pixel into its own byte (the specification, under
+Memories, Repeated candidates and Registers that load less often). The
+function, the registers, ID, the pins, their order and the outline are
+those of release 1.2, and so are the clocks, the corners, the clock
+uncertainty and the 5 % on-chip variation derate. The clock trees, the
+power figures, the scan chains and the spare cells are new. Release 1.1
+(run r12) and release 1.2 (run r13) were an ECO and then a metal-only
+change on the layout of release 1.0, which added the pass-through mode,
+the revision field and STATUS bit 4.
 
 Placing the engines
 -------------------
@@ -50,7 +53,8 @@ Pins
 Positions are pin centres in um from the die's lower-left corner, along
 the edge (x on the north and south edges, y on the west and east edges).
 Signal pins are 0.2 um wide and reach 0.72 um into the die. The LEF and
-the DEF of r13 agree on all 169 signal pins.
+the DEF of r15 agree on all 169 signal pins, which stand exactly where
+they stood in release 1.2.
 
 ======  =========  ====================================  ==================
 edge    layer      ports                                 span (um)
@@ -96,39 +100,48 @@ earliest clock pin. Like every delay arc of the views, they are not
 derated and leave out the port's driver: your timer adds your tree's
 arrival at the engine's pin and applies your on-chip variation derates to
 them as to any cell. Read them at the edge that your tree gives at the
-pin. With an ``sg13g2_buf_2`` at the port, whose rising edge is 214 ps at
-the slow corner, 126 ps at the typical and 73 ps at the fast, they read
-as below on the layout of r13. The port budgets count from the mean
-register arrival, so balance the registers that exchange data with an
-engine to its clock pin's arrival plus that mean.
+pin. With an ``sg13g2_buf_2`` at the port, whose rising edge is 244 ps
+(``clk``) and 210 ps (``hclk``) at the slow corner, 145 and 126 ps at the
+typical and 85 and 74 ps at the fast, they read as below on the layout of
+r15. The port budgets count from the mean register arrival, so balance
+the registers that exchange data with an engine to its clock pin's
+arrival plus that mean.
 
 ======  ==============  ==========  ===============  ================
 corner  ``clk``         ``clk``     ``hclk``         ``clk`` minimum
         insertion (ns)  mean (ns)   insertion (ns)   period (ns)
 ======  ==============  ==========  ===============  ================
-slow    1.98 to 2.34    2.22        0.98 to 1.11     9.16
-typ     1.24 to 1.52    1.40        0.62 to 0.68     5.41
-fast    0.80 to 1.04    0.92        0.39 to 0.44     3.51
+slow    2.138 to 2.418  2.304       1.136 to 1.178   8.96
+typ     1.340 to 1.537  1.448       0.701 to 0.735   5.34
+fast    0.869 to 1.054  0.952       0.443 to 0.490   3.49
 ======  ==============  ==========  ===============  ================
 
-The earliest ``clk`` pin is a clock pin of an SRAM (``u_line_next2``) at
-the slow and typical corners and a fabric synchronizer's register at the
-fast corner. Release 1.0's views, read at the same port edges, give
-``clk`` arcs of 1.98 to 2.34 ns at the slow corner too. In release 1.1 the register that its ECO added behind a
-clock gate of its own (``u_vector_store.frame_pass_through``) was 0.16 ns
-earlier than any of them. Release 1.2 hangs that gate on a later leaf, and
-the register now arrives with the earliest register of release 1.0. The
-block's clock report gives other figures on the same layout, because it
-reads the latest register's late arrival with the driver and the 5 %
-derate (2.60 ns for ``clk`` at the slow corner). Sign-off's clock latency
-is the register mean midway between early and late, with the driver
-(2.34 ns). Neither is an insertion delay to balance to. The probe that
-splits the figures is recorded in runs/probe-insertion-delay.rst, and
-``scripts/insertion_delay`` repeats it on any layout and compares the
-arcs of earlier releases' views.
+The trees are new, and they are later than those of release 1.2, whose
+views gave 1.98 to 2.34 ns for ``clk`` at the slow corner with a 214 ps
+edge. Read at the same 244 ps edge, release 1.2's views give 1.99 to
+2.35 ns, so the earliest ``clk`` pin of release 1.3 comes 0.15 ns later
+and the latest register 0.06 ns later. The ``hclk`` tree is later by
+0.16 ns at its earliest pin and 0.07 ns at its latest. The ``clk`` mean
+is 2.30 ns at the slow corner, where release 1.2's was 2.22 ns. A chip
+balanced to release 1.2's figures must therefore be balanced again for
+release 1.3.
 
-The clock ports load your tree with 65 fF (``clk``) and 64 fF (``hclk``)
-at the slow corner.
+The earliest ``clk`` pin is the BIST clock pin of an SRAM
+(``u_line_next0``) at the slow corner, a register of a line buffer
+wrapper (``u_line_next3.read_pending``) at the typical corner and an input
+stage register (``u_input.pixel_valid``) at the fast corner. The block's
+clock report gives other figures on the same layout, because it reads
+the latest register's late arrival with the driver and the 5 % derate
+(2.71 ns for ``clk`` at the slow corner). Sign-off's clock latency is the
+register mean midway between early and late, with the driver (2.45 ns).
+Neither is an insertion delay to balance to. The run record Insertion
+delay of the hand-off timing views splits the figures, and
+``scripts/insertion_delay`` repeats the split on any layout and compares
+the arcs of earlier releases' views.
+
+The clock ports load your tree with 74 fF (``clk``) and 64 fF (``hclk``)
+at the slow corner. The ``clk`` port loads about 10 fF more than in
+release 1.2, which is why the buffer's edge is slower.
 
 ``rst_n`` resets the core. You may assert it at any time, without regard
 to ``clk``, and you must hold it low for at least two ``clk`` cycles. The
@@ -203,8 +216,8 @@ ports                                   clock  budget in the functional mode
 
 In scan shift every clocked port has 16.0 ns in and out. Input
 capacitances are in the timing views. At the slow corner a stream input
-loads about 10 fF, an AHB write data bit up to 102 fF, and ``scan_en``,
-which drives a buffer tree, 119 fF.
+loads 8 to 14 fF, an AHB input up to 101 fF (``ahb_htrans[1]``), and
+``scan_en``, which drives a buffer tree, 48 fF.
 
 Power
 -----
@@ -212,45 +225,45 @@ Power
 Each engine takes VDD and VSS at five TopMetal1 taps a rail, on the north
 and south edges. A tap is 8 um wide and runs 60.48 um from the die edge
 across the supply ring to the core. Land your TopMetal2 on all ten taps of
-each engine.
+each engine. The taps stand where they stood in release 1.2.
 
 =====  =====  ===============  ==================================
 rail   edge   centre x (um)    current at full load (mA)
 =====  =====  ===============  ==================================
-VDD    north  649.92           3.10
-VSS    north  1,263.40         4.15
-VDD    north  1,844.88         3.05
-VSS    north  2,458.36         5.06
-VDD    north  3,039.84         3.55
-VSS    south  665.92           2.65
-VDD    south  1,247.40         3.51
-VSS    south  1,860.88         2.69
-VDD    south  2,442.36         4.42
-VSS    south  3,055.84         3.07
+VDD    north  649.92           2.11
+VSS    north  1,263.40         3.04
+VDD    north  1,844.88         2.37
+VSS    north  2,458.36         4.14
+VDD    north  3,039.84         2.73
+VSS    south  665.92           1.75
+VDD    south  1,247.40         2.52
+VSS    south  1,860.88         2.06
+VDD    south  2,442.36         3.53
+VSS    south  3,055.84         2.27
 =====  =====  ===============  ==================================
 
-The tap currents come from the IR drop check on r12 at full load (the
+The tap currents come from the IR drop check on r15 at full load (the
 testbench's ``workload`` run). The five taps of each rail add up to
-17.62 mA, within 0.1 % of the rail's current (its power over the
-supply). At 1.25 times full load each tap carries 1.25 times its figure.
-The taps do not share the load evenly. The busiest carries 25 % of VDD
-and 29 % of VSS, so size each landing for its own tap's current.
+13.27 mA, 0.1 % above the rail's current of 13.25 mA (its power over
+the supply). At 1.25 times full load each tap carries 1.25 times its figure.
+The taps do not share the load evenly. The busiest carries 27 % of VDD
+and 31 % of VSS, so size each landing for its own tap's current.
 
-The rail totals of r13 are below. They are the power that the IR drop
-check places on the grid, 0.9 % less than the block power under Power and
+The rail totals of r15 are below. They are the power that the IR drop
+check places on the grid, 0.7 % less than the block power under Power and
 IR results, and like it they are estimates.
 
 ====================================  ===========  =============
 load (typical corner, 1.20 V)         power (mW)   per rail (mA)
 ====================================  ===========  =============
-full load (the testbench's workload)  21.2         17.7
-1.25 times full load                  26.5         22.1
+full load (the testbench's workload)  15.90        13.25
+1.25 times full load                  19.88        16.56
 ====================================  ===========  =============
 
 Power and IR results
 --------------------
 
-The power check and the IR drop check measure the r13 layout with
+The power check and the IR drop check measure the r15 layout with
 extracted parasitics at the typical corner (1.20 V, 25 C). The testbench's
 four power runs carry the same frames and vectors. The flags mark every
 block (``workload``, full load), one block in four of each row
@@ -261,28 +274,37 @@ Power measurement in the specification). SRAM and block figures are
 estimates, because the kit's SRAM model gives one energy per access.
 
 ============  ===============  ==========  ========  =========
-run (r13)     standard cells   clock tree  SRAM      block
+run (r15)     standard cells   clock tree  SRAM      block
               (mW)             (mW)        (mW)      (mW)
 ============  ===============  ==========  ========  =========
-workload      14.491           3.462       6.890     21.381
-quarter       6.098            1.746       0.927     7.025
-idle          1.775            0.779       0.080     1.855
-pass_through  1.793            0.780       0.083     1.875
+workload      12.604           3.440       3.410     16.014
+quarter       5.024            1.646       0.696     5.720
+idle          1.658            0.705       0.080     1.738
+pass_through  1.675            0.705       0.083     1.757
 ============  ===============  ==========  ========  =========
 
 The standard-cell figure includes the clock tree's buffers and gates, and
-the block figure is the sum of the standard cells and the SRAMs. The
-specification's targets are ratios to the ``workload`` run:
+the block figure is the sum of the standard cells and the SRAMs. At full
+load the block draws 25 % less than release 1.2 (21.381 mW), and most of
+the saving is in the SRAMs (6.890 mW in release 1.2), because the line
+buffers serve part of their reads from the word read last and a skipped
+lane reads nothing. Sign-off's own figure, which averages the whole
+``workload`` run rather than the weighted frame, is 12.52 mW against
+16.23 mW for release 1.2, within the release's goal of 13.8 mW.
+
+The specification's targets are ratios to the ``workload`` run. Because
+the saving lies mostly in the work of decided blocks, every ratio is
+higher than in release 1.2, and all still meet their targets:
 
 =============================  ===============  =============  ======
-ratio (r13)                    of ``workload``  target         result
+ratio (r15)                    of ``workload``  target         result
 =============================  ===============  =============  ======
-idle standard-cell power       12.25 %          at most 16 %   met
-idle SRAM power                1.17 %           at most 10 %   met
-quarter-load block power       32.86 %          at most 40 %   met
-pass-through standard-cell     12.37 %          at most 16 %   met
+idle standard-cell power       13.16 %          at most 16 %   met
+idle SRAM power                2.35 %           at most 10 %   met
+quarter-load block power       35.72 %          at most 40 %   met
+pass-through standard-cell     13.29 %          at most 16 %   met
 power
-pass-through SRAM power        1.20 %           at most 10 %   met
+pass-through SRAM power        2.42 %           at most 10 %   met
 =============================  ===============  =============  ======
 
 The IR drop check solves the static drop of each rail from ideal supplies
@@ -292,37 +314,37 @@ full load is the full-load solution scaled and lies at the same place.
 Places are in um from the die's lower-left corner.
 
 ===============  ====  =========  ========  ==================  ==============
-load (r13)       rail  drop (mV)  of the    worst place (x, y)  near
+load (r15)       rail  drop (mV)  of the    worst place (x, y)  near
                                   supply
 ===============  ====  =========  ========  ==================  ==============
-workload         VDD   0.914      0.076 %   2,343.6, 1,077.3    21 um north
+workload         VDD   0.752      0.063 %   2,250.2, 1,084.9    29 um north
                                                                 of u_cost_mem
-workload         VSS   0.918      0.076 %   2,783.3, 945.0      59 um east of
-                                                                u_cost_mem
-quarter          VDD   0.352      0.029 %   536.1, 911.4        26 um south
-                                                                of u_label_map
-quarter          VSS   0.379      0.032 %   1,244.6, 1,239.8    111 um north
-                                                                of u_label_map
-idle             VDD   0.174      0.014 %   1,368.5, 1,213.4    140 um south
-                                                                of u_line_prev1
-idle             VSS   0.216      0.018 %   1,244.6, 1,239.8    111 um north
-                                                                of u_label_map
-pass_through     VDD   0.176      0.015 %   1,231.7, 1,235.9    107 um north
-                                                                of u_label_map
-pass_through     VSS   0.217      0.018 %   1,244.6, 1,239.8    111 um north
-                                                                of u_label_map
-1.25 times       VDD   1.142      0.095 %   2,343.6, 1,077.3    21 um north
+workload         VSS   0.777      0.065 %   2,837.3, 922.3      114 um east
+                                                                of u_cost_mem
+quarter          VDD   0.341      0.028 %   1,268.9, 1,100.3    28 um east of
+                                                                u_label_map
+quarter          VSS   0.393      0.033 %   1,822.8, 1,346.1    46 um east of
+                                                                u_line_prev1
+idle             VDD   0.224      0.019 %   1,271.0, 1,100.0    30 um east of
+                                                                u_label_map
+idle             VSS   0.270      0.022 %   1,822.8, 1,346.1    46 um east of
+                                                                u_line_prev1
+pass_through     VDD   0.225      0.019 %   1,271.0, 1,100.0    30 um east of
+                                                                u_label_map
+pass_through     VSS   0.271      0.023 %   1,822.8, 1,346.1    46 um east of
+                                                                u_line_prev1
+1.25 times       VDD   0.940      0.078 %   2,250.2, 1,084.9    29 um north
 full load                                                       of u_cost_mem
-1.25 times       VSS   1.148      0.096 %   2,783.3, 945.0      59 um east of
-full load                                                       u_cost_mem
+1.25 times       VSS   0.971      0.081 %   2,837.3, 922.3      114 um east
+full load                                                       of u_cost_mem
 ===============  ====  =========  ========  ==================  ==============
 
 The chip's static IR drop limit is 2 % per rail at 1.25 times full load,
 which is 24 mV at 1.20 V. The drops of the levels add, so the block's own
 drop comes out of that limit. At 1.25 times full load the block takes
-4.8 % of it on either rail. Your grid, from the pads to the taps, may therefore drop up to 22.8 mV on
-either rail at 1.25 times the full load of both engines and the rest of
-the chip.
+at most 4.0 % of it. Your grid, from the pads to the taps, may
+therefore drop up to 23.0 mV on either rail at 1.25 times the full load
+of both engines and the rest of the chip.
 
 Test
 ----
@@ -332,21 +354,16 @@ and the fabric chain on ``hclk``, so no chain crosses a clock domain and
 no lockup latch is needed. Shift with ``test_mode`` and ``scan_en`` high.
 During shift the block holds every memory enable low.
 
-======  =====  ===========
-chain   clock  flops (r13)
-======  =====  ===========
-0       clk    997
-1, 2    clk    998 each
-3 to 5  clk    997 each
-6       clk    996
-7       hclk   98
-======  =====  ===========
+=======  =====  ===========
+chain    clock  flops (r15)
+=======  =====  ===========
+0 to 6   clk    1,014 each
+7        hclk   98
+=======  =====  ===========
 
-The ECO of release 1.1 stitched its eight new fabric registers into chain
-7 and its two new core registers into chains 1 and 2. Release 1.2
-stitched the two spare flops of its synchronizer into chain 7, the
-second stage straight after the first. The other 27 spare flops are on
-no chain.
+The chains hold all 7,196 registers of the design, the STATUS bit 4
+synchronizer (``u_ahb_regs.u_pass_through_sync``) on chain 7 among them.
+The 30 spare flops are on no chain.
 
 The order of every chain is written with each layout, and you need it
 with the netlist for pattern generation. The hand-off constraints time
@@ -368,73 +385,119 @@ Revision and metal-only changes
 -------------------------------
 
 ID bits 7:0 hold the revision: 1 in release 1.0, 2 in release 1.1 and 3
-in release 1.2, whose metal moved the reader of bit 0 from its tie-low
-to its tie-high cell. Each
-bit comes from a ``pva_tie`` wrapper, ``u_ahb_regs.revision_bit[i].u_tie``,
-which holds a tie-high cell ``u_high`` and a tie-low cell ``u_low``. The
-bit's net ``u_ahb_regs.revision[i]`` is wired to one of them, and the
-other's output stays open. To give a new revision by a metal-only change,
-move the net of each bit that changes from one cell's output to the
-other's. Both cells of every bit are kept through synthesis, placement,
-repair and fill, and each bit reaches the read register
-``u_ahb_regs.read_low[i]`` through live gates (``make revision-ties``
-checks both on a netlist). In the layout of releases 1.1 and 1.2 each tie cell stands
-at most 53 um from its read register and 21 um from its partner, all
-within a box of 60 x 60 um whose lower-left corner is at (1,830, 1,292) um.
+from release 1.2 on. Release 1.3 keeps 3, because the revision names the
+function and the register map, not the layout (see Telling releases 1.2
+and 1.3 apart). Each bit comes from a ``pva_tie`` wrapper,
+``u_ahb_regs.revision_bit[i].u_tie``, which holds a tie-high cell
+``u_high`` and a tie-low cell ``u_low``. The bit's net
+``u_ahb_regs.revision[i]`` is wired to one of them, and the other's
+output stays open. To give a new revision by a metal-only change, move
+the net of each bit that changes from one cell's output to the other's.
+Both cells of every bit are kept through synthesis, placement, repair and
+fill, and each bit reaches the read register ``u_ahb_regs.read_low[i]``
+through live gates (``make revision-ties`` checks both on a netlist).
 
-The layout also carries 29 clusters of spare cells for metal-only fixes,
-348 cells or 1 % of the design. Each cluster holds two ``sg13g2_nand2_1``,
-two ``sg13g2_nor2_1``, an ``sg13g2_inv_1``, an ``sg13g2_inv_2``, an
-``sg13g2_mux2_1``, an ``sg13g2_xor2_1``, an ``sg13g2_sdfrbpq_1`` scan flop
-and three ``sg13g2_tielo`` cells, which hold every input of the cluster,
-the flop's clock, reset and scan pins included, at 0. The cells are named
-``spare_cNN_MASTER_K`` (for example ``spare_c07_nand2_1_1``) and are marked
-do-not-touch. To use a spare, cut its inputs from the tie net and wire them
-and its output in metal. The flop is on no clock tree and no scan chain,
-so a fix that uses it must also connect its clock from a nearby leaf of
-the tree, and stitch it into the scan chain of that clock to keep scan
-full.
+The flow marks the tie cells do-not-touch and starts each beside its read
+register before legalization. In the layout of release 1.3 each tie cell
+stands at most 127 um from its read register and 33 um from its partner,
+and all 16 lie within a box of 87 x 23 um whose lower-left corner is at
+(1,761, 1,315) um. Distances are between cell centres, along x plus y.
+The cells of bits 1, 2, 6 and 7 stand farthest, west of their read
+registers.
 
-Release 1.2 uses three spares. The flops of clusters c15 and c18 are the
-first and second stage of the STATUS bit 4 synchronizer, both clocked
-from the ungated ``hclk`` leaf ``clknet_leaf_4_hclk``, reset from the
-nearest ``hresetn`` nets and stitched into chain 7 ahead of
-``u_ahb_regs.u_status_sync.first_stage[6]``. The multiplexer of c18
-selects the synchronized bit into the next state of
-``u_ahb_regs.read_low[4]`` when the address phase selects STATUS. The
-tie-low cells that held the two flops' pins (``spare_c15_tielo_2`` and
-``spare_c18_tielo_2``) now drive nothing and stay in place. 345 spares
-remain: 27 flops, 28 multiplexers, 29 exclusive-OR gates, 58 each of the
-NAND, NOR and inverter cells, and 87 tie-low cells.
+Spare cells
+~~~~~~~~~~~
 
-The clusters sit where the logic is densest. Places are cluster centres
-in um from the die's lower-left corner, and the unit is the one with most
-cells around the cluster:
+The layout carries 30 clusters of spare cells for metal-only fixes, 360
+cells or 1 % of the placed cells. Each cluster holds two
+``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, an ``sg13g2_inv_1``, an
+``sg13g2_inv_2``, an ``sg13g2_mux2_1``, an ``sg13g2_xor2_1``, an
+``sg13g2_sdfrbpq_1`` scan flop and three ``sg13g2_tielo`` cells, which
+hold every input of the cluster, the flop's clock, reset and scan pins
+included, at 0. The flow places the clusters after global placement,
+where the logic is densest, and fixes them there. The cells are named
+``spare_cNN_MASTER_K`` (for example ``spare_c07_nand2_1_0``) and are
+marked do-not-touch. Release 1.3 uses none of them, so all 360 remain:
+30 flops, 30 multiplexers, 30 exclusive-OR gates, 60 each of the NAND,
+NOR and inverter cells, and 90 tie-low cells.
 
-=======  ================  ====================  =======  ================  ====================
-cluster  centre (x, y)     unit                  cluster  centre (x, y)     unit
-=======  ================  ====================  =======  ================  ====================
-c01        282.5,   476.3  ``u_line_next0``      c16      1,884.5,   625.6  ``u_cost_array``
-c02        579.6, 1,279.5  ``u_vector_store``    c17      1,886.9,   877.0  ``u_cost_array``
-c03        674.9,   825.9  ``u_vector_store``    c18      1,880.6, 1,275.8  ``u_ahb_regs``
-c04        727.7,   478.2  ``u_line_next0``      c19      2,081.8,   527.3  ``u_cost_array``
-c05        832.1, 1,226.6  ``u_vector_store``    c20      2,128.3,   824.0  ``u_cost_array``
-c06        886.6,   625.6  ``u_sequencer``       c21      2,336.2,   576.5  ``u_cost_array``
-c07        925.0,   825.9  ``u_sequencer``       c22      2,425.9, 1,226.6  ``u_smoother``
-c08      1,082.4, 1,277.6  ``u_smoother``        c23      2,482.1,   827.8  ``u_smoother``
-c09      1,177.9,   576.5  ``u_selector``        c24      2,623.9, 1,177.5  ``u_smoother``
-c10      1,332.7,   928.0  ``u_sequencer``       c25      2,879.8,   877.0  ``u_smoother``
-c11      1,383.8, 1,177.5  ``u_vector_store``    c26      2,874.0, 1,179.4  ``u_smoother``
-c12      1,581.8,   474.4  ``u_cost_array``      c27      2,974.3,   576.5  ``u_smoother``
-c13      1,633.0,   627.5  ``u_cost_array``      c28      3,185.5,   924.2  ``u_smoother``
-c14      1,632.5,   977.1  ``u_cost_array``      c29      3,182.9, 1,226.6  ``u_smoother``
-c15      1,681.0, 1,228.5  ``u_cost_array``
-=======  ================  ====================  =======  ================  ====================
+Places are cluster centres in um from the die's lower-left corner, and
+the unit is the one with most cells in the area nearest the cluster:
 
-Nine clusters serve the cost array and nine the smoother, the two largest
-units, four the vector store, three the sequencer, two the west end of the
-spine and one each the selector and the AHB-Lite register file. The stage report ``reports/eco_spares.txt`` of each layout
-build lists them with their extent.
+=======  ====================  ======================  =======  ====================  ======================
+cluster  centre (x, y)         unit                    cluster  centre (x, y)         unit
+=======  ====================  ======================  =======  ====================  ======================
+c01          574.1,     476.3  ``u_linebuf``           c16        1,721.5,     971.5  ``u_cost_array``
+c02          625.0,   1,279.5  ``u_linebuf``           c17        1,874.4,     676.6  ``u_cost_array``
+c03          692.2,     790.0  ``u_vector_store``      c18        1,879.4,   1,328.7  ``u_ahb_regs``
+c04          828.7,     580.2  ``u_sequencer``         c19        1,970.4,     922.3  ``u_cost_array``
+c05          979.7,     875.1  ``u_sequencer``         c20        2,132.2,     529.2  ``u_cost_array``
+c06          970.1,   1,224.7  ``u_vector_store``      c21        2,180.2,     774.9  ``u_cost_array``
+c07        1,071.8,     580.2  ``u_selector``          c22        2,477.8,     727.7  ``u_cost_array``
+c08        1,232.2,   1,226.6  ``u_linebuf``           c23        2,641.0,   1,228.5  ``u_smoother``
+c09        1,281.8,   1,177.5  ``u_sequencer``         c24        2,779.4,     676.6  ``u_smoother``
+c10        1,333.7,     875.1  ``u_sequencer``         c25        2,822.6,   1,128.3  ``u_smoother``
+c11        1,426.6,     527.3  ``u_linebuf``           c26        2,890.3,   1,273.9  ``u_smoother``
+c12        1,481.0,   1,075.4  ``u_fetch``             c27        2,986.6,     926.1  ``u_smoother``
+c13        1,631.3,     476.3  ``u_cost_array``        c28        3,082.1,     576.5  ``u_smoother``
+c14        1,618.6,     625.6  ``u_cost_array``        c29        3,182.2,     877.0  ``u_smoother``
+c15        1,679.5,   1,241.7  ``u_cost_array``        c30        3,178.6,   1,181.2  ``u_smoother``
+=======  ====================  ======================  =======  ====================  ======================
+
+Nine clusters serve the cost array and eight the smoother, the two
+largest units, four each the line buffer control and the sequencer, two
+the vector store, and one each the selector, the fetch and the AHB-Lite
+register file. The report ``reports/spares.txt`` of each layout build
+lists them with their extent.
+
+To use a spare, cut its inputs from the tie net and wire them and its
+output in metal. Find every net that the fix needs by a name that the RTL
+gives, since a synthesized net name such as ``u_ahb_regs._110_`` says
+nothing about its function and changes with every synthesis. Synthesis
+keeps every register's name, with a suffix of its kind
+(``u_ahb_regs.read_low\[4\]$_DFF_PN0_``), the ports keep theirs, and the
+clock and reset nets are found by following their trees from the ports.
+If the fix needs a decode, such as an address match, rebuild it from spare
+gates on the outputs of named registers rather than tapping a net inside
+the synthesized logic. The spare flop is on no clock tree and no scan
+chain, so a fix that uses it must also connect its clock to a leaf of the
+tree and its reset to the reset tree, and stitch it into the scan chain of
+its clock to keep scan full.
+
+``make spare-query`` reads the final layout and lists, for one register
+named as in the RTL, the register's pins and nets, the nearest free spare
+cells of each master, the nearest leaf of a given clock with room under
+the fanout limit of 8, and the nearest net of a given reset with room.
+Leaves are taken only where the tree reaches them through buffers and
+inverters, so a leaf below a clock gate is never offered. For the read
+register of STATUS bit 4 on release 1.3, the command::
+
+   make spare-query QUERY_REGISTER='u_ahb_regs.read_low[4]' QUERY_CLOCK=hclk QUERY_RESET=hresetn
+
+gives, with the nearest cell of each master shown::
+
+   query: register u_ahb_regs.read_low\[4\]$_DFF_PN0_ (sg13g2_sdfrbpq_1) at 1853.5, 1328.7 um
+   query:   Q on net8304
+   query:   CLK on clknet_leaf_1_u_ahb_regs__022_
+   query:   RESET_B on net1715
+   query:   SCD on net8305
+   query:   D on u_ahb_regs._110_
+   query:   SCE on net774
+   query: spare sg13g2_inv_1             spare_c18_inv_1_0               22.4 um
+   query: spare sg13g2_inv_2             spare_c18_inv_2_0               28.4 um
+   query: spare sg13g2_mux2_1            spare_c18_mux2_1_0              35.6 um
+   query: spare sg13g2_nand2_1           spare_c18_nand2_1_0             24.1 um
+   query: spare sg13g2_nor2_1            spare_c18_nor2_1_0              23.7 um
+   query: spare sg13g2_sdfrbpq_1         spare_c18_sdfrbpq_1_0           41.1 um
+   query: spare sg13g2_tielo             spare_c18_tielo_0               26.0 um
+   query: spare sg13g2_xor2_1            spare_c18_xor2_1_0              31.3 um
+   query: clock leaf of hclk: clknet_leaf_5_hclk (6 loads), 24.2 um
+   query: reset net of hresetn: net1715 (5 loads), 0.0 um
+
+Distances are between cell centres, along x plus y. The register's own
+clock comes from a leaf below a clock gate of the register file, so the
+query offers the ungated leaf ``clknet_leaf_5_hclk`` for a new flop. Its
+reset can share the register's own net, which has room.
 
 Views
 -----
@@ -472,21 +535,39 @@ no script of their own and read in a plain OpenROAD session.
 
 ``make handoff-timing`` times the netlist with only the hand-off
 parasitics and constraints and the kit's Liberty, in a fresh session for
-each corner, and fails on negative slack or a missing view. On r13 it
+each corner, and fails on negative slack or a missing view. On r15 it
 gave these worst slacks, beside sign-off's on the same layout:
 
 =====  ======  ==========  =========  ===============  ==============
 mode   corner  setup (ns)  hold (ns)  sign-off setup   sign-off hold
 =====  ======  ==========  =========  ===============  ==============
-func   slow    0.836       0.268      0.879            0.278
-func   typ     3.392       0.195      3.463            0.183
-func   fast    4.222       0.108      4.271            0.105
-shift  slow    1.764       0.268      1.892            0.278
-shift  typ     4.900       0.195      4.982            0.183
-shift  fast    6.668       0.108      6.723            0.105
+func   slow    1.044       0.254      1.149            0.255
+func   typ     3.457       0.152      3.494            0.152
+func   fast    4.263       0.076      4.283            0.076
+shift  slow    2.282       0.254      2.365            0.255
+shift  typ     5.227       0.152      5.274            0.152
+shift  fast    6.895       0.076      6.920            0.076
 =====  ======  ==========  =========  ===============  ==============
 
-In scan shift the worst setup check is the recovery of ``rst_n`` at the
-core's registers. Sign-off extracts the layout again, and its extraction
-differs from the flow's by up to 0.13 ns of setup slack. At the fast
-corner both give 105 ps of hold slack, which is the block's hold margin.
+In the functional mode the worst setup check is the enable of the map
+root's clock gate (``u_map_root.u_cell``), and in scan shift it is the
+recovery of ``rst_n`` at the core's registers. Sign-off extracts the
+layout again, and its extraction differs from the flow's by up to 0.11 ns
+of setup slack. At the fast corner both give 76 ps of hold slack, which
+is the block's hold margin. The sign-off run on this layout failed two
+checks that compare files rather than the layout: the views committed at
+the time, which were still release 1.2's, and the figures recorded for
+release 1.2. The views now committed equal those of the build.
+
+Telling releases 1.2 and 1.3 apart
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Firmware cannot tell the two layouts apart, because ID and REVISION read
+the same in both and every register behaves alike. The layouts differ in
+their views: the LEF and Liberty files in handoff/ at each release's
+commit, the GDS checksum in the release record (run r15 gives GDS md5
+``758a003b`` and DEF md5 ``fe52ca5f``), and the clock tree arcs and power
+that these notes give. A chip built with one release must use that
+release's views throughout, for the GDS merge, the grid, the tree's
+balance and timing, because the pins match while the trees and the
+loads do not.
