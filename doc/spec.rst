@@ -1027,7 +1027,7 @@ func     test_mode 0, scan_en 0    normal operation
 shift    test_mode 1, scan_en 1    scan shift at 25 MHz
 =======  ========================  ==============================
 
-Scan is full: every flop is on a chain except the 29 spare flops, which
+Scan is full: every flop is on a chain except the 30 spare flops, which
 a metal fix stitches in when it uses one. Each clock domain has its own
 chains, so no chain crosses domains and no lockup latch is needed. In
 release 1.3 the chains hold 7,196 flops:
