@@ -11,7 +11,7 @@ time and test the two engines. The function, ports and registers are in
 the Clover-PVA specification and the Clover-PVA interface.
 
 Every figure below comes from the layout of release 1.3, run r15 (commit
-``@COMMIT@``), and the views built from it. Release 1.3 is a new layout of
+``6da398b``), and the views built from it. Release 1.3 is a new layout of
 every layer, made by the full flow from RTL that draws less power. The
 line buffers serve a read from the word that they read last, a lane skips
 a candidate that repeats an earlier one, the row root clocks fewer
