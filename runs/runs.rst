@@ -153,6 +153,28 @@ standard-cell area of the scan netlist.
      - 0 (router, DRC with the extra rules, LVS)
      - 34,883 placed (none added, removed or moved), 24,154 synthesized
      - 0.705 (with repair and tree)
+   * - r14
+     - r13's layout and activity, no build
+     - power breakdown by unit, kind and register group, and the plan of
+       release 1.3
+     - as r13
+     - as r13
+     - as r13
+     - as r13
+     - as r13
+     - as r13
+     - as r13
+   * - r15
+     - 6da398b (release 1.3, clean checkout), full flow from the new RTL
+     - GDS, whole sign-off with the frozen check against release 1.2 and
+       the power goal, own checks, release run: SIGNOFF PASS
+     - +1.149
+     - 0
+     - +0.076
+     - 8 tracks over on 8 gcell edges, none short of tracks
+     - 0 (router, DRC, LVS)
+     - 35,958 placed (360 spares), 24,936 synthesized
+     - 0.727 (with repair and tree)
 
 Records
 -------
@@ -167,8 +189,11 @@ Records
 - probe-insertion-delay.rst: the clock insertion delay of the hand-off timing views against the clock report's arrivals.
 - r12-release.rst: release 1.1 as an ECO on the layout of release 1.0, and its release run.
 - r13-release.rst: release 1.2 as a metal-only change on the layout of release 1.1, and its release run.
+- r14-power-breakdown.rst: where release 1.2's power goes, and the plan of release 1.3.
+- r15-release.rst: release 1.3, a new layout at 23 % less power, and its release run.
 
-runs/signoff.csv holds the figures of r13's sign-off, written by its
-``--record`` run. r13-signoff.txt (with r13-release-signoff.txt, its
-release run), r12-signoff.txt, r11-signoff.txt and r10-signoff.txt hold
-the lines of their reports.
+runs/signoff.csv holds the figures of r15's sign-off, written by its
+``--record`` run. r15-signoff.txt (with r15-release-signoff.txt, its
+release run), r13-signoff.txt (with r13-release-signoff.txt),
+r12-signoff.txt, r11-signoff.txt and r10-signoff.txt hold the lines of
+their reports.
