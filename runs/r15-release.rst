@@ -216,6 +216,10 @@ flow through the spare cells and detailed placement, the equivalence of
 the synthesized netlist, the floorplan and revision tie checks and the
 early sign-off of the placed design.
 
+The kit's extra DRC rules ran apart on the working folder's GDS, equal to
+r15's (``758a003b``): 862 rules, 0 markers, in 8,037 s
+(``signoff run signoff/clover_pva_drc_extra.toml --only drc -j 2``).
+
 What failed or went unchecked
 -----------------------------
 
