@@ -27,7 +27,9 @@ $(VIEW_DIR)/%.lib: $(PLATFORM_DIR)/lib/%.lib
 RTL_FILES ?= rtl/pva_pkg.sv $(filter-out rtl/pva_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
-LAYOUT_SETTINGS := flow/settings.tcl flow/tracks.tcl tools/layout_hooks.tcl $(FUNC_SDC) $(SRAM_LIBS)
+# The core clock's period, which both modes' constraints read
+PERIOD_TCL := constraints/clock_period.tcl
+LAYOUT_SETTINGS := flow/settings.tcl flow/tracks.tcl tools/layout_hooks.tcl $(FUNC_SDC) $(PERIOD_TCL) $(SRAM_LIBS)
 
 NETLIST := $(SYNTH_DIR)/clover_pva.v
 export FLOW_NETLIST := $(NETLIST)
@@ -82,7 +84,7 @@ $(STAMP_DIR)/$(1).md5: $(2) FORCE
 	@md5sum $(2) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "flow: inputs of $(1) changed"; fi
 endef
-$(eval $(call stamp_rule,synth,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl $(SRAM_LIBS)))
+$(eval $(call stamp_rule,synth,$(RTL_FILES) $(FUNC_SDC) $(PERIOD_TCL) tools/synth.tcl $(SRAM_LIBS)))
 $(eval $(call stamp_rule,floorplan,$(NETLIST) flow/floorplan.tcl flow/pins.tcl $(LAYOUT_SETTINGS)))
 $(eval $(call stamp_rule,scan,$(FLOORPLAN) flow/scan_replace.tcl $(LAYOUT_SETTINGS)))
 $(eval $(call stamp_rule,grid,$(SCAN) flow/pdn.tcl $(LAYOUT_SETTINGS)))
