@@ -21,8 +21,13 @@ dict set ::tool_options global_placement -virtual_cts
 # Buffer nets of ports under case analysis too, so that scan_en gets its tree
 dict set ::tool_options case_ports -case_ports
 
-# Bound the tree's skew, which the builder would otherwise spend on timing, and aim its slew
-dict set ::tool_options clock_tree_synthesis [list -max_skew $::cts_max_skew -max_slew $::cts_max_slew]
+# Bound the tree's skew, which the builder would otherwise spend on timing, and aim its slew. The SRAMs' clock
+# leads, asked as latencies on their clock pins, are built into the tree (-latency_as_skew), which then removes
+# them, so that the timer reads the leads from the tree alone.
+dict set ::tool_options clock_tree_synthesis [list -max_skew $::cts_max_skew -max_slew $::cts_max_slew -latency_as_skew]
+# The builder reports the removal of those latencies as CTS-9357, which the flow's own statement of the leads built
+# (reports/macro_leads.txt) replaces
+check_run -allow CTS-9357
 
 # Estimates before routing follow the extraction rules
 proc use_extraction_rules {rules} {
@@ -39,7 +44,12 @@ proc repair_routed {} {
     -design_args [list -slew_margin $slew_margin -cap_margin $cap_margin]
 }
 
-# End each stage on the tool's own checks of the steps so far
+# End each stage on the tool's own checks of the steps so far. A trial run (FLOW_TRIAL=1, never a release) goes on
+# past missed setup and hold, to read the paths of the later stages; every other check still stops it.
 proc stage_checks {checks} {
+  if {[info exists ::env(FLOW_TRIAL)] && $::env(FLOW_TRIAL) eq "1"} {
+    set checks [lsearch -all -inline -not -regexp $checks {^(setup|hold)$}]
+    puts "trial: setup and hold reported, not checked"
+  }
   check_run $checks
 }
