@@ -35,6 +35,7 @@ estimate_parasitics -placement
 check_constraints place
 report_worst_slack -max -digits 3 > $reports_dir/place_wns.txt
 report_tns -max -digits 3 > $reports_dir/place_tns.txt
+report_endpoints place
 report_checks -path_delay max -scenes slow -group_path_count 20 -format full_clock_expanded -digits 3 > $reports_dir/place_paths.txt
 report_check_types -scenes slow -violators > $reports_dir/place_limits.txt
 

@@ -93,6 +93,16 @@ set cts_cluster_diameter 100
 set cts_max_skew 0.15
 set cts_max_slew 0.18
 
+# SRAM clock lead. An SRAM's read data lands in its capture register at the macro's pin edge one cycle after the
+# read, and the 1024x64 line buffers' clock-to-output (7.27 to 7.58 ns at the slow corner, up to 8.0 ns with the
+# late derate) leaves that path no room at 8.0 ns. Each macro whose read path, timed with ideal clocks before the
+# tree, has less slack than the aim gets its clock pins ahead of the core's registers by the shortfall, in steps
+# of 50 ps and at most the largest lead. The paths into the macros pay the lead: their address, data and enable
+# setup is negative in the kit's Liberty (about -0.7 ns), and those paths had over 2 ns to spare at 8.0 ns.
+set macro_read_aim 0.30
+set macro_lead_step 0.05
+set macro_lead_max 1.0
+
 # Timing repair margins. Hold into the SRAMs, whose address and data hold is up to 1.2 ns at the slow corner,
 # is repaired with 0.1 ns more, through the hold uncertainty at their clock pins: the constraints' 0.05 ns and
 # the margin.
@@ -308,6 +318,31 @@ proc extract_corners {stem} {
 }
 
 # Write the worst setup and hold slack of each scene, and the totals, to STAGE_slacks.txt
+# Every endpoint within half a nanosecond of missing setup at the slow corner, and within a tenth of missing hold
+# at the fast one, in both modes, with its start point, for scripts/path_classes to sort by class
+proc report_endpoints {stage} {
+  global reports_dir
+  set report [open $reports_dir/${stage}_endpoints.txt w]
+  puts $report [format "%-6s %-12s %9s %-5s %-5s %s %s" check scene slack_ns from to startpoint endpoint]
+  foreach {delay limit scenes} {max 0.5 {slow shift_slow} min 0.1 {fast shift_fast}} {
+    foreach scene $scenes {
+      if {$scene ni [lmap each [sta::scenes] { $each name }]} continue
+      foreach path [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 100000 \
+                      -endpoint_path_count 1 -slack_max $limit -sort_by_slack] {
+        set clocks {}
+        foreach side {startpoint_clock endpoint_clock} {
+          set clock [get_property $path $side]
+          lappend clocks [expr {$clock eq "" ? "-" : [get_name $clock]}]
+        }
+        puts $report [format "%-6s %-12s %9.3f %-5s %-5s %s %s" [expr {$delay eq "max" ? "setup" : "hold"}] $scene \
+          [get_property $path slack] {*}$clocks [get_full_name [get_property $path startpoint]] \
+          [get_full_name [get_property $path endpoint]]]
+      }
+    }
+  }
+  close $report
+}
+
 proc report_slacks {stage} {
   global reports_dir
   set report [open $reports_dir/${stage}_slacks.txt w]
