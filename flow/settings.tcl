@@ -318,17 +318,17 @@ proc extract_corners {stem} {
 }
 
 # Write the worst setup and hold slack of each scene, and the totals, to STAGE_slacks.txt
-# Every endpoint within half a nanosecond of missing setup at the slow corner, and within a tenth of missing hold
-# at the fast one, in both modes, with its start point, for scripts/path_classes to sort by class
+# Every endpoint's worst setup slack at the slow corner and hold slack at the fast one, in both modes, with its
+# start point and clocks, for scripts/path_classes to sort by class
 proc report_endpoints {stage} {
   global reports_dir
   set report [open $reports_dir/${stage}_endpoints.txt w]
   puts $report [format "%-6s %-12s %9s %-5s %-5s %s %s" check scene slack_ns from to startpoint endpoint]
-  foreach {delay limit scenes} {max 0.5 {slow shift_slow} min 0.1 {fast shift_fast}} {
+  foreach {delay scenes} {max {slow shift_slow} min {fast shift_fast}} {
     foreach scene $scenes {
       if {$scene ni [lmap each [sta::scenes] { $each name }]} continue
       foreach path [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 100000 \
-                      -endpoint_path_count 1 -slack_max $limit -sort_by_slack] {
+                      -endpoint_path_count 1 -slack_max 1e6 -sort_by_slack] {
         set clocks {}
         foreach side {startpoint_clock endpoint_clock} {
           set clock [get_property $path $side]

@@ -11,7 +11,8 @@ read_libraries $corner
 set release $::env(FLOW_RELEASE_STAGE)
 read_db $results_dir/$release.odb
 
-# Leave out the port drivers, which name the slow library and would add their delay to every arc of the view
+# Leave out the port drivers, which name the slow library and would add their delay to every arc of the view.
+# The copy sources the period from beside it.
 set source [open $constraints_dir/func.sdc]
 set lines [split [read $source] \n]
 close $source
@@ -23,6 +24,7 @@ foreach line $lines {
   puts $file $line
 }
 close $file
+file copy -force $constraints_dir/clock_period.tcl $results_dir/clock_period.tcl
 read_sdc $model_sdc
 read_spef $results_dir/$release.$corner.spef
 
