@@ -12,8 +12,10 @@ smooths the choice with iterated conditional modes (ICM). Vectors leave in
 block order, 64 per block, one per cycle.
 
 The block is one flat level, ``clover_pva``, on IHP SG13G2. The core clock
-``clk`` runs at 100 MHz at the slow corner (1.08 V, 125 C). The AHB-Lite
-fabric clock ``hclk`` runs at 50 MHz, asynchronous to ``clk``.
+``clk`` runs at 125 MHz (8.0 ns) at the slow corner (1.08 V, 125 C). The
+same layout also meets 100 MHz, so it replaces release 1.3 in a chip that
+clocks the engine at either rate. The AHB-Lite fabric clock ``hclk`` runs at
+50 MHz, asynchronous to ``clk``.
 
 The ports and registers are specified in the interface document
 (Clover-PVA interface). This document gives the function, the timing of
@@ -49,7 +51,13 @@ pixel to the next frame's first pixel
 frame length                              exactly H lines
 ========================================  ==============================
 
-The nominal line period is 1,481 cycles (1080p60 at 100 MHz).
+The nominal line period is the 1080p60 line, 14.8 us: 1,481 cycles at
+100 MHz and about 1,851 cycles at 125 MHz. Every rule and bound of this
+document counts cycles and line periods, and a longer line only adds idle
+cycles after a line's 1,024 pixels, since no counter of the core runs
+over a line's idle cycles. The testbench's line periods of 1,200 to 1,481
+cycles are therefore the harder case, and its stimulus covers the 125 MHz
+grade too. No run uses a line period over 1,481 cycles.
 
 Block vector stream
 ~~~~~~~~~~~~~~~~~~~
@@ -91,8 +99,8 @@ vectors of one block row leave in 8,192 consecutive cycles. Between rows
 
 The interpolator reads on a fixed schedule, which sets the latency bound:
 the first vector of block row R leaves within 16 line periods of the first
-pixel of line 8R, in every frame, for line periods from 1,200 to 1,481
-cycles and an input that never stalls.
+pixel of line 8R, in every frame, for line periods of 1,200 cycles or more
+and an input that never stalls.
 
 Frame starts and errors
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -336,7 +344,8 @@ The other macros read every request.
 
 Each SRAM read lands in a register at the macro's pin edge, with no logic
 between, because the macros' clock-to-output time at the slow corner is
-5.2 to 7.7 ns of the 10 ns period. The bit masks of every macro are tied
+5.2 to 7.7 ns of the 8.0 ns period. The line buffers' clock pins lead their
+capture registers (see SRAM clock lead). The bit masks of every macro are tied
 high and A_DLY is tied high, as the kit's datasheet requires.
 
 A line is written only when a flagged block of rows R-1 to R+1 of its own
@@ -631,9 +640,10 @@ the weighted figure of every run. The IR drop check (``scripts/ir_drop``)
 solves each rail with each run's weighted activity, which it takes from
 the power check. To compare with the whole-run averages that the check
 gave before, run ``scripts/power_ratios`` with ``--whole-run``. Sign-off's
-own power figure is still that of the whole workload run. Release 1.3
-bounds it at 13.8 mW, 15 % below release 1.2's 16.23 mW, as a goal of the
-sign-off configuration. ``scripts/power_breakdown`` splits a layout's
+own power figure is still that of the whole workload run, at the signed
+period. The 125 MHz grade bounds it at 16.4 mW, about 5 % above release
+1.3's 12.52 mW scaled to 125 MHz (15.65 mW), as a goal of the sign-off
+configuration. Every power run uses the signed period. ``scripts/power_breakdown`` splits a layout's
 power by unit, kind (flops, clock network, logic, SRAM) and register group
 from the power check's activity of the four runs.
 
@@ -649,8 +659,9 @@ registers that run on every edge. Each root gate's subtree is built on its
 own from there, with the unit gates and registers of its group below it, so
 a closed root gate stops its whole subtree and no trunk buffer runs for it.
 The tree builder clusters at most eight sinks a leaf, the cells' fanout
-limit, bounds the skew at 150 ps and balances the SRAMs' clock pins, which
-sit behind their own clock gates, with the registers.
+limit, and bounds the skew at 150 ps. It balances the SRAMs' clock pins,
+which sit behind their own clock gates, with the registers, except where a
+macro's read needs a lead (see SRAM clock lead).
 
 Every root gate is a ``pva_clock_gate`` instance of the top level named
 ``u_<group>_root`` (``u_window_root`` and so on, see Clock gating), so the
@@ -673,6 +684,39 @@ The fabric clock gets a tree of its own, with its root gate
 by location after the first placement, seven on ``clk`` and one on
 ``hclk``, so no chain crosses a domain, and ``scan_en`` gets a buffer tree
 within the same fanout limit.
+
+SRAM clock lead
+~~~~~~~~~~~~~~~
+
+At 8.0 ns the line buffers' read path has no room. Their clock-to-output
+at the slow corner is 7.27 to 7.58 ns, or 7.6 to 8.0 ns with the 5 % late
+derate, and the capture register still needs its setup time and the
+300 ps uncertainty. The tree therefore clocks such a macro ahead of the
+core's registers. Before the tree is built, the flow times each macro's
+read into its capture registers with ideal clocks and asks the tree for a
+lead of its clock pins equal to the shortfall against 0.3 ns of slack, in
+steps of 50 ps and at most 1.0 ns. The eight line buffers get 0.65 to
+0.70 ns. The label map (clock-to-output up to 6.4 ns), the candidate
+memory and the cost memory get none. The tree builds the lead by clocking
+the macros' gates early and the other registers later, and the flow
+states each lead as built in ``reports/macro_leads.txt`` (the capture
+registers' mean clock arrival less the macro's, at the slow corner). It
+stops if a lead falls more than 0.1 ns short of the one asked.
+
+The lead moves time, at every corner, from the paths into a macro to its
+read path:
+
+* The macro's address, data and enable setup times are negative in the
+  kit's Liberty (about -0.7 ns at the slow corner), and those paths, and
+  the enables of the macros' clock gates, keep positive slack after the
+  repair that follows the tree.
+* Hold into the macro gains the lead, because the data leaves its
+  registers later than the macro's edge.
+* Hold of the read data into the capture register loses the lead, against
+  a clock-to-output of at least 2.7 ns at the fast corner.
+* The memory test reaches the macros through the same pins and gates, so
+  it runs at speed with the same lead. Scan shift never clocks a macro,
+  since every macro enable is held low while ``scan_en`` is high.
 
 Clock gating
 ------------
@@ -915,9 +959,17 @@ Clocking and resets
 =========  ========  ===================  ============
 clock      port      func                 shift
 =========  ========  ===================  ============
-clk        clk       10 ns                40 ns
+clk        clk       8 ns (or 10 ns)      40 ns
 hclk       hclk      20 ns, asynchronous  40 ns
 =========  ========  ===================  ============
+
+The constraints define the ``clk`` period once, and every figure that
+follows it comes from that definition: the scan pins' 40 % tester share,
+the one-period bounds of ``rst_n`` and ``bist_start``, and the bounds of
+the crossings, which are the smaller of the two periods. The stream ports'
+budgets are absolute times, so at 8 ns the west inputs' 4.0 ns leaves 4.0
+ns of the period and the east outputs' 4.5 ns leaves 3.5 ns. The AHB
+budgets stay at 10 ns on ``hclk``.
 
 ``rst_n`` resets the core domain. It asserts asynchronously and releases
 through a two-stage reset synchronizer, so the core leaves reset at the

@@ -1,0 +1,127 @@
+r16: where the time goes at 8.0 ns, and the plan for the 125 MHz grade
+======================================================================
+
+Run r16 takes release 1.3's RTL, floorplan, macro places, grid and pins
+through placement, the clock trees and global route with ``clk`` at 8.0 ns
+and nothing else changed. It ran the flow of commit c3b3d44 with the SRAM
+clock lead of that commit turned off (``macro_lead_max`` set to 0), in the
+trial mode that reports setup and hold without stopping on them
+(``FLOW_TRIAL=1 make grt``). Each stage writes every endpoint's worst setup
+slack at the slow corner and hold slack at the fast one
+(``reports/STAGE_endpoints.txt``), and ``scripts/path_classes`` sorts them
+by class.
+
+Setup at 8.0 ns
+---------------
+
+Functional mode at the slow corner, after global route. *Near* counts the
+endpoints within 0.5 ns of failing.
+
+=============================  ========  =========  ======  =======
+class                          worst ns  endpoints  near    failing
+=============================  ========  =========  ======  =======
+root clock-gate enable         +0.026    5          2       0
+leaf clock-gate enable         +0.884    231        0       0
+SRAM read data to capture      -0.517    688        515     512
+SRAM address, data, enable     +0.992    1,627      0       0
+cost array                     +0.021    4,497      17      0
+smoothing loop                 +4.970    12         0       0
+smoothing passes               +1.055    8,496      0       0
+line buffer control            +1.273    2,685      0       0
+AHB crossings                  +6.690    38         0       0
+ports                          +0.798    134        0       0
+reset bound                    +3.635    88         0       0
+=============================  ========  =========  ======  =======
+
+Worst setup -0.517 ns and total -158.6 ns at global route (-0.495 ns after
+the tree). In shift mode the worst path is the ``rst_n`` bound, now one
+8.0 ns period, at +0.751 ns. Hold at the fast corner is +0.078 ns, on a
+scan shift path of the fetch.
+
+Causes
+------
+
+* **SRAM read data.** All 512 failing endpoints are the capture registers
+  of the eight line buffers, 64 each. The read starts at the macro's
+  clock, takes 7.27 to 7.58 ns of clock-to-output at the slow corner (7.6
+  to 8.0 ns with the late derate) and lands in the capture register beside
+  the pins, so the path is the macro alone. With ideal clocks it misses by
+  0.31 to 0.38 ns, and the tree adds the rest. The label map's read, at
+  6.4 ns, has +0.35 ns with ideal clocks. The candidate and cost memories'
+  reads have +1.8 ns.
+* **Cost array.** The difference stage (``u_fetch.g_delay[2].prev`` to
+  ``u_cost_array.difference``) enters the array from the fetch's delay
+  line across the spine. It is at +0.200 ns at placement and the repair
+  after the tree holds it at +0.021 ns.
+* **Root clock-gate enables.** ``u_line_root``'s enable comes from the
+  memory test's ``bist_en`` and the line buffers' requests, and arrives
+  at the root gate beside the root buffer, which is clocked about 1.5 ns
+  before the leaves (see Clock trees in the specification). The repair
+  holds it at +0.026 ns. The r15 worst path (``u_vector_store.map_phase``
+  to ``u_map_root``) has +0.8 ns.
+* **Smoothing.** The compare stage (``u_smoother.compare_origin`` to
+  ``compare_diff``) misses by 1.12 ns at placement with ideal clocks, and
+  the repair closes it to +0.85 ns. The one-cycle loop itself, a 4-to-1
+  select of a 2-bit label, has +4.97 ns.
+* The rest, the ports, the crossings and the reset bound included, keep
+  0.8 ns or more.
+
+Plan
+----
+
+The only class that the repair can't close is the SRAM read, and its cause
+is the macros' clock-to-output against the period. The plan changes the
+clock tree only, and no RTL:
+
+=====  ==================================  ==============================  ======================
+item   measure                             cost                            answers
+=====  ==================================  ==============================  ======================
+M1     SRAM clock lead: the tree clocks    clock buffers 2,319 to 2,528,   SRAM read data
+       each macro whose read needs it      clock wire +9 %, latest clk
+       ahead of the registers, by the      register 2.38 to 2.51 ns (at
+       shortfall against 0.3 ns of ideal   the tree), latency cycles 0,
+       slack (line buffers 0.65 to 0.70    power to be measured
+       ns; see SRAM clock lead in the
+       specification)
+M2     the existing repair after the tree  repair buffers as measured,     cost array, root gate
+       and at global route, unchanged      latency cycles 0                enables, smoothing
+=====  ==================================  ==============================  ======================
+
+The lead is the cheapest of the three ways to make room on the read. A
+later capture register would move the same time onto the read data's
+paths into the fetch and the cost array (+0.98 ns at their worst) and
+give 87 scan-chain entries into the capture registers a hold deficit of
+the lead. A restructured read, captured a cycle later, would add a cycle
+to every consumer of the read data. The lead costs only the paths into the
+macros, whose setup times are negative, and the macros' gate enables,
+which had +0.99 ns and +1.06 ns.
+
+Measures that were considered and are not taken, because r16 gives them
+no path to answer: retiming the cost array's difference stage or the
+smoothing compare (both close by sizing), registering the root gates'
+requests a cycle earlier (the specification's remedy, not needed while
+the enables meet), and moving gates or their enable registers.
+
+Trial of the plan
+-----------------
+
+The same flow with the lead on (commit c3b3d44) ran to the final layout in
+the trial mode. The tree built leads of 0.61 to 0.79 ns on the line
+buffers. At global route:
+
+=============================  ========  ========
+class                          r16 ns    lead ns
+=============================  ========  ========
+SRAM read data to capture      -0.517    +0.099
+cost array                     +0.021    +0.315
+root clock-gate enable         +0.026    +0.805
+SRAM address, data, enable     +0.992    +0.806
+leaf clock-gate enable         +0.884    +0.961
+ports                          +0.798    +0.369
+=============================  ========  ========
+
+The final layout had +0.099 ns of setup and +0.089 ns of hold in the
+flow's own timing, and sign-off's ``slack`` and ``electrical`` items
+passed on it (42 of 42 and 19 of 19). The read paths keep 0.1 ns at the
+slow corner: the lead was asked against 0.3 ns with ideal clocks, and the
+tree's own skew took the difference.
