@@ -11,7 +11,7 @@ Ports
 ===================  ====  =====  ======  ==========================================
 port                 dir   bits   clock   meaning
 ===================  ====  =====  ======  ==========================================
-clk                  in    1              core clock, 100 MHz
+clk                  in    1              core clock, 125 MHz (or 100 MHz)
 rst_n                in    1      async   core reset, active low
 hclk                 in    1              fabric clock, 50 MHz
 hresetn              in    1      hclk    fabric reset, active low, released
@@ -131,9 +131,10 @@ tie-low to its tie-high cell.
 
 REVISION identifies the function and the register map that firmware
 sees, not the layout. Release 1.3 is a new layout of release 1.2's
-function at lower power, with the same registers and ID, so it reads 3
-as well. Firmware treats the two alike. The integration notes say how the
-chip team tells the two layouts apart.
+function at lower power, and release 1.4 a new layout of the same function
+that also runs at 125 MHz. Both have the same registers and ID, so they
+read 3 as well. Firmware treats the three alike. The integration notes say
+how the chip team tells the layouts apart.
 
 Status synchronizers
 ~~~~~~~~~~~~~~~~~~~~
@@ -160,7 +161,8 @@ edge        edges counted from the        change's arrival at the first
 On silicon the first stage can sample the change inside its setup window
 and settle to the old value, and it then takes the new one an edge later.
 The constraints bound the path from the core's register to the first
-stage at 10 ns, half an ``hclk`` period. The change therefore reaches the
+stage at the smaller of the two periods (8 ns at 125 MHz, 10 ns at
+100 MHz), at most half an ``hclk`` period. The change therefore reaches the
 first stage before the second edge after the core's change, and a read at
 edge 5 after the core's change returns the new value.
 
