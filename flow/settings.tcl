@@ -63,6 +63,11 @@ set corners {
 # Placement. A low target density spreads the logic along the spine in data-flow order; at 0.6 it gathered
 # in the middle and left the east third of the spine empty.
 set place_density 0.40
+
+# Cells that no repair or tree may add: the platform's own list (both clock gates, the bus keeper and
+# dfrbp_2) and the scan flop with set and reset (sdfbbp_1), which the scan swap never uses. Only the RTL's own
+# clock gates are proved by the equivalence check and counted in the clock plan. Delay cells stay allowed for
+# hold.
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfbbp_1}
 
 # Spare cells for metal-only fixes, as release 1.1 planned them: clusters of the cells that such fixes need, at
@@ -103,9 +108,10 @@ set macro_read_aim 0.30
 set macro_lead_step 0.05
 set macro_lead_max 1.0
 
-# Timing repair margins. Hold into the SRAMs, whose address and data hold is up to 1.2 ns at the slow corner,
-# is repaired with 0.1 ns more, through the hold uncertainty at their clock pins: the constraints' 0.05 ns and
-# the margin.
+# Timing repair margins. The flow's final timing read within 5 ps of sign-off's at 8.0 ns (run r17), so 0.05 ns
+# covers the extraction's difference without buying upsizing that sign-off does not need. Hold into the SRAMs,
+# whose address and data hold is up to 1.2 ns at the slow corner, is repaired with 0.1 ns more, through the hold
+# uncertainty at their clock pins: the constraints' 0.05 ns and the margin.
 set setup_margin 0.05
 set hold_margin 0.05
 set sram_hold_uncertainty 0.15
