@@ -175,6 +175,29 @@ standard-cell area of the scan netlist.
      - 0 (router, DRC, LVS)
      - 35,958 placed (360 spares), 24,936 synthesized
      - 0.727 (with repair and tree)
+   * - r16
+     - release 1.3's design, flow of c3b3d44 with the SRAM clock lead
+       turned off, ``clk`` at 8.0 ns
+     - global route (trial: setup not enforced)
+     - -0.517 (512 line buffer reads)
+     - -158.6
+     - +0.078
+     - 2 tracks on 2 gcell edges, none short of tracks
+     - not routed
+     - not counted
+     - not recorded
+   * - r17
+     - b3bcd20, full flow with the SRAM clock lead, ``clk`` at 8.0 ns
+     - GDS and the final netlist's equivalence (proved); sign-off's slack
+       and electrical items, run on c3b3d44's layout of the same timing:
+       pass
+     - +0.095 (sign-off), +0.099 (flow)
+     - 0
+     - +0.056 (sign-off)
+     - 17 tracks on 17 gcell edges, none short of tracks
+     - not checked
+     - 36,097 placed (360 spares)
+     - 0.729 (with repair and tree)
 
 Records
 -------
@@ -191,6 +214,7 @@ Records
 - r13-release.rst: release 1.2 as a metal-only change on the layout of release 1.1, and its release run.
 - r14-power-breakdown.rst: where release 1.2's power goes, and the plan of release 1.3.
 - r15-release.rst: release 1.3, a new layout at 23 % less power, and its release run.
+- r16-speed-grade.rst: release 1.3's design at 8.0 ns by path class, the plan of the 125 MHz grade and its trial (r17).
 
 runs/signoff.csv holds the figures of r15's sign-off, written by its
 ``--record`` run. r15-signoff.txt (with r15-release-signoff.txt, its
