@@ -4,20 +4,23 @@ source [file dirname [info script]]/settings.tcl
 open_stage 3_3_stitch
 set block [ord::get_db_block]
 
-# Move both tie cells of every revision bit onto the register that reads the bit, so that legalization puts them
-# beside it. The unused cell of a bit has no net, and global placement leaves it hundreds of microns away.
-set revision_ties {}
-foreach inst [$block getInsts] {
-  if {![regexp $revision_tie_cells [$inst getName] -> bit side]} continue
-  set pattern [format $revision_reader $bit]
-  set readers [lmap other [$block getInsts] { if {![regexp $pattern [$other getName]]} continue; set other }]
-  if {[llength $readers] != 1} { error "place: revision bit $bit has [llength $readers] read registers" }
-  $inst setLocation {*}[[lindex $readers 0] getLocation]
-  lappend revision_ties $inst [lindex $readers 0]
-}
-if {[llength $revision_ties] != 4 * $revision_bits} { error "place: [expr {[llength $revision_ties] / 2}] revision tie cells" }
-
+# Legalize the placement. Global placement leaves the bus registers, the ID read registers among them, in the
+# north channel, and the legalizer keeps every blockage free, partial ones too, so they land up to 390 um away.
 detailed_placement
+
+# Lock each revision bit's read register and start both its tie cells on it, so that a second legalization gives
+# them the nearest free sites. Left movable, they drifted another 60 um with the clock tree's buffers and the
+# repairs, and the register moved too. A locked register keeps its size, since a larger one would overlap.
+set revision_ties [revision_tie_pairs]
+foreach {cell reader} $revision_ties {
+  $reader setPlacementStatus LOCKED
+  $reader setDoNotTouch 1
+  $cell setLocation {*}[$reader getLocation]
+}
+detailed_placement
+
+# Lock the tie cells where they landed
+foreach {cell reader} $revision_ties { $cell setPlacementStatus LOCKED }
 optimize_mirroring
 check_placement -verbose
 

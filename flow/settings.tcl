@@ -211,6 +211,31 @@ proc save_stage {name} {
   write_def $results_dir/$name.def
 }
 
+# Pair each revision tie cell with the register that reads its bit, two cells and one register a bit
+proc revision_tie_pairs {} {
+  global revision_tie_cells revision_reader revision_bits
+  set reader_pattern [string map {%d ([0-9]+)} $revision_reader]
+  set ties {}
+  set readers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp $revision_tie_cells [$inst getName] -> bit]} {
+      dict lappend ties $bit $inst
+    } elseif {[regexp $reader_pattern [$inst getName] -> bit]} {
+      dict lappend readers $bit $inst
+    }
+  }
+  set pairs {}
+  for {set bit 0} {$bit < $revision_bits} {incr bit} {
+    set cells [expr {[dict exists $ties $bit] ? [dict get $ties $bit] : {}}]
+    set reader [expr {[dict exists $readers $bit] ? [dict get $readers $bit] : {}}]
+    if {[llength $cells] != 2 || [llength $reader] != 1} {
+      error "revision bit $bit has [llength $cells] tie cells and [llength $reader] read registers, not 2 and 1"
+    }
+    foreach cell $cells { lappend pairs $cell $reader }
+  }
+  return $pairs
+}
+
 # Instances of a master whose name matches a pattern, exactly one expected
 proc find_macro {master pattern} {
   set found {}
