@@ -2,7 +2,6 @@
 
 source [file dirname [info script]]/settings.tcl
 open_stage 3_3_stitch
-set block [ord::get_db_block]
 
 # Legalize the placement. Global placement leaves the bus registers, the ID read registers among them, in the
 # north channel, and the legalizer keeps every blockage free, partial ones too, so they land up to 390 um away.
@@ -23,15 +22,6 @@ detailed_placement
 foreach {cell reader} $revision_ties { $cell setPlacementStatus LOCKED }
 optimize_mirroring
 check_placement -verbose
-
-# Report how far the revision tie cells stand from their read registers
-set farthest 0
-foreach {inst reader} $revision_ties {
-  lassign [$inst getLocation] x y
-  lassign [$reader getLocation] reader_x reader_y
-  set farthest [expr {max($farthest, abs($x - $reader_x) + abs($y - $reader_y))}]
-}
-puts [format "place: revision tie cells within %.1f um of their read registers" [expr {double($farthest) / [$block getDbUnitsPerMicron]}]]
 
 # Report timing at the slow corner
 estimate_parasitics -placement

@@ -137,6 +137,10 @@ set revision_tie_cells {^u_ahb_regs\.revision_bit\\?\[([0-9]+)\\?\]\.u_tie\.u_(h
 set revision_nets {^u_ahb_regs\.revision\\?\[[0-9]+\\?\]$}
 set revision_reader {^u_ahb_regs\.read_low\\?\[%d\\?\]\$}
 set revision_bits 8
+# Farthest a tie cell may stand from its read register once detailed placement has locked both, centre to centre
+# along x plus y. The rows round the registers are over three quarters full, and at 8.0 ns the farthest cell
+# stood 18.4 um away.
+set revision_tie_reach 25.0
 
 
 # Tool hooks: the make include may name a file of the tool's own checks, options and steps. Without it the checks
@@ -207,6 +211,7 @@ proc open_stage {name {modes func} {timed slow}} {
 
 proc save_stage {name} {
   global results_dir
+  report_revision_ties $name
   write_db $results_dir/$name.odb
   write_def $results_dir/$name.def
 }
@@ -234,6 +239,44 @@ proc revision_tie_pairs {} {
     foreach cell $cells { lappend pairs $cell $reader }
   }
   return $pairs
+}
+
+# Write how far each revision tie cell stands from its read register to STAGE_revision_ties.txt and the log, once
+# detailed placement has locked them, and fail if a cell or its register is no longer locked or the cell stands
+# beyond the reach
+proc report_revision_ties {stage} {
+  global reports_dir revision_tie_reach
+  set pairs [revision_tie_pairs]
+  set locked [lmap {cell reader} $pairs { expr {[$cell getPlacementStatus] eq "LOCKED" ? $cell : [continue]} }]
+  if {![llength $locked]} return
+
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set report [open $reports_dir/${stage}_revision_ties.txt w]
+  puts $report [format "%-42s %-7s %-13s %9s %9s %11s %11s %11s" cell status reader_status x_um y_um reader_x_um \
+    reader_y_um distance_um]
+  set farthest 0.0
+  set faults {}
+  foreach {cell reader} $pairs {
+    set places {}
+    foreach inst [list $cell $reader] {
+      set box [$inst getBBox]
+      lappend places [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    }
+    lassign $places x y reader_x reader_y
+    set distance [expr {abs($x - $reader_x) + abs($y - $reader_y)}]
+    set farthest [expr {max($farthest, $distance)}]
+    puts $report [format "%-42s %-7s %-13s %9.2f %9.2f %11.2f %11.2f %11.1f" [$cell getName] [$cell getPlacementStatus] \
+      [$reader getPlacementStatus] $x $y $reader_x $reader_y $distance]
+    if {[$cell getPlacementStatus] ne "LOCKED" || [$reader getPlacementStatus] ne "LOCKED"} {
+      lappend faults "[$cell getName] or its read register is not locked"
+    }
+    if {$distance > $revision_tie_reach} { lappend faults "[$cell getName] stands [format %.1f $distance] um from its read register" }
+  }
+  close $report
+
+  set label [regsub {^[0-9_]+} $stage ""]
+  puts [format "%s: revision tie cells within %.1f um of their read registers" $label $farthest]
+  if {[llength $faults]} { error "$label: [llength $faults] revision tie cell faults, such as [lrange $faults 0 2]" }
 }
 
 # Instances of a master whose name matches a pattern, exactly one expected
