@@ -405,6 +405,19 @@ and all 16 lie within a box of 87 x 23 um whose lower-left corner is at
 The cells of bits 1, 2, 6 and 7 stand farthest, west of their read
 registers.
 
+The spread comes from the flow of release 1.3, which legalized the tie
+cells apart from their read registers and left both movable. Global
+placement leaves the read registers in the north channel, which
+legalization clears, and after detailed placement a tie cell already stood
+up to 97 um from its register. The clock tree's buffers and the timing
+repairs then pushed the tie cells west and the registers east. Layouts
+after release 1.3 lock both tie cells of every bit and the bit's read
+register side by side from detailed placement on (all 24 are ``FIXED`` in
+the final DEF), and each stage fails if a tie cell stands over 25 um from
+its register. Keep them fixed in an ECO placement for a metal-only change,
+and take their places from ``reports/6_final_revision_ties.txt`` of the
+layout build.
+
 Spare cells
 ~~~~~~~~~~~
 
