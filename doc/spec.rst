@@ -54,10 +54,13 @@ frame length                              exactly H lines
 The nominal line period is the 1080p60 line, 14.8 us: 1,481 cycles at
 100 MHz and about 1,851 cycles at 125 MHz. Every rule and bound of this
 document counts cycles and line periods, and a longer line only adds idle
-cycles after a line's 1,024 pixels, since no counter of the core runs
-over a line's idle cycles. The testbench's line periods of 1,200 to 1,481
-cycles are therefore the harder case, and its stimulus covers the 125 MHz
-grade too. No run uses a line period over 1,481 cycles.
+cycles after a line's 1,024 pixels. The core's counters count pixels,
+vectors, lines, rows and the cycles of a 64-cycle slot, and its one
+free-running count (the smoother's 6-bit phase) wraps with the slot by
+design, so no count depends on the length of a line. The testbench's line
+periods of 1,200 to 1,481 cycles are therefore the harder case, and its
+stimulus covers the 125 MHz grade too. No run uses a line period over
+1,481 cycles.
 
 Block vector stream
 ~~~~~~~~~~~~~~~~~~~
@@ -344,7 +347,7 @@ The other macros read every request.
 
 Each SRAM read lands in a register at the macro's pin edge, with no logic
 between, because the macros' clock-to-output time at the slow corner is
-5.2 to 7.7 ns of the 8.0 ns period. The line buffers' clock pins lead their
+5.0 to 7.6 ns of the 8.0 ns period. The line buffers' clock pins lead their
 capture registers (see SRAM clock lead). The bit masks of every macro are tied
 high and A_DLY is tied high, as the kit's datasheet requires.
 
@@ -690,33 +693,44 @@ SRAM clock lead
 
 At 8.0 ns the line buffers' read path has no room. Their clock-to-output
 at the slow corner is 7.27 to 7.58 ns, or 7.6 to 8.0 ns with the 5 % late
-derate, and the capture register still needs its setup time and the
-300 ps uncertainty. The tree therefore clocks such a macro ahead of the
+derate, and the capture register still needs its setup time (0.34 ns for
+the scan flop) and the 300 ps uncertainty. The kit's datasheet gives no
+shortest cycle for the macros, only the one-cycle access and a clock
+pulse of at least 0.4 ns, so the 8.0 ns cycle rests on the read timing
+alone. The tree therefore clocks such a macro ahead of the
 core's registers. Before the tree is built, the flow times each macro's
 read into its capture registers with ideal clocks and asks the tree for a
 lead of its clock pins equal to the shortfall against 0.3 ns of slack, in
 steps of 50 ps and at most 1.0 ns. The eight line buffers get 0.65 to
-0.70 ns. The label map (clock-to-output up to 6.4 ns), the candidate
-memory and the cost memory get none. The tree builds the lead by clocking
-the macros' gates early and the other registers later, and the flow
-states each lead as built in ``reports/macro_leads.txt`` (the capture
-registers' mean clock arrival less the macro's, at the slow corner). It
-stops if a lead falls more than 0.1 ns short of the one asked.
+0.70 ns. The label map (clock-to-output up to 6.7 ns, with 0.35 ns of
+slack), the candidate memory and the cost memory get none. The tree builds the lead by clocking
+the macros' gates early and the other registers later. The flow states
+each lead as built after the tree, after the repair and at global route
+(``reports/STAGE_macro_leads.txt``: the capture registers' mean clock
+arrival less the macro's, at the slow corner), with the slack of the read,
+of the paths into the macro's pins and of its gate's enable. It stops if a
+lead falls more than 0.1 ns short of the one asked, or if a macro's
+``A_CLK`` and ``A_BIST_CLK`` are not on one net.
 
 The lead moves time, at every corner, from the paths into a macro to its
 read path:
 
-* The macro's address, data and enable setup times are negative in the
-  kit's Liberty (about -0.7 ns at the slow corner), and those paths, and
-  the enables of the macros' clock gates, keep positive slack after the
-  repair that follows the tree.
+* The macro's address and data setup times are negative in the kit's
+  Liberty (about -0.7 and -0.9 ns at the slow corner) and its enables'
+  about +0.3 to +0.45 ns. Those paths, and the enables of the macros'
+  clock gates, keep positive slack after the repair that follows the
+  tree.
 * Hold into the macro gains the lead, because the data leaves its
   registers later than the macro's edge.
 * Hold of the read data into the capture register loses the lead, against
-  a clock-to-output of at least 2.7 ns at the fast corner.
-* The memory test reaches the macros through the same pins and gates, so
-  it runs at speed with the same lead. Scan shift never clocks a macro,
-  since every macro enable is held low while ``scan_en`` is high.
+  a clock-to-output of at least 2.6 ns at the fast corner.
+* The memory test reaches each macro through its BIST port, whose clock
+  pin ``A_BIST_CLK`` is on the same net as ``A_CLK``, behind the same gate.
+  The kit's Liberty times the read data from ``A_CLK`` alone, so the
+  test's reads take the same timing and the same lead, at speed.
+* In scan shift ``scan_en`` opens every clock gate, the macros' too, so
+  the macros see the shift clock, but every macro enable is held low while
+  ``scan_en`` is high and no access is made.
 
 Clock gating
 ------------
@@ -1068,6 +1082,11 @@ die. At the end ``bist_done`` rises and stays high until the next start or
 a core reset, ``bist_fail`` is high if any macro failed, and the interface
 document's status registers give a fail bit for each macro. The core then
 waits for a frame start.
+
+A core reset during the test is the one exception to the rule on
+A_BIST_EN: the reset drops A_BIST_EN and the test's enables in the same
+cycle. An access cut so can leave one word of a macro corrupt. Every word
+is written before it is read after the reset, so no output depends on it.
 
 Test modes
 ----------

@@ -69,25 +69,10 @@ clock_tree_synthesis -sink_clustering_size $cts_cluster_size -sink_clustering_ma
   {*}[dict get $tool_options clock_tree_synthesis]
 report_cts -out_file $reports_dir/cts.txt
 
-# State each macro's lead as built: the mean arrival of its capture registers' clock pins less that of its clock
-# pin, at the slow corner on the placement's estimates, and fail on a lead that falls over 0.1 ns short
+# State each macro's lead as built, with the slack of the paths that pay for it, and fail on a lead that falls
+# over 0.1 ns short of the one asked
 estimate_parasitics -placement
-set leads [open $reports_dir/macro_leads.txt w]
-puts $leads "# SRAM clock leads at the slow corner, written by flow/cts.tcl: the read path's slack with ideal clocks, the lead asked, and the lead built (capture registers' mean clock arrival less the macro's)"
-puts $leads [format "%-40s %9s %9s %9s %9s %9s" macro slack_ns asked_ns macro_ns capture_ns built_ns]
-foreach macro [dict keys $macro_leads] {
-  lassign [dict get $macro_leads $macro] slack lead
-  set wrapper [string range $macro 0 [expr {[string first .macro.u_macro $macro] - 1}]]
-  set capture [lmap pin [get_pins $wrapper.rdata*/CLK] { get_property $pin arrival_max_rise }]
-  if {![llength $capture]} { error "cts: no capture register of $macro" }
-  set macro_arrival [get_property [get_pins $macro/A_CLK] arrival_max_rise]
-  set capture_arrival [expr {[tcl::mathop::+ {*}$capture] / [llength $capture]}]
-  set built [expr {$capture_arrival - $macro_arrival}]
-  puts $leads [format "%-40s %9.3f %9.2f %9.3f %9.3f %9.3f" $macro $slack $lead $macro_arrival $capture_arrival $built]
-  puts [format "cts: %s lead asked %.2f ns, built %.3f ns" $macro $lead $built]
-  if {$lead > 0 && $built < $lead - 0.1} { error "cts: $macro leads its capture registers by [format %.3f $built] ns, short of [format %.2f $lead]" }
-}
-close $leads
+report_macro_leads tree $macro_leads
 
 # Fail if the tree builder moved a root gate
 foreach inst $root_gates {
@@ -122,6 +107,7 @@ check_placement -verbose
 estimate_parasitics -placement
 report_slacks cts
 report_endpoints cts
+report_macro_leads cts $macro_leads
 report_check_types -violators -digits 3 > $reports_dir/cts_violators.txt
 report_checks -path_delay min_max -group_path_count 5 -format full_clock_expanded -digits 3 > $reports_dir/cts_paths.txt
 

@@ -32,6 +32,7 @@ global_connect
 estimate_parasitics -global_routing
 report_slacks grt
 report_endpoints grt
+report_macro_leads grt
 report_check_types -violators -digits 3 > $reports_dir/grt_violators.txt
 report_checks -path_delay min_max -group_path_count 5 -format full_clock_expanded -digits 3 > $reports_dir/grt_paths.txt
 report_design_area

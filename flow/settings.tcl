@@ -392,6 +392,49 @@ proc extract_corners {stem} {
 }
 
 # Write the worst setup and hold slack of each scene, and the totals, to STAGE_slacks.txt
+# Write each SRAM's clock lead at the slow corner (the capture registers' mean clock arrival less the macro's) to
+# STAGE_macro_leads.txt, with the worst setup slack of its read, of the paths into its pins and of its clock gate's
+# enable, which pay for the lead. Fail if the macro's two clock pins are not on one net, since the read arcs of the
+# kit's Liberty start at A_CLK alone and the memory test's reads through the BIST port take their timing from them,
+# or if a lead asked (ASKED: macro, slack with ideal clocks, lead) falls over 0.1 ns short.
+proc report_macro_leads {stage {asked {}}} {
+  global reports_dir
+  set block [ord::get_db_block]
+  set report [open $reports_dir/${stage}_macro_leads.txt w]
+  puts $report [format "%-26s %8s %8s %8s %8s %8s %8s %8s %8s" macro ideal_ns asked_ns macro_ns capture_ns lead_ns \
+    read_ns inputs_ns gate_ns]
+  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+    if {![[$inst getMaster] isBlock]} continue
+    set macro [$inst getName]
+    set wrapper [string range $macro 0 [expr {[string first .macro.u_macro $macro] - 1}]]
+    if {[[$inst findITerm A_CLK] getNet] ne [[$inst findITerm A_BIST_CLK] getNet]} {
+      error "$stage: $macro has its A_CLK and A_BIST_CLK on different nets"
+    }
+    set capture [lmap pin [get_pins $wrapper.rdata*/CLK] { get_property $pin arrival_max_rise }]
+    if {![llength $capture]} { error "$stage: no capture register of $macro" }
+    set macro_arrival [get_property [get_pins $macro/A_CLK] arrival_max_rise]
+    set capture_arrival [expr {[tcl::mathop::+ {*}$capture] / [llength $capture]}]
+    set built [expr {$capture_arrival - $macro_arrival}]
+    set slacks {}
+    foreach through [list [get_pins $macro/A_DOUT*] {} {}] to [list {} [get_pins -quiet [lmap name {A_ADDR* A_DIN* A_BM* A_MEN A_WEN A_REN A_BIST_*} { string cat $macro/ $name }]] [get_pins $wrapper.u_macro_gate.u_cell/GATE]] {
+      set options [expr {[llength $through] ? [list -through $through] : [list -to $to]}]
+      set paths [find_timing_paths -path_delay max -scenes slow {*}$options -group_path_count 1]
+      lappend slacks [expr {[llength $paths] ? [format %.3f [get_property [lindex $paths 0] slack]] : "none"}]
+    }
+    lassign [expr {[dict exists $asked $macro] ? [dict get $asked $macro] : {{} {}}}] ideal lead
+    puts $report [format "%-26s %8s %8s %8.3f %8.3f %8.3f %8s %8s %8s" $macro \
+      [expr {$ideal eq "" ? "-" : [format %.3f $ideal]}] [expr {$lead eq "" ? "-" : [format %.2f $lead]}] \
+      $macro_arrival $capture_arrival $built {*}$slacks]
+    if {$lead ne "" && $lead > 0 && $built < $lead - 0.1} {
+      error "$stage: $macro leads its capture registers by [format %.3f $built] ns, short of [format %.2f $lead]"
+    }
+  }
+  close $report
+  set file [open $reports_dir/${stage}_macro_leads.txt]
+  foreach line [split [string trim [read $file]] \n] { puts "$stage: $line" }
+  close $file
+}
+
 # Every endpoint's worst setup slack at the slow corner and hold slack at the fast one, in both modes, with its
 # start point and clocks, for scripts/path_classes to sort by class
 proc report_endpoints {stage} {
