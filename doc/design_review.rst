@@ -16,7 +16,12 @@ release 1.0 that the change's cases expose. The change of release 1.2
 alone) was reviewed in the same way before its RTL was written, which
 added cases 46 to 55. The power plan of release 1.3 (run r14) was
 reviewed on the requirements, the specification and the plan alone
-before its RTL changes landed, which added cases 56 to 63. Each
+before its RTL changes landed, which added cases 56 to 63. The plan of
+the 125 MHz grade (run r16: the SRAM clock lead and no RTL change) was
+reviewed on the requirements, the specification, the plan and the
+constraints before the release, which added cases 64 to 74. The review
+also worked through cases that showed no fault, which the r16 record
+lists. Each
 row gives the failing case, its severity, the fix in the
 design, and the testbench run (``+test=NAME``) or check that covers it.
 
@@ -586,3 +591,106 @@ design, and the testbench run (``+test=NAME``) or check that covers it.
        counts, the unit gate table and the chain figures are renewed for
        release 1.3.
      - core_reset, bist, the four-state reset check, the scan shift check
+   * - 64
+     - The memory test reads a line buffer at 8.0 ns through its BIST port.
+       The kit's Liberty has read arcs from ``A_CLK`` alone, so no timing
+       run times that read, and it meets only if ``A_BIST_CLK`` takes
+       ``A_CLK``'s clock, lead included. The specification said that the
+       test used the same pins.
+     - minor
+     - Both clock pins of every macro are on one net behind the macro's
+       gate. The flow's macro lead report stops where they are not, and the
+       specification says that the test's reads take the ``A_CLK`` timing.
+     - the macro lead report of every layout; bist and bist_faults on the
+       final netlist
+   * - 65
+     - The power runs' lines are 1,481 cycles, so at 8.0 ns they make a
+       75 Hz frame. On the 1080p60 frame at 125 MHz (1,851-cycle lines) the
+       rest power weighs more, and with a tenth of the full load at rest an
+       idle ratio of 16.0 % would read 18.0 %.
+     - minor
+     - The power ratio check weighs each measured line as the 1080p60 line
+       at the signed clock and fills the rest of the line with the run's
+       blanking power. At 10 ns nothing changes.
+     - the power ratio check (idle, quarter, pass_through, workload)
+   * - 66
+     - A setting of ``CLK_PERIOD=10`` left in a shell, or a chip flow's own
+       variable of that name, times the 125 MHz grade at 10 ns, and every
+       check still passes.
+     - minor
+     - The constraints take another period only from
+       ``CLOVER_PVA_CLK_PERIOD``, only as 8.0 or 10.0 ns, print the period
+       used and stop on any other value. The hand-off constraints carry the
+       period as a number.
+     - the constraints stop on a period of 12 ns; sign-off's period goal
+   * - 67
+     - The specification extends the latency promise to lines of 1,851
+       cycles, but no run uses a line over 1,481 cycles. A 9-bit count over
+       a line's idle cycles would pass every run and fail only at 125 MHz.
+     - minor
+     - The core's counters count pixels, vectors, lines, rows and slot
+       cycles, and its one free-running count wraps with the 64-cycle slot,
+       so no count depends on the line's length. The testbench is locked in
+       this release, so the run with 1,852-cycle lines stays listed for the
+       next change that opens it.
+     - open: a run at 8.0 ns with 1,852-cycle lines
+   * - 68
+     - The trial's class table does not show where the lead costs time: the
+       paths into the led macros and their gates' enables should lose the
+       lead, the class of the macros' inputs lost only 0.19 ns and the
+       ports, which the lead does not touch, lost the most (0.80 to
+       0.37 ns).
+     - minor
+     - The flow reports each macro's lead with the slack of its read, of the
+       paths into its pins and of its gate's enable, after the tree, after
+       the repair and at global route. The release record gives them before
+       and after the lead, and explains the ports' loss.
+     - the macro lead reports of r16 and the release run
+   * - 69
+     - A chip balanced to release 1.3's clock insertion loses input hold at
+       the block's west edge, because the latest register comes 0.13 ns
+       later.
+     - minor
+     - The integration notes give the new insertion arcs and mean arrival
+       at each corner and ask for the tree to be balanced again, and the
+       hand-off views carry them.
+     - the hand-off timing check; the clock report
+   * - 70
+     - The interface document still gave ``clk`` as 100 MHz and the status
+       synchronizers' bound as 10 ns.
+     - minor
+     - Corrected. The read-after-change table holds for any bound under
+       half an ``hclk`` period, 8 ns included.
+     - sign-off's crossings and slack
+   * - 71
+     - The specification misquoted kit figures: the enables' setup is
+       positive (+0.31 to +0.45 ns), the fast clock-to-output is 2.64 ns,
+       the label map's reaches 6.7 ns, the range is 5.0 to 7.6 ns, and scan
+       shift does clock the macros, with no access.
+     - note
+     - Corrected in the specification.
+     - none needed
+   * - 72
+     - Static IR drop at 1.25 times the full load is not planned at the new
+       clock, where the full-load current rises by at least a quarter.
+     - note
+     - The IR drop check runs on the power check's activity at the signed
+       period.
+     - the IR drop check
+   * - 73
+     - The macros' read takes 95 % of the 8.0 ns cycle, and no timing run
+       checks back-to-back accesses.
+     - note
+     - The kit's datasheet gives no shortest cycle, only the one-cycle
+       access and a 0.4 ns clock pulse. The specification says that the
+       cycle rests on the read timing alone.
+     - none available
+   * - 74
+     - A core reset during the memory test drops ``A_BIST_EN`` and the
+       test's enables in the same cycle, against the kit's rule of one
+       cycle between them, as in release 1.3.
+     - note
+     - The specification states the exception. A cut access can leave one
+       word corrupt, and every word is written before it is read after the
+       reset.
+     - core_reset

@@ -419,13 +419,22 @@ proc report_macro_leads {stage {asked {}}} {
     foreach through [list [get_pins $macro/A_DOUT*] {} {}] to [list {} [get_pins -quiet [lmap name {A_ADDR* A_DIN* A_BM* A_MEN A_WEN A_REN A_BIST_*} { string cat $macro/ $name }]] [get_pins $wrapper.u_macro_gate.u_cell/GATE]] {
       set options [expr {[llength $through] ? [list -through $through] : [list -to $to]}]
       set paths [find_timing_paths -path_delay max -scenes slow {*}$options -group_path_count 1]
-      lappend slacks [expr {[llength $paths] ? [format %.3f [get_property [lindex $paths 0] slack]] : "none"}]
+      if {[llength $paths]} {
+        lappend slacks [format %.3f [get_property [lindex $paths 0] slack]]
+      } else {
+        lappend slacks none
+      }
     }
-    lassign [expr {[dict exists $asked $macro] ? [dict get $asked $macro] : {{} {}}}] ideal lead
-    puts $report [format "%-26s %8s %8s %8.3f %8.3f %8.3f %8s %8s %8s" $macro \
-      [expr {$ideal eq "" ? "-" : [format %.3f $ideal]}] [expr {$lead eq "" ? "-" : [format %.2f $lead]}] \
+    set ideal -
+    set lead -
+    if {[dict exists $asked $macro]} {
+      lassign [dict get $asked $macro] ideal lead
+      set ideal [format %.3f $ideal]
+      set lead [format %.2f $lead]
+    }
+    puts $report [format "%-26s %8s %8s %8.3f %8.3f %8.3f %8s %8s %8s" $macro $ideal $lead \
       $macro_arrival $capture_arrival $built {*}$slacks]
-    if {$lead ne "" && $lead > 0 && $built < $lead - 0.1} {
+    if {$lead ne "-" && $lead > 0 && $built < $lead - 0.1} {
       error "$stage: $macro leads its capture registers by [format %.3f $built] ns, short of [format %.2f $lead]"
     }
   }
