@@ -27,8 +27,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 10,
-      "target_ns": 10
+      "period_ns": 8,
+      "target_ns": 8
     },
     {
       "port": "hclk",
@@ -62,18 +62,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=idle",
-      "+test=quarter",
-      "+test=pass_through",
-      "+test=min_period",
-      "+test=core_reset",
-      "+test=errors",
-      "+test=bist",
-      "+test=edges",
-      "+test=isolated",
-      "+test=short_frames",
-      "+test=random_mix"
+      "+test=workload +period_ns=8",
+      "+test=idle +period_ns=8",
+      "+test=quarter +period_ns=8",
+      "+test=pass_through +period_ns=8",
+      "+test=min_period +period_ns=8",
+      "+test=core_reset +period_ns=8",
+      "+test=errors +period_ns=8",
+      "+test=bist +period_ns=8",
+      "+test=edges +period_ns=8",
+      "+test=isolated +period_ns=8",
+      "+test=short_frames +period_ns=8",
+      "+test=random_mix +period_ns=8"
     ]
   },
   "spec": "doc/spec.rst",
