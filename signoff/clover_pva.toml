@@ -8,12 +8,12 @@ synth = "build/clover_pva/synth/clover_pva.v"
 def = "build/clover_pva/results/6_final.def"
 gds = "build/clover_pva/results/6_final.gds"
 
-# Release 1.3 replaces release 1.2 in place, so its pins and outline are held to 1.2's final layout, which make
+# Release 1.4 replaces release 1.3 in place, so its pins and outline are held to 1.3's final layout, which make
 # base rebuilds
 [frozen]
-start = "build/base/tree/build/clover_pva/results/11_final.def"
+start = "build/base/tree/build/clover_pva/results/6_final.def"
 keep = ["pins", "pin_order", "outline"]
-reason = "release 1.3 is a new layout of every layer, a drop-in for release 1.2: the same pins, pin order and outline"
+reason = "release 1.4 is the 125 MHz grade, a new layout of every layer, a drop-in for release 1.3: the same pins, pin order and outline"
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
@@ -71,13 +71,20 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps in scan flops and stitches the chains after synthesis"
 
+# The workload run at the signed period of clk, 8.0 ns (the bench's own default is 10 ns)
 [power]
-workload = "test=workload"
+workload = "+test=workload +period_ns=8"
 
-# Release 1.3 takes 15 % out of release 1.2's workload power (16.23 mW in run r13)
+# Release 1.4 is the 125 MHz grade: clk signed off at 8.0 ns
+[[goal]]
+figure = "period_ns"
+max = 8.0
+
+# Release 1.3's 12.52 mW in run r15 is 15.65 mW at 125 MHz; the grade may spend about 5 % on upsizing and clock
+# changes
 [[goal]]
 figure = "power_mw"
-max = 13.8
+max = 16.4
 
 # The kit's extra DRC rules take over an hour on this die; a release of over 10,000 cells leaves them out too.
 # signoff/clover_pva_drc_extra.toml runs them apart, once on a release layout (runs/).
