@@ -1,20 +1,23 @@
 # Clover-PVA base release
 
-# Release 1.2, rebuilt from its commit by its own flow, which rebuilds releases 1.1 and 1.0 from their commits in
-# turn. Release 1.3 is a new layout, so only the sign-off's frozen check reads the base's final DEF.
-BASE_COMMIT := 9a84da3
+# Release 1.3, rebuilt from its commit by its own flow. Its own make layout builds its layout without its base
+# (release 1.2, which only its sign-off's frozen check reads), so make base also runs make base in its tree, which
+# rebuilds release 1.2 and, in turn, 1.1 and 1.0: every release stays buildable. Release 1.4 is a new layout, so
+# only the sign-off's frozen check reads the base's final DEF.
+BASE_COMMIT := 6da398b
 BASE_TREE := build/base/tree
-BASE_FINAL_DEF := $(BASE_TREE)/build/clover_pva/results/11_final.def
+BASE_FINAL_DEF := $(BASE_TREE)/build/clover_pva/results/6_final.def
 
 .PHONY: base
 base:
-	@scripts/build_base $(BASE_COMMIT) $(BASE_TREE)
+	@scripts/build_base $(BASE_COMMIT) $(BASE_TREE) layout base
 
-# Build the base only when its DEF is missing: the release does not change
+# Build the base's layout only when its DEF is missing: the release does not change, and the frozen check needs
+# no more than this DEF
 $(BASE_FINAL_DEF):
-	@scripts/build_base $(BASE_COMMIT) $(BASE_TREE)
+	@scripts/build_base $(BASE_COMMIT) $(BASE_TREE) layout
 
-# Write the signal pins' places of the base into flow/pins.tcl, which the floorplan reads: release 1.3 keeps them
+# Write the signal pins' places of the base into flow/pins.tcl, which the floorplan reads: release 1.4 keeps them
 .PHONY: pin-places
 pin-places: $(BASE_FINAL_DEF)
-	python3 scripts/pin_places $(BASE_FINAL_DEF) --title "Clover-PVA signal pins of release 1.2" -o flow/pins.tcl
+	python3 scripts/pin_places $(BASE_FINAL_DEF) --title "Clover-PVA signal pins of release 1.3" -o flow/pins.tcl
