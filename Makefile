@@ -6,7 +6,15 @@ SIGNOFF_CORES ?= 6
 SIGNOFF_FLAGS ?=
 CONFIG := signoff/clover_pva.toml
 
-# Release 1.3 is a new layout of every layer from the full flow, whose final stage is handed off and signed off
+# The period of clk that design.json signs off (8.0 ns for the 125 MHz grade). The bench's runs (tb/run_bench.sh,
+# tb/run_netlist_bench.sh and the Poppy runs) take it, not the bench's own default of 10 ns.
+CLK_PERIOD_NS := $(shell python3 -c 'import json; print(next(c["period_ns"] for c in json.load(open("design.json"))["clocks"] if c["port"] == "clk"))')
+ifeq ($(CLK_PERIOD_NS),)
+$(error design.json gives no period of clk)
+endif
+export BENCH_PERIOD_NS := $(CLK_PERIOD_NS)
+
+# Release 1.4 is a new layout of every layer from the full flow, whose final stage is handed off and signed off
 RELEASE_STAGE := 6_final
 
 include flow/flow.mk

@@ -32,6 +32,9 @@ SUPPLY_VOLTS = {"slow": 1.08, "fast": 1.32, "typ": 1.20}
 # The design's scope in the gate-level bench's SAIF records
 BENCH_SCOPE = "clover_pva_tb/clover_pva_tb/dut"
 
+# The core clock, whose period design.json signs off
+CORE_CLOCK = "clk"
+
 
 class CheckFailed(Exception):
     pass
@@ -90,6 +93,22 @@ class Check:
             self.say("FAIL: interrupted")
             sys.exit(1)
         self.say(f"PASS in {time.time() - self.start:.0f} s")
+
+
+def core_period_ns():
+    """The period of the core clock that design.json signs off (8.0 ns for the 125 MHz grade). The gate-level bench
+    runs at it, frame lengths follow from it, and constraints/func.sdc is read at it (sdc_env)."""
+    design = json.loads((ROOT / "design.json").read_text())
+    periods = [clock["period_ns"] for clock in design["clocks"] if clock.get("port") == CORE_CLOCK]
+    if len(periods) != 1 or not isinstance(periods[0], (int, float)) or periods[0] <= 0:
+        raise CheckFailed(f"design.json gives no period of {CORE_CLOCK}")
+    return float(periods[0])
+
+
+def sdc_env(**variables):
+    """The environment of a tool that reads the constraints, with CLK_PERIOD (constraints/clock_period.tcl) set to
+    design.json's period, so that the constraints and the bench agree whatever the caller's environment holds"""
+    return dict(os.environ, CLK_PERIOD=f"{core_period_ns():g}", **variables)
 
 
 def cell_models(check):
@@ -205,7 +224,7 @@ def gate_runs(check, netlist, build, runs, seed, windows=False):
     case file and seed are unchanged keeps its records."""
     binary, sums = gate_bench(check, netlist, build)
     design = json.loads((ROOT / "design.json").read_text())
-    period = design["clocks"][0]["period_ns"]
+    period = f"{core_period_ns():g}"
     cases = [ROOT / folder for folder in design["bench"]["data"]]
     kind = "windows" if windows else "whole"
     jobs = {}

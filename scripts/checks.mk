@@ -1,4 +1,6 @@
 # Clover-PVA checks of the project's own, beside sign-off
+# Every run of the bench and every reading of the constraints here is at design.json's period of clk
+# (CLK_PERIOD_NS in the Makefile): the scripts read design.json, and the netlist bench takes BENCH_PERIOD_NS
 
 CHECKS_NETLIST ?= build/clover_pva/results/6_final.v
 CHECKS_DEF ?= build/clover_pva/results/6_final.def
@@ -12,9 +14,9 @@ OWN_CHECKS := scan-sim four-state netlist-faults power-ratios ir-drop clock-repo
 scan-sim:
 	scripts/scan_shift_sim $(CHECKS_NETLIST) --chains $(CHECKS_CHAINS)
 
-# Memory tests with a stuck bit in each macro in turn, on the final netlist from four start states
+# Memory tests with a stuck bit in each macro in turn, on the final netlist from four start states, at clk's period
 netlist-faults:
-	tb/run_netlist_bench.sh $(CHECKS_NETLIST) bist_faults
+	BENCH_PERIOD_NS=$(CLK_PERIOD_NS) tb/run_netlist_bench.sh $(CHECKS_NETLIST) bist_faults
 
 # Run the RTL from an all-X start through both resets
 four-state:

@@ -152,28 +152,28 @@ what = "unread_input"
 names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize", "ahb_htrans[0]"]
 reason = "registers are word-wide and written whole, so the byte address and the size are not decoded, and SEQ and NONSEQ transfers are treated alike"
 
-# Faults that change power alone, so only the bench's clock checks see them
+# Faults that change power alone, so only the bench's clock checks see them, at the signed period of clk
 
 [[fault]]
 name = "cand_mem_tracker_open"
 patch = "tests/faults/cand_mem_tracker_open.patch"
-command = "env BENCH_JOBS=1 tb/run_bench.sh idle"
+command = "env BENCH_JOBS=1 BENCH_PERIOD_NS=8 tb/run_bench.sh idle"
 says = "u_cand_mem.u_sram_check.u_track: tracker gate open"
 
 [[fault]]
 name = "last_pass_pipeline_open"
 patch = "tests/faults/last_pass_pipeline_open.patch"
-command = "env BENCH_JOBS=1 tb/run_bench.sh idle"
+command = "env BENCH_JOBS=1 BENCH_PERIOD_NS=8 tb/run_bench.sh idle"
 says = "u_smoother.passes[2].u_pass.u_pass_check.u_pipe: pipeline gate open"
 
 [[fault]]
 name = "lane2_valid_inverted"
 patch = "tests/faults/lane2_valid_inverted.patch"
-command = "env BENCH_JOBS=1 tb/run_bench.sh idle"
+command = "env BENCH_JOBS=1 BENCH_PERIOD_NS=8 tb/run_bench.sh idle"
 says = "u_cost_array.g_lane[2].u_lane.u_lane_check.u_control: control gate open"
 
 [[fault]]
 name = "linebuf_lower_row_flagged"
 patch = "tests/faults/linebuf_lower_row_flagged.patch"
-command = "env BENCH_JOBS=1 tb/run_bench.sh idle"
+command = "env BENCH_JOBS=1 BENCH_PERIOD_NS=8 tb/run_bench.sh idle"
 says = "u_linebuf.u_linebuf_check.u_write: line word written"

@@ -46,7 +46,16 @@ module four_state_reset_tb;
 
   clover_pva dut (.*);
 
-  always #5 clk = ~clk;
+  // clk runs at the period that +period_ns gives, design.json's (scripts/four_state_reset passes it), else 10 ns;
+  // hclk at 20 ns in every grade
+  real clk_period_ns = 10.0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period_ns));
+    $display("FOUR-STATE: clk period %0.3f ns", clk_period_ns);
+    forever #(clk_period_ns / 2.0) clk = ~clk;
+  end
+
   always #10 hclk = ~hclk;
 
   // Control outputs, watched from the moment both resets have acted
