@@ -2,6 +2,8 @@
 
 FOUR_STATE_SEED ?= 1
 FOUR_STATE_THREADS ?= 4
+# Plusargs of the run, such as +period_ns=8 (scripts/four_state_reset gives design.json's clk period)
+FOUR_STATE_PLUSARGS ?=
 
 .PHONY: four-state-sim
 
@@ -12,4 +14,4 @@ four-state-sim:
 	@mkdir -p $(dir $(FOUR_STATE_LOG))
 	poppy sim -f $(FOUR_STATE_FILES) --top $(FOUR_STATE_TOP) --seed $(FOUR_STATE_SEED) \
 	  --threads $(FOUR_STATE_THREADS) --build-threads $(FOUR_STATE_THREADS) \
-	  --cache $(dir $(FOUR_STATE_LOG))cache > $(FOUR_STATE_LOG) 2>&1
+	  --cache $(dir $(FOUR_STATE_LOG))cache $(FOUR_STATE_PLUSARGS) > $(FOUR_STATE_LOG) 2>&1

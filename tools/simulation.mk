@@ -5,7 +5,8 @@ POPPY_SEED ?= 1
 POPPY_THREADS ?= 4
 POPPY_RUNS ?= $(shell tb/run_bench.sh runs)
 
-poppy_plusargs = +test=$(1) $(if $(CASES),+cases=$(CASES)) +period_ns=10
+# clk runs at design.json's period (BENCH_PERIOD_NS, which the Makefile takes from it)
+poppy_plusargs = +test=$(1) $(if $(CASES),+cases=$(CASES)) +period_ns=$(BENCH_PERIOD_NS)
 
 .PHONY: bench-poppy $(addprefix bench-poppy-,$(POPPY_RUNS))
 
