@@ -22,7 +22,7 @@ include flow/base.mk
 include tools/simulation.mk
 include scripts/checks.mk
 
-.PHONY: all test model-test cases-check bench bench-signoff early signoff clean
+.PHONY: all test model-test cases-check bench bench-signoff early signoff grade-100 clean
 
 all: place
 
@@ -66,6 +66,14 @@ test:
 signoff: layout $(BASE_FINAL_DEF)
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/clover_pva; \
 	  status=$$?; $(MAKE) --no-print-directory own-checks || status=1; exit $$status
+
+# The 100 MHz drop-in check: the timing items of the same layout with clk at 10.0 ns, in both modes. The sdc check
+# is left out: its item target/clk holds clk to design.json's target_ns of 8.0 ns, so it can't pass at 10.0 ns
+# (signoff/clover_pva_100mhz.toml gives every item left out, and why)
+CONFIG_100 := signoff/clover_pva_100mhz.toml
+GRADE_100_CHECKS := corners,parasitics,slack,clocks,electrical,constrained,exceptions
+grade-100: layout
+	signoff run $(CONFIG_100) --only $(GRADE_100_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/grade100
 
 clean:
 	rm -rf build/clover_pva build/signoff build/bench build/logs

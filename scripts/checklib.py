@@ -106,9 +106,9 @@ def core_period_ns():
 
 
 def sdc_env(**variables):
-    """The environment of a tool that reads the constraints, with CLK_PERIOD (constraints/clock_period.tcl) set to
+    """The environment of a tool that reads the constraints, with CLOVER_PVA_CLK_PERIOD (constraints/clock_period.tcl) set to
     design.json's period, so that the constraints and the bench agree whatever the caller's environment holds"""
-    return dict(os.environ, CLK_PERIOD=f"{core_period_ns():g}", **variables)
+    return dict(os.environ, CLOVER_PVA_CLK_PERIOD=f"{core_period_ns():g}", **variables)
 
 
 def cell_models(check):

@@ -71,9 +71,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps in scan flops and stitches the chains after synthesis"
 
-# The workload run at the signed period of clk, 8.0 ns (the bench's own default is 10 ns)
+# The workload run, by its name: design.json runs it at the signed period of clk, 8.0 ns (the bench's own default
+# is 10 ns)
 [power]
-workload = "+test=workload +period_ns=8"
+workload = "test=workload,period_ns=8"
 
 # Release 1.4 is the 125 MHz grade: clk signed off at 8.0 ns
 [[goal]]
