@@ -563,8 +563,8 @@ Power measurement
 -----------------
 
 The idle and quarter-load targets are ratios of the engine's power in
-steady operation, on the 1080p frame that it serves: 1,125 line periods of
-1,481 cycles, of which 1,080 carry luma and 45 are vertical blanking. The
+steady operation, on the 1080p60 frame that it serves: 1,125 line periods
+of 14.815 us, of which 1,080 carry luma and 45 are vertical blanking. The
 testbench's ``workload``, ``quarter`` and ``idle`` runs measure it. They
 have the same frames and timing (two frames of 48 lines at a line period
 of 1,481 cycles, with 15 blank lines between them) and the same luma and
@@ -575,11 +575,25 @@ A whole run is a poor sample of that frame. It includes the resets, the
 register writes, the pipeline's fill and drain, and far more blanking for
 each line of luma than the 1080p frame has. The power check therefore
 measures two parts of each run apart and weights them as the 1080p frame
-does:
+does. At 100 MHz a line period is the bench's 1,481 cycles:
 
 .. code-block:: text
 
    P = (1,080 x P_active + 45 x P_blanking) / 1,125
+
+At a shorter clock period T the line period holds L = floor(14,815 ns / T)
+whole cycles (1,851 at 8.0 ns), more than the bench's lines. Each measured
+active line is then weighed as 1,481 of the line's L cycles, and the cycles
+that it lacks are spent at rest, at the run's blanking power:
+
+.. code-block:: text
+
+   P = (1,080 x 1,481 x P_active + (1,125 x L - 1,080 x 1,481) x P_blanking)
+       / (1,125 x L)
+
+At 8.0 ns the active part weighs 76.8 % of the frame and the blanking part
+23.2 %. The rest cycles raise the idle and quarter-load ratios, because the
+full load falls further than the loads at rest.
 
 The weights follow from the pipeline. Block row R starts about 15 line
 periods after the first pixel of line 8R (see Throughput and latency), so
