@@ -26,7 +26,7 @@ dict set ::tool_options case_ports -case_ports
 # them, so that the timer reads the leads from the tree alone.
 dict set ::tool_options clock_tree_synthesis [list -max_skew $::cts_max_skew -max_slew $::cts_max_slew -latency_as_skew]
 # The builder reports the removal of those latencies as CTS-9357, which the flow's own statement of the leads built
-# (reports/macro_leads.txt) replaces
+# (reports/STAGE_macro_leads.txt) replaces
 check_run -allow CTS-9357
 
 # Estimates before routing follow the extraction rules
