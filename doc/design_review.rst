@@ -21,8 +21,7 @@ the 125 MHz grade (run r16: the SRAM clock lead and no RTL change) was
 reviewed on the requirements, the specification, the plan and the
 constraints before the release, which added cases 64 to 74. The review
 also worked through cases that showed no fault, which the r16 record
-lists. Each
-row gives the failing case, its severity, the fix in the
+lists. Each row gives the failing case, its severity, the fix in the
 design, and the testbench run (``+test=NAME``) or check that covers it.
 
 .. list-table::

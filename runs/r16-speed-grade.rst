@@ -125,3 +125,37 @@ flow's own timing, and sign-off's ``slack`` and ``electrical`` items
 passed on it (42 of 42 and 19 of 19). The read paths keep 0.1 ns at the
 slow corner: the lead was asked against 0.3 ns with ideal clocks, and the
 tree's own skew took the difference.
+
+Review of the plan
+------------------
+
+The plan was reviewed on the requirements, the specification, the plan
+and the constraints before the release. The cases that found a fault are
+rows 64 to 74 of the design review. These cases were worked through and
+showed none:
+
+* The line buffers' and the label map's reads with the lead, for setup at
+  the slow corner and hold at the typical and fast corners, where the
+  fast clock-to-output of 2.64 ns far exceeds any lead. Hold into the
+  macros' address, data and enable pins, which the lead makes easier to
+  meet, since their clock comes earlier.
+* The 100 MHz drop-in. Every constraint that follows the period is looser
+  at 10 ns than at 8 ns, and the uncertainty and derates are the same, so
+  setup at 8 ns implies setup at 10 ns. Hold does not depend on the
+  period.
+* The smoothing passes' one-cycle loop, a 4-to-1 select of a 2-bit label,
+  with +4.97 ns in r16.
+* The latency bound with an input that never stalls: 14.67 line periods at
+  a line period of 1,851 cycles, within the bound of 16. Throughput: a
+  block row's 8,192 cycles fit in its eight line periods of 14,808
+  cycles.
+* Scan shift at 25 MHz beside the led macros, whose clock pins take the
+  tester clock through the same tree, with no access.
+* The ``rst_n`` and ``bist_start`` bounds of one ``clk`` period (+3.6 ns
+  in the functional mode and +0.75 ns in shift in r16), and the crossings
+  bounded to the smaller period, 8.0 ns.
+* The port budgets kept as absolute times, 4.0 ns in and 4.5 ns out.
+* The power goal's room: 16.4 mW against release 1.3's 15.65 mW at
+  125 MHz leaves 0.75 mW for the tree's lead and the repair.
+* Each reset in mid-frame, whose sequences count cycles and not time.
+
