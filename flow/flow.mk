@@ -195,6 +195,12 @@ $(HANDOFF_DIR)/clover_pva_%.lib: $(STAMP_DIR)/handoff.md5
 $(HANDOFF_DIR)/clover_pva.lef $(HANDOFF_DIR)/clover_pva_func.sdc $(HANDOFF_DIR)/clover_pva_shift.sdc &: $(STAMP_DIR)/handoff.md5
 	$(call layout_stage,flow/handoff.tcl,7_2_handoff)
 
+# Every endpoint's worst slack and each SRAM's clock lead on the release layout, for scripts/path_classes and the
+# run record
+.PHONY: final-classes
+final-classes: $(RELEASE)
+	$(call layout_stage,flow/final_classes.tcl,7_3_classes)
+
 # Copy the text views into handoff/ for committing, where sign-off compares them with the ones just built. The
 # netlist, GDS and parasitics stay in the build.
 COMMITTED_VIEWS := clover_pva.lef $(foreach corner,$(HANDOFF_CORNERS),clover_pva_$(corner).lib) \
