@@ -660,8 +660,8 @@ gave before, run ``scripts/power_ratios`` with ``--whole-run``. Sign-off's
 own power figure is still that of the whole workload run, at the signed
 period. The 125 MHz grade bounds it at 16.4 mW, about 5 % above release
 1.3's 12.52 mW scaled to 125 MHz (15.65 mW), as a goal of the sign-off
-configuration. Every power run uses the signed period. ``scripts/power_breakdown`` splits a layout's
-power by unit, kind (flops, clock network, logic, SRAM) and register group
+configuration. Every power run uses the signed period.
+``scripts/power_breakdown`` splits a layout's power by unit, kind (flops, clock network, logic, SRAM) and register group
 from the power check's activity of the four runs.
 
 Clock trees
@@ -689,10 +689,13 @@ from one point but reach groups of different spread, so their latencies
 differ. If the registers of one root arrive early enough to break the skew
 bound, add the delay on that root gate's output rather than in its leaves.
 
-A root gate's clock arrives near the root buffer, about 1.5 ns before the
-clocks of its leaves, while its enable is an OR of requests from units
-spread along the spine. The setup check at the root gate's GATE pin is
-therefore the one to watch. The requests are not registered. If a root's
+A root gate's clock arrives near the root buffer, 1.5 to 2.0 ns before
+the clocks of its leaves at the slow corner, while its enable is an OR of
+requests from units spread along the spine. The setup check at the root
+gate's GATE pin is therefore the one to watch. The SRAM clock lead makes
+the leaves later still (see SRAM clock lead), and the line buffers' root
+gate, whose enable comes from the memory test's registers and the line
+buffers' requests, has the least setup slack of the block at 8.0 ns. The requests are not registered. If a root's
 check fails once the tree is built, register its units' requests one cycle
 early.
 
