@@ -126,6 +126,55 @@ passed on it (42 of 42 and 19 of 19). The read paths keep 0.1 ns at the
 slow corner: the lead was asked against 0.3 ns with ideal clocks, and the
 tree's own skew took the difference.
 
+Each macro's lead
+-----------------
+
+Each stage after the tree now reports each macro's lead as built (the
+capture registers' mean clock arrival less the macro's, at the slow
+corner) with the worst setup slack of its read, of the paths into its
+pins and of its gate's enable (``reports/STAGE_macro_leads.txt``). The
+flow of commit 3376fa6 with ``macro_lead_max`` set to 0 (lead off, trial
+mode, to global route) gave the left columns. The right columns are the
+release run r18 at global route, with the lead on:
+
+===============  =====  ======  ======  ======  =====  ======  ======  ======
+macro            r16                            r18
+---------------  -----------------------------  -----------------------------
+\                lead   read    inputs  gate    lead   read    inputs  gate
+===============  =====  ======  ======  ======  =====  ======  ======  ======
+u_cand_mem       0.118  +1.904  +3.281  +3.401  0.088  +1.868  +3.175  +3.295
+u_cost_mem       0.189  +1.908  +3.645  +4.458  0.096  +1.727  +2.488  +4.173
+u_label_map      0.132  +0.374  +1.464  +2.112  0.050  +0.329  +1.900  +2.771
+u_line_next0     0.042  -0.481  +2.623  +3.902  0.699  +0.160  +0.794  +3.105
+u_line_next1     0.091  -0.373  +2.562  +4.140  0.660  +0.175  +2.470  +3.374
+u_line_next2     0.051  -0.460  +1.227  +3.690  0.736  +0.247  +1.735  +2.733
+u_line_next3     0.024  -0.472  +0.583  +1.146  0.691  +0.202  +1.403  +1.172
+u_line_prev0     0.057  -0.499  +2.793  +3.121  0.663  +0.093  +1.739  +2.503
+u_line_prev1     0.076  -0.346  +3.163  +4.924  0.688  +0.239  +3.596  +3.687
+u_line_prev2     0.047  -0.443  +2.085  +3.999  0.686  +0.231  +1.529  +2.676
+u_line_prev3     0.054  -0.461  +1.860  +3.090  0.680  +0.219  +1.369  +1.926
+===============  =====  ======  ======  ======  =====  ======  ======  ======
+
+All figures are in ns. Without a lead every line buffer's read misses by
+0.35 to 0.50 ns. With leads of 0.66 to 0.74 ns they keep 0.09 to 0.25 ns.
+The paths into the led macros and their gates' enables pay for the lead
+right after the tree, before the repair: ``u_line_next3``'s inputs kept
++0.047 ns and its gate's enable missed by 2.396 ns
+(``reports/tree_macro_leads.txt`` of r18). The repair that follows the
+tree sizes them back, so at global route they stand about where they
+stood without a lead, and the figures above no longer show the lead's
+cost. Its cost is in the repair's cells instead.
+
+The ports lost slack at global route (+0.900 to +0.536 ns), although the
+lead does not touch them. The worst port path of r18 at that stage runs
+from ``in_vec_valid`` to the enable of the map root's gate. The input
+budget counts from the core registers' mean clock arrival, which the lead
+moved about 0.25 ns later, since the tree built it by clocking the
+registers later. The root gate's clock stays at the root buffer, so that
+path lost what the mean gained. The repair at global route and after
+routing restored it, and the port class ends at +0.856 ns in the final
+layout of r18, on ``out_sob``.
+
 Review of the plan
 ------------------
 
