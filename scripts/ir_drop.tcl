@@ -71,15 +71,15 @@ foreach inst [$block getInsts] {
 puts [format "ir: core at %.1f %.1f %.1f %.1f um" [expr {[$core xMin] / double($dbu)}] \
   [expr {[$core yMin] / double($dbu)}] [expr {[$core xMax] / double($dbu)}] [expr {[$core yMax] / double($dbu)}]]
 
-# Solve each rail with the cells loaded by each run's activity. At full load the current of every grid segment
-# is written too, from which the taps' currents are summed.
+# Solve each rail with the cells loaded by each record's activity (a part of a run). At full load the current of
+# every grid segment is written too, from which the taps' currents are summed.
 foreach {run saif} $::env(CHECK_SAIFS) {
   read_saif -scope $::env(CHECK_SCOPE) $saif
   report_activity_annotation > $out_dir/$run.annotation.txt
   foreach net_name {VDD VSS} {
     puts "ir: solving $net_name at the $run load"
     set segments {}
-    if {$run eq $::env(CHECK_FULL_RUN)} {
+    if {$run in $::env(CHECK_FULL_RUN)} {
       set segments [list -enable_em -em_outfile $out_dir/$run.$net_name.segments.csv]
     }
     analyze_power_grid -net $net_name -error_file $out_dir/$run.$net_name.errors.rpt \
