@@ -10,21 +10,21 @@ which half it serves. These notes give what you need to place, supply,
 time and test the two engines. The function, ports and registers are in
 the Clover-PVA specification and the Clover-PVA interface.
 
-Every figure below comes from the layout of release 1.3, run r15 (commit
-``6da398b``), and the views built from it. Release 1.3 is a new layout of
-every layer, made by the full flow from RTL that draws less power. The
-line buffers serve a read from the word that they read last, a lane skips
-a candidate that repeats an earlier one, the row root clocks fewer
-counters, the smoother keeps its record window in a ring, and the input
-stage writes each pixel into its own byte (the specification, under
-Memories, Repeated candidates and Registers that load less often). The
-function, the registers, ID, the pins, their order and the outline are
-those of release 1.2, and so are the clocks, the corners, the clock
-uncertainty and the 5 % on-chip variation derate. The clock trees, the
-power figures, the scan chains and the spare cells are new. Release 1.1
-(run r12) and release 1.2 (run r13) were an ECO and then a metal-only
-change on the layout of release 1.0, which added the pass-through mode,
-the revision field and STATUS bit 4.
+Every figure below comes from the layout of release 1.4, run r18 (commit
+``aaae3a0``), and the views built from it. Release 1.4 is the block's
+125 MHz speed grade: ``clk`` is signed off at 8.0 ns at the slow corner,
+and the same layout also meets 10.0 ns, so it can replace release 1.3 in
+a chip that keeps ``clk`` at 100 MHz (see Speed grades). It is a new
+layout of every layer, made by the full flow from release 1.3's RTL. Its
+clock tree clocks the eight line buffers ahead of the core's registers
+(see SRAM clock lead). The function, the registers, ID, the pins, their
+order and the outline are those of release 1.3, and so are ``hclk``, the
+corners, the clock uncertainty and the 5 % on-chip variation derate. The
+clock trees, the power figures, the scan chains and the spare cells are
+new. Release 1.3 (run r15) took power out of release 1.2 by RTL changes,
+and releases 1.1 (run r12) and 1.2 (run r13) were an ECO and then a
+metal-only change on the layout of release 1.0, which added the
+pass-through mode, the revision field and STATUS bit 4.
 
 Placing the engines
 -------------------
@@ -53,8 +53,8 @@ Pins
 Positions are pin centres in um from the die's lower-left corner, along
 the edge (x on the north and south edges, y on the west and east edges).
 Signal pins are 0.2 um wide and reach 0.72 um into the die. The LEF and
-the DEF of r15 agree on all 169 signal pins, which stand exactly where
-they stood in release 1.2.
+the DEF of r18 agree on all 169 signal pins, which stand exactly where
+they stood in releases 1.2 and 1.3.
 
 ======  =========  ====================================  ==================
 edge    layer      ports                                 span (um)
@@ -85,25 +85,49 @@ The exact place of each pin is in the LEF view.
 Clocks and resets
 -----------------
 
-``clk`` (core, 100 MHz) and ``hclk`` (AHB-Lite fabric, 50 MHz) are
-asynchronous to each other. Every path between them lies inside the
-block, behind synchronizers and a request and acknowledge handshake, and
-the hand-off constraints bound each at 10 ns. Your own constraints need
-no path between the two clocks. In scan shift both clock ports take the
+``clk`` (core, 125 MHz or 100 MHz) and ``hclk`` (AHB-Lite fabric,
+50 MHz) are asynchronous to each other. Every path between them lies
+inside the block, behind synchronizers and a request and acknowledge
+handshake, and the constraints bound each at the smaller of the two
+periods, 8.0 ns in the hand-off constraints. Your own constraints need no
+path between the two clocks. In scan shift both clock ports take the
 25 MHz tester clock.
+
+Speed grades
+~~~~~~~~~~~~
+
+Release 1.4 is signed off with ``clk`` at 8.0 ns (125 MHz), and the
+hand-off views and constraints are written at that period. The same
+layout was timed again with ``clk`` at 10.0 ns, every figure that follows
+the period moved with it, in both modes and at every corner
+(``make grade-100``). It passed with +2.08 ns of setup slack and
++0.080 ns of hold slack (run r18), so the layout is also a drop-in for
+release 1.3 at 100 MHz. Hold does not depend on the period, and every
+setup bound is looser at 10.0 ns.
+
+If your chip runs ``clk`` at 100 MHz, time the engine with a period of
+10.0 ns. The port budgets of the ``in_*`` and ``out_*`` ports are
+absolute times and stay as they are. The scan and memory test ports'
+budgets are 40 % of the period (3.2 ns at 8.0 ns, 4.0 ns at 10.0 ns),
+and the bounds of ``rst_n``, ``bist_start`` and the crossings are one
+``clk`` period (8.0 or 10.0 ns). The project's constraints give both
+sets from one definition of the period. The hand-off constraints hold
+the 8.0 ns figures as numbers, so edit those figures, or time with the
+8.0 ns set, which is the stricter.
 
 The timing views give the clock tree's insertion delay from each clock
 port as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the
 clock pin, and the shortest ``clk`` period as its ``minimum_period``
 constraint. The max arc is the latest register and the min arc the
-earliest clock pin. Like every delay arc of the views, they are not
+earliest clock pin, which in release 1.4 is a line buffer's clock pin
+(see SRAM clock lead). Like every delay arc of the views, they are not
 derated and leave out the port's driver: your timer adds your tree's
 arrival at the engine's pin and applies your on-chip variation derates to
 them as to any cell. Read them at the edge that your tree gives at the
-pin. With an ``sg13g2_buf_2`` at the port, whose rising edge is 244 ps
-(``clk``) and 210 ps (``hclk``) at the slow corner, 145 and 126 ps at the
-typical and 85 and 74 ps at the fast, they read as below on the layout of
-r15. The port budgets count from the mean register arrival, so balance
+pin. With an ``sg13g2_buf_2`` at the port, whose rising edge is 204 ps
+(``clk``) and 219 ps (``hclk``) at the slow corner, 120 and 135 ps at the
+typical and 70 and 83 ps at the fast, they read as below on the layout of
+r18. The port budgets count from the mean register arrival, so balance
 the registers that exchange data with an engine to its clock pin's
 arrival plus that mean.
 
@@ -111,37 +135,50 @@ arrival plus that mean.
 corner  ``clk``         ``clk``     ``hclk``         ``clk`` minimum
         insertion (ns)  mean (ns)   insertion (ns)   period (ns)
 ======  ==============  ==========  ===============  ================
-slow    2.138 to 2.418  2.304       1.136 to 1.178   8.96
-typ     1.340 to 1.537  1.448       0.701 to 0.735   5.34
-fast    0.869 to 1.054  0.952       0.443 to 0.490   3.49
+slow    1.780 to 2.671  2.520       1.044 to 1.118   7.93
+typ     1.125 to 1.706  1.584       0.652 to 0.702   4.88
+fast    0.748 to 1.159  1.047       0.422 to 0.463   3.20
 ======  ==============  ==========  ===============  ================
 
-The trees are new, and they are later than those of release 1.2, whose
-views gave 1.98 to 2.34 ns for ``clk`` at the slow corner with a 214 ps
-edge. Read at the same 244 ps edge, release 1.2's views give 1.99 to
-2.35 ns, so the earliest ``clk`` pin of release 1.3 comes 0.15 ns later
-and the latest register 0.06 ns later. The ``hclk`` tree is later by
-0.16 ns at its earliest pin and 0.07 ns at its latest. The ``clk`` mean
-is 2.30 ns at the slow corner, where release 1.2's was 2.22 ns. A chip
-balanced to release 1.2's figures must therefore be balanced again for
-release 1.3.
+The trees are new and differ from release 1.3's. Read at the same edges,
+release 1.3's views give 2.124 to 2.404 ns for ``clk`` at the slow
+corner. The earliest ``clk`` pin of release 1.4 comes 0.34 ns earlier,
+since it is a led line buffer's, and the latest register 0.27 ns later,
+since the tree built the lead by clocking the registers later. The
+``hclk`` tree is 0.06 to 0.10 ns earlier (1.139 to 1.181 ns in release
+1.3). A chip balanced to release 1.3's figures must therefore be
+balanced again for release 1.4, and the registers that exchange data
+with the engine on ``clk`` must move about 0.2 ns later with it.
 
-The earliest ``clk`` pin is the BIST clock pin of an SRAM
-(``u_line_next0``) at the slow corner, a register of a line buffer
-wrapper (``u_line_next3.read_pending``) at the typical corner and an input
-stage register (``u_input.pixel_valid``) at the fast corner. The block's
-clock report gives other figures on the same layout, because it reads
-the latest register's late arrival with the driver and the 5 % derate
-(2.71 ns for ``clk`` at the slow corner). Sign-off's clock latency is the
-register mean midway between early and late, with the driver (2.45 ns).
+The earliest ``clk`` pin is the clock pin of the line buffer
+``u_line_prev2`` at every corner, and the earliest ``hclk`` pin a register
+of the fabric (``u_ahb_regs.transfer_has_write``). The block's clock
+report gives other figures on the same layout, because it reads the
+latest register's late arrival with the driver and the 5 % derate
+(2.95 ns for ``clk`` at the slow corner). Sign-off's clock latency is the
+register mean midway between early and late, with the driver (2.64 ns).
 Neither is an insertion delay to balance to. The run record Insertion
 delay of the hand-off timing views splits the figures, and
 ``scripts/insertion_delay`` repeats the split on any layout and compares
-the arcs of earlier releases' views.
+the arcs of earlier releases' views (the release record of r18 gives the
+split for this layout).
 
-The clock ports load your tree with 74 fF (``clk``) and 64 fF (``hclk``)
-at the slow corner. The ``clk`` port loads about 10 fF more than in
-release 1.2, which is why the buffer's edge is slower.
+The clock ports load your tree with 61 fF (``clk``) and 66 fF (``hclk``)
+at the slow corner. The ``clk`` port loads about 13 fF less than in
+release 1.3, which is why the buffer's edge is faster.
+
+SRAM clock lead
+~~~~~~~~~~~~~~~
+
+At 8.0 ns the line buffers' read, whose clock-to-output is 7.3 to 7.6 ns
+at the slow corner, has no room unless the macros are clocked ahead of
+the registers that capture their data. The block's tree clocks each line
+buffer's two clock pins (``A_CLK`` and ``A_BIST_CLK``, on one net) 0.64 to
+0.73 ns ahead of its capture registers at the slow corner in r18. The
+label map, the candidate memory and the cost memory have no designed
+lead. The lead lies wholly inside the block and the views carry it in
+their arcs, so you need do nothing for it, but keep it in mind when you
+read the min arc, which is a macro's clock pin and not a register's.
 
 ``rst_n`` resets the core. You may assert it at any time, without regard
 to ``clk``, and you must hold it low for at least two ``clk`` cycles. The
@@ -207,17 +244,19 @@ ports                                   clock  budget in the functional mode
 ``in_*``                                clk    4.0 ns in
 ``out_*``                               clk    4.5 ns out
 ``ahb_*``, ``hresetn``                  hclk   10.0 ns in and out
-``scan_in[6:0]``, ``scan_out[6:0]``,    clk    4.0 ns in and out
-``bist_done``, ``bist_fail``
+``scan_in[6:0]``, ``scan_out[6:0]``,    clk    3.2 ns in and out (40 % of
+``bist_done``, ``bist_fail``                   the period)
 ``scan_in[7]``, ``scan_out[7]``         hclk   8.0 ns in and out
-``rst_n``, ``bist_start``               async  10 ns from the port, no hold
+``rst_n``, ``bist_start``               async  8.0 ns from the port (one
+                                               ``clk`` period), no hold
 ``test_mode``, ``scan_en``              none   constant in each mode
 ======================================  =====  =============================
 
 In scan shift every clocked port has 16.0 ns in and out. Input
 capacitances are in the timing views. At the slow corner a stream input
-loads 8 to 14 fF, an AHB input up to 101 fF (``ahb_htrans[1]``), and
-``scan_en``, which drives a buffer tree, 48 fF.
+loads 7 to 12 fF, except ``in_vec_valid`` with 34 fF, an AHB input up to
+87 fF (``ahb_hwdata[4]``), and ``scan_en``, which drives a buffer tree,
+86 fF.
 
 Power
 -----
@@ -225,125 +264,140 @@ Power
 Each engine takes VDD and VSS at five TopMetal1 taps a rail, on the north
 and south edges. A tap is 8 um wide and runs 60.48 um from the die edge
 across the supply ring to the core. Land your TopMetal2 on all ten taps of
-each engine. The taps stand where they stood in release 1.2.
+each engine. The taps stand where they stood in releases 1.2 and 1.3.
 
 =====  =====  ===============  ==================================
 rail   edge   centre x (um)    current at full load (mA)
 =====  =====  ===============  ==================================
-VDD    north  649.92           2.11
-VSS    north  1,263.40         3.04
-VDD    north  1,844.88         2.37
-VSS    north  2,458.36         4.14
-VDD    north  3,039.84         2.73
-VSS    south  665.92           1.75
-VDD    south  1,247.40         2.52
-VSS    south  1,860.88         2.06
-VDD    south  2,442.36         3.53
-VSS    south  3,055.84         2.27
+VDD    north  649.92           2.21
+VSS    north  1,263.40         3.21
+VDD    north  1,844.88         2.53
+VSS    north  2,458.36         4.39
+VDD    north  3,039.84         2.86
+VSS    south  665.92           1.81
+VDD    south  1,247.40         2.61
+VSS    south  1,860.88         2.12
+VDD    south  2,442.36         3.69
+VSS    south  3,055.84         2.36
 =====  =====  ===============  ==================================
 
-The tap currents come from the IR drop check on r15 at full load (the
-testbench's ``workload`` run). The five taps of each rail add up to
-13.27 mA, 0.1 % above the rail's current of 13.25 mA (its power over
-the supply). At 1.25 times full load each tap carries 1.25 times its figure.
-The taps do not share the load evenly. The busiest carries 27 % of VDD
-and 31 % of VSS, so size each landing for its own tap's current.
+The tap currents come from the IR drop check on r18 at full load (the
+testbench's ``workload`` run, weighted as the 1080p60 frame at 125 MHz).
+The five taps of each rail add up to 13.89 mA, 0.1 % above the rail's
+current of 13.87 mA (its power over the supply). At 1.25 times full load
+each tap carries 1.25 times its figure. The taps do not share the load
+evenly. The busiest carries 27 % of VDD and 32 % of VSS, so size each
+landing for its own tap's current. At 100 MHz the same frames run fewer
+clock cycles, so the currents should be lower, but they were not
+measured at that rate.
 
-The rail totals of r15 are below. They are the power that the IR drop
-check places on the grid, 0.7 % less than the block power under Power and
+The rail totals of r18 are below. They are the power that the IR drop
+check places on the grid, 0.2 % less than the block power under Power and
 IR results, and like it they are estimates.
 
 ====================================  ===========  =============
 load (typical corner, 1.20 V)         power (mW)   per rail (mA)
 ====================================  ===========  =============
-full load (the testbench's workload)  15.90        13.25
-1.25 times full load                  19.88        16.56
+full load (the testbench's workload)  16.64        13.87
+1.25 times full load                  20.80        17.34
 ====================================  ===========  =============
 
 Power and IR results
 --------------------
 
-The power check and the IR drop check measure the r15 layout with
-extracted parasitics at the typical corner (1.20 V, 25 C). The testbench's
-four power runs carry the same frames and vectors. The flags mark every
-block (``workload``, full load), one block in four of each row
-(``quarter``) or none (``idle``), and the ``pass_through`` run flags every
-block but sets the pass-through mode. Every figure is taken over
-the weighted 1080p frame of 1,080 active and 45 blanking line periods (see
-Power measurement in the specification). SRAM and block figures are
-estimates, because the kit's SRAM model gives one energy per access.
+The power check and the IR drop check measure the r18 layout with
+extracted parasitics at the typical corner (1.20 V, 25 C), with ``clk``
+at 8.0 ns. The testbench's four power runs carry the same frames and
+vectors. The flags mark every block (``workload``, full load), one block
+in four of each row (``quarter``) or none (``idle``), and the
+``pass_through`` run flags every block but sets the pass-through mode.
+Every figure is taken over the weighted 1080p60 frame of 1,080 active and
+45 blanking line periods of 1,851 cycles (see Power measurement in the
+specification). SRAM and block figures are estimates, because the kit's
+SRAM model gives one energy per access.
 
 ============  ===============  ==========  ========  =========
-run (r15)     standard cells   clock tree  SRAM      block
+run (r18)     standard cells   clock tree  SRAM      block
               (mW)             (mW)        (mW)      (mW)
 ============  ===============  ==========  ========  =========
-workload      12.604           3.440       3.410     16.014
-quarter       5.024            1.646       0.696     5.720
-idle          1.658            0.705       0.080     1.738
-pass_through  1.675            0.705       0.083     1.757
+workload      13.259           4.193       3.410     16.669
+quarter       5.528            2.157       0.696     6.224
+idle          2.086            1.090       0.080     2.166
+pass_through  2.107            1.094       0.083     2.190
 ============  ===============  ==========  ========  =========
 
 The standard-cell figure includes the clock tree's buffers and gates, and
-the block figure is the sum of the standard cells and the SRAMs. At full
-load the block draws 25 % less than release 1.2 (21.381 mW), and most of
-the saving is in the SRAMs (6.890 mW in release 1.2), because the line
-buffers serve part of their reads from the word read last and a skipped
-lane reads nothing. Sign-off's own figure, which averages the whole
-``workload`` run rather than the weighted frame, is 12.52 mW against
-16.23 mW for release 1.2, within the release's goal of 13.8 mW.
+the block figure is the sum of the standard cells and the SRAMs. For the
+same 60 Hz frames the block draws 4 % more at 125 MHz than release 1.3
+at 100 MHz (16.014 mW). The SRAMs do the same accesses and draw the same,
+and the clock tree draws 0.75 mW more, because it runs 25 % more often,
+also in the cycles at rest, and carries the SRAM clock lead. Sign-off's
+own figure, which averages the whole ``workload`` run rather than the
+weighted frame, is 16.04 mW, within the release's goal of 16.4 mW. The
+power of this layout at 100 MHz was not measured.
 
-The specification's targets are ratios to the ``workload`` run. Because
-the saving lies mostly in the work of decided blocks, every ratio is
-higher than in release 1.2, and all still meet their targets:
+The specification's targets are ratios to the ``workload`` run. The
+rest cycles of each 125 MHz line cost more clock power than at 100 MHz,
+so every ratio is higher than in release 1.3, and all still meet their
+targets, the idle and pass-through standard-cell ratios by a small
+margin:
 
 =============================  ===============  =============  ======
-ratio (r15)                    of ``workload``  target         result
+ratio (r18)                    of ``workload``  target         result
 =============================  ===============  =============  ======
-idle standard-cell power       13.16 %          at most 16 %   met
+idle standard-cell power       15.73 %          at most 16 %   met
 idle SRAM power                2.35 %           at most 10 %   met
-quarter-load block power       35.72 %          at most 40 %   met
-pass-through standard-cell     13.29 %          at most 16 %   met
+quarter-load block power       37.34 %          at most 40 %   met
+pass-through standard-cell     15.89 %          at most 16 %   met
 power
 pass-through SRAM power        2.42 %           at most 10 %   met
 =============================  ===============  =============  ======
 
 The IR drop check solves the static drop of each rail from ideal supplies
-at the block's ten taps, with each run's power placed on its cells. A
-static drop grows in proportion to the load, so the drop at 1.25 times
-full load is the full-load solution scaled and lies at the same place.
-Places are in um from the die's lower-left corner.
+at the block's ten taps, with each run's power placed on its cells. It
+solves the active and the blanking part of each run apart and weights
+each node's drop as the frame weights the parts' power. A static drop
+grows in proportion to the load, so the drop at 1.25 times full load is
+the full-load solution scaled and lies at the same place. Places are in
+um from the die's lower-left corner.
 
 ===============  ====  =========  ========  ==================  ==============
-load (r15)       rail  drop (mV)  of the    worst place (x, y)  near
+load (r18)       rail  drop (mV)  of the    worst place (x, y)  near
                                   supply
 ===============  ====  =========  ========  ==================  ==============
-workload         VDD   0.752      0.063 %   2,250.2, 1,084.9    29 um north
+workload         VDD   0.798      0.066 %   2,510.4, 865.6      72 um south
                                                                 of u_cost_mem
-workload         VSS   0.777      0.065 %   2,837.3, 922.3      114 um east
+workload         VSS   0.813      0.068 %   2,378.8, 906.9      31 um south
                                                                 of u_cost_mem
-quarter          VDD   0.341      0.028 %   1,268.9, 1,100.3    28 um east of
-                                                                u_label_map
-quarter          VSS   0.393      0.033 %   1,822.8, 1,346.1    46 um east of
+quarter          VDD   0.433      0.036 %   1,187.0, 1,243.6    110 um south
+                                                                of
                                                                 u_line_prev1
-idle             VDD   0.224      0.019 %   1,271.0, 1,100.0    30 um east of
-                                                                u_label_map
-idle             VSS   0.270      0.022 %   1,822.8, 1,346.1    46 um east of
+quarter          VSS   0.411      0.034 %   1,188.4, 1,247.1    106 um south
+                                                                of
                                                                 u_line_prev1
-pass_through     VDD   0.225      0.019 %   1,271.0, 1,100.0    30 um east of
-                                                                u_label_map
-pass_through     VSS   0.271      0.023 %   1,822.8, 1,346.1    46 um east of
+idle             VDD   0.298      0.025 %   1,187.0, 1,243.6    110 um south
+                                                                of
                                                                 u_line_prev1
-1.25 times       VDD   0.940      0.078 %   2,250.2, 1,084.9    29 um north
+idle             VSS   0.294      0.024 %   1,188.4, 1,247.1    106 um south
+                                                                of
+                                                                u_line_prev1
+pass_through     VDD   0.299      0.025 %   1,187.0, 1,243.6    110 um south
+                                                                of
+                                                                u_line_prev1
+pass_through     VSS   0.295      0.025 %   1,188.4, 1,247.1    106 um south
+                                                                of
+                                                                u_line_prev1
+1.25 times       VDD   0.997      0.083 %   2,510.4, 865.6      72 um south
 full load                                                       of u_cost_mem
-1.25 times       VSS   0.971      0.081 %   2,837.3, 922.3      114 um east
+1.25 times       VSS   1.016      0.085 %   2,378.8, 906.9      31 um south
 full load                                                       of u_cost_mem
 ===============  ====  =========  ========  ==================  ==============
 
 The chip's static IR drop limit is 2 % per rail at 1.25 times full load,
 which is 24 mV at 1.20 V. The drops of the levels add, so the block's own
 drop comes out of that limit. At 1.25 times full load the block takes
-at most 4.0 % of it. Your grid, from the pads to the taps, may
-therefore drop up to 23.0 mV on either rail at 1.25 times the full load
+at most 4.2 % of it. Your grid, from the pads to the taps, may
+therefore drop up to 22.9 mV on either rail at 1.25 times the full load
 of both engines and the rest of the chip.
 
 Test
@@ -355,7 +409,7 @@ no lockup latch is needed. Shift with ``test_mode`` and ``scan_en`` high.
 During shift the block holds every memory enable low.
 
 =======  =====  ===========
-chain    clock  flops (r15)
+chain    clock  flops (r18)
 =======  =====  ===========
 0 to 6   clk    1,014 each
 7        hclk   98
@@ -375,19 +429,21 @@ The memory test runs March C- on all 11 SRAMs of an engine at once. Start
 it with a write to the CONTROL register or a rising edge of
 ``bist_start``, with ``test_mode`` and ``scan_en`` low, because
 ``test_mode`` keeps the SRAMs' test port disabled. At one operation a
-cycle it takes ten operations for each of 1,024 addresses, about 0.1 ms at
-100 MHz. ``bist_done`` and ``bist_fail`` report the result, and the
-BIST_FAIL register names each failing macro. You can wire both engines'
-``bist_start`` pins together and read each engine's result pins
-separately.
+cycle it takes ten operations for each of 1,024 addresses, about 0.08 ms
+at 125 MHz and 0.1 ms at 100 MHz. ``bist_done`` and ``bist_fail`` report
+the result, and the BIST_FAIL register names each failing macro. You can
+wire both engines' ``bist_start`` pins together and read each engine's
+result pins separately. The test reads the line buffers at speed with
+their clock lead, because their BIST clock pin is on the same net as the
+functional one.
 
 Revision and metal-only changes
 -------------------------------
 
 ID bits 7:0 hold the revision: 1 in release 1.0, 2 in release 1.1 and 3
-from release 1.2 on. Release 1.3 keeps 3, because the revision names the
-function and the register map, not the layout (see Telling releases 1.2
-and 1.3 apart). Each bit comes from a ``pva_tie`` wrapper,
+from release 1.2 on. Releases 1.3 and 1.4 keep 3, because the revision
+names the function and the register map, not the layout or the speed
+grade (see Telling the releases apart). Each bit comes from a ``pva_tie`` wrapper,
 ``u_ahb_regs.revision_bit[i].u_tie``, which holds a tie-high cell
 ``u_high`` and a tie-low cell ``u_low``. The bit's net
 ``u_ahb_regs.revision[i]`` is wired to one of them, and the other's
@@ -398,25 +454,25 @@ fill, and each bit reaches the read register ``u_ahb_regs.read_low[i]``
 through live gates (``make revision-ties`` checks both on a netlist).
 
 The flow marks the tie cells do-not-touch and starts each beside its read
-register before legalization. In the layout of release 1.3 each tie cell
-stands at most 127 um from its read register and 33 um from its partner,
-and all 16 lie within a box of 87 x 23 um whose lower-left corner is at
-(1,761, 1,315) um. Distances are between cell centres, along x plus y.
-The cells of bits 1, 2, 6 and 7 stand farthest, west of their read
-registers.
+register before legalization. Detailed placement then moves each tie
+cell and its read register side by side and locks all three of the bit
+(all 24 are ``FIXED`` in the final DEF), and each stage fails if a tie
+cell stands over 25 um from its register. In the layout of release 1.4
+each tie cell stands at most 18.4 um from its read register (bit 4's
+tie-low cell) and 12 um from its partner, and all 16 lie within a box of
+87 x 23 um whose lower-left corner is at (1,800, 1,325) um. Distances
+are between cell centres, along x plus y. Keep the cells and registers
+fixed in an ECO placement for a metal-only change, and take their places
+from ``reports/6_final_revision_ties.txt`` of the layout build.
 
-The spread comes from the flow of release 1.3, which legalized the tie
-cells apart from their read registers and left both movable. Global
-placement leaves the read registers in the north channel, which
-legalization clears, and after detailed placement a tie cell already stood
-up to 97 um from its register. The clock tree's buffers and the timing
-repairs then pushed the tie cells west and the registers east. Layouts
-after release 1.3 lock both tie cells of every bit and the bit's read
-register side by side from detailed placement on (all 24 are ``FIXED`` in
-the final DEF), and each stage fails if a tie cell stands over 25 um from
-its register. Keep them fixed in an ECO placement for a metal-only change,
-and take their places from ``reports/6_final_revision_ties.txt`` of the
-layout build.
+In release 1.3 the tie cells stood up to 127 um from their read
+registers. Its flow legalized the tie cells apart from their read
+registers and left both movable. Global placement leaves the read
+registers in the north channel, whose partial blockages the legalizer
+keeps free, so the registers landed up to 390 um from their global
+places, and after detailed placement a tie cell already stood up to
+97 um from its register. The clock tree's buffers and the timing repairs
+then pushed the tie cells west and the registers east.
 
 Spare cells
 ~~~~~~~~~~~
@@ -430,7 +486,7 @@ hold every input of the cluster, the flop's clock, reset and scan pins
 included, at 0. The flow places the clusters after global placement,
 where the logic is densest, and fixes them there. The cells are named
 ``spare_cNN_MASTER_K`` (for example ``spare_c07_nand2_1_0``) and are
-marked do-not-touch. Release 1.3 uses none of them, so all 360 remain:
+marked do-not-touch. Release 1.4 uses none of them, so all 360 remain:
 30 flops, 30 multiplexers, 30 exclusive-OR gates, 60 each of the NAND,
 NOR and inverter cells, and 90 tie-low cells.
 
@@ -440,27 +496,26 @@ the unit is the one with most cells in the area nearest the cluster:
 =======  ====================  ======================  =======  ====================  ======================
 cluster  centre (x, y)         unit                    cluster  centre (x, y)         unit
 =======  ====================  ======================  =======  ====================  ======================
-c01          574.1,     476.3  ``u_linebuf``           c16        1,721.5,     971.5  ``u_cost_array``
-c02          625.0,   1,279.5  ``u_linebuf``           c17        1,874.4,     676.6  ``u_cost_array``
-c03          692.2,     790.0  ``u_vector_store``      c18        1,879.4,   1,328.7  ``u_ahb_regs``
-c04          828.7,     580.2  ``u_sequencer``         c19        1,970.4,     922.3  ``u_cost_array``
-c05          979.7,     875.1  ``u_sequencer``         c20        2,132.2,     529.2  ``u_cost_array``
-c06          970.1,   1,224.7  ``u_vector_store``      c21        2,180.2,     774.9  ``u_cost_array``
-c07        1,071.8,     580.2  ``u_selector``          c22        2,477.8,     727.7  ``u_cost_array``
-c08        1,232.2,   1,226.6  ``u_linebuf``           c23        2,641.0,   1,228.5  ``u_smoother``
-c09        1,281.8,   1,177.5  ``u_sequencer``         c24        2,779.4,     676.6  ``u_smoother``
-c10        1,333.7,     875.1  ``u_sequencer``         c25        2,822.6,   1,128.3  ``u_smoother``
-c11        1,426.6,     527.3  ``u_linebuf``           c26        2,890.3,   1,273.9  ``u_smoother``
-c12        1,481.0,   1,075.4  ``u_fetch``             c27        2,986.6,     926.1  ``u_smoother``
-c13        1,631.3,     476.3  ``u_cost_array``        c28        3,082.1,     576.5  ``u_smoother``
-c14        1,618.6,     625.6  ``u_cost_array``        c29        3,182.2,     877.0  ``u_smoother``
-c15        1,679.5,   1,241.7  ``u_cost_array``        c30        3,178.6,   1,181.2  ``u_smoother``
+c01          434.9,     877.0  ``u_vector_store``      c16        1,741.7,   1,168.0  ``u_cost_array``
+c02          630.2,   1,279.5  ``u_linebuf``           c17        1,834.3,     780.6  ``u_cost_array``
+c03          682.6,     480.1  ``u_linebuf``           c18        1,882.6,   1,323.0  ``u_ahb_regs``
+c04          690.0,     822.2  ``u_vector_store``      c19        1,931.8,     931.8  ``u_cost_array``
+c05          876.0,     674.7  ``u_sequencer``         c20        1,973.3,     576.5  ``u_cost_array``
+c06          990.0,     880.7  ``u_sequencer``         c21        2,180.4,     780.6  ``u_cost_array``
+c07          983.3,   1,232.3  ``u_vector_store``      c22        2,276.9,     529.2  ``u_cost_array``
+c08        1,181.0,   1,281.4  ``u_linebuf``           c23        2,475.8,     773.0  ``u_cost_array``
+c09        1,230.0,     625.6  ``u_selector``          c24        2,644.8,   1,226.6  ``u_smoother``
+c10        1,283.3,     877.0  ``u_sequencer``         c25        2,785.9,     686.1  ``u_smoother``
+c11        1,378.3,   1,173.7  ``u_linebuf``           c26        2,883.6,   1,220.9  ``u_smoother``
+c12        1,436.4,     576.5  ``u_linebuf``           c27        2,925.6,     941.2  ``u_smoother``
+c13        1,429.2,   1,079.2  ``u_fetch``             c28        3,083.0,     623.7  ``u_smoother``
+c14        1,637.0,     480.1  ``u_cost_array``        c29        3,180.2,   1,169.9  ``u_smoother``
+c15        1,683.4,     627.5  ``u_cost_array``        c30        3,233.0,     926.1  ``u_smoother``
 =======  ====================  ======================  =======  ====================  ======================
 
-Nine clusters serve the cost array and eight the smoother, the two
-largest units, four each the line buffer control and the sequencer, two
-the vector store, and one each the selector, the fetch and the AHB-Lite
-register file. The report ``reports/spares.txt`` of each layout build
+Nine clusters serve the cost array, seven the smoother, five the line
+buffer control, three each the vector store and the sequencer, and one
+each the selector, the fetch and the AHB-Lite register file. The report ``reports/spares.txt`` of each layout build
 lists them with their extent.
 
 To use a spare, cut its inputs from the tie net and wire them and its
@@ -483,33 +538,33 @@ cells of each master, the nearest leaf of a given clock with room under
 the fanout limit of 8, and the nearest net of a given reset with room.
 Leaves are taken only where the tree reaches them through buffers and
 inverters, so a leaf below a clock gate is never offered. For the read
-register of STATUS bit 4 on release 1.3, the command::
+register of STATUS bit 4 on release 1.4, the command::
 
    make spare-query QUERY_REGISTER='u_ahb_regs.read_low[4]' QUERY_CLOCK=hclk QUERY_RESET=hresetn
 
 gives, with the nearest cell of each master shown::
 
-   query: register u_ahb_regs.read_low\[4\]$_DFF_PN0_ (sg13g2_sdfrbpq_1) at 1853.5, 1328.7 um
-   query:   Q on net8304
+   query: register u_ahb_regs.read_low\[4\]$_DFF_PN0_ (sg13g2_sdfrbpq_1) at 1887.1, 1336.2 um
+   query:   Q on net8731
    query:   CLK on clknet_leaf_1_u_ahb_regs__022_
-   query:   RESET_B on net1715
-   query:   SCD on net8305
-   query:   D on u_ahb_regs._110_
-   query:   SCE on net774
-   query: spare sg13g2_inv_1             spare_c18_inv_1_0               22.4 um
-   query: spare sg13g2_inv_2             spare_c18_inv_2_0               28.4 um
-   query: spare sg13g2_mux2_1            spare_c18_mux2_1_0              35.6 um
-   query: spare sg13g2_nand2_1           spare_c18_nand2_1_0             24.1 um
-   query: spare sg13g2_nor2_1            spare_c18_nor2_1_0              23.7 um
-   query: spare sg13g2_sdfrbpq_1         spare_c18_sdfrbpq_1_0           41.1 um
-   query: spare sg13g2_tielo             spare_c18_tielo_0               26.0 um
-   query: spare sg13g2_xor2_1            spare_c18_xor2_1_0              31.3 um
-   query: clock leaf of hclk: clknet_leaf_5_hclk (6 loads), 24.2 um
-   query: reset net of hresetn: net1715 (5 loads), 0.0 um
+   query:   RESET_B on net1694
+   query:   SCD on net8730
+   query:   D on u_ahb_regs._116_
+   query:   SCE on net710
+   query: spare sg13g2_inv_1             spare_c18_inv_1_0               16.7 um
+   query: spare sg13g2_inv_2             spare_c18_inv_2_0               28.3 um
+   query: spare sg13g2_mux2_1            spare_c18_mux2_1_0              21.1 um
+   query: spare sg13g2_nand2_1           spare_c18_nand2_1_1             13.1 um
+   query: spare sg13g2_nor2_1            spare_c18_nor2_1_1               9.3 um
+   query: spare sg13g2_sdfrbpq_1         spare_c18_sdfrbpq_1_0           29.8 um
+   query: spare sg13g2_tielo             spare_c18_tielo_2                9.4 um
+   query: spare sg13g2_xor2_1            spare_c18_xor2_1_0              25.4 um
+   query: clock leaf of hclk: clknet_leaf_6_hclk (5 loads), 45.9 um
+   query: reset net of hresetn: net1694 (6 loads), 0.0 um
 
 Distances are between cell centres, along x plus y. The register's own
 clock comes from a leaf below a clock gate of the register file, so the
-query offers the ungated leaf ``clknet_leaf_5_hclk`` for a new flop. Its
+query offers the ungated leaf ``clknet_leaf_6_hclk`` for a new flop. Its
 reset can share the register's own net, which has room.
 
 Views
@@ -548,39 +603,41 @@ no script of their own and read in a plain OpenROAD session.
 
 ``make handoff-timing`` times the netlist with only the hand-off
 parasitics and constraints and the kit's Liberty, in a fresh session for
-each corner, and fails on negative slack or a missing view. On r15 it
+each corner, and fails on negative slack or a missing view. On r18 it
 gave these worst slacks, beside sign-off's on the same layout:
 
 =====  ======  ==========  =========  ===============  ==============
 mode   corner  setup (ns)  hold (ns)  sign-off setup   sign-off hold
 =====  ======  ==========  =========  ===============  ==============
-func   slow    1.044       0.254      1.149            0.255
-func   typ     3.457       0.152      3.494            0.152
-func   fast    4.263       0.076      4.283            0.076
-shift  slow    2.282       0.254      2.365            0.255
-shift  typ     5.227       0.152      5.274            0.152
-shift  fast    6.895       0.076      6.920            0.076
+func   slow    0.069       0.249      0.080            0.273
+func   typ     1.707       0.159      1.704            0.160
+func   fast    2.397       0.081      2.397            0.080
+shift  slow    1.514       0.249      1.551            0.273
+shift  typ     3.968       0.159      3.983            0.160
+shift  fast    5.354       0.081      5.364            0.080
 =====  ======  ==========  =========  ===============  ==============
 
-In the functional mode the worst setup check is the enable of the map
-root's clock gate (``u_map_root.u_cell``), and in scan shift it is the
-recovery of ``rst_n`` at the core's registers. Sign-off extracts the
-layout again, and its extraction differs from the flow's by up to 0.11 ns
-of setup slack. At the fast corner both give 76 ps of hold slack, which
-is the block's hold margin. The sign-off run on this layout failed two
-checks that compare files rather than the layout: the views committed at
-the time, which were still release 1.2's, and the figures recorded for
-release 1.2. The views now committed equal those of the build.
+In the functional mode the worst setup check at the slow corner is the
+enable of the line buffers' root clock gate (``u_line_root.u_cell``) in
+this timing and a line buffer's read into its capture register in
+sign-off's, which extracts the layout again and gives the gate's enable
++0.107 ns. In scan shift the worst is the ``rst_n`` and ``bist_start``
+bound of one ``clk`` period. At the fast corner both give 80 ps of hold
+slack, on a scan shift path, which is the block's hold margin.
 
-Telling releases 1.2 and 1.3 apart
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Telling the releases apart
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Firmware cannot tell the two layouts apart, because ID and REVISION read
-the same in both and every register behaves alike. The layouts differ in
-their views: the LEF and Liberty files in handoff/ at each release's
-commit, the GDS checksum in the release record (run r15 gives GDS md5
-``758a003b`` and DEF md5 ``fe52ca5f``), and the clock tree arcs and power
-that these notes give. A chip built with one release must use that
-release's views throughout, for the GDS merge, the grid, the tree's
-balance and timing, because the pins match while the trees and the
-loads do not.
+Firmware cannot tell releases 1.2, 1.3 and 1.4 apart, because ID and
+REVISION read the same (0x50564103) in all three and every register
+behaves alike. The layouts differ in their views: the LEF and Liberty
+files in handoff/ at each release's commit, and the GDS and DEF
+checksums in the release records. Release 1.4's layout (run r18) has GDS
+md5 ``31c1b705`` and DEF md5 ``609cb448``, release 1.3's (run r15)
+``758a003b`` and ``fe52ca5f``. The quickest mark of the 125 MHz grade is
+its views: the ``clk`` pin's ``minimum_period`` at the slow corner is
+7.93 ns in release 1.4 and 8.96 ns in release 1.3, whose views were
+written at 10.0 ns, and the hand-off constraints give ``clk`` a period of
+8.0 ns. A chip built with one release must use that release's views
+throughout, for the GDS merge, the grid, the tree's balance and timing,
+because the pins match while the trees and the loads do not.
