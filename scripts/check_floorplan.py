@@ -12,6 +12,8 @@ DIE_UM = (3705.6, 1753.92)
 MAX_START_UTILIZATION = 0.56
 PLANNED_CELLS = 30000
 PLANNED_CELLS_TOLERANCE = 0.2
+# Filler cells, which the routed layout adds and the planned size leaves out
+FILL_CELLS = re.compile(r"^sg13g2_fill_\d+$")
 HALO_UM = 20.0
 CHANNEL_UM = 150.0
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
@@ -322,11 +324,12 @@ def main():
     area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in scan["components"].values())
     start = area / (core_width * core_height)
     check("starting utilization", start <= MAX_START_UTILIZATION, f"{100 * start:.1f} %")
-    cells = sum(1 for c in placed["components"].values() if c["master"] in sizes and not c["master"].startswith("RM_IHPSG13"))
+    cells = sum(1 for c in placed["components"].values()
+                if c["master"] in sizes and not c["master"].startswith("RM_IHPSG13") and not FILL_CELLS.match(c["master"]))
     check("planned size", abs(cells - PLANNED_CELLS) <= PLANNED_CELLS_TOLERANCE * PLANNED_CELLS,
           f"{cells} placed cells against about {PLANNED_CELLS}")
     placed_area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in placed["components"].values()
-                      if c["master"] in sizes)
+                      if c["master"] in sizes and not FILL_CELLS.match(c["master"]))
     print(f"check: placed utilization {100 * placed_area / (core_width * core_height):.1f} %", flush=True)
     unplaced = [name for name, c in placed["components"].items() if c["x"] is None]
     check("every instance placed", not unplaced, f"{len(unplaced)} unplaced" if unplaced else "")
