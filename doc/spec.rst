@@ -421,7 +421,8 @@ constants are in the package ``pva_pkg``.
 Every synchronizer of the RTL is a ``pva_sync`` or ``pva_reset_sync``
 instance. In release 1.2, a metal-only change, the PASS_THROUGH_ACTIVE
 synchronizer (``u_ahb_regs.u_pass_through_sync``) was made of spare flops.
-Release 1.3 is synthesized again, so its layout holds the RTL's wrapper.
+Releases 1.3 and 1.4 are synthesized again, so their layouts hold the
+RTL's wrapper.
 
 Block slots
 ~~~~~~~~~~~
@@ -1118,7 +1119,7 @@ shift    test_mode 1, scan_en 1    scan shift at 25 MHz
 Scan is full: every flop is on a chain except the 30 spare flops, which
 a metal fix stitches in when it uses one. Each clock domain has its own
 chains, so no chain crosses domains and no lockup latch is needed. In
-release 1.3 the chains hold 7,196 flops:
+releases 1.3 and 1.4 the chains hold 7,196 flops:
 
 =======  =====  ==========
 chain    clock  flops
