@@ -163,7 +163,7 @@ right after the tree, before the repair: ``u_line_next3``'s inputs kept
 (``reports/tree_macro_leads.txt`` of r18). The repair that follows the
 tree sizes them back, so at global route they stand about where they
 stood without a lead, and the figures above no longer show the lead's
-cost. Its cost is in the repair's cells instead.
+cost. The release record gives the cells of the tree and the repair.
 
 The ports lost slack at global route (+0.900 to +0.536 ns), although the
 lead does not touch them. The worst port path of r18 at that stage runs
