@@ -642,8 +642,9 @@ design, and the testbench run (``+test=NAME``) or check that covers it.
      - minor
      - The flow reports each macro's lead with the slack of its read, of the
        paths into its pins and of its gate's enable, after the tree, after
-       the repair and at global route. The release record gives them before
-       and after the lead, and explains the ports' loss.
+       the repair and at global route. The r16 record gives them before
+       (run r16b) and after (run r18) the lead, and explains the ports'
+       loss.
      - the macro lead reports of r16 and the release run
    * - 69
      - A chip balanced to release 1.3's clock insertion loses input hold at
@@ -652,14 +653,15 @@ design, and the testbench run (``+test=NAME``) or check that covers it.
      - minor
      - The integration notes give the new insertion arcs and mean arrival
        at each corner and ask for the tree to be balanced again, and the
-       hand-off views carry them.
+       hand-off views carry them. In release 1.4 (run r18) the latest
+       register comes 0.27 ns later.
      - the hand-off timing check; the clock report
    * - 70
      - The interface document still gave ``clk`` as 100 MHz and the status
        synchronizers' bound as 10 ns.
      - minor
-     - Corrected. The read-after-change table holds for any bound under
-       half an ``hclk`` period, 8 ns included.
+     - Corrected. The read-after-change table holds for any bound up to
+       half an ``hclk`` period, so for 8 ns and for release 1.3's 10 ns.
      - sign-off's crossings and slack
    * - 71
      - The specification misquoted kit figures: the enables' setup is

@@ -54,7 +54,8 @@ Positions are pin centres in um from the die's lower-left corner, along
 the edge (x on the north and south edges, y on the west and east edges).
 Signal pins are 0.2 um wide and reach 0.72 um into the die. The LEF and
 the DEF of r18 agree on all 169 signal pins, which stand exactly where
-they stood in releases 1.2 and 1.3.
+they stood in releases 1.2 and 1.3 (the sign-off's frozen check against
+release 1.3's rebuilt layout).
 
 ======  =========  ====================================  ==================
 edge    layer      ports                                 span (um)
@@ -214,8 +215,8 @@ STATUS bit 4 (PASS_THROUGH_ACTIVE) tells you which: it gives the mode of
 the frame that the engine started last, so read it after the next frame
 start to see whether the write reached that frame. It crosses to
 ``hclk`` through a two-stage synchronizer, so it lags the frame start by
-up to three ``hclk`` cycles in simulation and one more on silicon. The
-interface document gives the exact edges and the bit's value around
+up to three ``hclk`` cycles in simulation and can take one more in the
+chip. The interface document gives the exact edges and the bit's value around
 both resets. Firmware that polls STATUS for an exact value must mask the
 bits that it polls, since bit 4 may now be set. FRAME_HEIGHT and
 PENALTY still take effect at the next ``in_luma_sof``, so a height or
@@ -238,19 +239,34 @@ reference pin in the hand-off constraints). Every minimum delay is 0 ns.
 Every input is timed with an ``sg13g2_buf_2`` driver and every output with
 a 20 fF load.
 
-======================================  =====  =============================
-ports                                   clock  budget in the functional mode
-======================================  =====  =============================
-``in_*``                                clk    4.0 ns in
-``out_*``                               clk    4.5 ns out
-``ahb_*``, ``hresetn``                  hclk   10.0 ns in and out
-``scan_in[6:0]``, ``scan_out[6:0]``,    clk    3.2 ns in and out (40 % of
-``bist_done``, ``bist_fail``                   the period)
-``scan_in[7]``, ``scan_out[7]``         hclk   8.0 ns in and out
-``rst_n``, ``bist_start``               async  8.0 ns from the port (one
-                                               ``clk`` period), no hold
-``test_mode``, ``scan_en``              none   constant in each mode
-======================================  =====  =============================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 32
+
+   * - ports
+     - clock
+     - budget in the functional mode
+   * - ``in_*``
+     - clk
+     - 4.0 ns in
+   * - ``out_*``
+     - clk
+     - 4.5 ns out
+   * - ``ahb_*``, ``hresetn``
+     - hclk
+     - 10.0 ns in and out
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``, ``bist_done``, ``bist_fail``
+     - clk
+     - 3.2 ns in and out (40 % of the period)
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - hclk
+     - 8.0 ns in and out
+   * - ``rst_n``, ``bist_start``
+     - async
+     - 8.0 ns from the port (one ``clk`` period), no hold
+   * - ``test_mode``, ``scan_en``
+     - none
+     - constant in each mode
 
 In scan shift every clocked port has 16.0 ns in and out. Input
 capacitances are in the timing views. At the slow corner a stream input
@@ -264,7 +280,8 @@ Power
 Each engine takes VDD and VSS at five TopMetal1 taps a rail, on the north
 and south edges. A tap is 8 um wide and runs 60.48 um from the die edge
 across the supply ring to the core. Land your TopMetal2 on all ten taps of
-each engine. The taps stand where they stood in releases 1.2 and 1.3.
+each engine. The taps stand where they stood in releases 1.2 and 1.3 (the
+IR drop check's tap list of r18 and r15).
 
 =====  =====  ===============  ==================================
 rail   edge   centre x (um)    current at full load (mA)
@@ -342,16 +359,15 @@ so every ratio is higher than in release 1.3, and all still meet their
 targets, the idle and pass-through standard-cell ratios by a small
 margin:
 
-=============================  ===============  =============  ======
-ratio (r18)                    of ``workload``  target         result
-=============================  ===============  =============  ======
-idle standard-cell power       15.73 %          at most 16 %   met
-idle SRAM power                2.35 %           at most 10 %   met
-quarter-load block power       37.34 %          at most 40 %   met
-pass-through standard-cell     15.89 %          at most 16 %   met
-power
-pass-through SRAM power        2.42 %           at most 10 %   met
-=============================  ===============  =============  ======
+================================  ===============  =============  ======
+ratio (r18)                       of ``workload``  target         result
+================================  ===============  =============  ======
+idle standard-cell power          15.73 %          at most 16 %   met
+idle SRAM power                   2.35 %           at most 10 %   met
+quarter-load block power          37.34 %          at most 40 %   met
+pass-through standard-cell power  15.89 %          at most 16 %   met
+pass-through SRAM power           2.42 %           at most 10 %   met
+================================  ===============  =============  ======
 
 The IR drop check solves the static drop of each rail from ideal supplies
 at the block's ten taps, with each run's power placed on its cells. It
@@ -361,37 +377,76 @@ grows in proportion to the load, so the drop at 1.25 times full load is
 the full-load solution scaled and lies at the same place. Places are in
 um from the die's lower-left corner.
 
-===============  ====  =========  ========  ==================  ==============
-load (r18)       rail  drop (mV)  of the    worst place (x, y)  near
-                                  supply
-===============  ====  =========  ========  ==================  ==============
-workload         VDD   0.798      0.066 %   2,510.4, 865.6      72 um south
-                                                                of u_cost_mem
-workload         VSS   0.813      0.068 %   2,378.8, 906.9      31 um south
-                                                                of u_cost_mem
-quarter          VDD   0.433      0.036 %   1,187.0, 1,243.6    110 um south
-                                                                of
-                                                                u_line_prev1
-quarter          VSS   0.411      0.034 %   1,188.4, 1,247.1    106 um south
-                                                                of
-                                                                u_line_prev1
-idle             VDD   0.298      0.025 %   1,187.0, 1,243.6    110 um south
-                                                                of
-                                                                u_line_prev1
-idle             VSS   0.294      0.024 %   1,188.4, 1,247.1    106 um south
-                                                                of
-                                                                u_line_prev1
-pass_through     VDD   0.299      0.025 %   1,187.0, 1,243.6    110 um south
-                                                                of
-                                                                u_line_prev1
-pass_through     VSS   0.295      0.025 %   1,188.4, 1,247.1    106 um south
-                                                                of
-                                                                u_line_prev1
-1.25 times       VDD   0.997      0.083 %   2,510.4, 865.6      72 um south
-full load                                                       of u_cost_mem
-1.25 times       VSS   1.016      0.085 %   2,378.8, 906.9      31 um south
-full load                                                       of u_cost_mem
-===============  ====  =========  ========  ==================  ==============
+.. list-table::
+   :header-rows: 1
+   :widths: 16 6 9 9 16 26
+
+   * - load (r18)
+     - rail
+     - drop (mV)
+     - of the supply
+     - worst place (x, y)
+     - near
+   * - workload
+     - VDD
+     - 0.798
+     - 0.066 %
+     - 2,510.4, 865.6
+     - 72 um south of ``u_cost_mem``
+   * - workload
+     - VSS
+     - 0.813
+     - 0.068 %
+     - 2,378.8, 906.9
+     - 31 um south of ``u_cost_mem``
+   * - quarter
+     - VDD
+     - 0.433
+     - 0.036 %
+     - 1,187.0, 1,243.6
+     - 110 um south of ``u_line_prev1``
+   * - quarter
+     - VSS
+     - 0.411
+     - 0.034 %
+     - 1,188.4, 1,247.1
+     - 106 um south of ``u_line_prev1``
+   * - idle
+     - VDD
+     - 0.298
+     - 0.025 %
+     - 1,187.0, 1,243.6
+     - 110 um south of ``u_line_prev1``
+   * - idle
+     - VSS
+     - 0.294
+     - 0.024 %
+     - 1,188.4, 1,247.1
+     - 106 um south of ``u_line_prev1``
+   * - pass_through
+     - VDD
+     - 0.299
+     - 0.025 %
+     - 1,187.0, 1,243.6
+     - 110 um south of ``u_line_prev1``
+   * - pass_through
+     - VSS
+     - 0.295
+     - 0.025 %
+     - 1,188.4, 1,247.1
+     - 106 um south of ``u_line_prev1``
+   * - 1.25 times full load
+     - VDD
+     - 0.997
+     - 0.083 %
+     - 2,510.4, 865.6
+     - 72 um south of ``u_cost_mem``
+   * - 1.25 times full load
+     - VSS
+     - 1.016
+     - 0.085 %
+     - 2,378.8, 906.9
+     - 31 um south of ``u_cost_mem``
 
 The chip's static IR drop limit is 2 % per rail at 1.25 times full load,
 which is 24 mV at 1.20 V. The drops of the levels add, so the block's own
@@ -576,24 +631,31 @@ handoff/ in the repository, and sign-off compares those copies with a
 fresh build. The netlist, GDS and parasitics are rebuilt and never
 committed.
 
-==========================  ===========  ===================================
-file                        committed    use
-==========================  ===========  ===================================
-clover_pva.gds              no           the layout with the kit's cells and
-                                         SRAMs merged, for your GDS merge
-clover_pva.lef              yes          the abstract, for floorplan, grid
-                                         and routing
-clover_pva_slow.lib,        yes          timing views, one per corner, for
-clover_pva_typ.lib,                      timing the chip with the engine as
-clover_pva_fast.lib                      one cell
-clover_pva.v                no           the final netlist with scan, for
-                                         flat timing, simulation and LVS
-clover_pva_slow.spef,       no           parasitics of the final layout, one
-clover_pva_typ.spef,                     per corner, for flat timing
-clover_pva_fast.spef
-clover_pva_func.sdc,        yes          the constraints of each mode, for
-clover_pva_shift.sdc                     timing the engine on its own
-==========================  ===========  ===================================
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 40
+
+   * - file
+     - committed
+     - use
+   * - clover_pva.gds
+     - no
+     - the layout with the kit's cells and SRAMs merged, for your GDS merge
+   * - clover_pva.lef
+     - yes
+     - the abstract, for floorplan, grid and routing
+   * - clover_pva_slow.lib, clover_pva_typ.lib, clover_pva_fast.lib
+     - yes
+     - timing views, one per corner, for timing the chip with the engine as one cell
+   * - clover_pva.v
+     - no
+     - the final netlist with scan, for flat timing, simulation and LVS
+   * - clover_pva_slow.spef, clover_pva_typ.spef, clover_pva_fast.spef
+     - no
+     - parasitics of the final layout, one per corner, for flat timing
+   * - clover_pva_func.sdc, clover_pva_shift.sdc
+     - yes
+     - the constraints of each mode, for timing the engine on its own
 
 The timing views were written without port drivers, and they leave out
 the bounds between ``clk`` and ``hclk``, which have no arc at a port. The

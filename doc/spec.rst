@@ -696,7 +696,8 @@ requests from units spread along the spine. The setup check at the root
 gate's GATE pin is therefore the one to watch. The SRAM clock lead makes
 the leaves later still (see SRAM clock lead), and the line buffers' root
 gate, whose enable comes from the memory test's registers and the line
-buffers' requests, has the least setup slack of the block at 8.0 ns. The requests are not registered. If a root's
+buffers' requests, has the least setup slack of the flow's own timing
+at 8.0 ns. The requests are not registered. If a root's
 check fails once the tree is built, register its units' requests one cycle
 early.
 

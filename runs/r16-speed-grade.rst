@@ -47,7 +47,7 @@ Causes
   to 8.0 ns with the late derate) and lands in the capture register beside
   the pins, so the path is the macro alone. With ideal clocks it misses by
   0.31 to 0.38 ns, and the tree adds the rest. The label map's read, at
-  6.4 ns, has +0.35 ns with ideal clocks. The candidate and cost memories'
+  up to 6.7 ns, has +0.35 ns with ideal clocks. The candidate and cost memories'
   reads have +1.8 ns.
 * **Cost array.** The difference stage (``u_fetch.g_delay[2].prev`` to
   ``u_cost_array.difference``) enters the array from the fetch's delay
@@ -94,7 +94,7 @@ give 87 scan-chain entries into the capture registers a hold deficit of
 the lead. A restructured read, captured a cycle later, would add a cycle
 to every consumer of the read data. The lead costs only the paths into the
 macros, whose setup times are negative, and the macros' gate enables,
-which had +0.99 ns and +1.06 ns.
+which had about 1 ns of slack in r16.
 
 Measures that were considered and are not taken, because r16 gives them
 no path to answer: retiming the cost array's difference stage or the
@@ -105,8 +105,8 @@ the enables meet), and moving gates or their enable registers.
 Trial of the plan
 -----------------
 
-The same flow with the lead on (commit c3b3d44) ran to the final layout in
-the trial mode. The tree built leads of 0.61 to 0.79 ns on the line
+The same flow with the lead on (commit c3b3d44, run r17) ran to the final
+layout in the trial mode. The tree built leads of 0.61 to 0.79 ns on the line
 buffers. At global route:
 
 =============================  ========  ========
@@ -132,13 +132,13 @@ Each macro's lead
 Each stage after the tree now reports each macro's lead as built (the
 capture registers' mean clock arrival less the macro's, at the slow
 corner) with the worst setup slack of its read, of the paths into its
-pins and of its gate's enable (``reports/STAGE_macro_leads.txt``). The
-flow of commit 3376fa6 with ``macro_lead_max`` set to 0 (lead off, trial
-mode, to global route) gave the left columns. The right columns are the
-release run r18 at global route, with the lead on:
+pins and of its gate's enable (``reports/STAGE_macro_leads.txt``). Run
+r16b, the flow of commit 3376fa6 with ``macro_lead_max`` set to 0 (lead
+off, trial mode, to global route), gave the left columns. The right
+columns are the release run r18 at global route, with the lead on:
 
 ===============  =====  ======  ======  ======  =====  ======  ======  ======
-macro            r16                            r18
+macro            r16b                           r18
 ---------------  -----------------------------  -----------------------------
 \                lead   read    inputs  gate    lead   read    inputs  gate
 ===============  =====  ======  ======  ======  =====  ======  ======  ======
