@@ -45,16 +45,16 @@ bench-signoff:
 early: place
 	signoff run $(CONFIG) --early $(PLACED:.odb=.def) -j $(SIGNOFF_CORES) --out build/signoff/early
 
-# Everything that continuous integration runs: the function checks, the rebuild of releases 1.2, 1.1 and 1.0 in
-# release 1.3's tree (make signoff and make base rebuild 1.3's own layout, a full flow), and the flow of the
-# current RTL through the spare cells and detailed placement, with the equivalence of the synthesized netlist, the
-# floorplan and revision tie checks and the early sign-off of the placed design
+# Everything that continuous integration runs: the function checks, the rebuild of release 1.3 and, in its tree,
+# of releases 1.2, 1.1 and 1.0, and the flow of the current RTL through the spare cells and detailed placement, with
+# the equivalence of the synthesized netlist, the floorplan and revision tie checks and the early sign-off of the
+# placed design
 test:
 	scripts/run_steps.sh \
 	  "model=$(MAKE) --no-print-directory model-test" \
 	  "cases=$(MAKE) --no-print-directory cases-check" \
 	  "function=$(MAKE) --no-print-directory bench-signoff" \
-	  "base=$(MAKE) --no-print-directory base-chain" \
+	  "base=$(MAKE) --no-print-directory base" \
 	  "spares=$(MAKE) --no-print-directory spares THREADS=8" \
 	  "equivalence=$(MAKE) --no-print-directory equivalence-synth THREADS=8" \
 	  "place=$(MAKE) --no-print-directory place THREADS=8" \

@@ -8,15 +8,9 @@ BASE_COMMIT := 6da398b
 BASE_TREE := build/base/tree
 BASE_FINAL_DEF := $(BASE_TREE)/build/clover_pva/results/6_final.def
 
-.PHONY: base base-chain
+.PHONY: base
 base:
 	@scripts/build_base $(BASE_COMMIT) $(BASE_TREE) layout base
-
-# The releases before the base (1.2, then 1.1 and 1.0) rebuilt in the base's tree, without the base's own layout,
-# which is a full flow of about 45 minutes: CI runs this within its 20 minutes, and make signoff builds the base's
-# layout for the frozen check
-base-chain:
-	@scripts/build_base $(BASE_COMMIT) $(BASE_TREE) base
 
 # Build the base's layout only when its DEF is missing: the release does not change, and the frozen check needs
 # no more than this DEF
