@@ -198,6 +198,30 @@ standard-cell area of the scan netlist.
      - not checked
      - 36,097 placed (360 spares)
      - 0.729 (with repair and tree)
+   * - r16b
+     - release 1.3's design, flow of 3376fa6 with the SRAM clock lead off,
+       ``clk`` at 8.0 ns
+     - global route, trial mode
+     - -0.499
+     - -192.8
+     - +0.078
+     - 17 tracks on 15 gcell edges, none short of tracks
+     - not routed
+     - not counted
+     - not recorded
+   * - r18
+     - aaae3a0 (release 1.4, clean checkout), full flow with the SRAM
+       clock lead, ``clk`` at 8.0 ns
+     - GDS, whole sign-off with the frozen check against release 1.3 and
+       the period and power goals, own checks and release run: SIGNOFF
+       PASS; the timing items at 10.0 ns (a partial run): 7 of 7 passed
+     - +0.080
+     - 0
+     - +0.080
+     - 6 tracks over on 6 gcell edges, none short of tracks
+     - 0 (router, DRC, LVS)
+     - 35,722 placed (360 spares), 24,881 synthesized
+     - 0.727 (with repair and tree)
 
 Records
 -------
@@ -215,9 +239,12 @@ Records
 - r14-power-breakdown.rst: where release 1.2's power goes, and the plan of release 1.3.
 - r15-release.rst: release 1.3, a new layout at 23 % less power, and its release run.
 - r16-speed-grade.rst: release 1.3's design at 8.0 ns by path class, the plan of the 125 MHz grade and its trial (r17).
+- r18-release.rst: release 1.4, the 125 MHz speed grade, and its release run.
 
-runs/signoff.csv holds the figures of r15's sign-off, written by its
-``--record`` run. r15-signoff.txt (with r15-release-signoff.txt, its
-release run), r13-signoff.txt (with r13-release-signoff.txt),
-r12-signoff.txt, r11-signoff.txt and r10-signoff.txt hold the lines of
-their reports.
+runs/signoff.csv holds the figures of r18's sign-off, written by its
+``--record`` run. r18-signoff.txt (with r18-release-signoff.txt, its
+release run, and r18-grade100.txt, its timing at 10.0 ns), r15-signoff.txt
+(with r15-release-signoff.txt), r13-signoff.txt (with
+r13-release-signoff.txt), r12-signoff.txt, r11-signoff.txt and
+r10-signoff.txt hold the lines of their reports. r18-release-ir.txt is the
+IR drop check's report of r18, written by scripts/ir_drop.
