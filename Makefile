@@ -45,8 +45,8 @@ bench-signoff:
 early: place
 	signoff run $(CONFIG) --early $(PLACED:.odb=.def) -j $(SIGNOFF_CORES) --out build/signoff/early
 
-# Everything that continuous integration runs: the function checks, the rebuild of release 1.3 and, in its tree,
-# of releases 1.2, 1.1 and 1.0, and the flow of the current RTL through the spare cells and detailed placement, with
+# Everything that continuous integration runs: the function checks, the rebuild of release 1.4 and, in its tree,
+# of releases 1.3, 1.2, 1.1 and 1.0, and the flow of the current RTL through the spare cells and detailed placement, with
 # the equivalence of the synthesized netlist, the floorplan and revision tie checks and the early sign-off of the
 # placed design
 test:

@@ -1,10 +1,11 @@
 # Clover-PVA base release
 
-# Release 1.3, rebuilt from its commit by its own flow. Its own make layout builds its layout without its base
-# (release 1.2, which only its sign-off's frozen check reads), so make base also runs make base in its tree, which
-# rebuilds release 1.2 and, in turn, 1.1 and 1.0: every release stays buildable. Release 1.4 is a new layout, so
-# only the sign-off's frozen check reads the base's final DEF.
-BASE_COMMIT := 6da398b
+# Release 1.4, rebuilt from its commit by its own flow. Its own make layout builds its layout without its base
+# (release 1.3, which only its sign-off's frozen check reads), so make base also runs make base in its tree, which
+# rebuilds release 1.3 and, in turn, 1.2, 1.1 and 1.0: every release stays buildable. Release 1.5 changes no RTL,
+# so its layout must equal the base's, and the sign-off's frozen check holds every part of it to the base's final
+# DEF.
+BASE_COMMIT := aaae3a0
 BASE_TREE := build/base/tree
 BASE_FINAL_DEF := $(BASE_TREE)/build/clover_pva/results/6_final.def
 
@@ -17,7 +18,8 @@ base:
 $(BASE_FINAL_DEF):
 	@scripts/build_base $(BASE_COMMIT) $(BASE_TREE) layout
 
-# Write the signal pins' places of the base into flow/pins.tcl, which the floorplan reads: release 1.4 keeps them
+# Write the signal pins' places of the base into flow/pins.tcl, which the floorplan reads. Release 1.4 kept release
+# 1.3's, and flow/pins.tcl still holds that title.
 .PHONY: pin-places
 pin-places: $(BASE_FINAL_DEF)
 	python3 scripts/pin_places $(BASE_FINAL_DEF) --title "Clover-PVA signal pins of release 1.3" -o flow/pins.tcl

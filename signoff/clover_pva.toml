@@ -8,12 +8,13 @@ synth = "build/clover_pva/synth/clover_pva.v"
 def = "build/clover_pva/results/6_final.def"
 gds = "build/clover_pva/results/6_final.gds"
 
-# Release 1.4 replaces release 1.3 in place, so its pins and outline are held to 1.3's final layout, which make
-# base rebuilds
+# Release 1.5 changes the testbench and the checks alone, so every part of its layout is held to release 1.4's final
+# layout, which make base rebuilds
 [frozen]
 start = "build/base/tree/build/clover_pva/results/6_final.def"
-keep = ["pins", "pin_order", "outline"]
-reason = "release 1.4 is the 125 MHz grade, a new layout of every layer, a drop-in for release 1.3: the same pins, pin order and outline"
+keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1"]
+reason = "release 1.5 is a verification release with no RTL change: its layout must be release 1.4's, cell for cell and wire for wire"
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
