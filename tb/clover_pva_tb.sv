@@ -254,6 +254,7 @@ module clover_pva_tb;
   // run plan
   string test_name = "workload";
   string case_dir = "tests/cases";
+  string line_schedule = "";
   int line_period = 1481;
   int blanking = 9;
   bit luma_gaps = 1'b0;
@@ -274,6 +275,8 @@ module clover_pva_tb;
   bit slot_luma_done [];
   int slot_rows_sent [];
   longint slot_first_pixel [];
+  bit slot_scheduled [];
+  int slot_first_line [];
   longint slot_vector_start [];
   longint slot_vector_plan [];
   int settings_writes = 0;
@@ -310,11 +313,13 @@ module clover_pva_tb;
                            REG_MODE};
   endfunction
 
-  // the case file of a run; the fault run and the pass_through run take
-  // their frames from the files of the memory test and the workload
+  // the case file of a run; the fault run, the pass_through run and the
+  // long-line runs take their frames from the files of the memory test,
+  // the workload and short_frames
   function automatic string case_name();
     if (test_name == "bist_faults") return "bist";
     if (test_name == "pass_through") return "workload";
+    if (test_name == "long_lines" || test_name == "longest_line") return "short_frames";
     return test_name;
   endfunction
 
@@ -322,6 +327,55 @@ module clover_pva_tb;
   localparam int PASS_THROUGH_FIRST_FRAME = 2;
   localparam int PASS_THROUGH_SLOTS = 6;
   localparam int PASS_THROUGH_PERIOD = 1200;
+
+  // Over 2^16 cycles, so that a 16-bit count of a line's or a blanking's cycles would wrap 464 cycles into a line
+  localparam int LONGEST_LINE_PERIOD = 66_000;
+
+  // line schedule
+  //
+  // On the 1080p60 schedule line n of the running count, blanking lines included, starts floor(n x L / T) cycles
+  // after the run's first line, where L is the 1080p60 line of 400,000,000 / 27 ps and T the clk period. Lines are
+  // then 1,851 or 1,852 cycles long at 8.0 ns. Other frames keep a fixed period from their first pixel.
+  localparam longint SCHEDULE_LINE_PS_X27 = 400_000_000;
+  localparam int SCHEDULE_LINE_DIVISOR = 27;
+  longint schedule_origin = -1;
+
+  // the clk period in whole ps, since the cast rounds to the nearest
+  function automatic longint schedule_period_ps();
+    return longint'(period_ns * 1000.0);
+  endfunction
+
+  function automatic longint schedule_offset(longint line);
+    if (line < 0) begin
+      fail($sformatf("bench: line %0d lies before the line schedule", line));
+      return 0;
+    end
+    return line * SCHEDULE_LINE_PS_X27 / (SCHEDULE_LINE_DIVISOR * schedule_period_ps());
+  endfunction
+
+  // the longest line of the schedule, in whole cycles
+  function automatic int schedule_longest_line();
+    longint divisor = SCHEDULE_LINE_DIVISOR * schedule_period_ps();
+    return int'((SCHEDULE_LINE_PS_X27 + divisor - 1) / divisor);
+  endfunction
+
+  // First pixel of a line of slot s. Lines from the frame's height on are the blanking lines after it, and
+  // negative lines those before it.
+  function automatic longint line_start(int s, int line);
+    if (!slot_scheduled[s]) return slot_first_pixel[s] + longint'(line) * slot_period[s];
+    return schedule_origin + schedule_offset(longint'(slot_first_line[s]) + line);
+  endfunction
+
+  // Cycles from the start of a line of slot s in line periods: the whole lines that have passed, and the part of the
+  // line in which the count ends
+  function automatic real line_periods(int s, int line, longint cycles);
+    longint start = line_start(s, line);
+    int whole = 0;
+    if (!slot_scheduled[s]) return real'(cycles) / real'(slot_period[s]);
+    while (line_start(s, line + whole + 1) - start <= cycles) whole++;
+    return real'(whole) + real'(cycles - (line_start(s, line + whole) - start)) /
+                          real'(line_start(s, line + whole + 1) - line_start(s, line + whole));
+  endfunction
 
   task automatic configure_run();
     slot_count = frame_count;
@@ -382,6 +436,14 @@ module clover_pva_tb;
         line_period = 1300;
         settings_mid_frame = 1'b1;
       end
+      "long_lines": begin
+        line_period = 1481;
+        slot_count = 2;
+      end
+      "longest_line": begin
+        line_period = LONGEST_LINE_PERIOD;
+        slot_count = 2;
+      end
       "random_mix": begin
         int unsigned draw = next_random(seed * 32'h9e37_79b9 + 32'h7f4a_7c15);
         line_period = 1200 + draw % 282;
@@ -412,6 +474,8 @@ module clover_pva_tb;
     slot_luma_done = new[slot_count];
     slot_rows_sent = new[slot_count];
     slot_first_pixel = new[slot_count];
+    slot_scheduled = new[slot_count];
+    slot_first_line = new[slot_count];
     slot_vector_start = new[slot_count];
     slot_vector_plan = new[slot_count];
     slot_mode_loaded = new[slot_count];
@@ -430,6 +494,8 @@ module clover_pva_tb;
       slot_luma_done[s] = 1'b0;
       slot_rows_sent[s] = 0;
       slot_first_pixel[s] = 0;
+      slot_scheduled[s] = line_schedule == "1080p60";
+      slot_first_line[s] = 0;
       slot_vector_start[s] = -1;
       slot_mode_loaded[s] = -1.0;
     end
@@ -471,6 +537,7 @@ module clover_pva_tb;
           if (s >= POWER_SLOTS) begin
             slot_period[s] = PASS_THROUGH_PERIOD;
             slot_blanking[s] = 9;
+            slot_scheduled[s] = 1'b0;
           end
           slot_expect_output[s] = s != 3;
         end
@@ -485,15 +552,27 @@ module clover_pva_tb;
       default: ;
     endcase
 
+    // The scheduled frames come first, and the watchdog counts their longest line
+    for (int s = 0; s < slot_count; s++) begin
+      if (slot_scheduled[s] && s > 0 && !slot_scheduled[s - 1])
+        abort_run($sformatf("frame %0d is on the line schedule, but the frame before it is not", s));
+      if (slot_scheduled[s]) slot_period[s] = schedule_longest_line();
+    end
+
     // every frame with its blanking and output, the memory tests, and margin
     watchdog_cycles = 100_000 + 4 * BIST_TIMEOUT;
     if (test_name == "bist_faults") watchdog_cycles += 44 * 20_000;
     for (int s = 0; s < slot_count; s++)
       watchdog_cycles += longint'(frame_height[slot_frame[s]] + slot_blanking[s] + LATENCY_LINES) * slot_period[s];
 
-    note($sformatf("test %s, seed %0d: %0d frames, line period %0d, blanking %0d lines%s%s",
-                   test_name, seed, slot_count, line_period, blanking,
+    note($sformatf("test %s, seed %0d: %0d frames, %s, blanking %0d lines%s%s",
+                   test_name, seed, slot_count,
+                   line_schedule != "" ? {line_schedule, " lines"} : $sformatf("line period %0d", line_period), blanking,
                    text_if(luma_gaps, ", luma gaps"), text_if(vector_gaps, ", vector gaps")));
+    if (line_schedule != "")
+      note($sformatf("lines on the %s schedule: %0.4f cycles on average, %0d at most",
+                     line_schedule, real'(SCHEDULE_LINE_PS_X27) / real'(SCHEDULE_LINE_DIVISOR * schedule_period_ps()),
+                     schedule_longest_line()));
   endtask
 
   // AHB master
@@ -843,8 +922,6 @@ module clover_pva_tb;
     int frame;
     int base;
     int rows;
-    longint first_pixel;
-    int period;
     bit compare;
     bit per_block;
   } expect_t;
@@ -865,6 +942,13 @@ module clover_pva_tb;
   real worst_latency_lines = 0.0;
   int rows_checked = 0;
   int frames_checked = 0;
+
+  // each block row's latency, listed at the end of the runs with long lines
+  bit latency_table = 1'b0;
+  int latency_frame [$];
+  int latency_row [$];
+  longint latency_cycles [$];
+  real latency_lines [$];
 
   // Stop expecting output after a core reset or a memory test: the frame
   // in flight may leave a few more vectors before the cycle given, frames
@@ -945,13 +1029,21 @@ module clover_pva_tb;
     if (out_sof != (out_pos == 0))
       fail($sformatf("frame %0d row %0d block %0d pixel %0d: out_sof %0b", out_frame.slot, row, block, pixel, out_sof));
 
-    // latency from the first pixel of line 8R, sampled one cycle after it is driven
+    // Latency from the first pixel of line 8R, sampled one cycle after it is driven. The bound is the 16 lines from
+    // line 8R on, blanking lines included.
     if (out_pos % ROW_OUTPUTS == 0) begin
-      longint reference = out_frame.first_pixel + longint'(8 * row) * out_frame.period + 1;
-      real lines = real'(cycle - reference) / real'(out_frame.period);
+      longint reference = line_start(out_frame.slot, 8 * row) + 1;
+      longint bound = line_start(out_frame.slot, 8 * row + LATENCY_LINES) - line_start(out_frame.slot, 8 * row);
+      real lines = line_periods(out_frame.slot, 8 * row, cycle - reference);
       gap_reported = 1'b0;
       if (lines > worst_latency_lines) worst_latency_lines = lines;
-      if (cycle - reference > longint'(LATENCY_LINES) * out_frame.period)
+      if (latency_table) begin
+        latency_frame.push_back(out_frame.slot);
+        latency_row.push_back(row);
+        latency_cycles.push_back(cycle - reference);
+        latency_lines.push_back(lines);
+      end
+      if (cycle - reference > bound)
         fail($sformatf("frame %0d row %0d: first vector %0.2f line periods after line %0d", out_frame.slot, row, lines, 8 * row));
     end else if (last_valid_cycle != cycle - 1 && !gap_reported && !out_cut) begin
       fail($sformatf("frame %0d row %0d: vectors of the row are not consecutive", out_frame.slot, row));
@@ -1025,7 +1117,7 @@ module clover_pva_tb;
     for (int line = 0; line < frame_height[f]; line++) begin
       int budget = luma_gaps ? LUMA_GAP_BUDGET : 0;
       int pixels = line == slot_short_line[s] ? SHORT_LINE_PIXELS : LINE_PIXELS;
-      luma_wait(first_pixel + longint'(line) * line_period);
+      luma_wait(line_start(s, line));
       if (pixels != LINE_PIXELS) note($sformatf("frame %0d: line %0d with %0d pixels", s, line, pixels));
       for (int x = 0; x < pixels; x++) begin
         logic [31:0] word;
@@ -1089,14 +1181,14 @@ module clover_pva_tb;
       logic [31:0] header = case_mem[pointer];
       int count = header[7:0];
       bit late = header[8];
-      longint deadline = r < 2 ? first_pixel : first_pixel + longint'(8 * (r - 1)) * line_period;
+      longint deadline = r < 2 ? first_pixel : line_start(s, 8 * (r - 1));
       longint start;
       longint budget;
 
       if (late) start = deadline + LATE_ROW_DELAY;
       else if (r == 0) start = slot_late_first[s] ? first_pixel - first_rows - 32 : early;
       else if (r == 1) start = free_slot;
-      else start = first_pixel + longint'(8 * (r - 1) - 1) * line_period + line_end;
+      else start = line_start(s, 8 * (r - 1) - 1) + line_end;
       if (start < free_slot) start = free_slot;
 
       budget = deadline - start - count - 8;
@@ -1136,7 +1228,6 @@ module clover_pva_tb;
           slot_vector_start[s] = cycle;
           if (rst_n && !sof_in_reset) begin
             expect_queue.push_back('{slot: s, frame: f, base: frame_expected[f], rows: rows,
-                                     first_pixel: first_pixel, period: line_period,
                                      compare: slot_short_line[s] < 0, per_block: frame_pass_through[f]});
             frame_mode_due(s, frame_pass_through[f]);
           end
@@ -1320,7 +1411,7 @@ module clover_pva_tb;
   task automatic scenario_events(int s, longint first_pixel);
     int f = slot_frame[s];
     int h = frame_height[f];
-    longint luma_end = first_pixel + longint'(h - 1) * line_period + LINE_PIXELS;
+    longint luma_end = line_start(s, h - 1) + LINE_PIXELS;
 
     case (test_name)
       "core_reset":
@@ -1333,7 +1424,7 @@ module clover_pva_tb;
           wait_settings_taken(cycle + 1000, "MODE before the first core reset");
 
           // reset after an even number of settings writes, the last in flight
-          wait_mid_row(s, first_pixel + longint'(h - 4) * line_period);
+          wait_mid_row(s, line_start(s, h - 4));
           ahb_write(REG_FRAME_HEIGHT, frame_height[next]);
           ahb_write(REG_PENALTY, frame_penalty[next]);
           settle_write_parity(1'b0, frame_penalty[next], "the core reset");
@@ -1400,7 +1491,7 @@ module clover_pva_tb;
           longint pin_cycle;
 
           // start from AHB and the pin in one hclk cycle, with output in mid-row
-          wait_mid_row(s, first_pixel + longint'(h - 3) * line_period);
+          wait_mid_row(s, line_start(s, h - 3));
           bist_start_both(pin_cycle);
           bist_see_busy("AHB and pin");
           bist_wait_done(pin_cycle, "AHB and pin", bist_duration);
@@ -1422,8 +1513,8 @@ module clover_pva_tb;
 
     // the extra vector after row 2 sets VECTOR_ERROR; an hresetn pulse between two hclk edges, once the fabric
     // has taken that event, clears it for good
-    fabric_pulse_after_error(ERROR_VECTOR, first_pixel + longint'(frame_height[f] / 2) * line_period);
-    wait_cycle(first_pixel + longint'(frame_height[f] / 2) * line_period);
+    fabric_pulse_after_error(ERROR_VECTOR, line_start(s, frame_height[f] / 2));
+    wait_cycle(line_start(s, frame_height[f] / 2));
     ahb_expect(REG_ERROR, 32'h0, 32'hffff_ffff, "ERROR in mid-frame, after the short hresetn");
     ahb_expect(REG_PENALTY, DEFAULT_PENALTY, 32'hffff_ffff, "PENALTY after the short hresetn");
 
@@ -1646,11 +1737,11 @@ module clover_pva_tb;
   // 0, runs without it. The next frame's penalty is written in its own
   // blanking.
   task automatic pass_through_clear_mid_frame(int s, longint first_pixel);
-    wait_cycle(first_pixel + longint'(POWER_END_LINE + 4) * line_period);
+    wait_cycle(line_start(s, POWER_END_LINE + 4));
     ahb_write(REG_MODE, 32'h0);
     ahb_write(REG_FRAME_HEIGHT, frame_height[slot_frame[s + 1]]);
     ahb_expect(REG_MODE, 32'h0, 32'hffff_ffff, "MODE after clearing PASS_THROUGH");
-    wait_settings_taken(first_pixel + longint'(frame_height[slot_frame[s]]) * line_period, "the cleared mode");
+    wait_settings_taken(line_start(s, frame_height[slot_frame[s]]), "the cleared mode");
     expect_active(frame_pass_through[slot_frame[s]], "STATUS with the cleared mode taken");
     slot_settings_ready[s + 1] = 1'b1;
     note($sformatf("PASS_THROUGH cleared in mid-frame: frame %0d keeps the mode, frame %0d runs without it", s, s + 1));
@@ -1701,7 +1792,7 @@ module clover_pva_tb;
   // the next frame runs in the mode.
   task automatic pass_through_core_reset(int s, longint first_pixel);
     int h = frame_height[slot_frame[s]];
-    wait_mid_row(s, first_pixel + longint'(h - 3) * line_period);
+    wait_mid_row(s, line_start(s, h - 3));
     write_settings(slot_frame[s + 1]);
     wait_settings_taken(cycle + 10_000, $sformatf("frame %0d", s + 1));
     slot_settings_ready[s + 1] = 1'b1;
@@ -1720,7 +1811,7 @@ module clover_pva_tb;
   task automatic pass_through_fabric_reset(int s, longint first_pixel);
     int h = frame_height[slot_frame[s]];
     int next = slot_frame[s + 1];
-    wait_mid_row(s, first_pixel + longint'(h - 3) * line_period);
+    wait_mid_row(s, line_start(s, h - 3));
     ahb_expect(REG_MODE, MODE_PASS_THROUGH, 32'hffff_ffff, "MODE before hresetn");
     expect_active(frame_pass_through[slot_frame[s]], "STATUS before hresetn");
     fabric_reset_in_transfer(frame_height[next], frame_pass_through[slot_frame[s]]);
@@ -1839,11 +1930,11 @@ module clover_pva_tb;
     wait_settings_taken(first_pixel - 8, $sformatf("frame %0d", s));
 
     scenario_events(s, first_pixel);
-    if (test_name == "random_mix") register_traffic(first_pixel + longint'(h - 2) * line_period);
+    if (test_name == "random_mix") register_traffic(line_start(s, h - 2));
 
     // the next frame's settings while this one runs
     if (settings_mid_frame && s + 1 < slot_count && !slot_settings_ready[s + 1]) begin
-      wait_cycle(first_pixel + longint'(h / 2) * line_period + 100);
+      wait_cycle(line_start(s, h / 2) + 100);
       write_settings(slot_frame[s + 1]);
       slot_settings_ready[s + 1] = 1'b1;
     end
@@ -1877,8 +1968,8 @@ module clover_pva_tb;
   // arrives just before line 32, so luma, vector rows and block rows all run
   // at their steady rates throughout.
   task automatic mark_power_active(int s, longint first_pixel);
-    longint start = first_pixel + longint'(POWER_FIRST_LINE) * line_period;
-    longint stop = first_pixel + longint'(POWER_END_LINE) * line_period;
+    longint start = line_start(s, POWER_FIRST_LINE);
+    longint stop = line_start(s, POWER_END_LINE);
     if (frame_height[slot_frame[s]] < 48)
       abort_run($sformatf("frame %0d is too short for the power window", s));
     wait_cycle(start);
@@ -1892,8 +1983,8 @@ module clover_pva_tb;
   // pixel hold the engine at rest: the frame before has drained, and this
   // frame's first two vector rows and settings are in.
   task automatic mark_power_blanking(int s, longint first_pixel);
-    longint start = first_pixel - 3 * longint'(line_period);
-    longint stop = first_pixel - longint'(line_period);
+    longint start = line_start(s, -3);
+    longint stop = line_start(s, -1);
     if (cycle > start) abort_run("the blanking is too short for the power window");
     wait_cycle(start);
     if (!slot_done[s - 1]) abort_run($sformatf("frame %0d has not drained by the power window", s - 1));
@@ -1912,13 +2003,17 @@ module clover_pva_tb;
 
   // A frame's drivers all end before the next frame starts, so the line
   // period is set for the whole bench frame by frame. The blanking counts
-  // the longer of the two line periods where the period changes.
+  // the longer of the two line periods where the period changes. After a
+  // frame on the line schedule the blanking runs on the schedule's lines,
+  // and a scheduled frame starts at the first line of the schedule that
+  // its blanking and its first vector rows allow.
   task automatic run_frame(int s);
     int f = slot_frame[s];
     int h = frame_height[f];
     longint early;
     longint first_pixel;
     longint blanking_cycles;
+    string timing;
 
     before_frame(s);
 
@@ -1927,14 +2022,28 @@ module clover_pva_tb;
     if (test_name == "pass_through" && s == 2) early += MODE_WRITE_LEAD;
     slot_vector_plan[s] = early;
     first_pixel = early + 2 * ROW_VECTORS + VECTOR_GAP_BUDGET + 128;
-    blanking_cycles = longint'(slot_blanking[s]) * (line_period > last_line_period ? line_period : last_line_period);
-    if (last_line_start >= 0 && first_pixel < last_line_start + blanking_cycles)
-      first_pixel = last_line_start + blanking_cycles;
+    if (s > 0 && slot_scheduled[s - 1]) begin
+      int blanking_line = frame_height[slot_frame[s - 1]] - 1 + slot_blanking[s];
+      if (slot_scheduled[s]) begin
+        slot_first_line[s] = slot_first_line[s - 1] + blanking_line;
+        while (line_start(s, 0) < first_pixel) slot_first_line[s]++;
+        first_pixel = line_start(s, 0);
+      end else if (first_pixel < line_start(s - 1, blanking_line)) begin
+        first_pixel = line_start(s - 1, blanking_line);
+      end
+    end else begin
+      blanking_cycles = longint'(slot_blanking[s]) * (line_period > last_line_period ? line_period : last_line_period);
+      if (last_line_start >= 0 && first_pixel < last_line_start + blanking_cycles)
+        first_pixel = last_line_start + blanking_cycles;
+      if (slot_scheduled[s]) schedule_origin = first_pixel;
+    end
     slot_first_pixel[s] = first_pixel;
     if (test_name == "pass_through" && !frame_pass_through[f] && first_pixel < pass_through_end)
       pass_through_end = first_pixel;
-    note($sformatf("frame %0d (case frame %0d) starts: H %0d, penalty %0d, line period %0d, first pixel at cycle %0d%s%s",
-                   s, f, h, frame_penalty[f], line_period, first_pixel, text_if(slot_late_first[s], ", rows 0 and 1 late"),
+    timing = slot_scheduled[s] ? $sformatf("%s line %0d", line_schedule, slot_first_line[s])
+                               : $sformatf("line period %0d", line_period);
+    note($sformatf("frame %0d (case frame %0d) starts: H %0d, penalty %0d, %s, first pixel at cycle %0d%s%s",
+                   s, f, h, frame_penalty[f], timing, first_pixel, text_if(slot_late_first[s], ", rows 0 and 1 late"),
                    text_if(frame_pass_through[f], ", pass-through")));
 
     fork
@@ -1945,7 +2054,7 @@ module clover_pva_tb;
       if (is_power_slot(s) && s > 0) mark_power_blanking(s, first_pixel);
     join
 
-    last_line_start = first_pixel + longint'(h - 1) * line_period;
+    last_line_start = line_start(s, h - 1);
     last_line_period = line_period;
   endtask
 
@@ -2032,11 +2141,27 @@ module clover_pva_tb;
     note("register test done");
   endtask
 
+  // Print each block row's latency from the first pixel of line 8R, then the worst of each frame
+  function automatic void print_latencies();
+    real worst [int];
+    int worst_row [int];
+
+    $display("LATENCY frame  row    cycles  line periods");
+    foreach (latency_frame[i]) begin
+      $display("LATENCY %5d %4d %9d %13.3f", latency_frame[i], latency_row[i], latency_cycles[i], latency_lines[i]);
+      if (!worst.exists(latency_frame[i]) || latency_lines[i] > worst[latency_frame[i]]) begin
+        worst[latency_frame[i]] = latency_lines[i];
+        worst_row[latency_frame[i]] = latency_row[i];
+      end
+    end
+    foreach (worst[s])
+      note($sformatf("frame %0d: worst latency %0.3f line periods, at row %0d", s, worst[s], worst_row[s]));
+  endfunction
+
   // end of the run
   task automatic finish_run();
     int last = slot_count - 1;
-    longint deadline = slot_first_pixel[last] +
-                       longint'(frame_height[slot_frame[last]] + LATENCY_LINES) * line_period + 2 * ROW_OUTPUTS;
+    longint deadline = line_start(last, frame_height[slot_frame[last]] + LATENCY_LINES) + 2 * ROW_OUTPUTS;
 
     while (cycle < deadline && (expect_queue.size() > 0 || (out_active && !out_cut))) @(negedge clk);
     if (expect_queue.size() > 0 || (out_active && !out_cut))
@@ -2052,6 +2177,7 @@ module clover_pva_tb;
                    frames_checked, rows_checked, mismatches, errors));
     note($sformatf("PASS_THROUGH_ACTIVE: %0d STATUS reads checked, %0d of them inside the lag and free, %0d at the first two edges after hresetn",
                    active_reads, active_lag_reads, active_fabric_reads));
+    if (latency_table) print_latencies();
     note($sformatf("worst latency %0.3f line periods, mean block period %0.2f cycles",
                    worst_latency_lines, sob_interval_count > 0 ? real'(sob_interval_sum) / real'(sob_interval_count) : 0.0));
     if (frames_checked == 0) fail("no frame was checked");
@@ -2079,6 +2205,10 @@ module clover_pva_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("cases=%s", case_dir));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("lines=%s", line_schedule));
+    if (line_schedule != "" && line_schedule != "1080p60")
+      abort_run($sformatf("unknown line schedule %s, the bench knows 1080p60", line_schedule));
+    latency_table = line_schedule != "" || test_name == "long_lines" || test_name == "longest_line";
     load_cases({case_dir, "/", case_name(), ".hex"});
     configure_run();
 
