@@ -328,8 +328,10 @@ module clover_pva_tb;
   localparam int PASS_THROUGH_SLOTS = 6;
   localparam int PASS_THROUGH_PERIOD = 1200;
 
-  // Over 2^16 cycles, so that a 16-bit count of a line's or a blanking's cycles would wrap 464 cycles into a line
-  localparam int LONGEST_LINE_PERIOD = 66_000;
+  // A line whose idle cycles after its 1,024 pixels exceed 2^16, so that any 16-bit count of a line's or a
+  // blanking's cycles would wrap
+  localparam int LONGEST_LINE_PERIOD = 67_000;
+  localparam int LONGEST_LINE_SECOND_PERIOD = 1481;
 
   // line schedule
   //
@@ -549,6 +551,10 @@ module clover_pva_tb;
         end
       "bist":
         slot_expect_output[1] = 1'b0;
+
+      // The second frame follows the long blanking at the workload's line period, which keeps the run near a minute
+      "longest_line":
+        slot_period[1] = LONGEST_LINE_SECOND_PERIOD;
       default: ;
     endcase
 
