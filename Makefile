@@ -22,7 +22,7 @@ include flow/base.mk
 include tools/simulation.mk
 include scripts/checks.mk
 
-.PHONY: all test model-test cases-check bench bench-signoff early signoff grade-100 clean
+.PHONY: all test model-test cases-check bench bench-long bench-long-short bench-signoff early signoff grade-100 clean
 
 all: place
 
@@ -37,6 +37,14 @@ cases-check:
 bench:
 	tb/run_bench.sh
 
+# Runs with long lines: the power runs on the 1080p60 line schedule at clk's period, and the longest line
+bench-long:
+	tb/run_bench.sh workload_1080p60 idle_1080p60 quarter_1080p60 pass_through_1080p60 longest_line
+
+# The short run of the 1080p60 lines for CI
+bench-long-short:
+	tb/run_bench.sh long_lines
+
 # Sign-off checks that need only the sources
 bench-signoff:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/function
@@ -45,15 +53,16 @@ bench-signoff:
 early: place
 	signoff run $(CONFIG) --early $(PLACED:.odb=.def) -j $(SIGNOFF_CORES) --out build/signoff/early
 
-# Everything that continuous integration runs: the function checks, the rebuild of release 1.3 and, in its tree,
-# of releases 1.2, 1.1 and 1.0, and the flow of the current RTL through the spare cells and detailed placement, with
-# the equivalence of the synthesized netlist, the floorplan and revision tie checks and the early sign-off of the
-# placed design
+# Everything that continuous integration runs: the function checks, the short run of the 1080p60 lines, the rebuild
+# of release 1.3 and, in its tree, of releases 1.2, 1.1 and 1.0, and the flow of the current RTL through the spare
+# cells and detailed placement, with the equivalence of the synthesized netlist, the floorplan and revision tie checks
+# and the early sign-off of the placed design
 test:
 	scripts/run_steps.sh \
 	  "model=$(MAKE) --no-print-directory model-test" \
 	  "cases=$(MAKE) --no-print-directory cases-check" \
 	  "function=$(MAKE) --no-print-directory bench-signoff" \
+	  "long-lines=$(MAKE) --no-print-directory bench-long-short" \
 	  "base=$(MAKE) --no-print-directory base" \
 	  "spares=$(MAKE) --no-print-directory spares THREADS=8" \
 	  "equivalence=$(MAKE) --no-print-directory equivalence-synth THREADS=8" \

@@ -6,6 +6,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
 runs_all="workload idle quarter pass_through min_period core_reset errors bist bist_faults edges isolated short_frames random_mix"
+runs_long="workload_1080p60 idle_1080p60 quarter_1080p60 pass_through_1080p60 long_lines longest_line"
 build=${BENCH_BUILD:-build/bench/verilator}
 logs=${BENCH_LOGS:-build/bench/logs}
 jobs=${BENCH_JOBS:-4}
@@ -13,8 +14,9 @@ period_ns=${BENCH_PERIOD_NS:-10}
 seed=${BENCH_SEED:-1}
 
 usage() {
-  echo "usage: tb/run_bench.sh [RUN...] | files | runs" >&2
+  echo "usage: tb/run_bench.sh [RUN...] | files | runs | plusargs RUN" >&2
   echo "  runs: $runs_all" >&2
+  echo "  runs with long lines: $runs_long" >&2
   echo "  RTL_FILES overrides the design sources, CASES the folder of case files, BENCH_SEED the seed" >&2
   exit 2
 }
@@ -42,15 +44,26 @@ file_list() {
   echo "tb/clover_pva_tb.sv"
 }
 
+# The plusargs of a run. The runs listed by "runs" take +test=RUN alone, as the simulator's make include and
+# tb/run_netlist_bench.sh expect.
+plusargs() {
+  case $1 in
+    *_1080p60) echo "+test=${1%_1080p60} +lines=1080p60" ;;
+    long_lines) echo "+test=long_lines +lines=1080p60" ;;
+    *) echo "+test=$1" ;;
+  esac
+}
+
 case ${1:-} in
   files) file_list; exit 0 ;;
   runs) echo "$runs_all"; exit 0 ;;
+  plusargs) [[ -n ${2:-} ]] || usage; plusargs "$2"; exit 0 ;;
   -h|--help) usage ;;
 esac
 
-runs=${*:-$runs_all}
+runs=${*:-$runs_all $runs_long}
 for run in $runs; do
-  [[ " $runs_all " == *" $run "* ]] || { echo "unknown run $run" >&2; usage; }
+  [[ " $runs_all $runs_long " == *" $run "* ]] || { echo "unknown run $run" >&2; usage; }
 done
 
 extra=()
@@ -73,9 +86,11 @@ echo "built in $(( $(date +%s) - start )) s"
 # Run, at most $jobs at a time
 run_one() {
   local run=$1 log=$logs/$1.log begin status verdict
+  local -a args
+  read -r -a args <<< "$(plusargs "$run")"
   begin=$(date +%s.%N)
   set +e
-  "$build/obj/clover_pva_tb" +verilator+quiet "+test=$run" "+seed=$seed" "${extra[@]}" "+period_ns=$period_ns" > "$log" 2>&1
+  "$build/obj/clover_pva_tb" +verilator+quiet "${args[@]}" "+seed=$seed" "${extra[@]}" "+period_ns=$period_ns" > "$log" 2>&1
   status=$?
   set -e
   verdict=FAIL
@@ -83,7 +98,7 @@ run_one() {
      ! grep -q -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' "$log"; then
     verdict=PASS
   fi
-  printf '%-14s %s  %5.1f s  exit %d\n' "$run" "$verdict" "$(echo "$(date +%s.%N) - $begin" | bc)" "$status" > "$log.verdict"
+  printf '%-20s %s  %5.1f s  exit %d\n' "$run" "$verdict" "$(echo "$(date +%s.%N) - $begin" | bc)" "$status" > "$log.verdict"
   cat "$log.verdict"
 }
 
@@ -95,7 +110,7 @@ wait
 
 # Summary
 failed=0
-echo "run            verdict"
+echo "run                  verdict"
 for run in $runs; do
   cat "$logs/$run.log.verdict"
   if ! grep -q ' PASS ' "$logs/$run.log.verdict"; then
