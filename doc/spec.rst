@@ -51,16 +51,75 @@ pixel to the next frame's first pixel
 frame length                              exactly H lines
 ========================================  ==============================
 
-The nominal line period is the 1080p60 line, 14.8 us: 1,481 cycles at
-100 MHz and about 1,851 cycles at 125 MHz. Every rule and bound of this
-document counts cycles and line periods, and a longer line only adds idle
-cycles after a line's 1,024 pixels. The core's counters count pixels,
-vectors, lines, rows and the cycles of a 64-cycle slot, and its one
-free-running count (the smoother's 6-bit phase) wraps with the slot by
-design, so no count depends on the length of a line. The testbench's line
-periods of 1,200 to 1,481 cycles are therefore the harder case, and its
-stimulus covers the 125 MHz grade too. No run uses a line period over
-1,481 cycles.
+The nominal line period is the 1080p60 line, 400/27 us (14.815 us): 1,481
+or 1,482 cycles at 100 MHz and 1,851 or 1,852 cycles at 125 MHz, since it
+is no whole number of cycles. Every rule and bound of this document counts
+cycles and line periods, and a longer line or blanking only adds idle
+cycles after a line's 1,024 pixels.
+
+No line period or vertical blanking is too long for the core, because no
+counter of the core counts the idle cycles between pixels, lines or
+frames. Each counter counts pixels, vectors, words, lines, rows or frame
+starts, which a longer line does not add, or counts cycles only inside a
+block slot, a row lead, a selector step or a memory test, and stops or
+restarts with it. The core waits for a line, a vector row or a frame in a
+state, not in a count. Its two free-running counts wrap by design: every
+use takes the label map's access phase modulo 4 and the smoother's phase
+as a difference within 64 cycles of a stage's launch. Past any length
+nothing wraps, saturates or times out, so a line or a blanking of any
+length is held:
+
+==============================================  ==============  ========  ==========================  ==========================
+counter                                         unit            bits      counts                      at its end
+==============================================  ==============  ========  ==========================  ==========================
+``pixel_count``                                 input stage     10        pixels of a line            the line closes at its
+                                                                                                      1,024th
+``line_y``                                      input stage     11        lines of a frame            the frame closes at line H
+``next_frame_base``                             input stage     2         block rows, modulo 4        wraps with the vector ring
+``vector_row``, ``closed_row``                  vector store    2, 2      vector rows, modulo 4       wrap with the vector ring
+``count``, one for each ring slot               vector store    8         vectors of a row            vectors past the 128th are
+                                                                                                      dropped
+``hold_word``, ``hold_count``                   vector store    6, 2      words and fields of a row   restart at each row
+``rows_due``                                    vector store    8         row deadlines of a frame    restarts at a frame start
+``luma_lead``                                   vector store    2         luma frame starts ahead of  stops at 2
+                                                                          the vectors
+``map_phase``                                   vector store    2         ``clk`` cycles,             wraps every 4 cycles
+                                                                          free-running
+``waiting``                                     line buffer     2         words queued for a write    at most 2 (an assertion)
+``lines_stored``, ``line_target``               sequencer       11        lines of a frame            restart at a frame start
+``next_row``                                    sequencer       8         rows of a frame             restarts at a frame start
+``column``, ``next_block``                      sequencer       7, 7      blocks of a row             restart at each row
+``next_word``, ``next_position``                sequencer       6, 2      words and fields of a row   restart at each row
+``cycle``                                       sequencer       6         cycles of the row lead and  restarts at each slot,
+                                                                          of a slot                   runs only in a row
+``select_row``                                  selector        8         rows of a frame             restarts at a frame start
+``step``, ``column_word``, ``column_position``  selector        8, 6, 2   steps, words and fields of  restart at each row
+                                                                          a row
+``step_cycle``                                  selector        4         cycles of a step            runs only while a row is
+                                                                                                      selected
+``slot_cycle``                                  fetch           6         cycles of a decided         stops after 64
+                                                                          block's slot
+``slot_cycle``                                  smoother        5         the first D_COST cycles of  stops at D_COST
+                                                                          a slot
+``phase``                                       smoother        6         row clock cycles,           wraps every 64 cycles
+                                                                          free-running
+``read_count``                                  smoother        6         pixels of a block           restarts with each block
+``window_pointer``                              smoother        3         records of the window       wraps over its eight
+                                                                                                      entries
+``count``                                       each pass       6         pixels of a block           restarts with each block
+``remaining``                                   each cost lane  3         pixels of a cost row        stops at 0
+``wait_count``, ``bist_addr``, ``element``      memory test     3, 10, 3  steps of a memory test      run only in a test
+``reset_hold`` (a shift register)               fabric          4         ``hclk`` edges after        clears after four edges
+                                                                          ``hresetn``
+==============================================  ==============  ========  ==========================  ==========================
+
+The testbench runs the 1080p60 line schedule at the signed period in its
+runs ``workload_1080p60``, ``idle_1080p60``, ``quarter_1080p60``,
+``pass_through_1080p60`` and ``long_lines``. Its run ``longest_line``
+sends a frame of 24 lines of 67,000 cycles, whose 65,976 idle cycles after
+each line's pixels exceed 2^16, and a blanking of nine such lines
+(603,000 cycles) before the next frame, so that a hidden 16-bit count of a
+line's or a blanking's cycles would wrap in it.
 
 Block vector stream
 ~~~~~~~~~~~~~~~~~~~
@@ -279,6 +338,16 @@ leaves 14 T + 1,024 + 8 (write) + 32 + 168 = 14 T + 1,232 cycles after
 it: 14.83 T at T = 1,481 and 15.03 T at T = 1,200. With three passes it is
 14.88 T and 15.08 T. The bound of 16 T holds in every case, with no
 elastic buffering.
+
+Where the line period changes from line to line, as on the 1080p60 line
+schedule at 125 MHz, the bound is the 16 lines that start at line 8R,
+blanking lines included, and a latency in line periods counts the whole
+lines that have passed and the part of the line in which the vector
+leaves. On that schedule the first vector of every row but a frame's last
+leaves 27,151 to 27,154 cycles after the first pixel of line 8R, 14.66
+line periods (runs ``workload_1080p60``, ``idle_1080p60``,
+``quarter_1080p60`` and ``pass_through_1080p60``), and at a line period of
+67,000 cycles 14.02 line periods (run ``longest_line``).
 
 Line and block-row counters run on from one frame to the next. A line's
 buffer slot is its running line count mod 32, and a vector row's ring slot
