@@ -1,5 +1,28 @@
 // Clock gate checks
 
+// Held gate enables, which each held gate's clock check publishes at the rising edge for its wrapper's check. The gates
+// lie in a generate block that only the wrappers with reuse have, and no bound module can reach it in Verilator.
+package clover_pva_held_gates;
+
+  logic enable [8];
+
+  function automatic bit path_holds(string text, string part);
+    for (int i = 0; i + part.len() <= text.len(); i++)
+      if (text.substr(i, i + part.len() - 1) == part) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Number the wrappers u_line_prev0 to u_line_prev3 as 0 to 3 and u_line_next0 to u_line_next3 as 4 to 7
+  function automatic int wrapper_of_path(string path);
+    for (int bank = 0; bank < 4; bank++) begin
+      if (path_holds(path, $sformatf("u_line_prev%0d.", bank))) return bank;
+      if (path_holds(path, $sformatf("u_line_next%0d.", bank))) return 4 + bank;
+    end
+    return -1;
+  endfunction
+
+endpackage
+
 module clover_pva_clock_check (
   input logic clk,
   input logic enable,
@@ -33,6 +56,7 @@ module clover_pva_clock_check (
   string path;
   string name;
   role_t role = UNIT;
+  int held_gate = -1;
   bit fabric_side = 1'b0;
   int passes;
   int d_output;
@@ -51,6 +75,7 @@ module clover_pva_clock_check (
     if (path_holds(path, ".u_fabric_root.")) role = FABRIC;
     fabric_side = role == FABRIC || path_holds(path, ".u_ahb_regs.u_transfer_gate.")
                   || path_holds(path, ".u_ahb_regs.u_code_gate.") || path_holds(path, ".u_ahb_regs.u_read_gate.");
+    if (path_holds(path, ".reuse.u_held_gate.")) held_gate = clover_pva_held_gates::wrapper_of_path(path);
     passes = clover_pva_tb.dut.SMOOTH_PASSES;
     d_output = D_COST + 64 * passes + 16;
   end
@@ -262,6 +287,7 @@ module clover_pva_clock_check (
     if (fabric_side) begin
     end else if (clover_pva_tb.clk) begin
       sample_enable();
+      if (held_gate >= 0) clover_pva_held_gates::enable[held_gate] = enable;
       if (role != UNIT) check_root();
     end else begin
       check_parent();
@@ -443,6 +469,225 @@ module clover_pva_linebuf_check (
 
 endmodule
 
+// Luma packer: the input stage judges each registered pixel against the frame and line state that the pixels before
+// it left. A taken pixel goes into byte (column mod 8) of its word, and only while the line buffers may take the
+// word. A byte gate must be open in exactly those cycles.
+module clover_pva_packer_check (
+  input logic rst_n,
+  input logic scan_en,
+  input logic pixel_valid,
+  input logic pixel_sof,
+  input logic pixel_sol,
+  input logic vec_armed,
+  input logic in_frame,
+  input logic line_open,
+  input logic [10:0] line_y,
+  input logic [10:0] frame_height,
+  input logic [9:0] pixel_count,
+  input logic [3:0] ring_flagged,
+  input logic [6:0] byte_enable
+);
+
+  localparam int WORD_PIXELS = 8;
+
+  string name;
+
+  initial begin
+    name = $sformatf("%m");
+    if (name.len() > 18 && name.substr(0, 17) == "clover_pva_tb.dut.") name = name.substr(18, name.len() - 1);
+  end
+
+  bit line_flagged = 1'b0;
+  longint pixels_taken = 0;
+  longint bytes_written = 0;
+  int failures = 0;
+
+  task automatic report(string message);
+    failures++;
+    if (failures <= 3) clover_pva_tb.fail($sformatf("clock check %s: %s", name, message));
+  endtask
+
+  always @(posedge clover_pva_tb.clk) begin
+    bit frame_first;
+    bit line_first;
+    bit line_pixel;
+    bit taken;
+    int column;
+    int due;
+
+    // Sort the pixel: the luma frame start, the first pixel of the frame's next line, or a pixel of an open line
+    frame_first = pixel_valid === 1'b1 && pixel_sof === 1'b1 && vec_armed === 1'b1;
+    line_first = pixel_valid === 1'b1 && pixel_sol === 1'b1 && pixel_sof === 1'b0 && in_frame === 1'b1
+                 && int'(line_y) + 1 < int'(frame_height);
+    line_pixel = pixel_valid === 1'b1 && pixel_sol === 1'b0 && pixel_sof === 1'b0 && line_open === 1'b1;
+    taken = frame_first || line_first || line_pixel;
+    column = frame_first || line_first ? 0 : int'(pixel_count);
+
+    // Find the byte that must be written, if the word is needed. The eighth pixel of a word goes straight from the
+    // luma registers into the word, so byte 7 has no gate.
+    due = taken && (column < WORD_PIXELS || line_flagged) ? column % WORD_PIXELS : -1;
+
+    if (rst_n === 1'b1 && scan_en === 1'b0) begin
+      for (int index = 0; index < WORD_PIXELS - 1; index++) begin
+        if (byte_enable[index] === 1'b1 && index != due)
+          report($sformatf("pack byte %0d gate open in cycle %0d, outside its rule", index, clover_pva_tb.cycle - 1));
+        if (byte_enable[index] !== 1'b1 && index == due)
+          report($sformatf("pack byte %0d gate closed in cycle %0d, which its rule needs", index,
+                           clover_pva_tb.cycle - 1));
+      end
+      if (taken) pixels_taken++;
+      if (due >= 0 && due < WORD_PIXELS - 1) bytes_written++;
+    end
+
+    // Note at the line's first word whether any ring slot is flagged
+    if (rst_n !== 1'b1) line_flagged <= 1'b0;
+    else if (line_pixel && column == WORD_PIXELS - 1) line_flagged <= |ring_flagged === 1'b1;
+  end
+
+  // Print the pixels before the verdict
+  always @(negedge clover_pva_tb.running) begin
+    $display("[%0d] clock check %s: %0d pixels taken, %0d of them into a byte", clover_pva_tb.cycle, name,
+             pixels_taken, bytes_written);
+    if (failures > 3) clover_pva_tb.fail($sformatf("clock check %s: %0d failures in all", name, failures));
+  end
+
+endmodule
+
+// Line buffer wrapper with reuse: the bench keeps its own held address and flag. The held-address gate must be open
+// in exactly the functional reads, the writes to the held address and the cycles in which the memory test holds the
+// macro with the flag set, and a read that the held word serves must find in the capture register the word that
+// the macro holds.
+module clover_pva_held_check #(
+  parameter int WORDS = 1024,
+  parameter int BITS = 64,
+  parameter bit REUSE = 1'b0
+) (
+  input logic rst_n,
+  input logic scan_en,
+  input logic test_mode,
+  input logic req,
+  input logic write,
+  input logic [$clog2(WORDS)-1:0] addr,
+  input logic bist_en,
+  input logic [BITS-1:0] rdata,
+  input logic [BITS-1:0] stored_word
+);
+
+  if (REUSE) begin : reuse
+    localparam int ADDR_BITS = $clog2(WORDS);
+
+    // Find the wrapper, whose held gate's clock check publishes the enable
+    string name;
+    int wrapper;
+
+    initial begin
+      name = $sformatf("%m");
+      if (clover_pva_held_gates::path_holds(name, "clover_pva_tb.dut.")) name = name.substr(18, name.len() - 1);
+      wrapper = clover_pva_held_gates::wrapper_of_path(name);
+      if (wrapper < 0) clover_pva_tb.fail($sformatf("clock check %s: no line buffer wrapper in the path", name));
+    end
+
+    // The address is unknown after a reset and after the memory test, which may load it from the functional pins,
+    // until the next functional read
+    logic [ADDR_BITS-1:0] held_addr = '0;
+    bit held_valid = 1'b0;
+    bit held_known = 1'b0;
+
+    bit judged = 1'b0;
+    bit allowed;
+    bit required;
+    bit [1:0] word_due = '0;
+    logic [BITS-1:0] word_expected [2];
+    logic [ADDR_BITS-1:0] word_addr [2];
+    longint reads = 0;
+    longint reads_served = 0;
+    longint held_writes = 0;
+    int gate_failures = 0;
+    int word_failures = 0;
+
+    always @(posedge clover_pva_tb.clk) begin
+      bit active;
+      bit test_held;
+      bit at_held;
+      bit served;
+      bit functional_read;
+      bit held_write;
+      bit unknown_write;
+
+      // Sort the request against the bench's held address and flag
+      active = rst_n === 1'b1 && scan_en === 1'b0;
+      test_held = bist_en === 1'b1 && test_mode === 1'b0;
+      at_held = held_known && addr === held_addr;
+      served = active && !test_held && req === 1'b1 && write === 1'b0 && held_valid && at_held;
+      functional_read = active && !test_held && req === 1'b1 && write === 1'b0 && !served;
+      held_write = active && !test_held && req === 1'b1 && write === 1'b1 && at_held;
+      unknown_write = active && !test_held && req === 1'b1 && write === 1'b1 && !held_known;
+
+      // Compare a served read's word two edges later, when a macro read's word would be due
+      if (rst_n === 1'b1 && word_due[1] && rdata !== word_expected[1]) begin
+        word_failures++;
+        if (word_failures <= 3)
+          clover_pva_tb.fail($sformatf("clock check %s: held word 0x%h for address %0d in cycle %0d, the macro holds %s",
+                                       name, rdata, word_addr[1], clover_pva_tb.cycle - 1,
+                                       $sformatf("0x%h", word_expected[1])));
+      end
+      word_due <= rst_n === 1'b1 ? {word_due[0], served} : 2'b00;
+      word_expected[1] <= word_expected[0];
+      word_addr[1] <= word_addr[0];
+      word_expected[0] <= stored_word;
+      word_addr[0] <= addr;
+
+      // Keep the cycle's rule for the falling edge
+      judged <= active;
+      allowed <= functional_read || held_write || unknown_write || active && test_held && held_valid;
+      required <= functional_read || held_write || active && test_held && held_valid;
+      if (functional_read) reads++;
+      if (served) reads_served++;
+      if (held_write && held_valid) held_writes++;
+
+      // Load and clear the address and flag as the specification does
+      if (rst_n !== 1'b1) begin
+        held_valid <= 1'b0;
+        held_known <= 1'b0;
+      end else if (active && test_held) begin
+        held_valid <= 1'b0;
+        held_known <= 1'b0;
+      end else if (functional_read) begin
+        held_valid <= 1'b1;
+        held_known <= 1'b1;
+        held_addr <= addr;
+      end else if (held_write) begin
+        held_valid <= 1'b0;
+      end
+    end
+
+    // Judge the gate at the falling edge, by the enable that its clock check sampled at the rising edge before
+    task automatic report_gate(string message);
+      gate_failures++;
+      if (gate_failures <= 3) clover_pva_tb.fail($sformatf("clock check %s: held gate %s", name, message));
+    endtask
+
+    always @(negedge clover_pva_tb.clk)
+      if (judged) begin
+        if (clover_pva_held_gates::enable[wrapper] === 1'b1 && !allowed)
+          report_gate($sformatf("open in cycle %0d, outside its rule", clover_pva_tb.cycle - 1));
+        if (clover_pva_held_gates::enable[wrapper] !== 1'b1 && required)
+          report_gate($sformatf("closed in cycle %0d, which its rule needs", clover_pva_tb.cycle - 1));
+      end
+
+    // Print the reads before the verdict
+    always @(negedge clover_pva_tb.running) begin
+      $display("[%0d] clock check %s: %0d reads made, %0d served by the held word, %0d writes to the held word",
+               clover_pva_tb.cycle, name, reads, reads_served, held_writes);
+      if (gate_failures > 3)
+        clover_pva_tb.fail($sformatf("clock check %s: %0d held gate failures in all", name, gate_failures));
+      if (word_failures > 3)
+        clover_pva_tb.fail($sformatf("clock check %s: %0d held word failures in all", name, word_failures));
+    end
+  end
+
+endmodule
+
 // one check in every clock gate, and the unit checks
 bind pva_clock_gate clover_pva_clock_check u_clock_check (.clk, .enable, .scan_en);
 
@@ -460,4 +705,16 @@ bind pva_cost_lane clover_pva_lane_check u_lane_check (
 bind pva_linebuf clover_pva_linebuf_check u_linebuf_check (
   .rst_n, .flush, .word_valid, .word_index, .word_line, .frame_base, .frame_height(frame_settings.height),
   .ring_flagged, .word_write
+);
+
+bind pva_input clover_pva_packer_check u_packer_check (
+  .rst_n, .scan_en, .pixel_valid, .pixel_sof, .pixel_sol, .vec_armed, .in_frame, .line_open, .line_y,
+  .frame_height(frame_settings.height), .pixel_count, .ring_flagged,
+  .byte_enable({g_pack[6].u_pack_gate.enable, g_pack[5].u_pack_gate.enable, g_pack[4].u_pack_gate.enable,
+                g_pack[3].u_pack_gate.enable, g_pack[2].u_pack_gate.enable, g_pack[1].u_pack_gate.enable,
+                g_pack[0].u_pack_gate.enable})
+);
+
+bind pva_sram clover_pva_held_check #(.WORDS(WORDS), .BITS(BITS), .REUSE(REUSE)) u_held_check (
+  .rst_n, .scan_en, .test_mode, .req, .write, .addr, .bist_en, .rdata, .stored_word(macro.u_macro.u_memory.memory[addr])
 );
