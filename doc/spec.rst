@@ -968,12 +968,19 @@ and through the blocks in which its candidate repeats c0. A lane that
 skips a block has finished the block before it on its own lines, so it
 meets its next block idle, as after an undecided block.
 
-The testbench checks these rules, and the line buffer's write rule below,
-in every run (Clover-PVA testbench, Checks), except the held-address
-gate's, which came after the testbench was locked for release 1.3. It
-also checks that in every cycle in which a gate's enable is high, its
-input clock pulses, so that no gate above it withholds an edge, and that
-check covers the held-address gates too.
+The testbench checks these rules, and the line buffer's write rule and the
+packer's rule below, in every run (Clover-PVA testbench, Checks). The
+held-address gate and the packer's byte gates are checked both ways: closed
+where the rule does not allow them, and open where it requires them. The
+testbench keeps its own held address and flag, loaded and cleared as
+described in Memories, and checks that a read request that the held word serves
+finds, when its data are due, the word that the macro holds at that
+address. After a core reset or a memory test the held address is
+undefined until the next functional read, because the memory test may load
+it from the functional address pins. A write in that time may open the
+gate or leave it closed, since it finds the flag clear either way. The
+testbench also checks that in every cycle in which a gate's enable is
+high, its input clock pulses, so that no gate above it withholds an edge.
 The roots were open for these shares of the three power runs, whole runs
 counted:
 
@@ -1044,6 +1051,30 @@ Seven register groups load less often than their block slots suggest:
   block row) is flagged. The choice is made at the line's first word and
   holds for the whole line. No word of any other line is queued or
   written.
+
+The input stage judges each pixel in the cycle after it arrives, against
+the frame and line state that the pixels before it left, and the packer
+takes these pixels alone:
+
+===============================================  =========================
+pixel                                            byte
+===============================================  =========================
+the luma frame start (``in_luma_sof`` once an    0, and line 0 opens
+``in_vec_sof`` has been accepted)
+``in_luma_sol`` without ``in_luma_sof``, while   0, and the next line
+fewer than H lines of the frame have begun       opens
+a pixel without a mark while a line is open      c mod 8
+===============================================  =========================
+
+Here c counts the pixels of the line before the pixel, so the line's first
+pixel has c = 0. A line closes at its 1,024th pixel and when a mark cuts
+it. The pixel with c = 8w + 7 completes word w straight from the luma
+registers, so byte 7 has no register and no gate. A taken pixel writes its
+byte only while the line buffers may still take its word: in the line's
+first word (c below 8), and in every word of a line in which some ring slot
+was flagged when its first word completed. The seven byte gates stay
+closed in every other cycle, including the cycles without a pixel and
+those of a dropped pixel.
 
 The label map's port is driven from the granted access alone: the write
 strobe is high only in a write, the write data come from the pending
