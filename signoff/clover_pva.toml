@@ -179,3 +179,27 @@ name = "linebuf_lower_row_flagged"
 patch = "tests/faults/linebuf_lower_row_flagged.patch"
 command = "env BENCH_JOBS=1 BENCH_PERIOD_NS=8 tb/run_bench.sh idle"
 says = "u_linebuf.u_linebuf_check.u_write: line word written"
+
+[[fault]]
+name = "packer_accept_stuck"
+patch = "tests/faults/packer_accept_stuck.patch"
+command = "env BENCH_JOBS=1 BENCH_PERIOD_NS=8 tb/run_bench.sh isolated"
+says = "u_input.u_packer_check: pack byte 0 gate open"
+
+[[fault]]
+name = "held_gate_write_open"
+patch = "tests/faults/held_gate_write_open.patch"
+command = "env BENCH_JOBS=1 BENCH_PERIOD_NS=8 tb/run_bench.sh isolated"
+says = "u_line_prev3.u_held_check.reuse: held gate open"
+
+[[fault]]
+name = "held_gate_test_open"
+patch = "tests/faults/held_gate_test_open.patch"
+command = "env BENCH_JOBS=1 BENCH_PERIOD_NS=8 tb/run_bench.sh bist"
+says = "u_line_prev0.u_held_check.reuse: held gate open"
+
+[[fault]]
+name = "linebuf_read_enable_stuck"
+patch = "tests/faults/linebuf_read_enable_stuck.patch"
+command = "env BENCH_JOBS=1 BENCH_PERIOD_NS=8 tb/run_bench.sh isolated"
+says = "u_line_prev0.u_held_check.reuse: held word 0x0000000000000000 for address 0"
