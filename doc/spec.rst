@@ -410,9 +410,11 @@ which the macro samples a read. The flag clears at the edge at which the
 macro samples a write to the held address, and while the memory test
 holds the macro, and the core reset clears it. A write elsewhere leaves
 the held word valid. The write schedule follows the fetch's requests, not
-the reads that are made, so it is the same as without reuse. In the
-workload run 47 % of the line buffers' read requests are served this way.
-The other macros read every request.
+the reads that are made, so it is the same as without reuse. The
+testbench's held checks count 83,953 of the workload run's 207,860 line
+buffer read requests (40 %) served this way, over the whole run. The 47 %
+that run r14 gave for the same run is not reproduced by that count. The
+other macros read every request.
 
 Each SRAM read lands in a register at the macro's pin edge, with no logic
 between, because the macros' clock-to-output time at the slow corner is
