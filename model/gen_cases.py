@@ -322,6 +322,24 @@ def random_mix(rng):
     return frames
 
 
+# The first frame's block in row 0 leaves line 7 held in three prev banks. Line slots repeat every 32 lines, so the
+# second frame writes its line 15 over that word and its block in row 2 reads it first. The block between them is
+# never flagged, and every frame outputs its block vectors, so the two frames share their luma and expected output.
+def held_write(rng):
+    height = 24
+    column = 64
+    prev, next_ = render(rng, np.zeros((height, WIDTH), dtype=np.int64), [(0, 0)])
+    sent = np.zeros((height // BLOCK, BLOCKS), dtype=np.int64)
+    sent[1, column] = model.join_vector(0, 2)
+
+    frames = []
+    for row in (0, 2):
+        flags = np.zeros(sent.shape, dtype=bool)
+        flags[row, column] = True
+        frames.append(Frame(height, 8, prev, next_, sent.copy(), flags))
+    return frames
+
+
 # Each run is one or more sequences of frames, each drawn from its own seed
 RUNS = {
     "workload": [(1001, workload)],
@@ -335,6 +353,7 @@ RUNS = {
     "isolated": [(1009, isolated)],
     "short_frames": [(1011, short_frames)],
     "random_mix": [(1012, random_mix)],
+    "held_write": [(1013, held_write)],
 }
 
 
