@@ -438,6 +438,8 @@ module clover_pva_tb;
         line_period = 1300;
         settings_mid_frame = 1'b1;
       end
+      "held_write":
+        line_period = 1300;
       "long_lines": begin
         line_period = 1481;
         slot_count = 2;
