@@ -203,3 +203,9 @@ name = "linebuf_read_enable_stuck"
 patch = "tests/faults/linebuf_read_enable_stuck.patch"
 command = "env BENCH_JOBS=1 BENCH_PERIOD_NS=8 tb/run_bench.sh isolated"
 says = "u_line_prev0.u_held_check.reuse: held word 0x0000000000000000 for address 0"
+
+[[fault]]
+name = "held_flag_kept_on_write"
+patch = "tests/faults/held_flag_kept_on_write.patch"
+command = "env BENCH_JOBS=1 BENCH_PERIOD_NS=8 tb/run_bench.sh held_write"
+says = "u_line_prev0.u_held_check.reuse: held gate closed"
