@@ -45,6 +45,11 @@ bench-long:
 bench-long-short:
 	tb/run_bench.sh long_lines
 
+# The run that writes a held line buffer word, which design.json's twelve runs leave out
+.PHONY: bench-held
+bench-held:
+	tb/run_bench.sh held_write
+
 # Sign-off checks that need only the sources
 bench-signoff:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/function
