@@ -6,7 +6,7 @@ CHECKS_NETLIST ?= build/clover_pva/results/6_final.v
 CHECKS_DEF ?= build/clover_pva/results/6_final.def
 CHECKS_CHAINS ?= build/clover_pva/reports/scan_chains.txt
 CHECKS_HANDOFF ?= build/clover_pva/handoff
-OWN_CHECKS := scan-sim four-state netlist-faults power-ratios ir-drop clock-report handoff-timing revision-ties check-layout
+OWN_CHECKS := bench scan-sim four-state netlist-faults power-ratios ir-drop clock-report handoff-timing revision-ties check-layout
 
 .PHONY: own-checks $(OWN_CHECKS) handoff-timing
 
