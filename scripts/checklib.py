@@ -95,9 +95,8 @@ class Check:
         self.say(f"PASS in {time.time() - self.start:.0f} s")
 
 
-def core_period_ns():
-    """The period of the core clock that design.json signs off (8.0 ns for the 125 MHz grade). The gate-level bench
-    runs at it, frame lengths follow from it, and constraints/func.sdc is read at it (sdc_env)."""
+def signed_period_ns():
+    """The period of the core clock that design.json signs off (8.0 ns for the 125 MHz grade)"""
     design = json.loads((ROOT / "design.json").read_text())
     periods = [clock["period_ns"] for clock in design["clocks"] if clock.get("port") == CORE_CLOCK]
     if len(periods) != 1 or not isinstance(periods[0], (int, float)) or periods[0] <= 0:
@@ -105,9 +104,34 @@ def core_period_ns():
     return float(periods[0])
 
 
+# A check that times another speed grade of the same layout sets this (the power checks' --period-ns)
+PERIOD_OVERRIDE_NS = None
+
+
+def override_core_period(period_ns):
+    """Run the bench and read the constraints at this period of the core clock in place of design.json's"""
+    global PERIOD_OVERRIDE_NS
+    if period_ns is not None and not period_ns > 0:
+        raise CheckFailed(f"the period of {CORE_CLOCK} must be positive, not {period_ns}")
+    PERIOD_OVERRIDE_NS = None if period_ns is None else float(period_ns)
+
+
+def core_period_ns():
+    """The period of the core clock: design.json's, or the check's override. The gate-level bench runs at it, frame
+    lengths follow from it, and constraints/func.sdc is read at it (sdc_env)."""
+    return PERIOD_OVERRIDE_NS if PERIOD_OVERRIDE_NS is not None else signed_period_ns()
+
+
+def period_source():
+    """Where the core clock's period comes from, as a report gives it"""
+    if PERIOD_OVERRIDE_NS is None:
+        return "design.json's period"
+    return f"set by --period-ns, design.json signs off {signed_period_ns():g} ns"
+
+
 def sdc_env(**variables):
     """The environment of a tool that reads the constraints, with CLOVER_PVA_CLK_PERIOD (constraints/clock_period.tcl) set to
-    design.json's period, so that the constraints and the bench agree whatever the caller's environment holds"""
+    the core clock's period, so that the constraints and the bench agree whatever the caller's environment holds"""
     return dict(os.environ, CLOVER_PVA_CLK_PERIOD=f"{core_period_ns():g}", **variables)
 
 
@@ -218,23 +242,40 @@ def window_records(check, log):
     return windows
 
 
+# Runs of the bench whose name is not the bench's own test: the power runs on the 1080p60 line schedule
+LINE_SCHEDULE_RUNS = {f"{test}_1080p60": [f"+test={test}", "+lines=1080p60"]
+                      for test in ("workload", "quarter", "idle", "pass_through")}
+
+
+def bench_plusargs(run):
+    """The plusargs that choose a run of the bench, as tb/run_bench.sh gives them"""
+    return LINE_SCHEDULE_RUNS.get(run, [f"+test={run}"])
+
+
+def bench_test(run):
+    """The bench's test of a run, which names its case files"""
+    return next(arg for arg in bench_plusargs(run) if arg.startswith("+test="))[len("+test="):]
+
+
 def gate_runs(check, netlist, build, runs, seed, windows=False):
-    """SAIF records of testbench runs on a netlist, side by side, each from a random start as sign-off runs them:
-    one of the whole run, or with windows set, one of each power window that the bench marks. A run whose bench,
-    case file and seed are unchanged keeps its records."""
+    """SAIF records of testbench runs on a netlist, at most THREADS at a time, each from a random start as sign-off
+    runs them: one of the whole run, or with windows set, one of each power window that the bench marks. A run
+    whose bench, case file, plusargs and seed are unchanged keeps its records."""
     binary, sums = gate_bench(check, netlist, build)
     design = json.loads((ROOT / "design.json").read_text())
     period = f"{core_period_ns():g}"
     cases = [ROOT / folder for folder in design["bench"]["data"]]
     kind = "windows" if windows else "whole"
-    jobs = {}
+    waiting = []
     outputs = {}
     for run in runs:
         log = build / (f"{run}.windows.log" if windows else f"{run}.log")
         saif = build / f"{run}.saif"
         stamp = build / f"{run}.{kind}.stamp"
-        case_files = sorted(path for folder in cases for path in folder.glob(f"{run}.*") if path.is_file())
-        key = f"{sums} {digest(case_files)} seed {seed} period {period} {kind}"
+        test = bench_test(run)
+        case_files = sorted(path for folder in cases for path in folder.glob(f"{test}.*") if path.is_file())
+        extra = [arg for arg in bench_plusargs(run) if arg != f"+test={test}"]
+        key = f"{sums} {digest(case_files)} seed {seed} period {period} {kind}" + "".join(f" {arg}" for arg in extra)
 
         # The windows' records are listed in the run's log
         outputs[run] = log if windows else saif
@@ -251,32 +292,43 @@ def gate_runs(check, netlist, build, runs, seed, windows=False):
         else:
             saif.unlink(missing_ok=True)
             record = f"+saif={saif}"
-        command = [str(binary), "+verilator+rand+reset+2", f"+verilator+seed+{seed}", f"+test={run}",
+        command = [str(binary), "+verilator+rand+reset+2", f"+verilator+seed+{seed}", *bench_plusargs(run),
                    f"+seed={seed}", f"+period_ns={period}", record]
-        process = subprocess.Popen(command, stdout=open(log, "w"), stderr=subprocess.STDOUT, cwd=ROOT)
-        jobs[run] = (process, log, stamp, key)
-        check.say(f"run {run} started on the netlist (log {shown(log)})")
-    begin = time.time()
+        waiting.append((run, command, log, stamp, key))
+
+    # Run at most THREADS simulations at once, each within an hour
+    running = {}
     failed = []
-    for run, (process, log, stamp, key) in jobs.items():
-        try:
-            status = process.wait(timeout=max(1, 3600 - (time.time() - begin)))
-        except subprocess.TimeoutExpired:
-            process.kill()
-            failed.append(f"{run} timed out")
-            continue
-        lines = log.read_text(errors="replace").splitlines()
-        passed = status == 0 and bool(lines) and lines[-1] == "BENCH PASS" and not any(
-            "BENCH FAIL" in line or "%Error" in line or "Assertion failed" in line for line in lines)
-        check.say(f"run {run}: {'BENCH PASS' if passed else 'failed'}, exit {status}, {time.time() - begin:.0f} s")
-        if not passed:
-            failed.append(f"{run} failed on the netlist (log {shown(log)})")
-        elif windows and not WINDOW_LINE.search(log.read_text(errors="replace")):
-            failed.append(f"{run} recorded no power window (log {shown(log)})")
-        elif not windows and (not outputs[run].is_file() or outputs[run].stat().st_size == 0):
-            failed.append(f"{run} wrote no SAIF")
-        else:
-            stamp.write_text(key)
+    while waiting or running:
+        while waiting and len(running) < THREADS:
+            run, command, log, stamp, key = waiting.pop(0)
+            process = subprocess.Popen(command, stdout=open(log, "w"), stderr=subprocess.STDOUT, cwd=ROOT)
+            running[run] = (process, log, stamp, key, time.time())
+            check.say(f"run {run} started on the netlist ({' '.join(bench_plusargs(run))}, log {shown(log)})")
+        time.sleep(1)
+        for run, (process, log, stamp, key, started) in list(running.items()):
+            status = process.poll()
+            if status is None:
+                if time.time() - started > 3600:
+                    process.kill()
+                    process.wait()
+                    del running[run]
+                    failed.append(f"{run} timed out")
+                continue
+            del running[run]
+            lines = log.read_text(errors="replace").splitlines()
+            passed = status == 0 and bool(lines) and lines[-1] == "BENCH PASS" and not any(
+                "BENCH FAIL" in line or "%Error" in line or "Assertion failed" in line for line in lines)
+            check.say(f"run {run}: {'BENCH PASS' if passed else 'failed'}, exit {status}, "
+                      f"{time.time() - started:.0f} s")
+            if not passed:
+                failed.append(f"{run} failed on the netlist (log {shown(log)})")
+            elif windows and not WINDOW_LINE.search(log.read_text(errors="replace")):
+                failed.append(f"{run} recorded no power window (log {shown(log)})")
+            elif not windows and (not outputs[run].is_file() or outputs[run].stat().st_size == 0):
+                failed.append(f"{run} wrote no SAIF")
+            else:
+                stamp.write_text(key)
     if failed:
         check.fail("; ".join(failed))
     if windows:
