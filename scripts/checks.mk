@@ -1,6 +1,7 @@
 # Clover-PVA checks of the project's own, beside sign-off
 # Every run of the bench and every reading of the constraints here is at design.json's period of clk
-# (CLK_PERIOD_NS in the Makefile): the scripts read design.json, and the netlist bench takes BENCH_PERIOD_NS
+# (CLK_PERIOD_NS in the Makefile): the scripts read design.json, and the netlist bench takes BENCH_PERIOD_NS.
+# power-100 alone sets another period, with the power checks' --period-ns.
 
 CHECKS_NETLIST ?= build/clover_pva/results/6_final.v
 CHECKS_DEF ?= build/clover_pva/results/6_final.def
@@ -29,6 +30,20 @@ power-ratios:
 # Static IR drop at each run's load and at 1.25 times the full load, fed at the grid's taps
 ir-drop:
 	scripts/ir_drop $(CHECKS_DEF) --netlist $(CHECKS_NETLIST)
+
+# Power ratios and IR drop of the 100 MHz drop-in: the same layout and runs with clk at 10.0 ns, in folders of their
+# own. The IR drop check runs even when a ratio misses, because the power check leaves its figures all the same.
+POWER_100_PERIOD_NS := 10.0
+POWER_100_BUILD := build/checks/power100
+.PHONY: power-100
+power-100:
+	@status=0; \
+	scripts/power_ratios $(CHECKS_NETLIST) --def $(CHECKS_DEF) --period-ns $(POWER_100_PERIOD_NS) \
+	  --build $(POWER_100_BUILD) --report build/clover_pva/reports/power_ratios_100.txt || status=1; \
+	scripts/ir_drop $(CHECKS_DEF) --netlist $(CHECKS_NETLIST) --period-ns $(POWER_100_PERIOD_NS) \
+	  --power $(POWER_100_BUILD) --build build/checks/ir100 --report build/clover_pva/reports/ir_drop_100.txt \
+	  || status=1; \
+	exit $$status
 
 # Utilization, clock skew and insertion delay at the slow and fast corners
 clock-report:
