@@ -634,36 +634,45 @@ Power measurement
 
 The idle and quarter-load targets are ratios of the engine's power in
 steady operation, on the 1080p60 frame that it serves: 1,125 line periods
-of 14.815 us, of which 1,080 carry luma and 45 are vertical blanking. The
-testbench's ``workload``, ``quarter`` and ``idle`` runs measure it. They
-have the same frames and timing (two frames of 48 lines at a line period
-of 1,481 cycles, with 15 blank lines between them) and the same luma and
-vectors, and differ only in the flags: every block, one block in four in
-every row, or none.
+of 400/27 us (14.815 us), of which 1,080 carry luma and 45 are vertical
+blanking. The testbench's power runs on the 1080p60 line schedule measure
+it:
+
+====================  ======================================  ==================
+run                   plusargs                                flags
+====================  ======================================  ==================
+workload_1080p60      ``+test=workload +lines=1080p60``       every block
+quarter_1080p60       ``+test=quarter +lines=1080p60``        one block in four
+                                                              in every row
+idle_1080p60          ``+test=idle +lines=1080p60``           none
+pass_through_1080p60  ``+test=pass_through +lines=1080p60``   every block, in
+                                                              the pass-through
+                                                              mode
+====================  ======================================  ==================
+
+They have the same frames and timing (two frames of 48 lines with 16 blank
+line periods between them) and the same luma and vectors. On the schedule
+line n starts floor(n x 400/27 us / T) cycles after the run's first line,
+so the lines are 1,851 and 1,852 cycles long at 8.0 ns and 1,481 and 1,482
+at 10.0 ns (see the testbench guide, Line schedule). Every line period of
+a run therefore lasts that of the 1080p60 frame, rest cycles included.
 
 A whole run is a poor sample of that frame. It includes the resets, the
 register writes, the pipeline's fill and drain, and far more blanking for
 each line of luma than the 1080p frame has. The power check therefore
-measures two parts of each run apart and weights them as the 1080p frame
-does. At 100 MHz a line period is the bench's 1,481 cycles:
+measures two parts of each run apart and weights them by line periods as
+the 1080p frame does:
 
 .. code-block:: text
 
    P = (1,080 x P_active + 45 x P_blanking) / 1,125
 
-At a shorter clock period T the line period holds L = floor(14,815 ns / T)
-whole cycles (1,851 at 8.0 ns), more than the bench's lines. Each measured
-active line is then weighed as 1,481 of the line's L cycles, and the cycles
-that it lacks are spent at rest, at the run's blanking power:
-
-.. code-block:: text
-
-   P = (1,080 x 1,481 x P_active + (1,125 x L - 1,080 x 1,481) x P_blanking)
-       / (1,125 x L)
-
-At 8.0 ns the active part weighs 76.8 % of the frame and the blanking part
-23.2 %. The rest cycles raise the idle and quarter-load ratios, because the
-full load falls further than the loads at rest.
+Each part's power is the mean over the cycles of its windows. Weighting
+the parts by line periods is exact, because every line period of the
+frame lasts 400/27 us whatever whole number of cycles the schedule gives
+it, and the windows hold whole lines. The windows' own cycles (1,851.84 a
+line in the active windows and 1,851.5 in the blanking window at 8.0 ns)
+would move no frame figure by more than 0.001 mW.
 
 The weights follow from the pipeline. Block row R starts about 15 line
 periods after the first pixel of line 8R (see Throughput and latency), so
@@ -689,50 +698,138 @@ blanking   the two line periods that end one line period   2 line periods
 =========  ==============================================  ===================
 
 The active window starts once the frame's first block row has started (its
-first vector leaves 14.83 line periods after the frame's first pixel) and
-ends with the deadline of the last vector row of a 48-line frame, so luma,
-vectors and block rows all run at their steady rates in it. It spans two
-whole block rows and so two whole periods of every stage. A frame needs at
-least 48 lines for this window, and the testbench stops a power run whose
-frames are shorter.
+first vector leaves 14.66 line periods after the frame's first pixel on
+the schedule) and ends with the deadline of the last vector row of a
+48-line frame, so luma, vectors and block rows all run at their steady
+rates in it. It spans two whole block rows and so two whole periods of
+every stage. A frame needs at least 48 lines for this window, and the
+testbench stops a power run whose frames are shorter.
 
 The engine rests only once a frame's last two block rows have drained,
-about 10 line periods after its last line (57.9 line periods after the
-first pixel of a 48-line frame). The power runs therefore have a blanking
-of 16 line periods, from the first pixel of the last line to the next
-frame's first pixel, and the blanking window starts 60 line periods after
-the first frame's first pixel. By then the second frame's settings and
+about 10 line periods after its last line (57.9 line periods of 1,481
+cycles after the first pixel of a 48-line frame). The power runs
+therefore have a blanking of 16 line periods, from the first pixel of the
+last line to the next frame's first pixel, and the blanking window starts
+60 line periods after the first frame's first pixel. By then the second frame's settings and
 first two vector rows are in, as they are for most of the 1080p blanking.
 The rest power depends a little on the vectors that the engine holds, so
-it differs slightly between the three runs. A frame of 1,080 lines cannot
-stand in the bench at all, since its case file would need over two million
+it differs slightly between the runs. A frame of 1,080 lines cannot stand
+in the bench at all, since its case file would need over two million
 words.
 
+The power check holds every window of the four runs to the schedule. It
+places the run's first active window at line 16, and each window must
+start and end at the first cycle of a line of the schedule and span 16
+lines (active) or 2 lines (blanking). A run without a window of either
+part fails the check, and so does a window that misses a line start by
+one cycle or spans a line more or less. At 8.0 ns the active windows
+cover lines 16 to 31 and 79 to 94 (29,630 and 29,629 cycles) and the
+blanking window lines 60 and 61 (3,703 cycles).
+
 The pass-through mode must bring a frame of full-load traffic down to the
-idle power. The testbench's ``pass_through`` run therefore starts with
-the workload run's two frames, every block flagged, with the pass-through
-mode written before the first frame start, and measures the same two
-windows. Its weighted power must meet the idle targets, standard cells at
-most 16 % and SRAMs at most 10 % of the workload run's. No flagged frame
-comes before those two frames, so the bound clock-gate checks must see
-the window and smoothing roots closed throughout both. The rest of that
-run sets and clears the mode in mid-traffic and is not measured.
+idle power. The ``pass_through_1080p60`` run therefore starts with the
+workload's two frames, every block flagged, with the pass-through mode
+written before the first frame start, and measures the same two windows.
+Its power must meet the idle targets, standard cells at most 16 % and
+SRAMs at most 10 % of the workload's. No flagged frame comes before those
+two frames, so the bound clock-gate checks must see the window and
+smoothing roots closed throughout both. The rest of that run sets and
+clears the mode in mid-traffic, off the schedule, and is not measured.
+
+Weighting from the 1,481-cycle lines
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before the line schedule, the check took the frame from the same four
+runs at a fixed line period of 1,481 cycles (``workload``, ``quarter``,
+``idle`` and ``pass_through``). At 8.0 ns the 1080p60 line holds
+L = floor(14,815 ns / T) = 1,851 whole cycles, so each measured active
+line was weighed as 1,481 of those cycles, and the cycles that it lacks
+were counted at the run's blanking power:
+
+.. code-block:: text
+
+   P = (1,080 x 1,481 x P_active + (1,125 x L - 1,080 x 1,481) x P_blanking)
+       / (1,125 x L)
+
+At 8.0 ns the active part weighs 76.8 % of the frame and the blanking part
+23.2 %. At 10.0 ns L is 1,481 and the weights are those of the measured
+frame. The check still runs these four runs and gives the frame weighted
+from them beside the measured one, for comparison, but it judges the
+targets on the measured frame alone.
+
+On the release 1.4 layout (r18 checksums) at 8.0 ns, measured at commit
+``f29dde7``, the two differ in the following ways:
+
+- The standard cells draw more in the measured frame (13.43 against
+  13.26 mW at full load). The cycles that a line holds beyond 1,481 draw
+  more than the engine at rest between frames, which the weighting
+  assumed for them.
+- The SRAM estimate falls (2.95 against 3.41 mW), although the macros
+  make the same accesses in each line. In the active windows
+  ``u_cost_mem``'s clock rises 31,487 and 31,211 times, but its memory
+  enable is high for 53 % of the longer windows against 66 %. The power
+  analysis takes each clock edge's energy from the access condition's
+  probability, which it computes from those shares, so the SRAM figures
+  of the two methods differ for the same work.
+
+Running the check
+~~~~~~~~~~~~~~~~~
 
 The testbench marks the windows on ``power_part`` (1 for active, 2 for
-blanking) in the four power runs only. The power check's SAIF driver
-writes a record of each window, and the check (``scripts/power_ratios``)
-merges each part's windows, computes each part's power at the typical
-corner from the layout's extracted parasitics, and reports both parts and
-the weighted figure of every run. The IR drop check (``scripts/ir_drop``)
-solves each rail with each run's weighted activity, which it takes from
-the power check. To compare with the whole-run averages that the check
-gave before, run ``scripts/power_ratios`` with ``--whole-run``. Sign-off's
-own power figure is still that of the whole workload run, at the signed
-period. The 125 MHz grade bounds it at 16.4 mW, about 5 % above release
-1.3's 12.52 mW scaled to 125 MHz (15.65 mW), as a goal of the sign-off
-configuration. Every power run uses the signed period.
-``scripts/power_breakdown`` splits a layout's power by unit, kind (flops, clock network, logic, SRAM) and register group
-from the power check's activity of the four runs.
+blanking) in the power runs only. The power check's SAIF driver writes a
+record of each window, and the check (``scripts/power_ratios``, ``make
+power-ratios``) runs the eight runs on the final netlist, at most four at
+a time, merges each part's windows, computes each part's power at the
+typical corner from the layout's extracted parasitics, and reports both
+parts and the frame of every run by both methods. It leaves the measured
+frame's activity of each load in its build folder
+(``build/checks/power/LOAD.weighted.saif``) and the compared frame's in
+``lines_1481/`` below it, so you can give either folder to
+``scripts/power_breakdown``, which splits a layout's power by unit, kind
+(flops, clock network, logic, SRAM) and register group. Note that the
+breakdown analyses the merged frame record, whose SRAM estimate is not
+the weighted sum of the parts' for the reason above. The IR drop check
+(``scripts/ir_drop``) solves each rail with each part of the measured
+runs apart and weights the drops as the frame weights the parts' power.
+To compare with the whole-run averages, run ``scripts/power_ratios`` with
+``--whole-run``.
+
+Both checks run at ``design.json``'s period of ``clk``. ``make power-100``
+runs them again on the same layout with ``--period-ns 10.0``, which sets
+``clk`` to 10.0 ns in the bench runs and the constraints, for the 100 MHz
+drop-in. It writes ``build/checks/power100`` and ``build/checks/ir100``
+and the reports ``power_ratios_100.txt`` and ``ir_drop_100.txt`` beside
+the others. The IR drop check fails if the power check ran at another
+period.
+
+Sign-off's own power figure is still that of the whole ``workload`` run,
+at the signed period. The 125 MHz grade bounds it at 16.4 mW, about 5 %
+above release 1.3's 12.52 mW scaled to 125 MHz (15.65 mW), as a goal of
+the sign-off configuration.
+
+The checks were seen to fail on bad inputs, each in a scratch build folder
+whose window list or script was changed and then discarded:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - bad input
+     - failure
+   * - the window list of ``workload_1080p60`` replaced by that of
+       ``workload``, whose lines are 1,481 cycles
+     - ``the active window's stop at 383.736 us lies 53,325.00 cycles after
+       the schedule's first line, which is no line start of the 1080p60
+       schedule``
+   * - the blanking window removed from ``idle_1080p60``
+     - ``run idle_1080p60 has no blanking window``
+   * - the second active window of ``quarter_1080p60`` ended one line late
+     - ``the active window from 1174.968 us spans lines 79 to 95 of the
+       schedule, not 16 lines``
+   * - the idle standard-cell limit set to 15.5 %
+     - ``missed: idle standard-cell power 15.57 % over 15.5 %``
+   * - the IR drop check run at 10.0 ns on the power figures of 8.0 ns
+     - ``the power check ran clk at 8.0 ns, not at 10 ns``
 
 Clock trees
 -----------
