@@ -21,10 +21,12 @@ clock tree clocks the eight line buffers ahead of the core's registers
 order and the outline are those of release 1.3, and so are ``hclk``, the
 corners, the clock uncertainty and the 5 % on-chip variation derate. The
 clock trees, the power figures, the scan chains and the spare cells are
-new. Release 1.3 (run r15) took power out of release 1.2 by RTL changes,
-and releases 1.1 (run r12) and 1.2 (run r13) were an ECO and then a
-metal-only change on the layout of release 1.0, which added the
-pass-through mode, the revision field and STATUS bit 4.
+new. The power, tap current and IR drop figures were measured again on
+this layout with the testbench's runs on the 1080p60 line schedule (see
+Power and IR results). Release 1.3 (run r15) took power out of release
+1.2 by RTL changes, and releases 1.1 (run r12) and 1.2 (run r13) were an
+ECO and then a metal-only change on the layout of release 1.0, which
+added the pass-through mode, the revision field and STATUS bit 4.
 
 Placing the engines
 -------------------
@@ -115,6 +117,51 @@ and the bounds of ``rst_n``, ``bist_start`` and the crossings are one
 sets from one definition of the period. The hand-off constraints hold
 the 8.0 ns figures as numbers, so edit those figures, or time with the
 8.0 ns set, which is the stricter.
+
+At 100 MHz the same frames draw the power below, measured on the release
+1.4 layout (r18 checksums) at commit ``f29dde7`` with ``make power-100``.
+It runs the power check and the IR drop check with ``clk`` at 10.0 ns, on
+the testbench's runs on the 1080p60 line schedule, whose lines are then
+1,481 and 1,482 cycles long. The figures are taken as at 125 MHz (see
+Power and IR results), and SRAM and block figures are estimates.
+
+====================  ===============  ==========  ========  =========
+run (100 MHz)         standard cells   clock tree  SRAM      block
+                      (mW)             (mW)        (mW)      (mW)
+====================  ===============  ==========  ========  =========
+workload_1080p60      13.048           4.062       3.409     16.457
+quarter_1080p60       5.326            2.032       0.696     6.021
+idle_1080p60          1.893            0.972       0.080     1.973
+pass_through_1080p60  1.909            0.972       0.083     1.992
+====================  ===============  ==========  ========  =========
+
+The full load is 2.8 % above release 1.3's 16.01 mW at 100 MHz (r15). The
+runs with fixed lines of 1,481 cycles give the same figures within 0.2 %
+(16.470 mW at full load). Every target is met:
+
+================================  ===============  =============  ======
+ratio (100 MHz)                   of full load     target         result
+================================  ===============  =============  ======
+idle standard-cell power          14.51 %          at most 16 %   met
+idle SRAM power                   2.35 %           at most 10 %   met
+quarter-load block power          36.59 %          at most 40 %   met
+pass-through standard-cell power  14.63 %          at most 16 %   met
+pass-through SRAM power           2.42 %           at most 10 %   met
+================================  ===============  =============  ======
+
+The static IR drop at 100 MHz lies where r18 placed it, 72 um south of
+``u_cost_mem`` on VDD and 31 um south of it on VSS:
+
+=====================  ====  =========  ==============
+load (100 MHz)         rail  drop (mV)  of the supply
+=====================  ====  =========  ==============
+full load              VDD   0.794      0.066 %
+full load              VSS   0.809      0.067 %
+1.25 times full load   VDD   0.992      0.083 %
+1.25 times full load   VSS   1.011      0.084 %
+=====================  ====  =========  ==============
+
+The tap currents at 100 MHz are given under Power.
 
 The timing views give the clock tree's insertion delay from each clock
 port as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the
@@ -283,91 +330,106 @@ across the supply ring to the core. Land your TopMetal2 on all ten taps of
 each engine. The taps stand where they stood in releases 1.2 and 1.3 (the
 IR drop check's tap list of r18 and r15).
 
-=====  =====  ===============  ==================================
-rail   edge   centre x (um)    current at full load (mA)
-=====  =====  ===============  ==================================
-VDD    north  649.92           2.21
-VSS    north  1,263.40         3.21
-VDD    north  1,844.88         2.53
-VSS    north  2,458.36         4.39
-VDD    north  3,039.84         2.86
-VSS    south  665.92           1.81
-VDD    south  1,247.40         2.61
-VSS    south  1,860.88         2.12
-VDD    south  2,442.36         3.69
-VSS    south  3,055.84         2.36
-=====  =====  ===============  ==================================
+=====  =====  ===============  ====================  ====================
+rail   edge   centre x (um)    full load at          full load at
+                               125 MHz (mA)          100 MHz (mA)
+=====  =====  ===============  ====================  ====================
+VDD    north  649.92           2.18                  2.15
+VSS    north  1,263.40         3.18                  3.13
+VDD    north  1,844.88         2.49                  2.49
+VSS    north  2,458.36         4.27                  4.37
+VDD    north  3,039.84         2.79                  2.85
+VSS    south  665.92           1.78                  1.76
+VDD    south  1,247.40         2.58                  2.56
+VSS    south  1,860.88         2.11                  2.10
+VDD    south  2,442.36         3.61                  3.67
+VSS    south  3,055.84         2.31                  2.35
+=====  =====  ===============  ====================  ====================
 
-The tap currents come from the IR drop check on r18 at full load (the
-testbench's ``workload`` run, weighted as the 1080p60 frame at 125 MHz).
-The five taps of each rail add up to 13.89 mA, 0.1 % above the rail's
-current of 13.87 mA (its power over the supply). At 1.25 times full load
-each tap carries 1.25 times its figure. The taps do not share the load
-evenly. The busiest carries 27 % of VDD and 32 % of VSS, so size each
-landing for its own tap's current. At 100 MHz the same frames run fewer
-clock cycles, so the currents should be lower, but they were not
-measured at that rate.
+The tap currents come from the IR drop check at full load, the
+testbench's ``workload_1080p60`` run on the 1080p60 line schedule,
+measured on the release 1.4 layout (r18 checksums) at commit ``f29dde7``
+with ``clk`` at 8.0 ns (``make ir-drop``) and at 10.0 ns (``make
+power-100``). At 125 MHz the five taps of each rail add up to 13.645 mA
+(VDD) and 13.643 mA (VSS) against the rail's current of 13.641 mA (its
+power over the supply). At 1.25 times full load each tap carries 1.25
+times its figure. The taps do not share the load evenly. The busiest
+carries 26.5 % of VDD and 31.3 % of VSS at 125 MHz (26.8 % and 31.8 % at
+100 MHz), so size each landing for its own tap's current, at the larger
+of its two figures.
 
-The rail totals of r18 are below. They are the power that the IR drop
-check places on the grid, 0.2 % less than the block power under Power and
-IR results, and like it they are estimates.
+At 100 MHz the standard cells draw less, but the SRAM estimate is higher
+(see Power and IR results), so the rails draw about as much as at
+125 MHz. The rail totals are below. They are the power that the IR drop
+check places on the grid, which agrees with the power check's block
+figure to 0.1 %, and like it they are estimates.
 
 ====================================  ===========  =============
 load (typical corner, 1.20 V)         power (mW)   per rail (mA)
 ====================================  ===========  =============
-full load (the testbench's workload)  16.64        13.87
-1.25 times full load                  20.80        17.34
+full load at 125 MHz                  16.37        13.64
+1.25 times full load at 125 MHz       20.46        17.05
+full load at 100 MHz                  16.46        13.71
+1.25 times full load at 100 MHz       20.57        17.14
 ====================================  ===========  =============
 
 Power and IR results
 --------------------
 
-The power check and the IR drop check measure the r18 layout with
-extracted parasitics at the typical corner (1.20 V, 25 C), with ``clk``
-at 8.0 ns. The testbench's four power runs carry the same frames and
-vectors. The flags mark every block (``workload``, full load), one block
-in four of each row (``quarter``) or none (``idle``), and the
-``pass_through`` run flags every block but sets the pass-through mode.
-Every figure is taken over the weighted 1080p60 frame of 1,080 active and
-45 blanking line periods of 1,851 cycles (see Power measurement in the
-specification). SRAM and block figures are estimates, because the kit's
-SRAM model gives one energy per access.
+The power check and the IR drop check measure the release 1.4 layout
+(r18 checksums) with extracted parasitics at the typical corner (1.20 V,
+25 C), with ``clk`` at 8.0 ns, at commit ``f29dde7``. The testbench's
+four power runs on the 1080p60 line schedule carry the same frames and
+vectors, in lines of 1,851 and 1,852 cycles. The flags mark every block
+(``workload_1080p60``, full load), one block in four of each row
+(``quarter_1080p60``) or none (``idle_1080p60``), and the
+``pass_through_1080p60`` run flags every block but sets the pass-through
+mode. Every figure is taken over the 1080p60 frame of 1,080 active and 45
+blanking line periods (see Power measurement in the specification). SRAM
+and block figures are estimates, because the kit's SRAM model gives one
+energy per access and pin state.
 
-============  ===============  ==========  ========  =========
-run (r18)     standard cells   clock tree  SRAM      block
-              (mW)             (mW)        (mW)      (mW)
-============  ===============  ==========  ========  =========
-workload      13.259           4.193       3.410     16.669
-quarter       5.528            2.157       0.696     6.224
-idle          2.086            1.090       0.080     2.166
-pass_through  2.107            1.094       0.083     2.190
-============  ===============  ==========  ========  =========
+====================  ===============  ==========  ========  =========
+run (125 MHz)         standard cells   clock tree  SRAM      block
+                      (mW)             (mW)        (mW)      (mW)
+====================  ===============  ==========  ========  =========
+workload_1080p60      13.427           4.242       2.945     16.372
+quarter_1080p60       5.562            2.169       0.648     6.210
+idle_1080p60          2.091            1.095       0.069     2.161
+pass_through_1080p60  2.107            1.094       0.071     2.179
+====================  ===============  ==========  ========  =========
 
 The standard-cell figure includes the clock tree's buffers and gates, and
 the block figure is the sum of the standard cells and the SRAMs. For the
-same 60 Hz frames the block draws 4 % more at 125 MHz than release 1.3
-at 100 MHz (16.014 mW). The SRAMs do the same accesses and draw the same,
-and the clock tree draws 0.75 mW more, because it runs 25 % more often,
-also in the cycles at rest, and carries the SRAM clock lead. Sign-off's
-own figure, which averages the whole ``workload`` run rather than the
-weighted frame, is 16.04 mW, within the release's goal of 16.4 mW. The
-power of this layout at 100 MHz was not measured.
+same 60 Hz frames the standard cells draw 13.43 mW at 125 MHz, against
+13.05 mW on the same layout at 100 MHz (see Speed grades) and 12.60 mW in
+release 1.3 at 100 MHz (r15). The clock tree runs 25 % more often, also
+in the cycles at rest, and carries the SRAM clock lead. The SRAMs do the
+same accesses at both rates, but their estimate is 0.46 mW lower at
+125 MHz. The power analysis weighs each clock edge of a macro by how long
+its enables are high, and in the longer lines of 1,851 and 1,852 cycles
+they are high for a smaller share of the time. Sign-off's own figure, which
+averages the whole ``workload`` run rather than the frame, is 16.04 mW,
+within the release's goal of 16.4 mW.
 
-The specification's targets are ratios to the ``workload`` run. The
-rest cycles of each 125 MHz line cost more clock power than at 100 MHz,
-so every ratio is higher than in release 1.3, and all still meet their
-targets, the idle and pass-through standard-cell ratios by a small
-margin:
+The specification's targets are ratios to the full load. All are met, the
+idle and pass-through standard-cell ratios by a small margin. The column
+r18 gives the ratios weighted from the testbench's lines of 1,481 cycles,
+as run r18 measured them before the runs on the schedule existed. The
+power check still reports them for comparison, and gave the same figures
+at ``f29dde7``:
 
-================================  ===============  =============  ======
-ratio (r18)                       of ``workload``  target         result
-================================  ===============  =============  ======
-idle standard-cell power          15.73 %          at most 16 %   met
-idle SRAM power                   2.35 %           at most 10 %   met
-quarter-load block power          37.34 %          at most 40 %   met
-pass-through standard-cell power  15.89 %          at most 16 %   met
-pass-through SRAM power           2.42 %           at most 10 %   met
-================================  ===============  =============  ======
+================================  ===========  =======  =============  ======
+ratio                             measured     r18,     target         result
+                                               1,481
+                                               cycles
+================================  ===========  =======  =============  ======
+idle standard-cell power          15.57 %      15.73 %  at most 16 %   met
+idle SRAM power                   2.35 %       2.35 %   at most 10 %   met
+quarter-load block power          37.93 %      37.34 %  at most 40 %   met
+pass-through standard-cell power  15.69 %      15.89 %  at most 16 %   met
+pass-through SRAM power           2.42 %       2.42 %   at most 10 %   met
+================================  ===========  =======  =============  ======
 
 The IR drop check solves the static drop of each rail from ideal supplies
 at the block's ten taps, with each run's power placed on its cells. It
@@ -381,55 +443,55 @@ um from the die's lower-left corner.
    :header-rows: 1
    :widths: 16 6 9 9 16 26
 
-   * - load (r18)
+   * - load (125 MHz)
      - rail
      - drop (mV)
      - of the supply
      - worst place (x, y)
      - near
-   * - workload
+   * - workload_1080p60
      - VDD
-     - 0.798
-     - 0.066 %
+     - 0.778
+     - 0.065 %
      - 2,510.4, 865.6
      - 72 um south of ``u_cost_mem``
-   * - workload
+   * - workload_1080p60
      - VSS
-     - 0.813
-     - 0.068 %
-     - 2,378.8, 906.9
-     - 31 um south of ``u_cost_mem``
-   * - quarter
+     - 0.809
+     - 0.067 %
+     - 1,786.6, 1,156.7
+     - 197 um south of ``u_line_prev1``
+   * - quarter_1080p60
      - VDD
-     - 0.433
+     - 0.432
      - 0.036 %
      - 1,187.0, 1,243.6
      - 110 um south of ``u_line_prev1``
-   * - quarter
+   * - quarter_1080p60
      - VSS
-     - 0.411
+     - 0.410
      - 0.034 %
      - 1,188.4, 1,247.1
      - 106 um south of ``u_line_prev1``
-   * - idle
+   * - idle_1080p60
      - VDD
      - 0.298
      - 0.025 %
      - 1,187.0, 1,243.6
      - 110 um south of ``u_line_prev1``
-   * - idle
+   * - idle_1080p60
      - VSS
      - 0.294
      - 0.024 %
      - 1,188.4, 1,247.1
      - 106 um south of ``u_line_prev1``
-   * - pass_through
+   * - pass_through_1080p60
      - VDD
      - 0.299
      - 0.025 %
      - 1,187.0, 1,243.6
      - 110 um south of ``u_line_prev1``
-   * - pass_through
+   * - pass_through_1080p60
      - VSS
      - 0.295
      - 0.025 %
@@ -437,23 +499,27 @@ um from the die's lower-left corner.
      - 106 um south of ``u_line_prev1``
    * - 1.25 times full load
      - VDD
-     - 0.997
-     - 0.083 %
+     - 0.973
+     - 0.081 %
      - 2,510.4, 865.6
      - 72 um south of ``u_cost_mem``
    * - 1.25 times full load
      - VSS
-     - 1.016
-     - 0.085 %
-     - 2,378.8, 906.9
-     - 31 um south of ``u_cost_mem``
+     - 1.012
+     - 0.084 %
+     - 1,786.6, 1,156.7
+     - 197 um south of ``u_line_prev1``
+
+The worst VSS node at full load is no longer r18's, 31 um south of
+``u_cost_mem``, where the drop is now 0.781 mV against the worst node's
+0.809 mV.
 
 The chip's static IR drop limit is 2 % per rail at 1.25 times full load,
 which is 24 mV at 1.20 V. The drops of the levels add, so the block's own
 drop comes out of that limit. At 1.25 times full load the block takes
-at most 4.2 % of it. Your grid, from the pads to the taps, may
-therefore drop up to 22.9 mV on either rail at 1.25 times the full load
-of both engines and the rest of the chip.
+at most 4.2 % of it, at either rate. Your grid, from the pads to the taps,
+may therefore drop up to 22.9 mV on either rail at 1.25 times the full
+load of both engines and the rest of the chip.
 
 Test
 ----
