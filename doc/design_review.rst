@@ -308,7 +308,8 @@ design, and the testbench run (``+test=NAME``) or check that covers it.
        weighted frame.
      - minor
      - The power check measures the weighted frame (see Power measurement
-       in the specification).
+       in the specification). From release 1.5 it measures the frame from
+       runs on the 1080p60 line schedule.
      - the power check on the layout of run r09
    * - 34
      - The specification let the selector start a frame's first row as
@@ -628,11 +629,15 @@ design, and the testbench run (``+test=NAME``) or check that covers it.
        a line's idle cycles would pass every run and fail only at 125 MHz.
      - minor
      - The core's counters count pixels, vectors, lines, rows and slot
-       cycles, and its one free-running count wraps with the 64-cycle slot,
-       so no count depends on the line's length. The testbench is locked in
-       this release, so the run with 1,852-cycle lines stays listed for the
-       next change that opens it.
-     - open: a run at 8.0 ns with 1,852-cycle lines
+       cycles, and its two free-running counts wrap by design, so no count
+       depends on the line's length. The specification lists every counter
+       (Luma stream). Release 1.5 adds the 1080p60 line schedule to the
+       testbench (lines of 1,851 and 1,852 cycles at 8.0 ns) and a run with
+       lines of 67,000 cycles and a blanking of 603,000. Every block row
+       leaves within 14.66 line periods of its first line on that schedule.
+     - closed: ``workload_1080p60``, ``quarter_1080p60``,
+       ``idle_1080p60``, ``pass_through_1080p60``, ``long_lines`` and
+       ``longest_line`` (run r19)
    * - 68
      - The trial's class table does not show where the lead costs time: the
        paths into the led macros and their gates' enables should lose the
