@@ -6,7 +6,7 @@ CHECKS_NETLIST ?= build/clover_pva/results/6_final.v
 CHECKS_DEF ?= build/clover_pva/results/6_final.def
 CHECKS_CHAINS ?= build/clover_pva/reports/scan_chains.txt
 CHECKS_HANDOFF ?= build/clover_pva/handoff
-OWN_CHECKS := scan-sim four-state netlist-faults power-ratios ir-drop clock-report handoff-timing revision-ties check-layout
+OWN_CHECKS := scan-sim four-state random-starts netlist-faults power-ratios ir-drop clock-report handoff-timing revision-ties check-layout
 
 .PHONY: own-checks $(OWN_CHECKS) handoff-timing
 
@@ -21,6 +21,13 @@ netlist-faults:
 # Run the RTL from an all-X start through both resets
 four-state:
 	scripts/four_state_reset
+
+# Run idle and core_reset again from all ones and from two random starts, at clk's period, in a build of their own.
+# Seeds 1, 6 and 8 are not used, because they start the core reset synchronizer at 0, and a two-state simulator then
+# gives the core reset no falling edge.
+random-starts:
+	BENCH_BUILD=build/bench/starts BENCH_LOGS=build/bench/starts/logs BENCH_STARTS="ones random2 random4" \
+	  BENCH_PERIOD_NS=$(CLK_PERIOD_NS) tb/run_bench.sh idle core_reset
 
 # Power of the idle, quarter-load, pass-through and full-load runs on the final netlist, against their targets
 power-ratios:

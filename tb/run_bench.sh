@@ -12,12 +12,14 @@ logs=${BENCH_LOGS:-build/bench/logs}
 jobs=${BENCH_JOBS:-4}
 period_ns=${BENCH_PERIOD_NS:-10}
 seed=${BENCH_SEED:-1}
+starts=${BENCH_STARTS:-}
 
 usage() {
   echo "usage: tb/run_bench.sh [RUN...] | files | runs | plusargs RUN" >&2
   echo "  runs: $runs_all" >&2
   echo "  runs with long lines: $runs_long" >&2
   echo "  RTL_FILES overrides the design sources, CASES the folder of case files, BENCH_SEED the seed" >&2
+  echo "  BENCH_STARTS reruns each run from these start states: ones, random1, random2 and so on" >&2
   exit 2
 }
 
@@ -69,13 +71,23 @@ done
 extra=()
 [[ -n ${CASES:-} ]] && extra+=("+cases=$CASES")
 
+# Add each run again from each start state, with every register that has no reset left to its value at run time
+x_initial=()
+if [[ -n $starts ]]; then
+  x_initial=(--x-initial unique)
+  for from in $starts; do
+    [[ $from == ones || $from =~ ^random[0-9]+$ ]] || { echo "unknown start state $from" >&2; usage; }
+  done
+  runs=$(for run in $runs; do echo "$run"; for from in $starts; do echo "$run.$from"; done; done)
+fi
+
 # Build
 mkdir -p "$build" "$logs"
 file_list > "$build/files.f"
 echo "building the testbench in $build"
 start=$(date +%s)
 if ! verilator --binary --timing -j "$jobs" --top-module clover_pva_tb \
-    -Wno-fatal -Wno-SPECIFYIGN -Wno-lint -Wno-style \
+    -Wno-fatal -Wno-SPECIFYIGN -Wno-lint -Wno-style "${x_initial[@]}" \
     -Mdir "$build/obj" -o clover_pva_tb -f "$build/files.f" > "$logs/build.log" 2>&1; then
   tail -30 "$logs/build.log"
   echo "build FAILED (log: $logs/build.log)"
@@ -85,12 +97,17 @@ echo "built in $(( $(date +%s) - start )) s"
 
 # Run, at most $jobs at a time
 run_one() {
-  local run=$1 log=$logs/$1.log begin status verdict
+  local run=${1%%.*} log=$logs/$1.log begin status verdict start=()
   local -a args
   read -r -a args <<< "$(plusargs "$run")"
+  case $1 in
+    *.ones) start=(+verilator+rand+reset+1) ;;
+    *.random*) start=(+verilator+rand+reset+2 "+verilator+seed+${1##*.random}") ;;
+  esac
   begin=$(date +%s.%N)
   set +e
-  "$build/obj/clover_pva_tb" +verilator+quiet "${args[@]}" "+seed=$seed" "${extra[@]}" "+period_ns=$period_ns" > "$log" 2>&1
+  "$build/obj/clover_pva_tb" +verilator+quiet "${start[@]}" "${args[@]}" "+seed=$seed" "${extra[@]}" \
+    "+period_ns=$period_ns" > "$log" 2>&1
   status=$?
   set -e
   verdict=FAIL
@@ -98,7 +115,7 @@ run_one() {
      ! grep -q -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' "$log"; then
     verdict=PASS
   fi
-  printf '%-20s %s  %5.1f s  exit %d\n' "$run" "$verdict" "$(echo "$(date +%s.%N) - $begin" | bc)" "$status" > "$log.verdict"
+  printf '%-20s %s  %5.1f s  exit %d\n' "$1" "$verdict" "$(echo "$(date +%s.%N) - $begin" | bc)" "$status" > "$log.verdict"
   cat "$log.verdict"
 }
 
