@@ -179,3 +179,11 @@ name = "linebuf_lower_row_flagged"
 patch = "tests/faults/linebuf_lower_row_flagged.patch"
 command = "env BENCH_JOBS=1 BENCH_PERIOD_NS=8 tb/run_bench.sh idle"
 says = "u_linebuf.u_linebuf_check.u_write: line word written"
+
+# A lost reset shows only from a start state that sets the register, so this fault runs idle from all ones
+
+[[fault]]
+name = "last_pass_source_unreset"
+patch = "tests/faults/last_pass_source_unreset.patch"
+command = "env BENCH_JOBS=1 BENCH_PERIOD_NS=8 BENCH_STARTS=ones tb/run_bench.sh idle"
+says = "u_smoother.passes[2].u_pass.u_pass_check.u_pipe: pipeline gate open"
