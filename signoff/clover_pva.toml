@@ -187,3 +187,23 @@ name = "last_pass_source_unreset"
 patch = "tests/faults/last_pass_source_unreset.patch"
 command = "env BENCH_JOBS=1 BENCH_PERIOD_NS=8 BENCH_STARTS=ones tb/run_bench.sh idle"
 says = "u_smoother.passes[2].u_pass.u_pass_check.u_pipe: pipeline gate open"
+
+# Survivors of the mutant draw with seed 2 that the bench's own checks and runs catch
+
+[[fault]]
+name = "lane0_flush_sets_row"
+patch = "tests/faults/lane0_flush_sets_row.patch"
+command = "env BENCH_JOBS=1 BENCH_PERIOD_NS=8 tb/run_bench.sh bist"
+says = "u_cost_array.g_lane[0].u_lane.u_lane_check.u_control: control gate open"
+
+[[fault]]
+name = "line_next3_test_port_off"
+patch = "tests/faults/line_next3_test_port_off.patch"
+command = "env BENCH_JOBS=1 BENCH_PERIOD_NS=8 tb/run_bench.sh bist_faults"
+says = "memory test (read data bit 38 stuck at 1 in u_line_next3): bist_done 1, bist_fail 0"
+
+[[fault]]
+name = "line_next3_test_read_always"
+patch = "tests/faults/line_next3_test_read_always.patch"
+command = "env BENCH_JOBS=1 BENCH_PERIOD_NS=8 tb/run_bench.sh bist"
+says = "u_line_next3.u_sram_check.u_capture: capture gate open"
