@@ -11,7 +11,10 @@ time and test the two engines. The function, ports and registers are in
 the Clover-PVA specification and the Clover-PVA interface.
 
 Every figure below comes from the layout of release 1.4, run r18 (commit
-``aaae3a0``), and the views built from it. Release 1.4 is the block's
+``aaae3a0``), and the views built from it. Release 1.5 (run r19) is the
+same layout to the byte, with the same views, and adds only testbench
+runs, checks and measurements, so a chip built on release 1.4 takes it
+with no change. Release 1.4 is the block's
 125 MHz speed grade: ``clk`` is signed off at 8.0 ns at the slow corner,
 and the same layout also meets 10.0 ns, so it can replace release 1.3 in
 a chip that keeps ``clk`` at 100 MHz (see Speed grades). It is a new
@@ -768,4 +771,6 @@ its views: the ``clk`` pin's ``minimum_period`` at the slow corner is
 written at 10.0 ns, and the hand-off constraints give ``clk`` a period of
 8.0 ns. A chip built with one release must use that release's views
 throughout, for the GDS merge, the grid, the tree's balance and timing,
-because the pins match while the trees and the loads do not.
+because the pins match while the trees and the loads do not. Release 1.5
+(run r19) has release 1.4's GDS, DEF and views, so the two are one
+layout.
