@@ -67,7 +67,7 @@ test:
 	  "model=$(MAKE) --no-print-directory model-test" \
 	  "cases=$(MAKE) --no-print-directory cases-check" \
 	  "function=$(MAKE) --no-print-directory bench-signoff" \
-	  "long-lines=$(MAKE) --no-print-directory bench-long-short" \
+	  "long-lines=$(MAKE) --no-print-directory bench-long-short BENCH_JOBS=8" \
 	  "base=$(MAKE) --no-print-directory base" \
 	  "spares=$(MAKE) --no-print-directory spares THREADS=8" \
 	  "equivalence=$(MAKE) --no-print-directory equivalence-synth THREADS=8" \
