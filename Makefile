@@ -78,7 +78,7 @@ test:
 
 # Every level from the sources to GDS, the whole sign-off and the project's own checks
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run
-signoff: layout $(BASE_FINAL_DEF)
+signoff: layout $(BASE_FINAL_DEF) $(FROZEN_START_DEF)
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/clover_pva; \
 	  status=$$?; $(MAKE) --no-print-directory own-checks || status=1; exit $$status
 

@@ -8,13 +8,14 @@ synth = "build/clover_pva/synth/clover_pva.v"
 def = "build/clover_pva/results/6_final.def"
 gds = "build/clover_pva/results/6_final.gds"
 
-# Release 1.5 changes the testbench and the checks alone, so every part of its layout is held to release 1.4's final
-# layout, which make base rebuilds
+# Release 1.5 changes the testbench and the checks alone, and its layout is release 1.4's to the byte. The frozen
+# check can't take release 1.4's DEF as its start, because it refuses a start equal to the final layout, so it holds
+# the pins, their order and the outline to release 1.3's, as release 1.4 did, and the own check base-equal holds every
+# file of the layout to release 1.4's
 [frozen]
-start = "build/base/tree/build/clover_pva/results/6_final.def"
-keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1"]
-reason = "release 1.5 is a verification release with no RTL change: its layout must be release 1.4's, cell for cell and wire for wire"
+start = "build/base/tree/build/base/tree/build/clover_pva/results/6_final.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "release 1.5 is release 1.4's layout, a drop-in for releases 1.3 and 1.4: the same pins, pin order and outline"
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
