@@ -222,6 +222,22 @@ standard-cell area of the scan netlist.
      - 0 (router, DRC, LVS)
      - 35,722 placed (360 spares), 24,881 synthesized
      - 0.727 (with repair and tree)
+   * - r19
+     - 7570e63 (release 1.5, clean checkouts), release 1.4's RTL and flow,
+       the testbench opened
+     - GDS in three clean builds, equal to r18's; make signoff: 30 checks
+       passed, frozen in error, faults and record cut by the out-of-memory
+       killer; release run: 32 passed, SIGNOFF FAIL on frozen alone, whose
+       start was refused as equal to the final layout; frozen with release
+       1.3's start (c1fb191): passed; own checks: 11 of 11 passed; the timing
+       items at 10.0 ns: 7 of 7 passed
+     - +0.080
+     - 0
+     - +0.080
+     - 6 tracks over on 6 gcell edges, none short of tracks
+     - 0 (router, DRC, LVS)
+     - 35,722 placed (360 spares), 24,881 synthesized
+     - 0.727 (with repair and tree)
 
 Records
 -------
@@ -240,11 +256,15 @@ Records
 - r15-release.rst: release 1.3, a new layout at 23 % less power, and its release run.
 - r16-speed-grade.rst: release 1.3's design at 8.0 ns by path class, the plan of the 125 MHz grade and its trial (r17).
 - r18-release.rst: release 1.4, the 125 MHz speed grade, and its release run.
+- r19-release.rst: release 1.5, the testbench's open cases closed on release 1.4's layout, and its release run.
 
 runs/signoff.csv holds the figures of r18's sign-off, written by its
-``--record`` run. r18-signoff.txt (with r18-release-signoff.txt, its
-release run, and r18-grade100.txt, its timing at 10.0 ns), r15-signoff.txt
-(with r15-release-signoff.txt), r13-signoff.txt (with
-r13-release-signoff.txt), r12-signoff.txt, r11-signoff.txt and
-r10-signoff.txt hold the lines of their reports. r18-release-ir.txt is the
-IR drop check's report of r18, written by scripts/ir_drop.
+``--record`` run; r19's release run matched them (its check ``record``).
+r19-signoff.txt (with r19-release-signoff.txt, its release run,
+r19-grade100.txt, its timing at 10.0 ns, and r19-power100.txt, the power
+and IR drop at 10.0 ns), r18-signoff.txt (with r18-release-signoff.txt and
+r18-grade100.txt), r15-signoff.txt (with r15-release-signoff.txt),
+r13-signoff.txt (with r13-release-signoff.txt), r12-signoff.txt,
+r11-signoff.txt and r10-signoff.txt hold the lines of their reports.
+r18-release-ir.txt is the IR drop check's report of r18, written by
+scripts/ir_drop.

@@ -18,19 +18,36 @@ the runs, with a record of each, in runs/.
 
 ## Status
 
-Release 1.5 is **signed off** from commit `{{COMMIT}}` (run r19, figures
-below from that run). It is release 1.4's layout to the byte, with the
+Release 1.5 is **not signed off yet**. It is release 1.4's layout to the
+byte (run r19, commit `7570e63`, figures below from that run), with the
 testbench opened and its open cases closed: runs on the 1080p60 lines at
 125 MHz (design review case 67), a run with lines of 67,000 cycles, checks
 of the luma packer and of the line buffers' held-address gate, a test or
 an argument for every mutant that survived, the 1080p60 frame's power
 measured from runs on its own lines, and the 100 MHz grade's power. No
-test found a design fault, so no RTL changed.
+test found a design fault, so no RTL changed. Release 1.4 (`aaae3a0`, run
+r18) stays the signed-off release of this layout.
 
-Closed: {{CLOSED}}
+Closed: design review case 67 (every block row leaves within 14.66 line
+periods on the 1080p60 lines, and within 14.02 at 67,000-cycle lines), the
+packer and held-address gate checks, each seen to fail on its fault, an
+answer for each of the seven mutants that release 1.4 left (five caught by
+the testbench's own checks and planted as faults, two argued equivalent),
+the measured frame's power and IR drop, and the 100 MHz grade's power.
+Every sign-off check but the frozen check passed at `7570e63`, in two
+runs: `make signoff` lost its last two checks to the out-of-memory
+killer, and the release run passed them and failed on the frozen check
+alone, which refused release 1.4's DEF as a start equal to the final
+layout. Commit `c1fb191` holds the frozen check
+to release 1.3's pins and outline (it passes) and adds an own check that
+the layout equals release 1.4's by checksum. `make grade-100` passed, and
+the own checks passed 11 of 11 (`base-equal` after them).
 
-Open: {{OPEN}} The r19 release record lists what failed or went
-unchecked.
+Open: a whole `make signoff` and release run at the final commit. The
+sign-off's own mutant counts stay at 26 of 30 and 17 of 20,
+because its bench sees the ports alone. Three survivors of a second draw
+(`--seed 2`) have no test. Setup and hold keep 80 ps of margin. The r19
+release record lists what failed or went unchecked.
 
 Releases 1.4 (`aaae3a0`, r18), 1.3 (`6da398b`, r15), 1.2 (`9a84da3`,
 r13), 1.1 (`4720901`, r12) and 1.0 (`a37aebb`, r11) stay buildable
@@ -39,10 +56,10 @@ r13), 1.1 (`4720901`, r12) and 1.0 (`a37aebb`, r11) stay buildable
 | target | limit | release 1.5 (r19) | release 1.4 (r18) | verdict |
 |---|---|---|---|---|
 | `clk` period, slow corner | at most 8.0 ns | 8.0 ns | 8.0 ns | met |
-| setup slack, slow corner, both modes | 0 ns | {{SETUP}} | +0.080 ns | met |
-| hold slack, fast corner, both modes | 0 ns | {{HOLD}} | +0.080 ns | met |
-| setup slack at 10.0 ns (100 MHz grade) | 0 ns | {{SETUP100}} | +2.08 ns | met |
-| workload power, sign-off | at most 16.4 mW | {{POWER}} | 16.04 mW | met |
+| setup slack, slow corner, both modes | 0 ns | +0.080 ns | +0.080 ns | met |
+| hold slack, fast corner, both modes | 0 ns | +0.080 ns | +0.080 ns | met |
+| setup slack at 10.0 ns (100 MHz grade) | 0 ns | +2.08 ns | +2.08 ns | met |
+| workload power, sign-off | at most 16.4 mW | 16.04 mW | 16.04 mW | met |
 | throughput, cycles a block | 64 | 64.00 | 64.00 | met |
 | latency, 1,481-cycle lines | 16 line periods | 14.83 | 14.83 | met |
 | latency, 1080p60 lines at 125 MHz | 16 line periods | 14.66 | not run | met |
@@ -54,11 +71,11 @@ r13), 1.1 (`4720901`, r12) and 1.0 (`a37aebb`, r11) stay buildable
 | quarter-load block power | at most 40 % | 37.93 % (estimate) | 37.34 % | met |
 | pass-through, standard cells | at most 16 % | 15.69 % | 15.89 % | met |
 | pass-through, SRAMs | at most 10 % | 2.42 % (estimate) | 2.42 % | met |
-| idle / quarter power at 100 MHz | 16 % / 40 % | 14.51 % / 36.59 % | not measured | met |
+| idle / quarter power at 100 MHz | 16 % / 40 % | 14.51 % / 36.59 % (at `f29dde7`) | not measured | met |
 | mutants caught, sign-off | 26 of 30, 14 of 20 | 26, 17 | 26, 17 | met |
 | mutants caught, with own checks | | 29 + 1 equivalent, 19 + 1 | 28, 18 | |
-| coverage | 90 % of lines and branches | {{COVERAGE}} | 99.5 % and 97.7 % | met |
-| layout kept (frozen check against 1.4) | every part | {{FROZEN}} | | met |
+| coverage | 90 % of lines and branches | 99.5 % and 97.7 % | 99.5 % and 97.7 % | met |
+| layout kept against release 1.4 | every file | equal by checksum | | met |
 
 The power ratios and the full load come from the own power check, on the
 1080p60 frame at the signed clock measured by parts (Power measurement in
@@ -72,7 +89,8 @@ The test command is `make test`: the model's tests, the case check, the
 sign-off's function checks, a short run of the 1080p60 lines, the rebuild
 of every release (`make base`), and the flow through detailed placement
 with equivalence, floorplan, revision tie and early sign-off checks. CI
-runs it through .ci/run ({{CITIME}}).
+runs it through .ci/run (1,015 s on a clean clone with an empty home
+folder for commit `c1fb191`).
 
 | command | what it does |
 |---|---|
