@@ -553,13 +553,15 @@ The memory test runs March C- on all 11 SRAMs of an engine at once. Start
 it with a write to the CONTROL register or a rising edge of
 ``bist_start``, with ``test_mode`` and ``scan_en`` low, because
 ``test_mode`` keeps the SRAMs' test port disabled. At one operation a
-cycle it takes ten operations for each of 1,024 addresses, about 0.08 ms
-at 125 MHz and 0.1 ms at 100 MHz. ``bist_done`` and ``bist_fail`` report
-the result, and the BIST_FAIL register names each failing macro. You can
-wire both engines' ``bist_start`` pins together and read each engine's
-result pins separately. The test reads the line buffers at speed with
-their clock lead, because their BIST clock pin is on the same net as the
-functional one.
+cycle it takes ten operations for each of 1,024 addresses, and
+``bist_done`` rises 10,258 ``clk`` cycles after the start, 82.06 µs at
+125 MHz and 102.58 µs at 100 MHz. The specification (Memory test) derives
+the count and gives the one cycle that silicon can add. ``bist_done`` and
+``bist_fail`` report the result, and the BIST_FAIL register names each
+failing macro. You can wire both engines' ``bist_start`` pins together and
+read each engine's result pins separately. The test reads the line buffers
+at speed with their clock lead, because their BIST clock pin is on the
+same net as the functional one.
 
 Revision and metal-only changes
 -------------------------------

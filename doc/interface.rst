@@ -179,6 +179,29 @@ to 4 and the BIST_FAIL register from any read at those two edges. From
 edge 3 they follow the table above, with a change that the core made
 during the fabric reset counted as made at the release.
 
+Reads during a memory test
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the ``clk`` edge at which the controller takes a start, BIST_BUSY rises,
+and BIST_DONE, the BIST_FAIL bit and the fail bits of the BIST_FAIL
+register clear. The fail bits and the BIST_FAIL bit then hold 0 until the
+test's drain, in which they load the result at each of the eight edges
+before the one at which ``bist_done`` rises. BIST_BUSY falls and BIST_DONE
+rises at the edge at which ``bist_done`` rises. The specification (Memory
+test) gives the test's length and when the controller takes a start. With
+reads counted from these changes as under Status synchronizers:
+
+=============================  ===============  =================
+read                           STATUS bits 3:1  BIST_FAIL
+=============================  ===============  =================
+from the start to the drain    0b001            0x000
+after the test                 0b010 or 0b110   the test's result
+=============================  ===============  =================
+
+A read of BIST_FAIL during a test therefore returns 0, also in a test that
+finds a fault, and tells you nothing about the test or the one before it.
+Take the result from a read at which BIST_DONE reads 1.
+
 PASS_THROUGH_ACTIVE
 ~~~~~~~~~~~~~~~~~~~
 

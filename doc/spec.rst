@@ -1301,6 +1301,42 @@ a core reset, ``bist_fail`` is high if any macro failed, and the interface
 document's status registers give a fail bit for each macro. The core then
 waits for a frame start.
 
+A test takes 10,255 ``clk`` cycles, from the edge at which the controller
+takes the start, where its busy flag (STATUS bit BIST_BUSY) rises, to the
+edge at which ``bist_done`` rises and the busy flag falls:
+
+=======  ======  =====================================================
+phase    cycles  what happens
+=======  ======  =====================================================
+stop     4       the flush stops the core's memory requests, and
+                 A_BIST_EN rises at the phase's last edge
+enter    2       A_BIST_EN is high and every memory enable low
+march    10,240  ten operations at each of 1,024 addresses, one a cycle
+drain    8       the last compares land and the fail bits load from
+                 the wrappers at every edge, and A_BIST_EN falls at
+                 the phase's last edge
+leave    1       every memory enable is low, and ``bist_done`` rises
+=======  ======  =====================================================
+
+The march has no idle cycle between its elements. An element that runs in
+the direction of the one before starts at the address after that one's
+last, and an element that turns round starts at the same address. The
+macros with fewer than 1,024 words take their part of the march inside the
+same cycles.
+
+The controller takes a start at the third rising ``clk`` edge after its
+event, the edge after the start's two synchronizer stages. The event is the rising edge of ``bist_start``, or
+the ``hclk`` edge that ends the data phase of the CONTROL write, and the
+earlier of the two when both come. ``bist_done`` therefore rises at the
+10,258th rising ``clk`` edge after the event, 82.06 µs at 125 MHz and
+102.58 µs at 100 MHz. On silicon the first stage can sample the event
+inside its setup window and take it one edge later, at the 10,259th.
+
+From the start edge to the drain, ``bist_done``, ``bist_fail`` and the fail
+bits are 0, also in a test that finds a fault, because a wrapper's fail
+flag reaches them only in the drain. Their last load in the drain gives
+the test's result, which they hold until the next start or a core reset.
+
 A core reset during the test is the one exception to the rule on
 A_BIST_EN: the reset drops A_BIST_EN and the test's enables in the same
 cycle. An access cut so can leave one word of a macro corrupt. Every word
