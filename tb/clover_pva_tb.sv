@@ -22,6 +22,8 @@ module clover_pva_tb;
   localparam int OUTPUT_STOP_CYCLES = 16;
   localparam int BIST_TIMEOUT = 50_000;
   localparam int BIST_JITTER = 4;
+  localparam int BIST_START_EDGES = 3;
+  localparam int BIST_CYCLES = 10_255;
   localparam int SETTINGS_POLLS = 200;
   localparam int QUIET_CYCLES = 3000;
 
@@ -1290,6 +1292,39 @@ module clover_pva_tb;
     if (!status[1]) fail($sformatf("STATUS.BIST_BUSY never high during the memory test (%s)", what));
   endtask
 
+  // Call once BIST_BUSY reads 1. The result loads only in the test's last eight cycles, so until then STATUS
+  // shows BIST_BUSY alone and BIST_FAIL reads 0, also in a test that finds a fault.
+  task automatic bist_expect_running(string what);
+    ahb_expect(REG_STATUS, STATUS_BIST_BUSY, STATUS_BIST_BUSY | STATUS_BIST_DONE | STATUS_BIST_FAIL,
+               {"STATUS during the memory test (", what, ")"});
+    ahb_expect(REG_BIST_FAIL, 32'h0, 32'hffff_ffff, {"BIST_FAIL during the memory test (", what, ")"});
+  endtask
+
+  // Call as bist_done is first seen high. The arrival is the cycle count at the rise of bist_start or at the hclk
+  // edge that ends the CONTROL write's data phase, and the controller takes the start three clk edges later.
+  task automatic bist_check_length(longint arrival, string what);
+    longint length = cycle - arrival;
+    if (length != BIST_START_EDGES + BIST_CYCLES)
+      fail($sformatf("memory test (%s) took %0d cycles from its start, expected %0d", what, length,
+                     BIST_START_EDGES + BIST_CYCLES));
+    else
+      note($sformatf("memory test (%s) took %0d cycles from its start", what, length));
+  endtask
+
+  // BIST_START written alone, with the cycle count at the edge that ends the data phase
+  task automatic bist_write_start(output longint arrival);
+    ahb_acquire();
+    @(negedge hclk);
+    ahb_address_phase(1'b1, REG_CONTROL);
+    @(negedge hclk);
+    ahb_idle_phase();
+    ahb_hwdata = 32'h1;
+    @(posedge hclk);
+    arrival = cycle;
+    @(negedge hclk);
+    ahb_owned = 1'b0;
+  endtask
+
   // BIST_START written and bist_start raised in the same hclk cycle
   task automatic bist_start_both(output longint pin_cycle);
     ahb_acquire();
@@ -1308,10 +1343,13 @@ module clover_pva_tb;
 
   task automatic memory_test_alone();
     longint start;
-    ahb_write(REG_CONTROL, 32'h1);
+    longint arrival;
+    bist_write_start(arrival);
     start = cycle;
     bist_see_busy("from AHB");
+    bist_expect_running("from AHB");
     bist_wait_done(start, "from AHB", bist_duration);
+    bist_check_length(arrival, "from AHB");
     bist_check_result("the memory test from AHB");
   endtask
 
@@ -1342,13 +1380,14 @@ module clover_pva_tb;
   endtask
 
   // start a memory test and see bist_done fall if the test before left it high
-  task automatic memory_test_start(bit from_pin, string what, output longint start);
+  task automatic memory_test_start(bit from_pin, string what, output longint start, output longint arrival);
     if (from_pin) begin
       @(negedge clk);
       bist_start = 1'b1;
+      arrival = cycle;
       note($sformatf("memory test (%s) started from bist_start", what));
     end else begin
-      ahb_write(REG_CONTROL, 32'h1);
+      bist_write_start(arrival);
       note($sformatf("memory test (%s) started from AHB", what));
     end
     start = cycle;
@@ -1362,6 +1401,7 @@ module clover_pva_tb;
   task automatic memory_fault_test(int macro, clover_pva_faults::fault_kind_t kind, bit from_pin);
     string what;
     longint start;
+    longint arrival;
     longint duration;
     logic [31:0] fail_map;
 
@@ -1372,8 +1412,11 @@ module clover_pva_tb;
     // Switch the port checks off only while bist_fail may be high. In Verilator $assertoff acts on every
     // assertion, whatever the scope.
     $assertoff(0, port_checks.a_no_bist_fail);
-    memory_test_start(from_pin, what, start);
+    memory_test_start(from_pin, what, start, arrival);
+    bist_see_busy(what);
+    bist_expect_running(what);
     bist_wait_done(start, what, duration);
+    bist_check_length(arrival, what);
     bist_start = 1'b0;
 
     // exactly this macro's fail bit
@@ -1390,9 +1433,12 @@ module clover_pva_tb;
     // the same memory test passes once the fault is cleared
     set_fault(-1, clover_pva_faults::NO_FAULT);
     note("fault cleared");
-    memory_test_start(!from_pin, {"clean, after ", what}, start);
+    memory_test_start(!from_pin, {"clean, after ", what}, start, arrival);
     $asserton(0, port_checks.a_no_bist_fail);
+    bist_see_busy({"clean, after ", what});
+    bist_expect_running({"clean, after ", what});
     bist_wait_done(start, {"clean, after ", what}, duration);
+    bist_check_length(arrival, {"clean, after ", what});
     bist_start = 1'b0;
     bist_check_result({"the clean memory test after ", what});
   endtask
@@ -1502,7 +1548,9 @@ module clover_pva_tb;
           wait_mid_row(s, line_start(s, h - 3));
           bist_start_both(pin_cycle);
           bist_see_busy("AHB and pin");
+          bist_expect_running("AHB and pin");
           bist_wait_done(pin_cycle, "AHB and pin", bist_duration);
+          bist_check_length(pin_cycle, "AHB and pin");
           bist_check_result("the memory test from AHB and pin");
           @(negedge clk);
           bist_start = 1'b0;
@@ -1886,12 +1934,15 @@ module clover_pva_tb;
       note("memory test started from bist_start");
       repeat (OUTPUT_STOP_CYCLES) @(negedge clk);
       if (bist_done) fail("bist_done still high after a new start");
+      bist_see_busy("pin");
+      bist_expect_running("pin");
       wait_cycle(pin_cycle + 2000);
       ahb_write(REG_CONTROL, 32'h1);
       note("BIST_START written while the test runs");
       bist_wait_done(pin_cycle, "pin, AHB start ignored", duration);
       if (duration > bist_duration + BIST_JITTER || duration + BIST_JITTER < bist_duration)
         fail($sformatf("memory test took %0d cycles, the first %0d", duration, bist_duration));
+      bist_check_length(pin_cycle, "pin, AHB start ignored");
       bist_check_result("the memory test from the pin");
       @(negedge clk);
       bist_start = 1'b0;
@@ -1902,6 +1953,7 @@ module clover_pva_tb;
       wait_cycle(start + 1000);
       if (bist_done) fail("bist_done high 1000 cycles into a memory test");
       ahb_expect(REG_STATUS, STATUS_BIST_BUSY, STATUS_BIST_BUSY | STATUS_BIST_DONE | STATUS_BIST_FAIL, "STATUS during the memory test");
+      ahb_expect(REG_BIST_FAIL, 32'h0, 32'hffff_ffff, "BIST_FAIL during the memory test");
       core_reset_assert("during the memory test");
       repeat (20) @(negedge clk);
       core_reset_release();
