@@ -238,3 +238,15 @@ name = "line_next3_test_read_always"
 patch = "tests/faults/line_next3_test_read_always.patch"
 command = "env BENCH_JOBS=1 BENCH_PERIOD_NS=8 tb/run_bench.sh bist"
 says = "u_line_next3.u_sram_check.u_capture: capture gate open"
+
+[[fault]]
+name = "bist_fail_map_set_at_start"
+patch = "tests/faults/bist_fail_map_set_at_start.patch"
+command = "env BENCH_JOBS=1 BENCH_PERIOD_NS=8 tb/run_bench.sh bist"
+says = "BIST_FAIL during the memory test (AHB and pin): 0x014 reads 0x00000008"
+
+[[fault]]
+name = "bist_drain_short"
+patch = "tests/faults/bist_drain_short.patch"
+command = "env BENCH_JOBS=1 BENCH_PERIOD_NS=8 tb/run_bench.sh bist"
+says = "memory test (AHB and pin) took 10254 cycles from its start, expected 10258"
