@@ -1318,19 +1318,19 @@ drain    8       the last compares land and the fail bits load from
 leave    1       every memory enable is low, and ``bist_done`` rises
 =======  ======  =====================================================
 
-The march has no idle cycle between its elements. An element that runs in
-the direction of the one before starts at the address after that one's
-last, and an element that turns round starts at the same address. The
-macros with fewer than 1,024 words take their part of the march inside the
-same cycles.
+The march has no idle cycle between its elements. The address counter
+wraps round into an element that runs in the direction of the one before,
+and holds its address into one that turns round. The macros with fewer
+than 1,024 words take their part of the march inside the same cycles.
 
 The controller takes a start at the third rising ``clk`` edge after its
-event, the edge after the start's two synchronizer stages. The event is the rising edge of ``bist_start``, or
-the ``hclk`` edge that ends the data phase of the CONTROL write, and the
-earlier of the two when both come. ``bist_done`` therefore rises at the
-10,258th rising ``clk`` edge after the event, 82.06 µs at 125 MHz and
-102.58 µs at 100 MHz. On silicon the first stage can sample the event
-inside its setup window and take it one edge later, at the 10,259th.
+event, the edge after the start's two synchronizer stages. The event is
+the rising edge of ``bist_start``, or the ``hclk`` edge that ends the data
+phase of the CONTROL write, and the earlier of the two when both come.
+``bist_done`` therefore rises at the 10,258th rising ``clk`` edge after
+the event, 82.06 µs at 125 MHz and 102.58 µs at 100 MHz. On silicon the
+first stage can sample the event inside its setup window and take it one
+edge later, at the 10,259th.
 
 From the start edge to the drain, ``bist_done``, ``bist_fail`` and the fail
 bits are 0, also in a test that finds a fault, because a wrapper's fail
