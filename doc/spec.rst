@@ -1333,3 +1333,10 @@ Every clock gate is ``sg13g2_slgcp_1`` with its test enable on
 ``rst_n`` resets the core directly. During scan shift ``scan_en`` holds
 the functional and BIST memory enables low, and ``test_mode`` holds
 A_BIST_EN low, so the kit's rule on A_BIST_EN changes is kept.
+
+With ``test_mode`` high and ``scan_en`` low, the capture state of scan
+test, the core works as in the functional mode apart from these two
+effects of ``test_mode``. The core leaves reset as ``rst_n`` rises, and its
+first cycle out of reset is the next rising edge of ``clk``. A memory test
+started in this state runs its course with A_BIST_EN low, so it writes and
+checks no macro and reports no fault.
