@@ -313,13 +313,14 @@ module clover_pva_tb;
                            REG_MODE};
   endfunction
 
-  // the case file of a run; the fault run, the pass_through run and the
-  // long-line runs take their frames from the files of the memory test,
-  // the workload and short_frames
+  // the case file of a run; the fault run, the pass_through run, the
+  // long-line runs and the test_mode run take their frames from the files
+  // of the memory test, the workload and short_frames
   function automatic string case_name();
     if (test_name == "bist_faults") return "bist";
     if (test_name == "pass_through") return "workload";
     if (test_name == "long_lines" || test_name == "longest_line") return "short_frames";
+    if (test_name == "test_mode") return "short_frames";
     return test_name;
   endfunction
 
@@ -448,6 +449,10 @@ module clover_pva_tb;
         line_period = LONGEST_LINE_PERIOD;
         slot_count = 2;
       end
+      "test_mode": begin
+        line_period = 1300;
+        slot_count = 3;
+      end
       "random_mix": begin
         int unsigned draw = next_random(seed * 32'h9e37_79b9 + 32'h7f4a_7c15);
         line_period = 1200 + draw % 282;
@@ -557,6 +562,12 @@ module clover_pva_tb;
       // The second frame follows the long blanking at the workload's line period, which keeps the run near a minute
       "longest_line":
         slot_period[1] = LONGEST_LINE_SECOND_PERIOD;
+
+      // A core reset cuts frame 1, which is sent again whole on the settings reload
+      "test_mode": begin
+        slot_expect_output[1] = 1'b0;
+        slot_frame[2] = slot_frame[1];
+      end
       default: ;
     endcase
 
@@ -1220,12 +1231,22 @@ module clover_pva_tb;
         // release the core reset so that in_vec_sof meets the chosen edge
         if (r == 0 && i == 0 && release_reset_with_sof) begin
           vector_quiet();
-          rst_n = 1'b1;
           release_reset_with_sof = 1'b0;
-          sof_in_reset = release_sof_edge < 3;
-          note($sformatf("rst_n released; in_vec_sof at clk edge %0d after the release%s%s", release_sof_edge,
-                         text_if(sof_in_reset, ", still in reset"), text_if(!sof_in_reset, ", the core's first cycle out of reset")));
-          repeat (release_sof_edge - 1) @(negedge clk);
+          if (test_mode) begin
+            // With the synchronizer bypassed the core leaves reset with rst_n, so release it between two clk edges
+            // and let the first rising edge after it sample in_vec_sof
+            @(posedge clk);
+            #(period_ns * 0.3);
+            rst_n = 1'b1;
+            note("rst_n released between clk edges in test mode; in_vec_sof at the first clk edge after the release");
+            @(negedge clk);
+          end else begin
+            rst_n = 1'b1;
+            sof_in_reset = release_sof_edge < 3;
+            note($sformatf("rst_n released; in_vec_sof at clk edge %0d after the release%s%s", release_sof_edge,
+                           text_if(sof_in_reset, ", still in reset"), text_if(!sof_in_reset, ", the core's first cycle out of reset")));
+            repeat (release_sof_edge - 1) @(negedge clk);
+          end
         end
         in_vec_valid = 1'b1;
         in_vec_data = word[15:0];
@@ -1493,6 +1514,9 @@ module clover_pva_tb;
           end
           default: ;
         endcase
+
+      "test_mode":
+        if (s == 1) test_mode_core_reset(s);
 
       "bist":
         if (s == 1) begin
@@ -1851,6 +1875,43 @@ module clover_pva_tb;
     wait_settings_taken(cycle + 1000, $sformatf("MODE set before frame %0d", s));
     note($sformatf("PASS_THROUGH set again at cycle %0d, and in_vec_sof of frame %0d follows the STATUS read that shows it taken",
                    written, s));
+  endtask
+
+  // test mode
+  //
+  // The test_mode run holds test_mode high and scan_en low from before the first reset, the capture state of scan
+  // test. The bound test port checks count the macro cycles in which the memory test enables a macro's test port
+  // while test_mode holds A_BIST_EN low, and each of the 11 must count some.
+  int test_port_checks = 0;
+  int test_port_macros = 0;
+  longint test_port_held = 0;
+
+  task automatic memory_test_in_test_mode();
+    longint start;
+    longint duration;
+    ahb_write(REG_CONTROL, 32'h1);
+    start = cycle;
+    note("memory test started from AHB in test mode");
+    bist_see_busy("in test mode");
+    bist_wait_done(start, "in test mode", duration);
+    if (test_port_checks != 11 || test_port_macros != 11)
+      fail($sformatf("memory test in test mode: %0d test port checks bound, %0d saw the test port enabled; 11 are needed",
+                     test_port_checks, test_port_macros));
+    else
+      note($sformatf("A_BIST_EN low in all 11 macros through %0d enabled test port cycles", test_port_held));
+  endtask
+
+  // Reset the core in mid-row and hold it through the rest of the frame. The release comes with the next frame,
+  // which runs on the settings reload.
+  task automatic test_mode_core_reset(int s);
+    int h = frame_height[slot_frame[s]];
+    wait_mid_row(s, line_start(s, h - 1));
+    if (!(out_active && out_frame.slot == s)) fail($sformatf("bench: frame %0d not in mid-row before the core reset", s));
+    core_reset_assert("in mid-row, test mode");
+    repeat (8) @(negedge hclk);
+    ahb_expect(REG_STATUS, 32'h0, STATUS_BIST_BUSY | STATUS_BIST_DONE | STATUS_BIST_FAIL, "STATUS during rst_n in test mode");
+    slot_settings_ready[s + 1] = 1'b1;
+    release_reset_with_sof = 1'b1;
   endtask
 
   // waits between frames, by test
@@ -2214,6 +2275,7 @@ module clover_pva_tb;
     void'($value$plusargs("cases=%s", case_dir));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("lines=%s", line_schedule));
+    test_mode = test_name == "test_mode";
     if (line_schedule != "" && line_schedule != "1080p60")
       abort_run($sformatf("unknown line schedule %s, the bench knows 1080p60", line_schedule));
     latency_table = line_schedule != "" || test_name == "long_lines" || test_name == "longest_line";
@@ -2235,6 +2297,7 @@ module clover_pva_tb;
     if (test_name == "idle") register_test();
     if (test_name == "core_reset") memory_test_alone();
     if (test_name == "bist_faults") memory_fault_sweep();
+    if (test_name == "test_mode") memory_test_in_test_mode();
 
     // the pass-through mode from the first frame on
     if (test_name == "pass_through") begin
@@ -2251,3 +2314,31 @@ module clover_pva_tb;
   end
 
 endmodule
+
+// Test port of an SRAM model in test mode
+module clover_pva_test_port_check (
+  input logic A_BIST_EN,
+  input logic A_BIST_MEN
+);
+
+  longint held = 0;
+  int failures = 0;
+
+  initial clover_pva_tb.test_port_checks++;
+
+  always @(negedge clover_pva_tb.clk)
+    if (clover_pva_tb.test_mode === 1'b1) begin
+      if (A_BIST_EN !== 1'b0) begin
+        failures++;
+        if (failures <= 3)
+          clover_pva_tb.fail($sformatf("%m: A_BIST_EN %b in test mode in cycle %0d", A_BIST_EN, clover_pva_tb.cycle));
+      end else if (A_BIST_MEN === 1'b1) begin
+        if (held == 0) clover_pva_tb.test_port_macros++;
+        held++;
+        clover_pva_tb.test_port_held++;
+      end
+    end
+
+endmodule
+
+bind clover_pva_sram_model clover_pva_test_port_check u_test_port_check (.A_BIST_EN, .A_BIST_MEN);
