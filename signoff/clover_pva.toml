@@ -238,3 +238,9 @@ name = "line_next3_test_read_always"
 patch = "tests/faults/line_next3_test_read_always.patch"
 command = "env BENCH_JOBS=1 BENCH_PERIOD_NS=8 tb/run_bench.sh bist"
 says = "u_line_next3.u_sram_check.u_capture: capture gate open"
+
+[[fault]]
+name = "test_mode_reset_stuck"
+patch = "tests/faults/test_mode_reset_stuck.patch"
+command = "env BENCH_JOBS=1 BENCH_PERIOD_NS=8 tb/run_bench.sh test_mode"
+says = "STATUS.BIST_BUSY never high during the memory test (in test mode)"
