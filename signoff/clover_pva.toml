@@ -250,3 +250,9 @@ name = "bist_drain_short"
 patch = "tests/faults/bist_drain_short.patch"
 command = "env BENCH_JOBS=1 BENCH_PERIOD_NS=8 tb/run_bench.sh bist"
 says = "memory test (AHB and pin) took 10254 cycles from its start, expected 10258"
+
+[[fault]]
+name = "test_mode_reset_stuck"
+patch = "tests/faults/test_mode_reset_stuck.patch"
+command = "env BENCH_JOBS=1 BENCH_PERIOD_NS=8 tb/run_bench.sh test_mode"
+says = "STATUS.BIST_BUSY never high during the memory test (in test mode)"
