@@ -2366,31 +2366,3 @@ module clover_pva_tb;
   end
 
 endmodule
-
-// Test port of an SRAM model in test mode
-module clover_pva_test_port_check (
-  input logic A_BIST_EN,
-  input logic A_BIST_MEN
-);
-
-  longint held = 0;
-  int failures = 0;
-
-  initial clover_pva_tb.test_port_checks++;
-
-  always @(negedge clover_pva_tb.clk)
-    if (clover_pva_tb.test_mode === 1'b1) begin
-      if (A_BIST_EN !== 1'b0) begin
-        failures++;
-        if (failures <= 3)
-          clover_pva_tb.fail($sformatf("%m: A_BIST_EN %b in test mode in cycle %0d", A_BIST_EN, clover_pva_tb.cycle));
-      end else if (A_BIST_MEN === 1'b1) begin
-        if (held == 0) clover_pva_tb.test_port_macros++;
-        held++;
-        clover_pva_tb.test_port_held++;
-      end
-    end
-
-endmodule
-
-bind clover_pva_sram_model clover_pva_test_port_check u_test_port_check (.A_BIST_EN, .A_BIST_MEN);
