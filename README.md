@@ -10,7 +10,7 @@ one block every 64 cycles. It is one flat block, `clover_pva`, on IHP
 SG13G2 at 125 MHz (or 100 MHz), with 11 SRAM macros and an AHB-Lite
 register file.
 
-![Layout of release 1.4 and 1.5 (runs r18 and r19), cells coloured by unit, spare-cell clusters ringed](runs/layout.png)
+![Layout of release 1.4 and 1.5 (run r18, the same to the byte in r20), cells coloured by unit, spare-cell clusters ringed](runs/layout.png)
 
 The specification, the interface (ports and registers), the design review
 and the integration notes are in doc/, the testbench's guide in tb/, and
@@ -18,42 +18,42 @@ the runs, with a record of each, in runs/.
 
 ## Status
 
-Release 1.5 is **not signed off yet**. It is release 1.4's layout to the
-byte (run r19, commit `7570e63`, figures below from that run), with the
-testbench opened and its open cases closed: runs on the 1080p60 lines at
-125 MHz (design review case 67), a run with lines of 67,000 cycles, checks
-of the luma packer and of the line buffers' held-address gate, a test or
-an argument for every mutant that survived, the 1080p60 frame's power
-measured from runs on its own lines, and the 100 MHz grade's power. No
-test found a design fault, so no RTL changed. Release 1.4 (`aaae3a0`, run
-r18) stays the signed-off release of this layout.
+Release 1.5 passed `make signoff` (run r20, commit `f8a1114`, figures
+below from that run): SIGNOFF PASS with the frozen check, and the own
+checks passed 12 of 12. `make grade-100` passed. The release run
+(`signoff run --release`) of the same commit had passed 31 checks and was
+running the last of its 16 faults when this was written, so the release
+is not yet signed off. It is release 1.4's layout to the byte, with the testbench opened
+and its open cases closed: runs on the 1080p60 lines at 125 MHz (design
+review case 67), a run with lines of 67,000 cycles, checks of the luma
+packer, of the line buffers' held-address gate and of the memory test's
+length and reads, a run in test mode, a test or an argument for every
+mutant that survived two draws, the 1080p60 frame's power measured from
+runs on its own lines, and the 100 MHz grade's power. No test found a
+design fault, so no RTL changed.
 
 Closed: design review case 67 (every block row leaves within 14.66 line
 periods on the 1080p60 lines, and within 14.02 at 67,000-cycle lines), the
 packer and held-address gate checks, each seen to fail on its fault, an
-answer for each of the seven mutants that release 1.4 left (five caught by
-the testbench's own checks and planted as faults, two argued equivalent),
-the measured frame's power and IR drop, and the 100 MHz grade's power.
-Every sign-off check but the frozen check passed at `7570e63`, in two
-runs: `make signoff` lost its last two checks to the out-of-memory
-killer, and the release run passed them and failed on the frozen check
-alone, which refused release 1.4's DEF as a start equal to the final
-layout. Commit `c1fb191` holds the frozen check
-to release 1.3's pins and outline (it passes) and adds an own check that
-the layout equals release 1.4's by checksum. `make grade-100` passed, and
-the own checks passed 11 of 11 (`base-equal` after them).
+answer for each survivor of the release 1.4 draw and of a second draw
+(`--seed 2`), the measured frame's power and IR drop, and the 100 MHz
+grade's power. The frozen check holds the pins, pin order and outline to
+release 1.3's DEF, because it refuses release 1.4's, which equals the
+final layout, as its start. The own check `base-equal` holds every final
+file to release 1.4's by checksum.
 
-Open: a whole `make signoff` and release run at the final commit. The
-sign-off's own mutant counts stay at 26 of 30 and 17 of 20,
-because its bench sees the ports alone. Three survivors of a second draw
-(`--seed 2`) have no test. Setup and hold keep 80 ps of margin. The r19
-release record lists what failed or went unchecked.
+Open: the sign-off's own mutant count stays at 26 of 30, exactly the bar,
+because its bench sees the ports alone (with the project's own checks: 29
+and 1 equivalent). The 100 MHz power figures come from `f29dde7` on
+the same layout, not from a run of `f8a1114`. Setup and hold keep 80 ps
+of margin. The r19 and r20
+release records list what failed or went unchecked.
 
 Releases 1.4 (`aaae3a0`, r18), 1.3 (`6da398b`, r15), 1.2 (`9a84da3`,
 r13), 1.1 (`4720901`, r12) and 1.0 (`a37aebb`, r11) stay buildable
 (`make base`).
 
-| target | limit | release 1.5 (r19) | release 1.4 (r18) | verdict |
+| target | limit | release 1.5 (r20) | release 1.4 (r18) | verdict |
 |---|---|---|---|---|
 | `clk` period, slow corner | at most 8.0 ns | 8.0 ns | 8.0 ns | met |
 | setup slack, slow corner, both modes | 0 ns | +0.080 ns | +0.080 ns | met |
@@ -74,6 +74,7 @@ r13), 1.1 (`4720901`, r12) and 1.0 (`a37aebb`, r11) stay buildable
 | idle / quarter power at 100 MHz | 16 % / 40 % | 14.51 % / 36.59 % (at `f29dde7`) | not measured | met |
 | mutants caught, sign-off | 26 of 30, 14 of 20 | 26, 17 | 26, 17 | met |
 | mutants caught, with own checks | | 29 + 1 equivalent, 19 + 1 | 28, 18 | |
+| second draw (`--seed 2`), sign-off | 26 of 30, 14 of 20 | 27, 15 | 26, 14 | met |
 | coverage | 90 % of lines and branches | 99.5 % and 97.7 % | 99.5 % and 97.7 % | met |
 | layout kept against release 1.4 | every file | equal by checksum | | met |
 
@@ -89,8 +90,9 @@ The test command is `make test`: the model's tests, the case check, the
 sign-off's function checks, a short run of the 1080p60 lines, the rebuild
 of every release (`make base`), and the flow through detailed placement
 with equivalence, floorplan, revision tie and early sign-off checks. CI
-runs it through .ci/run (1,015 s on a clean clone with an empty home
-folder for commit `c1fb191`).
+runs it through .ci/run (1,257 s on a clean clone with an empty home
+folder for commit `f8a1114`, beside two sign-off runs, and 1,015 s for
+`c1fb191` on an idle machine).
 
 | command | what it does |
 |---|---|
