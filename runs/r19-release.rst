@@ -16,8 +16,8 @@ signoff/clover_pva.toml --release`` and ``make grade-100`` in a second,
 CI (``.ci/run``) in a third, and ``make layout`` and ``make own-checks``
 in a fourth. Release 1.5 was not signed off in this run: every check
 passed, but not in one run, and the frozen check's configuration had to
-change after the runs (see Sign-off). Run r20 ran the sign-off again at
-commit f8a1114, after the checks that close the three open survivors of
+change after the runs (see Sign-off). Run r20 signed it off at commit
+f8a1114, after the checks that close the three open survivors of
 the second mutant draw (its own record).
 
 The testbench's changes

@@ -1,7 +1,7 @@
-r20: release 1.5 at its final commit
-====================================
+r20: release 1.5 signed off
+============================
 
-Run r20 is the sign-off of commit f8a1114, the final commit of release
+Run r20 is the release run of commit f8a1114, which signs off release
 1.5. Release 1.5 is release 1.4's layout to the byte with the testbench
 opened (run r19 records that work). Between r19 and r20 the testbench
 gained checks for the three survivors of the second mutant draw that
@@ -106,9 +106,12 @@ renewed::
    SIGNOFF PASS clover_pva: 32 passed; not applicable: levels, record
 
 The release run, ``signoff run signoff/clover_pva.toml --release`` with
-three jobs, had passed 31 checks, ``frozen`` among them, with ``levels``
-N/A, and was running the last of its 16 faults when this record was
-written. Release 1.5 is signed off only when it ends in SIGNOFF PASS.
+three jobs, gave SIGNOFF PASS with 33 checks passed, ``record`` (17 of 17)
+among them, and ``levels`` N/A (r20-release-signoff.txt)::
+
+   PASS  faults       16 of 16 items passed, 9198 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS clover_pva: 33 passed; not applicable: levels
 
 Figures of both runs, equal to r18's and r19's:
 

@@ -243,7 +243,7 @@ standard-cell area of the scan netlist.
        the testbench with the memory test checks and the ``test_mode`` run
      - GDS in two clean builds, equal to r18's; make signoff with the
        frozen check against release 1.3's pins and outline: SIGNOFF PASS,
-       faults 16 of 16; release run: 31 passed, its last fault still running when recorded; own checks: 12 of 12 passed; the
+       faults 16 of 16; release run: SIGNOFF PASS, 33 passed; own checks: 12 of 12 passed; the
        timing items at 10.0 ns: 7 of 7 passed
      - +0.080
      - 0
@@ -271,12 +271,13 @@ Records
 - r16-speed-grade.rst: release 1.3's design at 8.0 ns by path class, the plan of the 125 MHz grade and its trial (r17).
 - r18-release.rst: release 1.4, the 125 MHz speed grade, and its release run.
 - r19-release.rst: release 1.5, the testbench's open cases closed on release 1.4's layout, and its first release run.
-- r20-release.rst: the checks of the second mutant draw's last survivors, and the sign-off of release 1.5's final commit.
+- r20-release.rst: the checks of the second mutant draw's last survivors, and release 1.5 signed off.
 
 runs/signoff.csv holds the figures of r18's sign-off, written by its
 ``--record`` run; r20's ``--record`` run wrote the same file to the byte,
 and r19's and r20's release runs matched it (their check ``record``).
-r20-signoff.txt (with r20-grade100.txt, its timing at 10.0 ns), r19-signoff.txt (with r19-release-signoff.txt, its release run,
+r20-signoff.txt (with r20-release-signoff.txt, its release run, and
+r20-grade100.txt, its timing at 10.0 ns), r19-signoff.txt (with r19-release-signoff.txt, its release run,
 r19-grade100.txt, its timing at 10.0 ns, and r19-power100.txt, the power
 and IR drop at 10.0 ns), r18-signoff.txt (with r18-release-signoff.txt and
 r18-grade100.txt), r15-signoff.txt (with r15-release-signoff.txt),

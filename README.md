@@ -18,12 +18,10 @@ the runs, with a record of each, in runs/.
 
 ## Status
 
-Release 1.5 passed `make signoff` (run r20, commit `f8a1114`, figures
-below from that run): SIGNOFF PASS with the frozen check, and the own
-checks passed 12 of 12. `make grade-100` passed. The release run
-(`signoff run --release`) of the same commit had passed 31 checks and was
-running the last of its 16 faults when this was written, so the release
-is not yet signed off. It is release 1.4's layout to the byte, with the testbench opened
+Release 1.5 is **signed off** (run r20, commit `f8a1114`, figures below
+from that run): SIGNOFF PASS in `make signoff` with the frozen check and
+in the release run (33 passed), `make grade-100` passed, and the own
+checks passed 12 of 12. It is release 1.4's layout to the byte, with the testbench opened
 and its open cases closed: runs on the 1080p60 lines at 125 MHz (design
 review case 67), a run with lines of 67,000 cycles, checks of the luma
 packer, of the line buffers' held-address gate and of the memory test's
