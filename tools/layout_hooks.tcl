@@ -36,10 +36,13 @@ proc use_extraction_rules {rules} {
 
 # Repair timing, slew and load on extracted wires: each round reroutes the nets that it changed, extracts again
 # and is undone if it loses more than it wins. Its extraction is the nominal one, so slew and load keep the
-# margin for the slow corner's capacitance.
+# margin for the slow corner's capacitance, and the fill share, which puts ten times itself on wire capacitance
+# near the target, is a tenth of the slow corner's extra capacitance (0.012 for 12 %), so that late paths are
+# timed on the slow corner's wires.
 proc repair_routed {} {
-  global setup_margin hold_margin extraction_rules slew_margin cap_margin
+  global setup_margin hold_margin extraction_rules slew_margin cap_margin capacitance_scale
   repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+    -fill_share [expr {([dict get $capacitance_scale slow] - 1.0) / 10.0}] \
     -extract_args [list -ext_model_file $extraction_rules] \
     -design_args [list -slew_margin $slew_margin -cap_margin $cap_margin]
 }
