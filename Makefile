@@ -59,8 +59,8 @@ early: place
 	signoff run $(CONFIG) --early $(PLACED:.odb=.def) -j $(SIGNOFF_CORES) --out build/signoff/early
 
 # Everything that continuous integration runs: the function checks, the short run of the 1080p60 lines, the rebuild
-# of release 1.4 and, in its tree, of releases 1.3, 1.2, 1.1 and 1.0, and the flow of the current RTL through the
-# spare cells and detailed placement, with the equivalence of the synthesized netlist, the floorplan and revision tie
+# of release 1.5 and, in its tree, of releases 1.4, 1.3, 1.2, 1.1 and 1.0, and the flow of the current RTL through
+# detailed placement, the last netlist of which is proved equal to the RTL, with the floorplan and revision tie
 # checks and the early sign-off of the placed design
 test:
 	scripts/run_steps.sh \
@@ -69,9 +69,8 @@ test:
 	  "function=$(MAKE) --no-print-directory bench-signoff" \
 	  "long-lines=$(MAKE) --no-print-directory bench-long-short BENCH_JOBS=8" \
 	  "base=$(MAKE) --no-print-directory base" \
-	  "spares=$(MAKE) --no-print-directory spares THREADS=8" \
-	  "equivalence=$(MAKE) --no-print-directory equivalence-synth THREADS=8" \
 	  "place=$(MAKE) --no-print-directory place THREADS=8" \
+	  "equivalence=$(MAKE) --no-print-directory equivalence-place THREADS=8" \
 	  "floorplan=$(MAKE) --no-print-directory check-floorplan" \
 	  "revision=$(MAKE) --no-print-directory revision-ties CHECKS_NETLIST=$(RESULTS_DIR)/3_4_detail.v" \
 	  "early=$(MAKE) --no-print-directory early"

@@ -566,10 +566,11 @@ Floorplan
 The level is flat. The outline is 2.2:1, long east-west. It was sized
 for 52 % starting utilization, counted as standard-cell plus macro area
 over core area on the placed scan netlist of the frozen RTL
-(SMOOTH_PASSES = 2, run ``r08`` of runs/), and is fixed at that size since
-then. Every later netlist is placed in the same die of 3,705.6 x 1,753.9 um
-(6,499,330 um2), and each run reports the starting utilization that
-results. The floorplan check fails above 56 %. The numbers below come from
+(SMOOTH_PASSES = 2, run ``r08`` of runs/). The die is 3,775.68 x 1,716.12
+um (6,479,520 um2, 2.2001:1), with a core of 422 rows. Each run reports
+the starting utilization that its netlist gives, and the floorplan check
+holds the die's ratio to 2.2:1 within 0.1 % and fails above 56 %
+utilization. The sizes below come from run ``r21``, and the areas from
 run ``r08``.
 
 ==================================  ============================
@@ -577,12 +578,17 @@ quantity                            value
 ==================================  ============================
 macro area (11 SRAMs)               2.426 mm2
 standard-cell area, scan netlist    0.612 mm2
-core                                3,584.6 x 1,633.0 um
+core                                3,654.72 x 1,595.16 um
 core margin (supply ring)           60.48 um each side
-die                                 3,705.6 x 1,753.9 um
-starting utilization                51.9 %
-spine between the macro rows        956 um
+die                                 3,775.68 x 1,716.12 um
+starting utilization                52.4 %
+spine between the macro rows        918.5 um
 ==================================  ============================
+
+The signal pins keep the edges and the order of release 1.5's pins. Each
+pin keeps its distance from the middle of its edge, so the west and east
+pins lie 18.9 um lower and the north and south pins 35.04 um further east
+than on release 1.5's die of 3,705.6 x 1,753.92 um.
 
 The plan puts the engine at about 30,000 placed cells. The floorplan check
 holds the placed design to that figure within 20 % (24,000 to 36,000

@@ -1,11 +1,10 @@
 # Clover-PVA base release
 
-# Release 1.4, rebuilt from its commit by its own flow. Its own make layout builds its layout without its base
-# (release 1.3, which only its sign-off's frozen check reads), so make base also runs make base in its tree, which
-# rebuilds release 1.3 and, in turn, 1.2, 1.1 and 1.0: every release stays buildable. Release 1.5 changes no RTL,
-# so its layout must equal the base's to the byte (the own check base-equal), and the sign-off's frozen check holds
-# its pins and outline to release 1.3's.
-BASE_COMMIT := aaae3a0
+# Release 1.5, rebuilt from its commit by its own flow. Its own make layout builds its layout without its base
+# (release 1.4, which only its sign-off reads), so make base also runs make base in its tree, which rebuilds release
+# 1.4 and, in turn, 1.3, 1.2, 1.1 and 1.0: every release stays buildable. The sign-off's frozen check compares
+# this layout with release 1.5's.
+BASE_COMMIT := f8a1114
 BASE_TREE := build/base/tree
 BASE_FINAL_DEF := $(BASE_TREE)/build/clover_pva/results/6_final.def
 
@@ -18,13 +17,13 @@ base:
 $(BASE_FINAL_DEF):
 	@scripts/build_base $(BASE_COMMIT) $(BASE_TREE) layout
 
-# Release 1.3's final DEF, the frozen check's start, which the base's own flow builds in its tree
-FROZEN_START_DEF := $(BASE_TREE)/build/base/tree/build/clover_pva/results/6_final.def
-$(FROZEN_START_DEF): $(BASE_FINAL_DEF)
-	@scripts/build_base $(BASE_COMMIT) $(BASE_TREE) build/base/tree/build/clover_pva/results/6_final.def
+# The frozen check's start
+FROZEN_START_DEF := $(BASE_FINAL_DEF)
 
-# Write the signal pins' places of the base into flow/pins.tcl, which the floorplan reads. Release 1.4 kept release
-# 1.3's, and flow/pins.tcl still holds that title.
+# Write the signal pins of the base, moved to the 2.2:1 die, into flow/pins.tcl, which the floorplan reads. Each pin
+# keeps its edge, its order and its offset from the middle of its edge.
+DIE_UM := 3775.68 1716.12
 .PHONY: pin-places
 pin-places: $(BASE_FINAL_DEF)
-	python3 scripts/pin_places $(BASE_FINAL_DEF) --title "Clover-PVA signal pins of release 1.3" -o flow/pins.tcl
+	python3 scripts/pin_places $(BASE_FINAL_DEF) --outline $(DIE_UM) \
+	  --title "Clover-PVA signal pins of release 1.5 on the 2.2:1 die" -o flow/pins.tcl

@@ -17,9 +17,10 @@ set cost_master RM_IHPSG13_1P_256x48_c2_bm_bist
 set sram_masters [list $line_buffer_master $label_map_master $candidate_master $cost_master]
 
 # Floorplan
-# The outline is fixed: 52 % starting utilization of the frozen scan netlist and its macros
-set core_width 3584.64
-set core_height 1632.96
+# The outline is fixed: a 2.2:1 die of 3,775.68 x 1,716.12 um, 422 rows high, at 52 % starting utilization of the
+# scan netlist and its macros
+set core_width 3654.72
+set core_height 1595.16
 set macro_halo 20.0
 set macro_gap 20.0
 set channel_width 150.0

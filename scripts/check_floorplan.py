@@ -7,8 +7,10 @@ import re
 import sys
 
 # Targets of the specification's floorplan, power grid and scan sections
-CORE_UM = (3584.64, 1632.96)
-DIE_UM = (3705.6, 1753.92)
+CORE_UM = (3654.72, 1595.16)
+DIE_UM = (3775.68, 1716.12)
+DIE_RATIO = 2.2
+DIE_RATIO_TOLERANCE = 0.001
 MAX_START_UTILIZATION = 0.56
 PLANNED_CELLS = 30000
 PLANNED_CELLS_TOLERANCE = 0.2
@@ -321,6 +323,9 @@ def main():
     die_height = (die[3] - die[1]) / dbu
     check("die outline", abs(die_width - DIE_UM[0]) < 1e-6 and abs(die_height - DIE_UM[1]) < 1e-6,
           f"{die_width:.2f} x {die_height:.2f} um, {die_width * die_height:.0f} um2")
+    ratio = die_width / die_height
+    check("die ratio 2.2:1, long east-west", abs(ratio / DIE_RATIO - 1) <= DIE_RATIO_TOLERANCE,
+          f"{ratio:.4f}:1 (core {core_width / core_height:.4f}:1)")
     area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in scan["components"].values())
     start = area / (core_width * core_height)
     check("starting utilization", start <= MAX_START_UTILIZATION, f"{100 * start:.1f} %")

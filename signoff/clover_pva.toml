@@ -8,14 +8,12 @@ synth = "build/clover_pva/synth/clover_pva.v"
 def = "build/clover_pva/results/6_final.def"
 gds = "build/clover_pva/results/6_final.gds"
 
-# Release 1.5 changes the testbench and the checks alone, and its layout is release 1.4's to the byte. The frozen
-# check can't take release 1.4's DEF as its start, because it refuses a start equal to the final layout, so it holds
-# the pins, their order and the outline to release 1.3's, as release 1.4 did, and the own check base-equal holds every
-# file of the layout to release 1.4's
+# Release 1.6 is a new layout of release 1.5's ports on the 2.2:1 die. Every pin keeps its edge and its order,
+# and moves with the middle of its edge, so the pins' shapes and the outline are not kept
 [frozen]
-start = "build/base/tree/build/base/tree/build/clover_pva/results/6_final.def"
-keep = ["pins", "pin_order", "outline"]
-reason = "release 1.5 is release 1.4's layout, a drop-in for releases 1.3 and 1.4: the same pins, pin order and outline"
+start = "build/base/tree/build/clover_pva/results/6_final.def"
+keep = ["ports", "pin_order"]
+reason = "release 1.6 keeps release 1.5's ports, with each pin on the same edge and in the same order on the 2.2:1 die"
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
