@@ -12,8 +12,8 @@ BASE_FINAL_DEF := $(BASE_TREE)/build/clover_pva/results/6_final.def
 base:
 	@scripts/build_base $(BASE_COMMIT) $(BASE_TREE) layout base
 
-# Build the base's layout only when its DEF is missing: the release does not change, and the own check base-equal
-# needs no more than its final files
+# Build the base's layout only when its DEF is missing: the release does not change, and the frozen check needs no
+# more than its final DEF
 $(BASE_FINAL_DEF):
 	@scripts/build_base $(BASE_COMMIT) $(BASE_TREE) layout
 

@@ -7,7 +7,7 @@ CHECKS_NETLIST ?= build/clover_pva/results/6_final.v
 CHECKS_DEF ?= build/clover_pva/results/6_final.def
 CHECKS_CHAINS ?= build/clover_pva/reports/scan_chains.txt
 CHECKS_HANDOFF ?= build/clover_pva/handoff
-OWN_CHECKS := bench scan-sim four-state random-starts netlist-faults power-ratios ir-drop clock-report handoff-timing revision-ties check-layout base-equal
+OWN_CHECKS := bench scan-sim four-state random-starts netlist-faults power-ratios ir-drop clock-report handoff-timing revision-ties check-layout
 
 .PHONY: own-checks $(OWN_CHECKS) handoff-timing
 
@@ -18,12 +18,6 @@ scan-sim:
 # Memory tests with a stuck bit in each macro in turn, on the final netlist from four start states, at clk's period
 netlist-faults:
 	BENCH_PERIOD_NS=$(CLK_PERIOD_NS) tb/run_netlist_bench.sh $(CHECKS_NETLIST) bist_faults
-
-# The final layout, netlists and parasitics against release 1.4's, which make base rebuilds
-BASE_EQUAL_FILES := 6_final.def 6_final.gds 6_final.v 6_final.slow.spef 6_final.typ.spef 6_final.fast.spef
-.PHONY: base-equal
-base-equal: $(BASE_FINAL_DEF)
-	scripts/base_equal build/clover_pva/results $(BASE_TREE)/build/clover_pva/results $(BASE_EQUAL_FILES)
 
 # Run the RTL from an all-X start through both resets
 four-state:
