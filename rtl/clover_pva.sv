@@ -82,6 +82,7 @@ module clover_pva
   logic [1:0]      next_frame_base;
   logic            line_begin;
   logic [10:0]     line_index;
+  logic            luma_in_frame;
   logic            line_stored;
   logic [10:0]     stored_index;
   logic            word_valid;
@@ -332,6 +333,7 @@ module clover_pva
     .next_frame_base(next_frame_base),
     .line_begin(line_begin),
     .line_index(line_index),
+    .luma_in_frame(luma_in_frame),
     .luma_error(luma_error),
     .word_valid(word_valid),
     .word_prev(word_prev),
@@ -427,6 +429,7 @@ module clover_pva
     .next_frame_base(next_frame_base),
     .line_begin(line_begin),
     .line_index(line_index),
+    .luma_in_frame(luma_in_frame),
     .bottom_valid(bottom_valid),
     .bottom_column(bottom_column),
     .bottom_vectors(bottom_vectors),

@@ -24,6 +24,7 @@ module pva_input
   output logic [1:0] next_frame_base,
   output logic line_begin,
   output logic [10:0] line_index,
+  output logic luma_in_frame,
   output logic luma_error,
 
   output logic word_valid,
@@ -213,6 +214,7 @@ module pva_input
   end
 
   assign line_index = line_y;
+  assign luma_in_frame = in_frame;
 
   // Record at each line's first word whether any ring slot is flagged. Without a flag the line buffers take no
   // later word of the line, so packing stops after the first word.

@@ -24,6 +24,7 @@ module pva_vector_store
   input  logic [1:0] next_frame_base,
   input  logic line_begin,
   input  logic [10:0] line_index,
+  input  logic luma_in_frame,
 
   input  logic bottom_valid,
   input  logic [6:0] bottom_column,
@@ -157,10 +158,10 @@ module pva_vector_store
   assign row_deadline = line_begin && line_index[2:0] == 3'd0 && line_row != 8'd0 && {1'b0, line_row} + 9'd1 < {1'b0, frame_rows};
 
   logic close_valid;
-  logic close_frame;
   logic [3:0] close_mask;
   logic [1:0] close_last;
   logic [7:0] close_due;
+  logic close_final;
   logic [1:0] deadline_slot;
 
   assign deadline_slot = frame_base + line_row[1:0] + 2'd1;
@@ -168,10 +169,8 @@ module pva_vector_store
   always_ff @(posedge map_root_clk or negedge rst_n) begin
     if (!rst_n) begin
       close_valid <= 1'b0;
-      close_frame <= 1'b0;
     end else begin
       close_valid <= !flush && (frame_begin || row_deadline);
-      close_frame <= !flush && frame_begin;
     end
   end
 
@@ -190,15 +189,18 @@ module pva_vector_store
       close_mask <= '0;
       close_last <= '0;
       close_due <= '0;
+      close_final <= 1'b0;
     end else begin
       if (frame_begin) begin
         close_mask <= (4'b0001 << frame_base) | (4'b0001 << (frame_base + 2'd1));
         close_last <= frame_base + 2'd1;
         close_due <= 8'd2;
+        close_final <= 1'b0;
       end else begin
         close_mask <= 4'b0001 << deadline_slot;
         close_last <= deadline_slot;
         close_due <= line_row + 8'd2;
+        close_final <= line_row + 8'd2 == frame_rows;
       end
     end
   end
@@ -206,17 +208,23 @@ module pva_vector_store
   // Track vector rows against the deadlines
   logic [1:0] vector_row;
   logic [1:0] closed_row;
-  logic [1:0] luma_lead;
+  logic rows_left;
+  logic vector_ahead;
+  logic row_kept;
+  logic row_extra;
   logic [3:0] slot_open;
   logic [3:0] slot_flagged;
   logic [3:0][7:0] count;
 
   logic vector_active;
   logic row_mark;
-  logic [1:0] mark_row;
+  logic frame_pending;
+  logic rows_left_next;
+  logic next_rows_open;
   logic [1:0] closed_next;
-  logic [1:0] mark_distance;
+  logic [1:0] mark_row;
   logic row_late;
+  logic row_after_last;
   logic row_open;
   logic frame_open;
   logic [3:0] slot_closing;
@@ -226,29 +234,36 @@ module pva_vector_store
 
   assign slot_closing = close_valid ? close_mask : 4'b0000;
   assign closed_next = close_valid ? close_last : closed_row;
+  assign rows_left_next = close_valid ? !close_final : rows_left;
   assign vector_active = vector_valid && (vec_armed || vector_sof);
   assign row_mark = vector_active && vector_sol;
 
-  // A frame's first row takes the base of the luma frame that has already started when its vectors come late
+  // Take the luma frame start from frame_start, registered at the edge that moves next_frame_base, so that the late
+  // test and the base of row 0 agree. Rows 0 and 1 still close two edges later, after frame_begin.
+  assign frame_pending = frame_start || frame_begin;
+  assign next_rows_open = frame_pending || !rows_left_next && (!luma_in_frame || vector_ahead);
+
+  // Pick the earliest row before its deadline
   always_comb begin
-    if (!vector_sof) begin
-      mark_row = vector_row + 2'd1;
-    end else if (luma_lead == 2'd2) begin
-      mark_row = frame_base;
-    end else begin
+    if (vector_sof) begin
       mark_row = next_frame_base;
+    end else if (next_rows_open) begin
+      mark_row = closed_next + 2'd2;
+    end else begin
+      mark_row = closed_next + 2'd1;
     end
   end
 
-  // Accept a row only one or two rows ahead of the last row closed, since any other distance is a late row.
-  // A frame's first row is late only when the luma side has begun that frame already.
-  assign mark_distance = mark_row - closed_next;
-  assign row_late = vector_sof ? luma_lead == 2'd2 : mark_distance[1] == mark_distance[0];
-  assign row_open = row_mark && !row_late;
+  // A mark between the last row's deadline and the end of the luma frame starts nothing and its vectors are dropped
+  // without an error, because the slot of the next frame's row 1 still holds a row of this frame.
+  assign row_late = vector_sof && (frame_pending || rows_left_next);
+  assign row_after_last = !vector_sof && !next_rows_open && !rows_left_next;
+  assign row_open = row_mark && !row_late && !row_after_last;
   assign frame_open = row_open && vector_sof;
 
-  assign vector_accept = vector_active && (row_mark ? row_open : slot_open[vector_row] && !slot_closing[vector_row] && count[vector_row] != FULL_COUNT);
-  assign vector_drop = vector_active && !vector_accept;
+  assign vector_accept = vector_active && (row_mark ? row_open : row_kept && slot_open[vector_row] && !slot_closing[vector_row]
+                                                                && count[vector_row] != FULL_COUNT);
+  assign vector_drop = vector_active && !vector_accept && !(row_mark ? row_after_last : row_extra);
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
@@ -261,30 +276,41 @@ module pva_vector_store
       vec_armed <= 1'b0;
       vector_row <= '0;
       closed_row <= 2'd3;
-      luma_lead <= 2'd1;
+      rows_left <= 1'b0;
+      vector_ahead <= 1'b0;
+      row_kept <= 1'b0;
+      row_extra <= 1'b0;
       vector_error <= 1'b0;
     end else if (flush) begin
       vec_armed <= 1'b0;
       vector_row <= '0;
       closed_row <= 2'd3;
-      luma_lead <= 2'd1;
+      rows_left <= 1'b0;
+      vector_ahead <= 1'b0;
+      row_kept <= 1'b0;
+      row_extra <= 1'b0;
       vector_error <= 1'b0;
     end else begin
       if (vector_valid && vector_sof) begin
         vec_armed <= 1'b1;
       end
-      if (row_mark) begin
+      if (row_open) begin
         vector_row <= mark_row;
+      end
+      if (row_mark) begin
+        row_kept <= row_open;
+        row_extra <= row_after_last;
       end
       if (close_valid) begin
         closed_row <= close_last;
+        rows_left <= !close_final;
       end else if (frame_open) begin
         closed_row <= mark_row - 2'd1;
       end
-      if (row_mark && vector_sof) begin
-        luma_lead <= {1'b0, close_frame};
-      end else if (close_frame && luma_lead != 2'd2) begin
-        luma_lead <= luma_lead + 2'd1;
+      if (frame_open) begin
+        vector_ahead <= 1'b1;
+      end else if (frame_start) begin
+        vector_ahead <= 1'b0;
       end
       vector_error <= vector_drop || |short_row;
     end
@@ -562,7 +588,7 @@ module pva_vector_store
 
   // Ask for the clock while a vector or a frame or line mark arrives, a deadline closes or a word waits
   assign clock_request = flush || in_vec_valid || vector_valid || frame_start || frame_begin || line_begin || close_valid
-                      || close_frame || pending_valid || |bottom_pending || bottom_valid || vector_error;
+                      || pending_valid || |bottom_pending || bottom_valid || vector_error;
 
   // Check the write queue bounds
   assert property (@(posedge clk) (word_send && pending_valid && !vector_write) !== 1'b1);
