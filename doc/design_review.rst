@@ -102,8 +102,8 @@ design, and the testbench run (``+test=NAME``) or check that covers it.
      - The vector stream has no line mark. One lost vector shifts every
        later vector of the frame by one block.
      - moderate
-     - ``in_vec_sol`` marks each row's first vector, and the vector store
-       realigns at each row.
+     - ``in_vec_sol`` marks each row's first vector, and each mark starts
+       the row that Block vector stream in the specification gives.
      - ``errors``
    * - 9
      - The register file between passes is one bit too narrow: a record

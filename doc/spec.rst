@@ -81,8 +81,6 @@ counter                                         unit            bits      counts
                                                                                                       dropped
 ``hold_word``, ``hold_count``                   vector store    6, 2      words and fields of a row   restart at each row
 ``rows_due``                                    vector store    8         row deadlines of a frame    restarts at a frame start
-``luma_lead``                                   vector store    2         luma frame starts ahead of  stops at 2
-                                                                          the vectors
 ``map_phase``                                   vector store    2         ``clk`` cycles,             wraps every 4 cycles
                                                                           free-running
 ``waiting``                                     line buffer     2         words queued for a write    at most 2 (an assertion)
@@ -141,12 +139,30 @@ A vector is two's complement whole pixels, x in bits 7:0 and y in bits
 15:8. The engine clamps x to -64..64 and y to -12..12 on entry. Every
 vector that the engine uses or outputs is the clamped one.
 
-Each ``in_vec_sol`` starts the next vector row, so a lost or extra vector
-damages one row only. A row that holds fewer than 128 vectors at its
-deadline is short: its missing blocks (the last ones of the row) are
-treated as unflagged with a zero vector. Vectors beyond the 128th of a row,
-and vectors of a row that arrive after its deadline, are dropped. Each of
-these cases sets the sticky bit ``vector_error``.
+A vector sampled at the ``clk`` edge that samples its deadline pixel or at
+the next edge is in time, and a later one is late. For rows 0 and 1 a
+vector is in time up to the second edge after the edge that samples the
+frame's first pixel.
+
+Each ``in_vec_sol`` starts the earliest row whose deadline has not passed.
+In the vertical blanking, where rows 0 and 1 share their deadline,
+``in_vec_sof`` starts row 0 and any other mark starts row 1. A mark that
+starts a row that already holds vectors starts it again from its first
+block. A lost or extra mark therefore damages one row only. A row whose
+mark is late is taken as the next row, until that row's own mark starts
+it again.
+
+A row that holds fewer than 128 vectors at its deadline is short: its
+missing blocks (the last ones of the row) are treated as unflagged with a
+zero vector. Vectors beyond the 128th of a row, vectors of a row that
+arrive after its deadline and the vectors that follow a late
+``in_vec_sof`` are dropped. Each of these cases sets the sticky bit
+``vector_error``.
+
+A vector row after the frame's last row is dropped and sets no error bit.
+Such a row is one whose mark, other than ``in_vec_sof``, comes after the
+deadline of the frame's last row and before the frame's last pixel, with
+no ``in_vec_sof`` in between.
 
 Vector output stream
 ~~~~~~~~~~~~~~~~~~~~
@@ -178,8 +194,12 @@ sending the tail of the frame that the reset or test abandoned.
 A frame has two starts. Its vector frame start is the ``in_vec_sof``
 that the vector store accepts as the first vector of the frame's row 0,
 and its luma frame start the ``in_luma_sof`` that the input stage accepts.
-An ``in_vec_sof`` that comes after the luma side has begun its frame is a
-late row (see Block vector stream), so it is dropped and starts nothing.
+An ``in_vec_sof`` sampled at the ``clk`` edge that samples the
+``in_luma_sof`` of the frame that the luma side begins, or at an earlier
+edge, is in time. One sampled at a later edge, up to the deadline of that
+frame's last row, is late. It is dropped and starts nothing, and it sets
+``vector_error``. The frame's rows 0 and 1 are then short, and its other
+rows are kept.
 
 Once the luma side has accepted a frame start, it checks its marks. A line
 that ends with other than 1,024 pixels, a frame that ends with other than
