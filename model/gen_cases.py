@@ -41,6 +41,8 @@ class Frame:
     pass_through: bool = False
     lengths: dict = field(default_factory=dict)
     late_rows: set = field(default_factory=set)
+    first_lost: set = field(default_factory=set)
+    extra_marks: dict = field(default_factory=dict)
 
     def rows(self):
         rows = []
@@ -49,7 +51,14 @@ class Frame:
                      for flag, vector in zip(self.flags[row], self.sent[row])]
             count = self.lengths.get(row, BLOCKS)
             words = words[:count] + [(1 << 16) | model.join_vector(5, -3)] * (count - BLOCKS)
-            rows.append((row in self.late_rows, words))
+
+            # a row whose first vector is lost has no in_vec_sol, and one with an extra mark has two
+            if row in self.first_lost:
+                rows.append((row in self.late_rows, words[1:], ()))
+            elif row in self.extra_marks:
+                rows.append((row in self.late_rows, words, (0, self.extra_marks[row])))
+            else:
+                rows.append((row in self.late_rows, words))
         return rows
 
     def crop(self, height, **changes):
@@ -58,7 +67,9 @@ class Frame:
         return replace(self, height=height, prev=self.prev[:height], next=self.next[:height],
                        sent=self.sent[:rows], flags=self.flags[:rows],
                        lengths={row: count for row, count in self.lengths.items() if row < rows},
-                       late_rows={row for row in self.late_rows if row < rows}, **changes)
+                       late_rows={row for row in self.late_rows if row < rows},
+                       first_lost={row for row in self.first_lost if row < rows},
+                       extra_marks={row: mark for row, mark in self.extra_marks.items() if row < rows}, **changes)
 
 
 # picture content
@@ -322,6 +333,41 @@ def random_mix(rng):
     return frames
 
 
+# Frames with a late frame start and with lost and extra row marks. Every frame shows one picture, so they share its
+# luma, and only the flagged frame needs it. The other frames carry random vectors, none of them zero, so that a
+# row put in the wrong place shows. The 40-line frames before the last are crops of the 48-line ones and share their
+# rows and output. The flagged frame is cropped to 32 lines to fit the size limit.
+def random_vectors(rng, rows):
+    x = rng.randint(1, 65, (rows, BLOCKS)) * rng.choice([-1, 1], (rows, BLOCKS))
+    y = rng.randint(-12, 13, (rows, BLOCKS))
+    return np.vectorize(model.join_vector)(x, y).astype(np.int64)
+
+
+def vector_marks(rng):
+    picture = scene(rng, 48, 5)
+    unflagged = np.zeros((6, BLOCKS), dtype=bool)
+
+    def frame(height, **changes):
+        rows = height // BLOCK
+        return replace(Frame(height, 5, picture.prev[:height], picture.next[:height],
+                             random_vectors(rng, rows), unflagged[:rows].copy()), **changes)
+
+    normal = frame(48)
+    late = frame(48, late_rows={0, 1})
+    short_normal = normal.crop(40)
+    short_late = [late.crop(40), frame(40, late_rows={0, 1})]
+    first_lost = frame(48, first_lost={2})
+    row_missing = replace(first_lost, first_lost=set(), lengths={2: 0})
+    extra_mark = frame(48, extra_marks={3: 64})
+    flagged = replace(picture, height=FLAGGED_MARKS_HEIGHT, prev=picture.prev[:FLAGGED_MARKS_HEIGHT],
+                      next=picture.next[:FLAGGED_MARKS_HEIGHT], sent=picture.sent[:FLAGGED_MARKS_HEIGHT // BLOCK],
+                      flags=picture.flags[:FLAGGED_MARKS_HEIGHT // BLOCK], first_lost={2})
+    return [normal, late, short_normal] + short_late + [first_lost, row_missing, flagged, extra_mark]
+
+
+FLAGGED_MARKS_HEIGHT = 32
+
+
 # The first frame's block in row 0 leaves line 7 held in three prev banks. Line slots repeat every 32 lines, so the
 # second frame writes its line 15 over that word and its block in row 2 reads it first. The block between them is
 # never flagged, and every frame outputs its block vectors, so the two frames share their luma and expected output.
@@ -354,6 +400,7 @@ RUNS = {
     "short_frames": [(1011, short_frames)],
     "random_mix": [(1012, random_mix)],
     "held_write": [(1013, held_write)],
+    "vector_marks": [(1014, vector_marks)],
 }
 
 
@@ -395,13 +442,14 @@ def case_words(frames, passes):
 
         luma = (frame.prev.astype(np.int64) << 8 | frame.next).ravel()
         row_words = []
-        for late, words in rows:
-            row_words += [(int(late) << 8) | len(words)] + words
+        for row in rows:
+            row_words += [row_header(row)] + row[1]
 
-        # A pass-through frame's blocks carry one vector each, so it is listed once a block
-        if frame.pass_through:
+        # A frame without a decided block carries one vector a block, so it is listed once a block
+        per_block = frame.pass_through or decided == 0
+        if per_block:
             if not (result.output == result.output[:, :, :1]).all():
-                raise ValueError(f"frame {number}: a pass-through block with more than one vector")
+                raise ValueError(f"frame {number}: an undecided block with more than one vector")
             expected = result.output[:, :, 0].ravel()
         else:
             expected = result.output.ravel()
@@ -409,11 +457,27 @@ def case_words(frames, passes):
         header[2 + number] = sum(len(part) for part in parts)
         record = np.zeros(RECORD_WORDS, dtype=np.int64)
         parts.append(record)
-        record[:] = [frame.height, frame.penalty, int(frame.late_start) | int(active[number]) << 1,
+        record[:] = [frame.height, frame.penalty,
+                     int(frame.late_start) | int(active[number]) << 1 | int(per_block and not frame.pass_through) << 2,
                      place("luma", luma), place("rows", np.array(row_words, dtype=np.int64)),
                      place("expected", expected), decided]
 
     return np.concatenate(parts), decided_total
+
+
+def row_header(row):
+    """Count in bits 7:0, late in bit 8, no in_vec_sol on the first vector in bit 9, an extra in_vec_sol on the
+    vector that bits 23:16 give."""
+    late, words = row[0], row[1]
+    marks = model.row_marks(row)
+    header = int(late) << 8 | len(words)
+    if not marks:
+        header |= 1 << 9
+    elif marks != (0,):
+        if len(marks) != 2 or marks[0] != 0 or marks[1] > 255:
+            raise ValueError(f"marks {marks} can't be written to a case file")
+        header |= marks[1] << 16
+    return header
 
 
 def write_case(path, words):
@@ -437,11 +501,17 @@ def read_case(path):
         luma = np.array(words[luma_at:luma_at + height * WIDTH]).reshape(height, WIDTH)
         rows = []
         for _ in range(height // BLOCK):
-            count = words[rows_at] & 0xFF
-            rows.append((bool(words[rows_at] >> 8 & 1), words[rows_at + 1:rows_at + 1 + count]))
+            header = words[rows_at]
+            count = header & 0xFF
+            row = (bool(header >> 8 & 1), words[rows_at + 1:rows_at + 1 + count])
+            if header >> 9 & 1:
+                row += ((),)
+            elif header >> 16:
+                row += ((0, header >> 16),)
+            rows.append(row)
             rows_at += 1 + count
         pass_through = bool(flags >> 1 & 1)
-        if pass_through:
+        if flags & 6:
             expected = np.repeat(words[expected_at:expected_at + height // BLOCK * BLOCKS], BLOCK * BLOCK)
         else:
             expected = np.array(words[expected_at:expected_at + height * WIDTH])

@@ -26,6 +26,7 @@ class FrameResult:
     candidates: np.ndarray  # (rows, blocks, 4)
     decided: np.ndarray     # (rows, blocks)
     vector_error: bool
+    unfixed: frozenset = frozenset()    # rows whose output the specification leaves open
 
 
 # vector words
@@ -55,20 +56,58 @@ def vector_components(words):
 
 
 # vector rows as received
+#
+# A row is (late, words) or (late, words, marks), marks being the indices of the words that carry in_vec_sol, (0,)
+# unless given. A late row arrives after its deadline. Row 0 is the frame's vector frame start, so when it is late
+# the frame start comes after the luma's and row 1 is late as well.
+
+def row_marks(row):
+    return tuple(row[2]) if len(row) > 2 else (0,)
+
+
+def check_rows(rows):
+    if rows and rows[0][0] and not (len(rows) > 1 and rows[1][0]):
+        raise ValueError("a late frame start needs row 1 late as well")
+    for number, row in enumerate(rows):
+        marks = row_marks(row)
+        if number < 2 and 0 not in marks:
+            raise ValueError(f"row {number} needs in_vec_sol on its first vector")
+        if len(row) > 2 and (any(not 0 <= mark < len(row[1]) for mark in marks) or len(set(marks)) != len(marks)):
+            raise ValueError(f"row {number}: marks {marks} outside its {len(row[1])} vectors")
+
+
+def unfixed_rows(rows):
+    """Rows with an extra in_vec_sol, whose output is damaged but not fixed."""
+    return frozenset(number for number, row in enumerate(rows)
+                     if not row[0] and 0 in row_marks(row) and len(row_marks(row)) > 1)
+
 
 def receive_rows(rows, row_count, blocks=BLOCKS):
-    """rows: one (late, words) pair a block row, words being (flag << 16) | vector."""
+    """rows: one row a block row, as above, words being (flag << 16) | vector."""
     if len(rows) != row_count:
         raise ValueError(f"{len(rows)} vector rows for {row_count} block rows")
+    check_rows(rows)
     vectors = np.zeros((row_count, blocks), dtype=np.int64)
     flags = np.zeros((row_count, blocks), dtype=bool)
     error = False
+    unfixed = unfixed_rows(rows)
 
-    for row, (late, words) in enumerate(rows):
+    for row, sent in enumerate(rows):
+        late, words = sent[0], sent[1]
+        marks = row_marks(sent)
+
         # drop a late row whole, so it reads as empty
         if late:
             error = True
             continue
+
+        # Vectors before the row's first mark continue the row before after its deadline, and are dropped. A row
+        # with an extra mark is damaged, and it is given here as empty.
+        if marks != (0,):
+            error = True
+            if row in unfixed:
+                continue
+            words = words[min(marks):] if marks else []
         if len(words) != blocks:
             error = True
         for block, word in enumerate(words[:blocks]):
@@ -230,6 +269,12 @@ def run_frame(prev_luma, next_luma, rows, penalty, passes=SMOOTH_PASSES, pass_th
     vectors, flags, vector_error = receive_rows(rows, row_count, blocks)
     candidates, distinct = select_candidates(vectors)
 
+    # an open row must not reach a decided block's candidates or neighbours
+    unfixed = unfixed_rows(rows)
+    for row in unfixed:
+        if flags[max(row - 1, 0):row + 2].any() and not pass_through:
+            raise ValueError(f"row {row} has an open output, so rows {row - 1} to {row + 1} must be unflagged")
+
     # the pass-through mode treats every block as unflagged, but still checks the rows
     decided = flags & (distinct >= 2) & (not pass_through)
 
@@ -242,7 +287,7 @@ def run_frame(prev_luma, next_luma, rows, penalty, passes=SMOOTH_PASSES, pass_th
 
     output = final.reshape(row_count, BLOCK, blocks, BLOCK).transpose(0, 2, 1, 3)
     output = output.reshape(row_count, blocks, BLOCK * BLOCK)
-    return FrameResult(output, vectors, flags, candidates, decided, vector_error)
+    return FrameResult(output, vectors, flags, candidates, decided, vector_error, unfixed)
 
 
 # STATUS bit 4, PASS_THROUGH_ACTIVE

@@ -55,6 +55,52 @@ def test_rows_as_sent():
     assert not error
 
 
+def test_late_frame_start():
+    full = [join_vector(3, 1)] * 128
+    rows = [(True, full), (True, full), (False, full)]
+    vectors, flags, error = model.receive_rows(rows, 3)
+    assert error and not vectors[:2].any() and (vectors[2] == join_vector(3, 1)).all()
+
+    # the frame start is row 0's first vector, so row 1 can't be on time after it, and no row 0 or 1 loses its mark
+    with pytest.raises(ValueError):
+        model.receive_rows([(True, full), (False, full), (False, full)], 3)
+    with pytest.raises(ValueError):
+        model.receive_rows([(False, full), (False, full[1:], ()), (False, full)], 3)
+
+
+def test_lost_row_mark():
+    full = [(1 << 16) | join_vector(3, 1)] * 128
+    rows = [(False, full)] * 2 + [(False, full[1:], ()), (False, full)]
+    vectors, flags, error = model.receive_rows(rows, 4)
+    assert error
+    assert not vectors[2].any() and not flags[2].any()
+    assert (vectors[3] == join_vector(3, 1)).all() and flags[3].all()
+
+    # a row sent without its first vector ends the same as one not sent at all
+    missing, _, error = model.receive_rows(rows[:2] + [(False, [])] + rows[3:], 4)
+    assert error and (missing == vectors).all()
+
+    # a later mark starts the row
+    vectors, _, _ = model.receive_rows(rows[:2] + [(False, full, (5,)), rows[3]], 4)
+    assert not vectors[2, 123:].any() and (vectors[2, :123] == join_vector(3, 1)).all()
+
+
+def test_extra_row_mark_leaves_the_row_open():
+    full = [join_vector(3, 1)] * 128
+    rows = [(False, full)] * 3 + [(False, full, (0, 64)), (False, full), (False, full)]
+    luma = np.zeros((48, 1024), dtype=np.uint8)
+    result = model.run_frame(luma, luma, rows, 5)
+    assert result.vector_error and result.unfixed == {3}
+    for row in (0, 1, 2, 4, 5):
+        assert (result.output[row] == join_vector(3, 1)).all()
+
+    # a flagged block beside the open row would depend on it
+    flagged = list(rows)
+    flagged[4] = (False, [(1 << 16) | word for word in full])
+    with pytest.raises(ValueError):
+        model.run_frame(luma, luma, flagged, 5)
+
+
 # candidates
 
 def test_candidate_order_and_fill():
@@ -461,6 +507,36 @@ def test_pass_through_frames_share_their_sources():
     for penalty, pass_through in ((12, False), (8, True)):
         other = model.run_frame(first["prev"], first["next"], first["rows"], penalty, pass_through=pass_through)
         assert model.first_mismatch(first["expected"], other.output) is not None
+
+
+def test_vector_marks_case_file():
+    frames = gen_cases.read_case(gen_cases.CASE_DIR / "vector_marks.hex")
+    assert [frame["height"] for frame in frames] == [48, 48, 40, 40, 40, 48, 48, 32, 48]
+    for frame in frames:
+        result = model.run_frame(frame["prev"], frame["next"], frame["rows"], frame["penalty"])
+        assert model.first_mismatch(frame["expected"], result.output) is None
+        assert result.vector_error == (frame is not frames[0] and frame is not frames[2])
+
+    # late frame starts: rows 0 and 1 give zero vectors, the others their own
+    for frame in (frames[1], frames[3], frames[4]):
+        assert not frame["expected"][:2].any() and frame["expected"][2:].all()
+
+    # row 2 without its first vector, not sent, and flagged
+    assert (frames[5]["expected"] == frames[6]["expected"]).all()
+    for frame in frames[5:7]:
+        assert not frame["expected"][2].any() and frame["expected"][3:].all()
+    assert not frames[7]["expected"][2].any() and frames[7]["decided"] > 0
+
+    # an extra mark in row 3
+    assert frames[8]["rows"][3][2] == (0, 64)
+    assert frames[8]["expected"][[0, 1, 2, 4, 5]].all()
+
+
+def test_undecided_frames_are_listed_once_a_block():
+    words = [int(line, 16) for line in (gen_cases.CASE_DIR / "idle.hex").read_text().splitlines()[1:]]
+    for number in range(words[1]):
+        record = words[words[2 + number]:words[2 + number] + 7]
+        assert record[2] & 4 and record[6] == 0
 
 
 def test_check_fails_on_a_changed_case(tmp_path):
