@@ -50,6 +50,11 @@ bench-long-short:
 bench-held:
 	tb/run_bench.sh held_write
 
+# The runs of late frame starts and row marks, which design.json's twelve runs leave out
+.PHONY: bench-marks
+bench-marks:
+	tb/run_bench.sh late_start late_start_edges row_marks
+
 # Sign-off checks that need only the sources
 bench-signoff:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/function

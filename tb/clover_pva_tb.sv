@@ -187,6 +187,11 @@ module clover_pva_tb;
   int frame_decided [];
   bit frame_vector_error [];
   bit frame_pass_through [];
+  bit frame_per_block [];
+  bit frame_late_start [];
+
+  // rows whose output the specification leaves open, by frame x 1024 + row
+  bit frame_open_row [int];
 
   function automatic bit in_case(longint first, longint words);
     return first >= 0 && first + words <= CASE_WORDS;
@@ -209,6 +214,8 @@ module clover_pva_tb;
     frame_decided = new[frame_count];
     frame_vector_error = new[frame_count];
     frame_pass_through = new[frame_count];
+    frame_per_block = new[frame_count];
+    frame_late_start = new[frame_count];
 
     for (int f = 0; f < frame_count; f++) begin
       int record = case_mem[2 + f];
@@ -223,13 +230,14 @@ module clover_pva_tb;
       frame_expected[f] = case_mem[record + 5];
       frame_decided[f] = case_mem[record + 6];
       frame_pass_through[f] = frame_flags[f][1];
+      frame_per_block[f] = frame_flags[f][1] || frame_flags[f][2];
       rows = frame_height[f] / 8;
       if (frame_height[f] < 24 || frame_height[f] > 1080 || frame_height[f] % 8 != 0)
         abort_run($sformatf("frame %0d has height %0d", f, frame_height[f]));
       if (frame_penalty[f] < 0 || frame_penalty[f] > 31)
         abort_run($sformatf("frame %0d has penalty %0d", f, frame_penalty[f]));
       if (!in_case(frame_luma[f], longint'(frame_height[f]) * LINE_PIXELS) ||
-          !in_case(frame_expected[f], longint'(rows) * (frame_pass_through[f] ? ROW_VECTORS : ROW_OUTPUTS)))
+          !in_case(frame_expected[f], longint'(rows) * (frame_per_block[f] ? ROW_VECTORS : ROW_OUTPUTS)))
         abort_run($sformatf("frame %0d data out of range", f));
 
       // walk the vector rows
@@ -239,17 +247,27 @@ module clover_pva_tb;
         logic [31:0] header;
         if (!in_case(pointer, 1)) abort_run($sformatf("frame %0d row %0d out of range", f, r));
         header = case_mem[pointer];
-        if ($isunknown(header) || header[31:9] != 0)
+        if ($isunknown(header) || header[31:24] != 0 || header[15:10] != 0 || header[23:16] >= header[7:0] && header[23:16] != 0)
           abort_run($sformatf("frame %0d row %0d has header %h", f, r, header));
-        if (r == 0 && (header[8] || header[7:0] == 0))
-          abort_run($sformatf("frame %0d row 0 must be sent on time and hold a vector", f));
-        if (header[8] || header[7:0] != ROW_VECTORS) frame_vector_error[f] = 1'b1;
+        if (r == 0 && header[7:0] == 0)
+          abort_run($sformatf("frame %0d row 0 must hold a vector", f));
+        if (r < 2 && header[9])
+          abort_run($sformatf("frame %0d row %0d must carry in_vec_sol on its first vector", f, r));
+
+        // a late row 0 carries a late frame start, after which row 1 can't be on time
+        if (r == 0) frame_late_start[f] = header[8];
+        if (r == 1 && frame_late_start[f] && !header[8])
+          abort_run($sformatf("frame %0d has a late frame start, so its row 1 must be late too", f));
+
+        if (header[8] || header[9] || header[23:16] != 0 || header[7:0] != ROW_VECTORS) frame_vector_error[f] = 1'b1;
+        if (header[23:16] != 0 && !header[8]) frame_open_row[f * 1024 + r] = 1'b1;
         pointer += 1 + header[7:0];
       end
       if (!in_case(pointer, 0)) abort_run($sformatf("frame %0d vectors out of range", f));
-      note($sformatf("case frame %0d: H %0d, penalty %0d, flags %0d, %0d decided blocks%s%s",
+      note($sformatf("case frame %0d: H %0d, penalty %0d, flags %0d, %0d decided blocks%s%s%s",
                      f, frame_height[f], frame_penalty[f], frame_flags[f], frame_decided[f],
-                     text_if(frame_vector_error[f], ", vector errors"), text_if(frame_pass_through[f], ", pass-through")));
+                     text_if(frame_vector_error[f], ", vector errors"), text_if(frame_late_start[f], ", late frame start"),
+                     text_if(frame_pass_through[f], ", pass-through")));
     end
   endtask
 
@@ -269,6 +287,7 @@ module clover_pva_tb;
   int slot_extra_vector_row [];
   int slot_short_line [];
   bit slot_late_first [];
+  int slot_sof_delay [];
   bit slot_settings_ready [];
   bit slot_settings_at_start [];
   int slot_cut_group [];
@@ -323,6 +342,7 @@ module clover_pva_tb;
     if (test_name == "pass_through") return "workload";
     if (test_name == "long_lines" || test_name == "longest_line") return "short_frames";
     if (test_name == "test_mode") return "short_frames";
+    if (test_name inside {"late_start", "late_start_edges", "row_marks"}) return "vector_marks";
     return test_name;
   endfunction
 
@@ -381,6 +401,17 @@ module clover_pva_tb;
     return real'(whole) + real'(cycles - (line_start(s, line + whole) - start)) /
                           real'(line_start(s, line + whole + 1) - line_start(s, line + whole));
   endfunction
+
+  // Late frame starts and row marks, from vector_marks.hex: case frame 0 is a 48-line frame sent on time and 1 the
+  // same with a late frame start, 2 and 3 their 40-line crops, 4 another 40-line frame with a late frame start,
+  // 5 a 48-line frame whose row 2 lacks its first vector, 6 the same with row 2 not sent, 7 a flagged 32-line frame
+  // whose row 2 lacks its first vector, and 8 a 48-line frame with an extra in_vec_sol in row 3.
+  localparam int LATE_START_FRAMES [5] = '{2, 3, 4, 2, 3};
+  localparam int LATE_EDGE_FRAMES [11] = '{0, 1, 0, 1, 0, 1, 0, 1, 0, 1, 0};
+  localparam int ROW_MARK_FRAMES [8] = '{5, 0, 6, 0, 7, 0, 8, 0};
+
+  // clk edges from the one that samples in_luma_sof to the one that samples a late in_vec_sof, and 0 for one in time
+  localparam int LATE_EDGE_DELAYS [11] = '{-1, 1, -1, 2, -1, 3, -1, 4, -1, 0, -1};
 
   task automatic configure_run();
     slot_count = frame_count;
@@ -455,6 +486,18 @@ module clover_pva_tb;
         line_period = 1300;
         slot_count = 3;
       end
+      "late_start": begin
+        line_period = 1200;
+        slot_count = $size(LATE_START_FRAMES);
+      end
+      "late_start_edges": begin
+        line_period = 1200;
+        slot_count = $size(LATE_EDGE_FRAMES);
+      end
+      "row_marks": begin
+        line_period = 1200;
+        slot_count = $size(ROW_MARK_FRAMES);
+      end
       "random_mix": begin
         int unsigned draw = next_random(seed * 32'h9e37_79b9 + 32'h7f4a_7c15);
         line_period = 1200 + draw % 282;
@@ -477,6 +520,7 @@ module clover_pva_tb;
     slot_extra_vector_row = new[slot_count];
     slot_short_line = new[slot_count];
     slot_late_first = new[slot_count];
+    slot_sof_delay = new[slot_count];
     slot_settings_ready = new[slot_count];
     slot_settings_at_start = new[slot_count];
     slot_cut_group = new[slot_count];
@@ -497,6 +541,7 @@ module clover_pva_tb;
       slot_extra_vector_row[s] = -1;
       slot_short_line[s] = -1;
       slot_late_first[s] = frame_flags[slot_frame[s]][0];
+      slot_sof_delay[s] = -1;
       slot_expect_output[s] = 1'b1;
       slot_settings_ready[s] = 1'b0;
       slot_settings_at_start[s] = 1'b0;
@@ -570,8 +615,27 @@ module clover_pva_tb;
         slot_expect_output[1] = 1'b0;
         slot_frame[2] = slot_frame[1];
       end
+
+      "late_start":
+        foreach (LATE_START_FRAMES[s]) begin
+          slot_frame[s] = LATE_START_FRAMES[s];
+          if (frame_late_start[slot_frame[s]]) slot_sof_delay[s] = LINE_PIXELS;
+        end
+      "late_start_edges":
+        foreach (LATE_EDGE_FRAMES[s]) begin
+          slot_frame[s] = LATE_EDGE_FRAMES[s];
+          slot_sof_delay[s] = LATE_EDGE_DELAYS[s];
+        end
+      "row_marks":
+        foreach (ROW_MARK_FRAMES[s]) slot_frame[s] = ROW_MARK_FRAMES[s];
       default: ;
     endcase
+
+    // every late frame start needs its timing
+    for (int s = 0; s < slot_count; s++)
+      if (frame_late_start[slot_frame[s]] != (slot_sof_delay[s] >= 0))
+        abort_run($sformatf("frame %0d: the case frame %s a late frame start, but the run gives %s", s,
+                            frame_late_start[slot_frame[s]] ? "has" : "has no", slot_sof_delay[s] >= 0 ? "one" : "none"));
 
     // The scheduled frames come first, and the watchdog counts their longest line
     for (int s = 0; s < slot_count; s++) begin
@@ -955,6 +1019,8 @@ module clover_pva_tb;
   string out_cut_reason;
   int out_pos = 0;
   int row_mismatches = 0;
+  int row_first_block;
+  int row_last_block;
   bit gap_reported = 1'b0;
   longint last_valid_cycle = -1;
   longint last_sob_cycle = -1;
@@ -1023,7 +1089,7 @@ module clover_pva_tb;
       out_pos = 0;
       row_mismatches = 0;
       note($sformatf("frame %0d output started%s%s", out_frame.slot, text_if(!out_frame.compare, ", timing only"),
-                     text_if(out_frame.per_block, ", pass-through")));
+                     text_if(frame_pass_through[out_frame.frame], ", pass-through")));
     end
 
     if (!out_active) begin
@@ -1080,10 +1146,13 @@ module clover_pva_tb;
     end
 
     expected = case_mem[out_frame.base + (out_frame.per_block ? out_pos / BLOCK_OUTPUTS : out_pos)][15:0];
-    if (!out_frame.compare) begin
+    if (!out_frame.compare || output_open(out_frame, row, block)) begin
+      if (out_frame.compare && pixel == 0) open_blocks++;
       if ($isunknown(out_vector)) fail($sformatf("frame %0d row %0d block %0d pixel %0d: X on out_vector", out_frame.slot, row, block, pixel));
     end else if (out_vector !== expected) begin
       mismatches++;
+      if (row_mismatches == 0) row_first_block = block;
+      row_last_block = block;
       row_mismatches++;
       if (mismatches <= 10)
         $display("[%0d] MISMATCH frame %0d row %0d block %0d pixel %0d: expected %04h (x %0d, y %0d), actual %04h (x %0d, y %0d)",
@@ -1096,7 +1165,8 @@ module clover_pva_tb;
     out_pos++;
     if (out_pos % ROW_OUTPUTS == 0) begin
       rows_checked++;
-      note($sformatf("frame %0d row %0d checked, %0d mismatches", out_frame.slot, row, row_mismatches));
+      note($sformatf("frame %0d row %0d checked, %0d mismatches%s", out_frame.slot, row, row_mismatches,
+                     row_mismatches > 0 ? $sformatf(" in blocks %0d to %0d", row_first_block, row_last_block) : ""));
       row_mismatches = 0;
     end
     if (out_pos == out_frame.rows * ROW_OUTPUTS) begin
@@ -1109,6 +1179,15 @@ module clover_pva_tb;
 
   bit checker_armed = 1'b0;
   always @(negedge clk) if (checker_armed) check_output();
+
+  // Outputs checked for timing alone: a row with an extra in_vec_sol, and block (0, 0) of a frame whose in_vec_sof
+  // is sampled with its in_luma_sof, since its first vector meets the deadline of row 0 in the same edge.
+  int open_blocks = 0;
+
+  function automatic bit output_open(expect_t frame, int row, int block);
+    if (frame_open_row.exists(frame.frame * 1024 + row)) return 1'b1;
+    return slot_sof_delay[frame.slot] == 0 && row == 0 && block == 0;
+  endfunction
 
   // luma stream
   int unsigned luma_noise = 32'h6b8b_4567;
@@ -1206,7 +1285,9 @@ module clover_pva_tb;
       longint start;
       longint budget;
 
-      if (late) start = deadline + LATE_ROW_DELAY;
+      if (r == 0 && slot_sof_delay[s] >= 0) start = first_pixel + slot_sof_delay[s];
+      else if (r == 1 && slot_sof_delay[s] >= 0) start = line_start(s, 1) + LINE_PIXELS;
+      else if (late) start = deadline + LATE_ROW_DELAY;
       else if (r == 0) start = slot_late_first[s] ? first_pixel - first_rows - 32 : early;
       else if (r == 1) start = free_slot;
       else start = line_start(s, 8 * (r - 1) - 1) + line_end;
@@ -1254,18 +1335,24 @@ module clover_pva_tb;
         in_vec_data = word[15:0];
         in_vec_flag = word[16];
         in_vec_sof = r == 0 && i == 0;
-        in_vec_sol = i == 0;
+        in_vec_sol = !header[9] && (i == 0 || i == header[23:16]);
         if (r == 0 && i == 0) begin
           slot_vector_start[s] = cycle;
           if (rst_n && !sof_in_reset) begin
             expect_queue.push_back('{slot: s, frame: f, base: frame_expected[f], rows: rows,
-                                     compare: slot_short_line[s] < 0, per_block: frame_pass_through[f]});
-            frame_mode_due(s, frame_pass_through[f]);
+                                     compare: slot_short_line[s] < 0, per_block: frame_per_block[f]});
+            if (slot_sof_delay[s] <= 0) frame_mode_due(s, frame_pass_through[f]);
           end
         end
       end
       if (count > 0 && !late && cycle >= deadline)
         fail($sformatf("bench: frame %0d vector row %0d missed its deadline", s, r));
+      if (r == 0 && slot_sof_delay[s] >= 0)
+        note($sformatf("frame %0d: in_vec_sof at clk edge %0d after in_luma_sof, row 0 from cycle %0d to %0d", s,
+                       slot_vector_start[s] - first_pixel, slot_vector_start[s], cycle));
+      if (header[9] || header[23:16] != 0)
+        note($sformatf("frame %0d: row %0d of %0d vectors%s", s, r, count,
+                       header[9] ? " without in_vec_sol" : $sformatf(", with an extra in_vec_sol on vector %0d", header[23:16])));
 
       // one more vector after the row, which the core must drop
       if (r == slot_extra_vector_row[s]) begin
@@ -1962,6 +2049,106 @@ module clover_pva_tb;
     release_reset_with_sof = 1'b1;
   endtask
 
+  // memory test starts during a core reset
+  localparam int RESET_START_EDGES = 5;
+  localparam int RESET_RELEASE_EDGES = 20;
+  localparam int PENDING_START_EDGES = 2;
+  localparam int RESET_STATUS_READS = 4;
+
+  // bist_done must stay low from a core reset until this cycle
+  longint bist_quiet_until = -1;
+  string bist_quiet_reason;
+
+  always @(negedge clk)
+    if (cycle <= bist_quiet_until && rst_n && bist_done) begin
+      fail($sformatf("bist_done rose after %s", bist_quiet_reason));
+      bist_quiet_until = -1;
+    end
+
+  // Release rst_n the given clk edges after the start's event, then see that no test runs: STATUS shows no
+  // BIST_BUSY or BIST_DONE, and bist_done stays low for longer than a test would take.
+  task automatic release_without_test(longint event_cycle, string what);
+    while (cycle < event_cycle + RESET_RELEASE_EDGES) @(posedge clk);
+    core_reset_release();
+    bist_quiet_reason = what;
+    bist_quiet_until = cycle + BIST_START_EDGES + BIST_CYCLES + 64;
+    note($sformatf("%s: rst_n released %0d clk edges after the start", what, cycle - event_cycle));
+    for (int r = 0; r < RESET_STATUS_READS; r++) begin
+      ahb_expect(REG_STATUS, 32'h0, STATUS_BIST_BUSY | STATUS_BIST_DONE | STATUS_BIST_FAIL,
+                 $sformatf("STATUS %0d clk cycles after rst_n (%s)", cycle - event_cycle - RESET_RELEASE_EDGES, what));
+      repeat (20) @(negedge hclk);
+    end
+  endtask
+
+  longint core_reset_cycle;
+
+  task automatic reset_before_start(string why);
+    core_reset_assert(why);
+    core_reset_cycle = cycle;
+    bist_quiet_reason = why;
+    bist_quiet_until = 64'h7fff_ffff_ffff_ffff;
+  endtask
+
+  // A rising bist_start, a CONTROL write still pending as rst_n falls and a CONTROL write during rst_n must
+  // start no memory test, and the next frame runs in full. Edges count from the clk edge before the fall.
+  task automatic memory_test_starts_in_reset();
+    longint event_cycle;
+    realtime first_negedge;
+    realtime data_end;
+
+    // bist_start rises in the reset and stays high past the release
+    reset_before_start("rst_n for a rising bist_start");
+    repeat (RESET_START_EDGES) @(posedge clk);
+    @(negedge clk);
+    bist_start = 1'b1;
+    event_cycle = cycle;
+    release_without_test(event_cycle, "bist_start rising during rst_n");
+    bist_start = 1'b0;
+
+    // rst_n falls between the second and third clk edges after the write, before the controller takes it
+    ahb_acquire();
+    @(negedge hclk);
+    ahb_address_phase(1'b1, REG_CONTROL);
+    @(negedge hclk);
+    ahb_idle_phase();
+    ahb_hwdata = 32'h1;
+    @(posedge hclk);
+    event_cycle = cycle;
+    repeat (PENDING_START_EDGES - 1) @(posedge clk);
+    reset_before_start("rst_n with a CONTROL write pending");
+    @(negedge hclk);
+    ahb_owned = 1'b0;
+    note($sformatf("CONTROL write's data phase ended %0d clk edges before rst_n fell", core_reset_cycle - event_cycle));
+    release_without_test(event_cycle, "a CONTROL write pending as rst_n fell");
+
+    // The write's data phase ends five clk edges after the fall. The address phase starts at the second hclk
+    // falling edge from here, and rst_n falls after the last clk edge that lies five edges before its end.
+    ahb_acquire();
+    @(negedge hclk);
+    first_negedge = $realtime;
+    data_end = first_negedge + 7 * HCLK_HALF_NS;
+    do @(posedge clk); while (data_end - $realtime >= (RESET_START_EDGES + 1) * period_ns);
+    #(period_ns / 4.0);
+    rst_n = 1'b0;
+    core_reset_cycle = cycle;
+    bist_quiet_reason = "rst_n for a CONTROL write";
+    bist_quiet_until = 64'h7fff_ffff_ffff_ffff;
+    note("rst_n asserted before a CONTROL write");
+    while ($realtime < first_negedge + 4 * HCLK_HALF_NS - 0.001) @(negedge hclk);
+    ahb_address_phase(1'b1, REG_CONTROL);
+    @(negedge hclk);
+    ahb_idle_phase();
+    ahb_hwdata = 32'h1;
+    @(posedge hclk);
+    event_cycle = cycle;
+    @(negedge hclk);
+    ahb_owned = 1'b0;
+    if (event_cycle - core_reset_cycle != RESET_START_EDGES)
+      fail($sformatf("bench: CONTROL write ended %0d clk edges after rst_n fell, not %0d", event_cycle - core_reset_cycle,
+                     RESET_START_EDGES));
+    release_without_test(event_cycle, "a CONTROL write during rst_n");
+  endtask
+
   // waits between frames, by test
   task automatic before_frame(int s);
     if (slot_cut_group[s] >= 0) settings_cut_sweep(s);
@@ -2025,6 +2212,8 @@ module clover_pva_tb;
       // a stuck read data bit in u_cost_mem, then a clean test
       check_fault_models();
       memory_fault_test(9, clover_pva_faults::READ_DATA_FAULT, 1'b1);
+
+      memory_test_starts_in_reset();
     end
   endtask
 
@@ -2296,6 +2485,7 @@ module clover_pva_tb;
 
     note($sformatf("%0d frames and %0d block rows checked, %0d mismatches, %0d other errors",
                    frames_checked, rows_checked, mismatches, errors));
+    if (open_blocks > 0) note($sformatf("%0d blocks whose output is left open checked for timing alone", open_blocks));
     note($sformatf("PASS_THROUGH_ACTIVE: %0d STATUS reads checked, %0d of them inside the lag and free, %0d at the first two edges after hresetn",
                    active_reads, active_lag_reads, active_fabric_reads));
     if (latency_table) print_latencies();
