@@ -240,7 +240,8 @@ module pva_ahb_regs
     end
   end
 
-  // Keep a memory test start raised until the core has seen it
+  // Keep a memory test start raised until the core has seen it. The acknowledge wins over a write, so the fabric
+  // drops a start while the core holds the acknowledge high through its reset.
   always_ff @(posedge fabric_root_clk or negedge hresetn) begin
     if (!hresetn) begin
       start_request <= 1'b0;
@@ -423,8 +424,9 @@ module pva_ahb_regs
     .q(error_acknowledge_sync)
   );
 
-  // Turn a memory test request into one core pulse
-  pva_sync #(.WIDTH(1)) u_start_request_sync (
+  // Turn a memory test request into one core pulse. The synchronizer and the acknowledge reset to 1, so that a
+  // request still raised at the release reads as one already taken and starts nothing, and the fabric drops it.
+  pva_sync #(.WIDTH(1), .RESET_VALUE(1'b1)) u_start_request_sync (
     .clk(clk),
     .rst_n(rst_n),
     .d(start_request),
@@ -433,7 +435,7 @@ module pva_ahb_regs
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      start_acknowledge <= 1'b0;
+      start_acknowledge <= 1'b1;
     end else begin
       start_acknowledge <= start_request_sync;
     end
