@@ -332,12 +332,16 @@ D_OUT       slot start to the block's first    D_COST + 64 x SMOOTH_PASSES
             output vector                      + 16
 ==========  =================================  ==========================
 
-Line 8R+14 is complete 14 T + 1,024 cycles after the first pixel of line
-8R at a line period of T and no gaps. With two passes the first vector
-leaves 14 T + 1,024 + 8 (write) + 32 + 168 = 14 T + 1,232 cycles after
-it: 14.83 T at T = 1,481 and 15.03 T at T = 1,200. With three passes it is
-14.88 T and 15.08 T. The bound of 16 T holds in every case, with no
-elastic buffering.
+Line 8R+14's last word is complete 14 T + 1,024 cycles after the first
+pixel of line 8R at a line period of T and no gaps. The word's write and
+the line's report take 2 cycles and the row start 2 more, so with two
+passes the first vector of every row but a frame's last leaves
+14 T + 1,024 + 2 + 2 + 32 + 168 = 14 T + 1,228 cycles after that pixel:
+14.83 T at T = 1,481 and 15.02 T at T = 1,200. With three passes it leaves
+at 14 T + 1,292, which is 14.87 T and 15.08 T. A line that is not written
+is reported at its last pixel, so a row whose line 8R+14 no flagged row
+reads leaves 2 cycles earlier. The bound of 16 T holds in every case, with
+no elastic buffering.
 
 Where the line period changes from line to line, as on the 1080p60 line
 schedule at 125 MHz, the bound is the 16 lines that start at line 8R,
