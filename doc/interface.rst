@@ -78,7 +78,8 @@ multiplexer selects STATUS, bit 4 included, only when ``ahb_haddr[11:2]``
 equals 4. A write writes the whole register, whatever ``ahb_hsize`` says,
 so software must use word transfers. Addresses with no register read as
 zero and ignore writes, and so do the bits of a register that the table
-lists in no field. IDLE and BUSY transfers do nothing.
+lists in no field, except that FRAME_HEIGHT compares the whole written
+word with its limits. IDLE and BUSY transfers do nothing.
 
 ========  ============  ======  ============  ===================================
 offset    name          access  reset         fields
@@ -86,9 +87,11 @@ offset    name          access  reset         fields
 0x000     ID            RO      0x50564103    31:8 0x505641, the block's
                                               code; 7:0 REVISION, 3 in
                                               releases 1.2 and 1.3
-0x004     FRAME_HEIGHT  RW      1080          10:3 block rows times 8; bits 2:0
-                                              read as 0; a value below 24 is
-                                              stored as 24, above 1080 as 1080
+0x004     FRAME_HEIGHT  RW      1080          10:3 block rows times 8, with
+                                              bits 2:0 read as 0. A written
+                                              word below 24 is stored as 24,
+                                              and one above 1080, bits 31:11
+                                              included, as 1080.
 0x008     PENALTY       RW      8             4:0 ICM penalty
 0x00C     CONTROL       WO      0             0 BIST_START: writing 1 starts the
                                               memory test; reads as 0
