@@ -185,9 +185,14 @@ Once the luma side has accepted a frame start, it checks its marks. A line
 that ends with other than 1,024 pixels, a frame that ends with other than
 H lines, and a pixel outside a line all set the sticky bit
 ``luma_error``. Pixels beyond the
-1,024th of a line and lines beyond the Hth of a frame are dropped. The
-output of blocks that read a damaged line is undefined, but the output
-stream keeps its timing.
+1,024th of a line and lines beyond the Hth of a frame are dropped, so a
+line of more than 1,024 pixels keeps its first 1,024 and damages no
+output. The output of blocks that read a damaged line is undefined, but
+the output stream keeps its timing. Block rows that wait for a line that
+does not come or does not end (a short frame, a short last line, a lost
+``in_luma_sol``) do not leave, and after a lost ``in_luma_sol`` the
+frame's later rows leave one line period late. The next frame is not
+affected.
 
 Function
 --------
