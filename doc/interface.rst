@@ -111,7 +111,9 @@ FRAME_HEIGHT, PENALTY and MODE are the settings. SETTINGS_BUSY is high
 from a settings write until the core has taken that write's values into
 its held set. A bit of ERROR is set by an error event in the core and
 cleared by writing 1 to it. A set and a clear in the same cycle leave it
-set.
+set. A read returns ERROR as it is after the ``hclk`` edge that ends its
+address phase, so a clear whose data phase ends at the edge at which a
+read first returns a bit set leaves that bit set.
 
 FRAME_HEIGHT and PENALTY take effect at the next luma frame start after
 the core has taken them. PASS_THROUGH takes effect at the next
