@@ -54,6 +54,10 @@ Every output is driven by a register, so no input reaches an output in the
 same cycle. In the functional mode ``test_mode`` and ``scan_en`` are low
 and ``scan_out`` is undefined.
 
+``bist_start`` is sampled on ``clk``, so a pulse between two edges starts
+nothing. Hold ``bist_start`` low for at least two ``clk`` cycles before a
+rise and high for at least two ``clk`` cycles after it.
+
 Stream timing
 -------------
 
