@@ -275,10 +275,10 @@ penalty written together with MODE between a frame's ``in_vec_sof`` and
 
 After ``hresetn`` MODE reads 0 and the engine returns to per-pixel
 assignment from the first frame that starts after the fabric's reset
-transfer. After ``rst_n`` the engine reloads MODE from the fabric, but a
-frame whose ``in_vec_sof`` comes within about 20 ``clk`` cycles of the
-release runs without pass-through. The interface document gives every
-outcome.
+transfer. After ``rst_n`` the engine reloads MODE from the fabric. The
+interface document gives the reload's latest time, the mode of a frame
+that starts before it, and every other outcome (Clover-PVA interface,
+Settings transfers and Resets).
 
 Port budgets
 ------------

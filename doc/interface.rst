@@ -145,6 +145,51 @@ that also runs at 125 MHz. Both have the same registers and ID, so they
 read 3 as well. Firmware treats the three alike. The integration notes say
 how the chip team tells the layouts apart.
 
+Settings transfers
+~~~~~~~~~~~~~~~~~~
+
+The fabric sends FRAME_HEIGHT, PENALTY and MODE to the core in a settings
+transfer, under a four-phase request and acknowledge (see the
+specification, Clocking and resets). The core copies the transfer and
+raises its acknowledge at the third rising ``clk`` edge after the request
+rises, behind the two stages of its synchronizer. On silicon the
+constraints give the request up to one ``clk`` period P to reach the
+first stage, so the copy can come one edge later, at most 4P after the
+request rises. The core answers a fall of the request within 4P in the
+same way, and the fabric changes the request again at the second ``hclk``
+edge after the first one that comes at least P after the core's answer.
+A change of the request is therefore followed by the next at most 80 ns
+(four ``hclk`` cycles) later at 125 MHz, where 5P is two ``hclk`` cycles,
+and at most 100 ns later at 100 MHz.
+
+The core takes each kind of transfer within these times:
+
+=============  ========================  ========================  =======  =======
+transfer       counted from              at most                   125 MHz  100 MHz
+=============  ========================  ========================  =======  =======
+lone write     the end of its data       20 ns + 4P                52 ns    60 ns
+               phase
+waiting write  the end of its data       two request changes + 4P  192 ns   240 ns
+               phase
+reload         the rise of ``rst_n``     6P                        48 ns    60 ns
+fabric reset   the rise of ``hresetn``   100 ns + 4P               132 ns   140 ns
+=============  ========================  ========================  =======  =======
+
+A lone write is a settings write that finds no transfer in flight, and its
+request rises at the ``hclk`` edge after the one that ends its data phase.
+A waiting write finds a transfer in flight, whose request rose at the
+latest at the end of the write's data phase. It waits for that request to
+fall and for the core's acknowledge to follow, and its own request rises
+at the next change. With ``rst_n`` low for at least ten ``clk`` cycles
+the fabric has raised the reload's request before the release, and the
+core copies it at the fifth rising ``clk`` edge after ``rst_n`` rises,
+after the two stages of the reset synchronizer and the two of the
+request's. On silicon the reset synchronizer's first stage can take the
+rise an edge later, which gives the sixth. In test mode, with the reset
+synchronizer bypassed, the core copies it at the third. After a fabric
+reset the fabric holds back its request for four ``hclk`` edges, and the
+request rises at the fifth ``hclk`` edge after the release.
+
 Status synchronizers
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -317,13 +362,14 @@ event                           outcome
                                 cycle out of reset, is accepted. The core asks
                                 the fabric for its settings and waits for
                                 ``in_vec_sof``, then ``in_luma_sof``. The
-                                fabric's settings, MODE included, arrive
-                                within about 20 ``clk`` cycles. A frame whose
-                                ``in_vec_sof`` is accepted before then runs
-                                without pass-through, but on the fabric's
-                                FRAME_HEIGHT and PENALTY, which it takes at
-                                its ``in_luma_sof``. Every later frame runs on
-                                the fabric's settings.
+                                fabric's settings, MODE included, arrive in
+                                the reload (see Settings transfers for its
+                                latest time). A frame whose ``in_vec_sof`` is
+                                accepted before the reload runs without
+                                pass-through, and one accepted after it runs
+                                on the fabric's MODE. Every frame runs on the
+                                fabric's FRAME_HEIGHT and PENALTY, which it
+                                takes at its ``in_luma_sof``.
 ``hresetn`` low (fabric alone)  Registers return to their reset values (MODE
                                 to 0), ERROR clears, ``ahb_hreadyout`` is high
                                 and no transfer is accepted. The core keeps
@@ -339,15 +385,15 @@ event                           outcome
                                 transfer carries the registers as they are
                                 when it starts: the defaults, or a value
                                 whose write's data phase ended before then.
-                                The core takes it within about 30 ``clk``
-                                cycles. A settings write whose data phase
-                                ends after it has started goes in a later
-                                settings transfer, and the core takes the
-                                transfers in order. A frame runs on the mode
-                                that the core holds at its ``in_vec_sof`` and
-                                on the height and penalty that it holds at
-                                its ``in_luma_sof``. A frame whose
-                                ``in_vec_sof`` comes before the reset's
+                                Settings transfers gives the latest time at
+                                which the core takes it. A settings write
+                                whose data phase ends after it has started
+                                goes in a later settings transfer, and the
+                                core takes the transfers in order. A frame
+                                runs on the mode that the core holds at its
+                                ``in_vec_sof`` and on the height and penalty
+                                that it holds at its ``in_luma_sof``. A frame
+                                whose ``in_vec_sof`` comes before the reset's
                                 settings transfer is taken keeps its old
                                 mode. A frame whose ``in_vec_sof`` comes
                                 after it runs on the MODE that this transfer

@@ -1237,27 +1237,27 @@ complete old or new set. The fabric requests a transfer after every
 settings write and when its reset ends. A core reset returns the held set
 to the defaults and sets a reload flag, which asks the fabric for a
 transfer of its current settings. So after a core reset the core uses the
-fabric's settings (a frame that starts within about 20 cycles of the
-release uses the defaults), and after a fabric reset both sides use the
-defaults. The input stage copies H and the penalty from the held set at
-each luma frame start, and the vector store copies the pass-through mode
-at each vector frame start. A frame therefore runs in the pass-through
-mode that the core held when its vector frame start was accepted, and on
-the H and penalty that it held at its luma frame start. A mode that the
-core takes between the two starts applies from the next frame, while H
-and the penalty of the same transfer apply to this frame already. The
-first frame after a core reset whose ``in_vec_sof`` comes before the
-reload has been taken therefore runs without pass-through but on the
-fabric's H and penalty, because its luma frame start comes at least 256
-cycles later, after its first two vector rows.
+fabric's settings once this reload has arrived, and after a fabric reset
+both sides use the defaults. The input stage copies H and the penalty
+from the held set at each luma frame start, and the vector store copies
+the pass-through mode at each vector frame start. A frame therefore runs
+in the pass-through mode that the core held when its vector frame start
+was accepted, and on the H and penalty that it held at its luma frame
+start. A mode that the core takes between the two starts applies from the
+next frame, while H and the penalty of the same transfer apply to this
+frame already. A luma frame start comes at least 256 cycles after its
+vector frame start, after the frame's first two vector rows, so even a
+frame that starts before the reload takes the fabric's H and penalty. The
+interface document gives the mode of such a frame (Clover-PVA interface,
+Resets).
 
-The core takes a settings write within about 10 ``clk`` cycles of the
-end of the write's data phase when no transfer is in flight, and within
-about 30 when the write waits for one. SETTINGS_BUSY reads 0 only after
-the core has taken it. So a frame whose vector frame start is accepted
-before the data phase of a MODE write ends runs on the old mode, one
-whose vector frame start comes after SETTINGS_BUSY has read 0 runs on the
-new mode, and for one in between either outcome is allowed.
+The interface document gives the latest time at which the core takes each
+kind of transfer, and its derivation (Clover-PVA interface, Settings
+transfers). SETTINGS_BUSY reads 0 only after the core has taken the
+write. So a frame whose vector frame start is accepted before the data
+phase of a MODE write ends runs on the old mode, one whose vector frame
+start comes after SETTINGS_BUSY has read 0 runs on the new mode, and for
+one in between either outcome is allowed.
 
 A fabric reset can cut a handshake at any point, including a pulse too
 short for the core's synchronizer to see. A request that the reset cuts
