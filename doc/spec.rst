@@ -205,9 +205,14 @@ Once the luma side has accepted a frame start, it checks its marks. A line
 that ends with other than 1,024 pixels, a frame that ends with other than
 H lines, and a pixel outside a line all set the sticky bit
 ``luma_error``. Pixels beyond the
-1,024th of a line and lines beyond the Hth of a frame are dropped. The
-output of blocks that read a damaged line is undefined, but the output
-stream keeps its timing.
+1,024th of a line and lines beyond the Hth of a frame are dropped, so a
+line of more than 1,024 pixels keeps its first 1,024 and damages no
+output. The output of blocks that read a damaged line is undefined, but
+the output stream keeps its timing. Block rows that wait for a line that
+does not come or does not end (a short frame, a short last line, a lost
+``in_luma_sol``) do not leave, and after a lost ``in_luma_sol`` the
+frame's later rows leave one line period late. The next frame is not
+affected.
 
 Function
 --------
@@ -352,12 +357,16 @@ D_OUT       slot start to the block's first    D_COST + 64 x SMOOTH_PASSES
             output vector                      + 16
 ==========  =================================  ==========================
 
-Line 8R+14 is complete 14 T + 1,024 cycles after the first pixel of line
-8R at a line period of T and no gaps. With two passes the first vector
-leaves 14 T + 1,024 + 8 (write) + 32 + 168 = 14 T + 1,232 cycles after
-it: 14.83 T at T = 1,481 and 15.03 T at T = 1,200. With three passes it is
-14.88 T and 15.08 T. The bound of 16 T holds in every case, with no
-elastic buffering.
+Line 8R+14's last word is complete 14 T + 1,024 cycles after the first
+pixel of line 8R at a line period of T and no gaps. The word's write and
+the line's report take 2 cycles and the row start 2 more, so with two
+passes the first vector of every row but a frame's last leaves
+14 T + 1,024 + 2 + 2 + 32 + 168 = 14 T + 1,228 cycles after that pixel:
+14.83 T at T = 1,481 and 15.02 T at T = 1,200. With three passes it leaves
+at 14 T + 1,292, which is 14.87 T and 15.08 T. A line that is not written
+is reported at its last pixel, so a row whose line 8R+14 no flagged row
+reads leaves 2 cycles earlier. The bound of 16 T holds in every case, with
+no elastic buffering.
 
 Where the line period changes from line to line, as on the 1080p60 line
 schedule at 125 MHz, the bound is the 16 lines that start at line 8R,
@@ -1254,27 +1263,27 @@ complete old or new set. The fabric requests a transfer after every
 settings write and when its reset ends. A core reset returns the held set
 to the defaults and sets a reload flag, which asks the fabric for a
 transfer of its current settings. So after a core reset the core uses the
-fabric's settings (a frame that starts within about 20 cycles of the
-release uses the defaults), and after a fabric reset both sides use the
-defaults. The input stage copies H and the penalty from the held set at
-each luma frame start, and the vector store copies the pass-through mode
-at each vector frame start. A frame therefore runs in the pass-through
-mode that the core held when its vector frame start was accepted, and on
-the H and penalty that it held at its luma frame start. A mode that the
-core takes between the two starts applies from the next frame, while H
-and the penalty of the same transfer apply to this frame already. The
-first frame after a core reset whose ``in_vec_sof`` comes before the
-reload has been taken therefore runs without pass-through but on the
-fabric's H and penalty, because its luma frame start comes at least 256
-cycles later, after its first two vector rows.
+fabric's settings once this reload has arrived, and after a fabric reset
+both sides use the defaults. The input stage copies H and the penalty
+from the held set at each luma frame start, and the vector store copies
+the pass-through mode at each vector frame start. A frame therefore runs
+in the pass-through mode that the core held when its vector frame start
+was accepted, and on the H and penalty that it held at its luma frame
+start. A mode that the core takes between the two starts applies from the
+next frame, while H and the penalty of the same transfer apply to this
+frame already. A luma frame start comes at least 256 cycles after its
+vector frame start, after the frame's first two vector rows, so even a
+frame that starts before the reload takes the fabric's H and penalty. The
+interface document gives the mode of such a frame (Clover-PVA interface,
+Resets).
 
-The core takes a settings write within about 10 ``clk`` cycles of the
-end of the write's data phase when no transfer is in flight, and within
-about 30 when the write waits for one. SETTINGS_BUSY reads 0 only after
-the core has taken it. So a frame whose vector frame start is accepted
-before the data phase of a MODE write ends runs on the old mode, one
-whose vector frame start comes after SETTINGS_BUSY has read 0 runs on the
-new mode, and for one in between either outcome is allowed.
+The interface document gives the latest time at which the core takes each
+kind of transfer, and its derivation (Clover-PVA interface, Settings
+transfers). SETTINGS_BUSY reads 0 only after the core has taken the
+write. So a frame whose vector frame start is accepted before the data
+phase of a MODE write ends runs on the old mode, one whose vector frame
+start comes after SETTINGS_BUSY has read 0 runs on the new mode, and for
+one in between either outcome is allowed.
 
 A fabric reset can cut a handshake at any point, including a pulse too
 short for the core's synchronizer to see. A request that the reset cuts
