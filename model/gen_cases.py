@@ -43,6 +43,7 @@ class Frame:
     late_rows: set = field(default_factory=set)
     first_lost: set = field(default_factory=set)
     extra_marks: dict = field(default_factory=dict)
+    in_time: dict = field(default_factory=dict)
 
     def rows(self):
         rows = []
@@ -61,6 +62,14 @@ class Frame:
                 rows.append((row in self.late_rows, words))
         return rows
 
+    def received_rows(self):
+        """The rows as the vector store takes them: a late row whose first vectors still meet its deadline keeps
+        those, as a short row."""
+        rows = self.rows()
+        for row, count in self.in_time.items():
+            rows[row] = (False, rows[row][1][:count])
+        return rows
+
     def crop(self, height, **changes):
         """The frame's first lines and their vector rows as a frame of its own"""
         rows = height // BLOCK
@@ -69,7 +78,8 @@ class Frame:
                        lengths={row: count for row, count in self.lengths.items() if row < rows},
                        late_rows={row for row in self.late_rows if row < rows},
                        first_lost={row for row in self.first_lost if row < rows},
-                       extra_marks={row: mark for row, mark in self.extra_marks.items() if row < rows}, **changes)
+                       extra_marks={row: mark for row, mark in self.extra_marks.items() if row < rows},
+                       in_time={row: count for row, count in self.in_time.items() if row < rows}, **changes)
 
 
 # picture content
@@ -362,7 +372,11 @@ def vector_marks(rng):
     flagged = replace(picture, height=FLAGGED_MARKS_HEIGHT, prev=picture.prev[:FLAGGED_MARKS_HEIGHT],
                       next=picture.next[:FLAGGED_MARKS_HEIGHT], sent=picture.sent[:FLAGGED_MARKS_HEIGHT // BLOCK],
                       flags=picture.flags[:FLAGGED_MARKS_HEIGHT // BLOCK], first_lost={2})
-    return [normal, late, short_normal] + short_late + [first_lost, row_missing, flagged, extra_mark]
+    # An in_vec_sof sampled with the frame's in_luma_sof is in time, and row 0 keeps the vectors sampled up to the
+    # second edge after it
+    start_with_luma = frame(48, late_start=True, late_rows={0, 1}, in_time={0: 3})
+    return [normal, late, short_normal] + short_late + [first_lost, row_missing, flagged, extra_mark,
+                                                        start_with_luma]
 
 
 FLAGGED_MARKS_HEIGHT = 32
@@ -436,7 +450,8 @@ def case_words(frames, passes):
 
     for number, frame in enumerate(frames):
         rows = frame.rows()
-        result = model.run_frame(frame.prev, frame.next, rows, frame.penalty, passes, frame.pass_through)
+        result = model.run_frame(frame.prev, frame.next, frame.received_rows(), frame.penalty, passes,
+                                 frame.pass_through)
         decided = int(result.decided.sum())
         decided_total += decided
 

@@ -511,7 +511,11 @@ def test_pass_through_frames_share_their_sources():
 
 def test_vector_marks_case_file():
     frames = gen_cases.read_case(gen_cases.CASE_DIR / "vector_marks.hex")
-    assert [frame["height"] for frame in frames] == [48, 48, 40, 40, 40, 48, 48, 32, 48]
+    assert [frame["height"] for frame in frames] == [48, 48, 40, 40, 40, 48, 48, 32, 48, 48]
+
+    # frame 9's in_vec_sof is sampled with its in_luma_sof, so row 0 keeps the three vectors sampled up to the
+    # second edge after it
+    frames[9]["rows"][0] = (False, frames[9]["rows"][0][1][:3])
     for frame in frames:
         result = model.run_frame(frame["prev"], frame["next"], frame["rows"], frame["penalty"])
         assert model.first_mismatch(frame["expected"], result.output) is None
@@ -530,6 +534,10 @@ def test_vector_marks_case_file():
     # an extra mark in row 3
     assert frames[8]["rows"][3][2] == (0, 64)
     assert frames[8]["expected"][[0, 1, 2, 4, 5]].all()
+
+    # a frame start with the luma's
+    expected = frames[9]["expected"]
+    assert expected[0, :3].all() and not expected[0, 3:].any() and not expected[1].any() and expected[2:].all()
 
 
 def test_undecided_frames_are_listed_once_a_block():

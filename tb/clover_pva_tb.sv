@@ -405,9 +405,10 @@ module clover_pva_tb;
   // Late frame starts and row marks, from vector_marks.hex: case frame 0 is a 48-line frame sent on time and 1 the
   // same with a late frame start, 2 and 3 their 40-line crops, 4 another 40-line frame with a late frame start,
   // 5 a 48-line frame whose row 2 lacks its first vector, 6 the same with row 2 not sent, 7 a flagged 32-line frame
-  // whose row 2 lacks its first vector, and 8 a 48-line frame with an extra in_vec_sol in row 3.
+  // whose row 2 lacks its first vector, 8 a 48-line frame with an extra in_vec_sol in row 3, and 9 a 48-line frame
+  // whose in_vec_sof is sampled with its in_luma_sof, so that row 0 keeps the vectors sampled up to two edges later.
   localparam int LATE_START_FRAMES [5] = '{2, 3, 4, 2, 3};
-  localparam int LATE_EDGE_FRAMES [11] = '{0, 1, 0, 1, 0, 1, 0, 1, 0, 1, 0};
+  localparam int LATE_EDGE_FRAMES [11] = '{0, 1, 0, 1, 0, 1, 0, 1, 0, 9, 0};
   localparam int ROW_MARK_FRAMES [8] = '{5, 0, 6, 0, 7, 0, 8, 0};
 
   // clk edges from the one that samples in_luma_sof to the one that samples a late in_vec_sof, and 0 for one in time
@@ -1180,13 +1181,11 @@ module clover_pva_tb;
   bit checker_armed = 1'b0;
   always @(negedge clk) if (checker_armed) check_output();
 
-  // Outputs checked for timing alone: a row with an extra in_vec_sol, and block (0, 0) of a frame whose in_vec_sof
-  // is sampled with its in_luma_sof, since its first vector meets the deadline of row 0 in the same edge.
+  // Outputs checked for timing alone: a row with an extra in_vec_sol
   int open_blocks = 0;
 
   function automatic bit output_open(expect_t frame, int row, int block);
-    if (frame_open_row.exists(frame.frame * 1024 + row)) return 1'b1;
-    return slot_sof_delay[frame.slot] == 0 && row == 0 && block == 0;
+    return frame_open_row.exists(frame.frame * 1024 + row);
   endfunction
 
   // luma stream
