@@ -364,6 +364,9 @@ Memory test start while a frame is in        The frame is abandoned, the output 
 flight                                       stops at a cycle boundary (possibly in
                                              mid-block), and the core waits for the
                                              next frame start after the test.
+A frame start sampled at the ``clk`` edge    The frame start is accepted and then
+at which the memory test controller takes    abandoned, and PASS_THROUGH_ACTIVE
+a start                                      takes its mode.
 Settings write while a frame is in flight    The frame finishes on its own settings.
                                              A new FRAME_HEIGHT or PENALTY applies
                                              from the next luma frame start after

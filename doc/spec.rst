@@ -1210,6 +1210,27 @@ stream inputs are ignored, ``out_valid`` is low and the memory test is
 idle. After release the core waits for a frame start (see Frame starts
 and errors).
 
+A memory test start while the core is in reset starts nothing, whether it
+is a rising edge of ``bist_start`` or a CONTROL write. The core holds the
+acknowledge of the AHB start high while it is in reset, so the fabric
+drops a CONTROL write made then, and also one that it still holds when
+``rst_n`` falls. A start counts as one in reset until the third rising
+``clk`` edge after ``rst_n`` rises, the core's first edge out of reset. A
+rising ``bist_start`` or the end of a CONTROL write's data phase before
+that edge starts nothing, and a rising ``bist_start`` after it starts a
+test. The acknowledge falls at the fifth rising ``clk`` edge after
+``rst_n`` rises, and a CONTROL write whose data phase ends at the third
+rising ``hclk`` edge after that ``clk`` edge, or later, starts a test.
+This is the fifth ``hclk`` edge after ``rst_n`` rises at 125 MHz and the
+sixth at 100 MHz at the latest. After a ``rst_n`` pulse shorter than three
+``hclk`` periods the fabric can still hold a start at the release, and
+the acknowledge then falls later, so that only a write from the seventh
+``hclk`` edge after ``rst_n`` rises is sure to start a test. For a write
+between these bounds either outcome is allowed. On silicon a
+synchronizer's first stage can take a change one edge late, so an event
+close to the core's first edge can go either way, and the ``hclk``
+edges can come one later, or two after a short pulse.
+
 ``hresetn`` resets the fabric domain. It asserts asynchronously and acts
 without an ``hclk`` edge, so a pulse between two rising edges resets the
 fabric in full. AHB-Lite releases it synchronously
@@ -1299,7 +1320,8 @@ wrapper writes and compares its own data, so only those bits cross the
 die. At the end ``bist_done`` rises and stays high until the next start or
 a core reset, ``bist_fail`` is high if any macro failed, and the interface
 document's status registers give a fail bit for each macro. The core then
-waits for a frame start.
+waits for a frame start. It accepts a frame start sampled at the ``clk``
+edge after the one at which ``bist_done`` rises, or later.
 
 A test takes 10,255 ``clk`` cycles, from the edge at which the controller
 takes the start, where its busy flag (STATUS bit BIST_BUSY) rises, to the
