@@ -1,7 +1,7 @@
 Clover-PVA integration notes
 ============================
 
-``clover_pva`` is a hard block of 3,705.6 x 1,753.92 um on IHP SG13G2,
+``clover_pva`` is a hard block of 3,775.68 x 1,716.12 um on IHP SG13G2,
 with its own clock trees, power grid and scan chains. Your chip carries
 two of them, one for each 1,024-column half of the 1,920-column picture.
 The halves overlap by 128 columns (picture columns 896 to 1,023). Both
@@ -10,26 +10,22 @@ which half it serves. These notes give what you need to place, supply,
 time and test the two engines. The function, ports and registers are in
 the Clover-PVA specification and the Clover-PVA interface.
 
-Every figure below comes from the layout of release 1.4, run r18 (commit
-``aaae3a0``), and the views built from it. Release 1.5 (run r19) is the
-same layout to the byte, with the same views, and adds only testbench
-runs, checks and measurements, so a chip built on release 1.4 takes it
-with no change. Release 1.4 is the block's
-125 MHz speed grade: ``clk`` is signed off at 8.0 ns at the slow corner,
-and the same layout also meets 10.0 ns, so it can replace release 1.3 in
-a chip that keeps ``clk`` at 100 MHz (see Speed grades). It is a new
-layout of every layer, made by the full flow from release 1.3's RTL. Its
-clock tree clocks the eight line buffers ahead of the core's registers
-(see SRAM clock lead). The function, the registers, ID, the pins, their
-order and the outline are those of release 1.3, and so are ``hclk``, the
-corners, the clock uncertainty and the 5 % on-chip variation derate. The
-clock trees, the power figures, the scan chains and the spare cells are
-new. The power, tap current and IR drop figures were measured again on
-this layout with the testbench's runs on the 1080p60 line schedule (see
-Power and IR results). Release 1.3 (run r15) took power out of release
-1.2 by RTL changes, and releases 1.1 (run r12) and 1.2 (run r13) were an
-ECO and then a metal-only change on the layout of release 1.0, which
-added the pass-through mode, the revision field and STATUS bit 4.
+Every figure below comes from release 1.6, the layout of run r21, and the
+views built from it. Release 1.6 is the block's 125 MHz speed grade:
+``clk`` is signed off at 8.0 ns at the slow corner, and Speed grades
+gives what to change for a chip that runs it at 100 MHz. It mends three
+design faults of the earlier releases. A late ``in_vec_sof`` is dropped
+from the first edge after ``in_luma_sof``, each row mark starts the
+earliest row before its deadline, and a CONTROL write made while the core
+is in reset, or pending when ``rst_n`` falls, no longer starts a memory
+test when the reset ends. The
+specification and the interface document describe the block as built.
+
+Releases 1.0 to 1.5 share one outline and one set of pin places.
+Release 1.6 has a new outline, and its pins keep their edges and their
+order but not their places, so it is not a drop-in for a chip
+floorplanned for an earlier release (see Pins and Telling the releases
+apart).
 
 Placing the engines
 -------------------
@@ -58,30 +54,35 @@ Pins
 Positions are pin centres in um from the die's lower-left corner, along
 the edge (x on the north and south edges, y on the west and east edges).
 Signal pins are 0.2 um wide and reach 0.72 um into the die. The LEF and
-the DEF of r18 agree on all 169 signal pins, which stand exactly where
-they stood in releases 1.2 and 1.3 (the sign-off's frozen check against
-release 1.3's rebuilt layout).
+the DEF of r21 agree on all 169 signal pins.
+
+Every pin keeps the edge, the order and the distance from the middle of
+its edge that it had in releases 1.0 to 1.5. The west and east pins
+therefore stand 18.9 um lower than in those releases, the north and south
+pins 35.04 um further east, and the east pins lie on the new east edge.
+The sign-off's frozen check holds the ports and the pin order to release
+1.5.
 
 ======  =========  ====================================  ==================
 edge    layer      ports                                 span (um)
 ======  =========  ====================================  ==================
-west    Metal3     ``in_luma_next[7:0]``                 427.98 to 467.46
-west    Metal3     ``in_vec_data[15:0]``                 881.58 to 904.26
-west    Metal3     ``in_vec_flag``, ``in_vec_valid``,    1,010.10 to
-                   ``in_vec_sol``, ``in_vec_sof``        1,105.02
-west    Metal3     ``in_luma_valid``, ``in_luma_sof``,   1,173.06 to
-                   ``in_luma_sol``                       1,179.78
-west    Metal3     ``in_luma_prev[7:0]``                 1,276.38 to
-                                                         1,309.98
-east    Metal3     ``out_vector[12:0]``                  848.82 to 880.74
-east    Metal3     ``out_sof``, ``out_sob``,             977.34 to
-                   ``out_valid``                         1,003.38
-east    Metal3     ``out_vector[15:13]``                 1,062.18 to
-                                                         1,065.54
-north   Metal2     ``rst_n``, ``hclk``, ``hresetn``,     1,788.00 to
-                   ``clk``, all ``ahb_*``                1,916.64
-south   Metal2     ``bist_done``, ``bist_fail``,         1,788.00 to
-                   ``bist_start``, ``scan_en``,          1,916.64
+west    Metal3     ``in_luma_next[7:0]``                 409.08 to 448.56
+west    Metal3     ``in_vec_data[15:0]``                 862.68 to 885.36
+west    Metal3     ``in_vec_flag``, ``in_vec_valid``,    991.20 to
+                   ``in_vec_sol``, ``in_vec_sof``        1,086.12
+west    Metal3     ``in_luma_valid``, ``in_luma_sof``,   1,154.16 to
+                   ``in_luma_sol``                       1,160.88
+west    Metal3     ``in_luma_prev[7:0]``                 1,257.48 to
+                                                         1,291.08
+east    Metal3     ``out_vector[12:0]``                  829.92 to 861.84
+east    Metal3     ``out_sof``, ``out_sob``,             958.44 to 984.48
+                   ``out_valid``
+east    Metal3     ``out_vector[15:13]``                 1,043.28 to
+                                                         1,046.64
+north   Metal2     ``rst_n``, ``hclk``, ``hresetn``,     1,823.04 to
+                   ``clk``, all ``ahb_*``                1,951.68
+south   Metal2     ``bist_done``, ``bist_fail``,         1,823.04 to
+                   ``bist_start``, ``scan_en``,          1,951.68
                    ``test_mode``, ``scan_in[7:0]``,
                    ``scan_out[7:0]``
 ======  =========  ====================================  ==================
@@ -330,23 +331,23 @@ Power
 Each engine takes VDD and VSS at five TopMetal1 taps a rail, on the north
 and south edges. A tap is 8 um wide and runs 60.48 um from the die edge
 across the supply ring to the core. Land your TopMetal2 on all ten taps of
-each engine. The taps stand where they stood in releases 1.2 and 1.3 (the
-IR drop check's tap list of r18 and r15).
+each engine. The taps of release 1.6 stand elsewhere than those of
+releases 1.0 to 1.5. The LEF and the DEF of r21 give the centres below.
 
 =====  =====  ===============  ====================  ====================
 rail   edge   centre x (um)    full load at          full load at
                                125 MHz (mA)          100 MHz (mA)
 =====  =====  ===============  ====================  ====================
-VDD    north  649.92           2.18                  2.15
-VSS    north  1,263.40         3.18                  3.13
-VDD    north  1,844.88         2.49                  2.49
-VSS    north  2,458.36         4.27                  4.37
-VDD    north  3,039.84         2.79                  2.85
-VSS    south  665.92           1.78                  1.76
-VDD    south  1,247.40         2.58                  2.56
-VSS    south  1,860.88         2.11                  2.10
-VDD    south  2,442.36         3.61                  3.67
-VSS    south  3,055.84         2.31                  2.35
+VDD    north  661.60           2.18                  2.15
+VSS    north  1,286.72         3.18                  3.13
+VDD    north  1,879.84         2.49                  2.49
+VSS    north  2,504.96         4.27                  4.37
+VDD    north  3,098.08         2.79                  2.85
+VSS    south  677.60           1.78                  1.76
+VDD    south  1,270.72         2.58                  2.56
+VSS    south  1,895.84         2.11                  2.10
+VDD    south  2,488.96         3.61                  3.67
+VSS    south  3,114.08         2.31                  2.35
 =====  =====  ===============  ====================  ====================
 
 The tap currents come from the IR drop check at full load, the
