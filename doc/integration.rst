@@ -103,14 +103,13 @@ path between the two clocks. In scan shift both clock ports take the
 Speed grades
 ~~~~~~~~~~~~
 
-Release 1.4 is signed off with ``clk`` at 8.0 ns (125 MHz), and the
+Release 1.6 is signed off with ``clk`` at 8.0 ns (125 MHz), and the
 hand-off views and constraints are written at that period. The same
 layout was timed again with ``clk`` at 10.0 ns, every figure that follows
 the period moved with it, in both modes and at every corner
 (``make grade-100``). It passed with +2.08 ns of setup slack and
-+0.080 ns of hold slack (run r18), so the layout is also a drop-in for
-release 1.3 at 100 MHz. Hold does not depend on the period, and every
-setup bound is looser at 10.0 ns.
++0.080 ns of hold slack (run r18). Hold does not depend on the period,
+and every setup bound is looser at 10.0 ns.
 
 If your chip runs ``clk`` at 100 MHz, time the engine with a period of
 10.0 ns. The port budgets of the ``in_*`` and ``out_*`` ports are
@@ -171,15 +170,15 @@ The timing views give the clock tree's insertion delay from each clock
 port as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the
 clock pin, and the shortest ``clk`` period as its ``minimum_period``
 constraint. The max arc is the latest register and the min arc the
-earliest clock pin, which in release 1.4 is a line buffer's clock pin
+earliest clock pin, which in release 1.6 is a line buffer's clock pin
 (see SRAM clock lead). Like every delay arc of the views, they are not
 derated and leave out the port's driver: your timer adds your tree's
 arrival at the engine's pin and applies your on-chip variation derates to
 them as to any cell. Read them at the edge that your tree gives at the
-pin. With an ``sg13g2_buf_2`` at the port, whose rising edge is 204 ps
-(``clk``) and 219 ps (``hclk``) at the slow corner, 120 and 135 ps at the
-typical and 70 and 83 ps at the fast, they read as below on the layout of
-r18. The port budgets count from the mean register arrival, so balance
+pin. With an ``sg13g2_buf_2`` at the port, whose rising edge is 215 ps
+(``clk``) and 223 ps (``hclk``) at the slow corner, 126 and 137 ps at the
+typical and 74 and 84 ps at the fast, they read as below on the layout of
+r21. The port budgets count from the mean register arrival, so balance
 the registers that exchange data with an engine to its clock pin's
 arrival plus that mean.
 
@@ -187,37 +186,35 @@ arrival plus that mean.
 corner  ``clk``         ``clk``     ``hclk``         ``clk`` minimum
         insertion (ns)  mean (ns)   insertion (ns)   period (ns)
 ======  ==============  ==========  ===============  ================
-slow    1.780 to 2.671  2.520       1.044 to 1.118   7.93
-typ     1.125 to 1.706  1.584       0.652 to 0.702   4.88
-fast    0.748 to 1.159  1.047       0.422 to 0.463   3.20
+slow    1.782 to 2.672  2.568       1.090 to 1.126   7.83
+typ     1.134 to 1.706  1.616       0.681 to 0.711   4.78
+fast    0.746 to 1.143  1.065       0.438 to 0.469   3.15
 ======  ==============  ==========  ===============  ================
 
-The trees are new and differ from release 1.3's. Read at the same edges,
-release 1.3's views give 2.124 to 2.404 ns for ``clk`` at the slow
-corner. The earliest ``clk`` pin of release 1.4 comes 0.34 ns earlier,
-since it is a led line buffer's, and the latest register 0.27 ns later,
-since the tree built the lead by clocking the registers later. The
-``hclk`` tree is 0.06 to 0.10 ns earlier (1.139 to 1.181 ns in release
-1.3). A chip balanced to release 1.3's figures must therefore be
-balanced again for release 1.4, and the registers that exchange data
-with the engine on ``clk`` must move about 0.2 ns later with it.
+The trees are new. Read at the same edges, release 1.5's views give
+1.785 to 2.675 ns for ``clk`` and 1.045 to 1.119 ns for ``hclk`` at the
+slow corner. The ``clk`` arcs lie within 17 ps of release 1.5's at every
+corner, and the earliest ``hclk`` pin comes up to 45 ps later. Balance
+your tree to release 1.6's own figures all the same, since its loads and
+trees are not those of release 1.5.
 
-The earliest ``clk`` pin is the clock pin of the line buffer
-``u_line_prev2`` at every corner, and the earliest ``hclk`` pin a register
-of the fabric (``u_ahb_regs.transfer_has_write``). The block's clock
-report gives other figures on the same layout, because it reads the
-latest register's late arrival with the driver and the 5 % derate
+The earliest ``clk`` pin is a line buffer's clock pin, ``u_line_next3``'s
+at the slow corner and ``u_line_next0``'s at the typical and fast corners.
+The earliest ``hclk`` pin is a register of the fabric
+(``u_ahb_regs.transfer_code[10]`` at the slow corner and
+``u_ahb_regs.write_waiting`` at the others). The block's clock report
+gives other figures on the same layout, because it reads the latest
+register's late arrival with the driver and the 5 % derate
 (2.95 ns for ``clk`` at the slow corner). Sign-off's clock latency is the
 register mean midway between early and late, with the driver (2.64 ns).
 Neither is an insertion delay to balance to. The run record Insertion
 delay of the hand-off timing views splits the figures, and
 ``scripts/insertion_delay`` repeats the split on any layout and compares
-the arcs of earlier releases' views (the release record of r18 gives the
-split for this layout).
+the arcs of earlier releases' views.
 
-The clock ports load your tree with 61 fF (``clk``) and 66 fF (``hclk``)
-at the slow corner. The ``clk`` port loads about 13 fF less than in
-release 1.3, which is why the buffer's edge is faster.
+The clock ports load your tree with 65 fF (``clk``) and 68 fF (``hclk``)
+at the slow corner. The ``clk`` port loads 3.5 fF more than in releases
+1.4 and 1.5, which is why the buffer's edge is slower.
 
 SRAM clock lead
 ~~~~~~~~~~~~~~~
@@ -225,8 +222,8 @@ SRAM clock lead
 At 8.0 ns the line buffers' read, whose clock-to-output is 7.3 to 7.6 ns
 at the slow corner, has no room unless the macros are clocked ahead of
 the registers that capture their data. The block's tree clocks each line
-buffer's two clock pins (``A_CLK`` and ``A_BIST_CLK``, on one net) 0.64 to
-0.73 ns ahead of its capture registers at the slow corner in r18. The
+buffer's two clock pins (``A_CLK`` and ``A_BIST_CLK``, on one net) 0.65 to
+0.77 ns ahead of its capture registers at the slow corner in r21. The
 label map, the candidate memory and the cost memory have no designed
 lead. The lead lies wholly inside the block and the views carry it in
 their arcs, so you need do nothing for it, but keep it in mind when you
@@ -321,9 +318,8 @@ a 20 fF load.
 
 In scan shift every clocked port has 16.0 ns in and out. Input
 capacitances are in the timing views. At the slow corner a stream input
-loads 7 to 12 fF, except ``in_vec_valid`` with 34 fF, an AHB input up to
-87 fF (``ahb_hwdata[4]``), and ``scan_en``, which drives a buffer tree,
-86 fF.
+loads 7 to 16 fF, an AHB input up to 86 fF (``ahb_hwdata[11]``), and
+``scan_en``, which drives a buffer tree, 56 fF.
 
 Power
 -----
