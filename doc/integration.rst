@@ -529,14 +529,15 @@ and the fabric chain on ``hclk``, so no chain crosses a clock domain and
 no lockup latch is needed. Shift with ``test_mode`` and ``scan_en`` high.
 During shift the block holds every memory enable low.
 
-=======  =====  ===========
-chain    clock  flops (r18)
-=======  =====  ===========
-0 to 6   clk    1,014 each
-7        hclk   98
-=======  =====  ===========
+============  =====  ===========
+chain         clock  flops (r21)
+============  =====  ===========
+0, 3          clk    1,015 each
+1, 2, 4 to 6  clk    1,014 each
+7             hclk   98
+============  =====  ===========
 
-The chains hold all 7,196 registers of the design, the STATUS bit 4
+The chains hold all 7,198 registers of the design, the STATUS bit 4
 synchronizer (``u_ahb_regs.u_pass_through_sync``) on chain 7 among them.
 The 30 spare flops are on no chain.
 
@@ -564,11 +565,11 @@ Revision and metal-only changes
 -------------------------------
 
 ID bits 7:0 hold the revision: 1 in release 1.0, 2 in release 1.1 and 3
-from release 1.2 on. Releases 1.3 and 1.4 keep 3, because the revision
+from release 1.2 on. Releases 1.3 to 1.6 keep 3, because the revision
 names the function and the register map, not the layout or the speed
-grade (see Telling the releases apart). Each bit comes from a ``pva_tie`` wrapper,
-``u_ahb_regs.revision_bit[i].u_tie``, which holds a tie-high cell
-``u_high`` and a tie-low cell ``u_low``. The bit's net
+grade (see Telling the releases apart). Each bit comes from a
+``pva_tie`` wrapper, ``u_ahb_regs.revision_bit[i].u_tie``, which holds a
+tie-high cell ``u_high`` and a tie-low cell ``u_low``. The bit's net
 ``u_ahb_regs.revision[i]`` is wired to one of them, and the other's
 output stays open. To give a new revision by a metal-only change, move
 the net of each bit that changes from one cell's output to the other's.
@@ -580,22 +581,14 @@ The flow marks the tie cells do-not-touch and starts each beside its read
 register before legalization. Detailed placement then moves each tie
 cell and its read register side by side and locks all three of the bit
 (all 24 are ``FIXED`` in the final DEF), and each stage fails if a tie
-cell stands over 25 um from its register. In the layout of release 1.4
-each tie cell stands at most 18.4 um from its read register (bit 4's
-tie-low cell) and 12 um from its partner, and all 16 lie within a box of
-87 x 23 um whose lower-left corner is at (1,800, 1,325) um. Distances
-are between cell centres, along x plus y. Keep the cells and registers
-fixed in an ECO placement for a metal-only change, and take their places
-from ``reports/6_final_revision_ties.txt`` of the layout build.
-
-In release 1.3 the tie cells stood up to 127 um from their read
-registers. Its flow legalized the tie cells apart from their read
-registers and left both movable. Global placement leaves the read
-registers in the north channel, whose partial blockages the legalizer
-keeps free, so the registers landed up to 390 um from their global
-places, and after detailed placement a tie cell already stood up to
-97 um from its register. The clock tree's buffers and the timing repairs
-then pushed the tie cells west and the registers east.
+cell stands over 25 um from its register. In the layout of release 1.6
+(r21) each tie cell stands at most 18.4 um from its read register (bit
+6's tie-high cell) and 18.2 um from its partner (bit 7), and all 16 lie
+within a box of 110 x 30 um whose lower-left corner is at (1,817.8,
+1,285.2) um. Distances are between cell centres, along x plus y. Keep
+the cells and registers fixed in an ECO placement for a metal-only
+change, and take their places from ``reports/6_final_revision_ties.txt``
+of the layout build.
 
 Spare cells
 ~~~~~~~~~~~
@@ -609,7 +602,7 @@ hold every input of the cluster, the flop's clock, reset and scan pins
 included, at 0. The flow places the clusters after global placement,
 where the logic is densest, and fixes them there. The cells are named
 ``spare_cNN_MASTER_K`` (for example ``spare_c07_nand2_1_0``) and are
-marked do-not-touch. Release 1.4 uses none of them, so all 360 remain:
+marked do-not-touch. Release 1.6 uses none of them, so all 360 remain:
 30 flops, 30 multiplexers, 30 exclusive-OR gates, 60 each of the NAND,
 NOR and inverter cells, and 90 tie-low cells.
 
@@ -619,27 +612,28 @@ the unit is the one with most cells in the area nearest the cluster:
 =======  ====================  ======================  =======  ====================  ======================
 cluster  centre (x, y)         unit                    cluster  centre (x, y)         unit
 =======  ====================  ======================  =======  ====================  ======================
-c01          434.9,     877.0  ``u_vector_store``      c16        1,741.7,   1,168.0  ``u_cost_array``
-c02          630.2,   1,279.5  ``u_linebuf``           c17        1,834.3,     780.6  ``u_cost_array``
-c03          682.6,     480.1  ``u_linebuf``           c18        1,882.6,   1,323.0  ``u_ahb_regs``
-c04          690.0,     822.2  ``u_vector_store``      c19        1,931.8,     931.8  ``u_cost_array``
-c05          876.0,     674.7  ``u_sequencer``         c20        1,973.3,     576.5  ``u_cost_array``
-c06          990.0,     880.7  ``u_sequencer``         c21        2,180.4,     780.6  ``u_cost_array``
-c07          983.3,   1,232.3  ``u_vector_store``      c22        2,276.9,     529.2  ``u_cost_array``
-c08        1,181.0,   1,281.4  ``u_linebuf``           c23        2,475.8,     773.0  ``u_cost_array``
-c09        1,230.0,     625.6  ``u_selector``          c24        2,644.8,   1,226.6  ``u_smoother``
-c10        1,283.3,     877.0  ``u_sequencer``         c25        2,785.9,     686.1  ``u_smoother``
-c11        1,378.3,   1,173.7  ``u_linebuf``           c26        2,883.6,   1,220.9  ``u_smoother``
-c12        1,436.4,     576.5  ``u_linebuf``           c27        2,925.6,     941.2  ``u_smoother``
-c13        1,429.2,   1,079.2  ``u_fetch``             c28        3,083.0,     623.7  ``u_smoother``
-c14        1,637.0,     480.1  ``u_cost_array``        c29        3,180.2,   1,169.9  ``u_smoother``
-c15        1,683.4,     627.5  ``u_cost_array``        c30        3,233.0,     926.1  ``u_smoother``
+c01          575.8,     835.4  ``u_vector_store``      c16        1,763.5,   1,222.8  ``u_cost_array``
+c02          625.2,     476.3  ``u_linebuf``           c17        1,830.5,     873.2  ``u_cost_array``
+c03          673.4,   1,232.3  ``u_linebuf``           c18        1,891.7,     578.3  ``u_cost_array``
+c04          877.7,     625.6  ``u_sequencer``         c19        1,881.6,   1,279.5  ``u_ahb_regs``
+c05          930.5,     822.2  ``u_smoother``          c20        2,083.4,     733.3  ``u_cost_array``
+c06        1,031.5,   1,183.1  ``u_linebuf``           c21        2,081.0,     882.6  ``u_cost_array``
+c07        1,287.6,     627.5  ``u_selector``          c22        2,226.7,     531.1  ``u_cost_array``
+c08        1,339.9,     928.0  ``u_sequencer``         c23        2,328.5,     718.2  ``u_cost_array``
+c09        1,326.2,     984.7  ``u_vector_store``      c24        2,584.6,     725.8  ``u_cost_array``
+c10        1,335.1,   1,073.5  ``u_vector_store``      c25        2,629.4,   1,171.8  ``u_smoother``
+c11        1,450.8,     527.3  ``u_linebuf``           c26        2,928.5,     627.5  ``u_smoother``
+c12        1,473.1,   1,079.2  ``u_fetch``             c27        2,975.8,     928.0  ``u_smoother``
+c13        1,620.5,     635.0  ``u_cost_array``        c28        2,986.6,   1,183.1  ``u_smoother``
+c14        1,670.4,     476.3  ``u_cost_array``        c29        3,229.0,     676.6  ``u_smoother``
+c15        1,753.4,   1,073.5  ``u_cost_array``        c30        3,278.4,   1,033.8  ``u_smoother``
 =======  ====================  ======================  =======  ====================  ======================
 
-Nine clusters serve the cost array, seven the smoother, five the line
-buffer control, three each the vector store and the sequencer, and one
-each the selector, the fetch and the AHB-Lite register file. The report ``reports/spares.txt`` of each layout build
-lists them with their extent.
+Eleven clusters serve the cost array, seven the smoother, four the line
+buffer control, three the vector store, two the sequencer, and one each
+the selector, the fetch and the AHB-Lite register file. The report
+``reports/spares.txt`` of each layout build lists them with their
+extent.
 
 To use a spare, cut its inputs from the tie net and wire them and its
 output in metal. Find every net that the fix needs by a name that the RTL
@@ -661,33 +655,33 @@ cells of each master, the nearest leaf of a given clock with room under
 the fanout limit of 8, and the nearest net of a given reset with room.
 Leaves are taken only where the tree reaches them through buffers and
 inverters, so a leaf below a clock gate is never offered. For the read
-register of STATUS bit 4 on release 1.4, the command::
+register of STATUS bit 4 on release 1.6, the command::
 
    make spare-query QUERY_REGISTER='u_ahb_regs.read_low[4]' QUERY_CLOCK=hclk QUERY_RESET=hresetn
 
 gives, with the nearest cell of each master shown::
 
-   query: register u_ahb_regs.read_low\[4\]$_DFF_PN0_ (sg13g2_sdfrbpq_1) at 1887.1, 1336.2 um
-   query:   Q on net8731
+   query: register u_ahb_regs.read_low\[4\]$_DFF_PN0_ (sg13g2_sdfrbpq_1) at 1909.7, 1302.2 um
+   query:   Q on net9000
    query:   CLK on clknet_leaf_1_u_ahb_regs__022_
-   query:   RESET_B on net1694
-   query:   SCD on net8730
-   query:   D on u_ahb_regs._116_
-   query:   SCE on net710
-   query: spare sg13g2_inv_1             spare_c18_inv_1_0               16.7 um
-   query: spare sg13g2_inv_2             spare_c18_inv_2_0               28.3 um
-   query: spare sg13g2_mux2_1            spare_c18_mux2_1_0              21.1 um
-   query: spare sg13g2_nand2_1           spare_c18_nand2_1_1             13.1 um
-   query: spare sg13g2_nor2_1            spare_c18_nor2_1_1               9.3 um
-   query: spare sg13g2_sdfrbpq_1         spare_c18_sdfrbpq_1_0           29.8 um
-   query: spare sg13g2_tielo             spare_c18_tielo_2                9.4 um
-   query: spare sg13g2_xor2_1            spare_c18_xor2_1_0              25.4 um
-   query: clock leaf of hclk: clknet_leaf_6_hclk (5 loads), 45.9 um
-   query: reset net of hresetn: net1694 (6 loads), 0.0 um
+   query:   RESET_B on net1684
+   query:   SCD on net9004
+   query:   D on u_ahb_regs._113_
+   query:   SCE on net451
+   query: spare sg13g2_inv_1             spare_c19_inv_1_0               75.0 um
+   query: spare sg13g2_inv_2             spare_c19_inv_2_0               65.6 um
+   query: spare sg13g2_mux2_1            spare_c19_mux2_1_0              56.9 um
+   query: spare sg13g2_nand2_1           spare_c19_nand2_1_1             71.4 um
+   query: spare sg13g2_nor2_1            spare_c19_nor2_1_1              67.6 um
+   query: spare sg13g2_sdfrbpq_1         spare_c19_sdfrbpq_1_0           30.4 um
+   query: spare sg13g2_tielo             spare_c19_tielo_2               59.9 um
+   query: spare sg13g2_xor2_1            spare_c19_xor2_1_0              57.0 um
+   query: clock leaf of hclk: clknet_leaf_5_hclk (5 loads), 66.1 um
+   query: reset net of hresetn: net1684 (5 loads), 0.0 um
 
 Distances are between cell centres, along x plus y. The register's own
 clock comes from a leaf below a clock gate of the register file, so the
-query offers the ungated leaf ``clknet_leaf_6_hclk`` for a new flop. Its
+query offers the ungated leaf ``clknet_leaf_5_hclk`` for a new flop. Its
 reset can share the register's own net, which has room.
 
 Views
