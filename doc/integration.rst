@@ -752,18 +752,33 @@ slack, on a scan shift path, which is the block's hold margin.
 Telling the releases apart
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Firmware cannot tell releases 1.2, 1.3 and 1.4 apart, because ID and
-REVISION read the same (0x50564103) in all three and every register
-behaves alike. The layouts differ in their views: the LEF and Liberty
-files in handoff/ at each release's commit, and the GDS and DEF
-checksums in the release records. Release 1.4's layout (run r18) has GDS
-md5 ``31c1b705`` and DEF md5 ``609cb448``, release 1.3's (run r15)
-``758a003b`` and ``fe52ca5f``. The quickest mark of the 125 MHz grade is
-its views: the ``clk`` pin's ``minimum_period`` at the slow corner is
-7.93 ns in release 1.4 and 8.96 ns in release 1.3, whose views were
-written at 10.0 ns, and the hand-off constraints give ``clk`` a period of
-8.0 ns. A chip built with one release must use that release's views
-throughout, for the GDS merge, the grid, the tree's balance and timing,
-because the pins match while the trees and the loads do not. Release 1.5
-(run r19) has release 1.4's GDS, DEF and views, so the two are one
-layout.
+Firmware cannot tell releases 1.2 to 1.6 apart, because ID and REVISION
+read the same (0x50564103) in all of them. The layouts differ in their
+outline and their views: the LEF and Liberty files in handoff/ at each
+release's commit, and the GDS and DEF checksums in the release records.
+The quickest mark of the 125 MHz grade is its views, whose ``clk`` pin
+has a ``minimum_period`` below 8.0 ns at the slow corner, and its
+hand-off constraints, which give ``clk`` a period of 8.0 ns. Release
+1.3's views were written at 10.0 ns.
+
+=========  ====  ===================  ============  ============  ===========
+release    run   die (um)             GDS md5       DEF md5       ``clk``
+                                                                  minimum
+                                                                  period,
+                                                                  slow (ns)
+=========  ====  ===================  ============  ============  ===========
+1.6        r21   3,775.68 x 1,716.12  ``85b13916``  ``64ec57fe``  7.83
+1.4, 1.5   r18   3,705.6 x 1,753.92   ``31c1b705``  ``609cb448``  7.93
+1.3        r15   3,705.6 x 1,753.92   ``758a003b``  ``fe52ca5f``  8.96
+=========  ====  ===================  ============  ============  ===========
+
+Release 1.5 (runs r19 and r20) has release 1.4's GDS, DEF and views, so
+the two are one layout. A chip built with one release must use that
+release's views throughout, for the GDS merge, the grid, the tree's
+balance and timing, because the trees and the loads differ from release
+to release. Releases 1.0 to 1.5 also share the outline and the pin
+places. Release 1.6 has a new die, and its signal pins and supply taps
+moved with it, while every signal pin kept its edge and its order (see
+Pins and Power). A chip floorplanned for an earlier release must
+therefore make room for the new outline and move its wiring to release
+1.6's pins and taps.
