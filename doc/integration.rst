@@ -18,14 +18,13 @@ design faults of the earlier releases. A late ``in_vec_sof`` is dropped
 from the first edge after ``in_luma_sof``, each row mark starts the
 earliest row before its deadline, and a CONTROL write made while the core
 is in reset, or pending when ``rst_n`` falls, no longer starts a memory
-test when the reset ends. The
-specification and the interface document describe the block as built.
+test when the reset ends. The specification and the interface document
+describe the block as built.
 
-Releases 1.0 to 1.5 share one outline and one set of pin places.
-Release 1.6 has a new outline, and its pins keep their edges and their
-order but not their places, so it is not a drop-in for a chip
-floorplanned for an earlier release (see Pins and Telling the releases
-apart).
+Release 1.6 has a new outline. Its pins keep the edges and the order of
+releases 1.0 to 1.5 but not their places, so it is not a drop-in for a
+chip floorplanned for an earlier release (see Pins and Telling the
+releases apart).
 
 Placing the engines
 -------------------
