@@ -1,7 +1,7 @@
 Clover-PVA integration notes
 ============================
 
-``clover_pva`` is a hard block of 3,705.6 x 1,753.92 um on IHP SG13G2,
+``clover_pva`` is a hard block of 3,775.68 x 1,716.12 um on IHP SG13G2,
 with its own clock trees, power grid and scan chains. Your chip carries
 two of them, one for each 1,024-column half of the 1,920-column picture.
 The halves overlap by 128 columns (picture columns 896 to 1,023). Both
@@ -10,26 +10,21 @@ which half it serves. These notes give what you need to place, supply,
 time and test the two engines. The function, ports and registers are in
 the Clover-PVA specification and the Clover-PVA interface.
 
-Every figure below comes from the layout of release 1.4, run r18 (commit
-``aaae3a0``), and the views built from it. Release 1.5 (run r19) is the
-same layout to the byte, with the same views, and adds only testbench
-runs, checks and measurements, so a chip built on release 1.4 takes it
-with no change. Release 1.4 is the block's
-125 MHz speed grade: ``clk`` is signed off at 8.0 ns at the slow corner,
-and the same layout also meets 10.0 ns, so it can replace release 1.3 in
-a chip that keeps ``clk`` at 100 MHz (see Speed grades). It is a new
-layout of every layer, made by the full flow from release 1.3's RTL. Its
-clock tree clocks the eight line buffers ahead of the core's registers
-(see SRAM clock lead). The function, the registers, ID, the pins, their
-order and the outline are those of release 1.3, and so are ``hclk``, the
-corners, the clock uncertainty and the 5 % on-chip variation derate. The
-clock trees, the power figures, the scan chains and the spare cells are
-new. The power, tap current and IR drop figures were measured again on
-this layout with the testbench's runs on the 1080p60 line schedule (see
-Power and IR results). Release 1.3 (run r15) took power out of release
-1.2 by RTL changes, and releases 1.1 (run r12) and 1.2 (run r13) were an
-ECO and then a metal-only change on the layout of release 1.0, which
-added the pass-through mode, the revision field and STATUS bit 4.
+Every figure below comes from release 1.6, the layout of run r21, and the
+views built from it. Release 1.6 is the block's 125 MHz speed grade:
+``clk`` is signed off at 8.0 ns at the slow corner, and Speed grades
+gives what to change for a chip that runs it at 100 MHz. It mends three
+design faults of the earlier releases. A late ``in_vec_sof`` is dropped
+from the first edge after ``in_luma_sof``, each row mark starts the
+earliest row before its deadline, and a CONTROL write made while the core
+is in reset, or pending when ``rst_n`` falls, no longer starts a memory
+test when the reset ends. The specification and the interface document
+describe the block as built.
+
+Release 1.6 has a new outline. Its pins keep the edges and the order of
+releases 1.0 to 1.5 but not their places, so it is not a drop-in for a
+chip floorplanned for an earlier release (see Pins and Telling the
+releases apart).
 
 Placing the engines
 -------------------
@@ -58,30 +53,35 @@ Pins
 Positions are pin centres in um from the die's lower-left corner, along
 the edge (x on the north and south edges, y on the west and east edges).
 Signal pins are 0.2 um wide and reach 0.72 um into the die. The LEF and
-the DEF of r18 agree on all 169 signal pins, which stand exactly where
-they stood in releases 1.2 and 1.3 (the sign-off's frozen check against
-release 1.3's rebuilt layout).
+the DEF of r21 agree on all 169 signal pins.
+
+Every pin keeps the edge, the order and the distance from the middle of
+its edge that it had in releases 1.0 to 1.5. The west and east pins
+therefore stand 18.9 um lower than in those releases, the north and south
+pins 35.04 um further east, and the east pins lie on the new east edge.
+The sign-off's frozen check holds the ports and the pin order to release
+1.5.
 
 ======  =========  ====================================  ==================
 edge    layer      ports                                 span (um)
 ======  =========  ====================================  ==================
-west    Metal3     ``in_luma_next[7:0]``                 427.98 to 467.46
-west    Metal3     ``in_vec_data[15:0]``                 881.58 to 904.26
-west    Metal3     ``in_vec_flag``, ``in_vec_valid``,    1,010.10 to
-                   ``in_vec_sol``, ``in_vec_sof``        1,105.02
-west    Metal3     ``in_luma_valid``, ``in_luma_sof``,   1,173.06 to
-                   ``in_luma_sol``                       1,179.78
-west    Metal3     ``in_luma_prev[7:0]``                 1,276.38 to
-                                                         1,309.98
-east    Metal3     ``out_vector[12:0]``                  848.82 to 880.74
-east    Metal3     ``out_sof``, ``out_sob``,             977.34 to
-                   ``out_valid``                         1,003.38
-east    Metal3     ``out_vector[15:13]``                 1,062.18 to
-                                                         1,065.54
-north   Metal2     ``rst_n``, ``hclk``, ``hresetn``,     1,788.00 to
-                   ``clk``, all ``ahb_*``                1,916.64
-south   Metal2     ``bist_done``, ``bist_fail``,         1,788.00 to
-                   ``bist_start``, ``scan_en``,          1,916.64
+west    Metal3     ``in_luma_next[7:0]``                 409.08 to 448.56
+west    Metal3     ``in_vec_data[15:0]``                 862.68 to 885.36
+west    Metal3     ``in_vec_flag``, ``in_vec_valid``,    991.20 to
+                   ``in_vec_sol``, ``in_vec_sof``        1,086.12
+west    Metal3     ``in_luma_valid``, ``in_luma_sof``,   1,154.16 to
+                   ``in_luma_sol``                       1,160.88
+west    Metal3     ``in_luma_prev[7:0]``                 1,257.48 to
+                                                         1,291.08
+east    Metal3     ``out_vector[12:0]``                  829.92 to 861.84
+east    Metal3     ``out_sof``, ``out_sob``,             958.44 to 984.48
+                   ``out_valid``
+east    Metal3     ``out_vector[15:13]``                 1,043.28 to
+                                                         1,046.64
+north   Metal2     ``rst_n``, ``hclk``, ``hresetn``,     1,823.04 to
+                   ``clk``, all ``ahb_*``                1,951.68
+south   Metal2     ``bist_done``, ``bist_fail``,         1,823.04 to
+                   ``bist_start``, ``scan_en``,          1,951.68
                    ``test_mode``, ``scan_in[7:0]``,
                    ``scan_out[7:0]``
 ======  =========  ====================================  ==================
@@ -102,14 +102,13 @@ path between the two clocks. In scan shift both clock ports take the
 Speed grades
 ~~~~~~~~~~~~
 
-Release 1.4 is signed off with ``clk`` at 8.0 ns (125 MHz), and the
+Release 1.6 is signed off with ``clk`` at 8.0 ns (125 MHz), and the
 hand-off views and constraints are written at that period. The same
 layout was timed again with ``clk`` at 10.0 ns, every figure that follows
 the period moved with it, in both modes and at every corner
 (``make grade-100``). It passed with +2.08 ns of setup slack and
-+0.080 ns of hold slack (run r18), so the layout is also a drop-in for
-release 1.3 at 100 MHz. Hold does not depend on the period, and every
-setup bound is looser at 10.0 ns.
++0.080 ns of hold slack (run r18). Hold does not depend on the period,
+and every setup bound is looser at 10.0 ns.
 
 If your chip runs ``clk`` at 100 MHz, time the engine with a period of
 10.0 ns. The port budgets of the ``in_*`` and ``out_*`` ports are
@@ -170,15 +169,15 @@ The timing views give the clock tree's insertion delay from each clock
 port as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the
 clock pin, and the shortest ``clk`` period as its ``minimum_period``
 constraint. The max arc is the latest register and the min arc the
-earliest clock pin, which in release 1.4 is a line buffer's clock pin
+earliest clock pin, which in release 1.6 is a line buffer's clock pin
 (see SRAM clock lead). Like every delay arc of the views, they are not
 derated and leave out the port's driver: your timer adds your tree's
 arrival at the engine's pin and applies your on-chip variation derates to
 them as to any cell. Read them at the edge that your tree gives at the
-pin. With an ``sg13g2_buf_2`` at the port, whose rising edge is 204 ps
-(``clk``) and 219 ps (``hclk``) at the slow corner, 120 and 135 ps at the
-typical and 70 and 83 ps at the fast, they read as below on the layout of
-r18. The port budgets count from the mean register arrival, so balance
+pin. With an ``sg13g2_buf_2`` at the port, whose rising edge is 215 ps
+(``clk``) and 223 ps (``hclk``) at the slow corner, 126 and 137 ps at the
+typical and 74 and 84 ps at the fast, they read as below on the layout of
+r21. The port budgets count from the mean register arrival, so balance
 the registers that exchange data with an engine to its clock pin's
 arrival plus that mean.
 
@@ -186,37 +185,35 @@ arrival plus that mean.
 corner  ``clk``         ``clk``     ``hclk``         ``clk`` minimum
         insertion (ns)  mean (ns)   insertion (ns)   period (ns)
 ======  ==============  ==========  ===============  ================
-slow    1.780 to 2.671  2.520       1.044 to 1.118   7.93
-typ     1.125 to 1.706  1.584       0.652 to 0.702   4.88
-fast    0.748 to 1.159  1.047       0.422 to 0.463   3.20
+slow    1.782 to 2.672  2.568       1.090 to 1.126   7.83
+typ     1.134 to 1.706  1.616       0.681 to 0.711   4.78
+fast    0.746 to 1.143  1.065       0.438 to 0.469   3.15
 ======  ==============  ==========  ===============  ================
 
-The trees are new and differ from release 1.3's. Read at the same edges,
-release 1.3's views give 2.124 to 2.404 ns for ``clk`` at the slow
-corner. The earliest ``clk`` pin of release 1.4 comes 0.34 ns earlier,
-since it is a led line buffer's, and the latest register 0.27 ns later,
-since the tree built the lead by clocking the registers later. The
-``hclk`` tree is 0.06 to 0.10 ns earlier (1.139 to 1.181 ns in release
-1.3). A chip balanced to release 1.3's figures must therefore be
-balanced again for release 1.4, and the registers that exchange data
-with the engine on ``clk`` must move about 0.2 ns later with it.
+The trees are new. Read at the same edges, release 1.5's views give
+1.785 to 2.675 ns for ``clk`` and 1.045 to 1.119 ns for ``hclk`` at the
+slow corner. The ``clk`` arcs lie within 17 ps of release 1.5's at every
+corner, and the earliest ``hclk`` pin comes up to 45 ps later. Balance
+your tree to release 1.6's own figures all the same, since its loads and
+trees are not those of release 1.5.
 
-The earliest ``clk`` pin is the clock pin of the line buffer
-``u_line_prev2`` at every corner, and the earliest ``hclk`` pin a register
-of the fabric (``u_ahb_regs.transfer_has_write``). The block's clock
-report gives other figures on the same layout, because it reads the
-latest register's late arrival with the driver and the 5 % derate
+The earliest ``clk`` pin is a line buffer's clock pin, ``u_line_next3``'s
+at the slow corner and ``u_line_next0``'s at the typical and fast corners.
+The earliest ``hclk`` pin is a register of the fabric
+(``u_ahb_regs.transfer_code[10]`` at the slow corner and
+``u_ahb_regs.write_waiting`` at the others). The block's clock report
+gives other figures on the same layout, because it reads the latest
+register's late arrival with the driver and the 5 % derate
 (2.95 ns for ``clk`` at the slow corner). Sign-off's clock latency is the
 register mean midway between early and late, with the driver (2.64 ns).
 Neither is an insertion delay to balance to. The run record Insertion
 delay of the hand-off timing views splits the figures, and
 ``scripts/insertion_delay`` repeats the split on any layout and compares
-the arcs of earlier releases' views (the release record of r18 gives the
-split for this layout).
+the arcs of earlier releases' views.
 
-The clock ports load your tree with 61 fF (``clk``) and 66 fF (``hclk``)
-at the slow corner. The ``clk`` port loads about 13 fF less than in
-release 1.3, which is why the buffer's edge is faster.
+The clock ports load your tree with 65 fF (``clk``) and 68 fF (``hclk``)
+at the slow corner. The ``clk`` port loads 3.5 fF more than in releases
+1.4 and 1.5, which is why the buffer's edge is slower.
 
 SRAM clock lead
 ~~~~~~~~~~~~~~~
@@ -224,8 +221,8 @@ SRAM clock lead
 At 8.0 ns the line buffers' read, whose clock-to-output is 7.3 to 7.6 ns
 at the slow corner, has no room unless the macros are clocked ahead of
 the registers that capture their data. The block's tree clocks each line
-buffer's two clock pins (``A_CLK`` and ``A_BIST_CLK``, on one net) 0.64 to
-0.73 ns ahead of its capture registers at the slow corner in r18. The
+buffer's two clock pins (``A_CLK`` and ``A_BIST_CLK``, on one net) 0.65 to
+0.77 ns ahead of its capture registers at the slow corner in r21. The
 label map, the candidate memory and the cost memory have no designed
 lead. The lead lies wholly inside the block and the views carry it in
 their arcs, so you need do nothing for it, but keep it in mind when you
@@ -320,9 +317,8 @@ a 20 fF load.
 
 In scan shift every clocked port has 16.0 ns in and out. Input
 capacitances are in the timing views. At the slow corner a stream input
-loads 7 to 12 fF, except ``in_vec_valid`` with 34 fF, an AHB input up to
-87 fF (``ahb_hwdata[4]``), and ``scan_en``, which drives a buffer tree,
-86 fF.
+loads 7 to 16 fF, an AHB input up to 86 fF (``ahb_hwdata[11]``), and
+``scan_en``, which drives a buffer tree, 56 fF.
 
 Power
 -----
@@ -330,23 +326,23 @@ Power
 Each engine takes VDD and VSS at five TopMetal1 taps a rail, on the north
 and south edges. A tap is 8 um wide and runs 60.48 um from the die edge
 across the supply ring to the core. Land your TopMetal2 on all ten taps of
-each engine. The taps stand where they stood in releases 1.2 and 1.3 (the
-IR drop check's tap list of r18 and r15).
+each engine. The taps of release 1.6 stand elsewhere than those of
+releases 1.0 to 1.5. The LEF and the DEF of r21 give the centres below.
 
 =====  =====  ===============  ====================  ====================
 rail   edge   centre x (um)    full load at          full load at
                                125 MHz (mA)          100 MHz (mA)
 =====  =====  ===============  ====================  ====================
-VDD    north  649.92           2.18                  2.15
-VSS    north  1,263.40         3.18                  3.13
-VDD    north  1,844.88         2.49                  2.49
-VSS    north  2,458.36         4.27                  4.37
-VDD    north  3,039.84         2.79                  2.85
-VSS    south  665.92           1.78                  1.76
-VDD    south  1,247.40         2.58                  2.56
-VSS    south  1,860.88         2.11                  2.10
-VDD    south  2,442.36         3.61                  3.67
-VSS    south  3,055.84         2.31                  2.35
+VDD    north  661.60           2.18                  2.15
+VSS    north  1,286.72         3.18                  3.13
+VDD    north  1,879.84         2.49                  2.49
+VSS    north  2,504.96         4.27                  4.37
+VDD    north  3,098.08         2.79                  2.85
+VSS    south  677.60           1.78                  1.76
+VDD    south  1,270.72         2.58                  2.56
+VSS    south  1,895.84         2.11                  2.10
+VDD    south  2,488.96         3.61                  3.67
+VSS    south  3,114.08         2.31                  2.35
 =====  =====  ===============  ====================  ====================
 
 The tap currents come from the IR drop check at full load, the
@@ -532,14 +528,15 @@ and the fabric chain on ``hclk``, so no chain crosses a clock domain and
 no lockup latch is needed. Shift with ``test_mode`` and ``scan_en`` high.
 During shift the block holds every memory enable low.
 
-=======  =====  ===========
-chain    clock  flops (r18)
-=======  =====  ===========
-0 to 6   clk    1,014 each
-7        hclk   98
-=======  =====  ===========
+============  =====  ===========
+chain         clock  flops (r21)
+============  =====  ===========
+0, 3          clk    1,015 each
+1, 2, 4 to 6  clk    1,014 each
+7             hclk   98
+============  =====  ===========
 
-The chains hold all 7,196 registers of the design, the STATUS bit 4
+The chains hold all 7,198 registers of the design, the STATUS bit 4
 synchronizer (``u_ahb_regs.u_pass_through_sync``) on chain 7 among them.
 The 30 spare flops are on no chain.
 
@@ -567,11 +564,11 @@ Revision and metal-only changes
 -------------------------------
 
 ID bits 7:0 hold the revision: 1 in release 1.0, 2 in release 1.1 and 3
-from release 1.2 on. Releases 1.3 and 1.4 keep 3, because the revision
+from release 1.2 on. Releases 1.3 to 1.6 keep 3, because the revision
 names the function and the register map, not the layout or the speed
-grade (see Telling the releases apart). Each bit comes from a ``pva_tie`` wrapper,
-``u_ahb_regs.revision_bit[i].u_tie``, which holds a tie-high cell
-``u_high`` and a tie-low cell ``u_low``. The bit's net
+grade (see Telling the releases apart). Each bit comes from a
+``pva_tie`` wrapper, ``u_ahb_regs.revision_bit[i].u_tie``, which holds a
+tie-high cell ``u_high`` and a tie-low cell ``u_low``. The bit's net
 ``u_ahb_regs.revision[i]`` is wired to one of them, and the other's
 output stays open. To give a new revision by a metal-only change, move
 the net of each bit that changes from one cell's output to the other's.
@@ -583,22 +580,14 @@ The flow marks the tie cells do-not-touch and starts each beside its read
 register before legalization. Detailed placement then moves each tie
 cell and its read register side by side and locks all three of the bit
 (all 24 are ``FIXED`` in the final DEF), and each stage fails if a tie
-cell stands over 25 um from its register. In the layout of release 1.4
-each tie cell stands at most 18.4 um from its read register (bit 4's
-tie-low cell) and 12 um from its partner, and all 16 lie within a box of
-87 x 23 um whose lower-left corner is at (1,800, 1,325) um. Distances
-are between cell centres, along x plus y. Keep the cells and registers
-fixed in an ECO placement for a metal-only change, and take their places
-from ``reports/6_final_revision_ties.txt`` of the layout build.
-
-In release 1.3 the tie cells stood up to 127 um from their read
-registers. Its flow legalized the tie cells apart from their read
-registers and left both movable. Global placement leaves the read
-registers in the north channel, whose partial blockages the legalizer
-keeps free, so the registers landed up to 390 um from their global
-places, and after detailed placement a tie cell already stood up to
-97 um from its register. The clock tree's buffers and the timing repairs
-then pushed the tie cells west and the registers east.
+cell stands over 25 um from its register. In the layout of release 1.6
+(r21) each tie cell stands at most 18.4 um from its read register (bit
+6's tie-high cell) and 18.2 um from its partner (bit 7), and all 16 lie
+within a box of 110 x 30 um whose lower-left corner is at (1,817.8,
+1,285.2) um. Distances are between cell centres, along x plus y. Keep
+the cells and registers fixed in an ECO placement for a metal-only
+change, and take their places from ``reports/6_final_revision_ties.txt``
+of the layout build.
 
 Spare cells
 ~~~~~~~~~~~
@@ -612,7 +601,7 @@ hold every input of the cluster, the flop's clock, reset and scan pins
 included, at 0. The flow places the clusters after global placement,
 where the logic is densest, and fixes them there. The cells are named
 ``spare_cNN_MASTER_K`` (for example ``spare_c07_nand2_1_0``) and are
-marked do-not-touch. Release 1.4 uses none of them, so all 360 remain:
+marked do-not-touch. Release 1.6 uses none of them, so all 360 remain:
 30 flops, 30 multiplexers, 30 exclusive-OR gates, 60 each of the NAND,
 NOR and inverter cells, and 90 tie-low cells.
 
@@ -622,27 +611,28 @@ the unit is the one with most cells in the area nearest the cluster:
 =======  ====================  ======================  =======  ====================  ======================
 cluster  centre (x, y)         unit                    cluster  centre (x, y)         unit
 =======  ====================  ======================  =======  ====================  ======================
-c01          434.9,     877.0  ``u_vector_store``      c16        1,741.7,   1,168.0  ``u_cost_array``
-c02          630.2,   1,279.5  ``u_linebuf``           c17        1,834.3,     780.6  ``u_cost_array``
-c03          682.6,     480.1  ``u_linebuf``           c18        1,882.6,   1,323.0  ``u_ahb_regs``
-c04          690.0,     822.2  ``u_vector_store``      c19        1,931.8,     931.8  ``u_cost_array``
-c05          876.0,     674.7  ``u_sequencer``         c20        1,973.3,     576.5  ``u_cost_array``
-c06          990.0,     880.7  ``u_sequencer``         c21        2,180.4,     780.6  ``u_cost_array``
-c07          983.3,   1,232.3  ``u_vector_store``      c22        2,276.9,     529.2  ``u_cost_array``
-c08        1,181.0,   1,281.4  ``u_linebuf``           c23        2,475.8,     773.0  ``u_cost_array``
-c09        1,230.0,     625.6  ``u_selector``          c24        2,644.8,   1,226.6  ``u_smoother``
-c10        1,283.3,     877.0  ``u_sequencer``         c25        2,785.9,     686.1  ``u_smoother``
-c11        1,378.3,   1,173.7  ``u_linebuf``           c26        2,883.6,   1,220.9  ``u_smoother``
-c12        1,436.4,     576.5  ``u_linebuf``           c27        2,925.6,     941.2  ``u_smoother``
-c13        1,429.2,   1,079.2  ``u_fetch``             c28        3,083.0,     623.7  ``u_smoother``
-c14        1,637.0,     480.1  ``u_cost_array``        c29        3,180.2,   1,169.9  ``u_smoother``
-c15        1,683.4,     627.5  ``u_cost_array``        c30        3,233.0,     926.1  ``u_smoother``
+c01          575.8,     835.4  ``u_vector_store``      c16        1,763.5,   1,222.8  ``u_cost_array``
+c02          625.2,     476.3  ``u_linebuf``           c17        1,830.5,     873.2  ``u_cost_array``
+c03          673.4,   1,232.3  ``u_linebuf``           c18        1,891.7,     578.3  ``u_cost_array``
+c04          877.7,     625.6  ``u_sequencer``         c19        1,881.6,   1,279.5  ``u_ahb_regs``
+c05          930.5,     822.2  ``u_smoother``          c20        2,083.4,     733.3  ``u_cost_array``
+c06        1,031.5,   1,183.1  ``u_linebuf``           c21        2,081.0,     882.6  ``u_cost_array``
+c07        1,287.6,     627.5  ``u_selector``          c22        2,226.7,     531.1  ``u_cost_array``
+c08        1,339.9,     928.0  ``u_sequencer``         c23        2,328.5,     718.2  ``u_cost_array``
+c09        1,326.2,     984.7  ``u_vector_store``      c24        2,584.6,     725.8  ``u_cost_array``
+c10        1,335.1,   1,073.5  ``u_vector_store``      c25        2,629.4,   1,171.8  ``u_smoother``
+c11        1,450.8,     527.3  ``u_linebuf``           c26        2,928.5,     627.5  ``u_smoother``
+c12        1,473.1,   1,079.2  ``u_fetch``             c27        2,975.8,     928.0  ``u_smoother``
+c13        1,620.5,     635.0  ``u_cost_array``        c28        2,986.6,   1,183.1  ``u_smoother``
+c14        1,670.4,     476.3  ``u_cost_array``        c29        3,229.0,     676.6  ``u_smoother``
+c15        1,753.4,   1,073.5  ``u_cost_array``        c30        3,278.4,   1,033.8  ``u_smoother``
 =======  ====================  ======================  =======  ====================  ======================
 
-Nine clusters serve the cost array, seven the smoother, five the line
-buffer control, three each the vector store and the sequencer, and one
-each the selector, the fetch and the AHB-Lite register file. The report ``reports/spares.txt`` of each layout build
-lists them with their extent.
+Eleven clusters serve the cost array, seven the smoother, four the line
+buffer control, three the vector store, two the sequencer, and one each
+the selector, the fetch and the AHB-Lite register file. The report
+``reports/spares.txt`` of each layout build lists them with their
+extent.
 
 To use a spare, cut its inputs from the tie net and wire them and its
 output in metal. Find every net that the fix needs by a name that the RTL
@@ -664,33 +654,33 @@ cells of each master, the nearest leaf of a given clock with room under
 the fanout limit of 8, and the nearest net of a given reset with room.
 Leaves are taken only where the tree reaches them through buffers and
 inverters, so a leaf below a clock gate is never offered. For the read
-register of STATUS bit 4 on release 1.4, the command::
+register of STATUS bit 4 on release 1.6, the command::
 
    make spare-query QUERY_REGISTER='u_ahb_regs.read_low[4]' QUERY_CLOCK=hclk QUERY_RESET=hresetn
 
 gives, with the nearest cell of each master shown::
 
-   query: register u_ahb_regs.read_low\[4\]$_DFF_PN0_ (sg13g2_sdfrbpq_1) at 1887.1, 1336.2 um
-   query:   Q on net8731
+   query: register u_ahb_regs.read_low\[4\]$_DFF_PN0_ (sg13g2_sdfrbpq_1) at 1909.7, 1302.2 um
+   query:   Q on net9000
    query:   CLK on clknet_leaf_1_u_ahb_regs__022_
-   query:   RESET_B on net1694
-   query:   SCD on net8730
-   query:   D on u_ahb_regs._116_
-   query:   SCE on net710
-   query: spare sg13g2_inv_1             spare_c18_inv_1_0               16.7 um
-   query: spare sg13g2_inv_2             spare_c18_inv_2_0               28.3 um
-   query: spare sg13g2_mux2_1            spare_c18_mux2_1_0              21.1 um
-   query: spare sg13g2_nand2_1           spare_c18_nand2_1_1             13.1 um
-   query: spare sg13g2_nor2_1            spare_c18_nor2_1_1               9.3 um
-   query: spare sg13g2_sdfrbpq_1         spare_c18_sdfrbpq_1_0           29.8 um
-   query: spare sg13g2_tielo             spare_c18_tielo_2                9.4 um
-   query: spare sg13g2_xor2_1            spare_c18_xor2_1_0              25.4 um
-   query: clock leaf of hclk: clknet_leaf_6_hclk (5 loads), 45.9 um
-   query: reset net of hresetn: net1694 (6 loads), 0.0 um
+   query:   RESET_B on net1684
+   query:   SCD on net9004
+   query:   D on u_ahb_regs._113_
+   query:   SCE on net451
+   query: spare sg13g2_inv_1             spare_c19_inv_1_0               75.0 um
+   query: spare sg13g2_inv_2             spare_c19_inv_2_0               65.6 um
+   query: spare sg13g2_mux2_1            spare_c19_mux2_1_0              56.9 um
+   query: spare sg13g2_nand2_1           spare_c19_nand2_1_1             71.4 um
+   query: spare sg13g2_nor2_1            spare_c19_nor2_1_1              67.6 um
+   query: spare sg13g2_sdfrbpq_1         spare_c19_sdfrbpq_1_0           30.4 um
+   query: spare sg13g2_tielo             spare_c19_tielo_2               59.9 um
+   query: spare sg13g2_xor2_1            spare_c19_xor2_1_0              57.0 um
+   query: clock leaf of hclk: clknet_leaf_5_hclk (5 loads), 66.1 um
+   query: reset net of hresetn: net1684 (5 loads), 0.0 um
 
 Distances are between cell centres, along x plus y. The register's own
 clock comes from a leaf below a clock gate of the register file, so the
-query offers the ungated leaf ``clknet_leaf_6_hclk`` for a new flop. Its
+query offers the ungated leaf ``clknet_leaf_5_hclk`` for a new flop. Its
 reset can share the register's own net, which has room.
 
 Views
@@ -761,18 +751,33 @@ slack, on a scan shift path, which is the block's hold margin.
 Telling the releases apart
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Firmware cannot tell releases 1.2, 1.3 and 1.4 apart, because ID and
-REVISION read the same (0x50564103) in all three and every register
-behaves alike. The layouts differ in their views: the LEF and Liberty
-files in handoff/ at each release's commit, and the GDS and DEF
-checksums in the release records. Release 1.4's layout (run r18) has GDS
-md5 ``31c1b705`` and DEF md5 ``609cb448``, release 1.3's (run r15)
-``758a003b`` and ``fe52ca5f``. The quickest mark of the 125 MHz grade is
-its views: the ``clk`` pin's ``minimum_period`` at the slow corner is
-7.93 ns in release 1.4 and 8.96 ns in release 1.3, whose views were
-written at 10.0 ns, and the hand-off constraints give ``clk`` a period of
-8.0 ns. A chip built with one release must use that release's views
-throughout, for the GDS merge, the grid, the tree's balance and timing,
-because the pins match while the trees and the loads do not. Release 1.5
-(run r19) has release 1.4's GDS, DEF and views, so the two are one
-layout.
+Firmware cannot tell releases 1.2 to 1.6 apart, because ID and REVISION
+read the same (0x50564103) in all of them. The layouts differ in their
+outline and their views: the LEF and Liberty files in handoff/ at each
+release's commit, and the GDS and DEF checksums in the release records.
+The quickest mark of the 125 MHz grade is its views, whose ``clk`` pin
+has a ``minimum_period`` below 8.0 ns at the slow corner, and its
+hand-off constraints, which give ``clk`` a period of 8.0 ns. Release
+1.3's views were written at 10.0 ns.
+
+=========  ====  ===================  ============  ============  ===========
+release    run   die (um)             GDS md5       DEF md5       ``clk``
+                                                                  minimum
+                                                                  period,
+                                                                  slow (ns)
+=========  ====  ===================  ============  ============  ===========
+1.6        r21   3,775.68 x 1,716.12  ``85b13916``  ``64ec57fe``  7.83
+1.4, 1.5   r18   3,705.6 x 1,753.92   ``31c1b705``  ``609cb448``  7.93
+1.3        r15   3,705.6 x 1,753.92   ``758a003b``  ``fe52ca5f``  8.96
+=========  ====  ===================  ============  ============  ===========
+
+Release 1.5 (runs r19 and r20) has release 1.4's GDS, DEF and views, so
+the two are one layout. A chip built with one release must use that
+release's views throughout, for the GDS merge, the grid, the tree's
+balance and timing, because the trees and the loads differ from release
+to release. Releases 1.0 to 1.5 also share the outline and the pin
+places. Release 1.6 has a new die, and its signal pins and supply taps
+moved with it, while every signal pin kept its edge and its order (see
+Pins and Power). A chip floorplanned for an earlier release must
+therefore make room for the new outline and move its wiring to release
+1.6's pins and taps.
