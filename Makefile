@@ -64,18 +64,18 @@ early: place
 	signoff run $(CONFIG) --early $(PLACED:.odb=.def) -j $(SIGNOFF_CORES) --out build/signoff/early
 
 # Everything that continuous integration runs: the function checks, the short run of the 1080p60 lines, the runs of
-# late frame starts and row marks, the rebuild
-# of release 1.5 and, in its tree, of releases 1.4, 1.3, 1.2, 1.1 and 1.0, and the flow of the current RTL through
-# detailed placement, the last netlist of which is proved equal to the RTL, with the floorplan and revision tie
-# checks and the early sign-off of the placed design
+# late frame starts and row marks, the rebuild of release 1.5 and, in its tree, of releases 1.4 to 1.0 (in the
+# background beside the other steps), and the flow of the current RTL through detailed placement, the last netlist of
+# which is proved equal to the RTL, with the floorplan and revision tie checks and the early sign-off of the placed
+# design
 test:
 	scripts/run_steps.sh \
+	  "&base=$(MAKE) --no-print-directory base" \
 	  "model=$(MAKE) --no-print-directory model-test" \
 	  "cases=$(MAKE) --no-print-directory cases-check" \
 	  "function=$(MAKE) --no-print-directory bench-signoff" \
 	  "long-lines=$(MAKE) --no-print-directory bench-long-short BENCH_JOBS=8" \
 	  "marks=$(MAKE) --no-print-directory bench-marks BENCH_JOBS=4" \
-	  "base=$(MAKE) --no-print-directory base" \
 	  "place=$(MAKE) --no-print-directory place THREADS=8" \
 	  "equivalence=$(MAKE) --no-print-directory equivalence-place THREADS=8" \
 	  "floorplan=$(MAKE) --no-print-directory check-floorplan" \
