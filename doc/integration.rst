@@ -106,8 +106,8 @@ Release 1.6 is signed off with ``clk`` at 8.0 ns (125 MHz), and the
 hand-off views and constraints are written at that period. The same
 layout was timed again with ``clk`` at 10.0 ns, every figure that follows
 the period moved with it, in both modes and at every corner
-(``make grade-100``). It passed with +2.08 ns of setup slack and
-+0.080 ns of hold slack (run r18). Hold does not depend on the period,
+(``make grade-100``). It passed with +2.16 ns of setup slack and
++0.106 ns of hold slack (run r21). Hold does not depend on the period,
 and every setup bound is looser at 10.0 ns.
 
 If your chip runs ``clk`` at 100 MHz, time the engine with a period of
@@ -120,47 +120,47 @@ sets from one definition of the period. The hand-off constraints hold
 the 8.0 ns figures as numbers, so edit those figures, or time with the
 8.0 ns set, which is the stricter.
 
-At 100 MHz the same frames draw the power below, measured on the release
-1.4 layout (r18 checksums) at commit ``f29dde7`` with ``make power-100``.
-It runs the power check and the IR drop check with ``clk`` at 10.0 ns, on
-the testbench's runs on the 1080p60 line schedule, whose lines are then
-1,481 and 1,482 cycles long. The figures are taken as at 125 MHz (see
-Power and IR results), and SRAM and block figures are estimates.
+At 100 MHz the same frames draw the power below, measured on the layout
+of run r21 with ``make power-100``. It runs the power check and the IR
+drop check with ``clk`` at 10.0 ns, on the testbench's runs on the
+1080p60 line schedule, whose lines are then 1,481 and 1,482 cycles long.
+The figures are taken as at 125 MHz (see Power and IR results), and SRAM
+and block figures are estimates.
 
 ====================  ===============  ==========  ========  =========
 run (100 MHz)         standard cells   clock tree  SRAM      block
                       (mW)             (mW)        (mW)      (mW)
 ====================  ===============  ==========  ========  =========
-workload_1080p60      13.048           4.062       3.409     16.457
-quarter_1080p60       5.326            2.032       0.696     6.021
-idle_1080p60          1.893            0.972       0.080     1.973
-pass_through_1080p60  1.909            0.972       0.083     1.992
+workload_1080p60      13.069           3.993       3.409     16.477
+quarter_1080p60       5.347            2.008       0.696     6.043
+idle_1080p60          1.919            0.987       0.080     1.999
+pass_through_1080p60  1.935            0.987       0.083     2.017
 ====================  ===============  ==========  ========  =========
 
-The full load is 2.8 % above release 1.3's 16.01 mW at 100 MHz (r15). The
-runs with fixed lines of 1,481 cycles give the same figures within 0.2 %
-(16.470 mW at full load). Every target is met:
+The full load is 2.9 % above release 1.3's 16.01 mW at 100 MHz (r15). The
+runs with fixed lines of 1,481 cycles give the same figures within 0.3 %
+(16.490 mW at full load). Every target is met:
 
 ================================  ===============  =============  ======
 ratio (100 MHz)                   of full load     target         result
 ================================  ===============  =============  ======
-idle standard-cell power          14.51 %          at most 16 %   met
+idle standard-cell power          14.68 %          at most 16 %   met
 idle SRAM power                   2.35 %           at most 10 %   met
-quarter-load block power          36.59 %          at most 40 %   met
-pass-through standard-cell power  14.63 %          at most 16 %   met
+quarter-load block power          36.67 %          at most 40 %   met
+pass-through standard-cell power  14.81 %          at most 16 %   met
 pass-through SRAM power           2.42 %           at most 10 %   met
 ================================  ===============  =============  ======
 
-The static IR drop at 100 MHz lies where r18 placed it, 72 um south of
-``u_cost_mem`` on VDD and 31 um south of it on VSS:
+The static IR drop at 100 MHz is worst 23 um south of ``u_cost_mem`` on
+VDD and 26 um south of it on VSS (run r21):
 
 =====================  ====  =========  ==============
 load (100 MHz)         rail  drop (mV)  of the supply
 =====================  ====  =========  ==============
-full load              VDD   0.794      0.066 %
-full load              VSS   0.809      0.067 %
-1.25 times full load   VDD   0.992      0.083 %
-1.25 times full load   VSS   1.011      0.084 %
+full load              VDD   0.919      0.077 %
+full load              VSS   0.835      0.070 %
+1.25 times full load   VDD   1.148      0.096 %
+1.25 times full load   VSS   1.044      0.087 %
 =====================  ====  =========  ==============
 
 The tap currents at 100 MHz are given under Power.
