@@ -205,9 +205,9 @@ The earliest ``hclk`` pin is a register of the fabric
 gives other figures on the same layout, because it reads the latest
 register's late arrival with the driver and the 5 % derate
 (2.95 ns for ``clk`` at the slow corner). Sign-off's clock latency is the
-register mean midway between early and late, with the driver (2.64 ns).
-Neither is an insertion delay to balance to. The run record Insertion
-delay of the hand-off timing views splits the figures, and
+register mean midway between early and late, with the driver (2.69 ns in
+run r21). Neither is an insertion delay to balance to. The run record
+Insertion delay of the hand-off timing views splits the figures, and
 ``scripts/insertion_delay`` repeats the split on any layout and compares
 the arcs of earlier releases' views.
 
