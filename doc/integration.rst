@@ -151,8 +151,8 @@ pass-through standard-cell power  14.81 %          at most 16 %   met
 pass-through SRAM power           2.42 %           at most 10 %   met
 ================================  ===============  =============  ======
 
-The static IR drop at 100 MHz is worst 23 um south of ``u_cost_mem`` on
-VDD and 26 um south of it on VSS (run r21):
+The static IR drop at 100 MHz lies where it does at 125 MHz, 23 um south
+of ``u_cost_mem`` on VDD and 26 um south of it on VSS (run r21):
 
 =====================  ====  =========  ==============
 load (100 MHz)         rail  drop (mV)  of the supply
@@ -333,51 +333,50 @@ releases 1.0 to 1.5. The LEF and the DEF of r21 give the centres below.
 rail   edge   centre x (um)    full load at          full load at
                                125 MHz (mA)          100 MHz (mA)
 =====  =====  ===============  ====================  ====================
-VDD    north  661.60           2.18                  2.15
-VSS    north  1,286.72         3.18                  3.13
-VDD    north  1,879.84         2.49                  2.49
-VSS    north  2,504.96         4.27                  4.37
-VDD    north  3,098.08         2.79                  2.85
-VSS    south  677.60           1.78                  1.76
-VDD    south  1,270.72         2.58                  2.56
-VSS    south  1,895.84         2.11                  2.10
-VDD    south  2,488.96         3.61                  3.67
-VSS    south  3,114.08         2.31                  2.35
+VDD    north  661.60           2.409                 2.371
+VSS    north  1,286.72         2.722                 2.681
+VDD    north  1,879.84         2.940                 2.951
+VSS    north  2,504.96         3.505                 3.576
+VDD    north  3,098.08         3.077                 3.148
+VSS    south  677.60           2.195                 2.165
+VDD    south  1,270.72         2.206                 2.186
+VSS    south  1,895.84         2.525                 2.529
+VDD    south  2,488.96         3.041                 3.075
+VSS    south  3,114.08         2.728                 2.780
 =====  =====  ===============  ====================  ====================
 
 The tap currents come from the IR drop check at full load, the
 testbench's ``workload_1080p60`` run on the 1080p60 line schedule,
-measured on the release 1.4 layout (r18 checksums) at commit ``f29dde7``
-with ``clk`` at 8.0 ns (``make ir-drop``) and at 10.0 ns (``make
-power-100``). At 125 MHz the five taps of each rail add up to 13.645 mA
-(VDD) and 13.643 mA (VSS) against the rail's current of 13.641 mA (its
-power over the supply). At 1.25 times full load each tap carries 1.25
-times its figure. The taps do not share the load evenly. The busiest
-carries 26.5 % of VDD and 31.3 % of VSS at 125 MHz (26.8 % and 31.8 % at
-100 MHz), so size each landing for its own tap's current, at the larger
-of its two figures.
+measured on the layout of run r21 with ``clk`` at 8.0 ns (``make
+ir-drop``) and at 10.0 ns (``make power-100``). At 125 MHz the five taps
+of each rail add up to 13.673 mA (VDD) and 13.675 mA (VSS) against the
+rail's current of 13.643 mA (its power over the supply). At 1.25 times
+full load each tap carries 1.25 times its figure. The taps do not share
+the load evenly. The busiest carries 22.6 % of VDD and 25.7 % of VSS at
+125 MHz (23.0 % and 26.1 % at 100 MHz), so size each landing for its own
+tap's current, at the larger of its two figures.
 
 At 100 MHz the standard cells draw less, but the SRAM estimate is higher
 (see Power and IR results), so the rails draw about as much as at
-125 MHz. The rail totals are below. They are the power that the IR drop
-check places on the grid, which agrees with the power check's block
-figure to 0.1 %, and like it they are estimates.
+125 MHz. The rail totals of run r21 are below. They are the power that
+the IR drop check places on the grid, which agrees with the power check's
+block figure within 0.3 %, and like it they are estimates.
 
 ====================================  ===========  =============
 load (typical corner, 1.20 V)         power (mW)   per rail (mA)
 ====================================  ===========  =============
-full load at 125 MHz                  16.37        13.64
-1.25 times full load at 125 MHz       20.46        17.05
-full load at 100 MHz                  16.46        13.71
-1.25 times full load at 100 MHz       20.57        17.14
+full load at 125 MHz                  16.37        13.643
+1.25 times full load at 125 MHz       20.46        17.054
+full load at 100 MHz                  16.46        13.716
+1.25 times full load at 100 MHz       20.57        17.145
 ====================================  ===========  =============
 
 Power and IR results
 --------------------
 
-The power check and the IR drop check measure the release 1.4 layout
-(r18 checksums) with extracted parasitics at the typical corner (1.20 V,
-25 C), with ``clk`` at 8.0 ns, at commit ``f29dde7``. The testbench's
+The power check and the IR drop check measure the layout of run r21 with
+extracted parasitics at the typical corner (1.20 V, 25 C), with ``clk``
+at 8.0 ns. The testbench's
 four power runs on the 1080p60 line schedule carry the same frames and
 vectors, in lines of 1,851 and 1,852 cycles. The flags mark every block
 (``workload_1080p60``, full load), one block in four of each row
@@ -392,41 +391,41 @@ energy per access and pin state.
 run (125 MHz)         standard cells   clock tree  SRAM      block
                       (mW)             (mW)        (mW)      (mW)
 ====================  ===============  ==========  ========  =========
-workload_1080p60      13.427           4.242       2.945     16.372
-quarter_1080p60       5.562            2.169       0.648     6.210
-idle_1080p60          2.091            1.095       0.069     2.161
-pass_through_1080p60  2.107            1.094       0.071     2.179
+workload_1080p60      13.464           4.188       2.945     16.409
+quarter_1080p60       5.600            2.161       0.648     6.247
+idle_1080p60          2.134            1.125       0.069     2.203
+pass_through_1080p60  2.149            1.124       0.071     2.221
 ====================  ===============  ==========  ========  =========
 
 The standard-cell figure includes the clock tree's buffers and gates, and
 the block figure is the sum of the standard cells and the SRAMs. For the
-same 60 Hz frames the standard cells draw 13.43 mW at 125 MHz, against
-13.05 mW on the same layout at 100 MHz (see Speed grades) and 12.60 mW in
+same 60 Hz frames the standard cells draw 13.46 mW at 125 MHz, against
+13.07 mW on the same layout at 100 MHz (see Speed grades) and 12.60 mW in
 release 1.3 at 100 MHz (r15). The clock tree runs 25 % more often, also
 in the cycles at rest, and carries the SRAM clock lead. The SRAMs do the
 same accesses at both rates, but their estimate is 0.46 mW lower at
 125 MHz. The power analysis weighs each clock edge of a macro by how long
 its enables are high, and in the longer lines of 1,851 and 1,852 cycles
-they are high for a smaller share of the time. Sign-off's own figure, which
-averages the whole ``workload`` run rather than the frame, is 16.04 mW,
-within the release's goal of 16.4 mW.
+they are high for a smaller share of the time. Sign-off's own figure in
+run r21, which averages the whole ``workload`` run rather than the frame,
+is 16.06 mW, within the release's goal of 16.4 mW.
 
 The specification's targets are ratios to the full load. All are met, the
 idle and pass-through standard-cell ratios by a small margin. The column
-r18 gives the ratios weighted from the testbench's lines of 1,481 cycles,
-as run r18 measured them before the runs on the schedule existed. The
-power check still reports them for comparison, and gave the same figures
-at ``f29dde7``:
+of 1,481 cycles gives the ratios weighted from the testbench's fixed lines
+of 1,481 cycles, as run r18 measured them before the runs on the schedule
+existed. The power check still reports them for comparison but judges the
+targets on the runs on the schedule. Weighted that way, the idle and
+pass-through standard-cell ratios lie just over 16 %.
 
 ================================  ===========  =======  =============  ======
-ratio                             measured     r18,     target         result
-                                               1,481
+ratio                             measured     1,481    target         result
                                                cycles
 ================================  ===========  =======  =============  ======
-idle standard-cell power          15.57 %      15.73 %  at most 16 %   met
+idle standard-cell power          15.85 %      16.01 %  at most 16 %   met
 idle SRAM power                   2.35 %       2.35 %   at most 10 %   met
-quarter-load block power          37.93 %      37.34 %  at most 40 %   met
-pass-through standard-cell power  15.69 %      15.89 %  at most 16 %   met
+quarter-load block power          38.07 %      37.48 %  at most 40 %   met
+pass-through standard-cell power  15.96 %      16.16 %  at most 16 %   met
 pass-through SRAM power           2.42 %       2.42 %   at most 10 %   met
 ================================  ===========  =======  =============  ======
 
@@ -450,74 +449,70 @@ um from the die's lower-left corner.
      - near
    * - workload_1080p60
      - VDD
-     - 0.778
-     - 0.065 %
-     - 2,510.4, 865.6
-     - 72 um south of ``u_cost_mem``
+     - 0.886
+     - 0.074 %
+     - 2,258.6, 895.4
+     - 23 um south of ``u_cost_mem``
    * - workload_1080p60
      - VSS
-     - 0.809
-     - 0.067 %
-     - 1,786.6, 1,156.7
-     - 197 um south of ``u_line_prev1``
+     - 0.821
+     - 0.068 %
+     - 2,272.7, 892.4
+     - 26 um south of ``u_cost_mem``
    * - quarter_1080p60
      - VDD
-     - 0.432
-     - 0.036 %
-     - 1,187.0, 1,243.6
-     - 110 um south of ``u_line_prev1``
+     - 0.401
+     - 0.033 %
+     - 1,379.0, 963.9
+     - 123 um east of ``u_label_map``
    * - quarter_1080p60
      - VSS
-     - 0.410
-     - 0.034 %
-     - 1,188.4, 1,247.1
-     - 106 um south of ``u_line_prev1``
+     - 0.363
+     - 0.030 %
+     - 1,053.0, 1,141.2
+     - 31 um north of ``u_label_map``
    * - idle_1080p60
      - VDD
-     - 0.298
-     - 0.025 %
-     - 1,187.0, 1,243.6
-     - 110 um south of ``u_line_prev1``
+     - 0.270
+     - 0.022 %
+     - 1,379.0, 963.9
+     - 123 um east of ``u_label_map``
    * - idle_1080p60
      - VSS
-     - 0.294
-     - 0.024 %
-     - 1,188.4, 1,247.1
-     - 106 um south of ``u_line_prev1``
+     - 0.238
+     - 0.020 %
+     - 1,053.0, 1,141.2
+     - 31 um north of ``u_label_map``
    * - pass_through_1080p60
      - VDD
-     - 0.299
-     - 0.025 %
-     - 1,187.0, 1,243.6
-     - 110 um south of ``u_line_prev1``
+     - 0.271
+     - 0.023 %
+     - 1,362.2, 963.4
+     - 106 um east of ``u_label_map``
    * - pass_through_1080p60
      - VSS
-     - 0.295
-     - 0.025 %
-     - 1,188.4, 1,247.1
-     - 106 um south of ``u_line_prev1``
+     - 0.239
+     - 0.020 %
+     - 1,053.0, 1,141.2
+     - 31 um north of ``u_label_map``
    * - 1.25 times full load
      - VDD
-     - 0.973
-     - 0.081 %
-     - 2,510.4, 865.6
-     - 72 um south of ``u_cost_mem``
+     - 1.108
+     - 0.092 %
+     - 2,258.6, 895.4
+     - 23 um south of ``u_cost_mem``
    * - 1.25 times full load
      - VSS
-     - 1.012
-     - 0.084 %
-     - 1,786.6, 1,156.7
-     - 197 um south of ``u_line_prev1``
-
-The worst VSS node at full load is no longer r18's, 31 um south of
-``u_cost_mem``, where the drop is now 0.781 mV against the worst node's
-0.809 mV.
+     - 1.026
+     - 0.085 %
+     - 2,272.7, 892.4
+     - 26 um south of ``u_cost_mem``
 
 The chip's static IR drop limit is 2 % per rail at 1.25 times full load,
 which is 24 mV at 1.20 V. The drops of the levels add, so the block's own
 drop comes out of that limit. At 1.25 times full load the block takes
-at most 4.2 % of it, at either rate. Your grid, from the pads to the taps,
-may therefore drop up to 22.9 mV on either rail at 1.25 times the full
+at most 4.8 % of it, at either rate. Your grid, from the pads to the taps,
+may therefore drop up to 22.8 mV on either rail at 1.25 times the full
 load of both engines and the rest of the chip.
 
 Test
