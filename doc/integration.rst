@@ -721,26 +721,27 @@ no script of their own and read in a plain OpenROAD session.
 
 ``make handoff-timing`` times the netlist with only the hand-off
 parasitics and constraints and the kit's Liberty, in a fresh session for
-each corner, and fails on negative slack or a missing view. On r18 it
+each corner, and fails on negative slack or a missing view. On run r21 it
 gave these worst slacks, beside sign-off's on the same layout:
 
 =====  ======  ==========  =========  ===============  ==============
 mode   corner  setup (ns)  hold (ns)  sign-off setup   sign-off hold
 =====  ======  ==========  =========  ===============  ==============
-func   slow    0.069       0.249      0.080            0.273
-func   typ     1.707       0.159      1.704            0.160
-func   fast    2.397       0.081      2.397            0.080
-shift  slow    1.514       0.249      1.551            0.273
-shift  typ     3.968       0.159      3.983            0.160
-shift  fast    5.354       0.081      5.364            0.080
+func   slow    0.171       0.223      0.164            0.228
+func   typ     1.659       0.177      1.646            0.178
+func   fast    2.404       0.106      2.374            0.106
+shift  slow    0.972       0.223      1.021            0.228
+shift  typ     3.659       0.176      3.658            0.178
+shift  fast    5.195       0.106      5.172            0.106
 =====  ======  ==========  =========  ===============  ==============
 
-In the functional mode the worst setup check at the slow corner is the
-enable of the line buffers' root clock gate (``u_line_root.u_cell``) in
-this timing and a line buffer's read into its capture register in
-sign-off's, which extracts the layout again and gives the gate's enable
-+0.107 ns. In scan shift the worst is the ``rst_n`` and ``bist_start``
-bound of one ``clk`` period. At the fast corner both give 80 ps of hold
+In the functional mode the worst setup check at the slow corner is a line
+buffer's read into its capture register in both, ``u_line_next2``'s in
+this timing and ``u_line_prev0``'s in sign-off's, which extracts the
+layout again. At the typical and fast corners it is the enable of the map
+root's clock gate (``u_map_root.u_cell``), driven from ``in_vec_valid``.
+In scan shift the worst is the ``rst_n`` bound of one ``clk`` period, at
+a register's reset pin. At the fast corner both give 106 ps of hold
 slack, on a scan shift path, which is the block's hold margin.
 
 Telling the releases apart
