@@ -197,12 +197,16 @@ def check_chains(design, chains):
     def master(instance):
         return components.get(instance, {}).get("master", "")
 
-    def reached(net, limit=64):
-        """Loads that a net reaches through repeaters alone."""
-        found, nets = [], [net]
-        while nets and limit:
-            limit -= 1
-            for instance, pin in loads.get(nets.pop(), []):
+    def reached(net):
+        """Loads that a net reaches through repeaters alone. A routed net can spread through hundreds of repair
+        buffers, so every net of the tree is visited once, however many there are."""
+        found, nets, seen = [], [net], set()
+        while nets:
+            current = nets.pop()
+            if current is None or current in seen:
+                continue
+            seen.add(current)
+            for instance, pin in loads.get(current, []):
                 if instance != "PIN" and REPEATER.match(master(instance)) and pin == "A":
                     nets.append(net_of.get((instance, "X")) or net_of.get((instance, "Y")))
                 else:
