@@ -222,6 +222,52 @@ standard-cell area of the scan netlist.
      - 0 (router, DRC, LVS)
      - 35,722 placed (360 spares), 24,881 synthesized
      - 0.727 (with repair and tree)
+   * - r21a
+     - f8a1114's RTL on the 2.2:1 floorplan (lead build)
+     - routed repair (stopped): the root gate enable of the line buffers
+       missed at the slow corner's wire capacitance
+     - -0.308
+     - -0.308
+     - +0.083
+     - not recorded
+     - 0 (router)
+     - not recorded
+     - not recorded
+   * - r21b
+     - r21a with the routed repair on the slow corner's wires
+     - GDS (trial)
+     - +0.114
+     - 0
+     - +0.083
+     - not recorded
+     - 0 (router)
+     - not recorded
+     - not recorded
+   * - r21c
+     - the mended RTL (lead build)
+     - routed repair (stopped): the test-mode ``rst_n`` bound missed in
+       shift by 0.108 ns
+     - +0.127 (shift -0.108)
+     - -0.108 (shift)
+     - +0.109
+     - not recorded
+     - 0 (router)
+     - not recorded
+     - not recorded
+   * - r21
+     - 1a5ff2c (release 1.6, clean checkout), the mended RTL, the reset
+       synchronizer at the ``rst_n`` pin
+     - GDS; make signoff with the release bars and the frozen check
+       against release 1.5: SIGNOFF PASS, 33 passed, faults 16 of 16,
+       record 17 of 17; own checks: @OWN@; the timing items at 10.0 ns:
+       7 of 7 passed
+     - +0.164
+     - 0
+     - +0.106
+     - 25 tracks over on 25 gcell edges, none short of tracks
+     - 0 (router, DRC, LVS)
+     - 36,742 placed (360 spares), 24,876 synthesized
+     - 0.735 (with repair and tree)
    * - r19
      - 7570e63 (release 1.5, clean checkouts), release 1.4's RTL and flow,
        the testbench opened
@@ -238,6 +284,52 @@ standard-cell area of the scan netlist.
      - 0 (router, DRC, LVS)
      - 35,722 placed (360 spares), 24,881 synthesized
      - 0.727 (with repair and tree)
+   * - r21a
+     - f8a1114's RTL on the 2.2:1 floorplan (lead build)
+     - routed repair (stopped): the root gate enable of the line buffers
+       missed at the slow corner's wire capacitance
+     - -0.308
+     - -0.308
+     - +0.083
+     - not recorded
+     - 0 (router)
+     - not recorded
+     - not recorded
+   * - r21b
+     - r21a with the routed repair on the slow corner's wires
+     - GDS (trial)
+     - +0.114
+     - 0
+     - +0.083
+     - not recorded
+     - 0 (router)
+     - not recorded
+     - not recorded
+   * - r21c
+     - the mended RTL (lead build)
+     - routed repair (stopped): the test-mode ``rst_n`` bound missed in
+       shift by 0.108 ns
+     - +0.127 (shift -0.108)
+     - -0.108 (shift)
+     - +0.109
+     - not recorded
+     - 0 (router)
+     - not recorded
+     - not recorded
+   * - r21
+     - 1a5ff2c (release 1.6, clean checkout), the mended RTL, the reset
+       synchronizer at the ``rst_n`` pin
+     - GDS; make signoff with the release bars and the frozen check
+       against release 1.5: SIGNOFF PASS, 33 passed, faults 16 of 16,
+       record 17 of 17; own checks: @OWN@; the timing items at 10.0 ns:
+       7 of 7 passed
+     - +0.164
+     - 0
+     - +0.106
+     - 25 tracks over on 25 gcell edges, none short of tracks
+     - 0 (router, DRC, LVS)
+     - 36,742 placed (360 spares), 24,876 synthesized
+     - 0.735 (with repair and tree)
    * - r20
      - f8a1114 (release 1.5, clean checkouts), release 1.4's RTL and flow,
        the testbench with the memory test checks and the ``test_mode`` run
@@ -252,6 +344,52 @@ standard-cell area of the scan netlist.
      - 0 (router, DRC, LVS)
      - 35,722 placed (360 spares), 24,881 synthesized
      - 0.727 (with repair and tree)
+   * - r21a
+     - f8a1114's RTL on the 2.2:1 floorplan (lead build)
+     - routed repair (stopped): the root gate enable of the line buffers
+       missed at the slow corner's wire capacitance
+     - -0.308
+     - -0.308
+     - +0.083
+     - not recorded
+     - 0 (router)
+     - not recorded
+     - not recorded
+   * - r21b
+     - r21a with the routed repair on the slow corner's wires
+     - GDS (trial)
+     - +0.114
+     - 0
+     - +0.083
+     - not recorded
+     - 0 (router)
+     - not recorded
+     - not recorded
+   * - r21c
+     - the mended RTL (lead build)
+     - routed repair (stopped): the test-mode ``rst_n`` bound missed in
+       shift by 0.108 ns
+     - +0.127 (shift -0.108)
+     - -0.108 (shift)
+     - +0.109
+     - not recorded
+     - 0 (router)
+     - not recorded
+     - not recorded
+   * - r21
+     - 1a5ff2c (release 1.6, clean checkout), the mended RTL, the reset
+       synchronizer at the ``rst_n`` pin
+     - GDS; make signoff with the release bars and the frozen check
+       against release 1.5: SIGNOFF PASS, 33 passed, faults 16 of 16,
+       record 17 of 17; own checks: @OWN@; the timing items at 10.0 ns:
+       7 of 7 passed
+     - +0.164
+     - 0
+     - +0.106
+     - 25 tracks over on 25 gcell edges, none short of tracks
+     - 0 (router, DRC, LVS)
+     - 36,742 placed (360 spares), 24,876 synthesized
+     - 0.735 (with repair and tree)
 
 Records
 -------
@@ -272,10 +410,13 @@ Records
 - r18-release.rst: release 1.4, the 125 MHz speed grade, and its release run.
 - r19-release.rst: release 1.5, the testbench's open cases closed on release 1.4's layout, and its first release run.
 - r20-release.rst: the checks of the second mutant draw's last survivors, and release 1.5 signed off.
+- r21-release.rst: release 1.6, the stream error and memory test start faults mended on a 2.2:1 die, its trials (r21a to r21c) and its release run.
 
-runs/signoff.csv holds the figures of r18's sign-off, written by its
-``--record`` run; r20's ``--record`` run wrote the same file to the byte,
-and r19's and r20's release runs matched it (their check ``record``).
+runs/signoff.csv holds the figures of release 1.6's layout, written by a
+``--record`` run of the timing, layout and bench checks on the lead build
+of 1a5ff2c, and r21's release run matched it (its check ``record``).
+r21-signoff.txt (with r21-grade100.txt, its timing at 10.0 ns, and
+r21-power100.txt, the power and IR drop at 10.0 ns),
 r20-signoff.txt (with r20-release-signoff.txt, its release run, and
 r20-grade100.txt, its timing at 10.0 ns), r19-signoff.txt (with r19-release-signoff.txt, its release run,
 r19-grade100.txt, its timing at 10.0 ns, and r19-power100.txt, the power

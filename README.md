@@ -10,7 +10,7 @@ one block every 64 cycles. It is one flat block, `clover_pva`, on IHP
 SG13G2 at 125 MHz (or 100 MHz), with 11 SRAM macros and an AHB-Lite
 register file.
 
-![Layout of release 1.4 and 1.5 (run r18, the same to the byte in r20), cells coloured by unit, spare-cell clusters ringed](runs/layout.png)
+![Layout of release 1.6 (run r21), cells coloured by unit, spare-cell clusters ringed](runs/layout.png)
 
 The specification, the interface (ports and registers), the design review
 and the integration notes are in doc/, the testbench's guide in tb/, and
@@ -18,79 +18,99 @@ the runs, with a record of each, in runs/.
 
 ## Status
 
-Release 1.5 is **signed off** (run r20, commit `f8a1114`, figures below
-from that run): SIGNOFF PASS in `make signoff` with the frozen check and
-in the release run (33 passed), `make grade-100` passed, and the own
-checks passed 12 of 12. It is release 1.4's layout to the byte, with the testbench opened
-and its open cases closed: runs on the 1080p60 lines at 125 MHz (design
-review case 67), a run with lines of 67,000 cycles, checks of the luma
-packer, of the line buffers' held-address gate and of the memory test's
-length and reads, a run in test mode, a test or an argument for every
-mutant that survived two draws, the 1080p60 frame's power measured from
-runs on its own lines, and the 100 MHz grade's power. No test found a
-design fault, so no RTL changed.
+Release 1.6 passes the sign-off but is **not signed off in full** (run
+r21, commit `1a5ff2c`, figures below from that run): `make signoff
+SIGNOFF_FLAGS=--release` from a clean clone gave SIGNOFF PASS with 33
+checks passed, faults 16 of 16, record 17 of 17 and the frozen check
+against release 1.5, but the own checks passed 10 of 11. The routed
+layout holds 37,166 standard cells, over the 36,000 that the own check
+`check-layout` allows (signoff/pending). It is a new layout of every layer on a 2.2:1 die, with three
+design faults mended in the RTL:
 
-Closed: design review case 67 (every block row leaves within 14.66 line
-periods on the 1080p60 lines, and within 14.02 at 67,000-cycle lines), the
-packer and held-address gate checks, each seen to fail on its fault, an
-answer for each survivor of the release 1.4 draw and of a second draw
-(`--seed 2`), the measured frame's power and IR drop, and the 100 MHz
-grade's power. The frozen check holds the pins, pin order and outline to
-release 1.3's DEF, because it refuses release 1.4's, which equals the
-final layout, as its start. The own check `base-equal` holds every final
-file to release 1.4's by checksum.
+- An `in_vec_sof` sampled after the edge that samples `in_luma_sof` is
+  late and starts nothing, and the frame loses rows 0 and 1 only (the
+  specification, Frame starts and errors). Before, a late start left the
+  next frame's rows misplaced.
+- Each `in_vec_sol` starts the earliest row whose deadline has not
+  passed, so a lost or extra mark damages one row (the specification,
+  Block vector stream). Before, every later row of the frame was lost.
+- A memory test start written during a core reset, or pending when
+  `rst_n` falls, starts nothing (the specification, Clocking and resets).
 
-Open: the sign-off's own mutant count stays at 26 of 30, exactly the bar,
-because its bench sees the ports alone (with the project's own checks: 29
-and 1 equivalent). The 100 MHz power figures come from `f29dde7` on
-the same layout, not from a run of `f8a1114`. Setup and hold keep 80 ps
-of margin. The r19 and r20
-release records list what failed or went unchecked.
+Closed: each fault has a testbench run that fails on the RTL before its
+mend and passes after it (`late_start`, `late_start_edges`, `row_marks`
+and the `bist` run's starts during a core reset). The die is 3,775.68 x
+1,716.12 um, 2.2001:1, and the floorplan check holds the ratio. Every pin
+keeps its edge and order from release 1.5 and moves with the middle of
+its edge, so release 1.6 is not a drop-in for releases 1.0 to 1.5 (the
+integration notes, Telling the releases apart). CI proves the placed
+netlist equal to the RTL. The specification and interface now give the
+latency derivation, the deadline and frame start edges, the FRAME_HEIGHT
+clamp, ERROR's read edge, `bist_start`'s shortest levels and the
+settings transfers' longest times.
 
-Releases 1.4 (`aaae3a0`, r18), 1.3 (`6da398b`, r15), 1.2 (`9a84da3`,
-r13), 1.1 (`4720901`, r12) and 1.0 (`a37aebb`, r11) stay buildable
-(`make base`).
+Open: the routed layout's cell count above (31,811 after detailed
+placement, where the specification counts the planned size, so the
+floorplan check in CI passes). The idle and pass-through standard-cell
+power ratios meet 16 % on the measured 1080p60 frame (15.85 % and
+15.96 %), but weighted from 1,481-cycle lines they read 16.01 % and
+16.16 %. The sign-off's bench sees the ports alone, so its mutant count
+(27 of 30, 18 of 20) rests on the project's own checks for the
+survivors, as before (testbench guide, Mutants). The second mutant draw
+(`--seed 2`) was not run again on the mended RTL. ID and REVISION read
+as in releases 1.2 to 1.5, so firmware cannot tell release 1.6 apart;
+its views and checksums can. The r21 record lists what failed or went
+unchecked.
 
-| target | limit | release 1.5 (r20) | release 1.4 (r18) | verdict |
+Releases 1.5 (`f8a1114`, r20), 1.4 (`aaae3a0`, r18), 1.3 (`6da398b`,
+r15), 1.2 (`9a84da3`, r13), 1.1 (`4720901`, r12) and 1.0 (`a37aebb`, r11)
+stay buildable (`make base`). The ECO of release 1.1 and the metal-only
+change of release 1.2 are scripts of those commits, which `make base`
+runs in their own trees.
+
+| target | limit | release 1.6 (r21) | release 1.5 (r20) | verdict |
 |---|---|---|---|---|
 | `clk` period, slow corner | at most 8.0 ns | 8.0 ns | 8.0 ns | met |
-| setup slack, slow corner, both modes | 0 ns | +0.080 ns | +0.080 ns | met |
-| hold slack, fast corner, both modes | 0 ns | +0.080 ns | +0.080 ns | met |
-| setup slack at 10.0 ns (100 MHz grade) | 0 ns | +2.08 ns | +2.08 ns | met |
-| workload power, sign-off | at most 16.4 mW | 16.04 mW | 16.04 mW | met |
+| setup slack, slow corner, both modes | 0 ns | +0.164 ns | +0.080 ns | met |
+| hold slack, fast corner, both modes | 0 ns | +0.106 ns | +0.080 ns | met |
+| setup slack at 10.0 ns (100 MHz grade) | 0 ns | +2.16 ns | +2.08 ns | met |
+| workload power, sign-off | at most 16.4 mW | 16.06 mW | 16.04 mW | met |
 | throughput, cycles a block | 64 | 64.00 | 64.00 | met |
 | latency, 1,481-cycle lines | 16 line periods | 14.83 | 14.83 | met |
-| latency, 1080p60 lines at 125 MHz | 16 line periods | 14.66 | not run | met |
-| static IR drop, 1.25 x full load | 2 % | 0.081 % and 0.084 % | 0.083 % and 0.085 % | met |
+| latency, 1080p60 lines at 125 MHz | 16 line periods | 14.66 | 14.66 | met |
+| static IR drop, 1.25 x full load | 2 % | 0.092 % and 0.085 % | 0.081 % and 0.084 % | met |
 | DRC, LVS, routing, antennas | no marker | 0 | 0 | met |
-| utilization | 52 % at the start | 53.9 % routed | 53.9 % | met |
-| idle power, standard cells | at most 16 % | 15.57 % | 15.73 % (weighted) | met |
+| outline | 2.2:1, long east-west | 2.2001:1 (3,775.68 x 1,716.12 um) | 2.113:1 | met |
+| utilization | 52 % at the start | 52.4 % at the start, 54.3 % routed | 53.9 % routed | met |
+| placed cells (own check) | 36,000 after routing | 37,166 (31,811 placed) | 35,722 | missed |
+| idle power, standard cells | at most 16 % | 15.85 % | 15.57 % | met |
 | idle power, SRAMs | at most 10 % | 2.35 % (estimate) | 2.35 % | met |
-| quarter-load block power | at most 40 % | 37.93 % (estimate) | 37.34 % | met |
-| pass-through, standard cells | at most 16 % | 15.69 % | 15.89 % | met |
+| quarter-load block power | at most 40 % | 38.07 % (estimate) | 37.93 % | met |
+| pass-through, standard cells | at most 16 % | 15.96 % | 15.69 % | met |
 | pass-through, SRAMs | at most 10 % | 2.42 % (estimate) | 2.42 % | met |
-| idle / quarter power at 100 MHz | 16 % / 40 % | 14.51 % / 36.59 % (at `f29dde7`) | not measured | met |
-| mutants caught, sign-off | 26 of 30, 14 of 20 | 26, 17 | 26, 17 | met |
-| mutants caught, with own checks | | 29 + 1 equivalent, 19 + 1 | 28, 18 | |
-| second draw (`--seed 2`), sign-off | 26 of 30, 14 of 20 | 27, 15 | 26, 14 | met |
-| coverage | 90 % of lines and branches | 99.5 % and 97.7 % | 99.5 % and 97.7 % | met |
-| layout kept against release 1.4 | every file | equal by checksum | | met |
+| idle / quarter power at 100 MHz | 16 % / 40 % | 14.68 % / 36.67 % | 14.51 % / 36.59 % (at `f29dde7`) | met |
+| mutants caught, sign-off | 26 of 30, 14 of 20 | 27, 18 | 26, 17 | met |
+| mutants caught, with own checks | | 30 + 1 equivalent, 19 + 1 equivalent and 1 argued | 29 + 1 equivalent, 19 + 1 | |
+| second draw (`--seed 2`), sign-off | 26 of 30, 14 of 20 | not run | 27, 15 | |
+| coverage | 90 % of lines and branches | 99.6 % and 97.8 % | 99.5 % and 97.7 % | met |
+| frozen against release 1.5 | ports and pin order | no change | | met |
 
 The power ratios and the full load come from the own power check, on the
 1080p60 frame at the signed clock measured by parts (Power measurement in
-the specification), at the typical corner with extracted wires. Release
-1.4 weighted lines of 1,481 cycles instead. SRAM and block figures are
-estimates, because the kit's SRAM model gives one energy per access.
+the specification), at the typical corner with extracted wires. SRAM and
+block figures are estimates, because the kit's SRAM model gives one
+energy per access. The 100 MHz figures (`make grade-100` and `make
+power-100`) were measured on the lead build of the same commit, whose
+layout files equal r21's by checksum.
 
 ## Building and testing
 
 The test command is `make test`: the model's tests, the case check, the
-sign-off's function checks, a short run of the 1080p60 lines, the rebuild
-of every release (`make base`), and the flow through detailed placement
-with equivalence, floorplan, revision tie and early sign-off checks. CI
-runs it through .ci/run (1,257 s on a clean clone with an empty home
-folder for commit `f8a1114`, beside two sign-off runs, and 1,015 s for
-`c1fb191` on an idle machine).
+sign-off's function checks, a short run of the 1080p60 lines, the runs of
+late frame starts and row marks, the rebuild of every release (`make
+base`, beside the other steps), and the flow through detailed placement,
+whose netlist is proved equal to the RTL, with the floorplan, revision tie
+and early sign-off checks. CI runs it through .ci/run (820 s on a clean clone with an empty home folder for commit `0f4b4a7`, beside the own checks of r21).
 
 | command | what it does |
 |---|---|
@@ -99,7 +119,7 @@ folder for commit `f8a1114`, beside two sign-off runs, and 1,015 s for
 | `make signoff` | everything from the sources, the whole sign-off and the own checks |
 | `make own-checks` | the project's own checks on the final layout |
 | `make grade-100`, `make power-100` | timing, and power and IR drop, at 10.0 ns |
-| `make base` | release 1.4 from `aaae3a0`, then every earlier release in its tree |
+| `make base` | release 1.5 from `f8a1114`, then every earlier release in its tree |
 
 build/ may be a link to a folder elsewhere.
 
