@@ -259,7 +259,7 @@ standard-cell area of the scan netlist.
        synchronizer at the ``rst_n`` pin
      - GDS; make signoff with the release bars and the frozen check
        against release 1.5: SIGNOFF PASS, 33 passed, faults 16 of 16,
-       record 17 of 17; own checks: @OWN@; the timing items at 10.0 ns:
+       record 17 of 17; own checks: 10 of 11 passed (check-layout: 37,166 routed cells against 36,000); the timing items at 10.0 ns:
        7 of 7 passed
      - +0.164
      - 0
@@ -321,7 +321,7 @@ standard-cell area of the scan netlist.
        synchronizer at the ``rst_n`` pin
      - GDS; make signoff with the release bars and the frozen check
        against release 1.5: SIGNOFF PASS, 33 passed, faults 16 of 16,
-       record 17 of 17; own checks: @OWN@; the timing items at 10.0 ns:
+       record 17 of 17; own checks: 10 of 11 passed (check-layout: 37,166 routed cells against 36,000); the timing items at 10.0 ns:
        7 of 7 passed
      - +0.164
      - 0
@@ -381,7 +381,7 @@ standard-cell area of the scan netlist.
        synchronizer at the ``rst_n`` pin
      - GDS; make signoff with the release bars and the frozen check
        against release 1.5: SIGNOFF PASS, 33 passed, faults 16 of 16,
-       record 17 of 17; own checks: @OWN@; the timing items at 10.0 ns:
+       record 17 of 17; own checks: 10 of 11 passed (check-layout: 37,166 routed cells against 36,000); the timing items at 10.0 ns:
        7 of 7 passed
      - +0.164
      - 0
