@@ -22,8 +22,8 @@ test and took the next frame's row 0.  ``in_vec_sof`` sampled after the
 A lost or extra ``in_vec_sol`` moved   Each mark starts the earliest row      ``row_marks``
 every later vector row of the frame,   whose deadline has not passed, so a
 since marks alone counted the rows.    lost or extra mark damages one row.
-A start request pending when ``rst_n`` The core's start synchronizer and its  ``bist`` (starts during a
-fell, or written during a core reset,  acknowledge reset to 1, so a pending   core reset)
+A start pending when ``rst_n`` fell,   The core's start synchronizer and its  ``bist`` (starts during a
+or written during a core reset,        acknowledge reset to 1, so a pending   core reset)
 started a memory test at the release.  request reads as acknowledged and the
                                        fabric drops it.
 =====================================  =====================================  ==========================

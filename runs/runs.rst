@@ -222,52 +222,6 @@ standard-cell area of the scan netlist.
      - 0 (router, DRC, LVS)
      - 35,722 placed (360 spares), 24,881 synthesized
      - 0.727 (with repair and tree)
-   * - r21a
-     - f8a1114's RTL on the 2.2:1 floorplan (lead build)
-     - routed repair (stopped): the root gate enable of the line buffers
-       missed at the slow corner's wire capacitance
-     - -0.308
-     - -0.308
-     - +0.083
-     - not recorded
-     - 0 (router)
-     - not recorded
-     - not recorded
-   * - r21b
-     - r21a with the routed repair on the slow corner's wires
-     - GDS (trial)
-     - +0.114
-     - 0
-     - +0.083
-     - not recorded
-     - 0 (router)
-     - not recorded
-     - not recorded
-   * - r21c
-     - the mended RTL (lead build)
-     - routed repair (stopped): the test-mode ``rst_n`` bound missed in
-       shift by 0.108 ns
-     - +0.127 (shift -0.108)
-     - -0.108 (shift)
-     - +0.109
-     - not recorded
-     - 0 (router)
-     - not recorded
-     - not recorded
-   * - r21
-     - 1a5ff2c (release 1.6, clean checkout), the mended RTL, the reset
-       synchronizer at the ``rst_n`` pin
-     - GDS; make signoff with the release bars and the frozen check
-       against release 1.5: SIGNOFF PASS, 33 passed, faults 16 of 16,
-       record 17 of 17; own checks: 10 of 11 passed (check-layout: 37,166 routed cells against 36,000); the timing items at 10.0 ns:
-       7 of 7 passed
-     - +0.164
-     - 0
-     - +0.106
-     - 25 tracks over on 25 gcell edges, none short of tracks
-     - 0 (router, DRC, LVS)
-     - 36,742 placed (360 spares), 24,876 synthesized
-     - 0.735 (with repair and tree)
    * - r19
      - 7570e63 (release 1.5, clean checkouts), release 1.4's RTL and flow,
        the testbench opened
@@ -284,52 +238,6 @@ standard-cell area of the scan netlist.
      - 0 (router, DRC, LVS)
      - 35,722 placed (360 spares), 24,881 synthesized
      - 0.727 (with repair and tree)
-   * - r21a
-     - f8a1114's RTL on the 2.2:1 floorplan (lead build)
-     - routed repair (stopped): the root gate enable of the line buffers
-       missed at the slow corner's wire capacitance
-     - -0.308
-     - -0.308
-     - +0.083
-     - not recorded
-     - 0 (router)
-     - not recorded
-     - not recorded
-   * - r21b
-     - r21a with the routed repair on the slow corner's wires
-     - GDS (trial)
-     - +0.114
-     - 0
-     - +0.083
-     - not recorded
-     - 0 (router)
-     - not recorded
-     - not recorded
-   * - r21c
-     - the mended RTL (lead build)
-     - routed repair (stopped): the test-mode ``rst_n`` bound missed in
-       shift by 0.108 ns
-     - +0.127 (shift -0.108)
-     - -0.108 (shift)
-     - +0.109
-     - not recorded
-     - 0 (router)
-     - not recorded
-     - not recorded
-   * - r21
-     - 1a5ff2c (release 1.6, clean checkout), the mended RTL, the reset
-       synchronizer at the ``rst_n`` pin
-     - GDS; make signoff with the release bars and the frozen check
-       against release 1.5: SIGNOFF PASS, 33 passed, faults 16 of 16,
-       record 17 of 17; own checks: 10 of 11 passed (check-layout: 37,166 routed cells against 36,000); the timing items at 10.0 ns:
-       7 of 7 passed
-     - +0.164
-     - 0
-     - +0.106
-     - 25 tracks over on 25 gcell edges, none short of tracks
-     - 0 (router, DRC, LVS)
-     - 36,742 placed (360 spares), 24,876 synthesized
-     - 0.735 (with repair and tree)
    * - r20
      - f8a1114 (release 1.5, clean checkouts), release 1.4's RTL and flow,
        the testbench with the memory test checks and the ``test_mode`` run
