@@ -4,7 +4,7 @@ r21: release 1.6, stream error recovery on a 2.2:1 die
 Run r21 is the release run of commit 1a5ff2c. Release 1.6 is a new layout
 of every layer, made by the full flow, because its RTL mends three design
 faults and its die takes the 2.2:1 outline that the specification asks
-for. Trials r21a to r21c, on the lead build, decided the flow's changes.
+for. Trials r21a to r21c, on the working build, decided the flow's changes.
 
 The faults and their mends
 --------------------------
@@ -109,7 +109,7 @@ the whole sign-off with the release bars, and the own checks
 ``levels`` does not apply, because the block holds no hardened block of
 its own. The record check compared the run with runs/signoff.csv, which
 a ``--record`` run of the timing, layout and bench checks on the lead
-build had renewed in 1a5ff2c. The lead build and r21 give the same files
+build had renewed in 1a5ff2c. The working build and r21 give the same files
 to the byte (GDS ``85b13916``, DEF ``64ec57fe``, final netlist
 ``2b8de736``, SPEF ``e154d606``, ``13901048`` and ``0b251ae0`` at the
 slow, typical and fast corners).
@@ -179,7 +179,7 @@ The standard cells' frame power at full load rose from 13.07 to 13.46 mW
 1,481-cycle lines give 16.01 % and 16.16 % for those two ratios, over
 16 %, while the measured 1080p60 frame, which the specification's power
 measurement defines, gives 15.85 % and 15.96 %. The 100 MHz figures come
-from ``make power-100`` on the lead build (runs/r21-power100.txt).
+from ``make power-100`` on the working build (runs/r21-power100.txt).
 
 CI
 --
@@ -206,7 +206,7 @@ What failed or went unchecked
   check notes. The new runs (``late_start``, ``late_start_edges``,
   ``row_marks``) are not among its twelve runs, so its mutants do not
   see them; ``make bench`` and CI run them.
-- ``make grade-100`` and ``make power-100`` ran on the lead build, not in
+- ``make grade-100`` and ``make power-100`` ran on the working build, not in
   r21's clean clone. Its layout files equal r21's by checksum.
 - The rebuilt releases 1.2 and 1.1 were built by ``make base`` without
   error, but their DEFs were not compared with their records here.

@@ -253,7 +253,7 @@ standard-cell area of the scan netlist.
      - 35,722 placed (360 spares), 24,881 synthesized
      - 0.727 (with repair and tree)
    * - r21a
-     - f8a1114's RTL on the 2.2:1 floorplan (lead build)
+     - f8a1114's RTL on the 2.2:1 floorplan (working build)
      - routed repair (stopped): the root gate enable of the line buffers
        missed at the slow corner's wire capacitance
      - -0.308
@@ -274,7 +274,7 @@ standard-cell area of the scan netlist.
      - not recorded
      - not recorded
    * - r21c
-     - the mended RTL (lead build)
+     - the mended RTL (working build)
      - routed repair (stopped): the test-mode ``rst_n`` bound missed in
        shift by 0.108 ns
      - +0.127 (shift -0.108)
@@ -321,7 +321,7 @@ Records
 - r21-release.rst: release 1.6, the stream error and memory test start faults mended on a 2.2:1 die, its trials (r21a to r21c) and its release run.
 
 runs/signoff.csv holds the figures of release 1.6's layout, written by a
-``--record`` run of the timing, layout and bench checks on the lead build
+``--record`` run of the timing, layout and bench checks on the working build
 of 1a5ff2c, and r21's release run matched it (its check ``record``).
 r21-signoff.txt (with r21-grade100.txt, its timing at 10.0 ns, and
 r21-power100.txt, the power and IR drop at 10.0 ns),

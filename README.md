@@ -100,7 +100,7 @@ The power ratios and the full load come from the own power check, on the
 the specification), at the typical corner with extracted wires. SRAM and
 block figures are estimates, because the kit's SRAM model gives one
 energy per access. The 100 MHz figures (`make grade-100` and `make
-power-100`) were measured on the lead build of the same commit, whose
+power-100`) were measured on the working build of the same commit, whose
 layout files equal r21's by checksum.
 
 ## Building and testing
