@@ -188,7 +188,9 @@ CI
 11 steps for 1a5ff2c in 1,574 s, beside r21's sign-off, with the rebuild
 of the releases after the bench steps (695 s). With the rebuild beside
 the bench steps (0f4b4a7) it passed 11 of 11 in 820 s, beside r21's own
-checks. The placed netlist's proof took 5 s. The rebuilt releases equal
+checks, and at 8f288e0, whose tested files are the records' commit's, in
+782 s on an otherwise idle machine. The placed netlist's proof took 4 to
+5 s. The rebuilt releases equal
 their records: release 1.5's and 1.4's DEF ``609cb448``, 1.3's
 ``fe52ca5f`` and 1.0's ``0df4a1cd``.
 

@@ -110,7 +110,7 @@ sign-off's function checks, a short run of the 1080p60 lines, the runs of
 late frame starts and row marks, the rebuild of every release (`make
 base`, beside the other steps), and the flow through detailed placement,
 whose netlist is proved equal to the RTL, with the floorplan, revision tie
-and early sign-off checks. CI runs it through .ci/run (820 s on a clean clone with an empty home folder for commit `0f4b4a7`, beside the own checks of r21).
+and early sign-off checks. CI runs it through .ci/run (782 s on a clean clone with an empty home folder for commit `8f288e0`, whose tested files are those of this README's commit, on an otherwise idle machine).
 
 | command | what it does |
 |---|---|
