@@ -154,9 +154,9 @@ it again.
 
 A row that holds fewer than 128 vectors at its deadline is short: its
 missing blocks (the last ones of the row) are treated as unflagged with a
-zero vector. Vectors beyond the 128th of a row, vectors of a row that
-arrive after its deadline and the vectors that follow a late
-``in_vec_sof`` are dropped. Each of these cases sets the sticky bit
+zero vector. Vectors beyond the 128th of a row, vectors that arrive
+after the deadline of the row that their mark started and the vectors that
+follow a late ``in_vec_sof`` are dropped. Each of these cases sets the sticky bit
 ``vector_error``.
 
 A vector row after the frame's last row is dropped and sets no error bit.
@@ -212,7 +212,9 @@ the output stream keeps its timing. Block rows that wait for a line that
 does not come or does not end (a short frame, a short last line, a lost
 ``in_luma_sol``) do not leave, and after a lost ``in_luma_sol`` the
 frame's later rows leave one line period late. The next frame is not
-affected.
+affected, unless the frame ends before the deadline of its last row: the
+next frame's ``in_vec_sof`` is then late, so that frame's rows 0 and 1 are
+undefined and ``vector_error`` is set.
 
 Function
 --------
