@@ -81,8 +81,8 @@ max = 16
 figure = "macro_area_um2"
 min = 2425000
 
-# outline frozen with the RTL: 52 % starting utilization of the frozen scan netlist
-# and macros, a 3,705.6 x 1,753.9 um die (6,499,330 um2 in the frozen design's sign-off)
+# die area: sized for 52 % starting utilization of the frozen scan netlist and macros;
+# the 2.2:1 die is 3,775.68 x 1,716.12 um (6,479,520 um2)
 [[goal]]
 figure = "die_area_um2"
 min = 6430000
