@@ -157,7 +157,9 @@ constraints give the request up to one ``clk`` period P to reach the
 first stage, so the copy can come one edge later, at most 4P after the
 request rises. The core answers a fall of the request within 4P in the
 same way, and the fabric changes the request again at the second ``hclk``
-edge after the first one that comes at least P after the core's answer.
+edge after the first one that comes at least P after the core's answer,
+but raises it no earlier than the fourth ``hclk`` edge after its fall (see
+the specification, Clocking and resets).
 A change of the request is therefore followed by the next at most 80 ns
 (four ``hclk`` cycles) later at 125 MHz, where 5P is two ``hclk`` cycles,
 and at most 100 ns later at 100 MHz.
@@ -175,7 +177,10 @@ reload         the rise of ``rst_n``     6P                        48 ns    60 n
 fabric reset   the rise of ``hresetn``   100 ns + 4P               132 ns   140 ns
 =============  ========================  ========================  =======  =======
 
-A lone write is a settings write that finds no transfer in flight, and its
+A transfer is in flight from the rise of its request until the fabric
+reads the core's acknowledge low, and at least until the third ``hclk``
+edge after the request falls. A lone write is a settings write that finds
+no transfer in flight, and its
 request rises at the ``hclk`` edge after the one that ends its data phase.
 A waiting write finds a transfer in flight, whose request rose at the
 latest at the end of the write's data phase. It waits for that request to

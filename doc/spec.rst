@@ -107,8 +107,9 @@ counter                                         unit            bits      counts
 ``count``                                       each pass       6         pixels of a block           restarts with each block
 ``remaining``                                   each cost lane  3         pixels of a cost row        stops at 0
 ``wait_count``, ``bist_addr``, ``element``      memory test     3, 10, 3  steps of a memory test      run only in a test
-``reset_hold`` (a shift register)               fabric          4         ``hclk`` edges after        clears after four edges
-                                                                          ``hresetn``
+``start_hold`` (a shift register)               fabric          4         ``hclk`` edges after        clears after four edges,
+                                                                          ``hresetn`` or after the    or three after a fall
+                                                                          request falls
 ==============================================  ==============  ========  ==========================  ==========================
 
 The testbench runs the 1080p60 line schedule at the signed period in its
@@ -1320,6 +1321,22 @@ acknowledge, and then raises its request only once it reads the core's
 acknowledge low. The core therefore always sees the request fall and
 rise again, and copies a complete set. This relies on ``clk`` being at
 least as fast as ``hclk``.
+
+A core reset can cut a handshake after the core's acknowledge and before
+the fabric has seen it. The reset clears the acknowledge, the held set and
+the loaded flag, but the fabric's request stays high until the fabric
+reads the acknowledge from before the reset. After the release the core
+can therefore see the same request again, copy the transfer register once
+more and raise a second acknowledge, within 3P of the request's fall
+(P is the ``clk`` period). The transfer register still holds the set that
+the fabric counted as taken, so this copy is neither mixed nor stale, and
+the fabric ignores the second acknowledge, since its request is low. The
+fabric starts no transfer for three ``hclk`` edges after its request
+falls, because samples of its acknowledge synchronizer taken before then
+can read the acknowledge that the reset cleared. Its next request
+therefore rises only once the core has neither a request nor an
+acknowledge left. This relies on 4P, the time within which the second
+acknowledge reaches the fabric, being at most two ``hclk`` periods.
 
 Status crosses back through two-stage synchronizers, as levels that are
 stable while sampled: the memory test's busy, done and fail bits, its

@@ -78,7 +78,7 @@ module pva_ahb_regs
   logic                     transfer_has_write;
   logic                     transfer_has_write_next;
   logic                     reset_reload;
-  logic [3:0]               reset_hold;
+  logic [3:0]               start_hold;
   logic                     start_transfer;
   logic                     settings_busy_next;
   logic                     acknowledge_sync;
@@ -152,7 +152,7 @@ module pva_ahb_regs
   assign error_flags_next = error_flags & ~(write_error ? ahb_hwdata[1:0] : 2'b00) | error_set;
 
   // Send a settings transfer after a write, a fabric reset or a core reset
-  assign start_transfer = ~request & ~acknowledge_sync & ~reset_hold[3] & (write_waiting | ~loaded_sync | reset_reload);
+  assign start_transfer = ~request & ~acknowledge_sync & ~start_hold[3] & (write_waiting | ~loaded_sync | reset_reload);
 
   always_comb begin
     request_next = request;
@@ -195,11 +195,18 @@ module pva_ahb_regs
   // Hold every transfer for four hclk edges after a fabric reset. A request that the reset cut may still reach the
   // core's synchronizer and draw an acknowledge pulse up to three clk cycles after the reset began; only the third
   // acknowledge sample after a release at any point of the hclk cycle is sure to come after that pulse.
+  // Hold it for three hclk edges after the request falls. A core reset that cuts the handshake after the core's
+  // acknowledge clears that acknowledge, and after its release the core can take the fallen request again, with an
+  // acknowledge that rises within 3P of the fall and reaches the fabric within 4P, which is at most two hclk periods.
+  // The acknowledge synchronizer's samples from before then can read the cleared acknowledge, so they must not start
+  // a transfer.
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
-      reset_hold <= '1;
+      start_hold <= '1;
+    end else if (request && acknowledge_sync) begin
+      start_hold <= 4'b1110;
     end else begin
-      reset_hold <= {reset_hold[2:0], 1'b0};
+      start_hold <= {start_hold[2:0], 1'b0};
     end
   end
 
