@@ -113,9 +113,24 @@ module clover_pva_tb;
   // start hclk on a phase unrelated to clk
   localparam real HCLK_HALF_NS = 10.0;
 
+  // A run can lengthen one low phase of hclk to move its phase against clk. Each stretch is kept with the time at
+  // which the rise would have come, so that hclk edges can still be counted.
+  real hclk_stretch_ns = 0.0;
+  realtime hclk_stretch_at [$];
+  real hclk_stretch_by [$];
+
   initial begin
     #7.3;
-    while (running) #HCLK_HALF_NS hclk = ~hclk;
+    while (running) begin
+      #HCLK_HALF_NS hclk = 1'b1;
+      #HCLK_HALF_NS hclk = 1'b0;
+      if (hclk_stretch_ns > 0.0) begin
+        hclk_stretch_at.push_back($realtime + HCLK_HALF_NS);
+        hclk_stretch_by.push_back(hclk_stretch_ns);
+        #(hclk_stretch_ns);
+        hclk_stretch_ns = 0.0;
+      end
+    end
   end
 
   // Stimulus is driven at falling edges and outputs are sampled there, so
@@ -862,7 +877,19 @@ module clover_pva_tb;
   always @(posedge hclk) if (hclk_first_rise < 0) hclk_first_rise = $realtime;
 
   function automatic longint hclk_rises(realtime at);
+    realtime shift = 0.0;
     if (hclk_first_rise < 0 || at < hclk_first_rise - 1e-3) return 0;
+
+    // take out the stretched low phases before the time
+    foreach (hclk_stretch_at[i]) begin
+      if (at < hclk_stretch_at[i]) break;
+      if (at < hclk_stretch_at[i] + hclk_stretch_by[i]) begin
+        at = hclk_stretch_at[i] - 1e-3;
+        break;
+      end
+      shift += hclk_stretch_by[i];
+    end
+    at -= shift;
     return longint'($floor((at - hclk_first_rise) / (2.0 * HCLK_HALF_NS) + 1e-6)) + 1;
   endfunction
 
