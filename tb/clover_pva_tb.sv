@@ -356,7 +356,7 @@ module clover_pva_tb;
     if (test_name == "bist_faults") return "bist";
     if (test_name == "pass_through") return "workload";
     if (test_name == "long_lines" || test_name == "longest_line") return "short_frames";
-    if (test_name == "test_mode") return "short_frames";
+    if (test_name == "test_mode" || test_name == "settings_core_reset") return "short_frames";
     if (test_name inside {"late_start", "late_start_edges", "row_marks"}) return "vector_marks";
     return test_name;
   endfunction
@@ -428,6 +428,22 @@ module clover_pva_tb;
 
   // clk edges from the one that samples in_luma_sof to the one that samples a late in_vec_sof, and 0 for one in time
   localparam int LATE_EDGE_DELAYS [11] = '{-1, 1, -1, 2, -1, 3, -1, 4, -1, 0, -1};
+
+  // settings handshakes cut by core resets, in the settings_core_reset run
+  localparam int CORE_CUT_PATTERNS = 3;
+  localparam int CORE_CUT_LENGTHS = 5;
+  localparam real CORE_CUT_RESET_CYCLES [CORE_CUT_LENGTHS] = '{2.0, 2.4, 3.0, 3.5, 4.0};
+  localparam int CORE_CUT_OFFSETS = 48;
+  localparam real CORE_CUT_FIRST_OFFSET_NS = 0.5;
+  localparam real CORE_CUT_BEYOND_NS = 4.0;
+  localparam int CORE_CUT_PHASES = 8;
+  localparam real CORE_CUT_PHASE_STEP_NS = 0.5;
+  localparam int CORE_CUT_CASES = CORE_CUT_PHASES * CORE_CUT_PATTERNS * CORE_CUT_LENGTHS * CORE_CUT_OFFSETS + 1;
+  localparam int CORE_CUT_CASE_CYCLES = 600;
+  localparam int CORE_CUT_ACK_CYCLES = 100;
+  localparam int CORE_CUT_POLLS = 40;
+  localparam int CORE_CUT_REST_EDGES = 4;
+  localparam int CORE_CUT_REST_CYCLES = 2000;
 
   task automatic configure_run();
     slot_count = frame_count;
@@ -501,6 +517,10 @@ module clover_pva_tb;
       "test_mode": begin
         line_period = 1300;
         slot_count = 3;
+      end
+      "settings_core_reset": begin
+        line_period = 1300;
+        slot_count = 1;
       end
       "late_start": begin
         line_period = 1200;
@@ -663,6 +683,7 @@ module clover_pva_tb;
     // every frame with its blanking and output, the memory tests, and margin
     watchdog_cycles = 100_000 + 4 * BIST_TIMEOUT;
     if (test_name == "bist_faults") watchdog_cycles += 44 * 20_000;
+    if (test_name == "settings_core_reset") watchdog_cycles += CORE_CUT_CASES * CORE_CUT_CASE_CYCLES;
     for (int s = 0; s < slot_count; s++)
       watchdog_cycles += longint'(frame_height[slot_frame[s]] + slot_blanking[s] + LATENCY_LINES) * slot_period[s];
 
@@ -1887,6 +1908,184 @@ module clover_pva_tb;
     slot_settings_at_start[s] = 1'b1;
   endtask
 
+  // settings handshakes cut by core resets
+  //
+  // The handshake checks bound into the fabric registers publish the handshake here. The sign-off's bench leaves
+  // them out, and the run refuses to start without them.
+  bit handshake_bound = 1'b0;
+  bit handshake_idle;
+  logic [13:0] handshake_held;
+  logic [13:0] handshake_fabric;
+  int handshake_acks = 0;
+  realtime handshake_ack_at = -1.0;
+  realtime handshake_seen_at = -1.0;
+  int handshake_repeats = 0;
+  int handshake_fallen_repeats = 0;
+
+  int core_cut_cases = 0;
+  int core_cut_failed = 0;
+  int core_cut_before_sight = 0;
+  realtime core_cut_sight;
+  int core_cut_polls = 0;
+  int fabric_penalty = DEFAULT_PENALTY;
+  int fabric_height = DEFAULT_HEIGHT;
+  bit fabric_mode = 1'b0;
+
+  function automatic logic [13:0] settings_code(int height, int penalty, bit mode);
+    return {mode, 8'(height / 8) ^ 8'(DEFAULT_HEIGHT / 8), 5'(penalty) ^ 5'(DEFAULT_PENALTY)};
+  endfunction
+
+  // Write settings back to back, each address phase in the data phase of the write before
+  task automatic ahb_write_burst(logic [11:0] address [$], logic [31:0] data [$]);
+    ahb_acquire();
+    @(negedge hclk);
+    foreach (address[i]) begin
+      ahb_address_phase(1'b1, address[i]);
+      if (i > 0) ahb_hwdata = data[i - 1];
+      @(negedge hclk);
+      if (is_setting(address[i])) settings_writes++;
+    end
+    ahb_idle_phase();
+    ahb_hwdata = data[address.size() - 1];
+    @(negedge hclk);
+    ahb_owned = 1'b0;
+  endtask
+
+  // Stretch one low phase of hclk while the fabric rests
+  task automatic shift_hclk(real by_ns);
+    hclk_stretch_ns = by_ns;
+    while (hclk_stretch_ns > 0.0) @(posedge hclk);
+  endtask
+
+  // Wait until the handshake has rested for some hclk edges, which leaves room for any transfer still held back
+  task automatic wait_handshake_rest(string what);
+    longint deadline = cycle + CORE_CUT_REST_CYCLES;
+    int rest = 0;
+    while (rest < CORE_CUT_REST_EDGES && cycle < deadline) begin
+      @(posedge hclk);
+      rest = handshake_idle ? rest + 1 : 0;
+    end
+    if (rest < CORE_CUT_REST_EDGES)
+      abort_run($sformatf("settings handshake still busy %0d cycles after %s", CORE_CUT_REST_CYCLES, what));
+  endtask
+
+  // Write one pattern of settings and pull rst_n low the given time after the core's acknowledge of one of its
+  // transfers: 0, a lone PENALTY write cut after its transfer; 1, PENALTY and MODE back to back, cut after the
+  // first transfer with the MODE write waiting; 2, MODE, PENALTY and MODE back to back, cut after the second
+  // transfer. Pattern 3 writes the frame's FRAME_HEIGHT and PENALTY and MODE 0, cut after the second transfer.
+  task automatic core_cut(int pattern, real reset_cycles, real offset_ns, int frame = 0);
+    logic [11:0] address [$];
+    logic [31:0] data [$];
+    int cut_ack;
+    int goal;
+    longint deadline;
+    logic [31:0] status;
+    int polls = 0;
+    realtime ack_at;
+    realtime fall;
+    string what;
+    int errors_before = errors;
+
+    core_cut_cases++;
+    case (pattern)
+      0: begin
+        address = '{REG_PENALTY};
+        data = '{(core_cut_cases * 7 + 3) % 32};
+        cut_ack = 1;
+      end
+      1: begin
+        address = '{REG_PENALTY, REG_MODE};
+        data = '{(core_cut_cases * 7 + 3) % 32, core_cut_cases % 2};
+        cut_ack = 1;
+      end
+      2: begin
+        address = '{REG_MODE, REG_PENALTY, REG_MODE};
+        data = '{core_cut_cases % 2, (core_cut_cases * 7 + 3) % 32, 1 - core_cut_cases % 2};
+        cut_ack = 2;
+      end
+      default: begin
+        address = '{REG_FRAME_HEIGHT, REG_PENALTY, REG_MODE};
+        data = '{frame_height[frame], frame_penalty[frame], 0};
+        cut_ack = 2;
+      end
+    endcase
+    foreach (address[i])
+      case (address[i])
+        REG_FRAME_HEIGHT: fabric_height = data[i];
+        REG_PENALTY: fabric_penalty = data[i];
+        default: fabric_mode = data[i][0];
+      endcase
+    what = $sformatf("pattern %0d, rst_n %0.1f ns after acknowledge %0d for %0.1f cycles", pattern, offset_ns, cut_ack,
+                     reset_cycles);
+
+    // Cut the handshake, timed from the acknowledge alone, while the writes go on
+    goal = handshake_acks + cut_ack;
+    fork
+      ahb_write_burst(address, data);
+    join_none
+    deadline = cycle + CORE_CUT_ACK_CYCLES;
+    while (handshake_acks < goal && cycle < deadline) @(handshake_acks or negedge clk);
+    if (handshake_acks < goal) abort_run($sformatf("no acknowledge %0d within %0d cycles (%s)", cut_ack,
+                                                   CORE_CUT_ACK_CYCLES, what));
+    ack_at = handshake_ack_at;
+    #(ack_at + offset_ns - $realtime);
+    fall = $realtime;
+    rst_n = 1'b0;
+    #(reset_cycles * period_ns);
+    rst_n = 1'b1;
+    core_cut_sight = handshake_seen_at > ack_at && handshake_seen_at < fall ? fall - handshake_seen_at : -1.0;
+    if (core_cut_sight < 0) core_cut_before_sight++;
+
+    // SETTINGS_BUSY clears, the handshake rests, and the core holds the fabric's set
+    do begin
+      ahb_read(REG_STATUS, status);
+      polls++;
+    end while (status[0] && polls < CORE_CUT_POLLS);
+    core_cut_polls += polls;
+    if (status[0]) fail($sformatf("SETTINGS_BUSY still high after %0d reads (%s)", polls, what));
+    wait_handshake_rest(what);
+    if (handshake_fabric !== settings_code(fabric_height, fabric_penalty, fabric_mode))
+      fail($sformatf("fabric set 0x%04h, written 0x%04h (%s)", handshake_fabric,
+                     settings_code(fabric_height, fabric_penalty, fabric_mode), what));
+    if (handshake_held !== handshake_fabric)
+      fail($sformatf("core holds 0x%04h, fabric 0x%04h (%s)", handshake_held, handshake_fabric, what));
+    if (errors > errors_before) begin
+      core_cut_failed++;
+      if (core_cut_failed <= 10) note($sformatf("cut %0d failed: %s", core_cut_cases, what));
+    end
+  endtask
+
+  // Sweep the fall of rst_n over the acknowledge window at every phase, pattern and reset length, up to a few ns
+  // after the fabric has seen the acknowledge, then send the frame's settings through one more cut
+  task automatic core_cut_sweep(int frame);
+    longint start = cycle;
+    int errors_before;
+    int cases_before;
+
+    if (!handshake_bound) abort_run("the handshake checks are not bound into the design");
+    note($sformatf("settings handshakes cut by rst_n: %0d phases, %0d patterns, %0d reset lengths, %0d offsets",
+                   CORE_CUT_PHASES, CORE_CUT_PATTERNS, CORE_CUT_LENGTHS, CORE_CUT_OFFSETS));
+    for (int phase = 0; phase < CORE_CUT_PHASES; phase++) begin
+      errors_before = errors;
+      cases_before = core_cut_cases;
+      if (phase > 0) shift_hclk(CORE_CUT_PHASE_STEP_NS);
+      for (int pattern = 0; pattern < CORE_CUT_PATTERNS; pattern++)
+        foreach (CORE_CUT_RESET_CYCLES[length])
+          for (int offset = 0; offset < CORE_CUT_OFFSETS; offset++) begin
+            core_cut(pattern, CORE_CUT_RESET_CYCLES[length], CORE_CUT_FIRST_OFFSET_NS + offset);
+            if (core_cut_sight >= CORE_CUT_BEYOND_NS) break;
+            if (offset == CORE_CUT_OFFSETS - 1) fail($sformatf("bench: the fabric never saw acknowledge of pattern %0d", pattern));
+          end
+      note($sformatf("phase %0d (hclk %0.1f ns later): %0d cuts, %0d errors", phase, phase * CORE_CUT_PHASE_STEP_NS,
+                     core_cut_cases - cases_before, errors - errors_before));
+    end
+    core_cut(3, 2.4, 20.5, frame);
+    note($sformatf("%0d cuts in %0d cycles, %0d with rst_n before the fabric saw the acknowledge, %0d STATUS reads",
+                   core_cut_cases, cycle - start, core_cut_before_sight, core_cut_polls));
+    note($sformatf("core acknowledged a request again %0d times, %0d of them after the request fell",
+                   handshake_repeats, handshake_fallen_repeats));
+  endtask
+
   // Release rst_n between the address phase of a STATUS read and the hclk
   // edge that samples it, the first after the release. A read of the given
   // register follows at the next edge, the first after the core leaves
@@ -2572,7 +2771,8 @@ module clover_pva_tb;
       ahb_write(REG_MODE, MODE_PASS_THROUGH);
       ahb_expect(REG_MODE, MODE_PASS_THROUGH, 32'hffff_ffff, "MODE before the first frame");
     end
-    write_settings(slot_frame[0]);
+    if (test_name == "settings_core_reset") core_cut_sweep(slot_frame[0]);
+    else write_settings(slot_frame[0]);
     wait_settings_taken(cycle + 10_000, "frame 0");
     if (test_name == "pass_through") expect_active(1'b0, "STATUS with PASS_THROUGH taken before the first frame start");
     slot_settings_ready[0] = 1'b1;

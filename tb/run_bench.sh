@@ -5,7 +5,7 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
-runs_all="workload idle quarter pass_through min_period core_reset errors bist bist_faults edges isolated short_frames random_mix held_write test_mode late_start late_start_edges row_marks"
+runs_all="workload idle quarter pass_through min_period core_reset errors bist bist_faults edges isolated short_frames random_mix held_write test_mode late_start late_start_edges row_marks settings_core_reset"
 runs_long="workload_1080p60 idle_1080p60 quarter_1080p60 pass_through_1080p60 long_lines longest_line"
 build=${BENCH_BUILD:-build/bench/verilator}
 logs=${BENCH_LOGS:-build/bench/logs}
@@ -42,6 +42,7 @@ file_list() {
   echo "-v $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
   for file in $rtl; do echo "$file"; done
   echo "tb/clover_pva_clock_checks.sv"
+  echo "tb/clover_pva_handshake_checks.sv"
   echo "tb/clover_pva_port_checks.sv"
   echo "tb/clover_pva_tb.sv"
 }
