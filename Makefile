@@ -55,6 +55,11 @@ bench-held:
 bench-marks:
 	tb/run_bench.sh late_start late_start_edges row_marks
 
+# The run of settings handshakes cut by core resets, which design.json's twelve runs leave out
+.PHONY: bench-handshake
+bench-handshake:
+	tb/run_bench.sh settings_core_reset
+
 # Sign-off checks that need only the sources
 bench-signoff:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/function
@@ -64,10 +69,10 @@ early: place
 	signoff run $(CONFIG) --early $(PLACED:.odb=.def) -j $(SIGNOFF_CORES) --out build/signoff/early
 
 # Everything that continuous integration runs: the function checks, the short run of the 1080p60 lines, the runs of
-# late frame starts and row marks, the rebuild of release 1.5 and, in its tree, of releases 1.4 to 1.0 (in the
-# background beside the other steps), and the flow of the current RTL through detailed placement, the last netlist of
-# which is proved equal to the RTL, with the floorplan and revision tie checks and the early sign-off of the placed
-# design
+# late frame starts and row marks, the run of settings handshakes cut by core resets, the rebuild of release 1.5 and,
+# in its tree, of releases 1.4 to 1.0 (in the background beside the other steps), and the flow of the current RTL
+# through detailed placement, the last netlist of which is proved equal to the RTL, with the floorplan and revision
+# tie checks and the early sign-off of the placed design
 test:
 	scripts/run_steps.sh \
 	  "&base=$(MAKE) --no-print-directory base" \
@@ -76,6 +81,7 @@ test:
 	  "function=$(MAKE) --no-print-directory bench-signoff" \
 	  "long-lines=$(MAKE) --no-print-directory bench-long-short BENCH_JOBS=8" \
 	  "marks=$(MAKE) --no-print-directory bench-marks BENCH_JOBS=4" \
+	  "handshake=$(MAKE) --no-print-directory bench-handshake BENCH_JOBS=4" \
 	  "place=$(MAKE) --no-print-directory place THREADS=8" \
 	  "equivalence=$(MAKE) --no-print-directory equivalence-place THREADS=8" \
 	  "floorplan=$(MAKE) --no-print-directory check-floorplan" \
