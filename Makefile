@@ -69,8 +69,8 @@ early: place
 	signoff run $(CONFIG) --early $(PLACED:.odb=.def) -j $(SIGNOFF_CORES) --out build/signoff/early
 
 # Everything that continuous integration runs: the function checks, the short run of the 1080p60 lines, the runs of
-# late frame starts and row marks, the run of settings handshakes cut by core resets, the rebuild of release 1.5 and,
-# in its tree, of releases 1.4 to 1.0 (in the background beside the other steps), and the flow of the current RTL
+# late frame starts and row marks, the run of settings handshakes cut by core resets, the rebuild of release 1.6 and,
+# in its tree, of releases 1.5 to 1.0 (in the background beside the other steps), and the flow of the current RTL
 # through detailed placement, the last netlist of which is proved equal to the RTL, with the floorplan and revision
 # tie checks and the early sign-off of the placed design
 test:

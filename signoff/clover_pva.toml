@@ -8,12 +8,11 @@ synth = "build/clover_pva/synth/clover_pva.v"
 def = "build/clover_pva/results/6_final.def"
 gds = "build/clover_pva/results/6_final.gds"
 
-# Release 1.6 is a new layout of release 1.5's ports on the 2.2:1 die. Every pin keeps its edge and its order,
-# and moves with the middle of its edge, so the pins' shapes and the outline are not kept
+# Release 1.7 is a new layout of release 1.6's RTL with the settings handshake mended, on the same die and pins
 [frozen]
 start = "build/base/tree/build/clover_pva/results/6_final.def"
-keep = ["ports", "pin_order"]
-reason = "release 1.6 keeps release 1.5's ports, with each pin on the same edge and in the same order on the 2.2:1 die"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.7 keeps release 1.6's ports, pin shapes, pin order, die and core, so it is a drop-in for release 1.6"
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
