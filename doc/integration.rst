@@ -10,10 +10,15 @@ which half it serves. These notes give what you need to place, supply,
 time and test the two engines. The function, ports and registers are in
 the Clover-PVA specification and the Clover-PVA interface.
 
-Every figure below comes from release 1.6, the layout of run r21, and the
-views built from it. Release 1.6 is the block's 125 MHz speed grade:
+Every figure below comes from release 1.7, the layout of run r22, and the
+views built from it. Release 1.7 is the block's 125 MHz speed grade:
 ``clk`` is signed off at 8.0 ns at the slow corner, and Speed grades
-gives what to change for a chip that runs it at 100 MHz. It mends three
+gives what to change for a chip that runs it at 100 MHz. It is a new
+layout of release 1.6's design with one mend in the settings handshake,
+in which the fabric starts no transfer for three ``hclk`` edges after its
+request falls, so that a core reset that cuts a handshake can no longer
+let the next transfer start while the core still holds the old request
+(see the specification, Clocking and resets). Release 1.6 mended three
 design faults of the earlier releases. A late ``in_vec_sof`` is dropped
 from the first edge after ``in_luma_sof``, each row mark starts the
 earliest row before its deadline, and a CONTROL write made while the core
@@ -21,10 +26,13 @@ is in reset, or pending when ``rst_n`` falls, no longer starts a memory
 test when the reset ends. The specification and the interface document
 describe the block as built.
 
-Release 1.6 has a new outline. Its pins keep the edges and the order of
-releases 1.0 to 1.5 but not their places, so it is not a drop-in for a
-chip floorplanned for an earlier release (see Pins and Telling the
-releases apart).
+Release 1.7 keeps release 1.6's die, core, pins and supply taps, so it
+drops in for release 1.6 in the floorplan, the grid and the routing. Its
+clock trees and loads are new, so a chip moving to release 1.7 takes its
+views throughout (see Telling the releases apart). Release 1.6 had a new
+outline. Its pins keep the edges and the order of releases 1.0 to 1.5
+but not their places, so neither release is a drop-in for a chip
+floorplanned for an earlier release (see Pins).
 
 Placing the engines
 -------------------
@@ -53,14 +61,15 @@ Pins
 Positions are pin centres in um from the die's lower-left corner, along
 the edge (x on the north and south edges, y on the west and east edges).
 Signal pins are 0.2 um wide and reach 0.72 um into the die. The LEF and
-the DEF of r21 agree on all 169 signal pins.
+the DEF of r22 agree on all 169 signal pins.
 
-Every pin keeps the edge, the order and the distance from the middle of
-its edge that it had in releases 1.0 to 1.5. The west and east pins
-therefore stand 18.9 um lower than in those releases, the north and south
-pins 35.04 um further east, and the east pins lie on the new east edge.
-The sign-off's frozen check holds the ports and the pin order to release
-1.5.
+Release 1.7's pins are those of release 1.6, in the same places and
+shapes. Every pin keeps the edge, the order and the distance from the
+middle of its edge that it had in releases 1.0 to 1.5. The west and east
+pins therefore stand 18.9 um lower than in those releases, the north and
+south pins 35.04 um further east, and the east pins lie on release 1.6's
+new east edge. The sign-off's frozen check holds the ports, the pin
+shapes, the pin order and the outline to release 1.6.
 
 ======  =========  ====================================  ==================
 edge    layer      ports                                 span (um)
