@@ -111,12 +111,14 @@ path between the two clocks. In scan shift both clock ports take the
 Speed grades
 ~~~~~~~~~~~~
 
-Release 1.6 is signed off with ``clk`` at 8.0 ns (125 MHz), and the
-hand-off views and constraints are written at that period. The same
-layout was timed again with ``clk`` at 10.0 ns, every figure that follows
-the period moved with it, in both modes and at every corner
-(``make grade-100``). It passed with +2.16 ns of setup slack and
-+0.106 ns of hold slack (run r21). Hold does not depend on the period,
+Release 1.7 is signed off with ``clk`` at 8.0 ns (125 MHz), and the
+hand-off views and constraints are written at that period. Run r22
+passed with +0.184 ns of setup slack at the slow corner and +0.101 ns of
+hold slack at the fast corner. The same layout was timed again with
+``clk`` at 10.0 ns, every figure that follows the period moved with it,
+in both modes and at every corner (``make grade-100``, on a build whose
+layout files equal r22's by checksum). It passed with +2.18 ns of setup
+slack and +0.101 ns of hold slack. Hold does not depend on the period,
 and every setup bound is looser at 10.0 ns.
 
 If your chip runs ``clk`` at 100 MHz, time the engine with a period of
