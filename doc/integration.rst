@@ -180,15 +180,15 @@ The timing views give the clock tree's insertion delay from each clock
 port as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the
 clock pin, and the shortest ``clk`` period as its ``minimum_period``
 constraint. The max arc is the latest register and the min arc the
-earliest clock pin, which in release 1.6 is a line buffer's clock pin
+earliest clock pin, which in release 1.7 is a line buffer's clock pin
 (see SRAM clock lead). Like every delay arc of the views, they are not
 derated and leave out the port's driver: your timer adds your tree's
 arrival at the engine's pin and applies your on-chip variation derates to
 them as to any cell. Read them at the edge that your tree gives at the
-pin. With an ``sg13g2_buf_2`` at the port, whose rising edge is 215 ps
-(``clk``) and 223 ps (``hclk``) at the slow corner, 126 and 137 ps at the
-typical and 74 and 84 ps at the fast, they read as below on the layout of
-r21. The port budgets count from the mean register arrival, so balance
+pin. With an ``sg13g2_buf_2`` at the port, whose rising edge is 173 ps
+(``clk``) and 197 ps (``hclk``) at the slow corner, 103 and 118 ps at the
+typical and 62 and 70 ps at the fast, they read as below on the layout of
+r22. The port budgets count from the mean register arrival, so balance
 the registers that exchange data with an engine to its clock pin's
 arrival plus that mean.
 
@@ -196,35 +196,36 @@ arrival plus that mean.
 corner  ``clk``         ``clk``     ``hclk``         ``clk`` minimum
         insertion (ns)  mean (ns)   insertion (ns)   period (ns)
 ======  ==============  ==========  ===============  ================
-slow    1.782 to 2.672  2.568       1.090 to 1.126   7.83
-typ     1.134 to 1.706  1.616       0.681 to 0.711   4.78
-fast    0.746 to 1.143  1.065       0.438 to 0.469   3.15
+slow    1.962 to 2.850  2.750       1.076 to 1.122   7.83
+typ     1.216 to 1.758  1.713       0.678 to 0.715   4.86
+fast    0.788 to 1.155  1.118       0.450 to 0.476   3.19
 ======  ==============  ==========  ===============  ================
 
-The trees are new. Read at the same edges, release 1.5's views give
-1.785 to 2.675 ns for ``clk`` and 1.045 to 1.119 ns for ``hclk`` at the
-slow corner. The ``clk`` arcs lie within 17 ps of release 1.5's at every
-corner, and the earliest ``hclk`` pin comes up to 45 ps later. Balance
-your tree to release 1.6's own figures all the same, since its loads and
-trees are not those of release 1.5.
+The trees are new. Read at the same edges, release 1.6's views give
+1.765 to 2.655 ns for ``clk`` and 1.082 to 1.118 ns for ``hclk`` at the
+slow corner. The ``clk`` arcs of release 1.7 come up to 0.20 ns later
+than release 1.6's at the slow corner, up to 92 ps later at the typical
+and up to 47 ps later at the fast, and the ``hclk`` arcs lie within 16 ps
+of release 1.6's at every corner. A chip balanced for release 1.6 must
+therefore be balanced again to release 1.7's figures, and the registers
+that exchange data with the engine on ``clk`` move later with its mean.
 
-The earliest ``clk`` pin is a line buffer's clock pin, ``u_line_next3``'s
-at the slow corner and ``u_line_next0``'s at the typical and fast corners.
-The earliest ``hclk`` pin is a register of the fabric
-(``u_ahb_regs.transfer_code[10]`` at the slow corner and
-``u_ahb_regs.write_waiting`` at the others). The block's clock report
-gives other figures on the same layout, because it reads the latest
-register's late arrival with the driver and the 5 % derate
-(2.95 ns for ``clk`` at the slow corner). Sign-off's clock latency is the
-register mean midway between early and late, with the driver (2.69 ns in
-run r21). Neither is an insertion delay to balance to. The run record
+The earliest ``clk`` pin is the clock pin of the line buffer
+``u_line_next3`` at every corner, and the earliest ``hclk`` pin a
+register of the fabric (``u_ahb_regs.write_waiting``). The block's clock
+report gives other figures on the same layout, because it reads the
+latest register's late arrival with the driver and the 5 % derate
+(3.11 ns for ``clk`` at the slow corner). Sign-off's clock latency is the
+register mean midway between early and late, with the driver (2.85 ns in
+run r22). Neither is an insertion delay to balance to. The run record
 Insertion delay of the hand-off timing views splits the figures, and
 ``scripts/insertion_delay`` repeats the split on any layout and compares
 the arcs of earlier releases' views.
 
-The clock ports load your tree with 65 fF (``clk``) and 68 fF (``hclk``)
-at the slow corner. The ``clk`` port loads 3.5 fF more than in releases
-1.4 and 1.5, which is why the buffer's edge is slower.
+The clock ports load your tree with 52 fF (``clk``) and 59 fF (``hclk``)
+at the slow corner. The ``clk`` port loads 13 fF and the ``hclk`` port
+8 fF less than in release 1.6, which is why the buffer's edges are
+faster.
 
 SRAM clock lead
 ~~~~~~~~~~~~~~~
@@ -232,8 +233,8 @@ SRAM clock lead
 At 8.0 ns the line buffers' read, whose clock-to-output is 7.3 to 7.6 ns
 at the slow corner, has no room unless the macros are clocked ahead of
 the registers that capture their data. The block's tree clocks each line
-buffer's two clock pins (``A_CLK`` and ``A_BIST_CLK``, on one net) 0.65 to
-0.77 ns ahead of its capture registers at the slow corner in r21. The
+buffer's two clock pins (``A_CLK`` and ``A_BIST_CLK``, on one net) 0.68 to
+0.84 ns ahead of its capture registers at the slow corner in r22. The
 label map, the candidate memory and the cost memory have no designed
 lead. The lead lies wholly inside the block and the views carry it in
 their arcs, so you need do nothing for it, but keep it in mind when you
@@ -328,8 +329,8 @@ a 20 fF load.
 
 In scan shift every clocked port has 16.0 ns in and out. Input
 capacitances are in the timing views. At the slow corner a stream input
-loads 7 to 16 fF, an AHB input up to 86 fF (``ahb_hwdata[11]``), and
-``scan_en``, which drives a buffer tree, 56 fF.
+loads 7 to 13 fF, an AHB input up to 102 fF (``ahb_hwdata[16]``), and
+``scan_en``, which drives a buffer tree, 81 fF.
 
 Power
 -----
