@@ -536,7 +536,7 @@ no lockup latch is needed. Shift with ``test_mode`` and ``scan_en`` high.
 During shift the block holds every memory enable low.
 
 ============  =====  ===========
-chain         clock  flops (r21)
+chain         clock  flops (r22)
 ============  =====  ===========
 0, 3          clk    1,015 each
 1, 2, 4 to 6  clk    1,014 each
@@ -571,7 +571,7 @@ Revision and metal-only changes
 -------------------------------
 
 ID bits 7:0 hold the revision: 1 in release 1.0, 2 in release 1.1 and 3
-from release 1.2 on. Releases 1.3 to 1.6 keep 3, because the revision
+from release 1.2 on. Releases 1.3 to 1.7 keep 3, because the revision
 names the function and the register map, not the layout or the speed
 grade (see Telling the releases apart). Each bit comes from a
 ``pva_tie`` wrapper, ``u_ahb_regs.revision_bit[i].u_tie``, which holds a
@@ -587,11 +587,11 @@ The flow marks the tie cells do-not-touch and starts each beside its read
 register before legalization. Detailed placement then moves each tie
 cell and its read register side by side and locks all three of the bit
 (all 24 are ``FIXED`` in the final DEF), and each stage fails if a tie
-cell stands over 25 um from its register. In the layout of release 1.6
-(r21) each tie cell stands at most 18.4 um from its read register (bit
-6's tie-high cell) and 18.2 um from its partner (bit 7), and all 16 lie
-within a box of 110 x 30 um whose lower-left corner is at (1,817.8,
-1,285.2) um. Distances are between cell centres, along x plus y. Keep
+cell stands over 25 um from its register. In the layout of release 1.7
+(r22) each tie cell stands at most 18.8 um from its read register (bit
+4's tie-high cell) and 17.2 um from its partner (bit 0), and all 16 lie
+within a box of 83 x 30 um whose lower-left corner is at (1,834.6,
+1,281.4) um. Distances are between cell centres, along x plus y. Keep
 the cells and registers fixed in an ECO placement for a metal-only
 change, and take their places from ``reports/6_final_revision_ties.txt``
 of the layout build.
