@@ -608,7 +608,7 @@ hold every input of the cluster, the flop's clock, reset and scan pins
 included, at 0. The flow places the clusters after global placement,
 where the logic is densest, and fixes them there. The cells are named
 ``spare_cNN_MASTER_K`` (for example ``spare_c07_nand2_1_0``) and are
-marked do-not-touch. Release 1.6 uses none of them, so all 360 remain:
+marked do-not-touch. Release 1.7 uses none of them, so all 360 remain:
 30 flops, 30 multiplexers, 30 exclusive-OR gates, 60 each of the NAND,
 NOR and inverter cells, and 90 tie-low cells.
 
@@ -618,26 +618,27 @@ the unit is the one with most cells in the area nearest the cluster:
 =======  ====================  ======================  =======  ====================  ======================
 cluster  centre (x, y)         unit                    cluster  centre (x, y)         unit
 =======  ====================  ======================  =======  ====================  ======================
-c01          575.8,     835.4  ``u_vector_store``      c16        1,763.5,   1,222.8  ``u_cost_array``
-c02          625.2,     476.3  ``u_linebuf``           c17        1,830.5,     873.2  ``u_cost_array``
-c03          673.4,   1,232.3  ``u_linebuf``           c18        1,891.7,     578.3  ``u_cost_array``
-c04          877.7,     625.6  ``u_sequencer``         c19        1,881.6,   1,279.5  ``u_ahb_regs``
-c05          930.5,     822.2  ``u_smoother``          c20        2,083.4,     733.3  ``u_cost_array``
-c06        1,031.5,   1,183.1  ``u_linebuf``           c21        2,081.0,     882.6  ``u_cost_array``
-c07        1,287.6,     627.5  ``u_selector``          c22        2,226.7,     531.1  ``u_cost_array``
-c08        1,339.9,     928.0  ``u_sequencer``         c23        2,328.5,     718.2  ``u_cost_array``
-c09        1,326.2,     984.7  ``u_vector_store``      c24        2,584.6,     725.8  ``u_cost_array``
-c10        1,335.1,   1,073.5  ``u_vector_store``      c25        2,629.4,   1,171.8  ``u_smoother``
-c11        1,450.8,     527.3  ``u_linebuf``           c26        2,928.5,     627.5  ``u_smoother``
-c12        1,473.1,   1,079.2  ``u_fetch``             c27        2,975.8,     928.0  ``u_smoother``
-c13        1,620.5,     635.0  ``u_cost_array``        c28        2,986.6,   1,183.1  ``u_smoother``
-c14        1,670.4,     476.3  ``u_cost_array``        c29        3,229.0,     676.6  ``u_smoother``
-c15        1,753.4,   1,073.5  ``u_cost_array``        c30        3,278.4,   1,033.8  ``u_smoother``
+c01          520.3,     818.4  ``u_vector_store``      c16        1,713.1,   1,168.0  ``u_cost_array``
+c02          633.4,     474.4  ``u_linebuf``           c17        1,829.8,     877.0  ``u_cost_array``
+c03          625.9,   1,232.3  ``u_linebuf``           c18        1,881.6,     627.5  ``u_cost_array``
+c04          787.4,     725.8  ``u_sequencer``         c19        1,885.9,   1,277.6  ``u_ahb_regs``
+c05          927.6,     678.5  ``u_sequencer``         c20        2,084.4,     822.2  ``u_cost_array``
+c06          932.2,     820.3  ``u_smoother``          c21        2,127.6,     523.5  ``u_cost_array``
+c07          969.4,     572.7  ``u_sequencer``         c22        2,376.5,     674.7  ``u_cost_array``
+c08        1,079.3,   1,186.9  ``u_vector_store``      c23        2,588.4,     778.7  ``u_smoother``
+c09        1,088.9,   1,224.7  ``u_input``             c24        2,697.4,   1,192.6  ``u_smoother``
+c10        1,281.8,     629.4  ``u_selector``          c25        2,931.8,     625.6  ``u_smoother``
+c11        1,330.6,     875.1  ``u_sequencer``         c26        2,928.5,   1,185.0  ``u_smoother``
+c12        1,443.6,     529.2  ``u_linebuf``           c27        2,977.9,     924.2  ``u_smoother``
+c13        1,434.0,   1,018.7  ``u_fetch``             c28        3,184.1,     636.9  ``u_smoother``
+c14        1,617.8,     619.9  ``u_cost_array``        c29        3,230.4,   1,179.4  ``u_smoother``
+c15        1,690.6,     481.9  ``u_cost_array``        c30        3,277.4,     926.1  ``u_smoother``
 =======  ====================  ======================  =======  ====================  ======================
 
-Eleven clusters serve the cost array, seven the smoother, four the line
-buffer control, three the vector store, two the sequencer, and one each
-the selector, the fetch and the AHB-Lite register file. The report
+Nine clusters serve the smoother, eight the cost array, four the
+sequencer, three the line buffer control, two the vector store, and one
+each the input stage, the selector, the fetch and the AHB-Lite register
+file. The report
 ``reports/spares.txt`` of each layout build lists them with their
 extent.
 
@@ -661,29 +662,29 @@ cells of each master, the nearest leaf of a given clock with room under
 the fanout limit of 8, and the nearest net of a given reset with room.
 Leaves are taken only where the tree reaches them through buffers and
 inverters, so a leaf below a clock gate is never offered. For the read
-register of STATUS bit 4 on release 1.6, the command::
+register of STATUS bit 4 on release 1.7, the command::
 
    make spare-query QUERY_REGISTER='u_ahb_regs.read_low[4]' QUERY_CLOCK=hclk QUERY_RESET=hresetn
 
 gives, with the nearest cell of each master shown::
 
-   query: register u_ahb_regs.read_low\[4\]$_DFF_PN0_ (sg13g2_sdfrbpq_1) at 1909.7, 1302.2 um
-   query:   Q on net9000
+   query: register u_ahb_regs.read_low\[4\]$_DFF_PN0_ (sg13g2_sdfrbpq_1) at 1903.0, 1298.4 um
+   query:   Q on net8682
    query:   CLK on clknet_leaf_1_u_ahb_regs__022_
-   query:   RESET_B on net1684
-   query:   SCD on net9004
-   query:   D on u_ahb_regs._113_
-   query:   SCE on net451
-   query: spare sg13g2_inv_1             spare_c19_inv_1_0               75.0 um
-   query: spare sg13g2_inv_2             spare_c19_inv_2_0               65.6 um
-   query: spare sg13g2_mux2_1            spare_c19_mux2_1_0              56.9 um
-   query: spare sg13g2_nand2_1           spare_c19_nand2_1_1             71.4 um
-   query: spare sg13g2_nor2_1            spare_c19_nor2_1_1              67.6 um
-   query: spare sg13g2_sdfrbpq_1         spare_c19_sdfrbpq_1_0           30.4 um
-   query: spare sg13g2_tielo             spare_c19_tielo_2               59.9 um
-   query: spare sg13g2_xor2_1            spare_c19_xor2_1_0              57.0 um
-   query: clock leaf of hclk: clknet_leaf_5_hclk (5 loads), 66.1 um
-   query: reset net of hresetn: net1684 (5 loads), 0.0 um
+   query:   RESET_B on net1669
+   query:   SCD on net8679
+   query:   D on u_ahb_regs._112_
+   query:   SCE on net1545
+   query: spare sg13g2_inv_1             spare_c19_inv_1_0               53.5 um
+   query: spare sg13g2_inv_2             spare_c19_inv_2_0               44.6 um
+   query: spare sg13g2_mux2_1            spare_c19_mux2_1_0              50.2 um
+   query: spare sg13g2_nand2_1           spare_c19_nand2_1_0             51.8 um
+   query: spare sg13g2_nor2_1            spare_c19_nor2_1_1              48.4 um
+   query: spare sg13g2_sdfrbpq_1         spare_c19_sdfrbpq_1_0           33.7 um
+   query: spare sg13g2_tielo             spare_c19_tielo_1               40.7 um
+   query: spare sg13g2_xor2_1            spare_c19_xor2_1_0              45.5 um
+   query: clock leaf of hclk: clknet_leaf_5_hclk (7 loads), 33.6 um
+   query: reset net of hresetn: net1669 (5 loads), 0.0 um
 
 Distances are between cell centres, along x plus y. The register's own
 clock comes from a leaf below a clock gate of the register file, so the
