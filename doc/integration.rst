@@ -775,6 +775,7 @@ release    run   die (um)             GDS md5       DEF md5       ``clk``
                                                                   period,
                                                                   slow (ns)
 =========  ====  ===================  ============  ============  ===========
+1.7        r22   3,775.68 x 1,716.12  ``d3a37b14``  ``91005260``  7.83
 1.6        r21   3,775.68 x 1,716.12  ``85b13916``  ``64ec57fe``  7.83
 1.4, 1.5   r18   3,705.6 x 1,753.92   ``31c1b705``  ``609cb448``  7.93
 1.3        r15   3,705.6 x 1,753.92   ``758a003b``  ``fe52ca5f``  8.96
@@ -790,3 +791,11 @@ moved with it, while every signal pin kept its edge and its order (see
 Pins and Power). A chip floorplanned for an earlier release must
 therefore make room for the new outline and move its wiring to release
 1.6's pins and taps.
+
+Release 1.7 has release 1.6's die, signal pins and supply taps, and its
+views give the same minimum period at the slow corner, so only its views
+and checksums tell it from release 1.6. Its LEF differs from release 1.6's in the antenna
+figures of the pins alone, and its timing views in their arcs and loads
+(the ``clk`` pin loads 52 fF at the slow corner against 65 fF). A chip
+floorplanned for release 1.6 keeps its floorplan, grid and wiring and
+takes release 1.7's views throughout.
