@@ -734,33 +734,36 @@ no script of their own and read in a plain OpenROAD session.
 
 ``make handoff-timing`` times the netlist with only the hand-off
 parasitics and constraints and the kit's Liberty, in a fresh session for
-each corner, and fails on negative slack or a missing view. On run r21 it
-gave these worst slacks, beside sign-off's on the same layout:
+each corner, and fails on negative slack or a missing view. On the views
+of run r22 it gave these worst slacks, beside sign-off's on the same
+layout:
 
 =====  ======  ==========  =========  ===============  ==============
 mode   corner  setup (ns)  hold (ns)  sign-off setup   sign-off hold
 =====  ======  ==========  =========  ===============  ==============
-func   slow    0.171       0.223      0.164            0.228
-func   typ     1.659       0.177      1.646            0.178
-func   fast    2.404       0.106      2.374            0.106
-shift  slow    0.972       0.223      1.021            0.228
-shift  typ     3.659       0.176      3.658            0.178
-shift  fast    5.195       0.106      5.172            0.106
+func   slow    0.173       0.308      0.184            0.291
+func   typ     1.637       0.188      1.649            0.182
+func   fast    2.359       0.104      2.356            0.101
+shift  slow    0.197       0.309      0.236            0.308
+shift  typ     3.159       0.188      3.173            0.182
+shift  fast    4.813       0.104      4.811            0.101
 =====  ======  ==========  =========  ===============  ==============
 
-In the functional mode the worst setup check at the slow corner is a line
-buffer's read into its capture register in both, ``u_line_next2``'s in
-this timing and ``u_line_prev0``'s in sign-off's, which extracts the
-layout again. At the typical and fast corners it is the enable of the map
-root's clock gate (``u_map_root.u_cell``), driven from ``in_vec_valid``.
-In scan shift the worst is the ``rst_n`` bound of one ``clk`` period, at
-a register's reset pin. At the fast corner both give 106 ps of hold
-slack, on a scan shift path, which is the block's hold margin.
+In the functional mode the worst setup check at the slow corner is a
+register of the fetch (``u_fetch.a_next_column[11]``) in this timing and
+a line buffer's read into its capture register (``u_line_prev1``'s) in
+sign-off's, which extracts the layout again. At the typical and fast
+corners it is the enable of the map root's clock gate
+(``u_map_root.u_cell``), driven from ``in_vec_valid``. In scan shift the
+worst is the ``rst_n`` bound of one ``clk`` period, at a register's reset
+pin. At the fast corner this timing gives 104 ps and sign-off's 101 ps
+of hold slack, both at the scan input of ``u_smoother.compare_cand[31]``,
+which is the block's hold margin.
 
 Telling the releases apart
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Firmware cannot tell releases 1.2 to 1.6 apart, because ID and REVISION
+Firmware cannot tell releases 1.2 to 1.7 apart, because ID and REVISION
 read the same (0x50564103) in all of them. The layouts differ in their
 outline and their views: the LEF and Liberty files in handoff/ at each
 release's commit, and the GDS and DEF checksums in the release records.
