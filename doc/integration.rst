@@ -131,10 +131,11 @@ sets from one definition of the period. The hand-off constraints hold
 the 8.0 ns figures as numbers, so edit those figures, or time with the
 8.0 ns set, which is the stricter.
 
-At 100 MHz the same frames draw the power below, measured on the layout
-of run r21 with ``make power-100``. It runs the power check and the IR
-drop check with ``clk`` at 10.0 ns, on the testbench's runs on the
-1080p60 line schedule, whose lines are then 1,481 and 1,482 cycles long.
+At 100 MHz the same frames draw the power below, measured with ``make
+power-100`` on a build whose layout files equal run r22's by checksum. It
+runs the power check and the IR drop check with ``clk`` at 10.0 ns, on
+the testbench's runs on the 1080p60 line schedule, whose lines are then
+1,481 and 1,482 cycles long.
 The figures are taken as at 125 MHz (see Power and IR results), and SRAM
 and block figures are estimates.
 
@@ -142,23 +143,23 @@ and block figures are estimates.
 run (100 MHz)         standard cells   clock tree  SRAM      block
                       (mW)             (mW)        (mW)      (mW)
 ====================  ===============  ==========  ========  =========
-workload_1080p60      13.069           3.993       3.409     16.477
-quarter_1080p60       5.347            2.008       0.696     6.043
-idle_1080p60          1.919            0.987       0.080     1.999
-pass_through_1080p60  1.935            0.987       0.083     2.017
+workload_1080p60      13.164           4.106       3.409     16.572
+quarter_1080p60       5.397            2.069       0.696     6.093
+idle_1080p60          1.915            0.988       0.080     1.996
+pass_through_1080p60  1.932            0.988       0.083     2.014
 ====================  ===============  ==========  ========  =========
 
-The full load is 2.9 % above release 1.3's 16.01 mW at 100 MHz (r15). The
+The full load is 3.5 % above release 1.3's 16.01 mW at 100 MHz (r15). The
 runs with fixed lines of 1,481 cycles give the same figures within 0.3 %
-(16.490 mW at full load). Every target is met:
+(16.587 mW at full load). Every target is met:
 
 ================================  ===============  =============  ======
 ratio (100 MHz)                   of full load     target         result
 ================================  ===============  =============  ======
-idle standard-cell power          14.68 %          at most 16 %   met
+idle standard-cell power          14.55 %          at most 16 %   met
 idle SRAM power                   2.35 %           at most 10 %   met
-quarter-load block power          36.67 %          at most 40 %   met
-pass-through standard-cell power  14.81 %          at most 16 %   met
+quarter-load block power          36.77 %          at most 40 %   met
+pass-through standard-cell power  14.67 %          at most 16 %   met
 pass-through SRAM power           2.42 %           at most 10 %   met
 ================================  ===============  =============  ======
 
@@ -403,41 +404,42 @@ energy per access and pin state.
 run (125 MHz)         standard cells   clock tree  SRAM      block
                       (mW)             (mW)        (mW)      (mW)
 ====================  ===============  ==========  ========  =========
-workload_1080p60      13.464           4.188       2.945     16.409
-quarter_1080p60       5.600            2.161       0.648     6.247
-idle_1080p60          2.134            1.125       0.069     2.203
-pass_through_1080p60  2.149            1.124       0.071     2.221
+workload_1080p60      13.564           4.305       2.945     16.510
+quarter_1080p60       5.648            2.218       0.648     6.295
+idle_1080p60          2.127            1.122       0.069     2.196
+pass_through_1080p60  2.143            1.121       0.071     2.214
 ====================  ===============  ==========  ========  =========
 
 The standard-cell figure includes the clock tree's buffers and gates, and
 the block figure is the sum of the standard cells and the SRAMs. For the
-same 60 Hz frames the standard cells draw 13.46 mW at 125 MHz, against
-13.07 mW on the same layout at 100 MHz (see Speed grades) and 12.60 mW in
+same 60 Hz frames the standard cells draw 13.56 mW at 125 MHz, against
+13.16 mW on the same layout at 100 MHz (see Speed grades) and 12.60 mW in
 release 1.3 at 100 MHz (r15). The clock tree runs 25 % more often, also
 in the cycles at rest, and carries the SRAM clock lead. The SRAMs do the
 same accesses at both rates, but their estimate is 0.46 mW lower at
 125 MHz. The power analysis weighs each clock edge of a macro by how long
 its enables are high, and in the longer lines of 1,851 and 1,852 cycles
 they are high for a smaller share of the time. Sign-off's own figure in
-run r21, which averages the whole ``workload`` run rather than the frame,
-is 16.06 mW, within the release's goal of 16.4 mW.
+run r22, which averages the whole ``workload`` run rather than the frame,
+is 16.17 mW, within the release's goal of 16.4 mW.
 
 The specification's targets are ratios to the full load. All are met, the
 idle and pass-through standard-cell ratios by a small margin. The column
 of 1,481 cycles gives the ratios weighted from the testbench's fixed lines
 of 1,481 cycles, as run r18 measured them before the runs on the schedule
 existed. The power check still reports them for comparison but judges the
-targets on the runs on the schedule. Weighted that way, the idle and
-pass-through standard-cell ratios lie just over 16 %.
+targets on the runs on the schedule. Weighted that way, the idle
+standard-cell ratio is 15.85 % and the pass-through one 16.00 %, at the
+limit.
 
 ================================  ===========  =======  =============  ======
 ratio                             measured     1,481    target         result
                                                cycles
 ================================  ===========  =======  =============  ======
-idle standard-cell power          15.85 %      16.01 %  at most 16 %   met
+idle standard-cell power          15.68 %      15.85 %  at most 16 %   met
 idle SRAM power                   2.35 %       2.35 %   at most 10 %   met
-quarter-load block power          38.07 %      37.48 %  at most 40 %   met
-pass-through standard-cell power  15.96 %      16.16 %  at most 16 %   met
+quarter-load block power          38.13 %      37.56 %  at most 40 %   met
+pass-through standard-cell power  15.80 %      16.00 %  at most 16 %   met
 pass-through SRAM power           2.42 %       2.42 %   at most 10 %   met
 ================================  ===========  =======  =============  ======
 
