@@ -163,16 +163,16 @@ pass-through standard-cell power  14.67 %          at most 16 %   met
 pass-through SRAM power           2.42 %           at most 10 %   met
 ================================  ===============  =============  ======
 
-The static IR drop at 100 MHz lies where it does at 125 MHz, 23 um south
-of ``u_cost_mem`` on VDD and 26 um south of it on VSS (run r21):
+The static IR drop at 100 MHz lies where it does at 125 MHz, 38 um south
+of ``u_cost_mem`` on VDD and 94 um south of it on VSS:
 
 =====================  ====  =========  ==============
 load (100 MHz)         rail  drop (mV)  of the supply
 =====================  ====  =========  ==============
-full load              VDD   0.919      0.077 %
-full load              VSS   0.835      0.070 %
-1.25 times full load   VDD   1.148      0.096 %
-1.25 times full load   VSS   1.044      0.087 %
+full load              VDD   0.929      0.077 %
+full load              VSS   0.854      0.071 %
+1.25 times full load   VDD   1.161      0.097 %
+1.25 times full load   VSS   1.068      0.089 %
 =====================  ====  =========  ==============
 
 The tap currents at 100 MHz are given under Power.
@@ -339,55 +339,56 @@ Power
 Each engine takes VDD and VSS at five TopMetal1 taps a rail, on the north
 and south edges. A tap is 8 um wide and runs 60.48 um from the die edge
 across the supply ring to the core. Land your TopMetal2 on all ten taps of
-each engine. The taps of release 1.6 stand elsewhere than those of
-releases 1.0 to 1.5. The LEF and the DEF of r21 give the centres below.
+each engine. Releases 1.6 and 1.7 have the same taps, which stand
+elsewhere than those of releases 1.0 to 1.5. The LEF and the DEF of r22
+give the centres below.
 
 =====  =====  ===============  ====================  ====================
 rail   edge   centre x (um)    full load at          full load at
                                125 MHz (mA)          100 MHz (mA)
 =====  =====  ===============  ====================  ====================
-VDD    north  661.60           2.409                 2.371
-VSS    north  1,286.72         2.722                 2.681
-VDD    north  1,879.84         2.940                 2.951
-VSS    north  2,504.96         3.505                 3.576
-VDD    north  3,098.08         3.077                 3.148
-VSS    south  677.60           2.195                 2.165
-VDD    south  1,270.72         2.206                 2.186
-VSS    south  1,895.84         2.525                 2.529
-VDD    south  2,488.96         3.041                 3.075
-VSS    south  3,114.08         2.728                 2.780
+VDD    north  661.60           2.452                 2.410
+VSS    north  1,286.72         2.775                 2.731
+VDD    north  1,879.84         2.978                 2.990
+VSS    north  2,504.96         3.524                 3.597
+VDD    north  3,098.08         3.024                 3.096
+VSS    south  677.60           2.241                 2.207
+VDD    south  1,270.72         2.256                 2.232
+VSS    south  1,895.84         2.543                 2.547
+VDD    south  2,488.96         3.049                 3.083
+VSS    south  3,114.08         2.675                 2.728
 =====  =====  ===============  ====================  ====================
 
 The tap currents come from the IR drop check at full load, the
 testbench's ``workload_1080p60`` run on the 1080p60 line schedule,
-measured on the layout of run r21 with ``clk`` at 8.0 ns (``make
+measured on the layout of run r22 with ``clk`` at 8.0 ns (``make
 ir-drop``) and at 10.0 ns (``make power-100``). At 125 MHz the five taps
-of each rail add up to 13.673 mA (VDD) and 13.675 mA (VSS) against the
-rail's current of 13.643 mA (its power over the supply). At 1.25 times
-full load each tap carries 1.25 times its figure. The taps do not share
-the load evenly. The busiest carries 22.6 % of VDD and 25.7 % of VSS at
-125 MHz (23.0 % and 26.1 % at 100 MHz), so size each landing for its own
+of each rail add up to 13.758 mA, on VDD and on VSS, against the rail's
+current of 13.723 mA (its power over the supply). At 1.25 times full
+load each tap carries 1.25 times its figure. The taps do not share the
+load evenly. The busiest carries 22.2 % of VDD and 25.7 % of VSS at
+125 MHz (22.4 % and 26.1 % at 100 MHz), so size each landing for its own
 tap's current, at the larger of its two figures.
 
 At 100 MHz the standard cells draw less, but the SRAM estimate is higher
 (see Power and IR results), so the rails draw about as much as at
-125 MHz. The rail totals of run r21 are below. They are the power that
+125 MHz. The rail totals of run r22 are below. They are the power that
 the IR drop check places on the grid, which agrees with the power check's
 block figure within 0.3 %, and like it they are estimates.
 
 ====================================  ===========  =============
 load (typical corner, 1.20 V)         power (mW)   per rail (mA)
 ====================================  ===========  =============
-full load at 125 MHz                  16.37        13.643
-1.25 times full load at 125 MHz       20.46        17.054
-full load at 100 MHz                  16.46        13.716
-1.25 times full load at 100 MHz       20.57        17.145
+full load at 125 MHz                  16.47        13.723
+1.25 times full load at 125 MHz       20.58        17.154
+full load at 100 MHz                  16.56        13.796
+1.25 times full load at 100 MHz       20.69        17.245
 ====================================  ===========  =============
 
 Power and IR results
 --------------------
 
-The power check and the IR drop check measure the layout of run r21 with
+The power check and the IR drop check measure the layout of run r22 with
 extracted parasitics at the typical corner (1.20 V, 25 C), with ``clk``
 at 8.0 ns. The testbench's
 four power runs on the 1080p60 line schedule carry the same frames and
@@ -463,64 +464,64 @@ um from the die's lower-left corner.
      - near
    * - workload_1080p60
      - VDD
-     - 0.886
-     - 0.074 %
-     - 2,258.6, 895.4
-     - 23 um south of ``u_cost_mem``
+     - 0.896
+     - 0.075 %
+     - 2,489.3, 880.7
+     - 38 um south of ``u_cost_mem``
    * - workload_1080p60
      - VSS
-     - 0.821
-     - 0.068 %
-     - 2,272.7, 892.4
-     - 26 um south of ``u_cost_mem``
+     - 0.839
+     - 0.070 %
+     - 2,391.4, 824.0
+     - 94 um south of ``u_cost_mem``
    * - quarter_1080p60
      - VDD
-     - 0.401
+     - 0.474
+     - 0.039 %
+     - 1,249.4, 888.1
+     - 30 um south of ``u_label_map``
+   * - quarter_1080p60
+     - VSS
+     - 0.397
      - 0.033 %
-     - 1,379.0, 963.9
-     - 123 um east of ``u_label_map``
-   * - quarter_1080p60
-     - VSS
-     - 0.363
-     - 0.030 %
-     - 1,053.0, 1,141.2
-     - 31 um north of ``u_label_map``
+     - 1,117.4, 854.3
+     - 59 um north of ``u_cand_mem``
    * - idle_1080p60
      - VDD
-     - 0.270
+     - 0.350
+     - 0.029 %
+     - 1,249.4, 888.1
+     - 30 um south of ``u_label_map``
+   * - idle_1080p60
+     - VSS
+     - 0.268
      - 0.022 %
-     - 1,379.0, 963.9
-     - 123 um east of ``u_label_map``
-   * - idle_1080p60
-     - VSS
-     - 0.238
-     - 0.020 %
-     - 1,053.0, 1,141.2
-     - 31 um north of ``u_label_map``
+     - 1,117.4, 854.3
+     - 59 um north of ``u_cand_mem``
    * - pass_through_1080p60
      - VDD
-     - 0.271
-     - 0.023 %
-     - 1,362.2, 963.4
-     - 106 um east of ``u_label_map``
+     - 0.351
+     - 0.029 %
+     - 1,249.4, 888.1
+     - 30 um south of ``u_label_map``
    * - pass_through_1080p60
      - VSS
-     - 0.239
-     - 0.020 %
-     - 1,053.0, 1,141.2
-     - 31 um north of ``u_label_map``
+     - 0.269
+     - 0.022 %
+     - 1,117.4, 854.3
+     - 59 um north of ``u_cand_mem``
    * - 1.25 times full load
      - VDD
-     - 1.108
-     - 0.092 %
-     - 2,258.6, 895.4
-     - 23 um south of ``u_cost_mem``
+     - 1.119
+     - 0.093 %
+     - 2,489.3, 880.7
+     - 38 um south of ``u_cost_mem``
    * - 1.25 times full load
      - VSS
-     - 1.026
-     - 0.085 %
-     - 2,272.7, 892.4
-     - 26 um south of ``u_cost_mem``
+     - 1.049
+     - 0.087 %
+     - 2,391.4, 824.0
+     - 94 um south of ``u_cost_mem``
 
 The chip's static IR drop limit is 2 % per rail at 1.25 times full load,
 which is 24 mV at 1.20 V. The drops of the levels add, so the block's own
