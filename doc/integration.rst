@@ -800,8 +800,8 @@ therefore make room for the new outline and move its wiring to release
 
 Release 1.7 has release 1.6's die, signal pins and supply taps, and its
 views give the same minimum period at the slow corner, so only its views
-and checksums tell it from release 1.6. Its LEF differs from release 1.6's in the antenna
-figures of the pins alone, and its timing views in their arcs and loads
-(the ``clk`` pin loads 52 fF at the slow corner against 65 fF). A chip
-floorplanned for release 1.6 keeps its floorplan, grid and wiring and
-takes release 1.7's views throughout.
+and checksums tell it from release 1.6. Its LEF differs from release
+1.6's in the antenna figures of the pins alone, and its timing views in
+their arcs and loads (the ``clk`` pin loads 52 fF at the slow corner
+against 65 fF). A chip floorplanned for release 1.6 keeps its floorplan,
+grid and wiring and takes release 1.7's views throughout.
