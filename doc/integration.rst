@@ -10,10 +10,15 @@ which half it serves. These notes give what you need to place, supply,
 time and test the two engines. The function, ports and registers are in
 the Clover-PVA specification and the Clover-PVA interface.
 
-Every figure below comes from release 1.6, the layout of run r21, and the
-views built from it. Release 1.6 is the block's 125 MHz speed grade:
+Every figure below comes from release 1.7, the layout of run r22, and the
+views built from it. Release 1.7 is the block's 125 MHz speed grade:
 ``clk`` is signed off at 8.0 ns at the slow corner, and Speed grades
-gives what to change for a chip that runs it at 100 MHz. It mends three
+gives what to change for a chip that runs it at 100 MHz. It is a new
+layout of release 1.6's design with one mend in the settings handshake,
+in which the fabric starts no transfer for three ``hclk`` edges after its
+request falls, so that a core reset that cuts a handshake can no longer
+let the next transfer start while the core still holds the old request
+(see the specification, Clocking and resets). Release 1.6 mended three
 design faults of the earlier releases. A late ``in_vec_sof`` is dropped
 from the first edge after ``in_luma_sof``, each row mark starts the
 earliest row before its deadline, and a CONTROL write made while the core
@@ -21,10 +26,13 @@ is in reset, or pending when ``rst_n`` falls, no longer starts a memory
 test when the reset ends. The specification and the interface document
 describe the block as built.
 
-Release 1.6 has a new outline. Its pins keep the edges and the order of
-releases 1.0 to 1.5 but not their places, so it is not a drop-in for a
-chip floorplanned for an earlier release (see Pins and Telling the
-releases apart).
+Release 1.7 keeps release 1.6's die, core, pins and supply taps, so it
+drops in for release 1.6 in the floorplan, the grid and the routing. Its
+clock trees and loads are new, so a chip moving to release 1.7 takes its
+views throughout (see Telling the releases apart). Release 1.6 had a new
+outline. Its pins keep the edges and the order of releases 1.0 to 1.5
+but not their places, so neither release is a drop-in for a chip
+floorplanned for an earlier release (see Pins).
 
 Placing the engines
 -------------------
@@ -53,14 +61,15 @@ Pins
 Positions are pin centres in um from the die's lower-left corner, along
 the edge (x on the north and south edges, y on the west and east edges).
 Signal pins are 0.2 um wide and reach 0.72 um into the die. The LEF and
-the DEF of r21 agree on all 169 signal pins.
+the DEF of r22 agree on all 169 signal pins.
 
-Every pin keeps the edge, the order and the distance from the middle of
-its edge that it had in releases 1.0 to 1.5. The west and east pins
-therefore stand 18.9 um lower than in those releases, the north and south
-pins 35.04 um further east, and the east pins lie on the new east edge.
-The sign-off's frozen check holds the ports and the pin order to release
-1.5.
+Release 1.7's pins are those of release 1.6, in the same places and
+shapes. Every pin keeps the edge, the order and the distance from the
+middle of its edge that it had in releases 1.0 to 1.5. The west and east
+pins therefore stand 18.9 um lower than in those releases, the north and
+south pins 35.04 um further east, and the east pins lie on release 1.6's
+new east edge. The sign-off's frozen check holds the ports, the pin
+shapes, the pin order and the outline to release 1.6.
 
 ======  =========  ====================================  ==================
 edge    layer      ports                                 span (um)
@@ -102,12 +111,14 @@ path between the two clocks. In scan shift both clock ports take the
 Speed grades
 ~~~~~~~~~~~~
 
-Release 1.6 is signed off with ``clk`` at 8.0 ns (125 MHz), and the
-hand-off views and constraints are written at that period. The same
-layout was timed again with ``clk`` at 10.0 ns, every figure that follows
-the period moved with it, in both modes and at every corner
-(``make grade-100``). It passed with +2.16 ns of setup slack and
-+0.106 ns of hold slack (run r21). Hold does not depend on the period,
+Release 1.7 is signed off with ``clk`` at 8.0 ns (125 MHz), and the
+hand-off views and constraints are written at that period. Run r22
+passed with +0.184 ns of setup slack at the slow corner and +0.101 ns of
+hold slack at the fast corner. The same layout was timed again with
+``clk`` at 10.0 ns, every figure that follows the period moved with it,
+in both modes and at every corner (``make grade-100``, on a build whose
+layout files equal r22's by checksum). It passed with +2.18 ns of setup
+slack and +0.101 ns of hold slack. Hold does not depend on the period,
 and every setup bound is looser at 10.0 ns.
 
 If your chip runs ``clk`` at 100 MHz, time the engine with a period of
@@ -120,10 +131,11 @@ sets from one definition of the period. The hand-off constraints hold
 the 8.0 ns figures as numbers, so edit those figures, or time with the
 8.0 ns set, which is the stricter.
 
-At 100 MHz the same frames draw the power below, measured on the layout
-of run r21 with ``make power-100``. It runs the power check and the IR
-drop check with ``clk`` at 10.0 ns, on the testbench's runs on the
-1080p60 line schedule, whose lines are then 1,481 and 1,482 cycles long.
+At 100 MHz the same frames draw the power below, measured with ``make
+power-100`` on a build whose layout files equal run r22's by checksum. It
+runs the power check and the IR drop check with ``clk`` at 10.0 ns, on
+the testbench's runs on the 1080p60 line schedule, whose lines are then
+1,481 and 1,482 cycles long.
 The figures are taken as at 125 MHz (see Power and IR results), and SRAM
 and block figures are estimates.
 
@@ -131,36 +143,36 @@ and block figures are estimates.
 run (100 MHz)         standard cells   clock tree  SRAM      block
                       (mW)             (mW)        (mW)      (mW)
 ====================  ===============  ==========  ========  =========
-workload_1080p60      13.069           3.993       3.409     16.477
-quarter_1080p60       5.347            2.008       0.696     6.043
-idle_1080p60          1.919            0.987       0.080     1.999
-pass_through_1080p60  1.935            0.987       0.083     2.017
+workload_1080p60      13.164           4.106       3.409     16.572
+quarter_1080p60       5.397            2.069       0.696     6.093
+idle_1080p60          1.915            0.988       0.080     1.996
+pass_through_1080p60  1.932            0.988       0.083     2.014
 ====================  ===============  ==========  ========  =========
 
-The full load is 2.9 % above release 1.3's 16.01 mW at 100 MHz (r15). The
+The full load is 3.5 % above release 1.3's 16.01 mW at 100 MHz (r15). The
 runs with fixed lines of 1,481 cycles give the same figures within 0.3 %
-(16.490 mW at full load). Every target is met:
+(16.587 mW at full load). Every target is met:
 
 ================================  ===============  =============  ======
 ratio (100 MHz)                   of full load     target         result
 ================================  ===============  =============  ======
-idle standard-cell power          14.68 %          at most 16 %   met
+idle standard-cell power          14.55 %          at most 16 %   met
 idle SRAM power                   2.35 %           at most 10 %   met
-quarter-load block power          36.67 %          at most 40 %   met
-pass-through standard-cell power  14.81 %          at most 16 %   met
+quarter-load block power          36.77 %          at most 40 %   met
+pass-through standard-cell power  14.67 %          at most 16 %   met
 pass-through SRAM power           2.42 %           at most 10 %   met
 ================================  ===============  =============  ======
 
-The static IR drop at 100 MHz lies where it does at 125 MHz, 23 um south
-of ``u_cost_mem`` on VDD and 26 um south of it on VSS (run r21):
+The static IR drop at 100 MHz lies where it does at 125 MHz, 38 um south
+of ``u_cost_mem`` on VDD and 94 um south of it on VSS:
 
 =====================  ====  =========  ==============
 load (100 MHz)         rail  drop (mV)  of the supply
 =====================  ====  =========  ==============
-full load              VDD   0.919      0.077 %
-full load              VSS   0.835      0.070 %
-1.25 times full load   VDD   1.148      0.096 %
-1.25 times full load   VSS   1.044      0.087 %
+full load              VDD   0.929      0.077 %
+full load              VSS   0.854      0.071 %
+1.25 times full load   VDD   1.161      0.097 %
+1.25 times full load   VSS   1.068      0.089 %
 =====================  ====  =========  ==============
 
 The tap currents at 100 MHz are given under Power.
@@ -169,15 +181,15 @@ The timing views give the clock tree's insertion delay from each clock
 port as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the
 clock pin, and the shortest ``clk`` period as its ``minimum_period``
 constraint. The max arc is the latest register and the min arc the
-earliest clock pin, which in release 1.6 is a line buffer's clock pin
+earliest clock pin, which in release 1.7 is a line buffer's clock pin
 (see SRAM clock lead). Like every delay arc of the views, they are not
 derated and leave out the port's driver: your timer adds your tree's
 arrival at the engine's pin and applies your on-chip variation derates to
 them as to any cell. Read them at the edge that your tree gives at the
-pin. With an ``sg13g2_buf_2`` at the port, whose rising edge is 215 ps
-(``clk``) and 223 ps (``hclk``) at the slow corner, 126 and 137 ps at the
-typical and 74 and 84 ps at the fast, they read as below on the layout of
-r21. The port budgets count from the mean register arrival, so balance
+pin. With an ``sg13g2_buf_2`` at the port, whose rising edge is 173 ps
+(``clk``) and 197 ps (``hclk``) at the slow corner, 103 and 118 ps at the
+typical and 62 and 70 ps at the fast, they read as below on the layout of
+r22. The port budgets count from the mean register arrival, so balance
 the registers that exchange data with an engine to its clock pin's
 arrival plus that mean.
 
@@ -185,35 +197,36 @@ arrival plus that mean.
 corner  ``clk``         ``clk``     ``hclk``         ``clk`` minimum
         insertion (ns)  mean (ns)   insertion (ns)   period (ns)
 ======  ==============  ==========  ===============  ================
-slow    1.782 to 2.672  2.568       1.090 to 1.126   7.83
-typ     1.134 to 1.706  1.616       0.681 to 0.711   4.78
-fast    0.746 to 1.143  1.065       0.438 to 0.469   3.15
+slow    1.962 to 2.850  2.750       1.076 to 1.122   7.83
+typ     1.216 to 1.758  1.713       0.678 to 0.715   4.86
+fast    0.788 to 1.155  1.118       0.450 to 0.476   3.19
 ======  ==============  ==========  ===============  ================
 
-The trees are new. Read at the same edges, release 1.5's views give
-1.785 to 2.675 ns for ``clk`` and 1.045 to 1.119 ns for ``hclk`` at the
-slow corner. The ``clk`` arcs lie within 17 ps of release 1.5's at every
-corner, and the earliest ``hclk`` pin comes up to 45 ps later. Balance
-your tree to release 1.6's own figures all the same, since its loads and
-trees are not those of release 1.5.
+The trees are new. Read at the same edges, release 1.6's views give
+1.765 to 2.655 ns for ``clk`` and 1.082 to 1.118 ns for ``hclk`` at the
+slow corner. The ``clk`` arcs of release 1.7 come up to 0.20 ns later
+than release 1.6's at the slow corner, up to 92 ps later at the typical
+and up to 47 ps later at the fast, and the ``hclk`` arcs lie within 16 ps
+of release 1.6's at every corner. A chip balanced for release 1.6 must
+therefore be balanced again to release 1.7's figures, and the registers
+that exchange data with the engine on ``clk`` move later with its mean.
 
-The earliest ``clk`` pin is a line buffer's clock pin, ``u_line_next3``'s
-at the slow corner and ``u_line_next0``'s at the typical and fast corners.
-The earliest ``hclk`` pin is a register of the fabric
-(``u_ahb_regs.transfer_code[10]`` at the slow corner and
-``u_ahb_regs.write_waiting`` at the others). The block's clock report
-gives other figures on the same layout, because it reads the latest
-register's late arrival with the driver and the 5 % derate
-(2.95 ns for ``clk`` at the slow corner). Sign-off's clock latency is the
-register mean midway between early and late, with the driver (2.69 ns in
-run r21). Neither is an insertion delay to balance to. The run record
+The earliest ``clk`` pin is the clock pin of the line buffer
+``u_line_next3`` at every corner, and the earliest ``hclk`` pin a
+register of the fabric (``u_ahb_regs.write_waiting``). The block's clock
+report gives other figures on the same layout, because it reads the
+latest register's late arrival with the driver and the 5 % derate
+(3.11 ns for ``clk`` at the slow corner). Sign-off's clock latency is the
+register mean midway between early and late, with the driver (2.85 ns in
+run r22). Neither is an insertion delay to balance to. The run record
 Insertion delay of the hand-off timing views splits the figures, and
 ``scripts/insertion_delay`` repeats the split on any layout and compares
 the arcs of earlier releases' views.
 
-The clock ports load your tree with 65 fF (``clk``) and 68 fF (``hclk``)
-at the slow corner. The ``clk`` port loads 3.5 fF more than in releases
-1.4 and 1.5, which is why the buffer's edge is slower.
+The clock ports load your tree with 52 fF (``clk``) and 59 fF (``hclk``)
+at the slow corner. The ``clk`` port loads 13 fF and the ``hclk`` port
+8 fF less than in release 1.6, which is why the buffer's edges are
+faster.
 
 SRAM clock lead
 ~~~~~~~~~~~~~~~
@@ -221,8 +234,8 @@ SRAM clock lead
 At 8.0 ns the line buffers' read, whose clock-to-output is 7.3 to 7.6 ns
 at the slow corner, has no room unless the macros are clocked ahead of
 the registers that capture their data. The block's tree clocks each line
-buffer's two clock pins (``A_CLK`` and ``A_BIST_CLK``, on one net) 0.65 to
-0.77 ns ahead of its capture registers at the slow corner in r21. The
+buffer's two clock pins (``A_CLK`` and ``A_BIST_CLK``, on one net) 0.68 to
+0.84 ns ahead of its capture registers at the slow corner in r22. The
 label map, the candidate memory and the cost memory have no designed
 lead. The lead lies wholly inside the block and the views carry it in
 their arcs, so you need do nothing for it, but keep it in mind when you
@@ -317,8 +330,8 @@ a 20 fF load.
 
 In scan shift every clocked port has 16.0 ns in and out. Input
 capacitances are in the timing views. At the slow corner a stream input
-loads 7 to 16 fF, an AHB input up to 86 fF (``ahb_hwdata[11]``), and
-``scan_en``, which drives a buffer tree, 56 fF.
+loads 7 to 13 fF, an AHB input up to 102 fF (``ahb_hwdata[16]``), and
+``scan_en``, which drives a buffer tree, 81 fF.
 
 Power
 -----
@@ -326,55 +339,56 @@ Power
 Each engine takes VDD and VSS at five TopMetal1 taps a rail, on the north
 and south edges. A tap is 8 um wide and runs 60.48 um from the die edge
 across the supply ring to the core. Land your TopMetal2 on all ten taps of
-each engine. The taps of release 1.6 stand elsewhere than those of
-releases 1.0 to 1.5. The LEF and the DEF of r21 give the centres below.
+each engine. Releases 1.6 and 1.7 have the same taps, which stand
+elsewhere than those of releases 1.0 to 1.5. The LEF and the DEF of r22
+give the centres below.
 
 =====  =====  ===============  ====================  ====================
 rail   edge   centre x (um)    full load at          full load at
                                125 MHz (mA)          100 MHz (mA)
 =====  =====  ===============  ====================  ====================
-VDD    north  661.60           2.409                 2.371
-VSS    north  1,286.72         2.722                 2.681
-VDD    north  1,879.84         2.940                 2.951
-VSS    north  2,504.96         3.505                 3.576
-VDD    north  3,098.08         3.077                 3.148
-VSS    south  677.60           2.195                 2.165
-VDD    south  1,270.72         2.206                 2.186
-VSS    south  1,895.84         2.525                 2.529
-VDD    south  2,488.96         3.041                 3.075
-VSS    south  3,114.08         2.728                 2.780
+VDD    north  661.60           2.452                 2.410
+VSS    north  1,286.72         2.775                 2.731
+VDD    north  1,879.84         2.978                 2.990
+VSS    north  2,504.96         3.524                 3.597
+VDD    north  3,098.08         3.024                 3.096
+VSS    south  677.60           2.241                 2.207
+VDD    south  1,270.72         2.256                 2.232
+VSS    south  1,895.84         2.543                 2.547
+VDD    south  2,488.96         3.049                 3.083
+VSS    south  3,114.08         2.675                 2.728
 =====  =====  ===============  ====================  ====================
 
 The tap currents come from the IR drop check at full load, the
 testbench's ``workload_1080p60`` run on the 1080p60 line schedule,
-measured on the layout of run r21 with ``clk`` at 8.0 ns (``make
+measured on the layout of run r22 with ``clk`` at 8.0 ns (``make
 ir-drop``) and at 10.0 ns (``make power-100``). At 125 MHz the five taps
-of each rail add up to 13.673 mA (VDD) and 13.675 mA (VSS) against the
-rail's current of 13.643 mA (its power over the supply). At 1.25 times
-full load each tap carries 1.25 times its figure. The taps do not share
-the load evenly. The busiest carries 22.6 % of VDD and 25.7 % of VSS at
-125 MHz (23.0 % and 26.1 % at 100 MHz), so size each landing for its own
+of each rail add up to 13.758 mA, on VDD and on VSS, against the rail's
+current of 13.723 mA (its power over the supply). At 1.25 times full
+load each tap carries 1.25 times its figure. The taps do not share the
+load evenly. The busiest carries 22.2 % of VDD and 25.7 % of VSS at
+125 MHz (22.4 % and 26.1 % at 100 MHz), so size each landing for its own
 tap's current, at the larger of its two figures.
 
 At 100 MHz the standard cells draw less, but the SRAM estimate is higher
 (see Power and IR results), so the rails draw about as much as at
-125 MHz. The rail totals of run r21 are below. They are the power that
+125 MHz. The rail totals of run r22 are below. They are the power that
 the IR drop check places on the grid, which agrees with the power check's
 block figure within 0.3 %, and like it they are estimates.
 
 ====================================  ===========  =============
 load (typical corner, 1.20 V)         power (mW)   per rail (mA)
 ====================================  ===========  =============
-full load at 125 MHz                  16.37        13.643
-1.25 times full load at 125 MHz       20.46        17.054
-full load at 100 MHz                  16.46        13.716
-1.25 times full load at 100 MHz       20.57        17.145
+full load at 125 MHz                  16.47        13.723
+1.25 times full load at 125 MHz       20.58        17.154
+full load at 100 MHz                  16.56        13.796
+1.25 times full load at 100 MHz       20.69        17.245
 ====================================  ===========  =============
 
 Power and IR results
 --------------------
 
-The power check and the IR drop check measure the layout of run r21 with
+The power check and the IR drop check measure the layout of run r22 with
 extracted parasitics at the typical corner (1.20 V, 25 C), with ``clk``
 at 8.0 ns. The testbench's
 four power runs on the 1080p60 line schedule carry the same frames and
@@ -391,41 +405,42 @@ energy per access and pin state.
 run (125 MHz)         standard cells   clock tree  SRAM      block
                       (mW)             (mW)        (mW)      (mW)
 ====================  ===============  ==========  ========  =========
-workload_1080p60      13.464           4.188       2.945     16.409
-quarter_1080p60       5.600            2.161       0.648     6.247
-idle_1080p60          2.134            1.125       0.069     2.203
-pass_through_1080p60  2.149            1.124       0.071     2.221
+workload_1080p60      13.564           4.305       2.945     16.510
+quarter_1080p60       5.648            2.218       0.648     6.295
+idle_1080p60          2.127            1.122       0.069     2.196
+pass_through_1080p60  2.143            1.121       0.071     2.214
 ====================  ===============  ==========  ========  =========
 
 The standard-cell figure includes the clock tree's buffers and gates, and
 the block figure is the sum of the standard cells and the SRAMs. For the
-same 60 Hz frames the standard cells draw 13.46 mW at 125 MHz, against
-13.07 mW on the same layout at 100 MHz (see Speed grades) and 12.60 mW in
+same 60 Hz frames the standard cells draw 13.56 mW at 125 MHz, against
+13.16 mW on the same layout at 100 MHz (see Speed grades) and 12.60 mW in
 release 1.3 at 100 MHz (r15). The clock tree runs 25 % more often, also
 in the cycles at rest, and carries the SRAM clock lead. The SRAMs do the
 same accesses at both rates, but their estimate is 0.46 mW lower at
 125 MHz. The power analysis weighs each clock edge of a macro by how long
 its enables are high, and in the longer lines of 1,851 and 1,852 cycles
 they are high for a smaller share of the time. Sign-off's own figure in
-run r21, which averages the whole ``workload`` run rather than the frame,
-is 16.06 mW, within the release's goal of 16.4 mW.
+run r22, which averages the whole ``workload`` run rather than the frame,
+is 16.17 mW, within the release's goal of 16.4 mW.
 
 The specification's targets are ratios to the full load. All are met, the
 idle and pass-through standard-cell ratios by a small margin. The column
 of 1,481 cycles gives the ratios weighted from the testbench's fixed lines
 of 1,481 cycles, as run r18 measured them before the runs on the schedule
 existed. The power check still reports them for comparison but judges the
-targets on the runs on the schedule. Weighted that way, the idle and
-pass-through standard-cell ratios lie just over 16 %.
+targets on the runs on the schedule. Weighted that way, the idle
+standard-cell ratio is 15.85 % and the pass-through one 16.00 %, at the
+limit.
 
 ================================  ===========  =======  =============  ======
 ratio                             measured     1,481    target         result
                                                cycles
 ================================  ===========  =======  =============  ======
-idle standard-cell power          15.85 %      16.01 %  at most 16 %   met
+idle standard-cell power          15.68 %      15.85 %  at most 16 %   met
 idle SRAM power                   2.35 %       2.35 %   at most 10 %   met
-quarter-load block power          38.07 %      37.48 %  at most 40 %   met
-pass-through standard-cell power  15.96 %      16.16 %  at most 16 %   met
+quarter-load block power          38.13 %      37.56 %  at most 40 %   met
+pass-through standard-cell power  15.80 %      16.00 %  at most 16 %   met
 pass-through SRAM power           2.42 %       2.42 %   at most 10 %   met
 ================================  ===========  =======  =============  ======
 
@@ -449,64 +464,64 @@ um from the die's lower-left corner.
      - near
    * - workload_1080p60
      - VDD
-     - 0.886
-     - 0.074 %
-     - 2,258.6, 895.4
-     - 23 um south of ``u_cost_mem``
+     - 0.896
+     - 0.075 %
+     - 2,489.3, 880.7
+     - 38 um south of ``u_cost_mem``
    * - workload_1080p60
      - VSS
-     - 0.821
-     - 0.068 %
-     - 2,272.7, 892.4
-     - 26 um south of ``u_cost_mem``
+     - 0.839
+     - 0.070 %
+     - 2,391.4, 824.0
+     - 94 um south of ``u_cost_mem``
    * - quarter_1080p60
      - VDD
-     - 0.401
+     - 0.474
+     - 0.039 %
+     - 1,249.4, 888.1
+     - 30 um south of ``u_label_map``
+   * - quarter_1080p60
+     - VSS
+     - 0.397
      - 0.033 %
-     - 1,379.0, 963.9
-     - 123 um east of ``u_label_map``
-   * - quarter_1080p60
-     - VSS
-     - 0.363
-     - 0.030 %
-     - 1,053.0, 1,141.2
-     - 31 um north of ``u_label_map``
+     - 1,117.4, 854.3
+     - 59 um north of ``u_cand_mem``
    * - idle_1080p60
      - VDD
-     - 0.270
+     - 0.350
+     - 0.029 %
+     - 1,249.4, 888.1
+     - 30 um south of ``u_label_map``
+   * - idle_1080p60
+     - VSS
+     - 0.268
      - 0.022 %
-     - 1,379.0, 963.9
-     - 123 um east of ``u_label_map``
-   * - idle_1080p60
-     - VSS
-     - 0.238
-     - 0.020 %
-     - 1,053.0, 1,141.2
-     - 31 um north of ``u_label_map``
+     - 1,117.4, 854.3
+     - 59 um north of ``u_cand_mem``
    * - pass_through_1080p60
      - VDD
-     - 0.271
-     - 0.023 %
-     - 1,362.2, 963.4
-     - 106 um east of ``u_label_map``
+     - 0.351
+     - 0.029 %
+     - 1,249.4, 888.1
+     - 30 um south of ``u_label_map``
    * - pass_through_1080p60
      - VSS
-     - 0.239
-     - 0.020 %
-     - 1,053.0, 1,141.2
-     - 31 um north of ``u_label_map``
+     - 0.269
+     - 0.022 %
+     - 1,117.4, 854.3
+     - 59 um north of ``u_cand_mem``
    * - 1.25 times full load
      - VDD
-     - 1.108
-     - 0.092 %
-     - 2,258.6, 895.4
-     - 23 um south of ``u_cost_mem``
+     - 1.119
+     - 0.093 %
+     - 2,489.3, 880.7
+     - 38 um south of ``u_cost_mem``
    * - 1.25 times full load
      - VSS
-     - 1.026
-     - 0.085 %
-     - 2,272.7, 892.4
-     - 26 um south of ``u_cost_mem``
+     - 1.049
+     - 0.087 %
+     - 2,391.4, 824.0
+     - 94 um south of ``u_cost_mem``
 
 The chip's static IR drop limit is 2 % per rail at 1.25 times full load,
 which is 24 mV at 1.20 V. The drops of the levels add, so the block's own
@@ -524,7 +539,7 @@ no lockup latch is needed. Shift with ``test_mode`` and ``scan_en`` high.
 During shift the block holds every memory enable low.
 
 ============  =====  ===========
-chain         clock  flops (r21)
+chain         clock  flops (r22)
 ============  =====  ===========
 0, 3          clk    1,015 each
 1, 2, 4 to 6  clk    1,014 each
@@ -559,7 +574,7 @@ Revision and metal-only changes
 -------------------------------
 
 ID bits 7:0 hold the revision: 1 in release 1.0, 2 in release 1.1 and 3
-from release 1.2 on. Releases 1.3 to 1.6 keep 3, because the revision
+from release 1.2 on. Releases 1.3 to 1.7 keep 3, because the revision
 names the function and the register map, not the layout or the speed
 grade (see Telling the releases apart). Each bit comes from a
 ``pva_tie`` wrapper, ``u_ahb_regs.revision_bit[i].u_tie``, which holds a
@@ -575,11 +590,11 @@ The flow marks the tie cells do-not-touch and starts each beside its read
 register before legalization. Detailed placement then moves each tie
 cell and its read register side by side and locks all three of the bit
 (all 24 are ``FIXED`` in the final DEF), and each stage fails if a tie
-cell stands over 25 um from its register. In the layout of release 1.6
-(r21) each tie cell stands at most 18.4 um from its read register (bit
-6's tie-high cell) and 18.2 um from its partner (bit 7), and all 16 lie
-within a box of 110 x 30 um whose lower-left corner is at (1,817.8,
-1,285.2) um. Distances are between cell centres, along x plus y. Keep
+cell stands over 25 um from its register. In the layout of release 1.7
+(r22) each tie cell stands at most 18.8 um from its read register (bit
+4's tie-high cell) and 17.2 um from its partner (bit 0), and all 16 lie
+within a box of 83 x 30 um whose lower-left corner is at (1,834.6,
+1,281.4) um. Distances are between cell centres, along x plus y. Keep
 the cells and registers fixed in an ECO placement for a metal-only
 change, and take their places from ``reports/6_final_revision_ties.txt``
 of the layout build.
@@ -596,7 +611,7 @@ hold every input of the cluster, the flop's clock, reset and scan pins
 included, at 0. The flow places the clusters after global placement,
 where the logic is densest, and fixes them there. The cells are named
 ``spare_cNN_MASTER_K`` (for example ``spare_c07_nand2_1_0``) and are
-marked do-not-touch. Release 1.6 uses none of them, so all 360 remain:
+marked do-not-touch. Release 1.7 uses none of them, so all 360 remain:
 30 flops, 30 multiplexers, 30 exclusive-OR gates, 60 each of the NAND,
 NOR and inverter cells, and 90 tie-low cells.
 
@@ -606,26 +621,27 @@ the unit is the one with most cells in the area nearest the cluster:
 =======  ====================  ======================  =======  ====================  ======================
 cluster  centre (x, y)         unit                    cluster  centre (x, y)         unit
 =======  ====================  ======================  =======  ====================  ======================
-c01          575.8,     835.4  ``u_vector_store``      c16        1,763.5,   1,222.8  ``u_cost_array``
-c02          625.2,     476.3  ``u_linebuf``           c17        1,830.5,     873.2  ``u_cost_array``
-c03          673.4,   1,232.3  ``u_linebuf``           c18        1,891.7,     578.3  ``u_cost_array``
-c04          877.7,     625.6  ``u_sequencer``         c19        1,881.6,   1,279.5  ``u_ahb_regs``
-c05          930.5,     822.2  ``u_smoother``          c20        2,083.4,     733.3  ``u_cost_array``
-c06        1,031.5,   1,183.1  ``u_linebuf``           c21        2,081.0,     882.6  ``u_cost_array``
-c07        1,287.6,     627.5  ``u_selector``          c22        2,226.7,     531.1  ``u_cost_array``
-c08        1,339.9,     928.0  ``u_sequencer``         c23        2,328.5,     718.2  ``u_cost_array``
-c09        1,326.2,     984.7  ``u_vector_store``      c24        2,584.6,     725.8  ``u_cost_array``
-c10        1,335.1,   1,073.5  ``u_vector_store``      c25        2,629.4,   1,171.8  ``u_smoother``
-c11        1,450.8,     527.3  ``u_linebuf``           c26        2,928.5,     627.5  ``u_smoother``
-c12        1,473.1,   1,079.2  ``u_fetch``             c27        2,975.8,     928.0  ``u_smoother``
-c13        1,620.5,     635.0  ``u_cost_array``        c28        2,986.6,   1,183.1  ``u_smoother``
-c14        1,670.4,     476.3  ``u_cost_array``        c29        3,229.0,     676.6  ``u_smoother``
-c15        1,753.4,   1,073.5  ``u_cost_array``        c30        3,278.4,   1,033.8  ``u_smoother``
+c01          520.3,     818.4  ``u_vector_store``      c16        1,713.1,   1,168.0  ``u_cost_array``
+c02          633.4,     474.4  ``u_linebuf``           c17        1,829.8,     877.0  ``u_cost_array``
+c03          625.9,   1,232.3  ``u_linebuf``           c18        1,881.6,     627.5  ``u_cost_array``
+c04          787.4,     725.8  ``u_sequencer``         c19        1,885.9,   1,277.6  ``u_ahb_regs``
+c05          927.6,     678.5  ``u_sequencer``         c20        2,084.4,     822.2  ``u_cost_array``
+c06          932.2,     820.3  ``u_smoother``          c21        2,127.6,     523.5  ``u_cost_array``
+c07          969.4,     572.7  ``u_sequencer``         c22        2,376.5,     674.7  ``u_cost_array``
+c08        1,079.3,   1,186.9  ``u_vector_store``      c23        2,588.4,     778.7  ``u_smoother``
+c09        1,088.9,   1,224.7  ``u_input``             c24        2,697.4,   1,192.6  ``u_smoother``
+c10        1,281.8,     629.4  ``u_selector``          c25        2,931.8,     625.6  ``u_smoother``
+c11        1,330.6,     875.1  ``u_sequencer``         c26        2,928.5,   1,185.0  ``u_smoother``
+c12        1,443.6,     529.2  ``u_linebuf``           c27        2,977.9,     924.2  ``u_smoother``
+c13        1,434.0,   1,018.7  ``u_fetch``             c28        3,184.1,     636.9  ``u_smoother``
+c14        1,617.8,     619.9  ``u_cost_array``        c29        3,230.4,   1,179.4  ``u_smoother``
+c15        1,690.6,     481.9  ``u_cost_array``        c30        3,277.4,     926.1  ``u_smoother``
 =======  ====================  ======================  =======  ====================  ======================
 
-Eleven clusters serve the cost array, seven the smoother, four the line
-buffer control, three the vector store, two the sequencer, and one each
-the selector, the fetch and the AHB-Lite register file. The report
+Nine clusters serve the smoother, eight the cost array, four the
+sequencer, three the line buffer control, two the vector store, and one
+each the input stage, the selector, the fetch and the AHB-Lite register
+file. The report
 ``reports/spares.txt`` of each layout build lists them with their
 extent.
 
@@ -649,29 +665,29 @@ cells of each master, the nearest leaf of a given clock with room under
 the fanout limit of 8, and the nearest net of a given reset with room.
 Leaves are taken only where the tree reaches them through buffers and
 inverters, so a leaf below a clock gate is never offered. For the read
-register of STATUS bit 4 on release 1.6, the command::
+register of STATUS bit 4 on release 1.7, the command::
 
    make spare-query QUERY_REGISTER='u_ahb_regs.read_low[4]' QUERY_CLOCK=hclk QUERY_RESET=hresetn
 
 gives, with the nearest cell of each master shown::
 
-   query: register u_ahb_regs.read_low\[4\]$_DFF_PN0_ (sg13g2_sdfrbpq_1) at 1909.7, 1302.2 um
-   query:   Q on net9000
+   query: register u_ahb_regs.read_low\[4\]$_DFF_PN0_ (sg13g2_sdfrbpq_1) at 1903.0, 1298.4 um
+   query:   Q on net8682
    query:   CLK on clknet_leaf_1_u_ahb_regs__022_
-   query:   RESET_B on net1684
-   query:   SCD on net9004
-   query:   D on u_ahb_regs._113_
-   query:   SCE on net451
-   query: spare sg13g2_inv_1             spare_c19_inv_1_0               75.0 um
-   query: spare sg13g2_inv_2             spare_c19_inv_2_0               65.6 um
-   query: spare sg13g2_mux2_1            spare_c19_mux2_1_0              56.9 um
-   query: spare sg13g2_nand2_1           spare_c19_nand2_1_1             71.4 um
-   query: spare sg13g2_nor2_1            spare_c19_nor2_1_1              67.6 um
-   query: spare sg13g2_sdfrbpq_1         spare_c19_sdfrbpq_1_0           30.4 um
-   query: spare sg13g2_tielo             spare_c19_tielo_2               59.9 um
-   query: spare sg13g2_xor2_1            spare_c19_xor2_1_0              57.0 um
-   query: clock leaf of hclk: clknet_leaf_5_hclk (5 loads), 66.1 um
-   query: reset net of hresetn: net1684 (5 loads), 0.0 um
+   query:   RESET_B on net1669
+   query:   SCD on net8679
+   query:   D on u_ahb_regs._112_
+   query:   SCE on net1545
+   query: spare sg13g2_inv_1             spare_c19_inv_1_0               53.5 um
+   query: spare sg13g2_inv_2             spare_c19_inv_2_0               44.6 um
+   query: spare sg13g2_mux2_1            spare_c19_mux2_1_0              50.2 um
+   query: spare sg13g2_nand2_1           spare_c19_nand2_1_0             51.8 um
+   query: spare sg13g2_nor2_1            spare_c19_nor2_1_1              48.4 um
+   query: spare sg13g2_sdfrbpq_1         spare_c19_sdfrbpq_1_0           33.7 um
+   query: spare sg13g2_tielo             spare_c19_tielo_1               40.7 um
+   query: spare sg13g2_xor2_1            spare_c19_xor2_1_0              45.5 um
+   query: clock leaf of hclk: clknet_leaf_5_hclk (7 loads), 33.6 um
+   query: reset net of hresetn: net1669 (5 loads), 0.0 um
 
 Distances are between cell centres, along x plus y. The register's own
 clock comes from a leaf below a clock gate of the register file, so the
@@ -721,33 +737,36 @@ no script of their own and read in a plain OpenROAD session.
 
 ``make handoff-timing`` times the netlist with only the hand-off
 parasitics and constraints and the kit's Liberty, in a fresh session for
-each corner, and fails on negative slack or a missing view. On run r21 it
-gave these worst slacks, beside sign-off's on the same layout:
+each corner, and fails on negative slack or a missing view. On the views
+of run r22 it gave these worst slacks, beside sign-off's on the same
+layout:
 
 =====  ======  ==========  =========  ===============  ==============
 mode   corner  setup (ns)  hold (ns)  sign-off setup   sign-off hold
 =====  ======  ==========  =========  ===============  ==============
-func   slow    0.171       0.223      0.164            0.228
-func   typ     1.659       0.177      1.646            0.178
-func   fast    2.404       0.106      2.374            0.106
-shift  slow    0.972       0.223      1.021            0.228
-shift  typ     3.659       0.176      3.658            0.178
-shift  fast    5.195       0.106      5.172            0.106
+func   slow    0.173       0.308      0.184            0.291
+func   typ     1.637       0.188      1.649            0.182
+func   fast    2.359       0.104      2.356            0.101
+shift  slow    0.197       0.309      0.236            0.308
+shift  typ     3.159       0.188      3.173            0.182
+shift  fast    4.813       0.104      4.811            0.101
 =====  ======  ==========  =========  ===============  ==============
 
-In the functional mode the worst setup check at the slow corner is a line
-buffer's read into its capture register in both, ``u_line_next2``'s in
-this timing and ``u_line_prev0``'s in sign-off's, which extracts the
-layout again. At the typical and fast corners it is the enable of the map
-root's clock gate (``u_map_root.u_cell``), driven from ``in_vec_valid``.
-In scan shift the worst is the ``rst_n`` bound of one ``clk`` period, at
-a register's reset pin. At the fast corner both give 106 ps of hold
-slack, on a scan shift path, which is the block's hold margin.
+In the functional mode the worst setup check at the slow corner is a
+register of the fetch (``u_fetch.a_next_column[11]``) in this timing and
+a line buffer's read into its capture register (``u_line_prev1``'s) in
+sign-off's, which extracts the layout again. At the typical and fast
+corners it is the enable of the map root's clock gate
+(``u_map_root.u_cell``), driven from ``in_vec_valid``. In scan shift the
+worst is the ``rst_n`` bound of one ``clk`` period, at a register's reset
+pin. At the fast corner this timing gives 104 ps and sign-off's 101 ps
+of hold slack, both at the scan input of ``u_smoother.compare_cand[31]``,
+which is the block's hold margin.
 
 Telling the releases apart
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Firmware cannot tell releases 1.2 to 1.6 apart, because ID and REVISION
+Firmware cannot tell releases 1.2 to 1.7 apart, because ID and REVISION
 read the same (0x50564103) in all of them. The layouts differ in their
 outline and their views: the LEF and Liberty files in handoff/ at each
 release's commit, and the GDS and DEF checksums in the release records.
@@ -762,6 +781,7 @@ release    run   die (um)             GDS md5       DEF md5       ``clk``
                                                                   period,
                                                                   slow (ns)
 =========  ====  ===================  ============  ============  ===========
+1.7        r22   3,775.68 x 1,716.12  ``d3a37b14``  ``91005260``  7.83
 1.6        r21   3,775.68 x 1,716.12  ``85b13916``  ``64ec57fe``  7.83
 1.4, 1.5   r18   3,705.6 x 1,753.92   ``31c1b705``  ``609cb448``  7.93
 1.3        r15   3,705.6 x 1,753.92   ``758a003b``  ``fe52ca5f``  8.96
@@ -777,3 +797,11 @@ moved with it, while every signal pin kept its edge and its order (see
 Pins and Power). A chip floorplanned for an earlier release must
 therefore make room for the new outline and move its wiring to release
 1.6's pins and taps.
+
+Release 1.7 has release 1.6's die, signal pins and supply taps, and its
+views give the same minimum period at the slow corner, so only its views
+and checksums tell it from release 1.6. Its LEF differs from release
+1.6's in the antenna figures of the pins alone, and its timing views in
+their arcs and loads (the ``clk`` pin loads 52 fF at the slow corner
+against 65 fF). A chip floorplanned for release 1.6 keeps its floorplan,
+grid and wiring and takes release 1.7's views throughout.
