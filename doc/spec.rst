@@ -602,8 +602,8 @@ over core area on the placed scan netlist of the frozen RTL
 um (6,479,520 um2, 2.2001:1), with a core of 422 rows. Each run reports
 the starting utilization that its netlist gives, and the floorplan check
 holds the die's ratio to 2.2:1 within 0.1 % and fails above 56 %
-utilization. The sizes below come from run ``r21``, and the areas from
-run ``r08``.
+utilization. The sizes below come from runs ``r21`` and ``r22``, which
+share them, and the areas from run ``r08``.
 
 ==================================  ============================
 quantity                            value
