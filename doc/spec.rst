@@ -1325,13 +1325,14 @@ least as fast as ``hclk``.
 A core reset can cut a handshake after the core's acknowledge and before
 the fabric has seen it. The reset clears the acknowledge, the held set and
 the loaded flag, but the fabric's request stays high until the fabric
-reads the acknowledge from before the reset. After the release the core
-can therefore see the same request again, copy the transfer register once
-more and raise a second acknowledge, within 3P of the request's fall
-(P is the ``clk`` period). The transfer register still holds the set that
-the fabric counted as taken, so this copy is neither mixed nor stale, and
-the fabric ignores the second acknowledge, since its request is low. The
-fabric starts no transfer for three ``hclk`` edges after its request
+has read an acknowledge. After the release the core can therefore see the
+same request again, copy the transfer register once more and raise a
+second acknowledge, within 3P of the request's fall if the fabric has
+read the first (P is the ``clk`` period). The transfer register still
+holds the set that the fabric counted as taken, so this copy is neither
+mixed nor stale. The fabric's request is low by then, so it counts no
+second transfer, and a reload that it starts for the cleared loaded flag
+carries its current settings again. The fabric starts no transfer for three ``hclk`` edges after its request
 falls, because samples of its acknowledge synchronizer taken before then
 can read the acknowledge that the reset cleared. Its next request
 therefore rises only once the core has neither a request nor an
