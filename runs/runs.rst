@@ -298,6 +298,42 @@ standard-cell area of the scan netlist.
      - 0 (router, DRC, LVS)
      - 36,742 placed (360 spares), 24,876 synthesized
      - 0.735 (with repair and tree)
+   * - r22a
+     - the settings handshake mended (working build); a ``--record`` run
+       of the timing, layout and bench checks
+     - GDS; record run: 13 passed
+     - +0.184
+     - 0
+     - +0.101
+     - not recorded
+     - 0 (router)
+     - 36,380 routed, 31,709 placed, 24,783 synthesized
+     - 0.733 (with repair and tree)
+   * - r22b
+     - c8ec55d (clean checkout)
+     - make signoff with the release bars, stopped after ``drc``: the
+       committed hand-off views were release 1.6's (``rebuilt`` 0 of 6)
+     - +0.184
+     - 0
+     - +0.101
+     - not recorded
+     - 0 (router, DRC, LVS)
+     - as r22a (same files)
+     - 0.733
+   * - r22
+     - 9c4c8fc (release 1.7, clean checkout)
+     - GDS; make signoff with the release bars and the frozen check
+       against release 1.6: SIGNOFF PASS, 33 passed, faults 16 of 16,
+       record 17 of 17; own checks: 10 of 11 passed (check-layout: 36,380
+       routed cells against 36,000); the timing items at 10.0 ns: 7 of 7
+       passed
+     - +0.184
+     - 0
+     - +0.101
+     - 35 tracks over on 32 gcell edges, none short of tracks
+     - 0 (router, DRC, LVS)
+     - 36,380 routed, 31,709 placed, 24,783 synthesized
+     - 0.733 (with repair and tree)
 
 Records
 -------
@@ -319,12 +355,14 @@ Records
 - r19-release.rst: release 1.5, the testbench's open cases closed on release 1.4's layout, and its first release run.
 - r20-release.rst: the checks of the second mutant draw's last survivors, and release 1.5 signed off.
 - r21-release.rst: release 1.6, the stream error and memory test start faults mended on a 2.2:1 die, its trials (r21a to r21c) and its release run.
+- r22-release.rst: release 1.7, the settings handshake after a core reset mended, its working build (r22a), the first clean build (r22b) and its release run.
 
-runs/signoff.csv holds the figures of release 1.6's layout, written by a
+runs/signoff.csv holds the figures of release 1.7's layout, written by a
 ``--record`` run of the timing, layout and bench checks on the working build
-of 1a5ff2c, and r21's release run matched it (its check ``record``).
-r21-signoff.txt (with r21-grade100.txt, its timing at 10.0 ns, and
-r21-power100.txt, the power and IR drop at 10.0 ns),
+(r22a, committed in c8ec55d), and r22's release run matched it (its check
+``record``). r22-signoff.txt (with r22-grade100.txt, its timing at 10.0
+ns, and r22-power100.txt, the power and IR drop at 10.0 ns),
+r21-signoff.txt (with r21-grade100.txt and r21-power100.txt),
 r20-signoff.txt (with r20-release-signoff.txt, its release run, and
 r20-grade100.txt, its timing at 10.0 ns), r19-signoff.txt (with r19-release-signoff.txt, its release run,
 r19-grade100.txt, its timing at 10.0 ns, and r19-power100.txt, the power
