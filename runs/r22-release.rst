@@ -29,8 +29,8 @@ After a core reset that cut a          The fabric starts no transfer for      ``
 handshake just after the core's        three ``hclk`` edges after its
 acknowledge, the fabric could start    request falls. The fabric reset's
 its next transfer while the core held  hold register, now ``start_hold``,
-the old request, and the core copied   loads 1110 at the fall. The second
-a register that was changing.          acknowledge rises within 3P of the
+the old request, and could count it    loads 1110 at the fall. The second
+taken on that request's acknowledge.   acknowledge rises within 3P of the
                                        fall and reaches the fabric within
                                        4P, at most two ``hclk`` periods.
 =====================================  =====================================  =======================
@@ -70,9 +70,9 @@ simulated, for the same fault, a handshake side that outlives the other
 domain's reset while the other side restarts:
 
 - Error events. A core reset holds the core's error request low for at
-  least 3P (24 ns at 125 MHz, with the reset synchronizer bypassed in
-  test mode), longer than an ``hclk`` period, so the fabric samples the
-  fall. The core's acknowledge synchronizer restarts at 0, though, while
+  least 3P (24 ns at 125 MHz, also in test mode, where the reset
+  synchronizer is bypassed), longer than an ``hclk`` period, so the
+  fabric samples the fall. The core's acknowledge synchronizer restarts at 0, though, while
   the fabric's acknowledge of the old event can still be high, so a
   request raised at the first two edges out of reset could be taken as
   acknowledged and dropped unseen. No error event can come then. Stream
