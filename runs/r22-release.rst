@@ -222,7 +222,10 @@ CI
 ``bash .ci/run`` on a clean clone of 3fdf905 with an empty home folder
 passed 12 of 12 steps in 1,121 s, beside r22's sign-off. The new step
 ``handshake`` took 35 s. The rebuild of the releases, now with release
-1.6 first, was the longest step (1,118 s), beside the bench steps.
+1.6 first, was the longest step (1,118 s), beside the bench steps. At
+edb4be3, whose tested files are the records' commit's, it passed 12 of
+12 in 1,060 s with only a two-core DRC run beside it, the rebuild again
+the longest step (1,058 s).
 
 What failed or went unchecked
 -----------------------------

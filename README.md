@@ -111,7 +111,7 @@ late frame starts and row marks, the run of settings handshakes cut by
 core resets, the rebuild of every release (`make base`, beside the other
 steps), and the flow through detailed placement, whose netlist is proved
 equal to the RTL, with the floorplan, revision tie and early sign-off
-checks. CI runs it through .ci/run (1,121 s on a clean clone with an empty home folder for commit `3fdf905`, beside r22's sign-off).
+checks. CI runs it through .ci/run (1,060 s on a clean clone with an empty home folder for commit `edb4be3`, whose tested files are those of this README's commit, with a two-core DRC run beside it).
 
 | command | what it does |
 |---|---|
