@@ -186,7 +186,14 @@ A waiting write finds a transfer in flight, whose request rose at the
 latest at the end of the write's data phase. It waits for that request to
 fall and for the core's acknowledge to follow, and its own request rises
 at the next change. With ``rst_n`` low for at least ten ``clk`` cycles
-the fabric has raised the reload's request before the release, and the
+the fabric has raised the reload's request before the release. A core
+reset that falls while the core's acknowledge of a transfer is high is
+the exception. The fabric then drops that transfer's request up to 2H + P
+after the fall of ``rst_n`` (H is the ``hclk`` period) and raises the
+reload's request at the fourth ``hclk`` edge after that, so the request
+is sure to be raised at the release only if ``rst_n`` stays low for at
+least 6H (120 ns, or 15 ``clk`` cycles at 125 MHz and 12 at 100 MHz).
+Once the request is raised at the release, the
 core copies it at the fifth rising ``clk`` edge after ``rst_n`` rises,
 after the two stages of the reset synchronizer and the two of the
 request's. On silicon the reset synchronizer's first stage can take the
