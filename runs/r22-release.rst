@@ -46,7 +46,12 @@ longest transfer times of the interface (Settings transfers) are
 unchanged. In the worst case the request rose again at the fourth
 ``hclk`` edge after a fall at 125 MHz and at the fifth at 100 MHz, and
 the hold allows the fourth. Only a rise that came at the third edge, at
-125 MHz with a quick acknowledge, now waits one edge more.
+125 MHz with a quick acknowledge, now waits one edge more. One case grows
+longer: a core reset that falls while the core's acknowledge is high has
+the reload's request raised at its release only if ``rst_n`` stays low
+for 6H (120 ns) rather than ten ``clk`` cycles, because the request that
+the fabric drops up to 2H + P after the fall is followed by the hold. The
+interface (Settings transfers) states this.
 
 The run ``settings_core_reset`` cuts 5,161 handshakes with ``rst_n`` low
 for 2.0 to 4.0 ``clk`` periods, from 0.5 ns after the acknowledge in
