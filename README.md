@@ -40,7 +40,9 @@ fault mended in the RTL:
 Closed: the fault has a testbench run, `settings_core_reset`, that fails
 on the RTL before the mend and passes after it, with 5,161 cuts at eight
 `hclk` phases. The longest settings transfer times of the interface
-(Settings transfers) are unchanged. Release 1.7 keeps release 1.6's
+(Settings transfers) are unchanged, but for one case: a core reset that
+falls while the core acknowledges a transfer must last 120 ns, not ten
+`clk` cycles, for the reload to come at its usual time. Release 1.7 keeps release 1.6's
 ports, pin shapes, pin order and outline, which the frozen check holds,
 so it is a drop-in for release 1.6 (the integration notes, Telling the
 releases apart). The specification now says which vectors a late mark
