@@ -232,6 +232,19 @@ edb4be3, whose tested files are the records' commit's, it passed 12 of
 12 in 1,060 s with only a two-core DRC run beside it, the rebuild again
 the longest step (1,058 s).
 
+DRC with the kit's extra rules
+------------------------------
+
+The kit's extra DRC rules ran apart on the working build's GDS, which
+equals r22's to the byte (``signoff run
+signoff/clover_pva_drc_extra.toml --only drc -j 2``, with its own
+``--out``): 862 rules, 0 markers, in 7,680 s beside the other runs.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 7680 s
+           note: density was not checked
+
 What failed or went unchecked
 -----------------------------
 
@@ -250,9 +263,8 @@ What failed or went unchecked
 - The sign-off's bench runs took 65 s, over the 40 s that its bench
   check notes. ``settings_core_reset`` is not among its twelve runs, so
   its mutants do not see it. ``make bench`` and CI run it.
-- The kit's extra DRC rules (``signoff run
-  signoff/clover_pva_drc_extra.toml --only drc -j 2``) were started on the
-  working build's GDS, which equals r22's, and had not finished when
-  this record was written.
+- The kit's extra DRC rules ran on the working build's GDS, which equals
+  r22's (``d3a37b14``), not in r22's clean clone (see DRC with the kit's
+  extra rules).
 - ID and REVISION are unchanged, so firmware cannot tell release 1.7 from
   releases 1.2 to 1.6.

@@ -81,7 +81,7 @@ those commits, which `make base` runs in their own trees.
 | latency, 1,481-cycle lines | 16 line periods | 14.83 | 14.83 | met |
 | latency, 1080p60 lines at 125 MHz | 16 line periods | 14.66 | 14.66 | met |
 | static IR drop, 1.25 x full load | 2 % | 0.093 % and 0.087 % | 0.092 % and 0.085 % | met |
-| DRC, LVS, routing, antennas | no marker | 0 | 0 | met |
+| DRC, LVS, routing, antennas | no marker | 0 (and 0 of the kit's 862 extra rules) | 0 | met |
 | outline | 2.2:1, long east-west | 2.2001:1 (3,775.68 x 1,716.12 um) | 2.2001:1 | met |
 | utilization | 52 % at the start | 52.4 % at the start, 54.2 % routed | 54.3 % routed | met |
 | placed cells (own check) | 36,000 after routing | 36,380 (31,709 placed) | 37,166 (31,811 placed) | missed |
