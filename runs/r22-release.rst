@@ -232,6 +232,15 @@ edb4be3, whose tested files are the records' commit's, it passed 12 of
 12 in 1,060 s with only a two-core DRC run beside it, the rebuild again
 the longest step (1,058 s).
 
+A later run on a clean clone of 8374051, with the disk nearly full of
+working builds, failed after 870 s: the rebuild of the releases ended
+with "No space left on device" while writing a parasitics file. With the
+working builds removed, a clean clone of 8374051 passed 12 of 12, the
+rebuild in 775 s, and left 12 GB in build/. Since 70f14d1, .ci/run stops
+before any step where build/'s disk has under 16 GB free. At 70f14d1 it
+passed 12 of 12 in 752 s with nothing beside it, the rebuild again the
+longest step (750 s).
+
 DRC with the kit's extra rules
 ------------------------------
 

@@ -113,7 +113,7 @@ late frame starts and row marks, the run of settings handshakes cut by
 core resets, the rebuild of every release (`make base`, beside the other
 steps), and the flow through detailed placement, whose netlist is proved
 equal to the RTL, with the floorplan, revision tie and early sign-off
-checks. CI runs it through .ci/run (1,060 s on a clean clone with an empty home folder for commit `edb4be3`, whose tested files are those of this README's commit, with a two-core DRC run beside it).
+checks. CI runs it through .ci/run (752 s on a clean clone with an empty home folder for commit `70f14d1`, whose tested files are those of this README's commit, with nothing beside it). The run writes about 12 GB into build/, and .ci/run stops before any step where its disk has under 16 GB free.
 
 | command | what it does |
 |---|---|
